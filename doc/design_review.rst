@@ -1,0 +1,125 @@
+############################
+Nisyros-MAC Design Review
+############################
+
+===========
+1 Review
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked from the requirements and the plan alone. They read the plan
+against the requirements and worked concrete cases through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. They
+recomputed its budgets and reported only faults that they could show with a
+failing case. Findings R1 to R11 came from the first reading. A second reading
+of the revised plan gave cases S1 to S6. The plan was fixed as each row says,
+and the specification and interface specification carry the fixes.
+
+Later work that changes the architecture gets the same review, and its
+findings are added to the table.
+
+=============
+2 Findings
+=============
+
+The findings are listed in the table below. The last column names the
+testbench run or the project's script that covers each finding. It records
+where the check is made, not its result, which is kept in runs/.
+
+==== ========== ============================================ ============================================ ==================================
+ID   Severity   Failing case                                 Fix, or reason for none                      Covered by
+==== ========== ============================================ ============================================ ==================================
+R1   Serious    A divider register and a gate after it add   fab_clk is made by clock gates at the two    Insertion and skew script on the
+                76 to 134 ps at SS, so with 5% derates the   east taps on the core_clk trunk, enabled on  first clock tree, with the 2:1
+                fab leaves trail the core leaves by 87 to    alternate cycles by phase registers.         pairs reported apart
+                110 ps against the 80 ps skew limit, and     fab_clk_out comes from a gate of the same
+                fab_clk insertion reaches about 453 ps with  cell at the root. Root and trunk cells are
+                RVT cells against 420 ps.                    SLVT.
+R2   Serious    A core reset held the divider, so fab_clk    fab_clk runs through both resets. The fab    resets run (core reset alone in
+                stopped and the synchronously reset fab      side is reset by either input, and it leaves mid-traffic, both outputs checked
+                registers saw no edge. fab_tx_ready and      reset at least two fab_clk cycles after the  low in reset and in the first
+                fab_rx_valid kept stale values, and the      phase is set.                                cycle after), four-state reset
+                first fab edge after release took a transfer                                              simulation
+                into an emptied FIFO.
+R3   Serious    With the transmit back-end gate closed and   Every regional gate is enabled while its     resets run (minimum lengths from a
+                37 rows queued, a core reset cleared the     domain is in reset, and the minimum reset    random state, gates closed before
+                read pointer but not the write pointer       lengths count those cycles.                  the reset), four-state reset
+                behind the closed gate, and 37 stale rows                                                 simulation
+                left after release.
+R4   Serious    The receive back-end gate waited for data in No register that computes a gate's enable    resets run (idle, traffic,
+                a FIFO whose write pointer sat behind that   sits behind that gate. Handshake and status  backpressure and idle, with a
+                gate, so no frame left. fab_tx_ready sat     registers are ungated or on the writer's     check per gate that the first
+                behind a gate enabled by an accepted         gate, and each enable covers the first write write finds it open)
+                transfer, so once low it stayed low.         into its region.
+R5   Serious    Dense 1518-byte frames (190 segments) give   One open row per port and a queue of         multiport run (four 50GbE ports
+                transfers of 6 segments of one port and 2 of finished rows. Ready falls when the queue    with dense 1518-byte frames, every
+                the next, or 3 rows per transfer, while      cannot take one more transfer's rows (see    split from 1+7 to 7+1)
+                ready only fell for more than two ports, so  S2).
+                a row was lost.
+R6   Serious    A 100GbE port with 6 of 16 slots and 64-byte FIFO reads refill any port whose window has  multiport run (100GbE with two
+                frames split over three rows needs 446 M     room. The calendar governs the PCS output    50GbE at line rate, 64-byte
+                reads/s, but reads tied to its slots give    only.                                        frames)
+                398 M, so its window ran dry mid-frame.
+R7   Serious at A start in column 2 leaves 3 segments in the Both crossbars select from the window and    Testbench regression at
+     a depth of window while the next word needs 4, so 7     the registered incoming row together.        ALIGN_SEGMENTS 6 and 12 with equal
+     6          places are needed against 6, and receive,                                                 throughput and latency
+                which has no backpressure, lost a segment.
+R8   Serious    With dense receive rows, a 50GbE port's      Each PCS word's data segments are written as latency run at every port rate
+                first row waited for its next word 5.4       one row at once, and the receive gearbox
+                cycles later, giving about 17.4 cycles of    sends partly filled transfers. Latency is
+                latency, 23 at 25GbE and 39 at 10GbE,        defined for the first byte and for the word
+                against 16.                                  that ends a frame.
+R9   Serious    A fab_rst_n synchronizer at the corner is    Only the root multiplexer, the fab_clk_out   Insertion and skew script over
+                clocked at 80 to 105 ps and drives about     gate and its phase register sit at the root. every register pair with a path
+                1,200 registers clocked at 372 to 400 ps,    The reset synchronizer and the registers
+                about 290 ps of skew against 80.             after it are leaves of the balanced tree,
+                                                             and each region's last reset stage sits
+                                                             under its tap (one synchronizer per reset,
+                                                             see S3).
+R10  Serious as Setting ALIGN_SEGMENTS to bring the cell     None. The requirements set the depth from 6  Cell counts at each depth tried,
+     raised     count nearest 50,000 can add about 10,000    to 12 after trial synthesis and plan the     recorded in runs/, and the R7
+                cells at a depth of 12 with throughput       block at the 50,000 cells that the FPGA      regression
+                unchanged, which reads as logic added to     floorplan reserves, and the window's
+                reach a size.                                function is the same at each depth.
+R11  Minor      Each macro input needs about 50 ps of hold   Write masks are tied high, which leaves 800  Floorplan check (keep-outs), cell
+                at every corner, about five buffers, and     inputs, room is kept beside the pin edges,   count after hold repair in the
+                1,440 inputs need about 7,200 cells that the and the estimate carries the hold buffers on first routed run, in runs/
+                area estimate left out.                      a line of their own.
+S1   Serious    Port 0 at 10GbE loses its link with          A registered per-port fab_tx_room output     stall run
+                pcs_tx_ready low while the fabric keeps      with an allowance of 32 segments. A frame
+                sending for it. Region 0 fills, its next row that overruns its region is cut and ended
+                blocks the queue head, fab_tx_ready stays    with /E/, so the queue always drains.
+                low, port 1 at 100GbE underruns, and tag 7
+                requests cannot enter to disable port 0.
+S2   Serious    Four ports each send a 9-segment frame,      fab_tx_ready is 1 only when the queue can    multiport run (four interleaved
+                interleaved, with three segments in every    take 8 more rows, counting accepted          9-segment frames, two ports split
+                open row. A transfer with the last two       transfers, and the gearbox finishes 8 rows   2+6)
+                segments of each finishes 8 rows, while      from one transfer.
+                ready promised room for 3, so up to 5 rows
+                were lost.
+S3   Serious    With a synchronizer per region, the TX-east  One core reset synchronizer, with two        resets run (release in each cycle,
+                one resolves a cycle before the others, so   registers after it and equal-depth           a check that no fab_clk_out period
+                the transmit fab gate passes even cycles     distribution to all regions and phase        is shorter than 1,882 ps and that
+                while the receive gate and fab_clk_out pass  registers. The phase is forced with the      transfers after release are taken
+                odd ones. Fabric inputs are then captured    gates closed, so no fab_clk_out period is    correctly)
+                941 ps after launch instead of 1,882 ps.     shortened.
+S4   Serious    A 64-byte frame on a 10GbE port starts in    The last data column of each mid-frame word, errors and latency runs, with /T/
+                column 3. Its last data column carries FCS   other than the frame's first data, is held   in each lane of the following word
+                bytes, but this shows only in the next word, until the port's next word. A fifth segment
+                27 cycles later, so a column written at once goes into a second row, and a fragment
+                leaves without its end flag and with FCS as  already sent is ended by an errored segment.
+                data.
+S5   Serious    fab_rst_n falls just before a fab_clk edge   Two plain registers follow each synchronizer resets run (fab_rst_n falling in
+                in mid-traffic. The synchronizer output      before any synchronous reset, gate enable or each cycle of a transfer), sign-
+                reaches synchronous resets and gate enables  handshake, and the minimum reset lengths     off clock-domain crossing check
+                at once, so some registers clear a cycle     count them.
+                late or go metastable, another port's
+                segment enters port 0's row, and a gate can
+                emit a runt pulse.
+S6   Serious    A Fabric TX gate opened by an accepted       The Fabric TX registers are enabled by the   Placed timing report (gate enables
+                transfer needs fab_tx_valid, which arrives   phase and the registered fab_tx_ready, and   met without exceptions), idle
+                at 320 + 940 = 1,260 ps against a check at   carry a registered valid bit. Their idle     power script
+                941 + 175 - 28 = 1,088 ps, failing by 172 ps clock power, about 590 registers, is part of
+                without an exception.                        the idle budget.
+==== ========== ============================================ ============================================ ==================================

@@ -1,0 +1,633 @@
+#########################
+Nisyros-MAC Specification
+#########################
+
+==========
+1 Design
+==========
+
+Nisyros-MAC is a hardened multi-rate Ethernet MAC in ASAP7. One block serves
+one 200GbE port or up to four ports of 100, 50, 25 or 10GbE. The PCS abuts the
+west edge and the FPGA fabric meets the east edge. All ports share one 256-bit
+datapath on ``core_clk`` at 1.0625 GHz, and a 16-slot calendar gives each port
+its cycles. The fabric side moves eight 64-bit segments per fab_clk cycle at
+531.25 MHz. The behaviour at the ports and registers is specified in the
+interface specification, and this document covers the implementation.
+
+The block is implemented flat as one level, ``nisyros_mac``, which is also the
+top module and the name of the sign-off configuration. At about 50,000 cells
+and ten macros it fits one placement run, and a flat block keeps the clock
+trunk, the 2:1 paths and the gate enables in one timing graph. There are no
+hardened partitions, so flat timing across a hierarchy does not apply.
+
+The top has one parameter, ``ALIGN_SEGMENTS``, the depth of the per-port
+alignment windows, planned at 8 and legal from 6 to 12. The windows and their
+crossbars take most of the area. After the first synthesis the depth is set to
+the value that brings the placed cell count nearest 50,000, the area that the
+FPGA floorplan reserves for the block. Throughput and latency do not depend on
+it.
+
+Setup is signed at SS, 0.63 V, 100 C, and hold at FF. The targets of the
+specification are listed in the table below.
+
+=================================== ==========================================
+Target                              Limit
+=================================== ==========================================
+``core_clk``                        1.0625 GHz (941 ps), setup uncertainty 28 ps
+fab_clk, ``fab_clk_out``            531.25 MHz (1,882 ps), setup uncertainty 56 ps
+``scan_clk``                        100 MHz, scan shift only
+Hold uncertainty                    8 ps on all clocks
+Port delay outside the block        380 ps PCS, 940 ps fabric
+Insertion delay                     350 ps ``core_clk``, 420 ps fab_clk
+Skew                                80 ps within a clock and across 2:1 paths
+Regional gate arrival               Within 15 ps of the trunk plan
+Gate enables                        Met without timing exceptions
+Throughput, each direction          31.9 bytes per core cycle at least
+Receive latency                     16 core cycles at most
+Idle standard-cell power            18% of full load at most
+SLVT cells                          35% of cells at most
+Outline                             Twice as tall as wide, 52% utilization,
+                                    M1 to M7
+Static IR drop                      3% per rail, with 3 mW per macro
+=================================== ==========================================
+
+=====================
+2 Units and Modules
+=====================
+
+The units and their modules are listed in the table below. Each module is in a
+file of its own.
+
+========================== ======================= ===============================================
+Unit                       Module                  Content
+========================== ======================= ===============================================
+Top                        ``nisyros_mac``         Unit instances, port registers
+Clocks                     ``mac_clocks``          Root multiplexer, regional gates, phase
+                                                   registers
+Resets                     ``mac_reset_sync``      Reset and link synchronizers, reset
+                                                   distribution
+Transmit gearbox           ``mac_tx_gearbox``      fab_clk 512-bit register, one open row per
+                                                   port, queue of finished rows
+Transmit FIFO              ``mac_tx_fifo``         Four data macros, one marker macro, per-port
+                                                   pointers
+Transmit pipeline          ``mac_tx_pipeline``     Calendar, alignment windows, crossbar,
+                                                   CRC, preamble, terminate, deficit idle count
+Receive pipeline           ``mac_rx_pipeline``     Input register, decode, strip, CRC check,
+                                                   alignment windows, packing crossbar
+Receive FIFO               ``mac_rx_fifo``         As the transmit FIFO
+Receive gearbox            ``mac_rx_gearbox``      Core rows to the fab_clk 512-bit register,
+                                                   configuration answers merged
+Configuration              ``mac_config``          Parser, registers, calendar and region
+                                                   tables, counters, answers
+Shared definitions         ``mac_pkg``             Sizes, characters, CRC-32 functions
+Macro wrapper              ``mac_sram_2p``         The only instance of fakeregfile_128x64
+Clock gate wrapper         ``mac_clock_gate``      The only instance of the integrated clock gate
+Synchronizer wrapper       ``mac_sync_2ff``        The only two-flop synchronizer
+========================== ======================= ===============================================
+
+============
+3 Datapath
+============
+
+3.1 FIFO Rows
+-------------
+
+Each direction has a FIFO of 128 rows. A row is 256 bits, one segment in each
+of the four data macros at one address, and the marker macro holds the row's
+per-segment valid bits, start and end markers, empty counts and error flags. A
+row belongs to one port and is written whole, so each core cycle writes at
+most one row per direction and the write masks are tied high. Each port owns a
+region of rows, given by configuration, in both directions.
+
+3.2 Transmit
+------------
+
+The transmit gearbox registers each fabric transfer on fab_clk and sorts its
+segments by tag into one open row per port. A row is queued when it is full or
+its frame ends, so one transfer can finish up to 8 rows, for example with the
+last two segments of four interleaved frames. ``fab_tx_ready`` falls when the
+queue cannot take the rows of one more transfer, counting transfers already
+accepted. The queue writes one row per core cycle into the port's region. When
+the region is full, the rest of that frame is discarded, so the queue always
+drains and a stalled port cannot block the others or the configuration
+channel. Tag 7 segments go to the configuration unit and never enter the FIFO.
+
+FIFO reads are not tied to the calendar. In each cycle one row is read for a
+port whose alignment window has room, so partly filled rows cannot starve a
+port. The macro output is registered before any logic. The crossbar selects
+the four output columns from the port's window and the registered row
+together, so the window need not take a whole row before it is used. Its
+select codes are registered one stage ahead of the multiplexers.
+
+The calendar decides which port sends a PCS word in each cycle. A frame starts
+in lane 0 of a column with /S/, preamble and SFD. The CRC-32 is computed per
+64-bit segment and combined per port in a running stage of its own, then sent
+after the last data byte, followed by /T/ and idle under the deficit idle
+count. A frame whose data is late is ended with /E/ and /T/.
+
+3.3 Receive
+-----------
+
+The PCS receive word is captured in an ungated input register. The first
+gated stage of the receive pipeline captures that register one cycle after a
+start lands there, because the receive pipeline gate opens on a start in the
+input register. Starts and terminates are decoded per column, the CRC is
+computed per segment and combined per port across cycles, and a bad frame is
+flagged on its last segment.
+
+The packing crossbar removes preamble, FCS and idle bytes, and writes each PCS
+word's data segments as one row at once, partly filled where needed, so a slow
+port never waits for its next word to fill a row. The last data column of each
+word of an open frame is held until the port's next word, except for the
+frame's first data, because only that word shows whether the column ends the
+frame and which of its bytes are FCS. When the held column and four new ones
+are ready together, the fifth segment goes into a second row. Frames cut
+through the receive FIFO, and the receive gearbox sends a partly filled
+transfer rather than wait for a second row. It also merges the configuration
+answers into the receive transfers.
+
+===========
+4 Clocking
+===========
+
+4.1 Clocks
+----------
+
+The clocks are listed in the table below. Their constraint names are fixed.
+
+================= ============================================== ========= ============== ===========
+Clock             Source                                         Period    Uncertainty    Mode
+                                                                           setup / hold
+================= ============================================== ========= ============== ===========
+``core_clk``      Port ``core_clk``, from the PCS at the         941 ps    28 / 8 ps      func
+                  southwest corner
+fab_clk           ``core_clk`` passed on every second edge by    1,882 ps  56 / 8 ps      func
+                  the gates at the two east taps, one generated
+                  clock on their outputs
+``fab_clk_out``   A gate of the same cell and phase at the       1,882 ps  56 / 8 ps      func
+                  root, driven out on the port
+``scan_clk``      Port ``scan_clk``                              10 ns     100 / 8 ps     scan_shift
+================= ============================================== ========= ============== ===========
+
+A clock multiplexer at the root selects ``scan_clk`` for the whole tree while
+``scan_mode`` is 1, and the test enable of every gate then passes each edge. In
+``func`` mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis. In
+``scan_shift`` mode ``scan_mode`` is held at 1, ``scan_en`` is a timed input,
+and ``scan_clk`` clocks every scan register. Capture at 100 MHz is timed in the
+same mode.
+
+fab_clk is a divide by two made by gating, not by a register. A phase register
+at each fab gate toggles every core cycle and enables its gate on alternate
+cycles, so fab_clk rides the ``core_clk`` trunk and reaches its registers
+through the same kind of cell as the ``core_clk`` regional gates. fab_clk is
+high for half a core period. The ``fab_clk_out`` gate has a phase register of
+its own, and a copy in the core domain (``fab_phase``) marks the core cycle
+that ends with a fab_clk edge. All phase registers take one phase at the
+release of the core reset (section 5). Paths between ``core_clk`` and fab_clk
+are synchronous 2:1 paths and are timed in both directions.
+
+4.2 Trunk
+---------
+
+The ``core_clk`` trunk is an H-tree from the root at the southwest corner to
+the centre of the block, and from there to one tap at the middle of each of
+the four regions. fab_clk has no trunk of its own, and its gates sit at the
+two east taps beside the ``core_clk`` gates of the same regions. The trunk
+buffers are placed by script, and their nets are routed on M6 and M7 with a
+double-width rule. The tree builder works only below the taps. Only the root
+multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
+The root and trunk cells are SLVT, because the latency budget of section 8.2
+rests on SLVT figures.
+
+On the 101 um by 202 um core of section 6.1, the taps sit near (25, 50),
+(75, 50), (25, 151) and (75, 151) um from the southwest corner, the centre at
+(50, 101) um, and each tap is 75 um of trunk from the centre and about 225 um
+from the root. The trunk plan lists each regional gate, its tap, its cell and
+its planned arrival, and the measured arrivals are held to it within 15 ps.
+
+4.3 Regional Gates
+------------------
+
+The regional gates are listed in the table below. Each is an
+ICGx1_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
+``scan_mode``. Handshake and status registers, the PCS input and output
+registers and the core phase copy are clocked by ``clk_core``, the ungated
+root clock, at the leaves of each tap.
+
+=================== =================== ========== ====================================== ========================================
+Gate                Clock net           Place      Registers                              Enable
+=================== =================== ========== ====================================== ========================================
+RX pipeline         ``clk_rx_pipe``     RX-west    Receive pipeline after the input       A start in the input register, or a
+                                                   register                               frame in flight
+RX back end         ``clk_rx_back``     RX-east    Receive FIFO control, receive          Data in the receive FIFO, or a row
+                                                   gearbox core side                      write in the next cycle
+TX back end         ``clk_tx_back``     TX-east    Transmit gearbox core side, FIFO       Data in the transmit gearbox
+                                                   write
+TX pipeline         ``clk_tx_pipe``     TX-west    Transmit pipeline before the output    A port's FIFO not empty, or a frame
+                                                   register                               in flight
+Configuration       ``clk_cfg``         Centre     Configuration registers and parser     A request, an answer pending, and the
+                                                                                          cycle after a request
+Fabric TX           ``fab_clk_tx``      TX-east    Fabric transmit data registers         Phase, and the registered
+                                                                                          ``fab_tx_ready``
+Fabric TX free      ``fab_clk_tx_free`` TX-east    ``fab_tx_ready``, ``fab_tx_room``,     Phase
+                                                   valid bits, fab reset synchronizer
+Fabric RX           ``fab_clk_rx``      RX-east    Fabric receive output registers        Phase, and data to send or a valid to
+                                                                                          clear
+Fabric RX free      ``fab_clk_rx_free`` RX-east    Receive handshake and status           Phase
+Fabric out          ``fab_clk_out``     Root       Output port                            Phase
+=================== =================== ========== ====================================== ========================================
+
+No register that computes a gate's enable sits behind that gate. Each enable
+also covers the event that first writes into its region, such as a row write
+in the next cycle. The Fabric TX gate is enabled from the registered
+``fab_tx_ready`` and not from an accepted transfer, because ``fab_tx_valid``
+arrives 940 ps after the leaf clock and cannot reach a gate that checks it at
+the next core edge (section 8.3). Its registers hold a registered valid bit
+with their contents. The configuration gate is placed at the centre and fed
+from the trunk with the same planned arrival as the four taps.
+
+=========
+5 Resets
+=========
+
+5.1 Structure
+-------------
+
+``core_rst_n`` and ``fab_rst_n`` assert asynchronously and are released by a
+two-flop synchronizer in their own domain, as in "Deterministic Cortex-M
+Replay" (section DDR nibble pairing, async FIFO, and CDC) and "UART Command
+Harness for an FPGA Bring-Up" (section Architecture). There is one
+synchronizer per reset. The core synchronizer is clocked by ``clk_core``, and
+the fab synchronizer by ``fab_clk_tx_free``, which runs through both resets.
+Two plain registers without asynchronous clear follow each synchronizer, so
+that no synchronous reset, gate enable or handshake sees a signal that changes
+asynchronously. The core reset is then distributed to each region through two
+more plain registers, so all regions and phase registers leave reset in the
+same cycle. The synchronizers and the registers after them are leaves of the
+balanced tree, and the last stage of each region sits under that region's tap.
+A register clocked at the root would be about 290 ps early against the leaves.
+
+The registers use a synchronous reset, because ASAP7 scan registers have no
+asynchronous reset. The fab side is reset by either input. A core reset resets
+the whole block, and a fab reset alone resets only the fabric-side registers
+of both gearboxes while the core keeps running. Every regional gate is enabled
+while its domain is in reset, because a synchronous reset does not reach
+registers behind a closed gate. On the fab gates the reset forces only the
+activity term, and the phase still halves the clock.
+
+The phase registers toggle from power-up, also during reset. In the cycle
+after the core reset is released they are all forced to the gate-closed value,
+from one distribution stage of equal depth. A forced closed cycle can only
+lengthen a low period, so no fab_clk or ``fab_clk_out`` period is shortened,
+and afterwards all fab clocks share one phase. The fab side leaves reset at
+least two fab_clk cycles after the phase is set. ``pcs_link_up`` passes through
+a two-flop synchronizer into ``core_clk``.
+
+5.2 Reset Lengths
+-----------------
+
+The stages that a core reset passes through, from the falling input to the
+last register that takes it, are counted in the table below in ``core_clk``
+edges.
+
+================================================================ ============ ==========
+Stage                                                            Edges        After edge
+================================================================ ============ ==========
+Synchronizer clears asynchronously                               0            0
+Two plain registers                                              2            2
+Two distribution registers, region resets asserted               2            4
+Regional gates open and all core registers take the reset        1            5
+Fab reset register takes the core reset at the next fab edge     1 to 2       6
+Registers behind the fab gates take it at the following fab edge 2            8
+================================================================ ============ ==========
+
+The core reset therefore reaches every register within 8 core cycles. The
+minimum length of ``core_rst_n`` is set at 16 core cycles, twice that path, so
+that the reset has reached every register while the input is still low, at
+either fab_clk phase, with a margin of 8 cycles.
+
+A fab reset passes the synchronizer (0), its two plain registers (2 fab_clk
+edges) and the forced fab gates (1 fab_clk edge), so it is complete within 3
+fab_clk cycles, or 6 core cycles. Its minimum length is set at 8 fab_clk cycles
+(16 core cycles).
+
+On release, the core synchronizer takes 2 edges, or 3 when its first stage
+resolves late, and the four plain stages take 4 more. All core regions leave
+reset together after edge 6 or 7, which is why receive words are taken from
+the eighth edge. The phase is forced in that cycle, and the fab side leaves
+reset two fab_clk cycles, or 4 core cycles, later. ``fab_tx_ready`` is
+registered on fab_clk and rises at the fab edge after that, about 13 core
+cycles after the input rises, against the limit of 32. After a fab reset alone,
+release takes 4 to 5 fab_clk edges and ``fab_tx_ready`` rises about 12 core
+cycles after the input.
+
+============
+6 Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a rectangle twice as tall as wide, sized for 52% utilization
+counted as standard cells, taps and macros over the core. The area estimate is
+given in the table below. The standard-cell figure is an estimate, and the
+trial synthesis fixes it.
+
+===================================================== ============
+Item                                                  Area (um2)
+===================================================== ============
+Standard cells, about 50,000                          7,500
+Hold buffers at macro inputs, about 4,000             290
+Ten fakeregfile_128x64 macros, 8.36 um by 33.6 um     2,810
+Total                                                 10,600
+Core at 52% utilization                               20,385
+===================================================== ============
+
+Hold buffers stand on a line of their own. Each macro input needs about 50 ps
+of hold at every corner, about five buffers. Rows are written whole, so the
+write masks are tied high, which leaves 80 inputs per macro (two 7-bit
+addresses, two enables and 64 data bits) and 800 in all, or about 4,000
+buffers (BUFx2, 0.073 um2). With a width *W* and a height of 2\ *W*, 2\ *W*\
+:sup:`2` = 20,385 um2 gives a core of about 101 um by 202 um. Routing uses M1
+to M7, and the power pins are on M7.
+
+6.2 Regions
+-----------
+
+The floorplan follows the data flow, as listed in the table below. Each
+direction takes one half, with the PCS side to the west and the fabric side to
+the east.
+
+============== ====================== ========================================================
+Region         Place                  Content
+============== ====================== ========================================================
+TX-west        North half, west       Transmit pipeline, PCS transmit registers
+TX-east        North half, east       Transmit FIFO macros, transmit gearbox, fabric transmit
+                                      registers
+RX-west        South half, west       Receive pipeline, PCS receive registers
+RX-east        South half, east       Receive FIFO macros, receive gearbox, fabric receive
+                                      registers
+Centre         Middle of the block    Configuration
+Root           Southwest corner       Clock multiplexer, ``fab_clk_out`` gate and its phase
+                                      register, clock, reset and scan pins
+============== ====================== ========================================================
+
+6.3 Macros
+----------
+
+Each direction's five macros sit in the east quarter of its half. Three
+stacked macros and their halos (0.54 um) do not fit in a half (about 101 um),
+so they stand in three columns of two, two and one. They keep the default
+orientation, which puts their M4 pins on the west edge, facing the pipeline,
+and M5 to M7 cross over them to the gearbox. A strip beside each pin edge is
+kept for the hold buffers, which need about 29 um2 per macro, or 1.7 um at
+half density, and a channel between facing macros gets a soft placement
+blockage. The macros carry obstructions on M1 to M4.
+
+6.4 Pins
+--------
+
+The pins are grouped by interface and edge, in bus-bit order, as listed in the
+table below. The west and east pins are on M4 and M6, and the south pins on
+M5.
+
+======================= ================================ ========
+Edge                    Interface                        Pins
+======================= ================================ ========
+West, north half        PCS transmit                     295
+West, south half        PCS receive and link status      295
+East, north half        Fabric transmit                  598
+East, south half        Fabric receive                   593
+South, corner           Clocks, resets, ``fab_clk_out``  5
+South, beside clocks    Scan                             34
+Total                                                    1,820
+======================= ================================ ========
+
+The clock and reset pins lie within 20 um of the southwest corner, and the
+link status pins at the south end of the west edge.
+
+The densest edge is the east north half, with 598 pins in 100 um, which is one
+pin per 0.33 um on each of the two layers, or one per seven M4 tracks.
+
+==============
+7 Power Grid
+==============
+
+The grid runs M1 and M2 rails along the standard-cell rows, M5 and M6 straps,
+and M7 straps that carry the block's power pins. Each macro gets a grid on M5
+over its M4 rails. The static drop is judged with feed points where the chip's
+M8 straps would cross the M7 straps, on the pitch that the integration notes
+state.
+
+The limit is 3% per rail, 18.9 mV at 0.63 V, with 3 mW for each macro, 30 mW
+or 48 mA for the ten. The chip's grid above M7 carries a share of its own,
+because drops at the two levels add, and the block's 3% is counted from its
+M7 feed points. The planned split of the block's share is given in the table
+below. The standard-cell current comes from the activity of the workload run,
+so the drop is an estimate until the routed design is analysed.
+
+============================== ===========
+Part of the grid               Share (mV)
+============================== ===========
+M7 straps and vias to M6       4
+M6 and M5 straps               5
+Vias and M2 and M1 rails       9.9
+Total                          18.9
+============================== ===========
+
+=========
+8 Timing
+=========
+
+8.1 Path Budgets
+----------------
+
+The budgets of the main path classes are derived in the table below. A
+``core_clk`` path gets 941 ps less 28 ps of uncertainty, and a 5% late derate
+on cells and nets leaves the nominal figure in the last column. The port
+budgets are counted from the mean clock arrival at the port registers. A 2:1
+path gets one core period less the uncertainty of its capturing clock.
+
+================================== ========= ============ ========= ========== ============
+Path                               Period    Uncertainty  Outside   Inside     After 5%
+                                   (ps)      (ps)         (ps)      (ps)       derate (ps)
+================================== ========= ============ ========= ========== ============
+``core_clk`` register to register  941       28           0         913        870
+PCS input or output                941       28           380       533        508
+fab_clk register to register       1,882     56           0         1,826      1,739
+Fabric input or output             1,882     56           940       886        844
+``core_clk`` to fab_clk            941       56           0         885        843
+fab_clk to ``core_clk``            941       28           0         913        870
+Gate enable, leaf to tap           941       28           0         768        731
+================================== ========= ============ ========= ========== ============
+
+The paths known to be long are broken in the RTL, as listed in the table below.
+
+================================= ====================================================================
+Path                              Plan
+================================= ====================================================================
+Macro read to transmit crossbar   Macro output registered first. Its clock-to-output is 218 ps, or
+                                  about 240 ps with 10% for the typical-only model (estimate).
+Per-segment CRC                   One stage per 64-bit segment, XOR trees only
+CRC combine across the width      Per-port running CRC in a stage of its own, shift matrices
+                                  precomputed
+Crossbar select                   Select codes registered one stage ahead of the multiplexers
+Gate enables                      No more than a few levels from a register near the tap
+================================= ====================================================================
+
+8.2 Clock Latency and Skew
+--------------------------
+
+The latency budget at SS is given in the table below. The fab_clk leaves have
+the same budget as the ``core_clk`` leaves.
+
+====================================== ========== ==========
+Stage                                  core_clk   fab_clk
+                                       (ps)       (ps)
+====================================== ========== ==========
+Root multiplexer                       25         25
+Trunk to the tap                       150        150
+Regional gate                          35         35
+Tree below the gate                    110        110
+Total                                  320        320
+Limit                                  350        420
+Margin                                 30         100
+====================================== ========== ==========
+
+``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
+are of one cell at one tap, so the 2:1 skew is only the mismatch below the
+gates. The 5% derate on the 145 ps that is not shared costs about 15 ps,
+which leaves 65 ps of the 80 ps skew limit for the mismatch between the trees
+below the gates.
+
+8.3 Gate Enables
+----------------
+
+A gate's clock pin sees the clock at the tap, at 175 ps, while the registers
+that launch its enable are leaves at 320 ps. The enable is checked at the next
+core edge, 941 + 175 = 1,116 ps, so with 28 ps of uncertainty the path has 768
+ps, 145 ps less than a register-to-register path. Each enable is therefore a
+short path from a nearby register. An enable taken from a fabric input would
+arrive at 320 + 940 = 1,260 ps against a check at 1,088 ps and fail by 172 ps,
+which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
+
+===================
+9 Receive Latency
+===================
+
+The receive latency is defined in the interface specification, and its limit
+is 16 core cycles. The plan counts 14 in the worst fab_clk phase, stage by
+stage, as given in the table below. The RTL column is entered once the RTL
+is built.
+
+==================================================== ========== ======================
+Stage                                                Budget     RTL
+==================================================== ========== ======================
+Input register samples the word (reference edge)     0          *Pending*
+Column decode of /S/, /T/ and control characters     1          *Pending*
+Preamble strip and per-segment CRC                   1          *Pending*
+Per-port CRC combine and frame check                 1          *Pending*
+Alignment window and crossbar select                 1          *Pending*
+Packing crossbar into the row register               1          *Pending*
+FIFO write                                           1          *Pending*
+Write pointer seen by the read side                  1          *Pending*
+Macro read                                           1          *Pending*
+Macro output register                                1          *Pending*
+Gearbox core row register                            1          *Pending*
+Fabric output register at the next fab_clk edge      1 or 2     *Pending*
+Fabric samples the output at the next edge           2          *Pending*
+Total                                                13 or 14   *Pending*
+==================================================== ========== ======================
+
+=========
+10 Power
+=========
+
+Idle standard-cell power, with the ports up and no traffic, must be at most
+18% of full load. Full load is 200GbE at line rate in both directions, which
+fills 73.5% of core cycles. Both are measured at SS on the routed netlist with
+extracted parasitics, macros excluded. At most 35% of the cells may be SLVT.
+
+The registers that are clocked at idle are listed in the table below. All
+other registers sit behind a gate that is closed at idle.
+
+=========================================== ========================================================
+Registers                                   Reason
+=========================================== ========================================================
+Clock trunk, root and gates                 Always running
+PCS input and output registers              Ungated, they hold constant idle columns
+Fabric transmit data registers, about 590   Their gate follows ``fab_tx_ready``, which is 1 at idle
+Handshake, status and phase registers       Ungated or on the free-running fab gates
+Calendar slot counter, synchronizers        Ungated
+=========================================== ========================================================
+
+=================
+11 Verification
+=================
+
+11.1 Testbench
+--------------
+
+The testbench is self-checking against a SystemVerilog reference model, and
+it is written from the interface specification by an author other than the
+RTL's. It drives only the ports and aligns the fabric side to
+``fab_clk_out``. Its runs are listed in the table below with the requirement
+that each covers.
+
+============= ==================================================== ==================================
+Run           Traffic                                              Covers
+============= ==================================================== ==================================
+workload      One 200GbE port, both directions at one word every   Throughput, printed as
+              core cycle, mixed frame lengths                      ``FIGURE tx_bytes_per_cycle`` and
+                                                                   ``FIGURE rx_bytes_per_cycle``,
+                                                                   activity for power
+line_rate     The same at 200GbE line rate                         Full-load activity
+idle          Ports up, idle columns, no fabric traffic            Idle activity
+latency       Receive frames without contention at every port      ``FIGURE rx_latency_cycles``, the
+              rate                                                 largest, and the exact figure
+multiport     Four 50GbE ports with dense 1518-byte frames, every  Row queue, FIFO reads, packing
+              segment split from 1+7 to 7+1, four interleaved
+              9-segment frames, 100GbE with two 50GbE at line
+              rate with 64-byte frames
+errors        Bad FCS, runts, oversize, control characters, a      Frame checks, counters, cut frames
+              start without terminate, underrun, invalid tags,
+              link down mid-frame
+config        Every command and boundary check, outstanding        Configuration, register map,
+              limit, writes while ports run                        concurrent requests
+resets        Each reset alone in mid-traffic, a transfer in the   Reset lengths, outputs in reset,
+              first cycle after, minimum lengths alone and         cut frames, gate enables
+              together from a random state and at each fab_clk
+              phase, gates closed before the reset, idle,
+              traffic, backpressure and idle with a check that
+              each gate is open for the first write
+stall         One port with ``pcs_tx_ready`` held low while        Room per port, isolation
+              another port and configuration keep running
+============= ==================================================== ==================================
+
+A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
+of gap, between the first start and the last terminate. Each must reach 31.9.
+A regression outside sign-off runs the testbench at ``ALIGN_SEGMENTS`` 6 and 12
+and shows the same throughput and latency.
+
+11.2 Scripts and Reports
+------------------------
+
+The sign-off command checks the testbench, coverage and mutants, equivalence,
+clock-domain crossings, timing in both modes, the layout and the power grid.
+The project's own scripts cover the rest, as listed in the table below.
+
+=============================== ===========================================================
+Script or report                Checks
+=============================== ===========================================================
+Insertion and skew script       Insertion delay per clock, skew within each clock and
+                                across 2:1 pairs, over every register pair with a path
+Trunk plan script               Each regional gate's arrival against the trunk plan
+Placed timing report            Setup and hold after placement, gate enables without
+                                exceptions
+Floorplan check                 Utilization, outline, keep-outs, pin sides, macro
+                                orientation, routing layers, scan chains
+Idle power script               Idle against full-load standard-cell power
+SLVT share script               SLVT cells against all cells
+Scan shift simulation           A pattern through every chain to ``scan_out``
+Four-state reset simulation     No control output unknown after reset
+=============================== ===========================================================
