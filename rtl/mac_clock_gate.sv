@@ -1,0 +1,20 @@
+// ============================================================================
+// mac_clock_gate.sv
+// Integrated clock gate wrapper
+// ============================================================================
+
+module mac_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule

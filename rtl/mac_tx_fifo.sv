@@ -1,0 +1,236 @@
+// ============================================================================
+// mac_tx_fifo.sv
+// Transmit row FIFO with per-port regions
+// ============================================================================
+
+module mac_tx_fifo
+  import mac_pkg::*;
+(
+  input  logic          clk_core,
+  input  logic          clk_tx_pipe,
+  input  logic          core_reset_tx_east,
+
+  input  logic [3:0]    cfg_port_enable,
+  input  logic [27:0]   cfg_region_base,
+  input  logic [31:0]   cfg_region_size,
+
+  input  logic          gearbox_row_valid,
+  input  logic [1:0]    gearbox_row_port,
+  input  logic [26:0]   gearbox_row_marker,
+  input  logic [255:0]  gearbox_row_data,
+  input  logic [3:0]    gearbox_discard,
+  input  logic [3:0]    gearbox_port_idle,
+  output logic [31:0]   fifo_free_rows,
+
+  output logic [3:0]    marker_available,
+  output logic [3:0]    marker_backlog,
+  input  logic          marker_read_valid,
+  input  logic [1:0]    marker_read_port,
+  output logic          marker_row_valid,
+  output logic [1:0]    marker_row_port,
+  output logic [26:0]   marker_row,
+  input  logic          data_read_valid,
+  input  logic [1:0]    data_read_port,
+  output logic [255:0]  data_row,
+
+  output logic [3:0]    tx_port_empty,
+  output logic [3:0]    tx_count_discard
+);
+
+  // ==========================================================================
+  // Region pointers
+  // ==========================================================================
+
+  logic [6:0] write_pointer  [PORTS];
+  logic [6:0] marker_pointer [PORTS];
+  logic [6:0] data_pointer   [PORTS];
+  logic [7:0] used_rows      [PORTS];
+  logic [7:0] unread_markers [PORTS];
+  logic       cutting        [PORTS];
+  logic [6:0] region_base    [PORTS];
+  logic [7:0] region_size    [PORTS];
+  logic [6:0] region_last    [PORTS];
+
+  function automatic logic [6:0] next_row(input logic [6:0] pointer, input logic [6:0] base,
+                                          input logic [6:0] last);
+    return (pointer == last) ? base : pointer + 7'd1;
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      region_base[port] = cfg_region_base[7*port +: 7];
+      region_size[port] = cfg_region_size[8*port +: 8];
+      region_last[port] = 7'({1'b0, region_base[port]} + region_size[port] - 8'd1);
+      fifo_free_rows[8*port +: 8] = region_size[port] - used_rows[port];
+      marker_available[port]      = (unread_markers[port] != 8'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Row write
+  // ==========================================================================
+
+  // A row that finds its region full is dropped with the rest of its frame,
+  // so the gearbox never waits on one port
+  logic       row_full;
+  logic       row_starts_frame;
+  logic       row_ends_frame;
+  logic       row_drop;
+  logic       row_write;
+  logic [6:0] row_address;
+
+  always_comb begin
+    row_full         = (used_rows[gearbox_row_port] == region_size[gearbox_row_port]);
+    row_starts_frame = gearbox_row_marker[0];
+    row_ends_frame   = gearbox_row_marker[1] || gearbox_row_marker[7] ||
+                       gearbox_row_marker[13] || gearbox_row_marker[19];
+    row_drop         = !cfg_port_enable[gearbox_row_port] || row_full ||
+                       (cutting[gearbox_row_port] && !row_starts_frame);
+    row_write        = gearbox_row_valid && !row_drop;
+    row_address      = write_pointer[gearbox_row_port];
+  end
+
+  // ==========================================================================
+  // Read requests
+  // ==========================================================================
+
+  logic       marker_enable;
+  logic [6:0] marker_address;
+  logic [1:0] marker_port;
+  logic       marker_pending;
+  logic [1:0] marker_pending_port;
+  logic       data_enable;
+  logic [6:0] data_address;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_east) begin
+      marker_enable       <= 1'b0;
+      marker_address      <= '0;
+      marker_port         <= '0;
+      marker_pending      <= 1'b0;
+      marker_pending_port <= '0;
+      data_enable         <= 1'b0;
+      data_address        <= '0;
+    end else begin
+      marker_enable       <= marker_read_valid;
+      marker_address      <= marker_pointer[marker_read_port];
+      marker_port         <= marker_read_port;
+      marker_pending      <= marker_enable;
+      marker_pending_port <= marker_port;
+      data_enable         <= data_read_valid;
+      data_address        <= data_pointer[data_read_port];
+    end
+  end
+
+  // ==========================================================================
+  // Pointer update
+  // ==========================================================================
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic write_here;
+      logic marker_here;
+      logic data_here;
+      write_here  = row_write && (gearbox_row_port == 2'(port));
+      marker_here = marker_read_valid && (marker_read_port == 2'(port));
+      data_here   = data_read_valid && (data_read_port == 2'(port));
+
+      if (core_reset_tx_east || !cfg_port_enable[port]) begin
+        write_pointer[port]  <= region_base[port];
+        marker_pointer[port] <= region_base[port];
+        data_pointer[port]   <= region_base[port];
+        used_rows[port]      <= '0;
+        unread_markers[port] <= '0;
+        cutting[port]        <= 1'b0;
+      end else begin
+        if (write_here) begin
+          write_pointer[port] <= next_row(write_pointer[port], region_base[port], region_last[port]);
+        end
+        if (marker_here) begin
+          marker_pointer[port] <= next_row(marker_pointer[port], region_base[port], region_last[port]);
+        end
+        if (data_here) begin
+          data_pointer[port] <= next_row(data_pointer[port], region_base[port], region_last[port]);
+        end
+        used_rows[port]      <= used_rows[port] + {7'd0, write_here} - {7'd0, data_here};
+        unread_markers[port] <= unread_markers[port] + {7'd0, write_here} - {7'd0, marker_here};
+        if (gearbox_row_valid && gearbox_row_port == 2'(port)) begin
+          cutting[port] <= row_drop && !row_ends_frame;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic [63:0] data_read_word [4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] marker_read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_data
+    mac_sram_2p u_data (
+      .clk           (clk_core),
+      .write_enable  (row_write),
+      .write_address (row_address),
+      .write_data    (gearbox_row_data[64*lane +: 64]),
+      .read_enable   (data_enable),
+      .read_address  (data_address),
+      .read_data     (data_read_word[lane])
+    );
+  end : g_data
+
+  mac_sram_2p u_marker (
+    .clk           (clk_core),
+    .write_enable  (row_write),
+    .write_address (row_address),
+    .write_data    ({37'd0, gearbox_row_marker}),
+    .read_enable   (marker_enable),
+    .read_address  (marker_address),
+    .read_data     (marker_read_word)
+  );
+
+  // Macro outputs are registered before any logic
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_east) begin
+      marker_row_valid <= 1'b0;
+      marker_row_port  <= '0;
+    end else begin
+      marker_row_valid <= marker_pending;
+      marker_row_port  <= marker_pending_port;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    marker_row <= marker_read_word[26:0];
+  end
+
+  always_ff @(posedge clk_tx_pipe) begin
+    data_row <= {data_read_word[3], data_read_word[2], data_read_word[1], data_read_word[0]};
+  end
+
+  // ==========================================================================
+  // Status and counters
+  // ==========================================================================
+
+  localparam int BACKLOG_ROWS = 6;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_east) begin
+      tx_port_empty    <= '1;
+      tx_count_discard <= '0;
+      marker_backlog   <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        marker_backlog[port]   <= (unread_markers[port] >= 8'(BACKLOG_ROWS));
+        tx_port_empty[port]    <= (used_rows[port] == 8'd0) && gearbox_port_idle[port];
+        tx_count_discard[port] <= gearbox_discard[port] ||
+                                  (gearbox_row_valid && gearbox_row_port == 2'(port) &&
+                                   cfg_port_enable[port] && row_drop && !cutting[port]);
+      end
+    end
+  end
+
+endmodule

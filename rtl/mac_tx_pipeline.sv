@@ -1,0 +1,1152 @@
+// ============================================================================
+// mac_tx_pipeline.sv
+// Transmit calendar, alignment, frame check and PCS output
+// ============================================================================
+
+module mac_tx_pipeline
+  import mac_pkg::*;
+#(
+  parameter int ALIGN_SEGMENTS = 8
+) (
+  input  logic          clk_core,
+  input  logic          clk_tx_pipe,
+  input  logic          core_reset_tx_west,
+
+  input  logic [3:0]    cfg_port_enable,
+  input  logic [47:0]   cfg_calendar,
+
+  input  logic [3:0]    marker_available,
+  input  logic [3:0]    marker_backlog,
+  output logic          marker_read_valid,
+  output logic [1:0]    marker_read_port,
+  input  logic          marker_row_valid,
+  input  logic [1:0]    marker_row_port,
+  input  logic [26:0]   marker_row,
+  output logic          data_read_valid,
+  output logic [1:0]    data_read_port,
+  input  logic [255:0]  data_row,
+
+  input  logic [3:0]    pcs_tx_ready,
+  output logic [255:0]  pcs_tx_data,
+  output logic [31:0]   pcs_tx_ctrl,
+  output logic [1:0]    pcs_tx_port,
+  output logic          pcs_tx_valid,
+
+  output logic [3:0]    tx_count_frame,
+  output logic [3:0]    tx_count_error,
+  output logic          en_tx_pipe
+);
+
+  // ==========================================================================
+  // Sizes and encodings
+  // ==========================================================================
+
+  localparam int WINDOW       = ALIGN_SEGMENTS;
+  localparam int MARKER_ROWS  = 8;
+  localparam int MARKER_DEPTH = 4 * MARKER_ROWS;
+  localparam int START_SEGMENTS = 24;
+  localparam int WINDOW_SOURCES = 9;
+  localparam int COLUMN_SOURCES = 4 * PORTS + 4;
+
+  localparam logic [2:0] COL_IDLE      = 3'd0;
+  localparam logic [2:0] COL_START     = 3'd1;
+  localparam logic [2:0] COL_DATA      = 3'd2;
+  localparam logic [2:0] COL_END       = 3'd3;
+  localparam logic [2:0] COL_TERMINATE = 3'd4;
+  localparam logic [2:0] COL_ERROR     = 3'd5;
+
+  // Marker queue entry fields
+  localparam int MARK_START = 0;
+  localparam int MARK_END   = 1;
+  localparam int MARK_EMPTY = 2;
+  localparam int MARK_ERROR = 5;
+  localparam int MARK_LAST  = 6;
+
+  localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
+
+  typedef struct packed {
+    logic [3:0][2:0] col_type;
+    logic [3:0][1:0] col_source;
+    logic [2:0]      consumed;
+    logic [1:0]      end_column;
+    logic [3:0]      end_bytes;
+    logic            end_error;
+    logic            end_valid;
+    logic            end_continue;
+    logic [1:0]      end_start;
+    logic [3:0]      end_mask;
+    logic            open_valid;
+    logic            open_continue;
+    logic [1:0]      open_start;
+    logic [3:0]      open_mask;
+    logic            frame_good;
+    logic            frame_bad;
+    logic            next_open;
+    logic            next_start_pending;
+    logic [1:0]      next_tail;
+    logic            next_tail_first;
+    logic [2:0]      next_deficit;
+  } plan_t;
+
+  typedef struct packed {
+    logic            valid;
+    logic            active;
+    logic [1:0]      port;
+    logic [3:0][2:0] col_type;
+    logic [3:0][1:0] col_source;
+    logic [1:0]      end_column;
+    logic [3:0]      end_bytes;
+    logic            end_error;
+    logic            end_valid;
+    logic            end_continue;
+    logic [1:0]      end_start;
+    logic [3:0]      end_mask;
+    logic            open_valid;
+    logic            open_continue;
+    logic [1:0]      open_start;
+    logic [3:0]      open_mask;
+  } word_t;
+
+  typedef struct packed {
+    logic [2:0] consumed;
+    logic [3:0] word_count;
+    logic       read_valid;
+    logic [1:0] read_port;
+    logic [2:0] read_size;
+    logic [3:0] read_count;
+  } window_t;
+
+  // ==========================================================================
+  // CRC helpers
+  // ==========================================================================
+
+  // Zero bytes through the register, a fixed XOR matrix
+  function automatic logic [31:0] crc_advance(input logic [31:0] state, input int byte_count);
+    logic [31:0] value;
+    value = state;
+    for (int index = 0; index < byte_count; index++) begin
+      value = crc32_byte(value, 8'd0);
+    end
+    return value;
+  endfunction
+
+  // Undo zero bytes: the inverse of crc_advance
+  function automatic logic [31:0] crc_retreat(input logic [31:0] state, input int byte_count);
+    logic [31:0] value;
+    logic        feedback;
+    value = state;
+    for (int index = 0; index < 8 * byte_count; index++) begin
+      feedback = value[31];
+      value    = value ^ (feedback ? CRC_POLY_REFLECTED : 32'd0);
+      value    = {value[30:0], feedback};
+    end
+    return value;
+  endfunction
+
+  // The maps below are linear, so each is built once as a constant matrix
+  // and applied as one balanced XOR tree per bit. Unrolling the register
+  // steps instead leaves serial XOR chains in the netlist.
+  typedef logic [31:0][63:0] term_matrix_t;
+  typedef logic [31:0][31:0] state_matrix_t;
+
+  function automatic term_matrix_t term_matrix(input int column);
+    term_matrix_t matrix;
+    logic [31:0]  image;
+    for (int source = 0; source < 64; source++) begin
+      image = crc_advance(crc32_bytes(32'd0, 64'd1 << source, 8), 8 * (3 - column));
+      for (int row = 0; row < 32; row++) begin
+        matrix[row][source] = image[row];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic state_matrix_t state_matrix(input int byte_count);
+    state_matrix_t matrix;
+    logic [31:0]   image;
+    for (int source = 0; source < 32; source++) begin
+      if (byte_count >= 0) begin
+        image = crc_advance(32'd1 << source, byte_count);
+      end else begin
+        image = crc_retreat(32'd1 << source, -byte_count);
+      end
+      for (int row = 0; row < 32; row++) begin
+        matrix[row][source] = image[row];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic logic [31:0] apply_term(input term_matrix_t matrix, input logic [63:0] value);
+    logic [31:0] result;
+    for (int row = 0; row < 32; row++) begin
+      result[row] = ^(value & matrix[row]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] apply_state(input state_matrix_t matrix, input logic [31:0] value);
+    logic [31:0] result;
+    for (int row = 0; row < 32; row++) begin
+      result[row] = ^(value & matrix[row]);
+    end
+    return result;
+  endfunction
+
+  localparam term_matrix_t  TERM_COLUMN_0 = term_matrix(0);
+  localparam term_matrix_t  TERM_COLUMN_1 = term_matrix(1);
+  localparam term_matrix_t  TERM_COLUMN_2 = term_matrix(2);
+  localparam term_matrix_t  TERM_COLUMN_3 = term_matrix(3);
+  localparam state_matrix_t ADVANCE_WORD  = state_matrix(32);
+  localparam state_matrix_t RETREAT_8     = state_matrix(-8);
+  localparam state_matrix_t RETREAT_16    = state_matrix(-16);
+  localparam state_matrix_t RETREAT_24    = state_matrix(-24);
+  localparam state_matrix_t RETREAT_1     = state_matrix(-1);
+  localparam state_matrix_t RETREAT_2     = state_matrix(-2);
+  localparam state_matrix_t RETREAT_3     = state_matrix(-3);
+  localparam state_matrix_t RETREAT_4     = state_matrix(-4);
+  localparam state_matrix_t RETREAT_5     = state_matrix(-5);
+  localparam state_matrix_t RETREAT_6     = state_matrix(-6);
+  localparam state_matrix_t RETREAT_7     = state_matrix(-7);
+
+  // ==========================================================================
+  // Word plan
+  // ==========================================================================
+
+  // One start and one end per word at most. Several frames per word are only
+  // lost for frames of one or two segments, which then start a word later.
+  function automatic plan_t plan_word(
+    input logic            frame_open,
+    input logic            start_pending,
+    input logic [1:0]      tail,
+    input logic            tail_first,
+    input logic [2:0]      deficit,
+    input logic [3:0]      seg_start,
+    input logic [3:0]      seg_end,
+    input logic [3:0][2:0] seg_empty,
+    input logic [3:0]      seg_error,
+    input logic [3:0]      seg_available,
+    input logic            start_ready,
+    input logic            start_ready_next
+  );
+    plan_t      plan;
+    int         stop;
+    int         end_column;
+    int         end_bytes;
+    int         first_free;
+    int         tail_count;
+    int         next_index;
+    int         start_column;
+    int         data_count;
+    logic [3:0] total;
+    logic       stop_here;
+
+    plan = '0;
+    plan.next_open          = frame_open;
+    plan.next_deficit       = deficit;
+    plan.next_start_pending = 1'b0;
+
+    if (frame_open) begin
+
+      // Frame continues from the previous word
+      stop = 4;
+      for (int index = 3; index >= 0; index--) begin
+        stop_here = !seg_available[index] || seg_end[index] ||
+                    (seg_start[index] && !(index == 0 && start_pending));
+        if (stop_here) begin
+          stop = index;
+        end
+      end
+
+      for (int column = 0; column < 4; column++) begin
+        if (column < stop) begin
+          plan.col_type[column]   = COL_DATA;
+          plan.col_source[column] = 2'(column);
+        end
+      end
+
+      if (stop == 4) begin
+        plan.consumed      = 3'd4;
+        plan.open_valid    = 1'b1;
+        plan.open_continue = 1'b1;
+        plan.open_mask     = 4'hF;
+      end else if (seg_available[stop] && seg_end[stop] &&
+                   !(seg_start[stop] && !(stop == 0 && start_pending))) begin
+
+        // Regular end of frame
+        end_column = stop;
+        end_bytes  = 8 - int'(seg_empty[stop]);
+        plan.col_type[end_column]   = COL_END;
+        plan.col_source[end_column] = 2'(end_column);
+        plan.end_column   = 2'(end_column);
+        plan.end_bytes    = 4'(end_bytes);
+        plan.end_error    = seg_error[stop];
+        plan.end_valid    = 1'b1;
+        plan.end_continue = 1'b1;
+        for (int column = 0; column < 4; column++) begin
+          plan.end_mask[column] = (column <= end_column);
+        end
+        plan.frame_good = !seg_error[stop];
+        plan.frame_bad  = seg_error[stop];
+        plan.consumed   = 3'(end_column + 1);
+
+        total      = {1'b0, deficit} + 4'(end_bytes);
+        tail_count = total[3] ? 2 : 1;
+        plan.next_deficit = total[2:0];
+        for (int column = 0; column < 4; column++) begin
+          if (column > end_column && column <= end_column + tail_count) begin
+            plan.col_type[column] = (column == end_column + 1 && end_bytes >= 4) ?
+                                    COL_TERMINATE : COL_IDLE;
+          end
+        end
+        plan.next_open       = 1'b0;
+        plan.next_tail       = 2'((end_column + tail_count > 3) ? end_column + tail_count - 3 : 0);
+        plan.next_tail_first = (end_bytes >= 4) && (end_column == 3);
+
+        // Next frame in the same word
+        first_free = end_column + tail_count + 1;
+        next_index = (end_column < 3) ? end_column + 1 : 3;
+        if (first_free <= 3) begin
+          start_column = first_free;
+          data_count   = 3 - start_column;
+          if (start_ready_next && seg_available[next_index] && seg_start[next_index] &&
+              (data_count == 0 || !seg_end[next_index])) begin
+            plan.col_type[start_column] = COL_START;
+            if (data_count == 1) begin
+              plan.col_type[3]   = COL_DATA;
+              plan.col_source[3] = 2'(next_index);
+            end
+            plan.consumed           = 3'(next_index + data_count);
+            plan.next_open          = 1'b1;
+            plan.next_start_pending = (data_count == 0);
+            plan.open_valid         = 1'b1;
+            plan.open_start         = 2'(start_column);
+            for (int column = 0; column < 4; column++) begin
+              plan.open_mask[column] = (column > start_column);
+            end
+          end else begin
+            plan.next_deficit = 3'd0;
+          end
+        end
+
+      end else begin
+
+        // Underrun, or a new start cuts the frame
+        plan.col_type[stop] = COL_ERROR;
+        plan.frame_bad      = 1'b1;
+        plan.consumed       = 3'(stop);
+        plan.next_open      = 1'b0;
+        tail_count          = (deficit >= 3'd3) ? 1 : 0;
+        plan.next_deficit   = (deficit >= 3'd3) ? deficit - 3'd3 : deficit + 3'd5;
+        plan.next_tail      = 2'((stop + tail_count > 3) ? stop + tail_count - 3 : 0);
+        if (stop + tail_count + 1 <= 3) begin
+          plan.next_deficit = 3'd0;
+        end
+      end
+
+    end else begin
+
+      // Gap: owed tail columns first
+      for (int column = 0; column < 4; column++) begin
+        if (column < int'(tail)) begin
+          plan.col_type[column] = (column == 0 && tail_first) ? COL_TERMINATE : COL_IDLE;
+        end
+      end
+      start_column = int'(tail);
+      data_count   = 3 - start_column;
+
+      if (seg_available[0] && !seg_start[0]) begin
+
+        // Segments outside a frame are dropped
+        stop = 4;
+        for (int index = 3; index >= 0; index--) begin
+          if (!seg_available[index] || seg_start[index]) begin
+            stop = index;
+          end
+        end
+        plan.consumed     = 3'(stop);
+        plan.next_deficit = 3'd0;
+
+      end else if (seg_available[0] && start_ready) begin
+
+        stop = data_count;
+        for (int index = 2; index >= 0; index--) begin
+          if (index < data_count) begin
+            stop_here = !seg_available[index] || seg_end[index] ||
+                        (index > 0 && seg_start[index]);
+            if (stop_here) begin
+              stop = index;
+            end
+          end
+        end
+
+        if (stop == data_count) begin
+
+          // Frame starts and continues into the next word
+          plan.col_type[start_column] = COL_START;
+          for (int column = 0; column < 4; column++) begin
+            if (column > start_column) begin
+              plan.col_type[column]   = COL_DATA;
+              plan.col_source[column] = 2'(column - start_column - 1);
+            end
+          end
+          plan.consumed      = 3'(data_count);
+          plan.next_open     = 1'b1;
+          plan.open_valid    = 1'b1;
+          plan.open_start    = 2'(start_column);
+          for (int column = 0; column < 4; column++) begin
+            plan.open_mask[column] = (column > start_column);
+          end
+
+        end else if (seg_available[stop] && seg_end[stop] && !(stop > 0 && seg_start[stop])) begin
+
+          // Frame starts and ends in this word
+          end_column = start_column + 1 + stop;
+          end_bytes  = 8 - int'(seg_empty[stop]);
+          plan.col_type[start_column] = COL_START;
+          for (int column = 0; column < 4; column++) begin
+            if (column > start_column && column < end_column) begin
+              plan.col_type[column]   = COL_DATA;
+              plan.col_source[column] = 2'(column - start_column - 1);
+            end
+          end
+          plan.col_type[end_column]   = COL_END;
+          plan.col_source[end_column] = 2'(stop);
+          plan.end_column = 2'(end_column);
+          plan.end_bytes  = 4'(end_bytes);
+          plan.end_error  = seg_error[stop];
+          plan.end_valid  = 1'b1;
+          plan.end_start  = 2'(start_column);
+          for (int column = 0; column < 4; column++) begin
+            plan.end_mask[column] = (column > start_column) && (column <= end_column);
+          end
+          plan.frame_good = !seg_error[stop];
+          plan.frame_bad  = seg_error[stop];
+          plan.consumed   = 3'(stop + 1);
+
+          total      = {1'b0, deficit} + 4'(end_bytes);
+          tail_count = total[3] ? 2 : 1;
+          plan.next_deficit = total[2:0];
+          for (int column = 0; column < 4; column++) begin
+            if (column > end_column && column <= end_column + tail_count) begin
+              plan.col_type[column] = (column == end_column + 1 && end_bytes >= 4) ?
+                                      COL_TERMINATE : COL_IDLE;
+            end
+          end
+          plan.next_tail       = 2'((end_column + tail_count > 3) ? end_column + tail_count - 3 : 0);
+          plan.next_tail_first = (end_bytes >= 4) && (end_column == 3);
+          if (end_column + tail_count + 1 <= 3) begin
+            plan.next_deficit = 3'd0;
+          end
+
+        end else if (!seg_available[stop]) begin
+
+          // Start waits until its first word is complete
+          plan.next_deficit = 3'd0;
+
+        end else begin
+
+          // A frame of one or two segments cut by a new start is dropped
+          plan.consumed     = 3'(stop);
+          plan.next_deficit = 3'd0;
+          plan.frame_bad    = 1'b1;
+        end
+
+      end else begin
+        plan.next_deficit = 3'd0;
+      end
+    end
+
+    return plan;
+  endfunction
+
+  // ==========================================================================
+  // Input register and calendar
+  // ==========================================================================
+
+  logic [3:0] ready_sampled;
+  logic [3:0] slot;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      ready_sampled <= '0;
+      slot          <= '0;
+    end else begin
+      ready_sampled <= pcs_tx_ready;
+      slot          <= slot + 4'd1;
+    end
+  end
+
+  logic [2:0] slot_entry;
+  logic [1:0] word_port;
+  logic       word_allowed;
+
+  assign slot_entry   = cfg_calendar[3*slot +: 3];
+  assign word_port    = slot_entry[1:0];
+  assign word_allowed = slot_entry[2] && cfg_port_enable[word_port] && ready_sampled[word_port];
+
+  // ==========================================================================
+  // Per-port marker queues and frame state
+  // ==========================================================================
+
+  logic [6:0]  marker_entry  [PORTS][MARKER_DEPTH];
+  logic [5:0]  marker_count  [PORTS];
+  logic [2:0]  unread_size   [PORTS][MARKER_ROWS];
+  logic [3:0]  unread_rows   [PORTS];
+  logic [3:0]  window_count  [PORTS];
+  logic [3:0]  row_credit    [PORTS];
+  logic [5:0]  ends_queued   [PORTS];
+  logic        frame_open    [PORTS];
+  logic        start_pending [PORTS];
+  logic [1:0]  tail_columns  [PORTS];
+  logic        tail_first    [PORTS];
+  logic [2:0]  deficit       [PORTS];
+  plan_t       plan          [PORTS];
+
+  logic [PORTS-1:0] marker_request;
+  logic [PORTS-1:0] prefetch_request;
+  logic [1:0]       marker_turn;
+  logic [1:0]       prefetch_turn;
+  logic [1:0]       marker_winner;
+  logic [1:0]       prefetch_winner;
+  logic             demand_read;
+
+  // Round-robin choice starting at the turn
+  function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] turn);
+    logic [1:0] winner;
+    winner = turn;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (request[2'(int'(turn) + offset)]) begin
+        winner = 2'(int'(turn) + offset);
+      end
+    end
+    return winner;
+  endfunction
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+
+    logic [3:0]      segment_start;
+    logic [3:0]      segment_end;
+    logic [3:0][2:0] segment_empty;
+    logic [3:0]      segment_error;
+    logic [3:0]      segment_available;
+    logic [4:0]      usable;
+    logic            commit;
+    logic [2:0]      taken;
+    logic            read_here;
+    logic            arrive_here;
+    logic [2:0]      arrive_size;
+    logic [2:0]      rows_done;
+    logic [2:0]      ends_done;
+    logic [2:0]      ends_arriving;
+    logic            start_ready;
+    logic            start_ready_next;
+    logic            grant_here;
+
+    // Queue head and usable segments
+    always_comb begin
+      for (int index = 0; index < 4; index++) begin
+        segment_start[index] = marker_entry[port][index][MARK_START];
+        segment_end[index]   = marker_entry[port][index][MARK_END];
+        segment_empty[index] = marker_entry[port][index][MARK_EMPTY +: 3];
+        segment_error[index] = marker_entry[port][index][MARK_ERROR];
+      end
+      usable = {1'b0, window_count[port]} +
+               ((unread_rows[port] != 4'd0) ? {2'b00, unread_size[port][0]} : 5'd0);
+      for (int index = 0; index < 4; index++) begin
+        segment_available[index] = (usable > 5'(index));
+      end
+    end
+
+    // A frame starts once its end is queued or enough of it is buffered, so
+    // that rows of other ports written in between cannot make it run dry
+    assign start_ready      = (ends_queued[port] != 6'd0) || marker_backlog[port] ||
+                              (marker_count[port] >= 6'(START_SEGMENTS));
+    assign start_ready_next = (ends_queued[port] >= 6'd2) || marker_backlog[port];
+
+    assign plan[port] = plan_word(frame_open[port], start_pending[port], tail_columns[port],
+                                  tail_first[port], deficit[port], segment_start, segment_end,
+                                  segment_empty, segment_error, segment_available,
+                                  start_ready, start_ready_next);
+
+    assign commit      = word_allowed && (word_port == 2'(port));
+    assign taken       = commit ? plan[port].consumed : 3'd0;
+    assign read_here   = data_read_valid && (data_read_port == 2'(port));
+    assign arrive_here = marker_row_valid && (marker_row_port == 2'(port)) && cfg_port_enable[port];
+    assign arrive_size = marker_row[26:24];
+    assign grant_here  = marker_read_valid && (marker_read_port == 2'(port));
+
+    // Requests toward the FIFO
+    assign marker_request[port]   = cfg_port_enable[port] && (row_credit[port] < 4'(MARKER_ROWS)) &&
+                                    marker_available[port];
+    assign prefetch_request[port] = cfg_port_enable[port] && (unread_rows[port] != 4'd0) &&
+                                    ({1'b0, window_count[port]} + {2'b00, unread_size[port][0]} <=
+                                     5'(WINDOW));
+
+    always_comb begin
+      rows_done     = '0;
+      ends_done     = '0;
+      ends_arriving = '0;
+      for (int index = 0; index < 4; index++) begin
+        if (3'(index) < taken) begin
+          rows_done = rows_done + {2'b00, marker_entry[port][index][MARK_LAST]};
+          ends_done = ends_done + {2'b00, marker_entry[port][index][MARK_END]};
+        end
+        if (arrive_here && 3'(index) < arrive_size) begin
+          ends_arriving = ends_arriving + {2'b00, marker_row[6*index + 1]};
+        end
+      end
+    end
+
+    // Marker queue
+    always_ff @(posedge clk_core) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
+        marker_count[port] <= '0;
+        for (int index = 0; index < MARKER_DEPTH; index++) begin
+          marker_entry[port][index] <= '0;
+        end
+      end else begin
+        for (int index = 0; index < MARKER_DEPTH; index++) begin
+          for (int shift = 0; shift <= 4; shift++) begin
+            if (taken == 3'(shift) && index + shift < MARKER_DEPTH &&
+                6'(index + shift) < marker_count[port]) begin
+              marker_entry[port][index] <= marker_entry[port][index + shift];
+            end
+          end
+          for (int slot_index = 0; slot_index < 4; slot_index++) begin
+            if (arrive_here && slot_index < int'(arrive_size) &&
+                6'(index) + {3'b000, taken} == marker_count[port] + 6'(slot_index)) begin
+              marker_entry[port][index] <= {(slot_index == int'(arrive_size) - 1),
+                                            marker_row[6*slot_index +: 6]};
+            end
+          end
+        end
+        marker_count[port] <= marker_count[port] - {3'b000, taken} +
+                              (arrive_here ? {3'b000, arrive_size} : 6'd0);
+      end
+    end
+
+    // Rows whose data is still unread
+    always_ff @(posedge clk_core) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
+        unread_rows[port] <= '0;
+        for (int index = 0; index < MARKER_ROWS; index++) begin
+          unread_size[port][index] <= '0;
+        end
+      end else begin
+        for (int index = 0; index < MARKER_ROWS; index++) begin
+          if (read_here && index + 1 < MARKER_ROWS) begin
+            unread_size[port][index] <= unread_size[port][index + 1];
+          end
+          if (arrive_here && 4'(index) == unread_rows[port] - {3'b000, read_here}) begin
+            unread_size[port][index] <= arrive_size;
+          end
+        end
+        unread_rows[port] <= unread_rows[port] - {3'b000, read_here} + {3'b000, arrive_here};
+      end
+    end
+
+    // Window occupancy, marker credit and frame state
+    always_ff @(posedge clk_core) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
+        window_count[port]  <= '0;
+        row_credit[port]    <= '0;
+        ends_queued[port]   <= '0;
+        frame_open[port]    <= 1'b0;
+        start_pending[port] <= 1'b0;
+        tail_columns[port]  <= '0;
+        tail_first[port]    <= 1'b0;
+        deficit[port]       <= '0;
+      end else begin
+        window_count[port] <= window_count[port] - {1'b0, taken} +
+                              (read_here ? {1'b0, unread_size[port][0]} : 4'd0);
+        row_credit[port]   <= row_credit[port] + {3'b000, grant_here} - {1'b0, rows_done};
+        ends_queued[port]  <= ends_queued[port] + {3'b000, ends_arriving} - {3'b000, ends_done};
+        if (commit) begin
+          frame_open[port]    <= plan[port].next_open;
+          start_pending[port] <= plan[port].next_start_pending;
+          tail_columns[port]  <= plan[port].next_tail;
+          tail_first[port]    <= plan[port].next_tail_first;
+          deficit[port]       <= plan[port].next_deficit;
+        end
+      end
+    end
+
+  end : g_port
+
+  // ==========================================================================
+  // FIFO reads
+  // ==========================================================================
+
+  // Marker rows run ahead of the data, so every plan knows its segments
+  assign marker_winner     = round_robin(marker_request, marker_turn);
+  assign marker_read_valid = |marker_request;
+  assign marker_read_port  = marker_winner;
+
+  // Data rows are read when a plan needs them, else prefetched into a window
+  assign prefetch_winner = round_robin(prefetch_request, prefetch_turn);
+  assign demand_read     = word_allowed && ({1'b0, plan[word_port].consumed} > window_count[word_port]);
+  assign data_read_valid = demand_read || (|prefetch_request);
+  assign data_read_port  = demand_read ? word_port : prefetch_winner;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      marker_turn   <= '0;
+      prefetch_turn <= '0;
+    end else begin
+      if (marker_read_valid) begin
+        marker_turn <= marker_winner + 2'd1;
+      end
+      if (!demand_read && (|prefetch_request)) begin
+        prefetch_turn <= prefetch_winner + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Word control pipeline
+  // ==========================================================================
+
+  word_t   word_new;
+  window_t window_new;
+
+  always_comb begin
+    word_new               = '0;
+    word_new.valid         = word_allowed;
+    word_new.port          = word_port;
+    if (word_allowed) begin
+      word_new.col_type      = plan[word_port].col_type;
+      word_new.col_source    = plan[word_port].col_source;
+      word_new.end_column    = plan[word_port].end_column;
+      word_new.end_bytes     = plan[word_port].end_bytes;
+      word_new.end_error     = plan[word_port].end_error;
+      word_new.end_valid     = plan[word_port].end_valid;
+      word_new.end_continue  = plan[word_port].end_continue;
+      word_new.end_start     = plan[word_port].end_start;
+      word_new.end_mask      = plan[word_port].end_mask;
+      word_new.open_valid    = plan[word_port].open_valid;
+      word_new.open_continue = plan[word_port].open_continue;
+      word_new.open_start    = plan[word_port].open_start;
+      word_new.open_mask     = plan[word_port].open_mask;
+    end
+    word_new.active = data_read_valid ||
+                      (word_allowed && ((plan[word_port].col_type != {4{COL_IDLE}}) ||
+                                        (plan[word_port].consumed != 3'd0)));
+
+    window_new            = '0;
+    window_new.consumed   = word_allowed ? plan[word_port].consumed : 3'd0;
+    window_new.word_count = window_count[word_port];
+    window_new.read_valid = data_read_valid;
+    window_new.read_port  = data_read_port;
+    window_new.read_size  = unread_size[data_read_port][0];
+    window_new.read_count = window_count[data_read_port];
+  end
+
+  word_t   word_a;
+  word_t   word_m;
+  word_t   word_x;
+  word_t   word_c2;
+  word_t   word_c3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t   word_f;
+  /* verilator lint_on UNUSEDSIGNAL */
+  window_t window_a;
+  window_t window_m;
+  logic    read_x;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      word_a         <= '0;
+      word_m         <= '0;
+      word_x         <= '0;
+      word_c2        <= '0;
+      word_c3        <= '0;
+      word_f         <= '0;
+      window_a       <= '0;
+      window_m       <= '0;
+      read_x         <= 1'b0;
+      tx_count_frame <= '0;
+      tx_count_error <= '0;
+    end else begin
+      word_a         <= word_new;
+      word_m         <= word_a;
+      word_x         <= word_m;
+      word_c2        <= word_x;
+      word_c3        <= word_c2;
+      word_f         <= word_c3;
+      window_a       <= window_new;
+      window_m       <= window_a;
+      read_x         <= window_m.read_valid;
+      tx_count_frame <= (word_allowed && plan[word_port].frame_good) ? 4'(1 << word_port) : 4'd0;
+      tx_count_error <= (word_allowed && plan[word_port].frame_bad) ? 4'(1 << word_port) : 4'd0;
+    end
+  end
+
+  // Every gated register is written only while its stage is active
+  assign en_tx_pipe = word_m.active || word_x.active || read_x || word_c2.active ||
+                      word_c3.active || word_f.active;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_tx_west) begin
+      assert_gate_tx_pipe : assert (!(window_m.read_valid || word_m.active || word_x.active ||
+                                      word_c2.active || word_c3.active || word_f.active) ||
+                                    en_tx_pipe);
+    end
+  end
+
+  // ==========================================================================
+  // Select decode (one stage ahead of the crossbar)
+  // ==========================================================================
+
+  logic [COLUMN_SOURCES-1:0] column_select_next [4];
+  logic [WINDOW_SOURCES-1:0] window_select_next [PORTS][WINDOW];
+  logic [COLUMN_SOURCES-1:0] column_select      [4];
+  logic [WINDOW_SOURCES-1:0] window_select      [PORTS][WINDOW];
+  logic [3:0]                column_mask_next   [4];
+
+  always_comb begin
+    int source;
+    int count;
+    int append;
+    int shift;
+
+    for (int column = 0; column < 4; column++) begin
+      column_select_next[column] = '0;
+      source = int'(word_m.col_source[column]);
+      if (word_m.col_type[column] == COL_DATA || word_m.col_type[column] == COL_END) begin
+        if (source < int'(window_m.word_count)) begin
+          column_select_next[column][4*int'(word_m.port) + source] = 1'b1;
+        end else begin
+          column_select_next[column][4*PORTS + source - int'(window_m.word_count)] = 1'b1;
+        end
+      end
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (word_m.valid && word_m.port == 2'(port)) begin
+        shift = int'(window_m.consumed);
+        count = int'(window_m.word_count);
+      end else begin
+        shift = 0;
+        count = int'(window_m.read_count);
+      end
+      append = (window_m.read_valid && window_m.read_port == 2'(port)) ? int'(window_m.read_size) : 0;
+      for (int index = 0; index < WINDOW; index++) begin
+        window_select_next[port][index] = '0;
+        source = index + shift;
+        if (source < count) begin
+          window_select_next[port][index][shift] = 1'b1;
+        end else if (source - count < append) begin
+          window_select_next[port][index][5 + source - count] = 1'b1;
+        end else begin
+          window_select_next[port][index][0] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Bytes of a segment that belong to the frame
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      if (word_m.col_type[column] == COL_DATA) begin
+        column_mask_next[column] = 4'd8;
+      end else if (word_m.col_type[column] == COL_END) begin
+        column_mask_next[column] = word_m.end_bytes;
+      end else begin
+        column_mask_next[column] = 4'd0;
+      end
+    end
+  end
+
+  logic [3:0] column_bytes [4];
+
+  always_ff @(posedge clk_tx_pipe) begin
+    column_select <= column_select_next;
+    window_select <= window_select_next;
+    column_bytes  <= column_mask_next;
+  end
+
+  // ==========================================================================
+  // Alignment windows and crossbar
+  // ==========================================================================
+
+  logic [63:0] window_data [PORTS][WINDOW];
+  logic [63:0] row_segment [4];
+  logic [63:0] column_data [4];
+  logic [31:0] column_term [4];
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      row_segment[index] = data_row[64*index +: 64];
+    end
+  end
+
+  always_ff @(posedge clk_tx_pipe) begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < WINDOW; index++) begin
+        logic [63:0] value;
+        value = '0;
+        for (int shift = 0; shift <= 4; shift++) begin
+          if (index + shift < WINDOW && window_select[port][index][shift]) begin
+            value = value | window_data[port][index + shift];
+          end
+        end
+        for (int slot_index = 0; slot_index < 4; slot_index++) begin
+          if (window_select[port][index][5 + slot_index]) begin
+            value = value | row_segment[slot_index];
+          end
+        end
+        window_data[port][index] <= value;
+      end
+    end
+  end
+
+  // Frame bytes of each column, and its CRC term aligned to the word end
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      logic [63:0] value;
+      value = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index < 4; index++) begin
+          if (column_select[column][4*port + index]) begin
+            value = value | window_data[port][index];
+          end
+        end
+      end
+      for (int slot_index = 0; slot_index < 4; slot_index++) begin
+        if (column_select[column][4*PORTS + slot_index]) begin
+          value = value | row_segment[slot_index];
+        end
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        if (4'(lane) >= column_bytes[column]) begin
+          value[8*lane +: 8] = 8'd0;
+        end
+      end
+      column_data[column] = value;
+    end
+    column_term[0] = apply_term(TERM_COLUMN_0, column_data[0]);
+    column_term[1] = apply_term(TERM_COLUMN_1, column_data[1]);
+    column_term[2] = apply_term(TERM_COLUMN_2, column_data[2]);
+    column_term[3] = apply_term(TERM_COLUMN_3, column_data[3]);
+  end
+
+  logic [63:0] data_c2 [4];
+  logic [31:0] term_c2 [4];
+
+  always_ff @(posedge clk_tx_pipe) begin
+    data_c2 <= column_data;
+    term_c2 <= column_term;
+  end
+
+  // ==========================================================================
+  // Running CRC per port
+  // ==========================================================================
+
+  // All states are aligned to the end of the word. An ending frame is moved
+  // back to its last byte in the next two stages.
+  logic [31:0] running_crc [PORTS];
+  logic [31:0] crc_shifted;
+  logic [31:0] end_base;
+  logic [31:0] open_base;
+  logic [31:0] end_sum;
+  logic [31:0] open_sum;
+  logic [31:0] end_state;
+
+  function automatic logic [31:0] start_state(input logic [1:0] start_column);
+    logic [31:0] value;
+    case (start_column)
+      2'd0:    value = crc_advance(CRC_INIT, 24);
+      2'd1:    value = crc_advance(CRC_INIT, 16);
+      2'd2:    value = crc_advance(CRC_INIT, 8);
+      default: value = CRC_INIT;
+    endcase
+    return value;
+  endfunction
+
+  always_comb begin
+    crc_shifted = apply_state(ADVANCE_WORD, running_crc[word_c2.port]);
+    end_base    = word_c2.end_continue ? crc_shifted : start_state(word_c2.end_start);
+    open_base   = word_c2.open_continue ? crc_shifted : start_state(word_c2.open_start);
+    end_sum     = '0;
+    open_sum    = '0;
+    for (int column = 0; column < 4; column++) begin
+      if (word_c2.end_mask[column]) begin
+        end_sum = end_sum ^ term_c2[column];
+      end
+      if (word_c2.open_mask[column]) begin
+        open_sum = open_sum ^ term_c2[column];
+      end
+    end
+    end_state = end_base ^ end_sum;
+  end
+
+  always_ff @(posedge clk_tx_pipe) begin
+    if (word_c2.valid && word_c2.open_valid) begin
+      running_crc[word_c2.port] <= open_base ^ open_sum;
+    end
+  end
+
+  logic [63:0] data_c3 [4];
+  logic [31:0] end_state_c3;
+
+  always_ff @(posedge clk_tx_pipe) begin
+    data_c3      <= data_c2;
+    end_state_c3 <= end_state;
+  end
+
+  // Back over the columns after the end column
+  logic [31:0] column_retreat;
+
+  always_comb begin
+    case (word_c3.end_column)
+      2'd0:    column_retreat = apply_state(RETREAT_24, end_state_c3);
+      2'd1:    column_retreat = apply_state(RETREAT_16, end_state_c3);
+      2'd2:    column_retreat = apply_state(RETREAT_8, end_state_c3);
+      default: column_retreat = end_state_c3;
+    endcase
+  end
+
+  logic [63:0] data_f [4];
+  logic [31:0] end_state_f;
+
+  always_ff @(posedge clk_tx_pipe) begin
+    data_f      <= data_c3;
+    end_state_f <= column_retreat;
+  end
+
+  // ==========================================================================
+  // Frame check, terminate and PCS output
+  // ==========================================================================
+
+  logic [31:0] frame_check;
+  logic [31:0] spill_check [PORTS];
+  logic [3:0]  spill_bytes [PORTS];
+  logic        spill_error [PORTS];
+  logic [31:0] terminate_check;
+  logic [3:0]  terminate_bytes;
+  logic        terminate_error;
+  logic        word_has_end;
+
+  // Back over the zero bytes of the end column
+  always_comb begin
+    logic [31:0] value;
+    case (word_f.end_bytes)
+      4'd1:    value = apply_state(RETREAT_7, end_state_f);
+      4'd2:    value = apply_state(RETREAT_6, end_state_f);
+      4'd3:    value = apply_state(RETREAT_5, end_state_f);
+      4'd4:    value = apply_state(RETREAT_4, end_state_f);
+      4'd5:    value = apply_state(RETREAT_3, end_state_f);
+      4'd6:    value = apply_state(RETREAT_2, end_state_f);
+      4'd7:    value = apply_state(RETREAT_1, end_state_f);
+      default: value = end_state_f;
+    endcase
+    frame_check = ~value;
+  end
+
+  always_comb begin
+    word_has_end = 1'b0;
+    for (int column = 0; column < 4; column++) begin
+      if (word_f.col_type[column] == COL_END) begin
+        word_has_end = 1'b1;
+      end
+    end
+    if (word_has_end) begin
+      terminate_check = frame_check;
+      terminate_bytes = word_f.end_bytes;
+      terminate_error = word_f.end_error;
+    end else begin
+      terminate_check = spill_check[word_f.port];
+      terminate_bytes = spill_bytes[word_f.port];
+      terminate_error = spill_error[word_f.port];
+    end
+  end
+
+  // Frame check bytes that fall into the next word
+  always_ff @(posedge clk_tx_pipe) begin
+    if (word_f.valid && word_has_end) begin
+      spill_check[word_f.port] <= frame_check;
+      spill_bytes[word_f.port] <= word_f.end_bytes;
+      spill_error[word_f.port] <= word_f.end_error;
+    end
+  end
+
+  logic [255:0] output_data;
+  logic [31:0]  output_ctrl;
+
+  always_comb begin
+    int          check_index;
+    logic [7:0]  value;
+    logic        control;
+
+    output_data = '0;
+    output_ctrl = '0;
+    check_index = 0;
+    for (int column = 0; column < 4; column++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        value   = CHAR_IDLE;
+        control = 1'b1;
+        case (word_f.col_type[column])
+          COL_START: begin
+            value   = (lane == 0) ? CHAR_START : ((lane == 7) ? SFD : PREAMBLE);
+            control = (lane == 0);
+          end
+          COL_DATA: begin
+            value   = data_f[column][8*lane +: 8];
+            control = 1'b0;
+          end
+          COL_END: begin
+            check_index = lane - int'(word_f.end_bytes);
+            if (lane < int'(word_f.end_bytes)) begin
+              value   = data_f[column][8*lane +: 8];
+              control = 1'b0;
+            end else if (check_index < 4) begin
+              value   = word_f.end_error ? CHAR_ERROR : frame_check[8*check_index +: 8];
+              control = word_f.end_error;
+            end else if (check_index == 4) begin
+              value = CHAR_TERMINATE;
+            end
+          end
+          COL_TERMINATE: begin
+            check_index = 8 - int'(terminate_bytes) + lane;
+            if (lane < int'(terminate_bytes) - 4) begin
+              value   = terminate_error ? CHAR_ERROR : terminate_check[8*check_index +: 8];
+              control = terminate_error;
+            end else if (lane == int'(terminate_bytes) - 4) begin
+              value = CHAR_TERMINATE;
+            end
+          end
+          COL_ERROR: begin
+            if (lane == 0) begin
+              value = CHAR_ERROR;
+            end else if (lane == 1) begin
+              value = CHAR_TERMINATE;
+            end
+          end
+          default: begin
+          end
+        endcase
+        output_data[64*column + 8*lane +: 8] = value;
+        output_ctrl[8*column + lane]         = control;
+      end
+    end
+  end
+
+  // PCS output register on the ungated clock
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      pcs_tx_valid <= 1'b0;
+      pcs_tx_port  <= '0;
+      pcs_tx_ctrl  <= '0;
+    end else begin
+      pcs_tx_valid <= word_f.valid;
+      pcs_tx_port  <= word_f.port;
+      pcs_tx_ctrl  <= output_ctrl;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pcs_tx_data <= output_data;
+  end
+
+endmodule
