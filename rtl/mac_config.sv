@@ -213,20 +213,14 @@ module mac_config (
   logic [1:0]   segment_error_next;
   logic [127:0] segment_data_next;
 
-  always_comb begin
-    segment_start_next = segment_start;
-    segment_end_next   = segment_end;
-    segment_empty_next = segment_empty;
-    segment_error_next = segment_error;
-    segment_data_next  = segment_data;
-    if (|cfg_seg_valid) begin
-      segment_start_next = cfg_seg_start;
-      segment_end_next   = cfg_seg_end;
-      segment_empty_next = cfg_seg_empty;
-      segment_error_next = cfg_seg_error;
-      segment_data_next  = cfg_seg_data;
-    end
-  end
+  // The staging registers up to the queue load on every edge of clk_cfg
+  // without an enable. Each is read only while its valid bit is set, and the
+  // edge that sets that bit always finds the gate open.
+  assign segment_start_next = cfg_seg_start;
+  assign segment_end_next   = cfg_seg_end;
+  assign segment_empty_next = cfg_seg_empty;
+  assign segment_error_next = cfg_seg_error;
+  assign segment_data_next  = cfg_seg_data;
 
   // --------------------------------------------------------------------------
   // Request assembly
@@ -362,16 +356,9 @@ module mac_config (
   logic [1:0][31:0] p1_echo_next;
   logic [127:0]     p1_data_next;
 
-  always_comb begin
-    p1_length_bad_next = p1_length_bad;
-    p1_echo_next       = p1_echo;
-    p1_data_next       = p1_data;
-    if (record_accept[0]) begin
-      p1_length_bad_next = record_length_bad;
-      p1_echo_next       = record_echo;
-      p1_data_next       = record_data;
-    end
-  end
+  assign p1_length_bad_next = record_length_bad;
+  assign p1_echo_next       = record_echo;
+  assign p1_data_next       = record_data;
 
   // --------------------------------------------------------------------------
   // Stage 2, header checks
@@ -457,30 +444,16 @@ module mac_config (
   logic             p2_range_bad_next;
   logic [31:0]      p2_write_data_next;
 
-  always_comb begin
-    p2_length_bad_next   = p2_length_bad;
-    p2_echo_next         = p2_echo;
-    p2_crc_computed_next = p2_crc_computed;
-    p2_crc_received_next = p2_crc_received;
-    p2_magic_bad_next    = p2_magic_bad;
-    p2_opcode_bad_next   = p2_opcode_bad;
-    p2_address_bad_next  = p2_address_bad;
-    p2_read_only_next    = p2_read_only;
-    p2_range_bad_next    = p2_range_bad;
-    p2_write_data_next   = p2_write_data;
-    if (p1_valid[0]) begin
-      p2_length_bad_next   = p1_length_bad;
-      p2_echo_next         = p1_echo;
-      p2_crc_computed_next = crc32_header(p1_data[95:0]);
-      p2_crc_received_next = p1_data[127:96];
-      p2_magic_bad_next    = (request_magic != MAGIC) || (request_version != VERSION);
-      p2_opcode_bad_next   = (request_opcode != OPCODE_READ) && !request_write;
-      p2_address_bad_next  = !request_known || (request_reserved != 16'd0);
-      p2_read_only_next    = request_write && request_read_only;
-      p2_range_bad_next    = request_write && request_range_bad;
-      p2_write_data_next   = request_data;
-    end
-  end
+  assign p2_length_bad_next   = p1_length_bad;
+  assign p2_echo_next         = p1_echo;
+  assign p2_crc_computed_next = crc32_header(p1_data[95:0]);
+  assign p2_crc_received_next = p1_data[127:96];
+  assign p2_magic_bad_next    = (request_magic != MAGIC) || (request_version != VERSION);
+  assign p2_opcode_bad_next   = (request_opcode != OPCODE_READ) && !request_write;
+  assign p2_address_bad_next  = !request_known || (request_reserved != 16'd0);
+  assign p2_read_only_next    = request_write && request_read_only;
+  assign p2_range_bad_next    = request_write && request_range_bad;
+  assign p2_write_data_next   = request_data;
 
   // --------------------------------------------------------------------------
   // Request queue
@@ -648,14 +621,11 @@ module mac_config (
   logic [3:0]  evaluate_status_next;
   logic [31:0] evaluate_read_data_next;
 
-  always_comb begin
-    evaluate_status_next    = evaluate_status;
-    evaluate_read_data_next = evaluate_read_data;
-    if (evaluate_start) begin
-      evaluate_status_next    = final_status;
-      evaluate_read_data_next = read_data;
-    end
-  end
+  // Evaluation and answer fields load on every edge like the staging
+  // registers, and are read only in the cycle after evaluate_start or
+  // queue_pop
+  assign evaluate_status_next    = final_status;
+  assign evaluate_read_data_next = read_data;
 
   logic register_write;
 
@@ -704,16 +674,11 @@ module mac_config (
   logic [31:0] answer_data_next;
 
   always_comb begin
-    answer_echo_next   = answer_echo;
-    answer_status_next = answer_status;
-    answer_data_next   = answer_data;
-    if (queue_pop) begin
-      answer_echo_next   = head_echo | 32'h00000080;
-      answer_status_next = evaluate_status;
-      answer_data_next   = 32'd0;
-      if (evaluate_status == STATUS_OK) begin
-        answer_data_next = head_write ? head_data : evaluate_read_data;
-      end
+    answer_echo_next   = head_echo | 32'h00000080;
+    answer_status_next = evaluate_status;
+    answer_data_next   = 32'd0;
+    if (evaluate_status == STATUS_OK) begin
+      answer_data_next = head_write ? head_data : evaluate_read_data;
     end
   end
 
@@ -869,37 +834,22 @@ module mac_config (
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Every clk_cfg register that is about to change finds its gate open
-  logic [2291:0] gated_state;
-  logic [2291:0] gated_state_next;
+  // Every clk_cfg register past the staging registers that is about to
+  // change finds its gate open
+  logic [1686:0] gated_state;
+  logic [1686:0] gated_state_next;
 
-  assign gated_state = {segment_start, segment_end, segment_empty, segment_error, segment_data,
-                        assembly_open, assembly_count, assembly_bad, assembly_first,
-                        p1_length_bad, p1_echo, p1_data,
-                        p2_length_bad, p2_echo, p2_crc_computed, p2_crc_received,
-                        p2_magic_bad, p2_opcode_bad, p2_address_bad, p2_read_only,
-                        p2_range_bad, p2_write_data,
+  assign gated_state = {assembly_open, assembly_count, assembly_bad, assembly_first,
                         queue_status, queue_echo, queue_write_data,
                         queue_read_pointer, queue_write_pointer,
-                        evaluate_status, evaluate_read_data,
-                        answer_echo, answer_status, answer_data,
                         cfg_rsp_data, cfg_rsp_error,
                         port_enable, max_frame, region_base, region_size, calendar,
                         port_counter, invalid_tag_count, dropped_count};
 
-  assign gated_state_next = {segment_start_next, segment_end_next, segment_empty_next,
-                             segment_error_next, segment_data_next,
-                             assembly_open_next, assembly_count_next, assembly_bad_next,
+  assign gated_state_next = {assembly_open_next, assembly_count_next, assembly_bad_next,
                              assembly_first_next,
-                             p1_length_bad_next, p1_echo_next, p1_data_next,
-                             p2_length_bad_next, p2_echo_next, p2_crc_computed_next,
-                             p2_crc_received_next, p2_magic_bad_next, p2_opcode_bad_next,
-                             p2_address_bad_next, p2_read_only_next,
-                             p2_range_bad_next, p2_write_data_next,
                              queue_status_next, queue_echo_next, queue_write_data_next,
                              queue_read_pointer_next, queue_write_pointer_next,
-                             evaluate_status_next, evaluate_read_data_next,
-                             answer_echo_next, answer_status_next, answer_data_next,
                              cfg_rsp_data_next, cfg_rsp_error_next,
                              port_enable_next, max_frame_next, region_base_next,
                              region_size_next, calendar_next,

@@ -91,15 +91,15 @@ module mac_rx_gearbox (
   logic         answer_taken;
   logic         send_any;
 
-  // The older row keeps only the segments that survive the discard
+  // The older row keeps only the segments that survive the discard. It loads
+  // on every edge, because it is read only in the cycle after a load in which
+  // fab_phase was low.
   always_ff @(posedge clk_rx_back) begin
-    if (!fab_phase) begin
-      older_data   <= read_data;
-      older_marker <= read_marker;
-      older_port   <= read_port;
-      for (int slot = 0; slot < 4; slot++) begin
-        older_marker[7 * slot + SEG_VALID] <= newest_valid[slot];
-      end
+    older_data   <= read_data;
+    older_marker <= read_marker;
+    older_port   <= read_port;
+    for (int slot = 0; slot < 4; slot++) begin
+      older_marker[7 * slot + SEG_VALID] <= newest_valid[slot];
     end
   end
 

@@ -56,11 +56,19 @@ module mac_tx_fifo
     return (pointer == last) ? base : pointer + 7'd1;
   endfunction
 
+  // Region table registered locally to keep configuration wires out of the
+  // pointer paths. The cycle of delay is never seen, because a region changes
+  // only while its port is disabled and its pointers are held at the base.
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      region_base[port] <= cfg_region_base[7*port +: 7];
+      region_size[port] <= cfg_region_size[8*port +: 8];
+      region_last[port] <= 7'({1'b0, cfg_region_base[7*port +: 7]} + cfg_region_size[8*port +: 8] - 8'd1);
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      region_base[port] = cfg_region_base[7*port +: 7];
-      region_size[port] = cfg_region_size[8*port +: 8];
-      region_last[port] = 7'({1'b0, region_base[port]} + region_size[port] - 8'd1);
       fifo_free_rows[8*port +: 8] = region_size[port] - used_rows[port];
       marker_available[port]      = (unread_markers[port] != 8'd0);
     end

@@ -159,7 +159,7 @@ module mac_tx_gearbox
   logic [7:0]   entry_end   [QUEUE_DEPTH];
   logic [23:0]  entry_empty [QUEUE_DEPTH];
   logic [7:0]   entry_error [QUEUE_DEPTH];
-  logic [15:0]  entry_port  [QUEUE_DEPTH];
+  logic [31:0]  entry_owner [QUEUE_DEPTH];
   logic [23:0]  entry_rank  [QUEUE_DEPTH];
   logic [15:0]  entry_count [QUEUE_DEPTH];
   logic [1:0]   write_index;
@@ -175,11 +175,13 @@ module mac_tx_gearbox
       entry_empty[write_index] <= input_empty;
       entry_error[write_index] <= input_error;
       for (int index = 0; index < 8; index++) begin
-        entry_port[write_index][2*index +: 2] <= segment_port[index];
         entry_rank[write_index][3*index +: 3] <= segment_rank[index];
       end
       for (int port = 0; port < PORTS; port++) begin
         entry_count[write_index][4*port +: 4] <= port_count[port];
+        for (int index = 0; index < 8; index++) begin
+          entry_owner[write_index][8*port + index] <= keep[index] && (segment_port[index] == 2'(port));
+        end
       end
     end
   end
@@ -276,7 +278,7 @@ module mac_tx_gearbox
 
   logic [7:0]  head_keep;
   logic [7:0]  head_end;
-  logic [15:0] head_port;
+  logic [31:0] head_owner;
   logic [23:0] head_rank;
   logic [15:0] head_count;
   logic [7:0]  remaining;
@@ -305,7 +307,7 @@ module mac_tx_gearbox
   always_comb begin
     head_keep  = entry_keep[read_index];
     head_end   = entry_end[read_index];
-    head_port  = entry_port[read_index];
+    head_owner = entry_owner[read_index];
     head_rank  = entry_rank[read_index];
     head_count = entry_count[read_index];
     remaining  = (queue_count != 3'd0) ? (head_keep & ~consumed) : 8'd0;
@@ -319,7 +321,7 @@ module mac_tx_gearbox
       end_rank[port]   = '0;
       chunk_ends[port] = '0;
       for (int index = 0; index < 8; index++) begin
-        mine[port][index] = remaining[index] && (head_port[2*index +: 2] == 2'(port));
+        mine[port][index] = remaining[index] && head_owner[8*port + index];
       end
       chunk_count[port] = head_count[4*port +: 4] - done_count[port];
       for (int index = 7; index >= 0; index--) begin
