@@ -481,9 +481,15 @@ module mac_rx_pipeline
       if (column >= first_stop && !s1_cut) begin
         case (word_kind[column])
           KIND_START: begin
-            if (in_frame) begin
+            if (in_frame && column > 0) begin
               new_count_other = 1'b1;
-              if (!first && column > 0) begin
+              if (first) begin
+                new_release[column - 1]               = 1'b1;
+                new_mark[column - 1][MARK_START]      = 1'b1;
+                new_mark[column - 1][MARK_END]        = 1'b1;
+                new_mark[column - 1][MARK_EMPTY +: 3] = 3'd7;
+                new_mark[column - 1][MARK_CLASS +: 2] = CLASS_OTHER;
+              end else begin
                 new_mark[column - 1][MARK_END]        = 1'b1;
                 new_mark[column - 1][MARK_CLASS +: 2] = CLASS_OTHER;
               end
@@ -507,14 +513,16 @@ module mac_rx_pipeline
           end
           KIND_TERM: begin
             if (in_frame) begin
+              // A frame of four bytes or fewer has no data left, so its
+              // terminate column is sent as one segment with empty 7
               new_count_length = 1'b1;
-              if (word_lane[column] >= 3'd5) begin
+              if (word_lane[column] >= 3'd5 || first) begin
                 new_release[column]                = 1'b1;
                 new_mark[column][MARK_START]       = first;
                 new_mark[column][MARK_END]         = 1'b1;
-                new_mark[column][MARK_EMPTY +: 3]  = 3'd4 - word_lane[column];
+                new_mark[column][MARK_EMPTY +: 3]  = word_lane[column] >= 3'd5 ? 3'd4 - word_lane[column] : 3'd7;
                 new_mark[column][MARK_CLASS +: 2]  = CLASS_LENGTH;
-              end else if (!first && column > 0) begin
+              end else if (column > 0) begin
                 new_mark[column - 1][MARK_END]        = 1'b1;
                 new_mark[column - 1][MARK_EMPTY +: 3] = 3'd4 - word_lane[column];
                 new_mark[column - 1][MARK_CLASS +: 2] = CLASS_LENGTH;
@@ -686,7 +694,8 @@ module mac_rx_pipeline
   assign frame_length = state_count + {8'd0, s2_open_bytes};
 
   // Held slot, which is the held column of the open frame or an added
-  // one-byte end segment when a released fragment has no segment to end it
+  // one-byte end segment when no column is left to carry the end. A frame
+  // with no data after its start column gets that segment with start too.
   logic                 held_slot;
   logic                 held_added;
   logic [MARK_BITS-1:0] held_mark;
@@ -700,10 +709,11 @@ module mac_rx_pipeline
       if (s2_open_held_end) begin
         held_mark = s2_open_held_mark;
       end
-    end else if (state_open && state_has_data && s2_open_held_end) begin
+    end else if (state_open && s2_open_held_end) begin
       held_slot                   = 1'b1;
       held_added                  = 1'b1;
       held_mark                   = s2_open_held_mark;
+      held_mark[MARK_START]       = !state_has_data;
       held_mark[MARK_EMPTY +: 3]  = 3'd7;
     end
   end
@@ -996,13 +1006,13 @@ module mac_rx_pipeline
     end
   end
 
+  // The row loads without an enable, because the FIFO reads it only with
+  // row_valid
   always_ff @(posedge clk_rx_pipe) begin
-    if (pack_active) begin
-      row_port   <= pack_port;
-      row_marker <= pack_marker;
-      for (int slot = 0; slot < 4; slot++) begin
-        row_data[64 * slot +: 64] <= merged[slot][63:0];
-      end
+    row_port   <= pack_port;
+    row_marker <= pack_marker;
+    for (int slot = 0; slot < 4; slot++) begin
+      row_data[64 * slot +: 64] <= merged[slot][63:0];
     end
   end
 
