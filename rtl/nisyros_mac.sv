@@ -4,7 +4,7 @@
 // ============================================================================
 
 module nisyros_mac #(
-  parameter int ALIGN_SEGMENTS = 8
+  parameter int ALIGN_SEGMENTS = 6
 ) (
   // Clocks and resets
   input  logic         core_clk,
