@@ -1,0 +1,190 @@
+// ============================================================================
+// mac_model_pkg.sv
+// Reference model: frame check, frames and constants
+// ============================================================================
+
+package mac_model_pkg;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam int PORTS          = 4;
+  localparam int SEGMENTS       = 8;
+  localparam int CALENDAR_SLOTS = 16;
+  localparam int FIFO_ROWS      = 128;
+  localparam int CONFIG_TAG     = 7;
+
+  localparam byte unsigned CHAR_IDLE      = 8'h07;
+  localparam byte unsigned CHAR_START     = 8'hFB;
+  localparam byte unsigned CHAR_TERMINATE = 8'hFD;
+  localparam byte unsigned CHAR_ERROR     = 8'hFE;
+  localparam byte unsigned PREAMBLE       = 8'h55;
+  localparam byte unsigned SFD            = 8'hD5;
+
+  localparam int MIN_FRAME     = 64;
+  localparam int DEFAULT_MAX   = 1518;
+  localparam int GAP_NOMINAL   = 12;
+  localparam int DEFICIT_LIMIT = 7;
+  localparam int GAP_MINIMUM   = 5;
+
+  localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;
+  localparam logic [31:0] CRC_RESIDUE        = 32'hDEBB20E3;
+
+  typedef byte unsigned bytes_t[$];
+
+  // --------------------------------------------------------------------------
+  // CRC-32 of IEEE 802.3
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] crc32_step(logic [31:0] crc, byte unsigned value);
+    logic [31:0] next;
+    next = crc ^ {24'd0, value};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      next = next[0] ? ((next >> 1) ^ CRC_POLY_REFLECTED) : (next >> 1);
+    end
+    return next;
+  endfunction
+
+  // Register contents after the bytes, before the final complement
+  function automatic logic [31:0] crc32_register(input bytes_t data, input int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < count; index++) begin
+      crc = crc32_step(crc, data[index]);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32(input bytes_t data, input int count);
+    return ~crc32_register(data, count);
+  endfunction
+
+  // Frame check sequence, least significant byte first on the wire
+  function automatic void append_fcs(ref bytes_t data);
+    logic [31:0] fcs;
+    fcs = crc32(data, data.size());
+    for (int index = 0; index < 4; index++) begin
+      data.push_back(fcs[8*index +: 8]);
+    end
+  endfunction
+
+  function automatic bit fcs_good(input bytes_t data);
+    if (data.size() < 4) return 0;
+    return crc32_register(data, data.size()) == CRC_RESIDUE;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frames
+  // --------------------------------------------------------------------------
+
+  typedef enum int {
+    FRAME_GOOD,
+    FRAME_FCS_ERROR,
+    FRAME_LENGTH_ERROR,
+    FRAME_CONTROL_ERROR,
+    FRAME_CUT,
+    FRAME_TX_ERROR
+  } frame_kind_e;
+
+  function automatic string kind_name(frame_kind_e kind);
+    case (kind)
+      FRAME_GOOD:          return "good";
+      FRAME_FCS_ERROR:     return "fcs_error";
+      FRAME_LENGTH_ERROR:  return "length_error";
+      FRAME_CONTROL_ERROR: return "control_error";
+      FRAME_CUT:           return "cut";
+      default:             return "tx_error";
+    endcase
+  endfunction
+
+  // One frame as the model expects it at the far side. For transmit, data
+  // holds the fabric bytes without FCS. For receive, data holds every byte
+  // between the start column and the terminate, FCS included.
+  class mac_frame;
+    int          id;
+    int          port;
+    bytes_t      data;
+    frame_kind_e kind;
+    bit          complete;
+    bit          optional;
+    bit          consumed;
+    bit          allow_error;
+    bit          exact_cut;
+    int          control_position;
+    longint      first_cycle;
+    longint      end_cycle;
+
+    function new(int id, int port);
+      this.id          = id;
+      this.port        = port;
+      this.kind        = FRAME_GOOD;
+      this.complete    = 0;
+      this.optional    = 0;
+      this.consumed    = 0;
+      this.allow_error = 0;
+      this.exact_cut   = 0;
+      this.control_position = -1;
+      this.first_cycle = -1;
+      this.end_cycle   = -1;
+    endfunction
+
+    function bit is_error();
+      return kind != FRAME_GOOD;
+    endfunction
+
+    // Transmit: fabric bytes followed by their FCS
+    function void wire_bytes(ref bytes_t result);
+      result = data;
+      append_fcs(result);
+    endfunction
+
+    // Receive: the bytes delivered to the fabric, without the FCS
+    function void delivered_bytes(ref bytes_t result);
+      result = data;
+      for (int index = 0; index < 4 && result.size() > 0; index++) begin
+        void'(result.pop_back());
+      end
+    endfunction
+  endclass
+
+  function automatic bit bytes_equal(input bytes_t left, input bytes_t right);
+    if (left.size() != right.size()) return 0;
+    foreach (left[index]) begin
+      if (left[index] != right[index]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // True when the first count bytes of shorter match longer
+  function automatic bit bytes_prefix(input bytes_t shorter, input int count,
+                                      input bytes_t longer);
+    if (count > longer.size() || count > shorter.size()) return 0;
+    for (int index = 0; index < count; index++) begin
+      if (shorter[index] != longer[index]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string bytes_text(input bytes_t data, input int limit);
+    string text;
+    text = "";
+    for (int index = 0; index < data.size() && index < limit; index++) begin
+      text = {text, $sformatf("%02x", data[index])};
+    end
+    if (data.size() > limit) text = {text, "..."};
+    return text;
+  endfunction
+
+  // First byte index where two byte strings differ, or -1
+  function automatic int bytes_mismatch(input bytes_t left, input bytes_t right);
+    int count;
+    count = (left.size() < right.size()) ? left.size() : right.size();
+    for (int index = 0; index < count; index++) begin
+      if (left[index] != right[index]) return index;
+    end
+    if (left.size() != right.size()) return count;
+    return -1;
+  endfunction
+
+endpackage

@@ -1,0 +1,311 @@
+// ============================================================================
+// mac_traffic_model.sv
+// Reference model of the transmit and receive datapaths
+// ============================================================================
+
+package mac_traffic_model_pkg;
+
+  import mac_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Transmit: fabric transfers to expected frames per port
+  // --------------------------------------------------------------------------
+
+  class mac_tx_model;
+
+    mac_frame expected [PORTS][$];
+    mac_frame open_frame [PORTS];
+    bit       enabled [PORTS];
+    bit       overflow_window [PORTS];
+    int       next_id;
+
+    // Events for the counters
+    int       invalid_tag_transfers;
+    int       discarded_segments [PORTS];
+    int       discard_transfers [PORTS];
+    bit       discard_in_transfer [PORTS];
+
+    function new();
+      next_id = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (expected[port]) expected[port] = {};
+      foreach (open_frame[port]) open_frame[port] = null;
+      foreach (enabled[port]) begin
+        enabled[port]          = (port == 0);
+        overflow_window[port]  = 0;
+      end
+      invalid_tag_transfers = 0;
+      foreach (discarded_segments[port]) begin
+        discarded_segments[port]  = 0;
+        discard_transfers[port]   = 0;
+        discard_in_transfer[port] = 0;
+      end
+    endfunction
+
+    // One segment of an Ethernet port (tags 0 to 3)
+    function void push_segment(int port, logic [63:0] data, bit start, bit last, logic [2:0] empty,
+                               bit error, longint cycle);
+      mac_frame frame;
+      int       count;
+      if (!enabled[port]) begin
+        discarded_segments[port]++;
+        discard_in_transfer[port] = 1;
+        return;
+      end
+      if (start) begin
+        if (open_frame[port] != null) begin
+          open_frame[port].kind     = FRAME_CUT;
+          open_frame[port].complete = 1;
+        end
+        frame             = new(next_id, port);
+        frame.first_cycle = cycle;
+        frame.allow_error = overflow_window[port];
+        frame.optional    = overflow_window[port];
+        next_id++;
+        open_frame[port] = frame;
+        expected[port].push_back(frame);
+      end
+      frame = open_frame[port];
+      if (frame == null) return;
+      count = last ? 8 - int'(empty) : 8;
+      for (int index = 0; index < count; index++) begin
+        frame.data.push_back(data[8*index +: 8]);
+      end
+      if (last) begin
+        frame.complete  = 1;
+        frame.end_cycle = cycle;
+        if (error) frame.kind = FRAME_TX_ERROR;
+        open_frame[port] = null;
+      end
+    endfunction
+
+    // The discard counter counts transfers
+    function void end_transfer();
+      foreach (discard_in_transfer[port]) begin
+        if (discard_in_transfer[port]) discard_transfers[port]++;
+        discard_in_transfer[port] = 0;
+      end
+    endfunction
+
+    // Frames that may meet a full region: cut with an error or lost
+    function void open_overflow_window(int port);
+      overflow_window[port] = 1;
+      if (open_frame[port] != null) begin
+        open_frame[port].allow_error = 1;
+        open_frame[port].optional    = 1;
+      end
+    endfunction
+
+    // A frame that the fabric gave up, for example at a reset
+    function void abandon_open(int port);
+      if (open_frame[port] != null) begin
+        open_frame[port].optional = 1;
+        open_frame[port] = null;
+      end
+    endfunction
+
+    function void mark_all_optional();
+      foreach (expected[port]) begin
+        for (int index = 0; index < expected[port].size(); index++) expected[port][index].optional = 1;
+        open_frame[port] = null;
+      end
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Receive: PCS words to expected fabric frames per port
+  // --------------------------------------------------------------------------
+
+  class mac_rx_model;
+
+    mac_frame expected [PORTS][$];
+    mac_frame current [PORTS];
+    int       preamble_left [PORTS];
+    bit       control_seen [PORTS];
+    bit       enabled [PORTS];
+    bit       link_up [PORTS];
+    bit       optional_window [PORTS];
+    int       max_frame;
+    int       next_id;
+
+    // A control character inside a frame is kept as data. Set, the frame is
+    // delivered whole with error; cleared, it is cut at the end of the column
+    // that holds the character.
+    bit       control_in_data;
+
+    // Line use for the throughput figure
+    longint   first_start_cycle [PORTS];
+    longint   last_end_cycle [PORTS];
+    longint   counted_bytes [PORTS];
+
+    // Counter events. A counter counts at most one frame end per word.
+    int       good_frames [PORTS];
+    int       fcs_errors [PORTS];
+    int       length_errors [PORTS];
+    int       other_errors [PORTS];
+    int       discarded_frames [PORTS];
+    bit       word_counted [4];
+
+    function new();
+      next_id         = 0;
+      control_in_data = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      max_frame = DEFAULT_MAX;
+      foreach (expected[port]) begin
+        expected[port]          = {};
+        current[port]           = null;
+        preamble_left[port]     = 0;
+        control_seen[port]      = 0;
+        enabled[port]           = (port == 0);
+        link_up[port]           = 1;
+        optional_window[port]   = 0;
+        good_frames[port]       = 0;
+        fcs_errors[port]        = 0;
+        length_errors[port]     = 0;
+        other_errors[port]      = 0;
+        discarded_frames[port]   = 0;
+        first_start_cycle[port] = -1;
+        last_end_cycle[port]    = -1;
+        counted_bytes[port]     = 0;
+      end
+      foreach (word_counted[index]) word_counted[index] = 0;
+    endfunction
+
+    // Index 0 good, 1 FCS, 2 length, 3 other
+    function void count(int port, int index);
+      if (word_counted[index]) return;
+      word_counted[index] = 1;
+      case (index)
+        0:       good_frames[port]++;
+        1:       fcs_errors[port]++;
+        2:       length_errors[port]++;
+        default: other_errors[port]++;
+      endcase
+    endfunction
+
+    function void start_frame(int port, longint cycle);
+      mac_frame frame;
+      frame          = new(next_id, port);
+      frame.optional = optional_window[port];
+      if (first_start_cycle[port] < 0) first_start_cycle[port] = cycle;
+      next_id++;
+      current[port]       = frame;
+      preamble_left[port] = 7;
+      control_seen[port]  = 0;
+      expected[port].push_back(frame);
+    endfunction
+
+    function void close_frame(int port, longint cycle);
+      mac_frame frame;
+      int       length;
+      frame           = current[port];
+      frame.end_cycle = cycle;
+      frame.complete  = 1;
+      length          = frame.data.size();
+      last_end_cycle[port] = cycle;
+      counted_bytes[port] += length + 20;
+      if (control_seen[port]) begin
+        frame.kind = FRAME_CONTROL_ERROR;
+        count(port, 3);
+      end else if (length < MIN_FRAME || length > max_frame) begin
+        frame.kind = FRAME_LENGTH_ERROR;
+        count(port, 2);
+      end else if (!fcs_good(frame.data)) begin
+        frame.kind = FRAME_FCS_ERROR;
+        count(port, 1);
+      end else begin
+        count(port, 0);
+      end
+      current[port] = null;
+    endfunction
+
+    // Start without terminate, control character, link loss or a disabled port
+    function void cut_frame(int port, longint cycle);
+      if (current[port] == null) return;
+      current[port].kind      = FRAME_CUT;
+      current[port].complete  = 1;
+      current[port].end_cycle = cycle;
+      count(port, 3);
+      current[port] = null;
+    endfunction
+
+    // One word as sampled at the PCS receive pins
+    function void push_word(int port, logic [255:0] data, logic [31:0] ctrl, longint cycle);
+      foreach (word_counted[index]) word_counted[index] = 0;
+      if (!enabled[port] || !link_up[port]) begin
+        bit holds_start;
+        holds_start = 0;
+        for (int index = 0; index < 32; index += 8) begin
+          if (ctrl[index] && data[8*index +: 8] == CHAR_START) holds_start = 1;
+        end
+        if (holds_start) discarded_frames[port]++;
+        return;
+      end
+      for (int index = 0; index < 32; index++) begin
+        byte unsigned value;
+        bit           control;
+        bit           lane_zero;
+        value     = data[8*index +: 8];
+        control   = ctrl[index];
+        lane_zero = (index % 8) == 0;
+        if (preamble_left[port] > 0) begin
+          preamble_left[port]--;
+        end else if (current[port] == null) begin
+          if (control && value == CHAR_START && lane_zero) start_frame(port, cycle);
+        end else if (!control) begin
+          if (current[port].data.size() == 0) current[port].first_cycle = cycle;
+          current[port].data.push_back(value);
+        end else if (value == CHAR_TERMINATE) begin
+          close_frame(port, cycle);
+        end else if (value == CHAR_START && lane_zero) begin
+          cut_frame(port, cycle);
+          start_frame(port, cycle);
+        end else begin
+          if (current[port].data.size() == 0) current[port].first_cycle = cycle;
+          if (!control_seen[port]) current[port].control_position = current[port].data.size();
+          current[port].data.push_back(value);
+          control_seen[port] = 1;
+        end
+        if ((index % 8) == 7 && current[port] != null && control_seen[port] && !control_in_data) begin
+          current[port].exact_cut = 1;
+          cut_frame(port, cycle);
+        end
+      end
+    endfunction
+
+    function void drop_link(int port, longint cycle);
+      link_up[port] = 0;
+      foreach (word_counted[index]) word_counted[index] = 0;
+      cut_frame(port, cycle);
+      preamble_left[port] = 0;
+    endfunction
+
+    function void mark_all_optional();
+      foreach (expected[port]) begin
+        for (int index = 0; index < expected[port].size(); index++) expected[port][index].optional = 1;
+      end
+    endfunction
+
+    // A core reset loses any frame in reception
+    function void abandon_all();
+      foreach (current[port]) begin
+        if (current[port] != null) begin
+          current[port].optional = 1;
+          current[port].kind     = FRAME_CUT;
+          current[port].complete = 1;
+          current[port] = null;
+        end
+        preamble_left[port] = 0;
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1560 @@
+// ============================================================================
+// nisyros_mac_tb.sv
+// Self-checking top-level testbench of the MAC
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module nisyros_mac_tb;
+
+  import mac_model_pkg::*;
+  import mac_config_model_pkg::*;
+  import mac_traffic_model_pkg::*;
+  import mac_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Figures of the specification
+  // --------------------------------------------------------------------------
+
+  // RX latency in core cycles, from the edge that samples the word at the PCS
+  // pins to the fab_clk_out edge that samples the segment at the fabric pins.
+  // The end of a frame that needs a fifth segment takes one cycle more.
+  localparam int  RX_LATENCY_FIRST   = 11;
+  localparam int  RX_LATENCY_END     = 12;
+  localparam int  RX_LATENCY_LIMIT   = 16;
+
+  localparam int  CORE_RESET_CYCLES  = 16;
+  localparam int  FAB_RESET_CYCLES   = 16;
+  localparam int  READY_AFTER_RESET  = 32;
+  localparam int  IN_FLIGHT_WORDS    = 8;
+  localparam int  ROOM_ALLOWANCE     = 32;
+  localparam int  CALENDAR_SETTLE    = 4;
+
+  localparam int  RESET_ACT_CYCLES   = 12;
+  localparam int  ANSWER_CYCLES      = 64;
+  localparam int  WATCHDOG_CYCLES    = 60000;
+
+  // Port rates as PCS words per core cycle
+  localparam real RATE_200G = 200.0 / 272.0;
+  localparam real RATE_100G = 100.0 / 272.0;
+  localparam real RATE_50G  = 50.0 / 272.0;
+  localparam real RATE_25G  = 25.0 / 272.0;
+  localparam real RATE_10G  = 10.0 / 272.0;
+
+  localparam int  PACE_THRESHOLD = 8;
+  localparam int  READY_HIGH     = 0;
+  localparam int  READY_LOW      = 1;
+  localparam int  READY_PACED    = 2;
+
+  // --------------------------------------------------------------------------
+  // Pins and design
+  // --------------------------------------------------------------------------
+
+  logic         core_clk             = 0;
+  logic         scan_clk             = 0;
+  logic         core_rst_n           = 0;
+  logic         fab_rst_n            = 0;
+  logic         fab_clk_out;
+  logic         scan_mode            = 0;
+  logic         scan_en              = 0;
+  logic [15:0]  scan_in              = '0;
+  logic [15:0]  scan_out;
+  logic [255:0] pcs_tx_data;
+  logic [31:0]  pcs_tx_ctrl;
+  logic [1:0]   pcs_tx_port;
+  logic         pcs_tx_valid;
+  logic [3:0]   pcs_tx_ready         = '1;
+  logic [255:0] pcs_rx_data          = '0;
+  logic [31:0]  pcs_rx_ctrl          = '0;
+  logic [1:0]   pcs_rx_port          = '0;
+  logic         pcs_rx_valid         = 0;
+  logic [3:0]   pcs_link_up          = '1;
+  logic         fab_tx_valid         = 0;
+  logic [511:0] fab_tx_data          = '0;
+  logic [7:0]   fab_tx_segment_valid = '0;
+  logic [7:0]   fab_tx_start         = '0;
+  logic [7:0]   fab_tx_end           = '0;
+  logic [23:0]  fab_tx_empty         = '0;
+  logic [7:0]   fab_tx_error         = '0;
+  logic [23:0]  fab_tx_tag           = '0;
+  logic         fab_tx_ready;
+  logic [3:0]   fab_tx_room;
+  logic         fab_rx_valid;
+  logic [511:0] fab_rx_data;
+  logic [7:0]   fab_rx_segment_valid;
+  logic [7:0]   fab_rx_start;
+  logic [7:0]   fab_rx_end;
+  logic [23:0]  fab_rx_empty;
+  logic [7:0]   fab_rx_error;
+  logic [23:0]  fab_rx_tag;
+
+  nisyros_mac dut (
+    .core_clk             (core_clk),
+    .scan_clk             (scan_clk),
+    .core_rst_n           (core_rst_n),
+    .fab_rst_n            (fab_rst_n),
+    .fab_clk_out          (fab_clk_out),
+    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .pcs_tx_data          (pcs_tx_data),
+    .pcs_tx_ctrl          (pcs_tx_ctrl),
+    .pcs_tx_port          (pcs_tx_port),
+    .pcs_tx_valid         (pcs_tx_valid),
+    .pcs_tx_ready         (pcs_tx_ready),
+    .pcs_rx_data          (pcs_rx_data),
+    .pcs_rx_ctrl          (pcs_rx_ctrl),
+    .pcs_rx_port          (pcs_rx_port),
+    .pcs_rx_valid         (pcs_rx_valid),
+    .pcs_link_up          (pcs_link_up),
+    .fab_tx_valid         (fab_tx_valid),
+    .fab_tx_data          (fab_tx_data),
+    .fab_tx_segment_valid (fab_tx_segment_valid),
+    .fab_tx_start         (fab_tx_start),
+    .fab_tx_end           (fab_tx_end),
+    .fab_tx_empty         (fab_tx_empty),
+    .fab_tx_error         (fab_tx_error),
+    .fab_tx_tag           (fab_tx_tag),
+    .fab_tx_ready         (fab_tx_ready),
+    .fab_tx_room          (fab_tx_room),
+    .fab_rx_valid         (fab_rx_valid),
+    .fab_rx_data          (fab_rx_data),
+    .fab_rx_segment_valid (fab_rx_segment_valid),
+    .fab_rx_start         (fab_rx_start),
+    .fab_rx_end           (fab_rx_end),
+    .fab_rx_empty         (fab_rx_empty),
+    .fab_rx_error         (fab_rx_error),
+    .fab_rx_tag           (fab_rx_tag)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  real               period_ns;
+  real               high_ns;
+  string             test_name;
+  int unsigned       seed;
+
+  mac_tb_env         env;
+  mac_random         random;
+  mac_config_model   cfg;
+  mac_tx_model       tx_model;
+  mac_rx_model       rx_model;
+  tx_source          source;
+  pcs_tx_checker     tx_check [PORTS];
+  fab_rx_checker     rx_check [PORTS];
+
+  longint            core_cycle       = 0;
+  bit                started          = 0;
+  bit                fab_edge_pending = 0;
+  bit                traffic_on       = 0;
+
+  // Fabric transmit driver
+  transfer_t         held;
+  bit                holding            = 0;
+  bit                tx_drive_on        = 0;
+  logic [3:0]        room_previous      = '0;
+  int                room_used [PORTS];
+  bit                ignore_room [PORTS];
+  longint            ready_rise_cycle   = -1;
+  longint            first_accept_cycle = -1;
+  bit                ready_previous     = 0;
+  int                fab_cycles_counted = 0;
+  int                fab_ready_cycles   = 0;
+  logic [3:0]        room_seen_low      = '0;
+
+  // PCS transmit side
+  int                ready_mode [PORTS];
+  real               ready_rate [PORTS];
+  int                pcs_level [PORTS];
+  real               pcs_credit [PORTS];
+  logic [15:0]       ready_history [PORTS];
+  int                ready_high_run [PORTS];
+  int                tx_words [PORTS];
+  logic [15:0]       slot_candidates = '1;
+  longint            slot_holdoff    = 0;
+  longint            slot_words      = 0;
+
+  // PCS receive side
+  real               rx_credit [PORTS];
+
+  // Resets
+  longint            core_assert_cycle  = -1;
+  longint            fab_assert_cycle   = -1;
+  longint            core_release_cycle = -1;
+  bit                ready_deadline_on  = 0;
+  longint            ready_deadline     = 0;
+
+  // Clock checks
+  real               fab_rise_time       = -1.0;
+  bit                clock_check_on      = 0;
+  int                fab_periods_checked = 0;
+
+  // Port plans
+  int                base_plan [PORTS];
+  int                size_plan [PORTS];
+  logic [2:0]        calendar_plan [CALENDAR_SLOTS];
+
+  // --------------------------------------------------------------------------
+  // Core cycle count and fab_clk_out
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // fab_clk_out rises with core_clk, stays high for the high phase of
+  // core_clk and repeats every two core periods. A reset may stretch a low
+  // phase but never shorten a period.
+  always @(posedge fab_clk_out) begin
+    if (clock_check_on) begin
+      real period;
+      period = $realtime - fab_rise_time;
+      if (core_clk !== 1'b1) report_error("fab_clk_out rises away from a core_clk rising edge");
+      if (period < 2.0 * period_ns - 0.002 || period > 3.0 * period_ns + 0.002 ||
+          (period > 2.0 * period_ns + 0.002 && period < 3.0 * period_ns - 0.002)) begin
+        report_error($sformatf("fab_clk_out period of %0.3f ns", period));
+      end else if (period > 2.0 * period_ns + 0.002 &&
+                   !(core_release_cycle >= 0 && core_cycle - core_release_cycle < 16)) begin
+        report_error($sformatf("fab_clk_out period of %0.3f ns away from a core reset release", period));
+      end
+      fab_periods_checked++;
+    end
+    fab_rise_time    = $realtime;
+    fab_edge_pending = 1;
+  end
+
+  always @(negedge fab_clk_out) begin
+    if (clock_check_on) begin
+      real high;
+      high = $realtime - fab_rise_time;
+      if (high < high_ns - 0.002 || high > high_ns + 0.002) begin
+        report_error($sformatf("fab_clk_out high for %0.3f ns", high));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fabric receive monitor
+  // --------------------------------------------------------------------------
+
+  function automatic void monitor_fab_rx(longint sample_cycle);
+    if ($isunknown(fab_rx_valid)) begin
+      report_error("fab_rx_valid is unknown");
+      return;
+    end
+    if (!fab_rx_valid) return;
+    if ($isunknown(fab_rx_segment_valid)) report_error("fab_rx_segment_valid is unknown");
+    for (int slot = 0; slot < SEGMENTS; slot++) begin
+      logic [2:0] tag;
+      if (fab_rx_segment_valid[slot] !== 1'b1) continue;
+      tag = fab_rx_tag[3*slot +: 3];
+      if ($isunknown({tag, fab_rx_start[slot], fab_rx_end[slot], fab_rx_error[slot]}) ||
+          (fab_rx_end[slot] && $isunknown(fab_rx_empty[3*slot +: 3]))) begin
+        report_error($sformatf("unknown flags in fabric rx segment %0d", slot));
+        continue;
+      end
+      if (tag == CONFIG_TAG) begin
+        env.answer_segment(fab_rx_data[64*slot +: 64], fab_rx_start[slot], fab_rx_end[slot],
+                           fab_rx_empty[3*slot +: 3], fab_rx_error[slot], slot, sample_cycle);
+      end else if (tag < PORTS) begin
+        rx_check[tag].push_segment(fab_rx_data[64*slot +: 64], fab_rx_start[slot], fab_rx_end[slot],
+                                   fab_rx_empty[3*slot +: 3], fab_rx_error[slot], sample_cycle);
+      end else begin
+        report_error($sformatf("fabric rx segment %0d with tag %0d", slot, tag));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Fabric transmit driver
+  // --------------------------------------------------------------------------
+
+  function automatic bit holding_config();
+    if (!holding) return 0;
+    for (int slot = 0; slot < SEGMENTS; slot++) begin
+      if (held.segment_valid[slot] && held.tag[3*slot +: 3] == CONFIG_TAG) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Inputs change at the falling edge of fab_clk_out, after fab_tx_ready
+  // and fab_tx_room have taken their values for the next rising edge
+  function automatic void drive_fab_tx(longint edge_cycle);
+    logic [3:0] room_now;
+    logic       ready_now;
+    int         count [PORTS];
+    room_now  = fab_tx_room;
+    ready_now = fab_tx_ready;
+    if ($isunknown({room_now, ready_now})) begin
+      report_error("fab_tx_ready or fab_tx_room is unknown");
+      room_now  = '0;
+      ready_now = 0;
+    end
+    fab_cycles_counted++;
+    if (ready_now) fab_ready_cycles++;
+    room_seen_low |= ~room_now;
+    if (ready_now && !ready_previous) ready_rise_cycle = edge_cycle;
+    ready_previous = ready_now;
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (room_now[port] && room_previous[port]) room_used[port] = 0;
+    end
+    if (!holding) begin
+      held = '0;
+      if (tx_drive_on) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (ignore_room[port] || (room_now[port] && room_previous[port])) begin
+            source.budget[port] = -1;
+          end else begin
+            source.budget[port] = (room_used[port] >= ROOM_ALLOWANCE) ? 0 : ROOM_ALLOWANCE - room_used[port];
+          end
+        end
+        held = source.build();
+      end
+    end
+
+    fab_tx_valid         <= held.valid;
+    fab_tx_data          <= held.data;
+    fab_tx_segment_valid <= held.segment_valid;
+    fab_tx_start         <= held.start;
+    fab_tx_end           <= held.last;
+    fab_tx_empty         <= held.empty;
+    fab_tx_error         <= held.error;
+    fab_tx_tag           <= held.tag;
+
+    if (held.valid && ready_now) begin
+      env.accept_transfer(held, edge_cycle, count);
+      for (int port = 0; port < PORTS; port++) begin
+        if (!(room_now[port] && room_previous[port])) room_used[port] += count[port];
+      end
+      if (first_accept_cycle < 0) first_accept_cycle = edge_cycle;
+      holding = 0;
+    end else begin
+      holding = held.valid;
+    end
+    room_previous = room_now;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PCS transmit monitor and pcs_tx_ready
+  // --------------------------------------------------------------------------
+
+  // The slot index counts from the core reset, so the words follow the
+  // calendar at one offset from the reset release, the same after every
+  // reset. The offset is found by elimination.
+  function automatic void check_slot(logic valid, logic [1:0] port);
+    logic [15:0] remaining;
+    if (env.views_pending || core_cycle < env.view_change_cycle + 24 || core_cycle < slot_holdoff) return;
+    if (!core_rst_n || core_release_cycle < 0 || core_cycle < core_release_cycle + 48) return;
+    remaining = slot_candidates;
+    for (int offset = 0; offset < CALENDAR_SLOTS; offset++) begin
+      logic [2:0] entry;
+      bit         expect_word;
+      if (!remaining[offset]) continue;
+      entry       = env.calendar_view[int'(core_cycle - core_release_cycle + offset) % CALENDAR_SLOTS];
+      expect_word = entry[2] && env.enable_view[entry[1:0]];
+      if (expect_word && ready_history[entry[1:0]][15:1] != 15'h7FFF) continue;
+      if (valid != expect_word || (valid && port != entry[1:0])) remaining[offset] = 0;
+    end
+    slot_words++;
+    if (remaining == 0) begin
+      report_error($sformatf("pcs tx words do not follow the calendar (valid %0b port %0d)", valid, port));
+      slot_candidates = '1;
+      slot_holdoff    = core_cycle + 64;
+    end else begin
+      slot_candidates = remaining;
+    end
+  endfunction
+
+  function automatic void monitor_pcs_tx();
+    if ($isunknown(pcs_tx_valid)) begin
+      report_error("pcs_tx_valid is unknown");
+      return;
+    end
+    check_slot(pcs_tx_valid, pcs_tx_port);
+    if (!pcs_tx_valid) return;
+    if ($isunknown({pcs_tx_port, pcs_tx_ctrl})) begin
+      report_error("pcs_tx_port or pcs_tx_ctrl is unknown");
+      return;
+    end
+    if (ready_history[pcs_tx_port][IN_FLIGHT_WORDS:0] == '0) begin
+      report_error($sformatf("pcs tx word for port %0d with pcs_tx_ready low at %0d edges",
+                             pcs_tx_port, IN_FLIGHT_WORDS + 1));
+    end
+    if (!env.enable_view[pcs_tx_port] && !env.views_pending && core_cycle > env.view_change_cycle + 24) begin
+      report_error($sformatf("pcs tx word for disabled port %0d", pcs_tx_port));
+    end
+    tx_words[pcs_tx_port]++;
+    pcs_level[pcs_tx_port]++;
+    if (pcs_level[pcs_tx_port] > PACE_THRESHOLD + IN_FLIGHT_WORDS + 1) begin
+      report_error($sformatf("PCS lane %0d overflows", pcs_tx_port));
+      pcs_level[pcs_tx_port] = 0;
+    end
+    tx_check[pcs_tx_port].push_word(pcs_tx_data, pcs_tx_ctrl, core_cycle);
+  endfunction
+
+  // A paced port models a PCS lane buffer that drains at the line rate and
+  // asks for words while it holds fewer than PACE_THRESHOLD
+  function automatic void drive_pcs_tx_ready();
+    logic [3:0] ready;
+    for (int port = 0; port < PORTS; port++) begin
+      if (ready_mode[port] == READY_PACED) begin
+        pcs_credit[port] += ready_rate[port];
+        if (pcs_credit[port] >= 1.0 && pcs_level[port] > 0) begin
+          pcs_level[port]--;
+          pcs_credit[port] -= 1.0;
+        end
+        if (pcs_level[port] == 0 && pcs_credit[port] > 1.0) pcs_credit[port] = 1.0;
+        ready[port] = pcs_level[port] < PACE_THRESHOLD;
+      end else begin
+        pcs_level[port]  = 0;
+        pcs_credit[port] = 0.0;
+        ready[port]      = (ready_mode[port] == READY_HIGH);
+      end
+      ready_history[port]  = {ready_history[port][14:0], ready[port]};
+      ready_high_run[port] = ready[port] ? ready_high_run[port] + 1 : 0;
+    end
+    pcs_tx_ready <= ready;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PCS receive driver
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_pcs_rx();
+    int           chosen;
+    real          best;
+    logic [255:0] data;
+    logic [31:0]  ctrl;
+    chosen = -1;
+    best   = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (env.rx_rate[port] <= 0.0) continue;
+      rx_credit[port] += env.rx_rate[port];
+      if (rx_credit[port] > 2.0) rx_credit[port] = 2.0;
+      if (rx_credit[port] >= 1.0 && rx_credit[port] > best) begin
+        best   = rx_credit[port];
+        chosen = port;
+      end
+    end
+    if (chosen < 0) begin
+      pcs_rx_valid <= 0;
+      pcs_rx_data  <= {8{random.next()}};
+      pcs_rx_ctrl  <= random.next();
+      pcs_rx_port  <= 2'(random.next());
+      return;
+    end
+    rx_credit[chosen] -= 1.0;
+    env.rx_sources[chosen].next_word(data, ctrl);
+    pcs_rx_valid <= 1;
+    pcs_rx_port  <= 2'(chosen);
+    pcs_rx_data  <= data;
+    pcs_rx_ctrl  <= ctrl;
+    rx_model.push_word(chosen, data, ctrl, core_cycle + 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Outputs during and after reset
+  // --------------------------------------------------------------------------
+
+  function automatic void check_reset_outputs();
+    bit core_acting;
+    bit fab_acting;
+    core_acting = !core_rst_n && core_assert_cycle >= 0 && core_cycle >= core_assert_cycle + RESET_ACT_CYCLES;
+    fab_acting  = !fab_rst_n && fab_assert_cycle >= 0 && core_cycle >= fab_assert_cycle + RESET_ACT_CYCLES;
+    if (core_acting && pcs_tx_valid !== 1'b0) report_error("pcs_tx_valid is not 0 during core reset");
+    if ((core_acting || fab_acting) && (fab_tx_ready !== 1'b0 || fab_tx_room !== 4'b0 || fab_rx_valid !== 1'b0)) begin
+      report_error($sformatf("fab_tx_ready %b, fab_tx_room %b, fab_rx_valid %b %0d cycles into a %s reset",
+                             fab_tx_ready, fab_tx_room, fab_rx_valid,
+                             core_cycle - (core_acting ? core_assert_cycle : fab_assert_cycle),
+                             core_acting ? "core" : "fab"));
+    end
+    if (ready_deadline_on) begin
+      if (fab_tx_ready === 1'b1) begin
+        ready_deadline_on = 0;
+      end else if (core_cycle > ready_deadline) begin
+        report_error($sformatf("fab_tx_ready still low %0d core cycles after the reset release", READY_AFTER_RESET));
+        ready_deadline_on = 0;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Engine: the bench acts at the falling edge of core_clk
+  // --------------------------------------------------------------------------
+
+  always @(negedge core_clk) begin
+    cycle_now = core_cycle;
+    if (started) begin
+      if (fab_edge_pending) begin
+        fab_edge_pending    = 0;
+        env.answers_at_edge = 0;
+        monitor_fab_rx(core_cycle + 2);
+        drive_fab_tx(core_cycle + 2);
+      end
+      monitor_pcs_tx();
+      check_reset_outputs();
+    end
+    fab_edge_pending = 0;
+    drive_pcs_tx_ready();
+    drive_pcs_rx();
+  end
+
+  always @(posedge core_clk) begin
+    if (traffic_on) env.top_up();
+  end
+
+  // --------------------------------------------------------------------------
+  // Waiting and configuration access
+  // --------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_keep();
+    while (env.keeping()) wait_cycles(50);
+  endtask
+
+  task automatic drain(int timeout, string where);
+    for (int waited = 0; waited < timeout && !env.drained(holding, holding_config()); waited++) begin
+      @(posedge core_clk);
+    end
+    for (int waited = 0; waited < 300 && env.optional_pending(); waited++) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(64);
+    env.report_leftovers(where, holding, holding_config(), fab_tx_ready, fab_tx_room);
+  endtask
+
+  task automatic wait_answer(byte unsigned sequence_number);
+    for (int waited = 0; waited < 3000 && !env.answer_done[sequence_number]; waited++) begin
+      @(posedge core_clk);
+    end
+    if (!env.answer_done[sequence_number]) report_error($sformatf("no answer to request %0d", sequence_number));
+  endtask
+
+  // Writes settle before the traffic models follow them
+  task automatic cfg_access(byte unsigned opcode, logic [15:0] address, logic [31:0] value, int expected_status);
+    wait_answer(env.send_request(opcode, address, value, expected_status));
+    if (opcode == OP_WRITE) begin
+      wait_cycles(CALENDAR_SETTLE + 4);
+      env.refresh_views();
+    end
+  endtask
+
+  task automatic cfg_write(logic [15:0] address, logic [31:0] value, int expected_status = STATUS_OK);
+    cfg_access(OP_WRITE, address, value, expected_status);
+  endtask
+
+  task automatic cfg_read(logic [15:0] address, int expected_status = STATUS_OK);
+    cfg_access(OP_READ, address, 0, expected_status);
+  endtask
+
+  // Read every counter and compare with the model; traffic must be quiet.
+  // Reads go four at a time so that none meets the outstanding limit.
+  task automatic check_counters(string where);
+    source.invalid_percent = 0;
+    drain(2000, where);
+    env.set_counter_rules();
+    for (int group = 0; group < 2 * PORTS + 2; group++) wait_answer(env.read_counter_group(group / 2, group % 2));
+    drain(2000, where);
+  endtask
+
+  function automatic void set_tx_ready(int port, int mode, real rate = 0.0);
+    ready_mode[port] = mode;
+    ready_rate[port] = rate;
+  endfunction
+
+  // Disable every port, then set regions, calendar and enables
+  task automatic configure_ports(logic [3:0] enable);
+    cfg_write(ADDR_PORT_ENABLE, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      cfg_write(ADDR_REGION + 16'(4 * port), {16'd0, 8'(size_plan[port]), 1'b0, 7'(base_plan[port])});
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      cfg_write(ADDR_CALENDAR + 16'(4 * slot), {29'd0, calendar_plan[slot]});
+    end
+    cfg_write(ADDR_PORT_ENABLE, {28'd0, enable});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // The design's assertions are held off until the first reset has acted,
+  // because a random start state can break them before it
+  task automatic power_up();
+    $assertoff;
+    core_rst_n = 0;
+    fab_rst_n  = 0;
+    wait_cycles(CORE_RESET_CYCLES + 8);
+    #(0.2);
+    core_rst_n         = 1;
+    fab_rst_n          = 1;
+    core_release_cycle = core_cycle;
+    env.refresh_views();
+    for (int waited = 0; waited <= READY_AFTER_RESET + 2 && fab_tx_ready !== 1'b1; waited++) begin
+      @(negedge core_clk);
+    end
+    if (fab_tx_ready !== 1'b1) report_error("fab_tx_ready not high after the first reset");
+    $asserton;
+    started        = 1;
+    tx_drive_on    = 1;
+    clock_check_on = 1;
+    wait_cycles(8);
+  endtask
+
+  // Frames that a reset may cut become optional in the models, and the
+  // fabric stops sending
+  task automatic assert_resets(bit core, bit fab);
+    tx_drive_on = 0;
+    holding     = 0;
+    traffic_on  = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      source.abandon(port);
+      tx_model.abandon_open(port);
+      rx_model.optional_window[port] = 1;
+      rx_check[port].drop_allowed    = 1;
+    end
+    tx_model.mark_all_optional();
+    rx_model.mark_all_optional();
+    if (core) begin
+      rx_model.abandon_all();
+      for (int port = 0; port < PORTS; port++) env.rx_sources[port].flush();
+      core_rst_n        = 0;
+      core_assert_cycle = core_cycle;
+    end
+    if (fab) begin
+      fab_rst_n        = 0;
+      fab_assert_cycle = core_cycle;
+    end
+    ready_deadline_on = 0;
+  endtask
+
+  task automatic release_resets(bit core, bit fab);
+    if (core) begin
+      core_rst_n         = 1;
+      core_release_cycle = core_cycle;
+      for (int port = 0; port < PORTS; port++) tx_check[port].reset();
+      cfg.reset();
+      cfg.link_status = {28'd0, pcs_link_up};
+      env.refresh_views();
+      env.clear_tallies();
+      env.answers     = {};
+      env.answer_open = 0;
+    end
+    if (fab) fab_rst_n = 1;
+    if (core_rst_n && fab_rst_n) begin
+      ready_deadline_on = 1;
+      ready_deadline    = core_cycle + READY_AFTER_RESET;
+    end
+  endtask
+
+  // Resets of the given lengths in core cycles, asserted phase core cycles
+  // after a fab_clk_out rising edge plus offset_ns. A fresh transfer waits
+  // for fab_tx_ready and must be taken at the first edge where it is high.
+  task automatic pulse_reset(bit core, bit fab, int core_length, int fab_length, int phase, real offset_ns);
+    int longest;
+    @(posedge fab_clk_out);
+    repeat (phase) @(posedge core_clk);
+    #(offset_ns);
+    assert_resets(core, fab);
+    longest = core ? core_length : 0;
+    if (fab && fab_length > longest) longest = fab_length;
+    for (int step = 1; step <= longest; step++) begin
+      #(period_ns);
+      if (core && step == core_length) release_resets(1, 0);
+      if (fab && step == fab_length) release_resets(0, 1);
+    end
+
+    wait_cycles(2);
+    first_accept_cycle = -1;
+    ready_rise_cycle   = -1;
+    if (fab_tx_ready === 1'b1) report_error("fab_tx_ready high two cycles after a reset release");
+    env.queue_tx_frame(0, 64 + random.range(0, 200));
+    env.queue_tx_frame(0, 64);
+    tx_drive_on = 1;
+    for (int waited = 0; waited < READY_AFTER_RESET + 8 && first_accept_cycle < 0; waited++) begin
+      @(posedge core_clk);
+    end
+    if (first_accept_cycle < 0) begin
+      report_error("no transfer accepted after the reset");
+    end else if (first_accept_cycle != ready_rise_cycle) begin
+      report_error($sformatf("transfer waiting for fab_tx_ready was taken at cycle %0d, ready rose at %0d",
+                             first_accept_cycle, ready_rise_cycle));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      rx_model.optional_window[port] = 0;
+      rx_check[port].reset_done      = 1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic report_throughput(int port, bit print_figures);
+    real    tx_figure;
+    real    rx_figure;
+    longint tx_window;
+    longint rx_window;
+    tx_window = tx_check[port].last_terminate_cycle - tx_check[port].first_start_cycle + 1;
+    rx_window = rx_model.last_end_cycle[port] - rx_model.first_start_cycle[port] + 1;
+    tx_figure = (tx_window > 0) ? real'(tx_check[port].counted_bytes) / real'(tx_window) : 0.0;
+    rx_figure = (rx_window > 0) ? real'(rx_model.counted_bytes[port]) / real'(rx_window) : 0.0;
+    if (rx_check[port].good_frames != rx_model.good_frames[port]) rx_figure = 0.0;
+    report_note($sformatf("port %0d: tx %0d frames in %0d cycles, rx %0d frames in %0d cycles, largest deficit %0d, smallest gap %0d",
+                          port, tx_check[port].good_frames, tx_window, rx_check[port].good_frames, rx_window,
+                          tx_check[port].largest_deficit, tx_check[port].smallest_gap));
+    if (print_figures) begin
+      $display("FIGURE tx_bytes_per_cycle %0.3f", tx_figure);
+      $display("FIGURE rx_bytes_per_cycle %0.3f", rx_figure);
+      if (tx_figure < 31.9) report_error($sformatf("tx throughput %0.3f bytes per cycle", tx_figure));
+      if (rx_figure < 31.9) report_error($sformatf("rx throughput %0.3f bytes per cycle", rx_figure));
+    end
+  endtask
+
+  // One 200GbE port, a word every core cycle in both directions
+  task automatic test_workload();
+    env.tx_keep[0] = 420;
+    env.rx_keep[0] = 420;
+    env.rx_rate[0] = 1.0;
+    traffic_on     = 1;
+    wait_keep();
+    drain(4000, "workload");
+    report_throughput(0, 1);
+    check_counters("workload end");
+  endtask
+
+  // 200GbE at line rate, 73.5% of cycles in both directions
+  task automatic test_line_rate();
+    set_tx_ready(0, READY_PACED, RATE_200G);
+    env.rx_rate[0] = RATE_200G;
+    env.tx_keep[0] = 200;
+    env.rx_keep[0] = 200;
+    wait_cycles(200);
+    $display("FIGURE line_rate_start_ns %0.1f", $realtime);
+    traffic_on = 1;
+    wait_keep();
+    drain(4000, "line rate");
+    $display("FIGURE line_rate_end_ns %0.1f", $realtime);
+    report_throughput(0, 0);
+    report_note($sformatf("pcs tx port 0 line use %0.4f", tx_check[0].line_use()));
+    if (tx_check[0].line_use() < 0.99) report_error($sformatf("pcs tx port 0 at line rate uses %0.4f of its words", tx_check[0].line_use()));
+    check_counters("line rate end");
+  endtask
+
+  // Ports up, idle columns both ways, no fabric traffic
+  task automatic test_idle();
+    env.rx_rate[0] = RATE_200G;
+    set_tx_ready(0, READY_PACED, RATE_200G);
+    wait_cycles(400);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (tx_check[0].good_frames + tx_check[0].error_frames > 0) report_error("frames sent while idle");
+    if (rx_check[0].good_frames + rx_check[0].error_frames > 0) report_error("frames received while idle");
+    if (tx_words[0] < 2000) report_error($sformatf("only %0d idle words on pcs tx port 0", tx_words[0]));
+    check_counters("idle end");
+  endtask
+
+  // Single receive frames, one at a time, timed from pin to pin
+  task automatic latency_frames(int port, int count);
+    rx_check[port].measure_latency = 1;
+    for (int index = 0; index < count; index++) begin
+      env.queue_rx_frame(port, (index < 8) ? 64 + index : random.range(64, 300), 0, END_TERMINATE, -1, index % 4);
+      for (int waited = 0; waited < 4000 &&
+           rx_check[port].good_frames + rx_check[port].error_frames < env.rx_frames_queued[port]; waited++) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(8 + random.range(0, 5));
+    end
+    rx_check[port].measure_latency = 0;
+  endtask
+
+  task automatic test_latency();
+    int largest;
+    int smallest;
+
+    // 200GbE on port 0
+    env.rx_rate[0] = RATE_200G;
+    set_tx_ready(0, READY_PACED, RATE_200G);
+    latency_frames(0, 24);
+    drain(2000, "latency at 200GbE");
+
+    // 100, 50, 25 and 10GbE on ports 0 to 3
+    env.rx_rate[0] = 0.0;
+    for (int port = 0; port < PORTS; port++) begin
+      base_plan[port] = 32 * port;
+      size_plan[port] = 32;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 :
+                            (slot % 8 == 3) ? 3'b110 : (slot == 7) ? 3'b111 : 3'b000;
+    end
+    configure_ports(4'b1111);
+    env.rx_rate = '{RATE_100G, RATE_50G, RATE_25G, RATE_10G};
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    set_tx_ready(1, READY_PACED, RATE_50G);
+    set_tx_ready(2, READY_PACED, RATE_25G);
+    set_tx_ready(3, READY_PACED, RATE_10G);
+    for (int port = 0; port < PORTS; port++) begin
+      env.queue_tx_frame(port, 64);
+      env.queue_tx_frame(port, random.range(65, 400));
+    end
+    for (int port = 0; port < PORTS; port++) latency_frames(port, 12);
+    drain(4000, "latency at mixed rates");
+
+    largest = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      report_note($sformatf("port %0d latency: first byte %0d..%0d, end %0d..%0d cycles over %0d frames", port,
+                            rx_check[port].latency_first_min, rx_check[port].latency_first_max,
+                            rx_check[port].latency_end_min, rx_check[port].latency_end_max,
+                            rx_check[port].latency_samples));
+      if (rx_check[port].latency_samples == 0) report_error($sformatf("no latency measured on port %0d", port));
+      if (rx_check[port].latency_first_max > RX_LATENCY_FIRST ||
+          rx_check[port].latency_first_min < RX_LATENCY_FIRST - 1) begin
+        report_error($sformatf("first byte latency of %0d to %0d cycles on port %0d, stated %0d or %0d",
+                               rx_check[port].latency_first_min, rx_check[port].latency_first_max, port,
+                               RX_LATENCY_FIRST - 1, RX_LATENCY_FIRST));
+      end
+      if (rx_check[port].latency_end_max > RX_LATENCY_END ||
+          rx_check[port].latency_end_min < RX_LATENCY_FIRST - 1) begin
+        report_error($sformatf("end latency of %0d to %0d cycles on port %0d, stated %0d to %0d",
+                               rx_check[port].latency_end_min, rx_check[port].latency_end_max, port,
+                               RX_LATENCY_FIRST - 1, RX_LATENCY_END));
+      end
+      if (rx_check[port].latency_first_max > largest) largest = rx_check[port].latency_first_max;
+      if (rx_check[port].latency_end_max > largest) largest = rx_check[port].latency_end_max;
+    end
+    $display("FIGURE rx_latency_cycles %0d", largest);
+    if (largest > RX_LATENCY_LIMIT) report_error($sformatf("rx latency of %0d cycles", largest));
+    check_counters("latency end");
+  endtask
+
+  // Four 50GbE ports: transfers that finish eight and five rows, then dense
+  // frames of about 1518 bytes that split transfers in every ratio
+  task automatic test_multiport_dense();
+    for (int port = 0; port < PORTS; port++) begin
+      base_plan[port] = 32 * port;
+      size_plan[port] = 32;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 4)};
+    configure_ports(4'b1111);
+
+    // Nine segments a port: seven arrive, then two of each in one transfer
+    for (int round = 0; round < 12; round++) begin
+      for (int port = 0; port < PORTS; port++) env.queue_tx_frame(port, 69);
+      for (int step = 0; step < 3; step++) source.pattern.push_back(32'h3322_1100);
+      source.pattern.push_back(32'h8888_3210);
+      source.pattern.push_back(32'h3322_1100);
+    end
+    // Two segments of one port and six of another, both rows at three
+    for (int round = 0; round < 12; round++) begin
+      env.queue_tx_frame(0, 69);
+      env.queue_tx_frame(1, 101);
+      source.pattern.push_back(32'h1000_0000);
+      source.pattern.push_back(32'h8811_1111);
+      source.pattern.push_back(32'h1111_1100);
+    end
+    while (source.pattern.size() > 0) wait_cycles(16);
+    drain(3000, "eight rows");
+
+    for (int round = 0; round < 12; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        int choice;
+        choice = random.range(0, 3);
+        env.queue_tx_frame(port, (choice == 0) ? 1510 : (choice == 1) ? 1511 - random.range(0, 6) : 1518);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      env.rx_rate[port]        = RATE_50G;
+      env.rx_keep[port]        = 6;
+      env.rx_length_low[port]  = 1518;
+      env.rx_length_high[port] = 1518;
+    end
+    traffic_on = 1;
+    drain(20000, "dense frames");
+    report_note($sformatf("two-port splits seen (first port's segments 1 to 7): %b", env.splits_seen[7:1]));
+    if (env.splits_seen[7:1] != 7'h7F) report_error("not every split of a transfer between two ports was sent");
+    for (int port = 0; port < PORTS; port++) begin
+      if (!room_seen_low[port]) report_note($sformatf("fab_tx_room of port %0d never fell", port));
+    end
+    check_counters("multiport dense end");
+  endtask
+
+  // 100GbE and two 50GbE at line rate with 64-byte frames
+  task automatic test_multiport_mixed();
+    base_plan = '{0, 64, 96, 0};
+    size_plan = '{64, 32, 32, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 : 3'b110;
+    end
+    configure_ports(4'b0111);
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    set_tx_ready(1, READY_PACED, RATE_50G);
+    set_tx_ready(2, READY_PACED, RATE_50G);
+    env.rx_rate = '{RATE_100G, RATE_50G, RATE_50G, 0.0};
+    for (int port = 0; port < 3; port++) begin
+      env.tx_keep[port]        = (port == 0) ? 900 : 450;
+      env.rx_keep[port]        = (port == 0) ? 900 : 450;
+      env.tx_length_low[port]  = 64;
+      env.tx_length_high[port] = 64;
+      env.rx_length_low[port]  = 64;
+      env.rx_length_high[port] = 64;
+    end
+    source.policy = POLICY_ROUND_ROBIN;
+    traffic_on    = 1;
+    wait_cycles(2000);
+
+    // Ports 1 and 2 trade slots while they run, and answers meet traffic
+    for (int slot = 1; slot < CALENDAR_SLOTS; slot += 2) begin
+      cfg_write(ADDR_CALENDAR + 16'(4 * slot), {29'd0, (slot % 4 == 1) ? 3'b110 : 3'b101});
+    end
+    for (int index = 0; index < 8; index++) cfg_read(ADDR_ID);
+    wait_keep();
+    drain(6000, "mixed rates");
+    for (int port = 0; port < 3; port++) begin
+      report_note($sformatf("port %0d: %0d frames, line use %0.4f", port, tx_check[port].good_frames,
+                            tx_check[port].line_use()));
+      if (tx_check[port].line_use() < 0.99) begin
+        report_error($sformatf("pcs tx port %0d at line rate uses %0.4f of its words", port, tx_check[port].line_use()));
+      end
+    end
+    check_counters("multiport mixed end");
+  endtask
+
+  // Frame errors in both directions
+  task automatic test_errors();
+    int errors_before;
+
+    // Ports 0 and 1 enabled, port 2 disabled with a region
+    base_plan = '{0, 64, 96, 0};
+    size_plan = '{64, 32, 32, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+    configure_ports(4'b0011);
+    env.rx_rate = '{0.5, 0.25, 0.0, 0.0};
+
+    // Transmit: error flags, short frames, invalid tags, a disabled port.
+    // The ports run at 50GbE so that the interleaved fabric keeps ahead.
+    set_tx_ready(0, READY_PACED, RATE_50G);
+    set_tx_ready(1, READY_PACED, RATE_50G);
+    source.invalid_percent = 4;
+    source.hole_percent    = 10;
+    source.policy          = POLICY_RANDOM;
+    for (int index = 0; index < 24; index++) begin
+      env.queue_tx_frame(0, random.range(64, 600), index % 3 == 0);
+      env.queue_tx_frame(1, random.range(5, 63));
+    end
+    env.queue_tx_frame(2, 200);
+    env.queue_tx_frame(2, 64);
+    ignore_room[2] = 1;
+    drain(6000, "tx errors");
+    ignore_room[2] = 0;
+    source.invalid_percent = 0;
+    source.hole_percent    = 0;
+    source.policy          = POLICY_DENSE;
+    set_tx_ready(0, READY_HIGH);
+    set_tx_ready(1, READY_HIGH);
+
+    // Transmit: segments without a start between two frames
+    env.queue_tx_frame(0, 100);
+    env.queue_tx_stray(0, 5);
+    env.queue_tx_frame(0, 80);
+    drain(3000, "tx segments without a start");
+
+    // Transmit: a frame cut by a new start, then one starved in mid-frame
+    env.queue_tx_partial(0, 404, 10);
+    env.queue_tx_frame(0, 100);
+    drain(3000, "tx cut by a new start");
+    tx_check[0].underrun_allowed = 1;
+    errors_before = tx_check[0].error_frames;
+    env.queue_tx_partial(0, 1004, 30);
+    wait_cycles(600);
+    if (tx_check[0].error_frames != errors_before + 1) report_error("no error character after a transmit underrun");
+    tx_check[0].underrun_allowed = 0;
+    env.queue_tx_frame(0, 300);
+    drain(3000, "tx underrun");
+
+    // Receive: bad FCS, runts, oversize and error characters
+    for (int index = 0; index < 8; index++) begin
+      env.queue_rx_frame(0, random.range(64, 1518), 1);
+      env.queue_rx_frame(1, random.range(20, 63));
+      env.queue_rx_frame(0, random.range(1519, 1600));
+      env.queue_rx_frame(1, random.range(100, 400), 0, END_ERROR_CHAR, random.range(20, 60));
+      env.queue_rx_frame(0, 64);
+      env.queue_rx_frame(0, 1518);
+    end
+    // Frames of 4 bytes or fewer, and /S/ and /T/ outside frames
+    for (int length = 1; length <= 6; length++) begin
+      bytes_t raw;
+      random.fill(raw, length);
+      env.queue_rx_raw(1, raw);
+      env.rx_sources[1].push_stray_column();
+    end
+    // Starts without a terminate
+    env.queue_rx_frame(0, 300, 0, END_NONE);
+    env.queue_rx_frame(0, 100);
+    env.queue_rx_frame(1, 77, 0, END_NONE);
+    env.queue_rx_frame(1, 64);
+    // A disabled port discards
+    env.rx_rate[2] = 0.1;
+    env.queue_rx_frame(2, 100);
+    env.queue_rx_frame(2, 64);
+    drain(8000, "rx errors");
+    env.rx_rate[2] = 0.0;
+
+    // Maximum frame length at its bounds
+    cfg_write(ADDR_MAX_FRAME, 100);
+    for (int index = 0; index < 4; index++) begin
+      env.queue_rx_frame(0, 100);
+      env.queue_rx_frame(0, 101);
+      env.queue_rx_frame(0, 64);
+      env.queue_rx_frame(0, 63);
+    end
+    drain(3000, "max frame 100");
+    cfg_write(ADDR_MAX_FRAME, 9600);
+    env.queue_rx_frame(0, 9600);
+    env.queue_rx_frame(0, 2000);
+    drain(3000, "max frame 9600");
+    cfg_write(ADDR_MAX_FRAME, DEFAULT_MAX);
+
+    // Frame ends in every lane at 10GbE with another port's word in the
+    // next cycle, and fragments cut by error characters
+    env.rx_rate = '{RATE_10G, 1.0 - RATE_10G, 0.0, 0.0};
+    for (int index = 0; index < 32; index++) begin
+      env.queue_rx_frame(0, 64 + index, 0, END_TERMINATE, -1, index % 4);
+      env.queue_rx_frame(1, 64 + random.range(0, 100));
+    end
+    for (int index = 0; index < 6; index++) begin
+      env.queue_rx_frame(0, 150, 0, END_ERROR_CHAR, 60 + 7 * index, index % 4);
+    end
+    drain(12000, "frame ends at 10GbE");
+
+    // Link down in mid-frame, a frame while down, link up again
+    env.rx_rate = '{0.5, 0.0, 0.0, 0.0};
+    env.queue_rx_frame(0, 1500);
+    wait_cycles(60);
+    env.rx_rate[0] = 0.0;
+    pcs_link_up[0] = 0;
+    rx_model.drop_link(0, core_cycle);
+    env.rx_sources[0].flush();
+    env.rx_discard_expected[0] = 1;
+    wait_cycles(40);
+    cfg.link_status = 4'b1110;
+    cfg_read(ADDR_LINK_STATUS);
+    env.rx_rate[0] = 0.5;
+    env.queue_rx_frame(0, 200);
+    wait_cycles(200);
+    env.rx_rate[0] = 0.0;
+    env.rx_sources[0].flush();
+    pcs_link_up[0] = 1;
+    wait_cycles(40);
+    rx_model.link_up[0] = 1;
+    cfg.link_status     = 4'b1111;
+    cfg_read(ADDR_LINK_STATUS);
+    env.rx_rate[0] = 0.5;
+    env.queue_rx_frame(0, 64);
+    env.queue_rx_frame(0, 500);
+    drain(4000, "link down");
+    check_counters("errors end");
+  endtask
+
+  // Accesses of the configuration test: opcode, address, value, status
+  typedef struct {
+    byte unsigned opcode;
+    logic [15:0]  address;
+    logic [31:0]  value;
+    int           status;
+  } access_t;
+
+  access_t plan [$];
+
+  function automatic void plan_write(logic [15:0] address, logic [31:0] value, int status = STATUS_OK);
+    plan.push_back('{OP_WRITE, address, value, status});
+  endfunction
+
+  function automatic void plan_read(logic [15:0] address, int status = STATUS_OK);
+    plan.push_back('{OP_READ, address, 0, status});
+  endfunction
+
+  task automatic run_plan();
+    while (plan.size() > 0) begin
+      access_t access;
+      access = plan.pop_front();
+      cfg_access(access.opcode, access.address, access.value, access.status);
+    end
+  endtask
+
+  // A request of any shape, with the status of its answer
+  task automatic run_raw(bytes_t packet, int segment_count, int last_empty, bit error, int expected_status);
+    segment_t     segments [$];
+    byte unsigned sequence_number;
+    sequence_number = packet[3];
+    frame_to_segments(packet, CONFIG_TAG, error, segments);
+    while (segments.size() > segment_count) void'(segments.pop_back());
+    segments[segments.size() - 1].last  = (segment_count > 0);
+    segments[segments.size() - 1].empty = 3'(last_empty);
+    env.send_raw(segments, sequence_number);
+    wait_answer(sequence_number);
+    if (env.answer_done[sequence_number] && env.answer_status[sequence_number] != byte'(expected_status)) begin
+      report_error($sformatf("request %0d answered %s, expected %s", sequence_number,
+                             status_name(env.answer_status[sequence_number]), status_name(byte'(expected_status))));
+    end
+  endtask
+
+  // Registers, status codes and the outstanding limit
+  task automatic test_config();
+    byte unsigned sequence_number;
+    bytes_t       packet;
+
+    // Defaults, with the answer time checked while receive is quiet
+    env.answer_timing_on = 1;
+    plan_read(ADDR_ID);
+    plan_read(ADDR_PORT_ENABLE);
+    plan_read(ADDR_MAX_FRAME);
+    plan_read(ADDR_LINK_STATUS);
+    for (int port = 0; port < PORTS; port++) plan_read(ADDR_REGION + 16'(4 * port));
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) plan_read(ADDR_CALENDAR + 16'(4 * slot));
+    plan_read(ADDR_TX_INVALID_TAG);
+    plan_read(ADDR_CFG_DROPPED);
+    run_plan();
+    check_counters("defaults");
+
+    // Writable registers at their bounds
+    plan_write(ADDR_MAX_FRAME, 64);
+    plan_write(ADDR_MAX_FRAME, 9600);
+    plan_write(ADDR_MAX_FRAME, 63, STATUS_RANGE);
+    plan_write(ADDR_MAX_FRAME, 9601, STATUS_RANGE);
+    plan_write(ADDR_MAX_FRAME, 32'hFFFF_05EE, STATUS_RANGE);
+    plan_read(ADDR_MAX_FRAME);
+    plan_write(ADDR_MAX_FRAME, DEFAULT_MAX);
+    plan_write(ADDR_REGION + 4, 32'h0000_8000);
+    plan_write(ADDR_REGION + 4, 32'h0000_017F);
+    plan_write(ADDR_REGION + 4, 32'h0000_027F, STATUS_RANGE);
+    plan_write(ADDR_REGION + 4, 32'h0000_8100, STATUS_RANGE);
+    plan_write(ADDR_REGION + 4, 32'h0000_8001, STATUS_RANGE);
+    plan_write(ADDR_REGION + 4, 32'h0000_7F01);
+    plan_write(ADDR_REGION + 4, 32'h0000_0180, STATUS_RANGE);
+    plan_write(ADDR_REGION + 4, 32'h0001_0100, STATUS_RANGE);
+    plan_read(ADDR_REGION + 4);
+    plan_write(ADDR_REGION + 8, 32'h0000_2040);
+    plan_write(ADDR_REGION + 12, 32'h0000_0000);
+    plan_write(ADDR_REGION, 32'h0000_4000, STATUS_BUSY);
+    plan_write(ADDR_REGION, 32'h0000_8100, STATUS_RANGE);
+    plan_read(ADDR_REGION);
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot += 5) begin
+      plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h8, STATUS_RANGE);
+      plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h8000_0004, STATUS_RANGE);
+      plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h3);
+      plan_read(ADDR_CALENDAR + 16'(4 * slot));
+      plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h4);
+    end
+
+    // Port enables: empty region, unused bits, overlap
+    plan_write(ADDR_PORT_ENABLE, 32'h9, STATUS_RANGE);
+    plan_write(ADDR_PORT_ENABLE, 32'h10, STATUS_RANGE);
+    plan_write(ADDR_PORT_ENABLE, 32'h3, STATUS_RANGE);
+    plan_write(ADDR_PORT_ENABLE, 32'h0);
+    plan_write(ADDR_REGION, 32'h0000_4000);
+    plan_write(ADDR_REGION + 4, 32'h0000_2040);
+    plan_write(ADDR_PORT_ENABLE, 32'h7, STATUS_RANGE);
+    plan_write(ADDR_REGION + 8, 32'h0000_2060);
+    plan_write(ADDR_PORT_ENABLE, 32'h7);
+    plan_write(ADDR_REGION + 4, 32'h0000_2040, STATUS_BUSY);
+    plan_read(ADDR_PORT_ENABLE);
+
+    // Read-only registers and unknown or misaligned addresses
+    plan_write(ADDR_ID, 32'h1, STATUS_READ_ONLY);
+    plan_write(ADDR_LINK_STATUS, 32'h0, STATUS_READ_ONLY);
+    plan_write(ADDR_TX_INVALID_TAG, 32'h0, STATUS_READ_ONLY);
+    plan_write(ADDR_CFG_DROPPED, 32'h0, STATUS_READ_ONLY);
+    plan_write(counter_address(1, 3), 32'h0, STATUS_READ_ONLY);
+    plan_write(16'h006, 32'h1, STATUS_ADDRESS);
+    plan_read(16'h005, STATUS_ADDRESS);
+    plan_read(16'h002, STATUS_ADDRESS);
+    plan_read(16'h020, STATUS_ADDRESS);
+    plan_read(16'h03C, STATUS_ADDRESS);
+    plan_read(16'h088, STATUS_ADDRESS);
+    plan_read(16'h0FC, STATUS_ADDRESS);
+    plan_read(16'h180, STATUS_ADDRESS);
+    plan_write(16'hFFFC, 32'h0, STATUS_ADDRESS);
+    plan_read(counter_address(3, 7));
+    run_plan();
+
+    // Malformed packets, one status each
+    cfg.request_packet(packet, OP_READ, 8'hE0, ADDR_ID, 0);
+    packet[6] = 8'h01;
+    seal_packet(packet);
+    run_raw(packet, 2, 0, 0, STATUS_ADDRESS);
+    cfg.request_packet(packet, OP_READ, 8'hE1, ADDR_ID, 0);
+    packet[13] ^= 8'h10;
+    run_raw(packet, 2, 0, 0, STATUS_CRC);
+    cfg.request_packet(packet, OP_READ, 8'hE2, ADDR_ID, 0);
+    packet[0] = 8'hC4;
+    seal_packet(packet);
+    run_raw(packet, 2, 0, 0, STATUS_MAGIC);
+    cfg.request_packet(packet, OP_READ, 8'hE3, ADDR_ID, 0);
+    packet[1] = 8'h02;
+    seal_packet(packet);
+    run_raw(packet, 2, 0, 0, STATUS_MAGIC);
+    cfg.request_packet(packet, 8'h00, 8'hE4, ADDR_ID, 0);
+    run_raw(packet, 2, 0, 0, STATUS_OPCODE);
+    cfg.request_packet(packet, 8'h03, 8'hE5, ADDR_ID, 0);
+    run_raw(packet, 2, 0, 0, STATUS_OPCODE);
+    cfg.request_packet(packet, 8'h81, 8'hE6, ADDR_ID, 0);
+    run_raw(packet, 2, 0, 0, STATUS_OPCODE);
+
+    // Length: one segment, three segments, error bit, empty
+    cfg.request_packet(packet, OP_READ, 8'hE7, ADDR_ID, 0);
+    run_raw(packet, 1, 0, 0, STATUS_LENGTH);
+    cfg.request_packet(packet, OP_READ, 8'hE8, ADDR_ID, 0);
+    for (int index = 0; index < 8; index++) packet.push_back(8'h00);
+    run_raw(packet, 3, 0, 0, STATUS_LENGTH);
+    cfg.request_packet(packet, OP_READ, 8'hE9, ADDR_ID, 0);
+    run_raw(packet, 2, 0, 1, STATUS_LENGTH);
+    cfg.request_packet(packet, OP_WRITE, 8'hEA, ADDR_MAX_FRAME, 100);
+    run_raw(packet, 2, 2, 0, STATUS_LENGTH);
+    plan_read(ADDR_MAX_FRAME);
+    run_plan();
+    env.answer_timing_on = 0;
+    report_note($sformatf("configuration answers took at most %0d core cycles", env.answer_latency_max));
+    if (env.answer_latency_max > ANSWER_CYCLES) begin
+      report_error($sformatf("a configuration answer took %0d core cycles without receive traffic", env.answer_latency_max));
+    end
+
+    // A request cut by the start of the next
+    cfg.request_packet(packet, OP_WRITE, 8'hEB, ADDR_MAX_FRAME, 200);
+    begin
+      segment_t segments [$];
+      frame_to_segments(packet, CONFIG_TAG, 0, segments);
+      void'(segments.pop_back());
+      env.send_raw(segments, 8'hEB);
+    end
+    cfg.request_packet(packet, OP_READ, 8'hEC, ADDR_MAX_FRAME, 0);
+    run_raw(packet, 2, 0, 0, STATUS_OK);
+    if (!env.answer_done[8'hEB] || env.answer_status[8'hEB] != STATUS_LENGTH) report_error("cut request not answered LENGTH");
+
+    // Two requests in one transfer: the parser takes two tag 7 segments, so
+    // the second request is discarded without an answer or a count
+    begin
+      byte unsigned first;
+      byte unsigned second;
+      first  = env.send_request(OP_READ, ADDR_ID, 0);
+      second = env.send_request(OP_READ, ADDR_MAX_FRAME, 0);
+      source.pattern.push_back(32'h8888_7777);
+      wait_answer(first);
+      wait_cycles(100);
+      if (env.answer_done[second]) report_error("the second request of one transfer was answered");
+      drain(500, "two requests in one transfer");
+      plan_read(ADDR_CFG_DROPPED);
+      run_plan();
+    end
+
+    // Requests split over transfers among traffic in both directions
+    source.config_split_percent = 60;
+    source.policy               = POLICY_RANDOM;
+    env.rx_rate[0]        = 1.0;
+    env.rx_keep[0]        = 60;
+    env.tx_keep[0]        = 60;
+    env.rx_length_high[0] = 400;
+    env.tx_length_high[0] = 400;
+    traffic_on            = 1;
+    for (int index = 0; index < 24; index++) begin
+      sequence_number = env.send_request(OP_READ, (index % 2) ? ADDR_ID : ADDR_CALENDAR + 16'(4 * (index % 16)), 0);
+      wait_cycles(random.range(0, 30));
+    end
+    wait_keep();
+    drain(4000, "requests among traffic");
+    source.config_split_percent = 0;
+    source.policy               = POLICY_DENSE;
+
+    // Calendar change while port 0 runs at 200GbE
+    env.tx_keep[0]        = 80;
+    env.tx_length_high[0] = 1518;
+    wait_cycles(300);
+    for (int slot = 1; slot < CALENDAR_SLOTS; slot += 2) plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h0);
+    run_plan();
+    wait_cycles(600);
+    for (int slot = 1; slot < CALENDAR_SLOTS; slot += 2) plan_write(ADDR_CALENDAR + 16'(4 * slot), 32'h4);
+    run_plan();
+    wait_keep();
+    drain(4000, "calendar change");
+
+    // Outstanding limit: a burst of reads, one per transfer
+    for (int index = 0; index < 12; index++) sequence_number = env.send_request(OP_READ, ADDR_ID, 0);
+    wait_cycles(600);
+    drain(2000, "outstanding limit");
+    report_note($sformatf("%0d requests dropped by the outstanding limit", env.requests_dropped));
+    plan_read(ADDR_CFG_DROPPED);
+    run_plan();
+    check_counters("config end");
+  endtask
+
+  // Each reset alone and together, in mid-traffic and after idle, at the
+  // minimum lengths and in both core cycles of a fab_clk period
+  task automatic test_resets();
+    env.rx_rate[0]        = RATE_200G;
+    env.tx_length_high[0] = 800;
+    env.rx_length_high[0] = 800;
+    for (int round = 0; round < 9; round++) begin
+      bit core;
+      bit fab;
+      bit quiet;
+      int phase;
+      core  = (round % 4 != 1) && round != 7;
+      fab   = (round % 4 == 1) || (round % 4 == 2) || round >= 7;
+      quiet = (round % 4 == 3) || round == 8;
+      phase = (round < 4) ? 0 : 1;
+      if (quiet) begin
+        // Gates close during a quiet spell before the reset
+        traffic_on = 0;
+        drain(4000, "before a reset after idle");
+        wait_cycles(300);
+      end else begin
+        env.tx_keep[0] = -1;
+        env.rx_keep[0] = -1;
+        traffic_on     = 1;
+        wait_cycles(400 + random.range(0, 50));
+      end
+      report_note($sformatf("reset: core %0b fab %0b, phase %0d, %s", core, fab, phase,
+                            quiet ? "after idle" : "in traffic"));
+      pulse_reset(core, fab, CORE_RESET_CYCLES, FAB_RESET_CYCLES, phase, (round % 2) ? 0.1 : 0.6);
+      env.tx_keep[0] = 0;
+      env.rx_keep[0] = 0;
+      drain(4000, "after a reset");
+      if (core) begin
+        plan_read(ADDR_PORT_ENABLE);
+        plan_read(ADDR_MAX_FRAME);
+        plan_read(ADDR_REGION);
+        plan_read(ADDR_CALENDAR + 28);
+        run_plan();
+      end
+      check_counters("after a reset");
+    end
+
+    // Overlapping resets of different lengths
+    env.tx_keep[0] = -1;
+    env.rx_keep[0] = -1;
+    traffic_on     = 1;
+    wait_cycles(300);
+    pulse_reset(1, 1, CORE_RESET_CYCLES + 7, CORE_RESET_CYCLES + 30, 1, 0.3);
+    env.tx_keep[0] = 20;
+    env.rx_keep[0] = 20;
+    traffic_on     = 1;
+    wait_keep();
+    drain(4000, "after the resets");
+    check_counters("resets end");
+  endtask
+
+  // One port stalled by pcs_tx_ready while another runs and configuration
+  // keeps working, then a region overflow, with idle before and after
+  task automatic test_stall();
+    int other_frames_before;
+    int errors_before_release;
+    int ready_share;
+
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 64, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot == 0) ? 3'b100 : (slot % 2 == 1) ? 3'b101 : 3'b000;
+    end
+    configure_ports(4'b0011);
+    set_tx_ready(0, READY_PACED, RATE_10G);
+    set_tx_ready(1, READY_PACED, RATE_100G);
+    env.rx_rate[1] = RATE_100G;
+    wait_cycles(300);
+
+    // Traffic on both ports
+    env.tx_keep     = '{-1, -1, 0, 0};
+    env.rx_keep[1]  = -1;
+    source.policy   = POLICY_ROUND_ROBIN;
+    traffic_on      = 1;
+    wait_cycles(1500);
+
+    // Port 0 stalls; port 1 and configuration go on
+    set_tx_ready(0, READY_LOW);
+    fab_cycles_counted  = 0;
+    fab_ready_cycles    = 0;
+    room_seen_low       = '0;
+    other_frames_before = tx_check[1].good_frames;
+    wait_cycles(2500);
+    for (int index = 0; index < 6; index++) plan_read(ADDR_PORT_ENABLE);
+    run_plan();
+    wait_cycles(300);
+    ready_share = (fab_cycles_counted > 0) ? 100 * fab_ready_cycles / fab_cycles_counted : 0;
+    report_note($sformatf("stall: fab_tx_ready high in %0d%% of fab cycles, port 1 sent %0d frames",
+                          ready_share, tx_check[1].good_frames - other_frames_before));
+    if (!room_seen_low[0]) report_error("fab_tx_room of the stalled port never fell");
+    if (ready_share < 90) report_error($sformatf("fab_tx_ready high in only %0d%% of cycles with one port stalled", ready_share));
+    if (tx_check[1].good_frames - other_frames_before < 30) report_error("the running port starved while another was stalled");
+
+    // Release the stall and drain
+    set_tx_ready(0, READY_PACED, RATE_10G);
+    env.tx_keep = '{0, 0, 0, 0};
+    env.rx_keep[1] = 0;
+    drain(20000, "after the stall");
+
+    // Overflow: a 4000-byte frame for a stalled port with an empty region
+    // of 64 rows, sent regardless of fab_tx_room. It fills the region and
+    // the rest is discarded.
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(50);
+    tx_model.open_overflow_window(0);
+    ignore_room[0] = 1;
+    env.queue_tx_frame(0, 4000);
+    env.tx_discard_expected[0] = 1;
+    while (source.queued(0) > 0) wait_cycles(20);
+    ignore_room[0]              = 0;
+    tx_model.overflow_window[0] = 0;
+    wait_cycles(100);
+    errors_before_release = tx_check[0].error_frames;
+    set_tx_ready(0, READY_PACED, RATE_10G);
+    for (int waited = 0; waited < 6000 && tx_check[0].error_frames == errors_before_release; waited++) begin
+      @(posedge core_clk);
+    end
+    drain(6000, "after the overflow");
+    if (tx_check[0].error_frames != errors_before_release + 1) begin
+      report_error("a region overflow did not end its frame with an error character");
+    end
+
+    // Idle, then traffic again
+    wait_cycles(600);
+    env.tx_length_high[0] = 300;
+    env.tx_keep = '{4, 30, 0, 0};
+    env.rx_keep[1] = 30;
+    wait_keep();
+    drain(12000, "traffic after idle");
+    check_counters("stall end");
+  endtask
+
+  // Four ports at 100, 50, 25 and 25GbE with holes, invalid tags, bad
+  // frames and configuration reads among the traffic. Frames are sent whole
+  // as a fabric would, and interleave where fab_tx_room holds a port back.
+  task automatic test_random();
+    base_plan = '{0, 48, 80, 104};
+    size_plan = '{48, 32, 24, 24};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 : (slot % 8 == 3) ? 3'b110 : 3'b111;
+    end
+    configure_ports(4'b1111);
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    set_tx_ready(1, READY_PACED, RATE_50G);
+    set_tx_ready(2, READY_PACED, RATE_25G);
+    set_tx_ready(3, READY_PACED, RATE_25G);
+    env.rx_rate          = '{RATE_100G, RATE_50G, RATE_25G, RATE_25G};
+    env.tx_keep          = '{80, 40, 16, 16};
+    env.rx_keep          = '{80, 40, 16, 16};
+    env.tx_error_percent = 5;
+    env.rx_bad_percent   = 5;
+    source.hole_percent         = 10;
+    source.invalid_percent      = 2;
+    source.config_split_percent = 30;
+    traffic_on = 1;
+    while (env.keeping()) begin
+      plan_read((random.range(0, 3) == 0) ? ADDR_ID : ADDR_CALENDAR + 16'(4 * random.range(0, 15)));
+      run_plan();
+      wait_cycles(random.range(50, 300));
+    end
+    drain(12000, "random traffic");
+    check_counters("random end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    env.forget_optional();
+    for (int offset = 0; offset < CALENDAR_SLOTS; offset++) begin
+      if (slot_words > 0 && slot_candidates[offset] && slot_candidates != '1) begin
+        report_note($sformatf("calendar: the word launched at the k-th core_clk edge after core_rst_n rose carries slot (k + %0d) mod 16",
+                              offset));
+      end
+    end
+    report_note($sformatf("fab_clk_out periods checked: %0d, pcs tx cycles checked against the calendar: %0d",
+                          fab_periods_checked, slot_words));
+    if (fab_periods_checked < 100) report_error("fab_clk_out hardly toggled");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 40;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+
+    env      = new(seed);
+    random   = env.random;
+    cfg      = env.cfg;
+    tx_model = env.tx_model;
+    rx_model = env.rx_model;
+    source   = env.source;
+    for (int port = 0; port < PORTS; port++) begin
+      tx_check[port]       = env.tx_check[port];
+      rx_check[port]       = env.rx_check[port];
+      room_used[port]      = 0;
+      ignore_room[port]    = 0;
+      ready_mode[port]     = READY_HIGH;
+      ready_rate[port]     = 0.0;
+      pcs_level[port]      = 0;
+      pcs_credit[port]     = 0.0;
+      ready_history[port]  = '1;
+      ready_high_run[port] = 0;
+      tx_words[port]       = 0;
+      rx_credit[port]      = 0.0;
+    end
+    held = '0;
+    env.rx_rate[0] = 1.0;
+    report_note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
+    if ($test$plusargs("verbose")) begin
+      env.verbose = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        rx_check[port].verbose = 1;
+        tx_check[port].verbose = 1;
+      end
+    end
+
+    fork
+      forever begin
+        #(high_ns) core_clk = 0;
+        #(period_ns - high_ns) core_clk = 1;
+      end
+    join_none
+
+    fork
+      begin
+        wait_cycles(WATCHDOG_CYCLES);
+        report_error($sformatf("watchdog: %s did not finish in %0d core cycles", test_name, WATCHDOG_CYCLES));
+        finish_run();
+      end
+    join_none
+
+    power_up();
+    env.rx_rate[0] = 0.0;
+    case (test_name)
+      "workload":        test_workload();
+      "line_rate":       test_line_rate();
+      "idle":            test_idle();
+      "latency":         test_latency();
+      "multiport_dense": test_multiport_dense();
+      "multiport_mixed": test_multiport_mixed();
+      "errors":          test_errors();
+      "config":          test_config();
+      "resets":          test_resets();
+      "stall":           test_stall();
+      "random":          test_random();
+      default:           report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
