@@ -165,24 +165,26 @@ that port, with ``pcs_tx_valid`` at 1 and ``pcs_tx_port`` naming the port.
 The word carries frame data or idle columns. In the other cycles
 ``pcs_tx_valid`` is 0 and the other transmit outputs are don't care. The
 sequence of ports at the output follows the calendar with a fixed offset
-between slot and output cycle, which is the same after each reset
-(section 11).
+between slot and output cycle, which is the same after each reset.
 
 ``pcs_tx_ready[p]`` is a level driven by the PCS. Because the output is
 pipelined, words already in flight still leave after it falls, and the PCS
 must absorb them. The rules are:
 
-- While ``pcs_tx_ready[p]`` is sampled 0, at most 8 words for port *p* are
-  sent, all of them at the first 8 rising edges at which it is sampled 0.
-  From the ninth consecutive such edge on, no word for port *p* is sent until
-  it is sampled 1 again. The block may use fewer than 8.
+- ``pcs_tx_ready[p]`` sampled at a rising edge decides whether the slot of
+  port *p* that reaches the output 7 edges later carries a word. So at most 7
+  words for port *p* leave after the first edge at which it is sampled 0, and
+  none from the eighth consecutive such edge on, until it is sampled 1 again.
 - A slot of port *p* carries a word when ``pcs_tx_ready[p]`` was sampled 1 at
-  each of the 8 rising edges before it.
+  the rising edge 7 edges before it.
 
 Frames leave as the fabric gave them, with the 4-byte FCS appended. No
 padding is added and no length is checked on transmit. Transmission of a
-frame begins as soon as its first row is in the FIFO, so the fabric must keep
-pace with the port once a frame has started (section 5.1). The link status
+frame begins once its end segment is in the FIFO, or 24 of its segments are,
+or the port's region holds at least 6 unread rows. The fabric must then keep
+pace with the port until the frame ends (section 5.1). A frame of one or two
+segments starts one word later than a longer frame would, because a word
+carries at most one start and one end. The link status
 inputs do not affect transmit, which the PCS throttles through
 ``pcs_tx_ready``.
 
@@ -337,10 +339,11 @@ arrive as tag 7 frames among the receive traffic (section 8.5).
 5.1 Transmit
 ------------
 
-The outcome of each transmit case is given in the table below. A frame ended
-with an error carries, on the PCS, the data bytes sent so far, then one or more
-/E/, followed directly by /T/, and its FCS is not sent. A frame with the error
-bit on its end segment carries all of its data bytes before the /E/.
+The outcome of each transmit case is given in the table below. A frame with
+the error bit on its end segment carries all of its data bytes, then /E/ in the
+four lanes where its FCS would be, then /T/. A frame cut by an underrun, a new
+start or an overflow carries the data bytes sent so far, then a column that
+starts with /E/ /T/, then idle.
 
 ============================ ======================================= ==========================
 Case                         PCS outcome                             Counter
@@ -353,14 +356,17 @@ New start while open         Open frame ends with /E/, /T/, and the  ``tx_errors
 Region overflow              Rest discarded, frame ends /E/, /T/     ``tx_discards`` and
                                                                      ``tx_errors``
 Disabled port                Segments discarded                      ``tx_discards``
-Missing start                Segments discarded                      ``tx_discards``
+Missing start                Segments discarded                      none
 Invalid tag (4 to 6)         Segment discarded                       ``TX_INVALID_TAG``
 ============================ ======================================= ==========================
 
 An underrun occurs when the port's slot comes in mid-frame and its next data
 is not in the FIFO. A frame that starts on a port whose frame is still open
 cuts that frame. Segments of a frame whose start was not taken, after a reset,
-an enable or an overflow, are discarded as a missing start.
+an enable or an overflow, are discarded as a missing start and are not
+counted. Disabling a port flushes its transmit FIFO region, its alignment
+window and its open row. A frame of that port in flight on the PCS then stops
+without /T/, as at a core reset.
 
 Removing all of a port's calendar slots, or holding its ``pcs_tx_ready`` low,
 pauses its words and is not an underrun. The frame continues when the port
@@ -380,8 +386,8 @@ the table below.
 === ===================================== ===================================== ======================
 Row Condition                             Delivery                              Counter
 === ===================================== ===================================== ======================
-1   Control character inside the frame    Whole, the character's code as data,  ``rx_other_errors``
-    (/E/, /I/, or /S/ not in lane 0)      error on the end segment
+1   Control character inside the frame    Cut after the column that holds the   ``rx_other_errors``
+    (/E/, /I/, or /S/ not in lane 0)      character, which is kept as data
 2   Start without terminate (/S/ in lane  Cut, then the new frame starts        ``rx_other_errors``
     0 while a frame is open)
 3   Link down or port disabled while the  Cut                                   ``rx_other_errors``
@@ -394,11 +400,17 @@ Row Condition                             Delivery                              
 
 A frame of 4 bytes or fewer has no data left once its FCS is removed. It is
 delivered as one segment with start, end and error at 1 and empty 7, and falls
-under row 5 unless an earlier row applies.
+under row 5 unless an earlier row applies. A frame's first data column is
+delivered before its end is known, to hold the latency. A runt whose end falls
+within the column after its first data column (8 to 12 bytes with /S/ in
+column 2, for example) is therefore delivered as that first column whole and
+an added one-byte end segment. Every frame shorter than 64 bytes ends with
+error 1, but its delivered length can exceed its length less the FCS by up to
+8 bytes.
 
 Words of a disabled port, of a port whose link is down, and words that find
-the port's region full are discarded. Each such word that holds /S/ or frame
-bytes is counted in ``rx_discards``.
+the port's region full are discarded. Each discarded frame that carries a
+start is counted once in ``rx_discards``.
 
 ============
 6 Calendar
@@ -550,9 +562,9 @@ two transfers. The cases are:
 The parser takes at most two tag 7 segments from one transfer, and further tag
 7 segments of that transfer are discarded. A request sent whole in one
 transfer, with no other tag 7 segment there, is therefore always taken. A
-request whose start segment is discarded gets no answer and is counted in
-``CFG_DROPPED``, and its other segments are discarded as segments with no
-request open. A request whose second segment is discarded stays open, and the
+request whose start segment is discarded gets no answer and is not counted,
+and its other segments are discarded as segments with no request open. The
+fabric should send at most one request in a transfer. A request whose second segment is discarded stays open, and the
 next tag 7 segment completes it or cuts it as above.
 
 8.5 Flow and Ordering
@@ -639,7 +651,7 @@ The port counters are given in the table below, for port *p* at index *k*.
 5   ``rx_length_errors``   Runt or oversize frame
 6   ``rx_other_errors``    Control character, start without terminate, link down, disabled
                            port, FIFO overflow
-7   ``rx_discards``        Discarded receive word holding /S/ or frame bytes
+7   ``rx_discards``        Discarded receive frame that carries a start
 === ====================== ==================================================================
 
 Counters are 32 bits wide and wrap. They are cleared only by a core reset. A
@@ -681,7 +693,7 @@ Both inputs assert asynchronously and are released through a two-flop
 synchronizer in their own domain, as in "Deterministic Cortex-M Replay"
 (section DDR nibble pairing, async FIFO, and CDC). The synchronous reset behind
 each synchronizer follows through registers, so the outputs in the table reach
-0 within 8 core cycles after the input falls. A transfer or word taken in those
+0 within 12 core cycles after the input falls. A transfer or word taken in those
 cycles is lost with the reset. The outputs stay at 0 until the release is
 complete, and the first transfer offered while ``fab_tx_ready`` is 1 is taken
 normally. The resets may assert and release in any order, in any cycle and at
@@ -751,15 +763,19 @@ contention, with one frame at a time, the other ports idle and no
 configuration answers pending, at every port rate.
 
 The latency figures are given in the table below. The exact figure can differ
-by one core cycle with the fab_clk phase at which the word arrives.
+by one core cycle with the fab_clk phase at which the word arrives. A frame
+end whose last data column is column 3 of a word that also holds its /T/ needs
+a fifth segment in that row, which is written one cycle later.
 
 ================================================== ===========================================
 Figure                                             Core cycles
 ================================================== ===========================================
 Limit, first byte and end                          16 at most
 Plan                                               14
-**RTL figure, first byte and end (N or N+1)**      **Pending, entered from the RTL**
-**Transmit calendar offset, slot to PCS output**   **Pending, entered from the RTL**
+First byte                                         10 or 11, by fab_clk phase
+End of frame                                       10 or 11, by fab_clk phase
+End of frame that needs a fifth segment            12 at most
+Largest, asserted by the testbench                 12
 ================================================== ===========================================
 
 ========================
@@ -777,8 +793,8 @@ Several ports in one transfer      Each segment goes to its own port in index or
 Configuration and port segments    Port segments go to their ports, and up to two tag 7 segments go to the
                                    parser (section 8.4).
 Several frames in one PCS word     All are handled. Each counter counts at most one of them.
-Port disabled in traffic           Transmit drains and ends an open frame with /E/. Receive cuts the open
-                                   frame (section 7).
+Port disabled in traffic           Transmit flushes the port, and a frame in flight on the PCS stops without
+                                   /T/. Receive cuts the open frame (section 7).
 Port enabled mid-frame             Segments are taken from the port's next start segment.
 Region write in traffic            Refused with BUSY, and nothing changes.
 Calendar write in traffic          Accepted. The timing of its effect is in section 6.

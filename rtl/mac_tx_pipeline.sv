@@ -198,16 +198,11 @@ module mac_tx_pipeline
   localparam term_matrix_t  TERM_COLUMN_2 = term_matrix(2);
   localparam term_matrix_t  TERM_COLUMN_3 = term_matrix(3);
   localparam state_matrix_t ADVANCE_WORD  = state_matrix(32);
-  localparam state_matrix_t RETREAT_8     = state_matrix(-8);
-  localparam state_matrix_t RETREAT_16    = state_matrix(-16);
-  localparam state_matrix_t RETREAT_24    = state_matrix(-24);
   localparam state_matrix_t RETREAT_1     = state_matrix(-1);
   localparam state_matrix_t RETREAT_2     = state_matrix(-2);
-  localparam state_matrix_t RETREAT_3     = state_matrix(-3);
   localparam state_matrix_t RETREAT_4     = state_matrix(-4);
-  localparam state_matrix_t RETREAT_5     = state_matrix(-5);
-  localparam state_matrix_t RETREAT_6     = state_matrix(-6);
-  localparam state_matrix_t RETREAT_7     = state_matrix(-7);
+  localparam state_matrix_t RETREAT_8     = state_matrix(-8);
+  localparam state_matrix_t RETREAT_16    = state_matrix(-16);
 
   // ==========================================================================
   // Word plan
@@ -995,16 +990,22 @@ module mac_tx_pipeline
     end_state_c3 <= end_state;
   end
 
-  // Back over the columns after the end column
+  // Back over the bytes after the frame end, in binary steps. The columns
+  // after the end column and four of the zero bytes are undone here, the
+  // last three zero bytes in the next stage.
   logic [31:0] column_retreat;
 
   always_comb begin
-    case (word_c3.end_column)
-      2'd0:    column_retreat = apply_state(RETREAT_24, end_state_c3);
-      2'd1:    column_retreat = apply_state(RETREAT_16, end_state_c3);
-      2'd2:    column_retreat = apply_state(RETREAT_8, end_state_c3);
-      default: column_retreat = end_state_c3;
-    endcase
+    column_retreat = end_state_c3;
+    if (!word_c3.end_column[1]) begin
+      column_retreat = apply_state(RETREAT_16, column_retreat);
+    end
+    if (!word_c3.end_column[0]) begin
+      column_retreat = apply_state(RETREAT_8, column_retreat);
+    end
+    if (word_c3.end_bytes != 4'd0 && word_c3.end_bytes <= 4'd4) begin
+      column_retreat = apply_state(RETREAT_4, column_retreat);
+    end
   end
 
   logic [63:0] data_f [4];
@@ -1028,19 +1029,18 @@ module mac_tx_pipeline
   logic        terminate_error;
   logic        word_has_end;
 
-  // Back over the zero bytes of the end column
+  // Back over the remaining zero bytes of the end column
   always_comb begin
     logic [31:0] value;
-    case (word_f.end_bytes)
-      4'd1:    value = apply_state(RETREAT_7, end_state_f);
-      4'd2:    value = apply_state(RETREAT_6, end_state_f);
-      4'd3:    value = apply_state(RETREAT_5, end_state_f);
-      4'd4:    value = apply_state(RETREAT_4, end_state_f);
-      4'd5:    value = apply_state(RETREAT_3, end_state_f);
-      4'd6:    value = apply_state(RETREAT_2, end_state_f);
-      4'd7:    value = apply_state(RETREAT_1, end_state_f);
-      default: value = end_state_f;
-    endcase
+    logic [1:0]  zero_bytes;
+    zero_bytes = 2'(4'd8 - word_f.end_bytes);
+    value      = end_state_f;
+    if (zero_bytes[1]) begin
+      value = apply_state(RETREAT_2, value);
+    end
+    if (zero_bytes[0]) begin
+      value = apply_state(RETREAT_1, value);
+    end
     frame_check = ~value;
   end
 
