@@ -220,26 +220,46 @@ module mac_tx_gearbox
   logic [1:0]   config_error;
 
   // First two configuration segments in index order
+  logic [7:0] config_first;
+  logic [7:0] config_second;
+
   always_comb begin
-    int found;
-    found        = 0;
+    logic [1:0] taken;
+    taken        = '0;
+    config_first  = '0;
+    config_second = '0;
+    for (int index = 0; index < 8; index++) begin
+      config_first[index]  = config_segment[index] && taken == 2'd0;
+      config_second[index] = config_segment[index] && taken == 2'd1;
+      if (config_segment[index] && taken != 2'd2) begin
+        taken = taken + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
     config_data  = '0;
-    config_found = '0;
     config_start = '0;
     config_end   = '0;
     config_empty = '0;
     config_error = '0;
     for (int index = 0; index < 8; index++) begin
-      if (config_segment[index] && found < 2) begin
-        config_data[64*found +: 64] = input_data[64*index +: 64];
-        config_found[found]         = 1'b1;
-        config_start[found]         = input_start[index];
-        config_end[found]           = input_end[index];
-        config_empty[3*found +: 3]  = input_empty[3*index +: 3];
-        config_error[found]         = input_error[index];
-        found                       = found + 1;
+      if (config_first[index]) begin
+        config_data[63:0] |= input_data[64*index +: 64];
+        config_start[0]   |= input_start[index];
+        config_end[0]     |= input_end[index];
+        config_empty[2:0] |= input_empty[3*index +: 3];
+        config_error[0]   |= input_error[index];
+      end
+      if (config_second[index]) begin
+        config_data[127:64] |= input_data[64*index +: 64];
+        config_start[1]     |= input_start[index];
+        config_end[1]       |= input_end[index];
+        config_empty[5:3]   |= input_empty[3*index +: 3];
+        config_error[1]     |= input_error[index];
       end
     end
+    config_found = {|config_second, |config_first};
   end
 
   always_ff @(posedge clk_tx_back) begin
