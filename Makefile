@@ -1,0 +1,195 @@
+# ============================================================================
+# Makefile
+# Flow of nisyros_mac from RTL through placement
+# ============================================================================
+
+DESIGN       := nisyros_mac
+BUILD_DIR    ?= build
+OUT          := $(BUILD_DIR)/$(DESIGN)
+STAMPS       := $(OUT)/stamps
+LOGS         := $(OUT)/logs
+REPORTS      := $(OUT)/reports
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC  := constraints/nisyros_mac_func.sdc
+SIGNOFF   := signoff/nisyros_mac.toml
+
+SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
+PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+include tools/tools.mk
+
+export PLATFORM_DIR FUNC_SDC
+export FLOW_DIR := $(OUT)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
+        check-floorplan-fails ci-flow ci sim clean FORCE
+
+all: timing-place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds a checksum of the inputs and the settings named for it,
+# and is rewritten only when that checksum changes.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/synth.sum: STAMP_SETTINGS = $(SYNTH_VT)
+$(STAMPS)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(OUT)/synth
+	mkdir -p $(OUT)/synth
+	SYNTH_DIR=$(OUT)/synth SYNTH_VT="$(SYNTH_VT)" RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIZE) > $(LOGS)/1_synth.log 2>&1
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/2_1_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+$(STAMPS)/2_2_scan_swap.sum: $(OUT)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(STAMPS)/2_3_macros.sum:    $(OUT)/2_2_scan_swap.odb flow/macros.tcl $(FLOW_COMMON)
+$(STAMPS)/2_4_pins.sum:      $(OUT)/2_3_macros.odb flow/pins.tcl $(FLOW_COMMON)
+$(STAMPS)/2_5_taps.sum:      $(OUT)/2_4_pins.odb flow/taps.tcl $(FLOW_COMMON)
+$(STAMPS)/2_6_pdn.sum:       $(OUT)/2_5_taps.odb flow/pdn.tcl $(FLOW_COMMON)
+
+$(OUT)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sum
+	SYNTH_NETLIST=$(SYNTH_NETLIST) $(PLACE_AND_ROUTE) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1
+
+$(OUT)/2_2_scan_swap.odb: $(STAMPS)/2_2_scan_swap.sum
+	$(PLACE_AND_ROUTE) flow/scan_swap.tcl > $(LOGS)/2_2_scan_swap.log 2>&1
+
+$(OUT)/2_3_macros.odb: $(STAMPS)/2_3_macros.sum
+	$(PLACE_AND_ROUTE) flow/macros.tcl > $(LOGS)/2_3_macros.log 2>&1
+
+$(OUT)/2_4_pins.odb: $(STAMPS)/2_4_pins.sum
+	$(PLACE_AND_ROUTE) flow/pins.tcl > $(LOGS)/2_4_pins.log 2>&1
+
+$(OUT)/2_5_taps.odb: $(STAMPS)/2_5_taps.sum
+	$(PLACE_AND_ROUTE) flow/taps.tcl > $(LOGS)/2_5_taps.log 2>&1
+
+$(OUT)/2_6_pdn.odb: $(STAMPS)/2_6_pdn.sum
+	$(PLACE_AND_ROUTE) flow/pdn.tcl > $(LOGS)/2_6_pdn.log 2>&1
+
+floorplan: $(OUT)/2_6_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/3_1_global_place.sum: $(OUT)/2_6_pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_2_detail_place.sum: $(OUT)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_3_timing_place.sum: $(OUT)/3_2_detail_place.odb $(FUNC_SDC) flow/timing_place.tcl $(FLOW_COMMON)
+
+$(OUT)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sum
+	$(PLACE_AND_ROUTE) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1
+
+$(OUT)/3_2_detail_place.odb: $(STAMPS)/3_2_detail_place.sum
+	$(PLACE_AND_ROUTE) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1
+
+$(OUT)/3_2_detail_place.def $(OUT)/3_2_detail_place.v: $(OUT)/3_2_detail_place.odb
+
+$(PLACED_DEF): $(OUT)/3_2_detail_place.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REPORTS)/3_3_timing_place.txt: $(STAMPS)/3_3_timing_place.sum
+	TIMING_REPORT=$@ $(PLACE_AND_ROUTE) flow/timing_place.tcl > $(LOGS)/3_3_timing_place.log 2>&1
+
+place: $(PLACED_DEF)
+
+timing-place: $(REPORTS)/3_3_timing_place.txt
+	@head -8 $<
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/3_1_check.sum: $(OUT)/3_1_global_place.odb $(FUNC_SDC) flow/check_global_place.tcl $(FLOW_COMMON)
+
+$(REPORTS)/3_1_check.txt: $(STAMPS)/3_1_check.sum
+	$(PLACE_AND_ROUTE) flow/check_global_place.tcl > $(LOGS)/3_1_check.log 2>&1
+	$(call check_unmatched,$(LOGS)/3_1_check.log)
+	grep '^check:' $(LOGS)/3_1_check.log > $@
+
+ci-flow: $(REPORTS)/3_1_check.txt
+	@cat $<
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $<
+
+CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) | tee $(REPORTS)/check_floorplan.txt
+	grep -q '^FLOORPLAN CHECK PASS' $(REPORTS)/check_floorplan.txt
+
+# The check must fail on settings that put the PCS transmit pins east.
+check-floorplan-fails: $(PLACED_DEF)
+	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl CHECK_OVERRIDE=tests/cases/wrong_pin_side.tcl \
+	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails.txt || true
+	grep '^FAIL pin_side: pcs_tx' $(REPORTS)/check_floorplan_fails.txt
+	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through a link, and build/ is one.
+EQUIVALENCE_DIR = $(realpath $(OUT))/equivalence
+EQUIVALENCE_LIBS = $(foreach flavour,R L SL,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+eqcheck: $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	CHECK_NETLIST=$(EQUIVALENCE_DIR)/inputs/placed.v \
+	  $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist.log 2>&1
+	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt \
+	  -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/reference.log 2>&1
+	cp -r $(OUT)/synth/stages $(EQUIVALENCE_DIR)/inputs/stages
+	sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" \
+	  $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yaml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Simulation and CI
+# ----------------------------------------------------------------------------
+
+sim:
+	$(SIMULATE) $(RTL_FILES) tb/models/fakeregfile_128x64.sv -f tb/bench.f +test=workload
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+clean:
+	rm -rf $(OUT)

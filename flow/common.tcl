@@ -1,0 +1,58 @@
+# ============================================================================
+# common.tcl
+# Libraries, parasitics and shared queries for every stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+set build    $::env(FLOW_DIR)
+
+set_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+foreach flavour {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/$macro_master.lib
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+# The scan twin of a flop master, or an empty string if it has none
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive flavour]} {
+    return SDF${edge}x${drive}_ASAP7_75t_$flavour
+  }
+  return ""
+}
+
+# Register file instances of one direction, in name order
+proc fifo_macros {direction} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_master} continue
+    if {[string match "*${direction}_fifo*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  source $::platform/setRC.tcl
+}

@@ -1,0 +1,61 @@
+# ============================================================================
+# pins.tcl
+# Port placement by interface and edge
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_3_macros
+
+set die [[ord::get_db_block] getDieArea]
+set die_height [ord::dbu_to_microns [$die dy]]
+set middle [expr {$die_height / 2}]
+set top [expr {$die_height - 1.0}]
+
+proc stretch {name} {
+  switch $name {
+    upper  { return "$::middle-$::top" }
+    lower  { return "$::corner_span-$::middle" }
+    corner { return "1-$::corner_span" }
+    test   { return "$::corner_span-[expr {$::corner_span + $::test_span}]" }
+  }
+}
+
+# Ports of the named buses in the order of their bits
+proc bus_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits [lmap port [get_ports $pattern] {get_full_name $port}]
+    lappend names {*}[lsort -dictionary $bits]
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# PCS ports on the west edge and fabric ports on the east edge, transmit in
+# the north half and receive in the south half. Clocks, resets and test pins
+# sit on the south edge next to the south-west corner.
+foreach {group edge part patterns} $pin_groups {
+  set names [bus_ports $patterns]
+  set_io_pin_constraint -region $edge:[stretch $part] -pin_names $names
+  set_io_pin_constraint -group -order -pin_names $names
+}
+
+# The register files sit flush with the east core edge and block M4 there,
+# so the fabric ports are placed on M6 first and held. The second pass puts
+# the other ports on both edge layers.
+place_pins -hor_layers $pin_layers_east -ver_layers $pin_layers_south -corner_avoidance 0.5
+set die_right [[[ord::get_db_block] getDieArea] xMax]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[[$bpin getBBox] xMax] == $die_right} {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+place_pins -hor_layers $pin_layers_edge -ver_layers $pin_layers_south -corner_avoidance 0.5
+
+write_db $build/2_4_pins.odb

@@ -1,0 +1,88 @@
+# ============================================================================
+# settings.tcl
+# Floorplan, grid and placement settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.52
+set utilization_margin 0.02
+set placement_growth   0.04
+set aspect_ratio       2.0
+set site_name          asap7sc7p5t
+set routing_layers     {M1 M2 M3 M4 M5 M6 M7}
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers_edge    {M4 M6}
+set pin_layers_east    {M6}
+set pin_layers_south   {M5}
+set corner_span        20.0
+set test_span          20.0
+set port_buffer        BUFx2_ASAP7_75t_R
+
+# Stretches: upper runs from the middle of the edge to its far end, lower
+# from the corner stretch to the middle, corner is the first corner_span
+# from the south-west corner, and test the test_span after it.
+#   group    edge    stretch  ports in bus-bit order
+set pin_groups {
+  pcs_tx   left    upper    {pcs_tx_data* pcs_tx_ctrl* pcs_tx_port* pcs_tx_valid pcs_tx_ready*}
+  pcs_rx   left    lower    {pcs_rx_data* pcs_rx_ctrl* pcs_rx_port* pcs_rx_valid}
+  link     left    corner   {pcs_link_up*}
+  fab_tx   right   upper    {fab_tx_valid fab_tx_data* fab_tx_segment_valid* fab_tx_start* fab_tx_end* fab_tx_empty* fab_tx_error* fab_tx_tag* fab_tx_ready fab_tx_room*}
+  fab_rx   right   lower    {fab_rx_valid fab_rx_data* fab_rx_segment_valid* fab_rx_start* fab_rx_end* fab_rx_empty* fab_rx_error* fab_rx_tag*}
+  clocks   bottom  corner   {core_clk scan_clk fab_clk_out core_rst_n fab_rst_n}
+  test     bottom  test     {scan_mode scan_en scan_in* scan_out*}
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_master       fakeregfile_128x64
+set macro_orientation  R0
+set macro_halo         0.54
+set hold_buffer        BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set hold_density       0.5
+set macros_per_half    5
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.300
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set m7_width           0.544
+set m7_spacing         0.096
+set m7_pitch           10.8
+set m7_offset          2.0
+set m7_cut_pitch       {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.62
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}

@@ -1,0 +1,281 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+source $::env(CHECK_SETTINGS)
+if {[info exists ::env(CHECK_OVERRIDE)] && $::env(CHECK_OVERRIDE) ne ""} {
+  source $::env(CHECK_OVERRIDE)
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set failures 0
+
+proc result {ok item text} {
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failures
+  }
+}
+
+proc um {value} { ord::dbu_to_microns $value }
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set ratio [expr {double([$die dy]) / [$die dx]}]
+result [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] outline \
+  [format "die %.3f x %.3f um, height over width %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+result [expr {abs($used - $utilization) <= $utilization_margin}] utilization \
+  [format "%.4f of the core (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), target %.2f +- %.2f" \
+    $used $cell_area $macro_area $core_area $utilization $utilization_margin]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set counts {tx 0 rx 0}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[string match *tx_fifo* $name]} {
+    set direction tx
+    set in_half [expr {[$box yMin] >= $middle}]
+  } elseif {[string match *rx_fifo* $name]} {
+    set direction rx
+    set in_half [expr {[$box yMax] <= $middle}]
+  } else {
+    result 0 macro "$name belongs to neither FIFO"
+    continue
+  }
+  dict incr counts $direction
+  set east [expr {[$box xMin] > $centre}]
+  result [expr {$in_half && $east}] macro_side "$name at ([um [$box xMin]], [um [$box yMin]]), $direction half, east side"
+
+  # Signal pins must all lie on the west edge of the placed macro
+  set west 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] > [$box xMin]} { set west 0 }
+  }
+  result [expr {$west && [$inst getOrient] eq $macro_orientation}] macro_orientation \
+    "$name turned [$inst getOrient], pins facing [expr {$west ? "west" : "elsewhere"}]"
+}
+result [expr {[dict get $counts tx] == $macros_per_half && [dict get $counts rx] == $macros_per_half}] macro_count \
+  "[dict get $counts tx] transmit and [dict get $counts rx] receive macros"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set halo [ord::microns_to_dbu $macro_halo]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set crossing 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+        [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+      incr crossing
+    }
+  }
+  set channel 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [$area xMax] == [$box xMin] &&
+        [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+      set channel 1
+    }
+  }
+  result [expr {!$crossing && $channel}] keep_out \
+    "[$inst getName]: $crossing rows inside the halo, soft channel at the pin edge [expr {$channel ? "present" : "missing"}]"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set die_height [um [$die dy]]
+set stretches [dict create \
+  upper  [list [expr {$die_height / 2}] $die_height] \
+  lower  [list $corner_span [expr {$die_height / 2}]] \
+  corner [list 0 $corner_span] \
+  test   [list $corner_span [expr {$corner_span + $test_span}]]]
+
+proc pin_place {bterm} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] == [$die xMin]} { return [list left   [um [expr {([$box yMin] + [$box yMax]) / 2}]]] }
+  if {[$box xMax] == [$die xMax]} { return [list right  [um [expr {([$box yMin] + [$box yMax]) / 2}]]] }
+  if {[$box yMin] == [$die yMin]} { return [list bottom [um [expr {([$box xMin] + [$box xMax]) / 2}]]] }
+  if {[$box yMax] == [$die yMax]} { return [list top    [um [expr {([$box xMin] + [$box xMax]) / 2}]]] }
+  return [list inside 0]
+}
+
+proc pin_layer {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      return [[$shape getTechLayer] getName]
+    }
+  }
+  return none
+}
+
+foreach {group edge part patterns} $pin_groups {
+  lassign [dict get $stretches $part] low high
+  set layers [dict get [dict create bottom $pin_layers_south right $pin_layers_east left $pin_layers_edge] $edge]
+  set misplaced {}
+  set disordered {}
+  set count 0
+  foreach pattern $patterns {
+    set previous ""
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} { dict set bits [$bterm getName] $bterm }
+    }
+    foreach name [lsort -dictionary [dict keys $bits]] {
+      set bterm [dict get $bits $name]
+      incr count
+      lassign [pin_place $bterm] side position
+      if {$side ne $edge || $position < $low || $position > $high || [pin_layer $bterm] ni $layers} {
+        lappend misplaced "[$bterm getName] ($side [format %.2f $position] [pin_layer $bterm])"
+      }
+      if {$previous ne "" && $position < $previous} {
+        lappend disordered [$bterm getName]
+      }
+      set previous $position
+    }
+  }
+  result [expr {$count > 0 && ![llength $misplaced]}] pin_side \
+    "$group: $count ports on $edge $part ([format %.1f $low] to [format %.1f $high] um) on $layers, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+  result [expr {![llength $disordered]}] pin_order \
+    "$group: [llength $disordered] bits out of bus order [lrange $disordered 0 3]"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set stray {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $routing_layers} {
+        lappend stray "[$net getName] [$layer getName]"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set layer [pin_layer $bterm]
+  if {$layer ni $routing_layers} { lappend stray "[$bterm getName] $layer" }
+}
+set power_pins [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [pin_layer $bterm] : [continue]}
+}]
+set top_layer [lindex [split $signal_layers -] end]
+result [expr {![llength $stray] && $top_layer eq [lindex $routing_layers end] && [lsort -unique $power_pins] eq [lindex $routing_layers end]}] \
+  routing_layers "grid and pins on $routing_layers, signals on $signal_layers, supply pins on [lsort -unique $power_pins], [llength $stray] shapes elsewhere"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFF[HL]QNx[123]_} $name]} { lappend plain [$inst getName] }
+  if {[regexp {^SDF[HL]x[1-4]_} $name]} { lappend scan_flops $inst }
+}
+result [expr {![llength $plain] && [llength $scan_flops]}] scan_cells \
+  "[llength $scan_flops] scan flops, [llength $plain] flops with a scan twin left plain [lrange $plain 0 3]"
+
+set unstitched 0
+foreach inst $scan_flops {
+  set si [[$inst findITerm SI] getNet]
+  set qn [[$inst findITerm QN] getNet]
+  if {$si eq "NULL" || $si eq $qn} { incr unstitched }
+}
+if {$unstitched} {
+  puts "NOT CHECKED scan_chains: $unstitched of [llength $scan_flops] scan inputs are not stitched yet"
+} else {
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set length 0
+    set net [$bterm getNet]
+    set seen {}
+    while {$net ne "NULL" && [dict size $seen] <= [llength $scan_flops]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $seen [$inst getName]]} continue
+        if {$pin eq "SI"} {
+          incr length
+          dict set seen [$inst getName] 1
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+        if {[[$inst getMaster] getName] ne "" && ![[$inst getMaster] isSequential]} {
+          dict set seen [$inst getName] 1
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { set next [$out getNet] }
+          }
+        }
+      }
+      set net $next
+    }
+    lappend lengths $length
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result [expr {$total == [llength $scan_flops] && $spread <= 1}] scan_chains \
+    "[llength $lengths] chains of $lengths flops, $total of [llength $scan_flops] on a chain"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL: $failures items"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
