@@ -21,11 +21,24 @@ trunk, the 2:1 paths and the gate enables in one timing graph. There are no
 hardened partitions, so flat timing across a hierarchy does not apply.
 
 The top has one parameter, ``ALIGN_SEGMENTS``, the depth of the per-port
-alignment windows, planned at 8 and legal from 6 to 12. The windows and their
-crossbars take most of the area. After the first synthesis the depth is set to
-the value that brings the placed cell count nearest 50,000, the area that the
-FPGA floorplan reserves for the block. Throughput and latency do not depend on
-it.
+transmit alignment windows, planned at 8 and legal from 6 to 12. The depth is
+set to the value that brings the placed cell count nearest 50,000, the area
+that the FPGA floorplan reserves for the block. Throughput and latency do not
+depend on it. The synthesized size at each depth tried (run r02) is given in
+the table below.
+
+=============== ========== ==================
+Depth           Cells      Cell area (um2)
+=============== ========== ==================
+6               78,595     14,585
+8               82,295     15,119
+12              88,904     16,148
+=============== ========== ==================
+
+Every depth gives more than 50,000 cells, so the depth is 6, the smallest,
+and the block is larger than the estimate of section 6.1. The receive
+pipeline writes each PCS word as one row at once, so its window holds one
+entry at every depth and the parameter sizes the transmit windows alone.
 
 Setup is signed at SS, 0.63 V, 100 C, and hold at FF. The targets of the
 specification are listed in the table below.
@@ -199,17 +212,17 @@ multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
 The root and trunk cells are SLVT, because the latency budget of section 8.2
 rests on SLVT figures.
 
-On the 101 um by 202 um core of section 6.1, the taps sit near (25, 50),
-(75, 50), (25, 151) and (75, 151) um from the southwest corner, the centre at
-(50, 101) um, and each tap is 75 um of trunk from the centre and about 225 um
-from the root. The trunk plan lists each regional gate, its tap, its cell and
+On the 126.1 um by 252.2 um core of section 6.1, the taps sit near (31.5,
+63), (94.6, 63), (31.5, 189) and (94.6, 189) um from the southwest corner of
+the core, the centre at (63, 126) um, and each tap is about 95 um of trunk
+from the centre and about 284 um from the root. The trunk plan lists each regional gate, its tap, its cell and
 its planned arrival, and the measured arrivals are held to it within 15 ps.
 
 4.3 Regional Gates
 ------------------
 
 The regional gates are listed in the table below. Each is an
-ICGx1_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
+ICGx2_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
 ``scan_mode``. Handshake and status registers, the PCS input and output
 registers and the core phase copy are clocked by ``clk_core``, the ungated
 root clock, at the leaves of each tap.
@@ -296,20 +309,23 @@ Stage                                                            Edges        Af
 Synchronizer clears asynchronously                               0            0
 Two plain registers                                              2            2
 Two distribution registers, region resets asserted               2            4
-Regional gates open and all core registers take the reset        1            5
-Fab reset register takes the core reset at the next fab edge     1 to 2       6
-Registers behind the fab gates take it at the following fab edge 2            8
+Regional gates open and every core register takes the reset      1            5
+First fab register takes the core reset at a fab edge            1 or 2       5 or 6
+Second fab register, fabric resets asserted                      2            7 or 8
+Fab gates open and every fab register takes the reset            2            9 or 10
 ================================================================ ============ ==========
 
-The core reset therefore reaches every register within 8 core cycles. The
-minimum length of ``core_rst_n`` is set at 16 core cycles, twice that path, so
-that the reset has reached every register while the input is still low, at
-either fab_clk phase, with a margin of 8 cycles.
+The core reset therefore reaches every register within 10 core cycles, and
+the outputs that it holds at 0 are stated at 12 in the interface
+specification. The minimum length of ``core_rst_n`` is set at 16 core cycles,
+so that the reset has reached every register while the input is still low, at
+either fab_clk phase, with a margin of 6 cycles.
 
 A fab reset passes the synchronizer (0), its two plain registers (2 fab_clk
-edges) and the forced fab gates (1 fab_clk edge), so it is complete within 3
-fab_clk cycles, or 6 core cycles. Its minimum length is set at 8 fab_clk cycles
-(16 core cycles).
+edges), the two fabric reset registers (2) and the opened fab gates (1), so it
+is complete within 5 fab_clk edges. The first of them comes within 2 core
+cycles of the falling input, so that is 10 core cycles. Its minimum length is
+set at 8 fab_clk cycles (16 core cycles).
 
 On release, the core synchronizer takes 2 edges, or 3 when its first stage
 resolves late, and the four plain stages take 4 more. All core regions leave
@@ -329,27 +345,34 @@ cycles after the input.
 -----------
 
 The outline is a rectangle twice as tall as wide, sized for 52% utilization
-counted as standard cells, taps and macros over the core. The area estimate is
-given in the table below. The standard-cell figure is an estimate, and the
-trial synthesis fixes it.
+counted as standard cells, taps and macros over the core. The plan's estimate
+and the placed figures of run r03 are given in the table below.
 
-===================================================== ============
-Item                                                  Area (um2)
-===================================================== ============
-Standard cells, about 50,000                          7,500
-Hold buffers at macro inputs, about 4,000             290
-Ten fakeregfile_128x64 macros, 8.36 um by 33.6 um     2,810
-Total                                                 10,600
-Core at 52% utilization                               20,385
-===================================================== ============
+===================================================== ============ ============
+Item                                                  Plan (um2)   r03 (um2)
+===================================================== ============ ============
+Standard cells                                        7,500        13,585
+Hold buffers at macro inputs                          290          not yet
+Ten fakeregfile_128x64 macros, 8.36 um by 33.6 um     2,810        2,810
+Taps                                                  n/a          163
+Total                                                 10,600       16,558
+Core at 52% utilization                               20,385       31,797
+===================================================== ============ ============
+
+The core is sized from the synthesized cell area, with a buffer at each
+signal port and 4% added for the buffers and resizing of placement, so that
+the placed block lands at 52%.
+With a width *W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 31,797 um2 gives
+a core of 126.1 um by 252.2 um, and the die adds 2.16 um at each side and
+4.32 um at the top and bottom, 130.4 um by 260.8 um. Routing uses M1 to M7,
+and the power pins are on M7.
 
 Hold buffers stand on a line of their own. Each macro input needs about 50 ps
 of hold at every corner, about five buffers. Rows are written whole, so the
 write masks are tied high, which leaves 80 inputs per macro (two 7-bit
 addresses, two enables and 64 data bits) and 800 in all, or about 4,000
-buffers (BUFx2, 0.073 um2). With a width *W* and a height of 2\ *W*, 2\ *W*\
-:sup:`2` = 20,385 um2 gives a core of about 101 um by 202 um. Routing uses M1
-to M7, and the power pins are on M7.
+buffers (BUFx2, 0.073 um2). They are added at hold repair after the clock
+tree and raise the utilization by about 0.9%.
 
 6.2 Regions
 -----------
@@ -406,8 +429,8 @@ Total                                                    1,820
 The clock and reset pins lie within 20 um of the southwest corner, and the
 link status pins at the south end of the west edge.
 
-The densest edge is the east north half, with 598 pins in 100 um, which is one
-pin per 0.33 um on each of the two layers, or one per seven M4 tracks.
+The densest edge is the east north half, with 598 pins in 126 um, which is one
+pin per 0.42 um on each of the two layers.
 
 ==============
 7 Power Grid
@@ -516,28 +539,31 @@ which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
 ===================
 
 The receive latency is defined in the interface specification, and its limit
-is 16 core cycles. The plan counts 14 in the worst fab_clk phase, stage by
-stage, as given in the table below. The RTL column is entered once the RTL
-is built.
+is 16 core cycles. The register stages from the PCS input to the fabric
+output, as built in the RTL, are counted in the table below against the plan.
+The edge numbers are those at which each stage loads, counted from the edge
+that samples the word at the pins.
 
-==================================================== ========== ======================
-Stage                                                Budget     RTL
-==================================================== ========== ======================
-Input register samples the word (reference edge)     0          *Pending*
-Column decode of /S/, /T/ and control characters     1          *Pending*
-Preamble strip and per-segment CRC                   1          *Pending*
-Per-port CRC combine and frame check                 1          *Pending*
-Alignment window and crossbar select                 1          *Pending*
-Packing crossbar into the row register               1          *Pending*
-FIFO write                                           1          *Pending*
-Write pointer seen by the read side                  1          *Pending*
-Macro read                                           1          *Pending*
-Macro output register                                1          *Pending*
-Gearbox core row register                            1          *Pending*
-Fabric output register at the next fab_clk edge      1 or 2     *Pending*
-Fabric samples the output at the next edge           2          *Pending*
-Total                                                13 or 14   *Pending*
-==================================================== ========== ======================
+==================================================== ========== ==============
+Stage                                                Plan       RTL edge
+==================================================== ========== ==============
+Input register samples the word (reference edge)     0          0
+Column decode of /S/, /T/ and control characters     1          1
+Frame structure, preamble strip, per-segment CRC     1          2
+Per-port CRC combine and item list                   1          3
+Frame verdict, window and packing into the row       2          4
+FIFO write and write count                           1          5
+Read issued from the count                           1          6
+Macro output register                                1          7
+Fabric output register at the next fab_clk edge      2 or 3     8 or 9
+Fabric samples the output at the next edge           2          10 or 11
+Total                                                13 or 14   10 or 11
+==================================================== ========== ==============
+
+A frame end whose last column needs a fifth segment in its row is written one
+cycle later, so that end reaches the fabric at 12 at most. The latency run
+measures 12 as the largest figure over every port rate (run r04), which the
+testbench asserts.
 
 =========
 10 Power
@@ -574,35 +600,39 @@ RTL's. It drives only the ports and aligns the fabric side to
 ``fab_clk_out``. Its runs are listed in the table below with the requirement
 that each covers.
 
-============= ==================================================== ==================================
-Run           Traffic                                              Covers
-============= ==================================================== ==================================
-workload      One 200GbE port, both directions at one word every   Throughput, printed as
-              core cycle, mixed frame lengths                      ``FIGURE tx_bytes_per_cycle`` and
-                                                                   ``FIGURE rx_bytes_per_cycle``,
-                                                                   activity for power
-line_rate     The same at 200GbE line rate                         Full-load activity
-idle          Ports up, idle columns, no fabric traffic            Idle activity
-latency       Receive frames without contention at every port      ``FIGURE rx_latency_cycles``, the
-              rate                                                 largest, and the exact figure
-multiport     Four 50GbE ports with dense 1518-byte frames, every  Row queue, FIFO reads, packing
-              segment split from 1+7 to 7+1, four interleaved
-              9-segment frames, 100GbE with two 50GbE at line
-              rate with 64-byte frames
-errors        Bad FCS, runts, oversize, control characters, a      Frame checks, counters, cut frames
-              start without terminate, underrun, invalid tags,
-              link down mid-frame
-config        Every command and boundary check, outstanding        Configuration, register map,
-              limit, writes while ports run                        concurrent requests
-resets        Each reset alone in mid-traffic, a transfer in the   Reset lengths, outputs in reset,
-              first cycle after, minimum lengths alone and         cut frames, gate enables
-              together from a random state and at each fab_clk
-              phase, gates closed before the reset, idle,
-              traffic, backpressure and idle with a check that
-              each gate is open for the first write
-stall         One port with ``pcs_tx_ready`` held low while        Room per port, isolation
-              another port and configuration keep running
-============= ==================================================== ==================================
+================ ==================================================== ==================================
+Run              Traffic                                              Covers
+================ ==================================================== ==================================
+workload         One 200GbE port, both directions at one word every   Throughput, printed as
+                 core cycle, mixed frame lengths                      ``FIGURE tx_bytes_per_cycle`` and
+                                                                      ``FIGURE rx_bytes_per_cycle``,
+                                                                      activity for power
+line_rate        The same at 200GbE line rate                         Full-load activity
+idle             Ports up, idle columns, no fabric traffic            Idle activity
+latency          Receive frames without contention at every port      ``FIGURE rx_latency_cycles``, the
+                 rate                                                 largest, and the exact figure
+multiport_dense  Four 50GbE ports with dense 1518-byte frames, every  Row queue, FIFO reads, packing
+                 segment split from 1+7 to 7+1, four interleaved
+                 9-segment frames
+multiport_mixed  100GbE with two 50GbE at line rate with 64-byte      FIFO reads not tied to the
+                 frames                                               calendar
+errors           Bad FCS, runts, oversize, control characters, a      Frame checks, counters, cut frames
+                 start without terminate, underrun, invalid tags,
+                 link down mid-frame
+config           Every command and boundary check, outstanding        Configuration, register map,
+                 limit, writes while ports run                        concurrent requests
+resets           Each reset alone in mid-traffic, a transfer in the   Reset lengths, outputs in reset,
+                 first cycle after, minimum lengths alone and         cut frames, gate enables
+                 together from a random state and at each fab_clk
+                 phase, gates closed before the reset, idle,
+                 traffic, backpressure and idle with a check that
+                 each gate is open for the first write
+stall            One port with ``pcs_tx_ready`` held low while        Room per port, isolation
+                 another port and configuration keep running
+random           Four ports at mixed rates in both directions with    Interactions that the directed
+                 random errors, gaps, invalid tags and split          runs do not reach
+                 configuration requests
+================ ==================================================== ==================================
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.
