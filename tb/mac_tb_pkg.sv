@@ -146,9 +146,11 @@ package mac_tb_pkg;
     int        budget [PORTS];
     int        rotate;
     mac_random random;
+    mac_random fill_random;
 
-    function new(mac_random random);
+    function new(mac_random random, mac_random fill_random);
       this.random          = random;
+      this.fill_random     = fill_random;
       policy               = POLICY_DENSE;
       hole_percent         = 0;
       invalid_percent      = 0;
@@ -255,11 +257,11 @@ package mac_tb_pkg;
 
     function segment_t junk_segment(int tag);
       segment_t segment;
-      segment.data  = {random.next(), random.next()};
-      segment.start = random.next() & 1;
-      segment.last  = random.next() & 1;
-      segment.empty = 3'(random.next());
-      segment.error = random.next() & 1;
+      segment.data  = {fill_random.next(), fill_random.next()};
+      segment.start = fill_random.next() & 1;
+      segment.last  = fill_random.next() & 1;
+      segment.empty = 3'(fill_random.next());
+      segment.error = fill_random.next() & 1;
       segment.tag   = 3'(tag);
       return segment;
     endfunction
@@ -282,12 +284,12 @@ package mac_tb_pkg;
       segment_t  segment;
 
       transfer               = '0;
-      transfer.data          = {16{random.next()}};
-      transfer.empty         = 24'(random.next());
-      transfer.tag           = 24'(random.next());
-      transfer.start         = 8'(random.next());
-      transfer.last          = 8'(random.next());
-      transfer.error         = 8'(random.next());
+      transfer.data          = {16{fill_random.next()}};
+      transfer.empty         = 24'(fill_random.next());
+      transfer.tag           = 24'(fill_random.next());
+      transfer.start         = 8'(fill_random.next());
+      transfer.last          = 8'(fill_random.next());
+      transfer.error         = 8'(fill_random.next());
 
       // Fixed pattern first
       if (pattern.size() > 0) begin
@@ -891,6 +893,9 @@ package mac_tb_pkg;
 
   class mac_tb_env;
     mac_random       random;
+    mac_random       tx_random;
+    mac_random       rx_random;
+    mac_random       fill_random;
     mac_config_model cfg;
     mac_tx_model     tx_model;
     mac_rx_model     rx_model;
@@ -944,11 +949,26 @@ package mac_tb_pkg;
     int              answer_segments;
 
     function new(int unsigned seed);
-      random   = new(seed);
+      random = new(seed);
+
+      // With +split_random, frame contents and don't-care fields take
+      // generators of their own, so that the frames of a run do not depend
+      // on the design's timing. Without it every draw comes from the one
+      // generator, and each seed gives the same runs as before.
+      if ($test$plusargs("split_random")) begin
+        tx_random   = new(seed ^ 32'h0000_7C01);
+        rx_random   = new(seed ^ 32'h0000_5802);
+        fill_random = new(seed ^ 32'h0000_F103);
+      end else begin
+        tx_random   = random;
+        rx_random   = random;
+        fill_random = random;
+      end
+
       cfg      = new();
       tx_model = new();
       rx_model = new();
-      source   = new(random);
+      source   = new(random, fill_random);
       for (int port = 0; port < PORTS; port++) begin
         rx_sources[port]          = new();
         tx_check[port]            = new(port, tx_model);
@@ -1005,7 +1025,7 @@ package mac_tb_pkg;
 
     function void queue_tx_frame(int port, int length, bit error = 0);
       bytes_t data;
-      random.fill(data, length - 4);
+      tx_random.fill(data, length - 4);
       source.add_frame(port, data, error);
       tx_frames_queued[port]++;
     endfunction
@@ -1013,13 +1033,13 @@ package mac_tb_pkg;
     function void queue_rx_frame(int port, int length, bit bad_fcs = 0, frame_end_e ending = END_TERMINATE,
                                  int error_position = -1, int extra_idle = 0);
       bytes_t data;
-      random.fill(data, length - 4);
+      rx_random.fill(data, length - 4);
       append_fcs(data);
       if (bad_fcs) begin
         int position;
         int flipped;
-        position = data.size() - 1 - random.range(0, 3);
-        flipped  = random.range(0, 7);
+        position = data.size() - 1 - rx_random.range(0, 3);
+        flipped  = rx_random.range(0, 7);
         data[position] = data[position] ^ 8'(1 << flipped);
       end
       rx_sources[port].add_frame(data, ending, error_position, extra_idle);
@@ -1036,7 +1056,7 @@ package mac_tb_pkg;
     function void queue_tx_stray(int port, int segments);
       bytes_t   data;
       segment_t all [$];
-      random.fill(data, 8 * segments + 8);
+      tx_random.fill(data, 8 * segments + 8);
       frame_to_segments(data, port, 0, all);
       for (int index = 1; index <= segments; index++) source.port_queue[port].push_back(all[index]);
     endfunction
@@ -1045,32 +1065,32 @@ package mac_tb_pkg;
     function void queue_tx_partial(int port, int length, int segments);
       bytes_t   data;
       segment_t all [$];
-      random.fill(data, length - 4);
+      tx_random.fill(data, length - 4);
       frame_to_segments(data, port, 0, all);
       for (int index = 0; index < segments && index < all.size(); index++) begin
         source.port_queue[port].push_back(all[index]);
       end
     endfunction
 
-    function int mixed_length(int low, int high);
+    function int mixed_length(mac_random generator, int low, int high);
       int choice;
-      choice = random.range(0, 99);
+      choice = generator.range(0, 99);
       if (low == high) return low;
-      if (choice < 20) return random.range(low, (low + 63 < high) ? low + 63 : high);
-      if (choice < 35) return random.range((high - 118 > low) ? high - 118 : low, high);
-      return random.range(low, high);
+      if (choice < 20) return generator.range(low, (low + 63 < high) ? low + 63 : high);
+      if (choice < 35) return generator.range((high - 118 > low) ? high - 118 : low, high);
+      return generator.range(low, high);
     endfunction
 
     function void top_up();
       for (int port = 0; port < PORTS; port++) begin
         if (tx_keep[port] != 0 && source.queued(port) < 48) begin
-          queue_tx_frame(port, mixed_length(tx_length_low[port], tx_length_high[port]),
-                         random.percent(tx_error_percent));
+          queue_tx_frame(port, mixed_length(tx_random, tx_length_low[port], tx_length_high[port]),
+                         tx_random.percent(tx_error_percent));
           if (tx_keep[port] > 0) tx_keep[port]--;
         end
         if (rx_keep[port] != 0 && rx_sources[port].columns() < 48) begin
-          queue_rx_frame(port, mixed_length(rx_length_low[port], rx_length_high[port]),
-                         random.percent(rx_bad_percent));
+          queue_rx_frame(port, mixed_length(rx_random, rx_length_low[port], rx_length_high[port]),
+                         rx_random.percent(rx_bad_percent));
           if (rx_keep[port] > 0) rx_keep[port]--;
         end
       end

@@ -440,9 +440,9 @@ module nisyros_mac_tb;
     end
     if (chosen < 0) begin
       pcs_rx_valid <= 0;
-      pcs_rx_data  <= {8{random.next()}};
-      pcs_rx_ctrl  <= random.next();
-      pcs_rx_port  <= 2'(random.next());
+      pcs_rx_data  <= {8{env.fill_random.next()}};
+      pcs_rx_ctrl  <= env.fill_random.next();
+      pcs_rx_port  <= 2'(env.fill_random.next());
       return;
     end
     rx_credit[chosen] -= 1.0;
