@@ -28,7 +28,12 @@ check_unmatched = ! grep -E $(UNMATCHED_CONSTRAINT) $(1)
 # Simulation
 # ----------------------------------------------------------------------------
 
-SIMULATE = poppy sim --top nisyros_mac_tb
+# Poppy compiles and runs in one call, in four states, with registers and
+# memories starting at X. It exits 1 on $error or a failed assertion only, so
+# the bench's verdict line is read as well.
+SIMULATOR            = poppy sim
+SIMULATE             = $(SIMULATOR) --top nisyros_mac_tb
+SIMULATE_RESET_CHECK = $(SIMULATOR) --top reset_xcheck_tb
 
 # ----------------------------------------------------------------------------
 # Equivalence
