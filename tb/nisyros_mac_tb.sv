@@ -877,6 +877,18 @@ module nisyros_mac_tb;
     end
     traffic_on = 1;
     drain(20000, "dense frames");
+
+    // Every split from 1+7 to 7+1 once more, since the frame lengths drawn
+    // above do not reach each one at every seed
+    env.queue_tx_frame(0, 1518);
+    env.queue_tx_frame(1, 1518);
+    for (int first = 1; first < SEGMENTS; first++) begin
+      logic [31:0] codes;
+      for (int slot = 0; slot < SEGMENTS; slot++) codes[4*slot +: 4] = (slot < first) ? 4'd0 : 4'd1;
+      source.pattern.push_back(codes);
+    end
+    while (source.pattern.size() > 0) wait_cycles(16);
+    drain(4000, "every split");
     report_note($sformatf("two-port splits seen (first port's segments 1 to 7): %b", env.splits_seen[7:1]));
     if (env.splits_seen[7:1] != 7'h7F) report_error("not every split of a transfer between two ports was sent");
     for (int port = 0; port < PORTS; port++) begin
