@@ -27,7 +27,7 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow ci sim clean FORCE
+        check-floorplan-fails ci-flow ci sim sim-all clean FORCE
 
 all: timing-place
 
@@ -177,11 +177,29 @@ space := $(empty) $(empty)
 comma := ,
 
 # ----------------------------------------------------------------------------
-# Simulation and CI
+# Simulation
 # ----------------------------------------------------------------------------
 
+BENCH_DIR    := $(OUT)/bench
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_TESTS  := $(shell python3 -c "import json; print(' '.join(run.split('=')[1] for run in json.load(open('design.json'))['bench']['plusargs']))")
+CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := tb/models/fakeregfile_128x64.sv
+SIM_DESIGN    = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
+RUN_BENCH    := python3 scripts/run_bench.py --jobs 4
+
+# One run, or every run of the sign-off bench, in four states
 sim:
-	$(SIMULATE) $(RTL_FILES) tb/models/fakeregfile_128x64.sv -f tb/bench.f +test=workload
+	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests workload \
+	  --logs $(BENCH_DIR)/sim
+
+sim-all:
+	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests "$(BENCH_TESTS)" \
+	  --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench
