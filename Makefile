@@ -27,7 +27,8 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow ci sim sim-all clean FORCE
+        check-floorplan-fails ci-flow ci sim sim-all regress-align regress-align-fails \
+        clean FORCE
 
 all: timing-place
 
@@ -196,6 +197,43 @@ sim:
 sim-all:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests "$(BENCH_TESTS)" \
 	  --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
+
+# ----------------------------------------------------------------------------
+# Window depth regression
+# ----------------------------------------------------------------------------
+
+# The bench runs at each depth with its frames drawn apart from the design's
+# timing (+split_random), so that the figures can be held exactly equal.
+# ALIGN_EXTRA names a further figure file that is held to the same figures.
+ALIGN_DEPTHS  ?= 6 12
+ALIGN_TESTS   ?= $(BENCH_TESTS)
+ALIGN_FIGURES := tx_bytes_per_cycle rx_bytes_per_cycle rx_latency_cycles
+ALIGN_DIR     ?= $(BENCH_DIR)/align
+ALIGN_EXTRA   ?=
+ALIGN_PACKAGES = $(filter-out tb/nisyros_mac_tb.sv,$(BENCH_FILES))
+
+regress-align:
+	rm -rf $(ALIGN_DIR)
+	$(foreach depth,$(ALIGN_DEPTHS),mkdir -p $(ALIGN_DIR)/$(depth) && \
+	  python3 scripts/make_align_top.py --depth $(depth) --output $(ALIGN_DIR)/$(depth)/nisyros_mac_tb.sv &&) true
+	status=0; \
+	for depth in $(ALIGN_DEPTHS); do \
+	  echo "ALIGN_SEGMENTS $$depth"; \
+	  $(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(ALIGN_PACKAGES) $(ALIGN_DIR)/$$depth/nisyros_mac_tb.sv" \
+	    --tests "$(ALIGN_TESTS)" --plusargs +split_random --logs $(ALIGN_DIR)/$$depth/logs \
+	    --figures $(ALIGN_DIR)/$$depth/figures.txt --summary $(ALIGN_DIR)/$$depth/summary.txt || status=1; \
+	done; \
+	python3 scripts/compare_figures.py --names "$(ALIGN_FIGURES)" \
+	  --labels "$(ALIGN_DEPTHS:%=depth_%) $(if $(ALIGN_EXTRA),extra)" \
+	  $(ALIGN_DEPTHS:%=$(ALIGN_DIR)/%/figures.txt) $(ALIGN_EXTRA) > $(ALIGN_DIR)/figures.txt || status=1; \
+	cat $(ALIGN_DIR)/figures.txt; \
+	exit $$status
+
+# The regression must fail on a figure file whose latency is one cycle more
+regress-align-fails:
+	! $(MAKE) --no-print-directory regress-align ALIGN_DEPTHS=12 ALIGN_TESTS="workload latency" \
+	  ALIGN_DIR=$(BENCH_DIR)/align_fails ALIGN_EXTRA=tests/cases/align_figures_latency_13.txt
+	grep -E '^rx_latency_cycles +12 +13 +DIFFERS' $(BENCH_DIR)/align_fails/figures.txt
 
 # ----------------------------------------------------------------------------
 # CI
