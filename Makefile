@@ -28,7 +28,7 @@ export FLOW_DIR := $(OUT)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
         check-floorplan-fails ci-flow ci sim sim-all regress-align regress-align-fails \
-        clean FORCE
+        reset-xcheck reset-xcheck-fails clean FORCE
 
 all: timing-place
 
@@ -234,6 +234,26 @@ regress-align-fails:
 	! $(MAKE) --no-print-directory regress-align ALIGN_DEPTHS=12 ALIGN_TESTS="workload latency" \
 	  ALIGN_DIR=$(BENCH_DIR)/align_fails ALIGN_EXTRA=tests/cases/align_figures_latency_13.txt
 	grep -E '^rx_latency_cycles +12 +13 +DIFFERS' $(BENCH_DIR)/align_fails/figures.txt
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# The design starts from X and both resets are applied at their minimum
+# length. Every unknown output is listed with the cycles in which it was seen.
+XCHECK_DIR   := $(BENCH_DIR)/reset_xcheck
+XCHECK_FILES := model/mac_model_pkg.sv tb/reset_xcheck_tb.sv
+
+reset-xcheck:
+	$(RUN_BENCH) --command "$(SIMULATE_RESET_CHECK) $(SIM_DESIGN) $(XCHECK_FILES)" --tests "together core_alone" \
+	  --logs $(XCHECK_DIR) --summary $(XCHECK_DIR)/summary.txt || \
+	  { grep -H '^unknown' $(XCHECK_DIR)/*.log; exit 1; }
+
+# The check must fail when the first reset leaves out core_rst_n
+reset-xcheck-fails:
+	! $(RUN_BENCH) --command "$(SIMULATE_RESET_CHECK) $(SIM_DESIGN) $(XCHECK_FILES)" --tests together \
+	  --plusargs +core_reset_cycles=0 --logs $(XCHECK_DIR)_fails
+	grep -H '^unknown pcs_tx_valid' $(XCHECK_DIR)_fails/together_seed1.log
 
 # ----------------------------------------------------------------------------
 # CI
