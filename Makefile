@@ -28,7 +28,7 @@ export FLOW_DIR := $(OUT)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
         check-floorplan-fails ci-flow ci sim sim-all regress-align regress-align-fails \
-        reset-xcheck reset-xcheck-fails clean FORCE
+        reset-xcheck reset-xcheck-fails sweep clean FORCE
 
 all: timing-place
 
@@ -254,6 +254,24 @@ reset-xcheck-fails:
 	! $(RUN_BENCH) --command "$(SIMULATE_RESET_CHECK) $(SIM_DESIGN) $(XCHECK_FILES)" --tests together \
 	  --plusargs +core_reset_cycles=0 --logs $(XCHECK_DIR)_fails
 	grep -H '^unknown pcs_tx_valid' $(XCHECK_DIR)_fails/together_seed1.log
+
+# ----------------------------------------------------------------------------
+# Seed sweep
+# ----------------------------------------------------------------------------
+
+# Every run of the sign-off bench at seeds 1 to 30, in the sign-off's simulator
+SWEEP_SEEDS  ?= 1-30
+SWEEP_DIR    := $(BENCH_DIR)/sweep
+SWEEP_BINARY := $(SWEEP_DIR)/obj/Vnisyros_mac_tb
+
+$(SWEEP_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+	mkdir -p $(SWEEP_DIR)
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal --top nisyros_mac_tb -Mdir $(SWEEP_DIR)/obj \
+	  $(SIM_DESIGN) $(BENCH_FILES) > $(SWEEP_DIR)/build.log 2>&1
+
+sweep: $(SWEEP_BINARY)
+	$(RUN_BENCH) --command "$(SWEEP_BINARY)" --tests "$(BENCH_TESTS)" --seeds "$(SWEEP_SEEDS)" --matrix \
+	  --logs $(SWEEP_DIR)/logs --summary $(SWEEP_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
 # CI
