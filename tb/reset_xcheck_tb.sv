@@ -407,8 +407,8 @@ module reset_xcheck_tb;
     end
   endtask
 
-  task automatic wait_ready(string where);
-    for (int waited = 0; waited < READY_AFTER_RESET && fab_tx_ready !== 1'b1; waited++) begin
+  task automatic wait_ready(string where, int waited_already = 0);
+    for (int waited = waited_already; waited < READY_AFTER_RESET && fab_tx_ready !== 1'b1; waited++) begin
       @(posedge core_clk);
     end
     if (fab_tx_ready !== 1'b1) fail($sformatf("fab_tx_ready not 1 within %0d core cycles of the %s release",
@@ -458,7 +458,7 @@ module reset_xcheck_tb;
     hold_checks_on = 1;
     repeat (FAB_RELEASE) @(posedge core_clk);
     $asserton;
-    wait_ready("first");
+    wait_ready("first", FAB_RELEASE);
 
     // Ports idle
     repeat (IDLE_CYCLES) @(posedge core_clk);
