@@ -182,20 +182,23 @@ module mac_rx_gearbox (
   // Fabric output registers
   // ==========================================================================
 
+  // The segment flags are cleared for an empty slot. The marker macro reads
+  // unwritten rows until the first frame arrives, and its flags must not
+  // reach the outputs as unknown values after reset.
   always_ff @(posedge fab_clk_rx) begin
     fab_rx_data <= {second_data, first_data};
     for (int slot = 0; slot < 4; slot++) begin
       fab_rx_segment_valid[slot]         <= first_valid[slot];
-      fab_rx_start[slot]                 <= first_marker[7 * slot + SEG_START];
-      fab_rx_end[slot]                   <= first_marker[7 * slot + SEG_END];
-      fab_rx_empty[3 * slot +: 3]        <= first_marker[7 * slot + SEG_EMPTY +: 3];
-      fab_rx_error[slot]                 <= first_marker[7 * slot + SEG_ERROR];
+      fab_rx_start[slot]                 <= first_valid[slot] && first_marker[7 * slot + SEG_START];
+      fab_rx_end[slot]                   <= first_valid[slot] && first_marker[7 * slot + SEG_END];
+      fab_rx_empty[3 * slot +: 3]        <= first_marker[7 * slot + SEG_EMPTY +: 3] & {3{first_valid[slot]}};
+      fab_rx_error[slot]                 <= first_valid[slot] && first_marker[7 * slot + SEG_ERROR];
       fab_rx_tag[3 * slot +: 3]          <= {1'b0, first_port};
       fab_rx_segment_valid[4 + slot]     <= second_valid[slot];
-      fab_rx_start[4 + slot]             <= second_marker[7 * slot + SEG_START];
-      fab_rx_end[4 + slot]               <= second_marker[7 * slot + SEG_END];
-      fab_rx_empty[3 * (4 + slot) +: 3]  <= second_marker[7 * slot + SEG_EMPTY +: 3];
-      fab_rx_error[4 + slot]             <= second_marker[7 * slot + SEG_ERROR];
+      fab_rx_start[4 + slot]             <= second_valid[slot] && second_marker[7 * slot + SEG_START];
+      fab_rx_end[4 + slot]               <= second_valid[slot] && second_marker[7 * slot + SEG_END];
+      fab_rx_empty[3 * (4 + slot) +: 3]  <= second_marker[7 * slot + SEG_EMPTY +: 3] & {3{second_valid[slot]}};
+      fab_rx_error[4 + slot]             <= second_valid[slot] && second_marker[7 * slot + SEG_ERROR];
       fab_rx_tag[3 * (4 + slot) +: 3]    <= second_tag[3 * slot +: 3];
     end
   end
