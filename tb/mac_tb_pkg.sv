@@ -462,6 +462,11 @@ package mac_tb_pkg;
       return column_data.size();
     endfunction
 
+    // Idle columns until the next column falls in the given word column
+    function void align_column(int column);
+      while (column_data.size() % 4 != column) push_idle();
+    endfunction
+
     // Next word of four columns, padded with idle columns
     function void next_word(output logic [255:0] data, output logic [31:0] ctrl);
       for (int column = 0; column < 4; column++) begin

@@ -1071,6 +1071,27 @@ module nisyros_mac_tb;
     env.queue_rx_frame(0, 64);
     env.queue_rx_frame(0, 500);
     drain(4000, "link down");
+
+    // Runts that start and end in one word, from every start column. Each
+    // waits for the one before, so that its word finds the receive pipeline
+    // empty and its clock gate closed.
+    env.rx_rate = '{0.0, 0.5, 0.0, 0.0};
+    for (int column = 0; column < 3; column++) begin
+      for (int length = 1; length < 8 * (3 - column); length++) begin
+        bytes_t raw;
+        int     delivered;
+        delivered = rx_check[1].good_frames + rx_check[1].error_frames;
+        random.fill(raw, length);
+        env.rx_sources[1].align_column(column);
+        env.queue_rx_raw(1, raw);
+        for (int waited = 0; waited < 200; waited++) begin
+          if (rx_check[1].good_frames + rx_check[1].error_frames != delivered) break;
+          @(posedge core_clk);
+        end
+        wait_cycles(12);
+      end
+    end
+    drain(2000, "runts alone");
     check_counters("errors end");
   endtask
 
