@@ -129,6 +129,7 @@ package mac_traffic_model_pkg;
     bit       enabled [PORTS];
     bit       link_up [PORTS];
     bit       optional_window [PORTS];
+    bit       overflow_window [PORTS];
     int       max_frame;
     int       next_id;
 
@@ -166,6 +167,7 @@ package mac_traffic_model_pkg;
         enabled[port]           = (port == 0);
         link_up[port]           = 1;
         optional_window[port]   = 0;
+        overflow_window[port]   = 0;
         good_frames[port]       = 0;
         fcs_errors[port]        = 0;
         length_errors[port]     = 0;
@@ -192,8 +194,9 @@ package mac_traffic_model_pkg;
 
     function void start_frame(int port, longint cycle);
       mac_frame frame;
-      frame          = new(next_id, port);
-      frame.optional = optional_window[port];
+      frame             = new(next_id, port);
+      frame.optional    = optional_window[port] || overflow_window[port];
+      frame.allow_error = overflow_window[port];
       if (first_start_cycle[port] < 0) first_start_cycle[port] = cycle;
       next_id++;
       current[port]       = frame;

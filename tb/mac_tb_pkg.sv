@@ -746,6 +746,8 @@ package mac_tb_pkg;
     bit          after_error;
     int          lost_optional;
     int          dropped_open;
+    int          region_good;
+    int          region_cuts;
     int          latency_first_max;
     int          latency_end_max;
     int          latency_first_min;
@@ -764,6 +766,8 @@ package mac_tb_pkg;
       error_frames      = 0;
       lost_optional     = 0;
       dropped_open      = 0;
+      region_good       = 0;
+      region_cuts       = 0;
       measure_latency   = 0;
       verbose           = 0;
       latency_samples   = 0;
@@ -779,7 +783,8 @@ package mac_tb_pkg;
 
     // A frame is delivered as received without its FCS. One cut before its
     // terminate carries a prefix and may close with a one-byte segment. A
-    // frame that a reset may have lost is either missing or exact.
+    // frame that a reset may have lost is either missing or exact, and one
+    // that met a full region is missing, exact or cut.
     function void compare(bit error, longint cycle);
       mac_frame expected;
       bytes_t   wanted;
@@ -792,6 +797,21 @@ package mac_tb_pkg;
           return;
         end
         expected = model.expected[port][0];
+        checked  = frame_bytes.size();
+        if (last_count == 1 && checked > 0) checked--;
+
+        // A region cut can reach the fabric before the frame ends at the PCS
+        if (error && expected.allow_error) begin
+          if (expected.complete) expected.delivered_bytes(wanted);
+          else wanted = expected.data;
+          if (bytes_prefix(frame_bytes, checked, wanted)) begin
+            void'(model.expected[port].pop_front());
+            error_frames++;
+            region_cuts++;
+            return;
+          end
+        end
+
         if (!expected.complete) begin
           if (expected.optional) begin
             void'(model.expected[port].pop_front());
@@ -805,12 +825,11 @@ package mac_tb_pkg;
         expected.delivered_bytes(wanted);
         exact = bytes_equal(frame_bytes, wanted) ||
                 (wanted.size() == 0 && frame_bytes.size() == 1 && last_count == 1);
-        checked = frame_bytes.size();
-        if (last_count == 1 && checked > 0) checked--;
         if (error == expected.is_error() && expected.kind != FRAME_CUT && exact) begin
           void'(model.expected[port].pop_front());
           if (error) error_frames++;
           else good_frames++;
+          if (!error && expected.allow_error) region_good++;
           if (measure_latency && !error && !expected.optional) record_latency(expected, cycle);
           return;
         end
@@ -923,6 +942,9 @@ package mac_tb_pkg;
     int              rx_frames_queued [PORTS];
     bit              tx_discard_expected [PORTS];
     bit              rx_discard_expected [PORTS];
+    bit              rx_region_full [PORTS];
+    int              rx_region_frames [PORTS];
+    bit              region_counters_exact;
     int              tx_error_percent;
     int              rx_bad_percent;
 
@@ -989,7 +1011,10 @@ package mac_tb_pkg;
         rx_frames_queued[port]    = 0;
         tx_discard_expected[port] = 0;
         rx_discard_expected[port] = 0;
+        rx_region_full[port]      = 0;
+        rx_region_frames[port]    = 0;
       end
+      region_counters_exact = 0;
       foreach (answer_done[index]) begin
         answer_done[index]   = 0;
         answer_value[index]  = 0;
@@ -1305,6 +1330,20 @@ package mac_tb_pkg;
         cfg.counter[port][COUNT_RX_DISCARDS]      = rx_model.discarded_frames[port];
         cfg.counter_rule[port][COUNT_TX_DISCARDS] = tx_discard_expected[port] ? DATA_NONZERO : DATA_EXACT;
         cfg.counter_rule[port][COUNT_RX_DISCARDS] = rx_discard_expected[port] ? DATA_NONZERO : DATA_EXACT;
+        cfg.counter_rule[port][COUNT_RX_FRAMES]       = DATA_EXACT;
+        cfg.counter_rule[port][COUNT_RX_OTHER_ERRORS] = DATA_EXACT;
+
+        // Frames that met a full region count as the fabric saw them: whole
+        // and good in rx_frames, cut in rx_other_errors. Without
+        // region_counters_exact these two go unchecked.
+        if (rx_region_full[port] && region_counters_exact) begin
+          cfg.counter[port][COUNT_RX_FRAMES]       = rx_model.good_frames[port] - rx_region_frames[port] +
+                                                     rx_check[port].region_good;
+          cfg.counter[port][COUNT_RX_OTHER_ERRORS] = rx_model.other_errors[port] + rx_check[port].region_cuts;
+        end else if (rx_region_full[port]) begin
+          cfg.counter_rule[port][COUNT_RX_FRAMES]       = DATA_ANY;
+          cfg.counter_rule[port][COUNT_RX_OTHER_ERRORS] = DATA_ANY;
+        end
       end
     endfunction
 
@@ -1340,6 +1379,10 @@ package mac_tb_pkg;
         rx_model.discarded_frames[port]    = 0;
         tx_discard_expected[port]         = 0;
         rx_discard_expected[port]         = 0;
+        rx_region_full[port]              = 0;
+        rx_region_frames[port]            = 0;
+        rx_check[port].region_good        = 0;
+        rx_check[port].region_cuts        = 0;
       end
       tx_model.invalid_tag_transfers = 0;
     endfunction

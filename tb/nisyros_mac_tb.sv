@@ -1092,6 +1092,25 @@ module nisyros_mac_tb;
       end
     end
     drain(2000, "runts alone");
+
+    // Receive region of two rows at the full word rate, so that frames are
+    // cut or discarded, then frames at a low rate once it has drained
+    cfg_write(ADDR_REGION + 8, {16'd0, 8'd2, 1'b0, 7'd96});
+    cfg_write(ADDR_PORT_ENABLE, 32'h7);
+    rx_model.overflow_window[2] = 1;
+    env.rx_region_full[2]       = 1;
+    env.rx_discard_expected[2]  = 1;
+    env.rx_region_frames[2]    += 40;
+    env.rx_rate = '{0.0, 0.0, 1.0, 0.0};
+    for (int index = 0; index < 40; index++) env.queue_rx_frame(2, random.range(64, 400));
+    drain(6000, "rx region full");
+    rx_model.overflow_window[2] = 0;
+    report_note($sformatf("full rx region: %0d of 40 frames whole, %0d cut", rx_check[2].region_good,
+                          rx_check[2].region_cuts));
+    if (rx_check[2].region_cuts == 0) report_error("no frame was cut by a full receive region");
+    env.rx_rate[2] = RATE_10G;
+    for (int index = 0; index < 4; index++) env.queue_rx_frame(2, random.range(64, 100));
+    drain(3000, "rx region after overflow");
     check_counters("errors end");
   endtask
 
@@ -1547,6 +1566,7 @@ module nisyros_mac_tb;
     end
     held = '0;
     env.rx_rate[0] = 1.0;
+    env.region_counters_exact = $test$plusargs("region_counters");
     report_note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
     if ($test$plusargs("verbose")) begin
       env.verbose = 1;
