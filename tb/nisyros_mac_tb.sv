@@ -1406,6 +1406,7 @@ module nisyros_mac_tb;
   task automatic test_stall();
     int other_frames_before;
     int errors_before_release;
+    int good_before;
     int ready_share;
 
     base_plan = '{0, 64, 0, 0};
@@ -1470,6 +1471,35 @@ module nisyros_mac_tb;
     drain(6000, "after the overflow");
     if (tx_check[0].error_frames != errors_before_release + 1) begin
       report_error("a region overflow did not end its frame with an error character");
+    end
+
+    // Overflow with 44 frames of five segments. Each frame starts a new
+    // row, so they need 88 rows of a region of 64.
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(50);
+    tx_model.open_overflow_window(0);
+    ignore_room[0] = 1;
+    good_before    = tx_check[0].good_frames;
+    for (int index = 0; index < 44; index++) env.queue_tx_frame(0, random.range(37, 44));
+    while (source.queued(0) > 0) wait_cycles(20);
+    ignore_room[0]              = 0;
+    tx_model.overflow_window[0] = 0;
+    wait_cycles(100);
+
+    // Every frame left is optional, so the region is emptied before drain
+    set_tx_ready(0, READY_HIGH);
+    for (int quiet = 0; quiet < 300; quiet++) begin
+      int sent;
+      sent = tx_check[0].good_frames + tx_check[0].error_frames;
+      @(posedge core_clk);
+      if (tx_check[0].good_frames + tx_check[0].error_frames != sent) quiet = 0;
+    end
+    set_tx_ready(0, READY_PACED, RATE_10G);
+    drain(4000, "after the row overflow");
+    report_note($sformatf("row overflow: %0d of 44 frames of five segments sent whole",
+                          tx_check[0].good_frames - good_before));
+    if (tx_check[0].good_frames - good_before >= 44) begin
+      report_error("44 frames of two rows each fitted in a region of 64 rows");
     end
 
     // Idle, then traffic again
