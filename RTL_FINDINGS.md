@@ -58,3 +58,70 @@ Vnisyros_mac_tb +test=errors +region_counters
 Without `+region_counters` the errors run leaves `rx_frames` and
 `rx_other_errors` of the overflowed port unchecked. It still checks every
 frame at the fabric and requires `rx_discards` to be nonzero.
+
+## 2 Transmit Frame Whose Terminate Spills Before a Short Frame
+
+### 2.1 Expected Behaviour
+
+The interface specification (section 3.3) states that frames leave as the
+fabric gave them, with the 4-byte FCS appended, and that a frame of one or two
+segments starts one word later than a longer frame would, because a word
+carries at most one start and one end. The gap after a frame is at least 5
+bytes (section 3.4).
+
+### 2.2 Observed Behaviour
+
+The case needs a frame whose FCS ends in column 3 of a word, so that its /T/
+falls in column 0 of the next word, and behind it a frame of one or two
+segments that starts and ends in that next word. With frames of 48, 12, 16
+and 96 bytes at the fabric on port 0, the 12-byte frame ends with its own FCS,
+then 4 more bytes, which are the FCS of the 16-byte frame, and then /T/. The
+16-byte frame follows after a gap of 4 bytes. The lines of the run are:
+
+```
+cycle 1997: ERROR pcs tx port 0: frame 49: 20 bytes sent without error, fabric gave 12 bytes (good            ), first difference at byte 16
+cycle 1997: ERROR pcs tx port 0: gap of 4 bytes
+cycle 1997: ERROR pcs tx port 0: deficit idle count reaches 8 after a gap of 4
+```
+
+### 2.3 Cause
+
+In `mac_tx_pipeline.sv` the word plan of a port in its gap places the owed
+terminate column (`tail_first`) and then lets the next frame start and end in
+the same word. The output stage then takes the byte count and frame check of
+the terminate column from the end of the word (`word_has_end`), which belongs
+to the second frame, instead of from `spill_bytes` and `spill_check`.
+
+## 3 Short Transmit Frame Held Behind Another Frame
+
+### 3.1 Expected Behaviour
+
+The interface specification (section 3.3) states that transmission of a
+frame begins once its end segment is in the FIFO, or 24 of its segments are,
+or the port's region holds at least 6 unread rows.
+
+### 3.2 Observed Behaviour
+
+A frame of one to three segments that follows another frame of its port is
+not sent until a further frame of that port arrives. It was seen with frames
+of 9, 13, 16, 17 and 24 bytes at the fabric, behind a frame of 96 bytes and
+behind frames of their own size. A frame of 25 bytes or more is sent, and so
+is a short frame that has no frame before it. In the errors run the 9-byte
+frame behind a 96-byte frame is still held 3,000 core cycles later:
+
+```
+cycle 5433: ERROR tx short frame last: 1 frames for pcs tx port 0 never came out (first: frame 53, 9 bytes,   complete)
+```
+
+The cause was not traced further than the word plan of `mac_tx_pipeline.sv`.
+
+### 3.3 Check
+
+Both transmit cases are run with:
+
+```
+Vnisyros_mac_tb +test=errors +short_frames
+```
+
+Without `+short_frames` the errors run leaves them out. The stall run avoids
+transmit frames of fewer than four segments for the same reason.
