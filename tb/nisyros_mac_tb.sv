@@ -859,6 +859,12 @@ module nisyros_mac_tb;
       source.pattern.push_back(32'h8811_1111);
       source.pattern.push_back(32'h1111_1100);
     end
+    // Port 3 opens its row at fabric segment 3
+    for (int round = 0; round < 4; round++) begin
+      env.queue_tx_frame(3, 69);
+      source.pattern.push_back(32'h8888_3888);
+      source.pattern.push_back(32'h3333_3333);
+    end
     while (source.pattern.size() > 0) wait_cycles(16);
     drain(3000, "eight rows");
 
@@ -894,6 +900,13 @@ module nisyros_mac_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (!room_seen_low[port]) report_note($sformatf("fab_tx_room of port %0d never fell", port));
     end
+
+    // Port 3 in every slot with frames of five to seven segments. Their
+    // rows reach its marker queue no faster than its words take them, so
+    // the queue runs nearly empty while rows arrive.
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) cfg_write(ADDR_CALENDAR + 16'(4 * slot), 32'h7);
+    for (int index = 0; index < 200; index++) env.queue_tx_frame(3, random.range(37, 56));
+    drain(6000, "port 3 in every slot");
     check_counters("multiport dense end");
   endtask
 
