@@ -130,6 +130,7 @@ package mac_traffic_model_pkg;
     bit       link_up [PORTS];
     bit       optional_window [PORTS];
     bit       overflow_window [PORTS];
+    longint   start_word [PORTS];
     int       max_frame;
     int       next_id;
 
@@ -200,6 +201,7 @@ package mac_traffic_model_pkg;
       if (first_start_cycle[port] < 0) first_start_cycle[port] = cycle;
       next_id++;
       current[port]       = frame;
+      start_word[port]    = cycle;
       preamble_left[port] = 7;
       control_seen[port]  = 0;
       expected[port].push_back(frame);
@@ -266,6 +268,9 @@ package mac_traffic_model_pkg;
           if (current[port].data.size() == 0) current[port].first_cycle = cycle;
           current[port].data.push_back(value);
         end else if (value == CHAR_TERMINATE) begin
+          // Data in column 3 of a word after the start word fills a fifth
+          // segment behind the column held from the word before
+          current[port].needs_fifth = index / 8 == 3 && index % 8 >= 5 && start_word[port] != cycle;
           close_frame(port, cycle);
         end else if (value == CHAR_START && lane_zero) begin
           cut_frame(port, cycle);

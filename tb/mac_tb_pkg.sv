@@ -752,7 +752,9 @@ package mac_tb_pkg;
     int          latency_end_max;
     int          latency_first_min;
     int          latency_end_min;
+    int          latency_fifth_max;
     int          latency_samples;
+    int          fifth_samples;
     bit          measure_latency;
     bit          verbose;
 
@@ -771,6 +773,8 @@ package mac_tb_pkg;
       measure_latency   = 0;
       verbose           = 0;
       latency_samples   = 0;
+      fifth_samples     = 0;
+      latency_fifth_max = 0;
       latency_first_max = 0;
       latency_end_max   = 0;
       latency_first_min = 1000;
@@ -866,9 +870,14 @@ package mac_tb_pkg;
                               end_latency, expected.end_cycle));
       end
       if (first_latency > latency_first_max) latency_first_max = first_latency;
-      if (end_latency > latency_end_max) latency_end_max = end_latency;
       if (first_latency < latency_first_min) latency_first_min = first_latency;
-      if (end_latency < latency_end_min) latency_end_min = end_latency;
+      if (expected.needs_fifth) begin
+        fifth_samples++;
+        if (end_latency > latency_fifth_max) latency_fifth_max = end_latency;
+      end else begin
+        if (end_latency > latency_end_max) latency_end_max = end_latency;
+        if (end_latency < latency_end_min) latency_end_min = end_latency;
+      end
     endfunction
 
     // One valid segment; cycle is the core cycle at which the fabric samples it

@@ -20,7 +20,8 @@ module nisyros_mac_tb;
   // pins to the fab_clk_out edge that samples the segment at the fabric pins.
   // The end of a frame that needs a fifth segment takes one cycle more.
   localparam int  RX_LATENCY_FIRST   = 11;
-  localparam int  RX_LATENCY_END     = 12;
+  localparam int  RX_LATENCY_END     = 11;
+  localparam int  RX_LATENCY_FIFTH   = 12;
   localparam int  RX_LATENCY_LIMIT   = 16;
 
   localparam int  CORE_RESET_CYCLES  = 16;
@@ -813,6 +814,8 @@ module nisyros_mac_tb;
                             rx_check[port].latency_first_min, rx_check[port].latency_first_max,
                             rx_check[port].latency_end_min, rx_check[port].latency_end_max,
                             rx_check[port].latency_samples));
+      report_note($sformatf("port %0d latency: end with a fifth segment %0d cycles at most over %0d frames", port,
+                            rx_check[port].latency_fifth_max, rx_check[port].fifth_samples));
       if (rx_check[port].latency_samples == 0) report_error($sformatf("no latency measured on port %0d", port));
       if (rx_check[port].latency_first_max > RX_LATENCY_FIRST ||
           rx_check[port].latency_first_min < RX_LATENCY_FIRST - 1) begin
@@ -826,8 +829,13 @@ module nisyros_mac_tb;
                                rx_check[port].latency_end_min, rx_check[port].latency_end_max, port,
                                RX_LATENCY_FIRST - 1, RX_LATENCY_END));
       end
+      if (rx_check[port].latency_fifth_max > RX_LATENCY_FIFTH) begin
+        report_error($sformatf("end latency of %0d cycles with a fifth segment on port %0d, stated %0d at most",
+                               rx_check[port].latency_fifth_max, port, RX_LATENCY_FIFTH));
+      end
       if (rx_check[port].latency_first_max > largest) largest = rx_check[port].latency_first_max;
       if (rx_check[port].latency_end_max > largest) largest = rx_check[port].latency_end_max;
+      if (rx_check[port].latency_fifth_max > largest) largest = rx_check[port].latency_fifth_max;
     end
     $display("FIGURE rx_latency_cycles %0d", largest);
     if (largest > RX_LATENCY_LIMIT) report_error($sformatf("rx latency of %0d cycles", largest));
