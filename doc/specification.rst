@@ -27,13 +27,13 @@ that the FPGA floorplan reserves for the block. Throughput and latency do not
 depend on it. The synthesized size at each depth tried (run r02) is given in
 the table below.
 
-=============== ========== ==================
-Depth           Cells      Cell area (um2)
-=============== ========== ==================
+=============== ========== =========================
+Depth           Cells      Area with macros (um2)
+=============== ========== =========================
 6               78,595     14,585
 8               82,295     15,119
 12              88,904     16,148
-=============== ========== ==================
+=============== ========== =========================
 
 Every depth gives more than 50,000 cells, so the depth is 6, the smallest,
 and the block is larger than the estimate of section 6.1. The receive

@@ -3,14 +3,17 @@ Runs
 ====
 
 Each run that decided something is recorded in a file of its own. The runs
-are listed in the table below with the commit that they were made from.
+are listed in the table below with the commit that they were made from and
+the stage that they reached. Slacks are the worst setup figures at SS in
+``func`` on ``core_clk``. The register file has a typical view only, so every
+timing figure that involves it is an estimate. Hold, overflow and DRC are
+given once a run reaches the stage that measures them.
 
-===== ============================== ========= =================================================
-Run   Subject                        Commit    Outcome
-===== ============================== ========= =================================================
-r01   Trial synthesis, depth 8       1e980e9   97,241 cells, setup -1,914 ps on the CRC path
-r02   Synthesis at depths 6, 8, 12   6584313   78,595 / 82,295 / 88,904 cells, depth 6 chosen
-r03   Trial placement, depth 6       c750b37   +11.8 ps core_clk, +109.4 ps fab_clk, 52.1%
-r04   Testbench and sign-off bench   dc19424   All runs pass at seed 1, 31.969 / 32.001 bytes
-                                               per cycle, latency 12. Seed sweep misses open
-===== ============================== ========= =================================================
+===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
+Run   Commit  Stage reached    WNS (ps)     TNS (ps)   Hold    Overflow  DRC   Area (um2)   Outcome
+===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
+r01   1e980e9 Synthesis        -1,914       n/a        n/a     n/a       n/a   17,782       The CRC chain missed the clock, depth 8
+r02   6584313 Synthesis        met          n/a        n/a     n/a       n/a   14,585       Depths 6, 8 and 12 tried, depth 6 chosen
+r03   c750b37 Placement        +11.8        0.0        n/a     n/a       n/a   16,558       Placed timing met on both clocks at 52.1%
+r04   dc19424 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          All runs pass at seed 1, seed sweep misses open
+===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================

@@ -7,13 +7,13 @@ After the long transmit paths of r01 were cut, the block was synthesized at
 LVT cells, 941 ps). Each depth met the synthesizer's layout estimate of the
 941 ps clock. The sizes are given in the table below.
 
-=============== ========== ==================
-Depth           Cells      Cell area (um2)
-=============== ========== ==================
+=============== ========== =========================
+Depth           Cells      Area with macros (um2)
+=============== ========== =========================
 6               78,595     14,585
 8               82,295     15,119
 12              88,904     16,148
-=============== ========== ==================
+=============== ========== =========================
 
 Every depth is above the 50,000 cells that the fabric floorplan reserves, so
 depth 6 is the one nearest it, and the RTL default was set to 6 (commit
