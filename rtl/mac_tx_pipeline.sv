@@ -1044,6 +1044,10 @@ module mac_tx_pipeline
     frame_check = ~value;
   end
 
+  // A terminate column in column 0 is always the tail of the port's previous
+  // word, whose frame check was kept in the spill registers. A terminate
+  // column after column 0 always follows the end column of this word, so it
+  // takes this word's frame check, also when a tail precedes it.
   always_comb begin
     word_has_end = 1'b0;
     for (int column = 0; column < 4; column++) begin
@@ -1051,15 +1055,9 @@ module mac_tx_pipeline
         word_has_end = 1'b1;
       end
     end
-    if (word_has_end) begin
-      terminate_check = frame_check;
-      terminate_bytes = word_f.end_bytes;
-      terminate_error = word_f.end_error;
-    end else begin
-      terminate_check = spill_check[word_f.port];
-      terminate_bytes = spill_bytes[word_f.port];
-      terminate_error = spill_error[word_f.port];
-    end
+    terminate_check = spill_check[word_f.port];
+    terminate_bytes = spill_bytes[word_f.port];
+    terminate_error = spill_error[word_f.port];
   end
 
   // Frame check bytes that fall into the next word
@@ -1076,12 +1074,20 @@ module mac_tx_pipeline
 
   always_comb begin
     int          check_index;
+    logic [1:0]  check_lane;
+    logic [31:0] tail_check;
+    logic [3:0]  tail_bytes;
+    logic        tail_error;
     logic [7:0]  value;
     logic        control;
 
     output_data = '0;
     output_ctrl = '0;
     check_index = 0;
+    check_lane  = '0;
+    tail_check  = '0;
+    tail_bytes  = '0;
+    tail_error  = 1'b0;
     for (int column = 0; column < 4; column++) begin
       for (int lane = 0; lane < 8; lane++) begin
         value   = CHAR_IDLE;
@@ -1097,22 +1103,34 @@ module mac_tx_pipeline
           end
           COL_END: begin
             check_index = lane - int'(word_f.end_bytes);
+            // lane - bytes, which is 0 to 3 where it is used
+            check_lane  = 2'(check_index);
             if (lane < int'(word_f.end_bytes)) begin
               value   = data_f[column][8*lane +: 8];
               control = 1'b0;
             end else if (check_index < 4) begin
-              value   = word_f.end_error ? CHAR_ERROR : frame_check[8*check_index +: 8];
+              value   = word_f.end_error ? CHAR_ERROR : frame_check[8*check_lane +: 8];
               control = word_f.end_error;
             end else if (check_index == 4) begin
               value = CHAR_TERMINATE;
             end
           end
           COL_TERMINATE: begin
-            check_index = 8 - int'(terminate_bytes) + lane;
-            if (lane < int'(terminate_bytes) - 4) begin
-              value   = terminate_error ? CHAR_ERROR : terminate_check[8*check_index +: 8];
-              control = terminate_error;
-            end else if (lane == int'(terminate_bytes) - 4) begin
+            if (column == 0) begin
+              tail_check = terminate_check;
+              tail_bytes = terminate_bytes;
+              tail_error = terminate_error;
+            end else begin
+              tail_check = frame_check;
+              tail_bytes = word_f.end_bytes;
+              tail_error = word_f.end_error;
+            end
+            // lane + 8 - bytes, which is 0 to 3 where it is used
+            check_lane = 2'(lane - int'(tail_bytes));
+            if (lane < int'(tail_bytes) - 4) begin
+              value   = tail_error ? CHAR_ERROR : tail_check[8*check_lane +: 8];
+              control = tail_error;
+            end else if (lane == int'(tail_bytes) - 4) begin
               value = CHAR_TERMINATE;
             end
           end
