@@ -495,6 +495,7 @@ module mac_tx_pipeline
   logic        start_pending [PORTS];
   logic [1:0]  tail_columns  [PORTS];
   logic        tail_first    [PORTS];
+  logic        tail_bad      [PORTS];
   logic [2:0]  deficit       [PORTS];
   plan_t       plan          [PORTS];
 
@@ -651,6 +652,7 @@ module mac_tx_pipeline
         start_pending[port] <= 1'b0;
         tail_columns[port]  <= '0;
         tail_first[port]    <= 1'b0;
+        tail_bad[port]      <= 1'b0;
         deficit[port]       <= '0;
       end else begin
         window_count[port] <= window_count[port] - {1'b0, taken} +
@@ -662,6 +664,7 @@ module mac_tx_pipeline
           start_pending[port] <= plan[port].next_start_pending;
           tail_columns[port]  <= plan[port].next_tail;
           tail_first[port]    <= plan[port].next_tail_first;
+          tail_bad[port]      <= plan[port].end_error;
           deficit[port]       <= plan[port].next_deficit;
         end
       end
@@ -749,6 +752,14 @@ module mac_tx_pipeline
   window_t window_m;
   logic    read_x;
 
+  // A frame is counted in the word that carries its /T/. When the /T/ falls
+  // into the tail of the port's next word, the count waits for that word.
+  logic [3:0] count_good_a;
+  logic [3:0] count_bad_a;
+  logic       count_defer_a;
+  logic [3:0] count_tail_good_a;
+  logic [3:0] count_tail_bad_a;
+
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_west) begin
       word_a         <= '0;
@@ -760,6 +771,11 @@ module mac_tx_pipeline
       window_a       <= '0;
       window_m       <= '0;
       read_x         <= 1'b0;
+      count_good_a      <= '0;
+      count_bad_a       <= '0;
+      count_defer_a     <= 1'b0;
+      count_tail_good_a <= '0;
+      count_tail_bad_a  <= '0;
       tx_count_frame <= '0;
       tx_count_error <= '0;
     end else begin
@@ -772,8 +788,15 @@ module mac_tx_pipeline
       window_a       <= window_new;
       window_m       <= window_a;
       read_x         <= window_m.read_valid;
-      tx_count_frame <= (word_allowed && plan[word_port].frame_good) ? 4'(1 << word_port) : 4'd0;
-      tx_count_error <= (word_allowed && plan[word_port].frame_bad) ? 4'(1 << word_port) : 4'd0;
+      count_good_a      <= (word_allowed && plan[word_port].frame_good) ? 4'(1 << word_port) : 4'd0;
+      count_bad_a       <= (word_allowed && plan[word_port].frame_bad) ? 4'(1 << word_port) : 4'd0;
+      count_defer_a     <= word_allowed && plan[word_port].next_tail_first;
+      count_tail_good_a <= (word_allowed && tail_first[word_port] && !tail_bad[word_port]) ?
+                           4'(1 << word_port) : 4'd0;
+      count_tail_bad_a  <= (word_allowed && tail_first[word_port] && tail_bad[word_port]) ?
+                           4'(1 << word_port) : 4'd0;
+      tx_count_frame    <= (count_defer_a ? 4'd0 : count_good_a) | count_tail_good_a;
+      tx_count_error    <= (count_defer_a ? 4'd0 : count_bad_a) | count_tail_bad_a;
     end
   end
 
