@@ -367,7 +367,12 @@ module mac_tx_gearbox
       complete[port]     = ({1'b0, fill} + take[port] == 4'd4) ||
                            (has_end[port] && {1'b0, end_rank[port]} < take[port]);
       leftover[port]     = chunk_count[port] - take[port];
+      // The rest of the chunk becomes the open row only when it holds no
+      // end: a rest that ends a frame is a row of its own, finished in the
+      // next cycle. Only the first end can lie within the row, so the rest
+      // holds an end when the chunk has two, or its first end is past take.
       absorb_rest[port]  = complete[port] && (leftover[port] <= 4'd3) &&
+                           (chunk_ends[port] <= 4'd1) &&
                            !(has_end[port] && {1'b0, end_rank[port]} >= take[port]);
       finish_ready[port] = (mine[port] != 8'd0) && cfg_port_enable[port] && complete[port];
     end
