@@ -510,10 +510,14 @@ module mac_tx_pipeline
   // Round-robin choice starting at the turn
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] turn);
     logic [1:0] winner;
+    logic [1:0] candidate;
     winner = turn;
     for (int offset = 3; offset >= 0; offset--) begin
-      if (request[2'(int'(turn) + offset)]) begin
-        winner = 2'(int'(turn) + offset);
+      // Unsigned two-bit sum, so the index wraps within the four ports. A
+      // size cast of a signed int stays signed and gave indexes -1 and -2.
+      candidate = turn + offset[1:0];
+      if (request[candidate]) begin
+        winner = candidate;
       end
     end
     return winner;
