@@ -235,8 +235,10 @@ module mac_tx_pipeline
     int         data_count;
     logic [3:0] total;
     logic       stop_here;
+    logic [1:0] stop_index;
 
     plan = '0;
+    stop_index = '0;
     plan.next_open          = frame_open;
     plan.next_deficit       = deficit;
     plan.next_start_pending = 1'b0;
@@ -252,6 +254,8 @@ module mac_tx_pipeline
           stop = index;
         end
       end
+      // Segment index of the stop, used only where stop is below 4
+      stop_index = stop[1:0];
 
       for (int column = 0; column < 4; column++) begin
         if (column < stop) begin
@@ -265,24 +269,24 @@ module mac_tx_pipeline
         plan.open_valid    = 1'b1;
         plan.open_continue = 1'b1;
         plan.open_mask     = 4'hF;
-      end else if (seg_available[stop] && seg_end[stop] &&
-                   !(seg_start[stop] && !(stop == 0 && start_pending))) begin
+      end else if (seg_available[stop_index] && seg_end[stop_index] &&
+                   !(seg_start[stop_index] && !(stop == 0 && start_pending))) begin
 
         // Regular end of frame
         end_column = stop;
-        end_bytes  = 8 - int'(seg_empty[stop]);
+        end_bytes  = 8 - int'(seg_empty[stop_index]);
         plan.col_type[end_column]   = COL_END;
         plan.col_source[end_column] = 2'(end_column);
         plan.end_column   = 2'(end_column);
         plan.end_bytes    = 4'(end_bytes);
-        plan.end_error    = seg_error[stop];
+        plan.end_error    = seg_error[stop_index];
         plan.end_valid    = 1'b1;
         plan.end_continue = 1'b1;
         for (int column = 0; column < 4; column++) begin
           plan.end_mask[column] = (column <= end_column);
         end
-        plan.frame_good = !seg_error[stop];
-        plan.frame_bad  = seg_error[stop];
+        plan.frame_good = !seg_error[stop_index];
+        plan.frame_bad  = seg_error[stop_index];
         plan.consumed   = 3'(end_column + 1);
 
         total      = {1'b0, deficit} + 4'(end_bytes);
@@ -327,7 +331,7 @@ module mac_tx_pipeline
       end else begin
 
         // Underrun, or a new start cuts the frame
-        plan.col_type[stop] = COL_ERROR;
+        plan.col_type[stop_index] = COL_ERROR;
         plan.frame_bad      = 1'b1;
         plan.consumed       = 3'(stop);
         plan.next_open      = 1'b0;
@@ -374,6 +378,8 @@ module mac_tx_pipeline
             end
           end
         end
+        // Segment index of the stop, which is at most data_count, so 3
+        stop_index = stop[1:0];
 
         if (stop == data_count) begin
 
@@ -393,11 +399,12 @@ module mac_tx_pipeline
             plan.open_mask[column] = (column > start_column);
           end
 
-        end else if (seg_available[stop] && seg_end[stop] && !(stop > 0 && seg_start[stop])) begin
+        end else if (seg_available[stop_index] && seg_end[stop_index] &&
+                     !(stop > 0 && seg_start[stop_index])) begin
 
           // Frame starts and ends in this word
           end_column = start_column + 1 + stop;
-          end_bytes  = 8 - int'(seg_empty[stop]);
+          end_bytes  = 8 - int'(seg_empty[stop_index]);
           plan.col_type[start_column] = COL_START;
           for (int column = 0; column < 4; column++) begin
             if (column > start_column && column < end_column) begin
@@ -409,14 +416,14 @@ module mac_tx_pipeline
           plan.col_source[end_column] = 2'(stop);
           plan.end_column = 2'(end_column);
           plan.end_bytes  = 4'(end_bytes);
-          plan.end_error  = seg_error[stop];
+          plan.end_error  = seg_error[stop_index];
           plan.end_valid  = 1'b1;
           plan.end_start  = 2'(start_column);
           for (int column = 0; column < 4; column++) begin
             plan.end_mask[column] = (column > start_column) && (column <= end_column);
           end
-          plan.frame_good = !seg_error[stop];
-          plan.frame_bad  = seg_error[stop];
+          plan.frame_good = !seg_error[stop_index];
+          plan.frame_bad  = seg_error[stop_index];
           plan.consumed   = 3'(stop + 1);
 
           total      = {1'b0, deficit} + 4'(end_bytes);
@@ -434,7 +441,7 @@ module mac_tx_pipeline
             plan.next_deficit = 3'd0;
           end
 
-        end else if (!seg_available[stop]) begin
+        end else if (!seg_available[stop_index]) begin
 
           // Start waits until its first word is complete
           plan.next_deficit = 3'd0;
