@@ -236,9 +236,11 @@ module mac_tx_pipeline
     logic [3:0] total;
     logic       stop_here;
     logic [1:0] stop_index;
+    logic [1:0] next_segment;
 
     plan = '0;
     stop_index = '0;
+    next_segment = '0;
     plan.next_open          = frame_open;
     plan.next_deficit       = deficit;
     plan.next_start_pending = 1'b0;
@@ -303,13 +305,15 @@ module mac_tx_pipeline
         plan.next_tail_first = (end_bytes >= 4) && (end_column == 3);
 
         // Next frame in the same word
-        first_free = end_column + tail_count + 1;
-        next_index = (end_column < 3) ? end_column + 1 : 3;
+        // The segment after the end column, which is the stop, below 4 here
+        first_free   = end_column + tail_count + 1;
+        next_segment = (stop_index == 2'd3) ? 2'd3 : stop_index + 2'd1;
+        next_index   = int'(next_segment);
         if (first_free <= 3) begin
           start_column = first_free;
           data_count   = 3 - start_column;
-          if (start_ready_next && seg_available[next_index] && seg_start[next_index] &&
-              (data_count == 0 || !seg_end[next_index])) begin
+          if (start_ready_next && seg_available[next_segment] && seg_start[next_segment] &&
+              (data_count == 0 || !seg_end[next_segment])) begin
             plan.col_type[start_column] = COL_START;
             if (data_count == 1) begin
               plan.col_type[3]   = COL_DATA;
