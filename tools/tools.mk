@@ -19,10 +19,12 @@ SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS)
 
 PLACE_AND_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
 
-# An object query in the constraints that matches nothing is only a warning
-# of the timer, so the stage log is searched for it.
-UNMATCHED_CONSTRAINT = 'WARNING STA-[0-9]+\] .* not found'
-check_unmatched = ! grep -E $(UNMATCHED_CONSTRAINT) $(1)
+# An object query in the constraints that matches nothing, or a command left
+# with nothing to act on, is only a warning of the timer, so the stage log is
+# searched for those warnings.
+UNMATCHED_CONSTRAINT = 'WARNING STA-[0-9]+\] .*(not found|names nothing|does nothing|there is no clock)'
+find_unmatched = grep -E $(UNMATCHED_CONSTRAINT) $(1)
+check_unmatched = ! $(call find_unmatched,$(1))
 
 # ----------------------------------------------------------------------------
 # Simulation
