@@ -13,6 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC  := constraints/nisyros_mac_func.sdc
+MODE_SDCS := $(FUNC_SDC) constraints/nisyros_mac_scan_shift.sdc
 SIGNOFF   := signoff/nisyros_mac.toml
 
 SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
@@ -27,8 +28,8 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow ci sim sim-all regress-align regress-align-fails \
-        reset-xcheck reset-xcheck-fails sweep clean FORCE
+        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all regress-align \
+        regress-align-fails reset-xcheck reset-xcheck-fails sweep clean FORCE
 
 all: timing-place
 
@@ -123,15 +124,37 @@ timing-place: $(REPORTS)/3_3_timing_place.txt
 # Checks
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/3_1_check.sum: $(OUT)/3_1_global_place.odb $(FUNC_SDC) flow/check_global_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_1_check.sum: $(OUT)/3_1_global_place.odb $(MODE_SDCS) flow/check_global_place.tcl $(FLOW_COMMON)
+
+# Each mode's constraints are read in a session of their own, because the
+# timer cannot drop constraints once read. A case file, if given, breaks the
+# design or its constraints before the checks.
+check_global_place = CHECK_MODE=$(1) CHECK_SDC=constraints/nisyros_mac_$(1).sdc CHECK_CASE=$(3) \
+  $(PLACE_AND_ROUTE) flow/check_global_place.tcl > $(2) 2>&1
 
 $(REPORTS)/3_1_check.txt: $(STAMPS)/3_1_check.sum
-	$(PLACE_AND_ROUTE) flow/check_global_place.tcl > $(LOGS)/3_1_check.log 2>&1
-	$(call check_unmatched,$(LOGS)/3_1_check.log)
-	grep '^check:' $(LOGS)/3_1_check.log > $@
+	$(call check_global_place,func,$(LOGS)/3_1_check_func.log) || { grep '^check:' $(LOGS)/3_1_check_func.log; false; }
+	$(call check_unmatched,$(LOGS)/3_1_check_func.log)
+	$(call check_global_place,scan_shift,$(LOGS)/3_1_check_scan_shift.log) || { grep '^check:' $(LOGS)/3_1_check_scan_shift.log; false; }
+	$(call check_unmatched,$(LOGS)/3_1_check_scan_shift.log)
+	grep -h '^check:' $(LOGS)/3_1_check_func.log $(LOGS)/3_1_check_scan_shift.log > $@
 
 ci-flow: $(REPORTS)/3_1_check.txt
 	@cat $<
+
+# Each case breaks one check, which must then fail. The unmatched query is
+# found in the session log like any other.
+FLOW_CASE_LOG = $(LOGS)/case_$(1).log
+
+ci-flow-fails: $(OUT)/3_1_global_place.odb
+	$(call check_global_place,func,$(call FLOW_CASE_LOG,unclocked_register),tests/cases/unclocked_register.tcl) || true
+	grep '^check: func: FAIL .* unconstrained endpoints' $(call FLOW_CASE_LOG,unclocked_register)
+	$(call check_global_place,func,$(call FLOW_CASE_LOG,unmatched_constraint),tests/cases/unmatched_constraint.tcl) || true
+	$(call find_unmatched,$(call FLOW_CASE_LOG,unmatched_constraint))
+	$(call check_global_place,func,$(call FLOW_CASE_LOG,overlapping_macro),tests/cases/overlapping_macro.tcl) || true
+	grep '^check: FAIL .* macros' $(call FLOW_CASE_LOG,overlapping_macro)
+	$(call check_global_place,func,$(call FLOW_CASE_LOG,open_supply),tests/cases/open_supply.tcl) || true
+	grep '^check: FAIL [1-9][0-9]* supply pins unconnected' $(call FLOW_CASE_LOG,open_supply)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) --early $<

@@ -6,7 +6,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_1_global_place
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(CHECK_SDC)
+set mode $::env(CHECK_MODE)
+
+# A test case breaks the design or its constraints here
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
 estimate_parasitics -placement
 
 set faults 0
@@ -18,7 +25,7 @@ set faults 0
 # The timer lists pins that a set_max_delay alone bounds, and the port of a
 # forwarded clock. Both are constrained as sign-off reads them, so only
 # pins with no timed path and no clock count.
-set report $build/reports/check_setup.txt
+set report $build/reports/check_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints > $report
 set file [open $report]
 set listed [lmap line [split [read $file] \n] {
@@ -41,10 +48,10 @@ foreach name $listed {
   lappend unconstrained $name
 }
 if {[llength $unconstrained]} {
-  puts "check: FAIL [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+  puts "check: $mode: FAIL [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
   incr faults
 } else {
-  puts "check: PASS no unconstrained endpoint ([llength $listed] bounded by a delay limit or a clock source)"
+  puts "check: $mode: PASS no unconstrained endpoint ([llength $listed] bounded by a delay limit or a clock source)"
 }
 
 # ----------------------------------------------------------------------------
