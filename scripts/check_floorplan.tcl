@@ -97,6 +97,66 @@ foreach inst $macros {
 result [expr {[dict get $counts tx] == $macros_per_half && [dict get $counts rx] == $macros_per_half}] macro_count \
   "[dict get $counts tx] transmit and [dict get $counts rx] receive macros"
 
+# Two or three columns in each half
+foreach direction {tx rx} {
+  set columns {}
+  foreach inst $macros {
+    if {[string match *${direction}_fifo* [$inst getName]]} {
+      lappend columns [[$inst getBBox] xMin]
+    }
+  }
+  set columns [llength [lsort -unique $columns]]
+  result [expr {$columns >= 2 && $columns <= 3}] macro_columns "$direction half: $columns columns"
+}
+
+# Macro grid, M5 straps over the rails of every macro
+foreach inst $macros {
+  set box [$inst getBBox]
+  set straps 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+            [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax] &&
+            2 * ([$shape yMax] - [$shape yMin]) >= [$box getDY]} {
+          incr straps
+        }
+      }
+    }
+  }
+  result [expr {$straps >= 2}] macro_grid "[$inst getName]: $straps M5 straps across it"
+}
+
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+
+# The region must be centred on the core and hold every configuration register
+set region [$block findRegion config]
+if {$region eq "NULL"} {
+  result 0 config_region "no region named config"
+} else {
+  set area [lindex [$region getBoundaries] 0]
+  set offset_x [um [expr {abs(([$area xMin] + [$area xMax]) / 2 - $centre)}]]
+  set offset_y [um [expr {abs(([$area yMin] + [$area yMax]) / 2 - $middle)}]]
+  set outside 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $config_pattern [$inst getName]]} continue
+    incr count
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMin] || [$box xMax] > [$area xMax] ||
+        [$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} {
+      incr outside
+    }
+  }
+  result [expr {$offset_x <= 0.5 && $offset_y <= 0.5 && $count > 0 && !$outside}] config_region \
+    [format "%.1f x %.1f um, %.2f um and %.2f um off the core centre, %d of %d registers outside" \
+      [um [$area getDX]] [um [$area getDY]] $offset_x $offset_y $outside $count]
+}
+
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
