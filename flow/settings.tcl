@@ -86,5 +86,5 @@ set m7_cut_pitch       {0.34 0.08}
 
 set place_density      0.62
 set config_pattern     u_config.*
-set config_density     0.20
+set config_density     0.55
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
