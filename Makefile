@@ -28,8 +28,9 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
-        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all regress-align \
-        regress-align-fails reset-xcheck reset-xcheck-fails sweep clean FORCE
+        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
+        regress-align regress-align-fails reset-xcheck reset-xcheck-fails \
+        sweep clean picture doc-picture FORCE
 
 all: timing-place
 
@@ -171,6 +172,25 @@ check-floorplan-fails: $(PLACED_DEF)
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails.txt || true
 	grep '^FAIL pin_side: pcs_tx' $(REPORTS)/check_floorplan_fails.txt
 	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+draw_layout = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) \
+  openroad -exit -no_splash scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(REPORTS)/$(DESIGN)_placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
+	$(call draw_layout,$<,$@,1200)
+
+picture: $(REPORTS)/$(DESIGN)_placed.png
+
+# The committed picture in doc/ comes from this target. Cells vanish from a
+# picture drawn narrower than about 600 pixels, so it is drawn at 700 and
+# scaled down with ImageMagick.
+doc-picture: $(PLACED_DEF) scripts/layout_picture.tcl
+	$(call draw_layout,$<,$(REPORTS)/$(DESIGN)_placed_700.png,700)
+	convert $(REPORTS)/$(DESIGN)_placed_700.png -resize 350x -colors 32 doc/$(DESIGN)_placed.png
 
 # ----------------------------------------------------------------------------
 # Equivalence
