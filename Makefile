@@ -157,8 +157,9 @@ ci-flow-fails: $(OUT)/3_1_global_place.odb
 	$(call check_global_place,func,$(call FLOW_CASE_LOG,open_supply),tests/cases/open_supply.tcl) || true
 	grep '^check: FAIL [1-9][0-9]* supply pins unconnected' $(call FLOW_CASE_LOG,open_supply)
 
+# Constraints of both modes and the taps, judged on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF) --early $<
+	signoff run $(SIGNOFF) -j $(THREADS) --early $< --out $(OUT)/signoff_early
 
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
