@@ -42,4 +42,5 @@ SIMULATE_RESET_CHECK = $(SIMULATOR) --top reset_xcheck_tb
 # ----------------------------------------------------------------------------
 
 EQUIVALENCE = eqcheck --config
-EQUIVALENCE_JOB = tools/eqcheck.yaml
+EQUIVALENCE_JOB_SYNTHESIS = tools/eqcheck_synthesis.yaml
+EQUIVALENCE_JOB_LAYOUT    = tools/eqcheck_layout.yaml
