@@ -197,25 +197,33 @@ doc-picture: $(PLACED_DEF) scripts/layout_picture.tcl
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The checker refuses paths through a link, and build/ is one.
+# The placed netlist is proved equal to the synthesized one register by
+# register, and that one to the RTL. The checker refuses paths through a
+# link, and build/ may be one, so the real path is used.
 EQUIVALENCE_DIR = $(realpath $(OUT))/equivalence
 EQUIVALENCE_LIBS = $(foreach flavour,R L SL,$(foreach group,AO INVBUF OA SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-eqcheck: $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
+stage_netlist = CHECK_STAGE=$(1) CHECK_NETLIST=$(2) \
+  $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist_$(1).log 2>&1
+equivalence_job = sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" $(1) > $(2)
+
+eqcheck: $(OUT)/2_1_floorplan.odb $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	CHECK_NETLIST=$(EQUIVALENCE_DIR)/inputs/placed.v \
-	  $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist.log 2>&1
+	mkdir -p $(EQUIVALENCE_DIR)/layout/inputs $(EQUIVALENCE_DIR)/synthesis/inputs
+	$(call stage_netlist,2_1_floorplan,$(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v)
+	$(call stage_netlist,3_2_detail_place,$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
+	cp $(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v $(EQUIVALENCE_DIR)/layout/inputs/
+	$(call equivalence_job,$(EQUIVALENCE_JOB_LAYOUT),$(EQUIVALENCE_DIR)/layout/job.yaml)
+	cd $(EQUIVALENCE_DIR)/layout && $(EQUIVALENCE) job.yaml
 	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt \
-	  -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/reference.log 2>&1
-	cp -r $(OUT)/synth/stages $(EQUIVALENCE_DIR)/inputs/stages
-	sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" \
-	  $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yaml
+	  --findings $(EQUIVALENCE_DIR)/synthesis/inputs/findings.txt \
+	  -o $(EQUIVALENCE_DIR)/synthesis/inputs/reference.v $(RTL_FILES) > $(LOGS)/reference.log 2>&1
+	cp -r $(OUT)/synth/stages $(EQUIVALENCE_DIR)/synthesis/inputs/stages
+	$(call equivalence_job,$(EQUIVALENCE_JOB_SYNTHESIS),$(EQUIVALENCE_DIR)/synthesis/job.yaml)
+	cd $(EQUIVALENCE_DIR)/synthesis && $(EQUIVALENCE) job.yaml
 
 empty :=
 space := $(empty) $(empty)
@@ -321,13 +329,15 @@ sweep: $(SWEEP_BINARY)
 # CI
 # ----------------------------------------------------------------------------
 
+# The equivalence check takes longest, so it comes last.
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) ci-flow-fails
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) eqcheck
 
 clean:
 	rm -rf $(OUT)

@@ -1,11 +1,11 @@
 # ============================================================================
 # check_netlist.tcl
-# Placed netlist for the equivalence check
+# Netlist of one stage for the equivalence check
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_2_detail_place
+load_stage $::env(CHECK_STAGE)
 
 # The scan outputs are rewired by the chains, which the RTL does not have,
 # so they leave the compared netlist. Taps carry no logic.
