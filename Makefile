@@ -331,7 +331,10 @@ sweep: $(SWEEP_BINARY)
 
 # The equivalence check takes longest, so it comes last.
 ci:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants
+	$(MAKE) reset-xcheck
+	$(MAKE) reset-xcheck-fails
+	$(MAKE) regress-align-fails
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-fails
 	$(MAKE) early

@@ -1,5 +1,5 @@
 ==========================================
-r02: configuration region at the centre
+r05: configuration region at the centre
 ==========================================
 
 The plan places the configuration unit at the centre of the block, between
