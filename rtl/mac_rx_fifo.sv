@@ -65,6 +65,7 @@ module mac_rx_fifo (
   logic [6:0] read_address  [4];
   logic [7:0] row_count     [4];
   logic [3:0] room;
+  logic [3:0] spare;
   logic [3:0] frame_open;
   logic [3:0] dropping;
 
@@ -72,6 +73,7 @@ module mac_rx_fifo (
   logic       row_has_start;
   logic [1:0] row_first_start;
   logic [3:0] keep_from_start;
+  logic       row_closes;
 
   always_comb begin
     row_has_start   = 1'b0;
@@ -82,10 +84,26 @@ module mac_rx_fifo (
         row_first_start = slot[1:0];
       end
     end
+    row_closes = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (row_marker[7 * slot + SEG_VALID] && row_marker[7 * slot + SEG_START]) begin
+        row_closes = 1'b0;
+      end
+      if (row_marker[7 * slot + SEG_VALID] && row_marker[7 * slot + SEG_END]) begin
+        row_closes = 1'b1;
+      end
+    end
     for (int slot = 0; slot < 4; slot++) begin
       keep_from_start[slot] = 2'(slot) >= row_first_start;
     end
   end
+
+  // Room keeps one row free for the segment that cuts an open frame. A row
+  // that ends with no frame open may take that last row, because no cut can
+  // follow it.
+  logic        fits;
+
+  assign fits = room[row_port] || (spare[row_port] && row_closes);
 
   logic        write_enable;
   logic        write_cut;
@@ -104,14 +122,14 @@ module mac_rx_fifo (
     drop_begin   = 1'b0;
     write_marker = row_marker;
     if (row_valid && !dropping[row_port]) begin
-      if (room[row_port]) begin
+      if (fits) begin
         write_enable = 1'b1;
       end else begin
         drop_begin   = 1'b1;
         write_cut    = frame_open[row_port];
         write_enable = frame_open[row_port];
       end
-    end else if (row_valid && row_has_start && room[row_port]) begin
+    end else if (row_valid && row_has_start && fits) begin
       write_enable = 1'b1;
       write_resume = 1'b1;
     end else if (row_valid && row_has_start) begin
@@ -203,6 +221,7 @@ module mac_rx_fifo (
         row_count[port]     <= '0;
       end
       room           <= '0;
+      spare          <= '0;
       frame_open     <= '0;
       dropping       <= '0;
       last_read_port <= 2'd0;
@@ -231,6 +250,7 @@ module mac_rx_fifo (
         end
         row_count[port] <= count_next[port];
         room[port]      <= region_size[port] - count_next[port] >= 8'd2;
+        spare[port]     <= count_next[port] < region_size[port];
       end
       if (read_enable) begin
         last_read_port <= pick_port;
@@ -338,6 +358,10 @@ module mac_rx_fifo (
     if (!core_reset_rx_east && read_issued) begin
       gate_rx_back_open: assert (en_rx_back)
         else $error("rx back-end gate closed at a macro output load");
+    end
+    if (!core_reset_rx_east && write_enable) begin
+      write_row_free: assert (row_count[row_port] < region_size[row_port])
+        else $error("rx FIFO write into a full region");
     end
   end
 
