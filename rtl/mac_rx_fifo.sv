@@ -16,6 +16,8 @@ module mac_rx_fifo (
   input  logic [1:0]   row_port,
   input  logic [255:0] row_data,
   input  logic [27:0]  row_marker,
+  input  logic [7:0]   row_kind,
+  input  logic         row_fifth,
   input  logic [3:0]   pipe_port_busy,
   input  logic [3:0]   pipe_discard_start,
 
@@ -27,6 +29,10 @@ module mac_rx_fifo (
 
   output logic         en_rx_back,
   output logic [3:0]   rx_port_empty,
+  output logic [3:0]   rx_count_frame,
+  output logic [3:0]   rx_count_fcs,
+  output logic [3:0]   rx_count_length,
+  output logic [3:0]   rx_count_other,
   output logic [3:0]   rx_count_discard
 );
 
@@ -35,6 +41,11 @@ module mac_rx_fifo (
   localparam int SEG_END   = 2;
   localparam int SEG_EMPTY = 3;
   localparam int SEG_ERROR = 6;
+
+  localparam int COUNT_FRAME  = 0;
+  localparam int COUNT_FCS    = 1;
+  localparam int COUNT_LENGTH = 2;
+  localparam int COUNT_OTHER  = 3;
 
   // ==========================================================================
   // Regions
@@ -320,10 +331,11 @@ module mac_rx_fifo (
   logic [3:0] discard_carry;
   logic [3:0] row_port_hit;
 
+  // A frame cut here delivered its start, so only a row with a start counts
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       row_port_hit[port] = row_valid && row_port == 2'(port);
-      fifo_discard[port] = row_port_hit[port] && (drop_begin || drop_start);
+      fifo_discard[port] = row_port_hit[port] && row_has_start && (drop_begin || drop_start);
     end
   end
 
@@ -348,6 +360,78 @@ module mac_rx_fifo (
   end
 
   assign en_rx_back = occupied || read_issued || read_valid;
+
+  // ==========================================================================
+  // Frame counters
+  // ==========================================================================
+
+  // A frame counts when its end segment is written as data, under the kind
+  // that the pipeline gave it, and a frame cut here counts as other. Frames
+  // that lose their end here are not counted again.
+  logic [3:0] end_written;
+  logic [3:0] word_kinds;
+  logic [3:0] fifth_kinds;
+
+  always_comb begin
+    word_kinds  = '0;
+    fifth_kinds = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      end_written[slot] = write_enable && !write_cut && write_marker[7 * slot + SEG_VALID]
+                          && write_marker[7 * slot + SEG_END];
+      for (int kind = 0; kind < 4; kind++) begin
+        if (end_written[slot] && row_kind[2 * slot +: 2] == 2'(kind)) begin
+          if (slot == 0 && row_fifth) begin
+            fifth_kinds[kind] = 1'b1;
+          end else begin
+            word_kinds[kind] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // The fifth segment of a word is the only end of that word, and it can
+  // share a row with an end of the next word
+  logic [3:0] late_kinds;
+  logic [3:0] count_now [4];
+  logic [3:0] count_late [4];
+  logic [3:0] count_carry [4];
+
+  assign late_kinds = fifth_kinds | {write_cut, 3'd0};
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      count_now[port]  = row_port_hit[port] ? word_kinds : 4'd0;
+      count_late[port] = row_port_hit[port] ? late_kinds : 4'd0;
+    end
+  end
+
+  // Two counts of one kind in a cycle leave one for a later cycle. One carry
+  // per kind is enough, because a word with a fifth segment has no other end.
+  always_ff @(posedge clk_core) begin
+    if (core_reset_rx_east) begin
+      for (int port = 0; port < 4; port++) begin
+        count_carry[port] <= '0;
+      end
+      rx_count_frame  <= '0;
+      rx_count_fcs    <= '0;
+      rx_count_length <= '0;
+      rx_count_other  <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        count_carry[port]     <= (count_now[port] & count_late[port])
+                                 | (count_carry[port] & (count_now[port] | count_late[port]));
+        rx_count_frame[port]  <= count_now[port][COUNT_FRAME] | count_late[port][COUNT_FRAME]
+                                 | count_carry[port][COUNT_FRAME];
+        rx_count_fcs[port]    <= count_now[port][COUNT_FCS] | count_late[port][COUNT_FCS]
+                                 | count_carry[port][COUNT_FCS];
+        rx_count_length[port] <= count_now[port][COUNT_LENGTH] | count_late[port][COUNT_LENGTH]
+                                 | count_carry[port][COUNT_LENGTH];
+        rx_count_other[port]  <= count_now[port][COUNT_OTHER] | count_late[port][COUNT_OTHER]
+                                 | count_carry[port][COUNT_OTHER];
+      end
+    end
+  end
 
   // ==========================================================================
   // Checks

@@ -25,13 +25,11 @@ module mac_rx_pipeline
   output logic [1:0]   row_port,
   output logic [255:0] row_data,
   output logic [27:0]  row_marker,
+  output logic [7:0]   row_kind,
+  output logic         row_fifth,
 
   output logic [3:0]   port_busy,
-  output logic [3:0]   discard_start,
-  output logic [3:0]   rx_count_frame,
-  output logic [3:0]   rx_count_fcs,
-  output logic [3:0]   rx_count_length,
-  output logic [3:0]   rx_count_other
+  output logic [3:0]   discard_start
 );
 
   // ==========================================================================
@@ -52,6 +50,12 @@ module mac_rx_pipeline
   localparam logic [1:0] CLASS_LENGTH  = 2'd2;
   localparam logic [1:0] CLASS_VERDICT = 2'd3;
 
+  // Counter of a frame end, as the receive FIFO counts it
+  localparam logic [1:0] COUNT_FRAME  = 2'd0;
+  localparam logic [1:0] COUNT_FCS    = 2'd1;
+  localparam logic [1:0] COUNT_LENGTH = 2'd2;
+  localparam logic [1:0] COUNT_OTHER  = 2'd3;
+
   // Item marker bits before the frame verdict
   localparam int MARK_START = 0;
   localparam int MARK_END   = 1;
@@ -66,8 +70,8 @@ module mac_rx_pipeline
   localparam int SEG_EMPTY = 3;
   localparam int SEG_ERROR = 6;
 
-  // Window entry with data, start, end, empty and error
-  localparam int ENTRY_BITS = 70;
+  // Window entry with data, start, end, empty, error and counter
+  localparam int ENTRY_BITS = 72;
 
   // CRC register moved over zero bytes
   function automatic logic [31:0] crc_advance(input logic [31:0] value, input int byte_count);
@@ -392,7 +396,6 @@ module mac_rx_pipeline
   logic [MARK_BITS-1:0] open_held_mark;
   logic                 open_hold;
   logic                 open_ends;
-  logic                 open_ends_other;
   logic [5:0]           open_bytes;
   logic [3:0]           open_crc_columns;
 
@@ -404,7 +407,6 @@ module mac_rx_pipeline
     open_held_mark   = '0;
     open_hold        = first_stop == 3'd4;
     open_ends        = first_stop != 3'd4;
-    open_ends_other  = open_ends && stop_kind != KIND_TERM;
     open_bytes       = 6'd32;
     open_crc_columns = '0;
     for (int column = 0; column < 4; column++) begin
@@ -457,8 +459,6 @@ module mac_rx_pipeline
   logic [1:0]           new_start_column;
   logic                 new_has_data;
   logic                 new_hold;
-  logic                 new_count_length;
-  logic                 new_count_other;
   logic [3:0]           new_crc_columns;
 
   always_comb begin
@@ -471,8 +471,6 @@ module mac_rx_pipeline
     new_start_column = 2'd0;
     new_has_data     = 1'b0;
     new_hold         = 1'b0;
-    new_count_length = 1'b0;
-    new_count_other  = 1'b0;
     new_crc_columns  = '0;
     for (int column = 0; column < 4; column++) begin
       new_mark[column] = '0;
@@ -482,7 +480,6 @@ module mac_rx_pipeline
         case (word_kind[column])
           KIND_START: begin
             if (in_frame && column > 0) begin
-              new_count_other = 1'b1;
               if (first) begin
                 new_release[column - 1]               = 1'b1;
                 new_mark[column - 1][MARK_START]      = 1'b1;
@@ -515,7 +512,6 @@ module mac_rx_pipeline
             if (in_frame) begin
               // A frame of four bytes or fewer has no data left, so its
               // terminate column is sent as one segment with empty 7
-              new_count_length = 1'b1;
               if (word_lane[column] >= 3'd5 || first) begin
                 new_release[column]                = 1'b1;
                 new_mark[column][MARK_START]       = first;
@@ -532,7 +528,6 @@ module mac_rx_pipeline
           end
           default: begin
             if (in_frame) begin
-              new_count_other                   = 1'b1;
               new_release[column]               = 1'b1;
               new_mark[column][MARK_START]      = first;
               new_mark[column][MARK_END]        = 1'b1;
@@ -605,7 +600,6 @@ module mac_rx_pipeline
   logic                 s2_open_held_end;
   logic [MARK_BITS-1:0] s2_open_held_mark;
   logic                 s2_open_ends;
-  logic                 s2_open_ends_other;
   logic [5:0]           s2_open_bytes;
   logic [31:0]          s2_open_sum;
   logic [2:0]           s2_items_if_open;
@@ -619,8 +613,6 @@ module mac_rx_pipeline
   logic                 s2_new_hold;
   logic [4:0]           s2_new_bytes;
   logic [31:0]          s2_new_crc;
-  logic                 s2_new_count_length;
-  logic                 s2_new_count_other;
 
   always_ff @(posedge clk_rx_pipe) begin
     s2_data             <= s1_data;
@@ -630,7 +622,6 @@ module mac_rx_pipeline
     s2_open_held_end    <= open_held_end;
     s2_open_held_mark   <= open_held_mark;
     s2_open_ends        <= open_ends;
-    s2_open_ends_other  <= open_ends_other;
     s2_open_bytes       <= open_bytes;
     s2_open_sum         <= open_sum;
     s2_items_if_open    <= items_if_open;
@@ -643,8 +634,6 @@ module mac_rx_pipeline
     s2_new_hold         <= new_hold;
     s2_new_bytes        <= {2'd3 - new_start_column, 3'd0};
     s2_new_crc          <= new_sum ^ START_VALUE[32 * new_start_column +: 32];
-    s2_new_count_length <= new_count_length;
-    s2_new_count_other  <= new_count_other;
     for (int column = 0; column < 4; column++) begin
       s2_open_mark[column] <= open_mark[column];
       s2_new_mark[column]  <= new_mark[column];
@@ -832,19 +821,11 @@ module mac_rx_pipeline
   logic [4:0]           s3_item_more;
   logic                 s3_crc_match;
   logic [13:0]          s3_length;
-  logic                 s3_open_verdict;
-  logic                 s3_open_other;
-  logic                 s3_new_count_length;
-  logic                 s3_new_count_other;
 
   always_ff @(posedge clk_rx_pipe) begin
     s3_port             <= s2_port;
     s3_crc_match        <= crc_match;
     s3_length           <= frame_length;
-    s3_open_verdict     <= state_open && s2_open_ends && !s2_open_ends_other;
-    s3_open_other       <= state_open && s2_open_ends && s2_open_ends_other;
-    s3_new_count_length <= s2_new_count_length;
-    s3_new_count_other  <= s2_new_count_other;
     for (int item = 0; item < 5; item++) begin
       s3_item_data[item] <= item_data[item];
       s3_item_mark[item] <= item_mark[item];
@@ -877,17 +858,27 @@ module mac_rx_pipeline
   assign oversize    = s3_length > cfg_max_frame;
   assign verdict_bad = runt || oversize || !s3_crc_match;
 
-  // Items with their final error bit
+  // Items with their final error bit and counter
   logic [ENTRY_BITS-1:0] item_entry [5];
 
   always_comb begin
     for (int item = 0; item < 5; item++) begin
       logic [1:0] frame_class;
       logic       error;
+      logic [1:0] count_kind;
       frame_class = s3_item_mark[item][MARK_CLASS +: 2];
       error       = frame_class == CLASS_OTHER || frame_class == CLASS_LENGTH
                     || (frame_class == CLASS_VERDICT && verdict_bad);
-      item_entry[item] = {error, s3_item_mark[item][MARK_EMPTY +: 3], s3_item_mark[item][MARK_END],
+      if (frame_class == CLASS_OTHER) begin
+        count_kind = COUNT_OTHER;
+      end else if (frame_class == CLASS_LENGTH || (frame_class == CLASS_VERDICT && (runt || oversize))) begin
+        count_kind = COUNT_LENGTH;
+      end else if (frame_class == CLASS_VERDICT && !s3_crc_match) begin
+        count_kind = COUNT_FCS;
+      end else begin
+        count_kind = COUNT_FRAME;
+      end
+      item_entry[item] = {count_kind, error, s3_item_mark[item][MARK_EMPTY +: 3], s3_item_mark[item][MARK_END],
                           s3_item_mark[item][MARK_START], s3_item_data[item]};
     end
   end
@@ -1011,8 +1002,10 @@ module mac_rx_pipeline
   always_ff @(posedge clk_rx_pipe) begin
     row_port   <= pack_port;
     row_marker <= pack_marker;
+    row_fifth  <= queued_fill[0];
     for (int slot = 0; slot < 4; slot++) begin
       row_data[64 * slot +: 64] <= merged[slot][63:0];
+      row_kind[2 * slot +: 2]   <= merged[slot][71:70];
     end
   end
 
@@ -1025,32 +1018,22 @@ module mac_rx_pipeline
   end
 
   // ==========================================================================
-  // Counters, occupancy and gate activity
+  // Discards, occupancy and gate activity
   // ==========================================================================
 
-  logic [3:0] port_select;
   logic [3:0] word_port;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      port_select[port] = s3_valid && s3_port == 2'(port);
-      word_port[port]   = input_valid && input_port == 2'(port);
+      word_port[port] = input_valid && input_port == 2'(port);
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_reset_rx_west) begin
-      rx_count_frame  <= '0;
-      rx_count_fcs    <= '0;
-      rx_count_length <= '0;
-      rx_count_other  <= '0;
-      discard_start   <= '0;
+      discard_start <= '0;
     end else begin
-      rx_count_frame  <= port_select & {4{s3_open_verdict && !verdict_bad}};
-      rx_count_fcs    <= port_select & {4{s3_open_verdict && !runt && !oversize && !s3_crc_match}};
-      rx_count_length <= port_select & {4{(s3_open_verdict && (runt || oversize)) || s3_new_count_length}};
-      rx_count_other  <= port_select & {4{s3_open_other || s3_new_count_other}};
-      discard_start   <= word_port & ~port_live & {4{input_start}};
+      discard_start <= word_port & ~port_live & {4{input_start}};
     end
   end
 
@@ -1087,6 +1070,13 @@ module mac_rx_pipeline
     if (!core_reset_rx_west && pack_active) begin
       window_bounded: assert (remaining <= (COUNT_BITS + 3)'(WINDOW))
         else $error("rx alignment window overflow");
+    end
+
+    // The receive FIFO counts a fifth segment as the only end of its word
+    if (!core_reset_rx_west && pack_active && total_more[4]) begin
+      fifth_only_end: assert (merged[4][65] && !queued_fill[0] && !merged[0][65] && !merged[1][65]
+                              && !merged[2][65] && !merged[3][65])
+        else $error("rx fifth segment shares its word with another end");
     end
   end
 

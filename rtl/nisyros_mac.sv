@@ -339,6 +339,8 @@ module nisyros_mac #(
   logic [1:0]   rx_row_port;
   logic [255:0] rx_row_data;
   logic [27:0]  rx_row_marker;
+  logic [7:0]   rx_row_kind;
+  logic         rx_row_fifth;
   logic [3:0]   rx_port_busy;
   logic [3:0]   rx_discard_start;
 
@@ -364,12 +366,10 @@ module nisyros_mac #(
     .row_port           (rx_row_port),
     .row_data           (rx_row_data),
     .row_marker         (rx_row_marker),
+    .row_kind           (rx_row_kind),
+    .row_fifth          (rx_row_fifth),
     .port_busy          (rx_port_busy),
-    .discard_start      (rx_discard_start),
-    .rx_count_frame     (rx_count_frame),
-    .rx_count_fcs       (rx_count_fcs),
-    .rx_count_length    (rx_count_length),
-    .rx_count_other     (rx_count_other)
+    .discard_start      (rx_discard_start)
   );
 
   mac_rx_fifo u_rx_fifo (
@@ -383,6 +383,8 @@ module nisyros_mac #(
     .row_port           (rx_row_port),
     .row_data           (rx_row_data),
     .row_marker         (rx_row_marker),
+    .row_kind           (rx_row_kind),
+    .row_fifth          (rx_row_fifth),
     .pipe_port_busy     (rx_port_busy),
     .pipe_discard_start (rx_discard_start),
     .read_stall         (rx_read_stall),
@@ -392,6 +394,10 @@ module nisyros_mac #(
     .read_marker        (rx_read_marker),
     .en_rx_back         (en_rx_back),
     .rx_port_empty      (rx_port_empty),
+    .rx_count_frame     (rx_count_frame),
+    .rx_count_fcs       (rx_count_fcs),
+    .rx_count_length    (rx_count_length),
+    .rx_count_other     (rx_count_other),
     .rx_count_discard   (rx_count_discard)
   );
 
