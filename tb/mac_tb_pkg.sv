@@ -953,7 +953,6 @@ package mac_tb_pkg;
     bit              rx_discard_expected [PORTS];
     bit              rx_region_full [PORTS];
     int              rx_region_frames [PORTS];
-    bit              region_counters_exact;
     int              tx_error_percent;
     int              rx_bad_percent;
 
@@ -1023,7 +1022,6 @@ package mac_tb_pkg;
         rx_region_full[port]      = 0;
         rx_region_frames[port]    = 0;
       end
-      region_counters_exact = 0;
       foreach (answer_done[index]) begin
         answer_done[index]   = 0;
         answer_value[index]  = 0;
@@ -1343,9 +1341,8 @@ package mac_tb_pkg;
         cfg.counter_rule[port][COUNT_RX_OTHER_ERRORS] = DATA_EXACT;
 
         // Frames that met a full region count as the fabric saw them: whole
-        // and good in rx_frames, cut in rx_other_errors. Without
-        // region_counters_exact these two go unchecked.
-        if (rx_region_full[port] && region_counters_exact) begin
+        // and good in rx_frames, cut in rx_other_errors
+        if (rx_region_full[port]) begin
           cfg.counter[port][COUNT_RX_FRAMES]       = rx_model.good_frames[port] - rx_region_frames[port] +
                                                      rx_check[port].region_good;
           cfg.counter[port][COUNT_RX_OTHER_ERRORS] = rx_model.other_errors[port] + rx_check[port].region_cuts;

@@ -993,18 +993,15 @@ module nisyros_mac_tb;
     set_tx_ready(1, READY_HIGH);
 
     // Transmit: a frame of two segments after one whose terminate falls
-    // into the next word, and one of two segments as the last frame. The
-    // RTL fails both, so they run only with +short_frames.
-    if ($test$plusargs("short_frames")) begin
-      env.queue_tx_frame(0, 52);
-      env.queue_tx_frame(0, 16);
-      env.queue_tx_frame(0, 20);
-      env.queue_tx_frame(0, 100);
-      drain(3000, "tx short frame after a spilled terminate");
-      env.queue_tx_frame(0, 100);
-      env.queue_tx_frame(0, 13);
-      drain(3000, "tx short frame last");
-    end
+    // into the next word, and one of two segments as the last frame
+    env.queue_tx_frame(0, 52);
+    env.queue_tx_frame(0, 16);
+    env.queue_tx_frame(0, 20);
+    env.queue_tx_frame(0, 100);
+    drain(3000, "tx short frame after a spilled terminate");
+    env.queue_tx_frame(0, 100);
+    env.queue_tx_frame(0, 13);
+    drain(3000, "tx short frame last");
 
     // Transmit: segments without a start between two frames
     env.queue_tx_frame(0, 100);
@@ -1631,7 +1628,6 @@ module nisyros_mac_tb;
     end
     held = '0;
     env.rx_rate[0] = 1.0;
-    env.region_counters_exact = $test$plusargs("region_counters");
     report_note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
     if ($test$plusargs("verbose")) begin
       env.verbose = 1;
