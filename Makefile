@@ -27,7 +27,7 @@ export PLATFORM_DIR FUNC_SDC
 export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing-place early eqcheck check-floorplan \
+.PHONY: all synth floorplan place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails \
         sweep clean picture doc-picture FORCE
@@ -210,7 +210,7 @@ stage_netlist = CHECK_STAGE=$(1) CHECK_NETLIST=$(2) \
   $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist_$(1).log 2>&1
 equivalence_job = sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" $(1) > $(2)
 
-eqcheck: $(OUT)/2_1_floorplan.odb $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
+equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/layout/inputs $(EQUIVALENCE_DIR)/synthesis/inputs
 	$(call stage_netlist,2_1_floorplan,$(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v)
@@ -340,7 +340,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(OUT)
