@@ -398,14 +398,17 @@ Root           Southwest corner       Clock multiplexer, ``fab_clk_out`` gate an
 6.3 Macros
 ----------
 
-Each direction's five macros sit in the east quarter of its half. Three
-stacked macros and their halos (0.54 um) do not fit in a half (about 101 um),
-so they stand in three columns of two, two and one. They keep the default
+Each direction's five macros sit at the east edge of its half. A half
+(about 126 um) holds three stacked macros and their halos (0.54 um), so the
+five stand in two columns of three and two, the first flush with the core
+edge so that no short row is left without a tap. They keep the default
 orientation, which puts their M4 pins on the west edge, facing the pipeline,
-and M5 to M7 cross over them to the gearbox. A strip beside each pin edge is
-kept for the hold buffers, which need about 29 um2 per macro, or 1.7 um at
-half density, and a channel between facing macros gets a soft placement
-blockage. The macros carry obstructions on M1 to M4.
+and M5 to M7 cross over them to the gearbox. The channel west of each column
+faces its pins and holds the hold buffers of the macro inputs, five BUFx2
+for each input at half density. The floorplan script counts 82 inputs that
+are not tied (the 80 above and the two clock pins), which gives a strip of
+1.78 um and a channel of 2.86 um with both halos. A soft placement blockage keeps global placement out of it. The
+macros carry obstructions on M1 to M4.
 
 6.4 Pins
 --------
