@@ -553,6 +553,7 @@ module mac_tx_pipeline
     logic            start_ready;
     logic            start_ready_next;
     logic            grant_here;
+    logic            window_room;
 
     // Queue head and usable segments
     always_comb begin
@@ -590,9 +591,20 @@ module mac_tx_pipeline
     // Requests toward the FIFO
     assign marker_request[port]   = cfg_port_enable[port] && (row_credit[port] < 4'(MARKER_ROWS)) &&
                                     marker_available[port];
-    assign prefetch_request[port] = cfg_port_enable[port] && (unread_rows[port] != 4'd0) &&
-                                    ({1'b0, window_count[port]} + {2'b00, unread_size[port][0]} <=
-                                     5'(WINDOW));
+    assign prefetch_request[port] = cfg_port_enable[port] && (unread_rows[port] != 4'd0) && window_room;
+
+    // Room for the next row once this cycle's word has left the window. The
+    // compare is made for each count taken, to keep the adder off the plan.
+    always_comb begin
+      logic [4:0] filled;
+      filled      = {1'b0, window_count[port]} + {2'b00, unread_size[port][0]};
+      window_room = 1'b0;
+      for (int count = 0; count <= 4; count++) begin
+        if (taken == 3'(count) && filled <= 5'(WINDOW + count)) begin
+          window_room = 1'b1;
+        end
+      end
+    end
 
     always_comb begin
       rows_done     = '0;
