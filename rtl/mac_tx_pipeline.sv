@@ -221,6 +221,7 @@ module mac_tx_pipeline
     input logic [3:0][2:0] seg_empty,
     input logic [3:0]      seg_error,
     input logic [3:0]      seg_available,
+    input logic [3:0]      seg_queued,
     input logic            start_ready,
     input logic            start_ready_next
   );
@@ -312,7 +313,10 @@ module mac_tx_pipeline
         if (first_free <= 3) begin
           start_column = first_free;
           data_count   = 3 - start_column;
-          if (start_ready_next && seg_available[next_segment] && seg_start[next_segment] &&
+          // A start in column 3 carries no data of its own, so its marker
+          // is enough. Its data row may still be unread at a small depth.
+          if (start_ready_next && seg_start[next_segment] &&
+              (data_count == 0 ? seg_queued[next_segment] : seg_available[next_segment]) &&
               (data_count == 0 || !seg_end[next_segment])) begin
             plan.col_type[start_column] = COL_START;
             if (data_count == 1) begin
@@ -541,6 +545,7 @@ module mac_tx_pipeline
     logic [3:0][2:0] segment_empty;
     logic [3:0]      segment_error;
     logic [3:0]      segment_available;
+    logic [3:0]      segment_queued;
     logic [4:0]      usable;
     logic            commit;
     logic [2:0]      taken;
@@ -567,6 +572,7 @@ module mac_tx_pipeline
                ((unread_rows[port] != 4'd0) ? {2'b00, unread_size[port][0]} : 5'd0);
       for (int index = 0; index < 4; index++) begin
         segment_available[index] = (usable > 5'(index));
+        segment_queued[index]    = (marker_count[port] > 6'(index));
       end
     end
 
@@ -578,7 +584,7 @@ module mac_tx_pipeline
 
     assign plan[port] = plan_word(frame_open[port], start_pending[port], tail_columns[port],
                                   tail_first[port], deficit[port], segment_start, segment_end,
-                                  segment_empty, segment_error, segment_available,
+                                  segment_empty, segment_error, segment_available, segment_queued,
                                   start_ready, start_ready_next);
 
     assign commit      = word_allowed && (word_port == 2'(port));
