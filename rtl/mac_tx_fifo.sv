@@ -32,6 +32,8 @@ module mac_tx_fifo
   input  logic          data_read_valid,
   input  logic [1:0]    data_read_port,
   output logic [255:0]  data_row,
+  input  logic [1:0]    release_port,
+  input  logic [2:0]    release_rows,
 
   output logic [3:0]    tx_port_empty,
   output logic [3:0]    tx_count_discard
@@ -160,7 +162,8 @@ module mac_tx_fifo
         if (data_here) begin
           data_pointer[port] <= next_row(data_pointer[port], region_base[port], region_last[port]);
         end
-        used_rows[port]      <= used_rows[port] + {7'd0, write_here} - {7'd0, data_here};
+        used_rows[port]      <= used_rows[port] + {7'd0, write_here} -
+                                ((release_port == 2'(port)) ? {5'd0, release_rows} : 8'd0);
         unread_markers[port] <= unread_markers[port] + {7'd0, write_here} - {7'd0, marker_here};
         if (gearbox_row_valid && gearbox_row_port == 2'(port)) begin
           cutting[port] <= row_drop && !row_ends_frame;

@@ -25,6 +25,8 @@ module mac_tx_pipeline
   output logic          data_read_valid,
   output logic [1:0]    data_read_port,
   input  logic [255:0]  data_row,
+  output logic [1:0]    release_port,
+  output logic [2:0]    release_rows,
 
   input  logic [3:0]    pcs_tx_ready,
   output logic [255:0]  pcs_tx_data,
@@ -513,6 +515,7 @@ module mac_tx_pipeline
   logic        tail_bad      [PORTS];
   logic [2:0]  deficit       [PORTS];
   plan_t       plan          [PORTS];
+  logic [2:0]  rows_sent     [PORTS];
 
   logic [PORTS-1:0] marker_request;
   logic [PORTS-1:0] prefetch_request;
@@ -593,6 +596,7 @@ module mac_tx_pipeline
     assign arrive_here = marker_row_valid && (marker_row_port == 2'(port)) && cfg_port_enable[port];
     assign arrive_size = marker_row[26:24];
     assign grant_here  = marker_read_valid && (marker_read_port == 2'(port));
+    assign rows_sent[port] = rows_done;
 
     // Requests toward the FIFO
     assign marker_request[port]   = cfg_port_enable[port] && (row_credit[port] < 4'(MARKER_ROWS)) &&
@@ -731,6 +735,19 @@ module mac_tx_pipeline
       if (!demand_read && (|prefetch_request)) begin
         prefetch_turn <= prefetch_winner + 2'd1;
       end
+    end
+  end
+
+  // A row goes back to its region once its last segment has left the
+  // window, not when it is read. The region count seen by the fabric then
+  // does not depend on the window depth.
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      release_port <= '0;
+      release_rows <= '0;
+    end else begin
+      release_port <= word_port;
+      release_rows <= rows_sent[word_port];
     end
   end
 

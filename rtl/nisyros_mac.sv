@@ -236,6 +236,8 @@ module nisyros_mac #(
   logic         data_read_valid;
   logic [1:0]   data_read_port;
   logic [255:0] data_row;
+  logic [1:0]   release_port;
+  logic [2:0]   release_rows;
 
   mac_tx_gearbox u_tx_gearbox (
     .clk_core             (clk_core),
@@ -299,6 +301,8 @@ module nisyros_mac #(
     .data_read_valid    (data_read_valid),
     .data_read_port     (data_read_port),
     .data_row           (data_row),
+    .release_port       (release_port),
+    .release_rows       (release_rows),
     .tx_port_empty      (tx_port_empty),
     .tx_count_discard   (tx_count_discard)
   );
@@ -321,6 +325,8 @@ module nisyros_mac #(
     .data_read_valid    (data_read_valid),
     .data_read_port     (data_read_port),
     .data_row           (data_row),
+    .release_port       (release_port),
+    .release_rows       (release_rows),
     .pcs_tx_ready       (pcs_tx_ready),
     .pcs_tx_data        (pcs_tx_data),
     .pcs_tx_ctrl        (pcs_tx_ctrl),
