@@ -236,6 +236,7 @@ module mac_tx_pipeline
     int         next_index;
     int         start_column;
     int         data_count;
+    int         error_column;
     logic [3:0] total;
     logic       stop_here;
     logic [1:0] stop_index;
@@ -458,10 +459,25 @@ module mac_tx_pipeline
 
         end else begin
 
-          // A frame of one or two segments cut by a new start is dropped
-          plan.consumed     = 3'(stop);
-          plan.next_deficit = 3'd0;
+          // Frame cut by a new start within this word, sent as an underrun
+          error_column = start_column + 1 + stop;
+          plan.col_type[start_column] = COL_START;
+          for (int column = 0; column < 4; column++) begin
+            if (column > start_column && column < error_column) begin
+              plan.col_type[column]   = COL_DATA;
+              plan.col_source[column] = 2'(column - start_column - 1);
+            end else if (column == error_column) begin
+              plan.col_type[column] = COL_ERROR;
+            end
+          end
           plan.frame_bad    = 1'b1;
+          plan.consumed     = 3'(stop);
+          tail_count        = (deficit >= 3'd3) ? 1 : 0;
+          plan.next_deficit = (deficit >= 3'd3) ? deficit - 3'd3 : deficit + 3'd5;
+          plan.next_tail    = 2'((error_column + tail_count > 3) ? error_column + tail_count - 3 : 0);
+          if (error_column + tail_count + 1 <= 3) begin
+            plan.next_deficit = 3'd0;
+          end
         end
 
       end else begin
