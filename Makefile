@@ -334,6 +334,7 @@ ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
+	$(MAKE) regress-align
 	$(MAKE) regress-align-fails
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-fails
