@@ -135,22 +135,22 @@ plan where the plan gave the faulty rule.
 ==== ======== ===================================================================== ==============================
 ID   Outcome  What the design does                                                  Run and result
 ==== ======== ===================================================================== ==============================
-S1   Fixed    Registered ``fab_tx_room[3:0]`` with a 32-segment allowance. A frame  stall run, passes (r04)
+S1   Fixed    Registered ``fab_tx_room[3:0]`` with a 32-segment allowance. A frame  stall run, passes (r08)
               that overruns its region is discarded and ended with /E/, so the row
               queue always drains.
 S2   Fixed    ``fab_tx_ready`` counts room for 8 rows, including accepted           multiport_dense run, passes at
-              transfers, and the gearbox finishes 8 rows from one transfer.         seed 1 (r04)
-S3   Fixed    One core reset synchronizer, two plain registers and two equal        resets run, passes (r04)
+              transfers, and the gearbox finishes 8 rows from one transfer.         seeds 1 to 30 (r08)
+S3   Fixed    One core reset synchronizer, two plain registers and two equal        resets run, passes (r08)
               distribution stages to every region and phase register. The phase is
               forced with the gates closed.
 S4   Fixed    Column 3 of a mid-frame word is held until the port's next word, a    errors and latency runs, pass
-              fifth segment goes into a second row, and a released fragment is      at seed 1 (r04)
+              fifth segment goes into a second row, and a released fragment is      at seeds 1 to 30 (r08)
               ended with an errored segment.
-S5   Fixed    Two plain registers follow each synchronizer before any synchronous   resets run, passes (r04). The
+S5   Fixed    Two plain registers follow each synchronizer before any synchronous   resets run, passes (r08). The
               reset, gate enable or handshake. The reset lengths count them.        sign-off crossing check is not
                                                                                     run yet.
 S6   Fixed    The Fabric TX gate opens on the phase and the registered              Placed timing report, enable
-              ``fab_tx_ready``, and its registers carry a registered valid bit.     slack +600.7 ps (r03). The
+              ``fab_tx_ready``, and its registers carry a registered valid bit.     slack +636.5 ps (r07). The
                                                                                     idle power script is not
                                                                                     built yet.
 ==== ======== ===================================================================== ==============================

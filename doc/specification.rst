@@ -212,10 +212,10 @@ multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
 The root and trunk cells are SLVT, because the latency budget of section 8.2
 rests on SLVT figures.
 
-On the 126.1 um by 252.2 um core of section 6.1, the taps sit near (31.5,
-63), (94.6, 63), (31.5, 189) and (94.6, 189) um from the southwest corner of
-the core, the centre at (63, 126) um, and each tap is about 95 um of trunk
-from the centre and about 284 um from the root. The trunk plan lists each regional gate, its tap, its cell and
+On the 126.6 um by 253.3 um core of section 6.1, the taps sit near (31.7,
+63.3), (95.0, 63.3), (31.7, 190.0) and (95.0, 190.0) um from the southwest
+corner of the core, the centre at (63.3, 126.6) um, and each tap is about
+95 um of trunk from the centre and about 285 um from the root. The trunk plan lists each regional gate, its tap, its cell and
 its planned arrival, and the measured arrivals are held to it within 15 ps.
 
 4.3 Regional Gates
@@ -346,26 +346,25 @@ cycles after the input.
 
 The outline is a rectangle twice as tall as wide, sized for 52% utilization
 counted as standard cells, taps and macros over the core. The plan's estimate
-and the placed figures of run r03 are given in the table below.
+and the placed figures of run r07 are given in the table below.
 
 ===================================================== ============ ============
-Item                                                  Plan (um2)   r03 (um2)
+Item                                                  Plan (um2)   r07 (um2)
 ===================================================== ============ ============
-Standard cells                                        7,500        13,585
+Standard cells                                        7,500        13,737
 Hold buffers at macro inputs                          290          not yet
-Ten fakeregfile_128x64 macros, 8.36 um by 33.6 um     2,810        2,810
-Taps                                                  n/a          163
-Total                                                 10,600       16,558
-Core at 52% utilization                               20,385       31,797
+Ten fakeregfile_128x64 macros, 8.36 um by 33.6 um     2,810        2,809
+Taps and endcaps                                      n/a          162
+Total                                                 10,600       16,708
+Core at 52% utilization                               20,385       32,070
 ===================================================== ============ ============
 
 The core is sized from the synthesized cell area, with a buffer at each
 signal port and 4% added for the buffers and resizing of placement, so that
-the placed block lands at 52%.
-With a width *W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 31,797 um2 gives
-a core of 126.1 um by 252.2 um, and the die adds 2.16 um at each side and
-4.32 um at the top and bottom, 130.4 um by 260.8 um. Routing uses M1 to M7,
-and the power pins are on M7.
+the placed block lands at 52%. With a width *W* and a height of 2\ *W*,
+2\ *W*\ :sup:`2` = 32,070 um2 gives a core of 126.6 um by 253.3 um, and the
+die adds 2.16 um at each side and 4.32 um at the top and bottom, 131.0 um by
+261.9 um. Routing uses M1 to M7, and the power pins are on M7.
 
 Hold buffers stand on a line of their own. Each macro input needs about 50 ps
 of hold at every corner, about five buffers. Rows are written whole, so the
@@ -432,7 +431,7 @@ Total                                                    1,820
 The clock and reset pins lie within 20 um of the southwest corner, and the
 link status pins at the south end of the west edge.
 
-The densest edge is the east north half, with 598 pins in 126 um, which is one
+The densest edge is the east north half, with 598 pins in 127 um, which is one
 pin per 0.42 um on each of the two layers.
 
 ==============
