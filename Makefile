@@ -332,6 +332,7 @@ sweep: $(SWEEP_BINARY)
 # The equivalence check takes longest, so it comes last.
 ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants
+	$(MAKE) sim-all
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
 	$(MAKE) regress-align
