@@ -16,8 +16,8 @@ r01   1e980e9 Synthesis        -1,914       n/a        n/a     n/a       n/a   1
 r02   6584313 Synthesis        met          n/a        n/a     n/a       n/a   14,585       Depths 6, 8 and 12 tried, depth 6 chosen
 r03   c750b37 Placement        +11.8        0.0        n/a     n/a       n/a   16,558       Placed timing met on both clocks at 52.1%
 r04   dc19424 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          All runs pass at seed 1, seed sweep misses open
-r05   23715d5 Placement        +7.0         0.0        n/a     n/a       n/a   16,621       Configuration region sized at the core centre
-r06   084576a Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Seed sweep and four-state faults fixed
-r07   489336b Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
-r08   489336b CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes in 11 minutes
+r05   2575033 Placement        +7.0         0.0        n/a     n/a       n/a   16,621       Configuration region sized at the core centre
+r06   f09ab97 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Seed sweep and four-state faults fixed
+r07   731e731 Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
+r08   731e731 CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes in 11 minutes
 ===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================

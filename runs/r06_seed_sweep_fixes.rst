@@ -18,17 +18,17 @@ No  Failing case                                     Cause and fix              
 3   errors seeds 3, 5, 17, 22, 30: a short frame     The rest of a chunk that held a whole frame      acb8faf
     never sent, /I/ inside a frame                   stayed in the open row. It is now a row of its
                                                      own.
-4   latency, multiport and random fail in four       The round-robin index was a signed size cast,    86ff715
+4   latency, multiport and random fail in four       The round-robin index was a signed size cast,    536574d
     states, fab_tx_ready and fab_tx_room unknown     so two ports read past the request vector. It
                                                      is now unsigned.
-5   Reads past the end of the word plan's fields     Two-bit indexes in the word plan.                24829c9,
-    (synthesizer warnings)                                                                            61b2369
+5   Reads past the end of the word plan's fields     Two-bit indexes in the word plan.                f74b1c3,
+    (synthesizer warnings)                                                                            548c874
 6   fab_rx_start, end, empty and error unknown after The flags came straight from the unwritten       2ed3d87
     reset from an unknown start                      marker macro. They are now cleared for empty
                                                      slots.
-7   A frame after a receive region overflow cut      A row that closes its frame was refused the      cfa288c
+7   A frame after a receive region overflow cut      A row that closes its frame was refused the      9369cfd
     although the region had drained                  last free row. It may now take it.
-8   rx_frames and rx_other_errors of frames cut by   The pipeline counted before the FIFO cut the     084576a
+8   rx_frames and rx_other_errors of frames cut by   The pipeline counted before the FIFO cut the     f09ab97
     a full region                                    frame. Counting moved to the FIFO write.
 9   multiport_dense seed 12: a split never sent      Bench fault: the drawn lengths gave no 1+7       8d4b791
                                                      split. Fixed transfers now give every split.

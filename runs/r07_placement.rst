@@ -3,7 +3,7 @@ r07: placement after the RTL fixes
 ==========================================
 
 The RTL with the fixes of r06 and the transmit window changes (commit
-489336b) was taken through synthesis and placement with ``make
+731e731) was taken through synthesis and placement with ``make
 timing-place`` at 8 threads, in about 70 seconds. The synthesizer gave
 79,001 cells, 16,176 of them registers, and 14,640.8 um2 with the macros,
 meeting its layout estimate of 941 ps by 1 ps::

@@ -2,7 +2,7 @@
 r08: CI on a clean checkout
 ==========================================
 
-``.ci/run`` was run on a fresh clone of commit 489336b with an empty home
+``.ci/run`` was run on a fresh clone of commit 731e731 with an empty home
 folder. It passed (exit 0) in 11 minutes 19 seconds. Its steps and results
 are given in the table below.
 
