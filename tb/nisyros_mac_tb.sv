@@ -1143,6 +1143,26 @@ module nisyros_mac_tb;
     env.rx_rate[2] = RATE_10G;
     for (int index = 0; index < 4; index++) env.queue_rx_frame(2, random.range(64, 100));
     drain(3000, "rx region after overflow");
+
+    // Receive region of two rows on port 1, with one row held when each
+    // frame ends. Two-word runts come at the full word rate, and good frames
+    // that end with a fifth segment at a third of it. No frame finds the
+    // region full, so every one arrives whole.
+    cfg_write(ADDR_PORT_ENABLE, 32'h5);
+    cfg_write(ADDR_REGION + 4, {16'd0, 8'd2, 1'b0, 7'd64});
+    cfg_write(ADDR_PORT_ENABLE, 32'h7);
+    env.rx_rate = '{0.0, 1.0, 0.0, 0.0};
+    for (int index = 0; index < 8; index++) begin
+      env.rx_sources[1].align_column(0);
+      env.queue_rx_frame(1, random.range(32, 52), 0, END_TERMINATE, -1, 4);
+    end
+    drain(3000, "two-word runts in a two-row region");
+    env.rx_rate[1] = 1.0 / 3.0;
+    for (int index = 0; index < 8; index++) begin
+      env.rx_sources[1].align_column(0);
+      env.queue_rx_frame(1, 85 + 32 * random.range(0, 3) + random.range(0, 2));
+    end
+    drain(3000, "fifth segments in a two-row region");
     check_counters("errors end");
   endtask
 
