@@ -915,6 +915,23 @@ module nisyros_mac_tb;
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) cfg_write(ADDR_CALENDAR + 16'(4 * slot), 32'h7);
     for (int index = 0; index < 200; index++) env.queue_tx_frame(3, random.range(37, 56));
     drain(6000, "port 3 in every slot");
+
+    // Port 3 stalled while frames of one row each fill its marker queue.
+    // The seventh row starts at entry 23, so its third segment lands in
+    // entry 25 as a frame end in the first fill and as a middle segment in
+    // the second. Later fills take random sizes.
+    for (int fill = 0; fill < 4; fill++) begin
+      int rows [8];
+      rows = '{4, 4, 4, 4, 4, 3, 3 + fill, 1};
+      if (fill > 1) foreach (rows[index]) rows[index] = random.range(1, 4);
+      set_tx_ready(3, READY_LOW);
+      wait_cycles(20);
+      foreach (rows[index]) env.queue_tx_frame(3, 8 * rows[index] + 4 - random.range(0, 7));
+      while (source.queued(3) > 0) wait_cycles(20);
+      wait_cycles(100);
+      set_tx_ready(3, READY_HIGH);
+      drain(3000, "port 3 after a full marker queue");
+    end
     check_counters("multiport dense end");
   endtask
 
