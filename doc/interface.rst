@@ -464,12 +464,17 @@ BUSY. For four 50GbE ports, for example, the regions are 32 rows each at bases
 0, 32, 64 and 96.
 
 A port is disabled by clearing its bit in ``PORT_ENABLE``. From then on its
-fabric segments are discarded, its open transmit row is queued as it stands,
-and the transmit side keeps sending the port's data in its slots until the
-port's region is empty, ending an incomplete frame with /E/ and /T/. Then its
-words stop. On receive, the port's words are discarded at once, an open frame
-is cut, and the rows already in its region are delivered. A port that is
-enabled takes segments from its next start segment.
+fabric segments are discarded, and its transmit FIFO region, alignment window
+and open row are flushed (section 5.1). On receive, the port's words are
+discarded at once, an open frame is cut, and the rows already in its region
+are delivered. A port that is enabled takes segments from its next start
+segment.
+
+On receive, one row of a region is kept for the end segment that cuts a
+frame. A row that leaves its frame open is therefore written only while at
+least two rows of the region are free, and a row that closes its frame only
+while one is. A region counts as full for a frame when its next row cannot
+be written by this rule.
 
 =================
 8 Configuration
