@@ -19,5 +19,5 @@ r04   dc19424 Testbench        n/a          n/a        n/a     n/a       n/a   n
 r05   2575033 Placement        +7.0         0.0        n/a     n/a       n/a   16,621       Configuration region sized at the core centre
 r06   f09ab97 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Seed sweep and four-state faults fixed
 r07   731e731 Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
-r08   731e731 CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes in 11 minutes
+r08   c8993db CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes, mutants 30 and 16
 ===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================

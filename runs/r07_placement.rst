@@ -42,5 +42,6 @@ SDF cells, so the flop stays weak. The second is the row selection of the
 transmit gearbox. Both are within the limit and are left to the repair after
 the clock tree.
 
-Not run: hold, the clock tree and routing. The equivalence, early sign-off
+``make timing-place`` in the clean clone of r08 (commit c8993db, the same
+RTL) gave the same figures. Not run: hold, the clock tree and routing. The equivalence, early sign-off
 and floorplan checks of this commit ran in CI (r08).

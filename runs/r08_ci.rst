@@ -3,15 +3,17 @@ r08: CI on a clean checkout
 ==========================================
 
 ``.ci/run`` was run on a fresh clone of commit 731e731 with an empty home
-folder. It passed (exit 0) in 11 minutes 19 seconds. Its steps and results
-are given in the table below.
+folder, and again on commit c8993db after two tests were added for the
+mutants that the first run left. Both passed (exit 0), in 11 minutes 19
+seconds and 10 minutes 55 seconds. The steps and results of the second run are given in
+the table below.
 
 =================================== ================================================
 Step                                Result
 =================================== ================================================
 Sign-off lock, design, bench        PASS (2 of 2, 14 of 14, 15 of 15 items)
-Sign-off mutants                    PASS, 29 of 30 over all modules, 15 of 20 in
-                                    control logic
+Sign-off mutants                    PASS, 30 of 30 over all modules, 16 of 20 in
+                                    control logic (29 and 15 in the first run)
 Four-state reset check              Both runs pass, and the case without a core
                                     reset fails as it must
 Window depth regression             Every run passes at depths 6 and 12, with
@@ -50,15 +52,16 @@ floorplan check reports the scan chains as not checked because they are not
 stitched yet. Not run in CI: coverage, which joins it at RTL freeze. Not run at all: the
 clock tree, routing and the full sign-off.
 
-The survivors of the mutant check are listed in the table below.
+The survivors of the mutant check are listed in the table below. The first
+run also left a receive FIFO spare row of port 1 stuck at 0 and a transmit
+marker entry of an arriving slot not written. The errors run now sends
+frames that close on the last free row of a two-row region on port 1, and
+the dense run fills port 3's marker queue with rows of set sizes, and both
+mutants are caught.
 
 ==== =================================================== ================================================
 No   Mutant                                              Reading
 ==== =================================================== ================================================
-3    Receive FIFO spare row of port 1 stuck at 0         Changes a frame that closes on the last free
-                                                         row. A test is being added.
-92   Transmit marker entry of an arriving slot not       A test is being added.
-     written
 96   Spill byte count always loaded                      No port can see it. The register is written
                                                          after its last read.
 105  Tail columns of a disabled port kept                Changes only the start column of the first
