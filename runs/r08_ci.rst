@@ -5,8 +5,8 @@ r08: CI on a clean checkout
 ``.ci/run`` was run on a fresh clone of commit 731e731 with an empty home
 folder, and again on commit c8993db after two tests were added for the
 mutants that the first run left. Both passed (exit 0), in 11 minutes 19
-seconds and 10 minutes 55 seconds. The steps and results of the second run are given in
-the table below.
+seconds and 10 minutes 55 seconds. The steps and results of the second run
+are given in the table below.
 
 =================================== ================================================
 Step                                Result
