@@ -27,7 +27,7 @@ export PLATFORM_DIR FUNC_SDC
 export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing-place early equivalence check-floorplan \
+.PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails \
         sweep clean picture doc-picture FORCE
@@ -98,27 +98,36 @@ floorplan: $(OUT)/2_6_pdn.odb
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/3_1_global_place.sum: $(OUT)/2_6_pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_COMMON)
-$(STAMPS)/3_2_detail_place.sum: $(OUT)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
-$(STAMPS)/3_3_timing_place.sum: $(OUT)/3_2_detail_place.odb $(FUNC_SDC) flow/timing_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_2_scan_stitch.sum:  $(OUT)/3_1_global_place.odb $(FUNC_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
+$(STAMPS)/3_3_detail_place.sum: $(OUT)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_4_timing_place.sum: $(OUT)/3_3_detail_place.odb $(FUNC_SDC) flow/timing_place.tcl $(FLOW_COMMON)
 
 $(OUT)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sum
 	$(PLACE_AND_ROUTE) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1
 
-$(OUT)/3_2_detail_place.odb: $(STAMPS)/3_2_detail_place.sum
-	$(PLACE_AND_ROUTE) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1
+$(OUT)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sum
+	$(PLACE_AND_ROUTE) flow/scan_stitch.tcl > $(LOGS)/3_2_scan_stitch.log 2>&1
+	grep '^scan stitch:' $(LOGS)/3_2_scan_stitch.log
 
-$(OUT)/3_2_detail_place.def $(OUT)/3_2_detail_place.v: $(OUT)/3_2_detail_place.odb
+$(REPORTS)/3_2_scan_stitch.txt: $(OUT)/3_2_scan_stitch.odb
 
-$(PLACED_DEF): $(OUT)/3_2_detail_place.def
+$(OUT)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sum
+	$(PLACE_AND_ROUTE) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1
+
+$(OUT)/3_3_detail_place.def $(OUT)/3_3_detail_place.v: $(OUT)/3_3_detail_place.odb
+
+$(PLACED_DEF): $(OUT)/3_3_detail_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REPORTS)/3_3_timing_place.txt: $(STAMPS)/3_3_timing_place.sum
-	TIMING_REPORT=$@ $(PLACE_AND_ROUTE) flow/timing_place.tcl > $(LOGS)/3_3_timing_place.log 2>&1
+$(REPORTS)/3_4_timing_place.txt: $(STAMPS)/3_4_timing_place.sum
+	TIMING_REPORT=$@ $(PLACE_AND_ROUTE) flow/timing_place.tcl > $(LOGS)/3_4_timing_place.log 2>&1
+
+scan-stitch: $(OUT)/3_2_scan_stitch.odb
 
 place: $(PLACED_DEF)
 
-timing-place: $(REPORTS)/3_3_timing_place.txt
+timing-place: $(REPORTS)/3_4_timing_place.txt
 	@head -8 $<
 
 # ----------------------------------------------------------------------------
@@ -210,11 +219,11 @@ stage_netlist = CHECK_STAGE=$(1) CHECK_NETLIST=$(2) \
   $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist_$(1).log 2>&1
 equivalence_job = sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" $(1) > $(2)
 
-equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/3_2_detail_place.odb $(SYNTH_NETLIST)
+equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/3_3_detail_place.odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/layout/inputs $(EQUIVALENCE_DIR)/synthesis/inputs
 	$(call stage_netlist,2_1_floorplan,$(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v)
-	$(call stage_netlist,3_2_detail_place,$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
+	$(call stage_netlist,3_3_detail_place,$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
 	cp $(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v $(EQUIVALENCE_DIR)/layout/inputs/
 	$(call equivalence_job,$(EQUIVALENCE_JOB_LAYOUT),$(EQUIVALENCE_DIR)/layout/job.yaml)
 	cd $(EQUIVALENCE_DIR)/layout && $(EQUIVALENCE) job.yaml

@@ -88,3 +88,13 @@ set place_density      0.62
 set config_pattern     u_config.*
 set config_density     0.55
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_chains          16
+set scan_lane_height     2.16
+set scan_lockup_cell     DLLx1_ASAP7_75t_R
+set scan_fab_gates       u_clocks.u_gate_fab_*
+set scan_synchronizers   u_reset_sync.u_sync_*
