@@ -176,12 +176,17 @@ check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) | tee $(REPORTS)/check_floorplan.txt
 	grep -q '^FLOORPLAN CHECK PASS' $(REPORTS)/check_floorplan.txt
 
-# The check must fail on settings that put the PCS transmit pins east.
+# The check must fail on settings that put the PCS transmit pins east, and
+# on a layout with one scan input left open.
 check-floorplan-fails: $(PLACED_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl CHECK_OVERRIDE=tests/cases/wrong_pin_side.tcl \
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails.txt || true
 	grep '^FAIL pin_side: pcs_tx' $(REPORTS)/check_floorplan_fails.txt
 	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails.txt
+	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl CHECK_CASE=tests/cases/cut_scan_chain.tcl \
+	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails_scan.txt || true
+	grep '^FAIL scan_chains: .* 1 broken' $(REPORTS)/check_floorplan_fails_scan.txt
+	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails_scan.txt
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -16,6 +16,11 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/$macro_master.lef
 read_def $::env(CHECK_DEF)
 
+# A test case breaks the placed design here
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
 set block [ord::get_db_block]
 set failures 0
 
@@ -275,60 +280,155 @@ result [expr {![llength $stray] && $top_layer eq [lindex $routing_layers end] &&
 # Scan
 # ----------------------------------------------------------------------------
 
+# Only synchronizer stages may stay plain flops
 set plain {}
+set kept {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^DFF[HL]QNx[123]_} $name]} { lappend plain [$inst getName] }
+  if {[regexp {^DFF[HL]QNx[123]_} $name]} {
+    if {[string match $scan_synchronizers [$inst getName]]} {
+      lappend kept [$inst getName]
+    } else {
+      lappend plain [$inst getName]
+    }
+  }
   if {[regexp {^SDF[HL]x[1-4]_} $name]} { lappend scan_flops $inst }
 }
 result [expr {![llength $plain] && [llength $scan_flops]}] scan_cells \
-  "[llength $scan_flops] scan flops, [llength $plain] flops with a scan twin left plain [lrange $plain 0 3]"
+  "[llength $scan_flops] scan flops, [llength $kept] synchronizer flops plain, [llength $plain] other flops left plain [lrange $plain 0 3]"
 
-set unstitched 0
-foreach inst $scan_flops {
-  set si [[$inst findITerm SI] getNet]
-  set qn [[$inst findITerm QN] getNet]
-  if {$si eq "NULL" || $si eq $qn} { incr unstitched }
+proc repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
-if {$unstitched} {
-  puts "NOT CHECKED scan_chains: $unstitched of [llength $scan_flops] scan inputs are not stitched yet"
-} else {
-  set lengths {}
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set length 0
-    set net [$bterm getNet]
-    set seen {}
-    while {$net ne "NULL" && [dict size $seen] <= [llength $scan_flops]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[dict exists $seen [$inst getName]]} continue
-        if {$pin eq "SI"} {
-          incr length
-          dict set seen [$inst getName] 1
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[[$inst getMaster] getName] ne "" && ![[$inst getMaster] isSequential]} {
-          dict set seen [$inst getName] 1
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} { set next [$out getNet] }
+
+# Pins that carry the chain on from a net: scan inputs, lockup latch inputs
+# and scan outputs, found through buffers and inverters. Each entry holds
+# the pin or port and the inversions on the way.
+proc chain_loads {net} {
+  set found {}
+  set pending [list $net 0]
+  set visited {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net inverted]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [regexp {^SDF} [[$inst getMaster] getName]]} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[[$inst getMaster] getName] eq $::scan_lockup_cell && $pin eq "D"} {
+        lappend found [list lockup $inst $inverted]
+      } elseif {[repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet] [expr {$inverted ^ [string match INV* [[$inst getMaster] getName]]}]
           }
         }
       }
-      set net $next
     }
-    lappend lengths $length
   }
-  set total [tcl::mathop::+ {*}$lengths]
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  result [expr {$total == [llength $scan_flops] && $spread <= 1}] scan_chains \
-    "[llength $lengths] chains of $lengths flops, $total of [llength $scan_flops] on a chain"
+  return $found
 }
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
+set on_chain {}
+set lengths {}
+set lockups 0
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set inverted 0
+  set chain_lockups 0
+  set ending ""
+  while {$ending eq ""} {
+    if {$net eq "NULL"} {
+      set ending "open after $length flops"
+      break
+    }
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      set ending "[llength $loads] chain loads on net [$net getName] after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind object inversion
+    set inverted [expr {$inverted ^ $inversion}]
+    switch $kind {
+      port {
+        set ending [expr {[$object getName] eq "scan_out\[$chain\]" ? "done" : "reaches [$object getName]"}]
+      }
+      lockup {
+        incr chain_lockups
+        set net [output_net $object Q]
+      }
+      flop {
+        set name [$object getName]
+        if {[dict exists $on_chain $name]} {
+          set ending "meets $name of chain [dict get $on_chain $name] again"
+          break
+        }
+        dict set on_chain $name $chain
+        incr length
+        set inverted [expr {!$inverted}]
+        set net [output_net $object QN]
+      }
+    }
+  }
+  incr lockups $chain_lockups
+  lappend lengths $length
+  if {$ending ne "done"} { lappend chain_faults "chain $chain $ending" }
+  puts [format "  chain %2d: %5d flops, %d lockups, scan_out %s" $chain $length $chain_lockups \
+    [expr {$inverted ? "inverted" : "true"}]]
+}
+
+set missing [llength [lmap inst $scan_flops {
+  expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]}
+}]]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result [expr {![llength $chain_faults] && !$missing && $spread <= 1}] scan_chains \
+  "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockups, [dict size $on_chain] of [llength $scan_flops] scan flops on a chain, [llength $chain_faults] broken [lrange $chain_faults 0 2]"
+
+# A first stage may drive its own second stage and nothing else
+set stray {}
+set first_stages 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $scan_synchronizers $name] || ![string match *first_stage* $name]} continue
+  if {![regexp {^S?DFF?} [[$inst getMaster] getName]]} continue
+  incr first_stages
+  if {[dict exists $on_chain $name]} { lappend stray "$name on chain [dict get $on_chain $name]" }
+  set prefix [string range $name 0 [string first first_stage $name]-1]
+  set pending [list [output_net $inst QN]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { lappend stray "$name drives a port" }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {[repeater $load]} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT"} { lappend pending [$output getNet] }
+        }
+      } elseif {![string match $prefix* [$load getName]] || [[$iterm getMTerm] getName] ne "D"} {
+        lappend stray "$name drives [$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+result [expr {$first_stages && ![llength $stray]}] scan_synchronizers \
+  "$first_stages synchronizer first stages, [llength $stray] off their second stage [lrange $stray 0 2]"
 
 # ----------------------------------------------------------------------------
 # Verdict
