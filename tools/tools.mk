@@ -37,6 +37,9 @@ SIMULATOR            = poppy sim
 SIMULATE             = $(SIMULATOR) --top nisyros_mac_tb
 SIMULATE_RESET_CHECK = $(SIMULATOR) --top reset_xcheck_tb
 
+# A netlist runs from X with the cell models' timing blocks left out
+SIMULATE_SCAN_SHIFT  = $(SIMULATOR) --top scan_shift_tb -nospecify --threads 4
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
