@@ -29,7 +29,7 @@ export FLOW_DIR := $(OUT)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
-        regress-align regress-align-fails reset-xcheck reset-xcheck-fails \
+        regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
         sweep clean picture doc-picture FORCE
 
 all: timing-place
@@ -263,6 +263,47 @@ sim:
 sim-all:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests "$(BENCH_TESTS)" \
 	  --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The kit has models of its RVT cells only. The LVT and SLVT cells share
+# their function, so each flavour gets a renamed copy at run time.
+SCAN_NETLIST  ?= $(OUT)/3_3_detail_place.v
+SCAN_DIR      := $(OUT)/scan_shift
+SCAN_CHAINS   := $(SCAN_DIR)/chains.txt
+STDCELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
+RVT_MODELS     = $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+FLAVOUR_MODELS = $(SCAN_DIR)/models/asap7sc7p5t_LVT.v $(SCAN_DIR)/models/asap7sc7p5t_SLVT.v
+SCAN_MODELS    = $(RVT_MODELS) $(STDCELL_DIR)/empty.v $(FLAVOUR_MODELS) $(MACRO_MODELS)
+
+$(SCAN_DIR)/models/asap7sc7p5t_%VT.v: $(RVT_MODELS)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# Chain number, flops and inversion from the stitch report
+$(SCAN_CHAINS): $(REPORTS)/3_2_scan_stitch.txt
+	mkdir -p $(@D)
+	awk '$$1 ~ /^[0-9]+$$/ && NF == 9 { print $$1, $$2, $$4 }' $< > $@
+
+scan_shift = $(SIMULATE_SCAN_SHIFT) $(1) $(SCAN_MODELS) tb/scan_shift_tb.sv \
+  +chains=$(SCAN_CHAINS) > $(2)/sim.log 2>&1
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLAVOUR_MODELS)
+	mkdir -p $(SCAN_DIR)/run
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/run) || { grep -E '^(scan chain|SCAN SHIFT|.*rror)' $(SCAN_DIR)/run/sim.log; false; }
+	grep -E '^(scan chain|SCAN SHIFT)' $(SCAN_DIR)/run/sim.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run/sim.log
+
+# The shift must fail on a copy of the netlist with one scan input tied low
+scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLAVOUR_MODELS)
+	mkdir -p $(SCAN_DIR)/cut
+	sed -f tests/cases/cut_scan_input.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cut/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cut/netlist.v
+	! $(call scan_shift,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut)
+	grep '^scan chain .*: FAIL' $(SCAN_DIR)/cut/sim.log
+	grep '^SCAN SHIFT FAIL: 1 of 16 chains' $(SCAN_DIR)/cut/sim.log
 
 # ----------------------------------------------------------------------------
 # Window depth regression
