@@ -17,4 +17,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Lockup latches lie on scan paths alone, which scan_en held at 0 leaves
+# unread. The checker pairs every register with one of the golden, so each
+# latch is bridged from its input to its loads for the comparison.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_lockup_cell} continue
+  set input  [[$inst findITerm D] getNet]
+  set output [[$inst findITerm Q] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 write_verilog -remove_cells [list $tap_master] $::env(CHECK_NETLIST)
