@@ -209,7 +209,7 @@ two east taps beside the ``core_clk`` gates of the same regions. The trunk
 buffers are placed by script, and their nets are routed on M6 and M7 with a
 double-width rule. The tree builder works only below the taps. Only the root
 multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
-The root and trunk cells are SLVT, because the latency budget of section 8.2
+The root and trunk cells are SLVT, because the latency budget of section 9.2
 rests on SLVT figures.
 
 On the 126.6 um by 253.3 um core of section 6.1, the taps sit near (31.7,
@@ -255,7 +255,7 @@ also covers the event that first writes into its region, such as a row write
 in the next cycle. The Fabric TX gate is enabled from the registered
 ``fab_tx_ready`` and not from an accepted transfer, because ``fab_tx_valid``
 arrives 940 ps after the leaf clock and cannot reach a gate that checks it at
-the next core edge (section 8.3). Its registers hold a registered valid bit
+the next core edge (section 9.3). Its registers hold a registered valid bit
 with their contents. The configuration gate is placed at the centre and fed
 from the trunk with the same planned arrival as the four taps.
 
@@ -434,8 +434,107 @@ link status pins at the south end of the west edge.
 The densest edge is the east north half, with 598 pins in 127 um, which is one
 pin per 0.42 um on each of the two layers.
 
+=========
+7 Scan
+=========
+
+7.1 Chains
+----------
+
+Every flop with a scan twin is an SDFHx1 to SDFHx3 scan flop, and 16,164 of
+them form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
+``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every chain. Each
+chain starts at a buffer beside its ``scan_in`` pin and ends through the port
+buffer of its ``scan_out`` pin, both in the test stretch of the south edge.
+
+The chains are stitched after the first global placement, by location. The
+``core_clk`` flops are ordered in serpentine lanes 2.16 um high (eight rows),
+from the bottom of the core upwards, and the fab_clk flops follow in lanes of
+their own on the east side, from the top downwards. The order is then cut
+into 16 chains of 1,010 or 1,011 flops, so the lengths differ by one flop at
+most. Each chain is a band across the core, and the last chain ends near the
+scan pins.
+
+A flop belongs to fab_clk when its clock pin traces back to a ``u_gate_fab_*``
+gate of ``u_clocks``. Every other gate and the ungated root are ``core_clk``.
+Each chain changes clock at most once, from ``core_clk`` to fab_clk, and only
+chain 14 holds both, so the block has one lockup latch. The lockup is a
+DLLx1, which is open while its clock is low, on the clock of the launching
+flop. It holds the shifted bit through the high phase, so the capturing flop
+may see its edge up to half a ``scan_clk`` period late.
+
+SDFH flops have only a QN output, so each flop inverts the shifted bit. A
+chain of odd length gives the complement of the bit shifted in at
+``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
+block are listed in the table below.
+
+======= ======= ======== ============= =========== ===========
+Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
+======= ======= ======== ============= =========== ===========
+0       1,011   0        core_clk      inverted    1,626
+1       1,011   0        core_clk      inverted    1,554
+2       1,011   0        core_clk      inverted    1,837
+3       1,011   0        core_clk      inverted    2,190
+4       1,010   0        core_clk      true        2,034
+5       1,010   0        core_clk      true        1,680
+6       1,010   0        core_clk      true        1,845
+7       1,010   0        core_clk      true        1,912
+8       1,010   0        core_clk      true        1,879
+9       1,010   0        core_clk      true        2,078
+10      1,010   0        core_clk      true        2,055
+11      1,010   0        core_clk      true        2,042
+12      1,010   0        core_clk      true        2,046
+13      1,010   0        core_clk      true        1,983
+14      1,010   1        core, fab     true        2,560
+15      1,010   0        fab_clk       true        2,702
+======= ======= ======== ============= =========== ===========
+
+The wire is the sum of the Manhattan distances between the cell centres of a
+chain at global placement, from its ``scan_in`` buffer to its ``scan_out``
+buffer, about 31 mm for all chains. The placer's repair then buffers the long
+links to the pins.
+
+7.2 Unchained Registers
+-----------------------
+
+No chain may pass through a synchronizer, because a chain that leaves a first
+stage loads it with a second path and the crossing check then fails. Both
+stages of every two-flop synchronizer are therefore left off the chains, as
+listed in the table below.
+
+=============================================== ============== ===============================================
+Registers                                       Cell           Reason
+=============================================== ============== ===============================================
+``u_reset_sync.u_sync_core_reset`` first and    DFFASRHQNx1    Reset synchronizer with an asynchronous clear,
+second stage                                                   which no scan flop of the kit has
+``u_reset_sync.u_sync_fab_reset`` first and     DFFASRHQNx1    The same, for the fabric reset
+second stage
+``u_reset_sync.u_sync_link_up`` first and       DFFHQNx1       Link status synchronizer, four bits
+second stage
+=============================================== ============== ===============================================
+
+The link status stages are returned to plain flops when the chains are
+stitched. A scan flop with its scan enable tied low would keep a multiplexer
+ahead of the first stage, which shortens the time that the stage has to
+resolve, and a tie cell that serves nothing. The twelve registers are not
+tested by scan. The reset synchronizers are tested by the reset runs of the
+testbench and the link status synchronizer by the errors run, which takes a link down
+mid-frame.
+
+7.3 Checks
+----------
+
+The floorplan check traces every chain in the placed layout, from
+``scan_in[i]`` through buffers, lockups and scan flops to ``scan_out[i]``. It
+requires the lengths within one flop, every scan flop on exactly one chain,
+plain flops only at synchronizers, and each synchronizer first stage driving
+its second stage alone. The scan shift simulation (``make scan-shift``) runs
+the netlist with the kit's cell models, shifts 128 random bits past the
+longest chain, and compares every ``scan_out`` with the bit shifted in as many
+edges earlier as its chain has flops, inverted for odd lengths.
+
 ==============
-7 Power Grid
+8 Power Grid
 ==============
 
 The grid runs M1 and M2 rails along the standard-cell rows, M5 and M6 straps,
@@ -460,11 +559,11 @@ Vias and M2 and M1 rails       9.9
 Total                          18.9
 ============================== ===========
 
-=========
-8 Timing
-=========
+==========
+9 Timing
+==========
 
-8.1 Path Budgets
+9.1 Path Budgets
 ----------------
 
 The budgets of the main path classes are derived in the table below. A
@@ -500,7 +599,7 @@ Crossbar select                   Select codes registered one stage ahead of the
 Gate enables                      No more than a few levels from a register near the tap
 ================================= ====================================================================
 
-8.2 Clock Latency and Skew
+9.2 Clock Latency and Skew
 --------------------------
 
 The latency budget at SS is given in the table below. The fab_clk leaves have
@@ -525,7 +624,7 @@ gates. The 5% derate on the 145 ps that is not shared costs about 15 ps,
 which leaves 65 ps of the 80 ps skew limit for the mismatch between the trees
 below the gates.
 
-8.3 Gate Enables
+9.3 Gate Enables
 ----------------
 
 A gate's clock pin sees the clock at the tap, at 175 ps, while the registers
@@ -536,9 +635,9 @@ short path from a nearby register. An enable taken from a fabric input would
 arrive at 320 + 940 = 1,260 ps against a check at 1,088 ps and fail by 172 ps,
 which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
 
-===================
-9 Receive Latency
-===================
+====================
+10 Receive Latency
+====================
 
 The receive latency is defined in the interface specification, and its limit
 is 16 core cycles. The register stages from the PCS input to the fabric
@@ -567,9 +666,9 @@ cycle later, so that end reaches the fabric at 12 at most. The latency run
 measures 12 as the largest figure over every port rate (run r04), which the
 testbench asserts.
 
-=========
-10 Power
-=========
+==========
+11 Power
+==========
 
 Idle standard-cell power, with the ports up and no traffic, must be at most
 18% of full load. Full load is 200GbE at line rate in both directions, which
@@ -590,10 +689,10 @@ Calendar slot counter, synchronizers        Ungated
 =========================================== ========================================================
 
 =================
-11 Verification
+12 Verification
 =================
 
-11.1 Testbench
+12.1 Testbench
 --------------
 
 The testbench is self-checking against a SystemVerilog reference model, and
@@ -641,7 +740,7 @@ of gap, between the first start and the last terminate. Each must reach 31.9.
 A regression outside sign-off runs the testbench at ``ALIGN_SEGMENTS`` 6 and 12
 and shows the same throughput and latency.
 
-11.2 Scripts and Reports
+12.2 Scripts and Reports
 ------------------------
 
 The sign-off command checks the testbench, coverage and mutants, equivalence,
