@@ -107,3 +107,21 @@ set_output_delay {*}$fab_outside -min 0   $fab_outputs
 set async_inputs [get_ports {core_rst_n fab_rst_n pcs_link_up*}]
 set_max_delay 941 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains are idle in this mode. The test pins sit beside the PCS corner
+# and take its budget, so that every port is constrained.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$core_outside -max 380 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 380 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
+
+# The last flop of each chain still toggles scan_out, which nothing observes
+# outside test mode. Those paths are timed in scan_shift instead.
+set_false_path -to $scan_outputs

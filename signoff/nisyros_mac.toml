@@ -23,6 +23,50 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow"
 
+# A chain that passes from core_clk to fab_clk takes a lockup latch, open
+# while the launching clock is low, so that the capturing flop may be
+# clocked up to half a scan_clk period late.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between core_clk and fab_clk flops on a scan chain"
+
+# The link status enters through two-flop synchronizers, which stay off the
+# chains as plain flops, so their first stage drives only the second in
+# both modes.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pcs_link_up"]
+reason = "asynchronous link status from the PCS, two-flop synchronizer per bit"
+
+# Each reset is released through a two-flop synchronizer with an
+# asynchronous clear. In shift the tester holds both resets high, and the
+# synchronizers, which are off the chains, run on scan_clk.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["scan_shift"]
+reason = "held high by the tester during shift, reset synchronizers kept off the chains"
+
+# Scan ports in functional mode. The test pins sit beside the PCS corner
+# and take its budget. The paths to scan_out are false in this mode, since
+# nothing observes it outside test.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
 # Functional ports in scan capture. The limits give these ports budgets in
 # func only, and the scan_shift constraints time them against scan_clk with
 # the tester's budget of the scan ports.
