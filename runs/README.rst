@@ -20,4 +20,5 @@ r05   2575033 Placement        +7.0         0.0        n/a     n/a       n/a   1
 r06   f09ab97 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Seed sweep and four-state faults fixed
 r07   731e731 Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
 r08   c8993db CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes, mutants 30 and 16
+r09   9ee9e6d Placement        -9.0         -78.0      n/a     n/a       n/a   16,691       16 scan chains stitched, one lockup latch
 ===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
