@@ -397,6 +397,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-fails
 	$(MAKE) equivalence
 
 clean:
