@@ -21,7 +21,7 @@ without chains gave the timing of r07. The placed timing before and after
 the chains is compared in the table below.
 
 ================ ============ ============ =========
-Figure           r07          r09          Limit
+Figure           No chains    r09          Limit
 ================ ============ ============ =========
 core_clk WNS     -0.6 ps      -9.0 ps      -47 ps
 core_clk TNS     -1.0 ps      -78.0 ps     n/a
