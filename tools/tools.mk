@@ -47,3 +47,9 @@ SIMULATE_SCAN_SHIFT  = $(SIMULATOR) --top scan_shift_tb -nospecify --threads 4
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB_SYNTHESIS = tools/eqcheck_synthesis.yaml
 EQUIVALENCE_JOB_LAYOUT    = tools/eqcheck_layout.yaml
+
+# ----------------------------------------------------------------------------
+# Layout hooks
+# ----------------------------------------------------------------------------
+
+export LAYOUT_HOOKS := tools/layout_hooks.tcl

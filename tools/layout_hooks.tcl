@@ -1,0 +1,15 @@
+# ============================================================================
+# layout_hooks.tcl
+# Layout tool commands that OpenROAD lacks
+# ============================================================================
+
+# Trunk nets keep to their layers in both routers
+proc hook_trunk_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Repair on extracted wires, with routing and extraction between rounds
+proc hook_routed_repair {setup_margin} {
+  repair_routed_timing -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
