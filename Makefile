@@ -19,18 +19,19 @@ SIGNOFF   := signoff/nisyros_mac.toml
 SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
 PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+MACRO_LEF   := $(OUT)/macro/fakeregfile_128x64.lef
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
 include tools/tools.mk
 
-export PLATFORM_DIR FUNC_SDC
+export PLATFORM_DIR FUNC_SDC MACRO_LEF
 export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-        sweep clean picture doc-picture FORCE
+        sweep clean picture doc-picture clock route FORCE
 
 all: timing-place
 
@@ -45,6 +46,15 @@ $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Register file abstract
+# ----------------------------------------------------------------------------
+
+# Its supply rails start at the M4 obstruction edge, clear of the pins.
+$(MACRO_LEF): scripts/macro_lef.py
+	mkdir -p $(@D)
+	python3 scripts/macro_lef.py --input $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --output $@ --rail-start 0.1
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -129,6 +139,51 @@ place: $(PLACED_DEF)
 
 timing-place: $(REPORTS)/3_4_timing_place.txt
 	@head -8 $<
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl $(FLOW_COMMON)
+$(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
+$(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(FUNC_SDC) flow/hold.tcl $(FLOW_COMMON)
+
+$(OUT)/4_1_clock_trunk.odb: $(STAMPS)/4_1_clock_trunk.sum
+	$(PLACE_AND_ROUTE) flow/clock_trunk.tcl > $(LOGS)/4_1_clock_trunk.log 2>&1
+
+$(OUT)/4_2_clock_tree.odb: $(STAMPS)/4_2_clock_tree.sum
+	$(PLACE_AND_ROUTE) flow/clock_tree.tcl > $(LOGS)/4_2_clock_tree.log 2>&1
+
+# Hold is repaired in a session of the FF corner alone
+$(OUT)/4_3_hold.odb: $(STAMPS)/4_3_hold.sum
+	CORNER=FF $(PLACE_AND_ROUTE) flow/hold.tcl > $(LOGS)/4_3_hold.log 2>&1
+
+clock: $(OUT)/4_3_hold.odb
+
+# ----------------------------------------------------------------------------
+# Routing and ECO
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/5_1_global_route.sum: $(OUT)/4_3_hold.odb $(FUNC_SDC) flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/5_2_detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(STAMPS)/5_3_fill.sum:         $(OUT)/5_2_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
+$(STAMPS)/6_1_eco.sum:          $(OUT)/5_3_fill.odb $(FUNC_SDC) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+
+$(OUT)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
+	$(PLACE_AND_ROUTE) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
+
+$(OUT)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sum
+	$(PLACE_AND_ROUTE) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1
+
+$(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
+	$(PLACE_AND_ROUTE) flow/fill.tcl > $(LOGS)/5_3_fill.log 2>&1
+
+$(OUT)/6_1_eco.odb: $(STAMPS)/6_1_eco.sum
+	$(PLACE_AND_ROUTE) flow/eco.tcl > $(LOGS)/6_1_eco.log 2>&1
+
+$(OUT)/6_1_eco.def $(OUT)/6_1_eco.v: $(OUT)/6_1_eco.odb
+
+route: $(OUT)/6_1_eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -18,13 +18,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/$macro_master.lef
+read_lef $::env(MACRO_LEF)
 
+# One corner a session, SS unless a stage asks for another. The FF corner
+# has two issues of one file, and the older one is read.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach flavour {R L SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib.gz]] 0]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/$macro_master.lib
 
@@ -55,4 +58,23 @@ proc fifo_macros {direction} {
 proc load_stage {name} {
   read_db $::build/$name.odb
   source $::platform/setRC.tcl
+}
+
+# The constraints of a stage behind the clock tree. The port delays count
+# from the mean clock arrival at the port registers, which the constraints
+# find once the tree is built.
+proc read_constraints_with_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Layout tool hooks, from the tool folder
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc run_hook {name args} {
+  if {[llength [info procs hook_$name]]} {
+    hook_$name {*}$args
+  }
 }

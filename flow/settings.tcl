@@ -98,3 +98,78 @@ set scan_lane_height     2.16
 set scan_lockup_cell     DLLx1_ASAP7_75t_R
 set scan_fab_gates       u_clocks.u_gate_fab_*
 set scan_synchronizers   u_reset_sync.u_sync_*
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# Trunk points as fractions of the core, from the south-west corner. The
+# root sits at the clock pins and every other point drives the ones listed.
+#   point      x      y      master                  drives
+set trunk_points {
+  root       pin    pin    BUFx24_ASAP7_75t_SL     {centre}
+  centre     0.5    0.5    BUFx24_ASAP7_75t_SL     {west east cfg}
+  west       0.25   0.5    BUFx16f_ASAP7_75t_SL    {}
+  east       0.75   0.5    BUFx16f_ASAP7_75t_SL    {}
+  cfg        0.5    0.52   BUFx4_ASAP7_75t_SL      {}
+}
+
+# Taps are places on a trunk net where the gates and leaf buffers sit.
+#   tap        x      y      trunk point
+set taps {
+  tx_west    0.25   0.75   west
+  rx_west    0.25   0.25   west
+  tx_east    0.75   0.75   east
+  rx_east    0.75   0.25   east
+  cfg        0.5    0.54   cfg
+}
+
+# Regional gates by tap, found by instance name. Each tap also drives the
+# ungated registers of its quadrant through a leaf buffer.
+#   tap        gates
+set tap_gates {
+  tx_west    {*u_gate_tx_pipe*}
+  tx_east    {*u_gate_tx_back* *u_gate_fab_tx*}
+  rx_west    {*u_gate_rx_pipe*}
+  rx_east    {*u_gate_rx_back* *u_gate_fab_rx*}
+  cfg        {*u_gate_cfg*}
+}
+set root_gates         {*u_gate_fab_out*}
+set leaf_buffer        BUFx12f_ASAP7_75t_SL
+set gate_master        ICGx4_ASAP7_75t_SL
+set trunk_layers       M6-M7
+set trunk_rule_layers  M6:M7
+set trunk_width        *2
+set trunk_spacing      *2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_estimate_layer M5
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew     30
+set clock_max_slew     70
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_balance_tolerance 8
+set clock_balance_limit     12
+set setup_margin       10
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustments  {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavour
+  }
+}
+set eco_setup_margin   5

@@ -13,7 +13,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/$macro_master.lef
+read_lef $::env(MACRO_LEF)
 read_def $::env(CHECK_DEF)
 
 # A test case breaks the placed design here

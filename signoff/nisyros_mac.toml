@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
-def   = "build/nisyros_mac/place/nisyros_mac.placed.def"
+def   = "build/nisyros_mac/6_1_eco.def"
 
 [[mode]]
 name = "func"
@@ -13,8 +13,11 @@ sdc  = ["constraints/nisyros_mac_func.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/nisyros_mac_scan_shift.sdc"]
 
+# The layout uses a run-time copy of the kit's abstract whose supply rails
+# start at the M4 obstruction edge, clear of the signal pins.
 [[macro]]
 name  = "fakeregfile_128x64"
+lef   = "build/nisyros_mac/macro/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -1,0 +1,154 @@
+# ============================================================================
+# clock_tree.tcl
+# Leaf trees below the taps and setup repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_1_clock_trunk
+read_sdc $::env(FUNC_SDC)
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+
+# Trees are built only on the leaf buffers' nets and the gated clocks. The
+# trunk above them is already placed and stays as it is.
+set block [ord::get_db_block]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_leaf_* [$net getName]]} {
+    lappend leaf_nets [$net getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set at_root 0
+  foreach pattern $root_gates {
+    if {[string match $pattern [$inst getName]]} { set at_root 1 }
+  }
+  if {$at_root} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lappend leaf_nets [$net getName]
+}
+puts "clock tree: [llength $leaf_nets] leaf nets"
+
+clock_tree_synthesis -clk_nets $leaf_nets \
+  -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end] \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Balance between trees
+# ----------------------------------------------------------------------------
+
+# Each tree is balanced in itself, but a small tree is faster than a large
+# one. Buffers go in front of the faster trees until the mean arrival at
+# their registers is within the tolerance of the slowest tree's.
+estimate_parasitics -placement
+
+proc tree_root {iterm} {
+  while 1 {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match clock_leaf_* $name] || [string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set driver ""
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set iterm $driver
+  }
+}
+
+proc tree_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc tree_means {} {
+  set sums {}
+  set sinks [concat [all_registers -edge_triggered -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "name =~ *clk"]]
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    set root [tree_root $driver]
+    if {$root eq ""} continue
+    dict lappend sums [$root getName] [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {name arrivals} $sums {
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+set means [tree_means]
+set slowest [tcl::mathfunc::max {*}[dict values $means]]
+set added 0
+dict for {name mean} $means {
+  set inst [$block findInst $name]
+  set shortfall [expr {$slowest - $mean}]
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  set count 0
+  while {$shortfall > $clock_balance_tolerance && $count < $clock_balance_limit} {
+    set input [tree_input $inst]
+    set location [$inst getLocation]
+    set pin [get_pins $name/[[$input getMTerm] getName]]
+    set before [get_property $pin arrival_max_rise]
+    set trunk_net [get_nets -of_objects $pin]
+    unset_dont_touch $trunk_net
+    unset_dont_touch [get_cells $name]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+      -buffer_name clock_delay_${label}_$count -net_name clock_delay_${label}_$count \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    set_dont_touch $trunk_net
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+    set after [get_property $pin arrival_max_rise]
+    set shortfall [expr {$shortfall - ($after - $before)}]
+    incr count
+    incr added
+  }
+  puts [format "clock balance: %-40s mean %7.1f ps, %d buffers, left %6.1f ps" $name $mean $count $shortfall]
+}
+puts "clock balance: slowest tree $slowest ps, $added delay buffers"
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+
+read_constraints_with_tree
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# SLVT is kept for the clock network, which is built above.
+set_dont_use $dont_use_cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+report_design_area
+
+write_db $build/4_2_clock_tree.odb

@@ -1,0 +1,240 @@
+# ============================================================================
+# clock_trunk.tcl
+# Clock trunk from the root to the regional taps
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_3_detail_place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_left   [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_width  [expr {[ord::dbu_to_microns [$core xMax]] - $core_left}]
+set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
+set centre_x [expr {$core_left + $core_width / 2}]
+set centre_y [expr {$core_bottom + $core_height / 2}]
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc instances_matching {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_gates {patterns} {
+  set found {}
+  foreach inst [instances_matching $patterns] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Place a cell on the nearest legal site and row, in the row's orientation
+proc place_at {inst x y} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set site_width [ord::dbu_to_microns [$site getWidth]]
+  set row_height [ord::dbu_to_microns [$site getHeight]]
+  set row_index [expr {int(round(($y - $::core_bottom) / $row_height))}]
+  set x [expr {$::core_left + round(($x - $::core_left) / $site_width) * $site_width}]
+  set y [expr {$::core_bottom + $row_index * $row_height}]
+  set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Root
+# ----------------------------------------------------------------------------
+
+# The root multiplexer is the one cell that the core_clk pin drives, and its
+# output net carries every clock sink before the trunk is built.
+set clock_pin [$block findBTerm core_clk]
+set clock_pin_box [$clock_pin getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]]
+set multiplexer ""
+foreach iterm [[$clock_pin getNet] getITerms] {
+  set multiplexer [$iterm getInst]
+}
+set root_net ""
+foreach iterm [$multiplexer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_net [$iterm getNet]
+  }
+}
+puts "clock trunk: root multiplexer [$multiplexer getName] ([[$multiplexer getMaster] getName]), net [$root_net getName]"
+
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+puts "clock trunk: [llength $sinks] sinks on the root net"
+
+# ----------------------------------------------------------------------------
+# Trunk cells
+# ----------------------------------------------------------------------------
+
+set trunk_cells {}
+set trunk_nets {}
+foreach {point fraction_x fraction_y master drives} $trunk_points {
+  set inst [odb::dbInst_create $block [$db findMaster $master] clock_trunk_$point]
+  set net [odb::dbNet_create $block clock_trunk_$point]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if {$fraction_x eq "pin"} {
+    set x [expr {$pin_x + 1.0}]
+    set y [expr {$core_bottom + 0.3}]
+  } else {
+    set x [expr {$core_left + $fraction_x * $core_width}]
+    set y [expr {$core_bottom + $fraction_y * $core_height}]
+  }
+  place_at $inst $x $y
+  dict set trunk_cells $point $inst
+  dict set trunk_nets $point $net
+}
+
+foreach {point fraction_x fraction_y master drives} $trunk_points {
+  foreach load $drives {
+    [[dict get $trunk_cells $load] findITerm A] connect [dict get $trunk_nets $point]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks at the root
+# ----------------------------------------------------------------------------
+
+# Only the trunk and the forwarded clock gate stay on the multiplexer
+# output. The gate's phase register is a leaf of the nearest tap, because a
+# register clocked at the root would be far earlier than the reset
+# synchronizer that drives it.
+set root_buffer [dict get $trunk_cells root]
+[$root_buffer findITerm A] connect $root_net
+set root_x [expr {$pin_x + 3.0}]
+foreach inst [clock_gates $root_gates] {
+  place_at $inst $root_x [expr {$core_bottom + 1.0}]
+  set root_x [expr {$root_x + 2.0}]
+}
+place_at $multiplexer [expr {$pin_x - 1.0}] [expr {$core_bottom + 0.3}]
+set at_root [concat [clock_gates $root_gates] [list $root_buffer]]
+
+# The root and trunk cells are SLVT, which the latency budget rests on.
+set multiplexer_master [regsub {_ASAP7_75t_[A-Z]+$} [[$multiplexer getMaster] getName] _ASAP7_75t_SL]
+$multiplexer swapMaster [$db findMaster $multiplexer_master]
+
+# ----------------------------------------------------------------------------
+# Gates and leaf buffers at the taps
+# ----------------------------------------------------------------------------
+
+# Every gate at a tap is sized up to the trunk's gate cell, because the
+# synthesized one cannot drive the root of a tree of 4,000 registers fast
+# enough for the latency budget.
+set gate_count 0
+set leaf_nets {}
+set tap_of_gate {}
+foreach {tap fraction_x fraction_y point} $taps {
+  set tap_net [dict get $trunk_nets $point]
+  set x [expr {$core_left + $fraction_x * $core_width}]
+  set y [expr {$core_bottom + $fraction_y * $core_height}]
+  set gate_x [expr {$x + 2.0}]
+  foreach gate [clock_gates [dict get $tap_gates $tap]] {
+    $gate swapMaster [$db findMaster $gate_master]
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect $tap_net
+    place_at $gate $gate_x $y
+    set gate_x [expr {$gate_x + 2.0}]
+    dict set tap_of_gate [$gate getName] $tap
+    incr gate_count
+  }
+  if {$tap eq "cfg"} continue
+
+  set leaf [odb::dbInst_create $block [$db findMaster $leaf_buffer] clock_leaf_$tap]
+  set net [odb::dbNet_create $block clock_leaf_$tap]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect $tap_net
+  [$leaf findITerm Y] connect $net
+  place_at $leaf $x [expr {$y + 0.27}]
+  dict set leaf_nets $tap $net
+}
+
+# Each quadrant's ungated registers and macro clock pins move to the leaf
+# buffer at its tap. The configuration tap has no leaf buffer, because the
+# centre holds no ungated register of its own.
+set moved [dict create tx_west 0 tx_east 0 rx_west 0 rx_east 0]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {$inst in $at_root || [dict exists $tap_of_gate [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set tap [expr {$y >= $centre_y ? "tx" : "rx"}]_[expr {$x >= $centre_x ? "east" : "west"}]
+  $iterm disconnect
+  $iterm connect [dict get $leaf_nets $tap]
+  dict incr moved $tap
+}
+puts "clock trunk: $gate_count gates at taps, ungated sinks by tap: $moved"
+
+# ----------------------------------------------------------------------------
+# Routing rule and protection
+# ----------------------------------------------------------------------------
+
+create_ndr -name clock_trunk -width "$trunk_rule_layers $trunk_width" -spacing "$trunk_rule_layers $trunk_spacing"
+foreach net [concat [list $root_net] [dict values $trunk_nets]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+set protected {}
+foreach inst [concat [list $multiplexer] [dict values $trunk_cells] [clock_gates $root_gates]] {
+  lappend protected [$inst getName]
+}
+foreach {tap patterns} $tap_gates {
+  foreach gate [clock_gates $patterns] {
+    lappend protected [$gate getName]
+  }
+}
+set_dont_touch [get_cells $protected]
+set_dont_touch [get_nets [lmap net [concat [list $root_net] [dict values $trunk_nets]] {$net getName}]]
+
+# A trunk cell that falls in the configuration region joins its group, or
+# legalization would push it out of the region.
+foreach name $protected {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach region [$block getRegions] {
+    foreach area [$region getBoundaries] {
+      if {[$area xMin] <= [$box xMin] && [$box xMax] <= [$area xMax] && [$area yMin] <= [$box yMin] && [$box yMax] <= [$area yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+}
+
+detailed_placement
+foreach name $protected {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+check_placement
+
+foreach name $protected {
+  set inst [$block findInst $name]
+  set location [$inst getLocation]
+  puts [format "clock trunk: %-36s %-22s %7.2f %7.2f" $name [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+}
+
+write_db $build/4_1_clock_trunk.odb
