@@ -13,7 +13,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC  := constraints/nisyros_mac_func.sdc
-MODE_SDCS := $(FUNC_SDC) constraints/nisyros_mac_scan_shift.sdc
+SCAN_SDC  := constraints/nisyros_mac_scan_shift.sdc
+MODE_SDCS := $(FUNC_SDC) $(SCAN_SDC)
 SIGNOFF   := signoff/nisyros_mac.toml
 
 SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
@@ -146,7 +147,8 @@ timing-place: $(REPORTS)/3_4_timing_place.txt
 
 $(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl $(FLOW_COMMON)
 $(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
-$(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(FUNC_SDC) flow/hold.tcl $(FLOW_COMMON)
+$(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
+$(STAMPS)/4_4_hold_scan.sum:   $(OUT)/4_3_hold.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 
 $(OUT)/4_1_clock_trunk.odb: $(STAMPS)/4_1_clock_trunk.sum
 	$(PLACE_AND_ROUTE) flow/clock_trunk.tcl > $(LOGS)/4_1_clock_trunk.log 2>&1
@@ -154,20 +156,30 @@ $(OUT)/4_1_clock_trunk.odb: $(STAMPS)/4_1_clock_trunk.sum
 $(OUT)/4_2_clock_tree.odb: $(STAMPS)/4_2_clock_tree.sum
 	$(PLACE_AND_ROUTE) flow/clock_tree.tcl > $(LOGS)/4_2_clock_tree.log 2>&1
 
-# Hold is repaired in a session of the FF corner alone
-$(OUT)/4_3_hold.odb: $(STAMPS)/4_3_hold.sum
-	CORNER=FF $(PLACE_AND_ROUTE) flow/hold.tcl > $(LOGS)/4_3_hold.log 2>&1
+# Hold is repaired one corner and one mode a session: func at FF, then
+# scan shift at SS, where its scan enable paths are fastest against the
+# tree.
+hold_stage = HOLD_FROM=$(1) HOLD_TO=$(2) HOLD_SDC=$(3) CORNER=$(4) \
+  $(PLACE_AND_ROUTE) flow/hold.tcl > $(LOGS)/$(2).log 2>&1
 
-clock: $(OUT)/4_3_hold.odb
+$(OUT)/4_3_hold.odb: $(STAMPS)/4_3_hold.sum
+	$(call hold_stage,4_2_clock_tree,4_3_hold,$(FUNC_SDC),FF)
+
+$(OUT)/4_4_hold_scan.odb: $(STAMPS)/4_4_hold_scan.sum
+	$(call hold_stage,4_3_hold,4_4_hold_scan,$(SCAN_SDC),SS)
+
+clock: $(OUT)/4_4_hold_scan.odb
 
 # ----------------------------------------------------------------------------
 # Routing and ECO
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_1_global_route.sum: $(OUT)/4_3_hold.odb $(FUNC_SDC) flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/5_1_global_route.sum: $(OUT)/4_4_hold_scan.odb $(FUNC_SDC) flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/5_2_detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(STAMPS)/5_3_fill.sum:         $(OUT)/5_2_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
-$(STAMPS)/6_1_eco.sum:          $(OUT)/5_3_fill.odb $(FUNC_SDC) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/6_1_eco.sum:          $(OUT)/5_3_fill.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/6_2_eco_hold.sum:     $(OUT)/6_1_eco.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/6_3_eco_scan.sum:     $(OUT)/6_2_eco_hold.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 
 $(OUT)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(PLACE_AND_ROUTE) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
@@ -178,12 +190,25 @@ $(OUT)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sum
 $(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
 	$(PLACE_AND_ROUTE) flow/fill.tcl > $(LOGS)/5_3_fill.log 2>&1
 
+# ECO rounds on the routed database, one corner and mode a session
+eco_stage = ECO_FROM=$(1) ECO_TO=$(2) ECO_SDC=$(3) CORNER=$(4) \
+  $(PLACE_AND_ROUTE) flow/eco.tcl > $(LOGS)/$(2).log 2>&1
+
 $(OUT)/6_1_eco.odb: $(STAMPS)/6_1_eco.sum
-	$(PLACE_AND_ROUTE) flow/eco.tcl > $(LOGS)/6_1_eco.log 2>&1
+	$(call eco_stage,5_3_fill,6_1_eco,$(FUNC_SDC),SS)
 
-$(OUT)/6_1_eco.def $(OUT)/6_1_eco.v: $(OUT)/6_1_eco.odb
+$(OUT)/6_2_eco_hold.odb: $(STAMPS)/6_2_eco_hold.sum
+	$(call eco_stage,6_1_eco,6_2_eco_hold,$(FUNC_SDC),FF)
 
-route: $(OUT)/6_1_eco.odb
+$(OUT)/6_3_eco_scan.odb: $(STAMPS)/6_3_eco_scan.sum
+	$(call eco_stage,6_2_eco_hold,6_3_eco_scan,$(SCAN_SDC),SS)
+
+FINAL_STAGE := 6_3_eco_scan
+FINAL_DEF   := $(OUT)/$(FINAL_STAGE).def
+FINAL_NETLIST := $(OUT)/$(FINAL_STAGE).v
+$(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
+
+route: $(OUT)/$(FINAL_STAGE).odb
 
 # ----------------------------------------------------------------------------
 # Checks

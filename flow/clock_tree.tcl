@@ -18,7 +18,7 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set block [ord::get_db_block]
 set leaf_nets {}
 foreach net [$block getNets] {
-  if {[string match clock_leaf_* [$net getName]]} {
+  if {[string match clock_leaf_net_* [$net getName]]} {
     lappend leaf_nets [$net getName]
   }
 }
@@ -115,7 +115,7 @@ dict for {name mean} $means {
     unset_dont_touch $trunk_net
     unset_dont_touch [get_cells $name]
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
-      -buffer_name clock_delay_${label}_$count -net_name clock_delay_${label}_$count \
+      -buffer_name clock_delay_${label}_$count -net_name clock_delay_net_${label}_$count \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     set_dont_touch $trunk_net
     set_dont_touch [get_cells $name]
@@ -128,6 +128,24 @@ dict for {name mean} $means {
   puts [format "clock balance: %-40s mean %7.1f ps, %d buffers, left %6.1f ps" $name $mean $count $shortfall]
 }
 puts "clock balance: slowest tree $slowest ps, $added delay buffers"
+
+# The forwarded clock leaves through the root gate far earlier than the
+# registers see the clock. Delay buffers ahead of its port buffer bring it
+# to the mean register arrival, so that it stands for the fabric registers'
+# clock at the pin, also for the tester in scan shift.
+set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports fab_clk_out]] -filter "direction == output"]
+set port_buffer [get_cells -of_objects $port_driver]
+set port_input [get_pins -of_objects $port_buffer -filter "direction == input"]
+set target [expr {$slowest + $forwarded_clock_lag}]
+set count 0
+while {[get_property $port_driver arrival_max_rise] < $target && $count < $forwarded_delay_limit} {
+  insert_buffer -buffer_cell $forwarded_delay_buffer -load_pins $port_input \
+    -buffer_name clock_delay_fab_clk_out_$count -net_name clock_delay_net_fab_clk_out_$count
+  estimate_parasitics -placement
+  incr count
+}
+puts [format "clock balance: fab_clk_out at %.1f ps against %.1f ps, %d buffers" \
+  [get_property $port_driver arrival_max_rise] $target $count]
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree

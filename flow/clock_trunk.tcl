@@ -60,15 +60,21 @@ proc place_at {inst x y} {
 # Root
 # ----------------------------------------------------------------------------
 
-# The root multiplexer is the one cell that the core_clk pin drives, and its
-# output net carries every clock sink before the trunk is built.
+# The core_clk pin drives its port buffer, and that buffer drives the root
+# multiplexer, whose output net carries every clock sink before the trunk
+# is built.
 set clock_pin [$block findBTerm core_clk]
 set clock_pin_box [$clock_pin getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]]
-set multiplexer ""
-foreach iterm [[$clock_pin getNet] getITerms] {
-  set multiplexer [$iterm getInst]
+proc only_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return [lindex [lsort -unique $loads] 0]
 }
+set clock_port_buffer [only_load [$clock_pin getNet]]
+set multiplexer [only_load [[$clock_port_buffer findITerm Y] getNet]]
 set root_net ""
 foreach iterm [$multiplexer getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -93,7 +99,7 @@ set trunk_cells {}
 set trunk_nets {}
 foreach {point fraction_x fraction_y master drives} $trunk_points {
   set inst [odb::dbInst_create $block [$db findMaster $master] clock_trunk_$point]
-  set net [odb::dbNet_create $block clock_trunk_$point]
+  set net [odb::dbNet_create $block clock_trunk_net_$point]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   if {$fraction_x eq "pin"} {
@@ -129,6 +135,7 @@ foreach inst [clock_gates $root_gates] {
   place_at $inst $root_x [expr {$core_bottom + 1.0}]
   set root_x [expr {$root_x + 2.0}]
 }
+place_at $clock_port_buffer [expr {$pin_x - 0.5}] [expr {$core_bottom + 0.03}]
 place_at $multiplexer [expr {$pin_x - 1.0}] [expr {$core_bottom + 0.3}]
 set at_root [concat [clock_gates $root_gates] [list $root_buffer]]
 
@@ -164,7 +171,7 @@ foreach {tap fraction_x fraction_y point} $taps {
   if {$tap eq "cfg"} continue
 
   set leaf [odb::dbInst_create $block [$db findMaster $leaf_buffer] clock_leaf_$tap]
-  set net [odb::dbNet_create $block clock_leaf_$tap]
+  set net [odb::dbNet_create $block clock_leaf_net_$tap]
   $net setSigType CLOCK
   [$leaf findITerm A] connect $tap_net
   [$leaf findITerm Y] connect $net
@@ -199,7 +206,7 @@ foreach net [concat [list $root_net] [dict values $trunk_nets]] {
 }
 
 set protected {}
-foreach inst [concat [list $multiplexer] [dict values $trunk_cells] [clock_gates $root_gates]] {
+foreach inst [concat [list $clock_port_buffer $multiplexer] [dict values $trunk_cells] [clock_gates $root_gates]] {
   lappend protected [$inst getName]
 }
 foreach {tap patterns} $tap_gates {

@@ -63,9 +63,10 @@ proc load_stage {name} {
 # The constraints of a stage behind the clock tree. The port delays count
 # from the mean clock arrival at the port registers, which the constraints
 # find once the tree is built.
-proc read_constraints_with_tree {} {
+proc read_constraints_with_tree {{sdc ""}} {
+  if {$sdc eq ""} { set sdc $::env(FUNC_SDC) }
   set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
 

@@ -5,8 +5,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_3_fill
-read_constraints_with_tree
+load_stage $::env(ECO_FROM)
+read_constraints_with_tree $::env(ECO_SDC)
 set_dont_use $dont_use_cells
 set_extraction_rules_file $platform/rcx_patterns.rules
 
@@ -14,9 +14,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired here at SS. Hold was repaired at FF before routing, and
-# this session holds the SS libraries alone, so its hold repair only keeps
-# the SS hold that it sees.
+# Each round holds one corner and one mode, as the hold stages do: setup
+# and hold in func at SS, hold in func at FF, then hold in scan shift at SS.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
@@ -37,6 +36,6 @@ report_design_area
 # Final views
 # ----------------------------------------------------------------------------
 
-write_db      $build/6_1_eco.odb
-write_def     $build/6_1_eco.def
-write_verilog $build/6_1_eco.v
+write_db      $build/$::env(ECO_TO).odb
+write_def     $build/$::env(ECO_TO).def
+write_verilog $build/$::env(ECO_TO).v

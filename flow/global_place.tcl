@@ -15,6 +15,14 @@ set_dont_use $dont_use_cells
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# The ports that buffer_ports skips, the clocks and the inputs under case
+# analysis, get a buffer of their own. The clock buffers are SLVT, because
+# the root latency budget rests on SLVT figures.
+foreach {port master} $port_buffers_by_hand {
+  set net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -net $net -buffer_cell $master -buffer_name port_buffer_$port -net_name port_net_$port
+}
+
 # ----------------------------------------------------------------------------
 # Configuration region
 # ----------------------------------------------------------------------------

@@ -1,14 +1,15 @@
 # ============================================================================
 # hold.tcl
-# Hold repair at the FF corner
+# Hold repair, one corner and mode a session
 # ============================================================================
 
-# The session loads the FF libraries alone, so that no clock latency mixes
-# the corners.
+# Each session loads one corner's libraries and one mode's constraints, so
+# that no clock latency mixes the corners. Functional hold is repaired at
+# FF, and scan shift hold, whose scan enable paths are longest, at SS.
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_2_clock_tree
-read_constraints_with_tree
+load_stage $::env(HOLD_FROM)
+read_constraints_with_tree $::env(HOLD_SDC)
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
@@ -19,4 +20,4 @@ check_placement
 report_worst_slack -min
 report_design_area
 
-write_db $build/4_3_hold.odb
+write_db $build/$::env(HOLD_TO).odb

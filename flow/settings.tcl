@@ -26,6 +26,12 @@ set pin_layers_south   {M5}
 set corner_span        20.0
 set test_span          20.0
 set port_buffer        BUFx2_ASAP7_75t_R
+set port_buffers_by_hand {
+  core_clk   BUFx4_ASAP7_75t_SL
+  scan_clk   BUFx4_ASAP7_75t_SL
+  scan_en    BUFx4_ASAP7_75t_R
+  scan_mode  BUFx4_ASAP7_75t_R
+}
 
 # Stretches: upper runs from the middle of the edge to its far end, lower
 # from the corner stretch to the middle, corner is the first corner_span
@@ -153,6 +159,9 @@ set clock_max_slew     70
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 8
 set clock_balance_limit     12
+set forwarded_clock_lag     15
+set forwarded_delay_buffer  BUFx2_ASAP7_75t_R
+set forwarded_delay_limit   30
 set setup_margin       10
 
 # ----------------------------------------------------------------------------
@@ -160,6 +169,7 @@ set setup_margin       10
 # ----------------------------------------------------------------------------
 
 set hold_margin        10
+set scan_sdc           constraints/nisyros_mac_scan_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Routing

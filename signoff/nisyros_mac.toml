@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
-def   = "build/nisyros_mac/6_1_eco.def"
+def   = "build/nisyros_mac/6_3_eco_scan.def"
 
 [[mode]]
 name = "func"
