@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Flow of nisyros_mac from RTL through placement
+# Flow of nisyros_mac from RTL to the hand-off views
 # ============================================================================
 
 DESIGN       := nisyros_mac
@@ -32,7 +32,7 @@ export FLOW_DIR := $(OUT)
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-        sweep clean picture doc-picture clock route FORCE
+        sweep clean picture doc-picture clock route views views-gds-fails FORCE
 
 all: timing-place
 
@@ -267,6 +267,76 @@ check-floorplan-fails: $(PLACED_DEF)
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails_scan.txt || true
 	grep '^FAIL scan_chains: .* 1 broken' $(REPORTS)/check_floorplan_fails_scan.txt
 	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails_scan.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+FINAL_ODB      := $(OUT)/$(FINAL_STAGE).odb
+VIEWS          := $(OUT)/views
+VIEW_CORNERS   := SS TT FF
+VIEW_MODES     := func scan_shift
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(MACRO_LEF)
+CELL_GDS  := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The register file has no layout, so it is drawn as its LEF outline.
+merge_gds = $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(foreach lef,$(2),--lef $(lef)) $(foreach gds,$(3),--gds $(gds)) --stub fakeregfile_128x64 \
+  --top $(DESIGN) --output $(4)
+
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).physical.v \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) \
+  $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+
+$(STAMPS)/views_gds.sum: $(FINAL_DEF) scripts/merge_gds.py
+$(STAMPS)/views_block.sum: $(FINAL_ODB) flow/views_block.tcl flow/settings.tcl
+$(VIEW_CORNERS:%=$(STAMPS)/views_%.sum): $(FINAL_ODB) $(VIEWS)/func_model.sdc flow/views_corner.tcl flow/corner_libraries.tcl flow/settings.tcl
+
+$(VIEWS)/$(DESIGN).gds: $(STAMPS)/views_gds.sum
+	mkdir -p $(@D)
+	$(call merge_gds,$(FINAL_DEF),$(CELL_LEFS),$(CELL_GDS),$@) > $(LOGS)/views_gds.log 2>&1 || \
+	  { grep '^gds:' $(LOGS)/views_gds.log; false; }
+	grep '^gds:' $(LOGS)/views_gds.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).physical.v &: $(STAMPS)/views_block.sum
+	mkdir -p $(VIEWS)
+	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) $(PLACE_AND_ROUTE) flow/views_block.tcl > $(LOGS)/views_block.log 2>&1
+
+# The timing models are written without the driving cells of the inputs.
+$(VIEWS)/func_model.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+# Each corner is extracted and modelled in a session of its own, because
+# with several corners loaded the fast model takes the slow delays.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views_%.sum
+	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func_model.sdc \
+	  $(PLACE_AND_ROUTE) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1
+	$(call check_unmatched,$(LOGS)/views_$*.log)
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN)_SS.spef flow/views_sdc.tcl flow/corner_libraries.tcl
+	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$< \
+	  VIEW_SPEF=$(VIEWS)/$(DESIGN)_SS.spef $(PLACE_AND_ROUTE) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+	$(call check_unmatched,$(LOGS)/views_sdc_$*.log)
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# The merge must fail on a cell without a layout, and on a DEF read without
+# the technology LEF, whose vias it then loses.
+views-gds-fails:
+	mkdir -p $(VIEWS)/fails
+	! $(call merge_gds,tests/cases/gds_unlaid_cell.def,$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef,$(CELL_GDS),$(VIEWS)/fails/unlaid.gds) \
+	  > $(LOGS)/views_gds_unlaid.log 2>&1
+	grep '^gds: FAIL INVx1_ASAP7_75t_SRAM has no layout' $(LOGS)/views_gds_unlaid.log
+	! $(call merge_gds,tests/cases/gds_unlaid_cell.def,$(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)),$(CELL_GDS),$(VIEWS)/fails/no_vias.gds) \
+	  > $(LOGS)/views_gds_no_vias.log 2>&1
+	grep '^gds: FAIL a via was dropped' $(LOGS)/views_gds_no_vias.log
 
 # ----------------------------------------------------------------------------
 # Pictures
