@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
 def   = "build/nisyros_mac/6_3_eco_scan.def"
+gds   = "build/nisyros_mac/views/nisyros_mac.gds"
 
 [[mode]]
 name = "func"
