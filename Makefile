@@ -32,7 +32,8 @@ export FLOW_DIR := $(OUT)
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-        sweep clean picture doc-picture clock route views views-gds-fails FORCE
+        sweep clean picture doc-picture clock route views views-gds-fails \
+        power-sources power-sources-fails FORCE
 
 all: timing-place
 
@@ -337,6 +338,28 @@ views-gds-fails:
 	! $(call merge_gds,tests/cases/gds_unlaid_cell.def,$(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)),$(CELL_GDS),$(VIEWS)/fails/no_vias.gds) \
 	  > $(LOGS)/views_gds_no_vias.log 2>&1
 	grep '^gds: FAIL a via was dropped' $(LOGS)/views_gds_no_vias.log
+
+# ----------------------------------------------------------------------------
+# Chip power feed points
+# ----------------------------------------------------------------------------
+
+# The chip's M8 straps cross the block at M8_PITCH for each net, VDD first at
+# M8_FIRST and VSS halfway between. Each crossing with an M7 strap of the
+# same net is one source of the drop analysis.
+M8_PITCH ?= 21.6
+M8_FIRST ?= 5.4
+power_sources = python3 scripts/power_sources.py --def $(1) --pitch $(M8_PITCH) --first $(M8_FIRST)
+
+$(REPORTS)/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
+	$(call power_sources,$<) > $@
+
+power-sources: $(REPORTS)/power_sources.toml
+	@head -3 $<
+
+# The listing must fail on a DEF that has no VSS straps on M7.
+power-sources-fails:
+	! $(call power_sources,tests/cases/power_vss_missing.def) > $(LOGS)/power_sources_fails.log 2>&1
+	grep '^power_sources: FAIL the DEF has no M7 straps of VSS' $(LOGS)/power_sources_fails.log
 
 # ----------------------------------------------------------------------------
 # Pictures
