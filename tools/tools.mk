@@ -39,6 +39,23 @@ SIMULATE_RESET_CHECK = $(SIMULATOR) --top reset_xcheck_tb
 
 # A netlist runs from X with the cell models' timing blocks left out
 SIMULATE_SCAN_SHIFT  = $(SIMULATOR) --top scan_shift_tb -nospecify --threads 4
+# Netlist runs take the cell models without their specify blocks, one
+# thread a run. The power runs start every register of the cell models at a
+# random value, and write activity for the DUT over a window in ps.
+SIMULATE_NETLIST             = $(SIMULATOR) --top nisyros_mac_tb -nospecify --threads 1 -initreg random:1
+SIMULATE_NETLIST_RESET_CHECK = $(SIMULATOR) --top reset_xcheck_tb -nospecify --threads 1
+activity_window = --activity $(1) --activity-scope nisyros_mac_tb.dut --activity-from $(2) -timeout $(3) \
+  --status $(1).status --status-ended
+
+# A run stopped by the time limit exits 1, so its status file must show
+# that the limit stopped it. It names the last time step before the limit.
+activity_window_ended = grep -qx 'timeout [0-9]*' $(1).status
+
+# Writes an option file in which the instances listed in $(1), one a line,
+# start at random values, and all other registers at X. The simulator
+# expands $$NAME in option files, so each dollar of a name is escaped.
+random_start_file = sed -e 's/\$$/\\$$/g' -e 's/^/--two-state-scope reset_xcheck_tb.dut./' $(1) > $(2)
+random_start      = -f $(1) --two-state=random:$(2)
 
 # ----------------------------------------------------------------------------
 # Equivalence
