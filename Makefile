@@ -23,6 +23,13 @@ PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
 MACRO_LEF   := $(OUT)/macro/fakeregfile_128x64.lef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
+# The final layout, which the hand-off views and the own checks read.
+# Power takes placement parasitics while no SPEF is given.
+FINAL_STAGE   ?= 6_3_eco_scan
+FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
+FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
+FINAL_SPEF    ?=
+
 include tools/tools.mk
 
 export PLATFORM_DIR FUNC_SDC MACRO_LEF
@@ -32,6 +39,7 @@ export FLOW_DIR := $(OUT)
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+        check-outline check-outline-fails \
         sweep clean picture doc-picture clock route views views-gds-fails \
         power-sources power-sources-fails FORCE
 
@@ -204,9 +212,6 @@ $(OUT)/6_2_eco_hold.odb: $(STAMPS)/6_2_eco_hold.sum
 $(OUT)/6_3_eco_scan.odb: $(STAMPS)/6_3_eco_scan.sum
 	$(call eco_stage,6_2_eco_hold,6_3_eco_scan,$(SCAN_SDC),SS)
 
-FINAL_STAGE := 6_3_eco_scan
-FINAL_DEF   := $(OUT)/$(FINAL_STAGE).def
-FINAL_NETLIST := $(OUT)/$(FINAL_STAGE).v
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 
 route: $(OUT)/$(FINAL_STAGE).odb
@@ -360,6 +365,29 @@ power-sources: $(REPORTS)/power_sources.toml
 power-sources-fails:
 	! $(call power_sources,tests/cases/power_vss_missing.def) > $(LOGS)/power_sources_fails.log 2>&1
 	grep '^power_sources: FAIL the DEF has no M7 straps of VSS' $(LOGS)/power_sources_fails.log
+
+# ----------------------------------------------------------------------------
+# Final layout checks
+# ----------------------------------------------------------------------------
+
+CHECK_LAYOUT  = openroad -exit -no_splash
+
+# A layout check passes on its own PASS verdict line only, so a crash or a
+# missing view fails it.
+layout_check = CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl \
+  $(CHECK_LAYOUT) scripts/$(1).tcl > $(3) 2>&1; grep -E '^(PASS|FAIL|NOT CHECKED|[A-Z]+ CHECK)' $(3)
+
+check-outline: $(FINAL_DEF)
+	$(call layout_check,check_outline,$<,$(REPORTS)/check_outline.txt)
+	grep -q '^OUTLINE CHECK PASS' $(REPORTS)/check_outline.txt
+
+# The check must fail on a copy of the layout with a square die
+check-outline-fails: $(FINAL_DEF)
+	sed -f tests/cases/square_die.sed $< > $(REPORTS)/square_die.def
+	$(call layout_check,check_outline,$(REPORTS)/square_die.def,$(REPORTS)/check_outline_fails.txt) || true
+	grep -q '^FAIL outline_die' $(REPORTS)/check_outline_fails.txt
+	grep -q '^PASS outline_core' $(REPORTS)/check_outline_fails.txt
+	grep -q '^OUTLINE CHECK FAIL' $(REPORTS)/check_outline_fails.txt
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -572,6 +600,8 @@ ci:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
+	$(MAKE) check-outline
+	$(MAKE) check-outline-fails
 	$(MAKE) equivalence
 
 clean:

@@ -3,72 +3,14 @@
 # Placed design against the floorplan and scan targets
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-source $::env(CHECK_SETTINGS)
-if {[info exists ::env(CHECK_OVERRIDE)] && $::env(CHECK_OVERRIDE) ne ""} {
-  source $::env(CHECK_OVERRIDE)
-}
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $::env(MACRO_LEF)
-read_def $::env(CHECK_DEF)
-
-# A test case breaks the placed design here
-if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-  source $::env(CHECK_CASE)
-}
-
-set block [ord::get_db_block]
-set failures 0
-
-proc result {ok item text} {
-  if {$ok} {
-    puts "PASS $item: $text"
-  } else {
-    puts "FAIL $item: $text"
-    incr ::failures
-  }
-}
-
-proc um {value} { ord::dbu_to_microns $value }
-
-set die  [$block getDieArea]
-set core [$block getCoreArea]
-
-# ----------------------------------------------------------------------------
-# Outline and utilization
-# ----------------------------------------------------------------------------
-
-set ratio [expr {double([$die dy]) / [$die dx]}]
-result [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] outline \
-  [format "die %.3f x %.3f um, height over width %.4f" [um [$die dx]] [um [$die dy]] $ratio]
-
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {abs($used - $utilization) <= $utilization_margin}] utilization \
-  [format "%.4f of the core (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), target %.2f +- %.2f" \
-    $used $cell_area $macro_area $core_area $utilization $utilization_margin]
+source [file join [file dirname [info script]] layout_views.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set counts {tx 0 rx 0}
@@ -434,8 +376,4 @@ result [expr {$first_stages && ![llength $stray]}] scan_synchronizers \
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$failures} {
-  puts "FLOORPLAN CHECK FAIL: $failures items"
-  exit 1
-}
-puts "FLOORPLAN CHECK PASS"
+verdict "FLOORPLAN CHECK"
