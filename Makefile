@@ -38,10 +38,10 @@ export FLOW_DIR := $(OUT)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
-        regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-        check-outline check-outline-fails \
-        sweep clean picture doc-picture clock route views views-gds-fails \
-        power-sources power-sources-fails FORCE
+        regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
+        scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
+        route views views-gds-fails power-sources power-sources-fails check-slvt \
+        check-slvt-fails FORCE
 
 all: timing-place
 
@@ -370,12 +370,24 @@ power-sources-fails:
 # Final layout checks
 # ----------------------------------------------------------------------------
 
+SLVT_LIMIT   := 0.35
 CHECK_LAYOUT  = openroad -exit -no_splash
 
 # A layout check passes on its own PASS verdict line only, so a crash or a
 # missing view fails it.
-layout_check = CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl \
+layout_check = CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl SLVT_LIMIT=$(SLVT_LIMIT) \
   $(CHECK_LAYOUT) scripts/$(1).tcl > $(3) 2>&1; grep -E '^(PASS|FAIL|NOT CHECKED|[A-Z]+ CHECK)' $(3)
+
+check-slvt: $(FINAL_DEF)
+	$(call layout_check,check_slvt,$<,$(REPORTS)/check_slvt.txt)
+	grep -q '^SLVT CHECK PASS' $(REPORTS)/check_slvt.txt
+
+# The check must fail on a copy of the layout with every RVT cell made SLVT
+check-slvt-fails: $(FINAL_DEF)
+	sed -f tests/cases/slvt_over_limit.sed $< > $(REPORTS)/slvt_over_limit.def
+	$(call layout_check,check_slvt,$(REPORTS)/slvt_over_limit.def,$(REPORTS)/check_slvt_fails.txt) || true
+	grep -q '^FAIL slvt_share' $(REPORTS)/check_slvt_fails.txt
+	grep -q '^SLVT CHECK FAIL' $(REPORTS)/check_slvt_fails.txt
 
 check-outline: $(FINAL_DEF)
 	$(call layout_check,check_outline,$<,$(REPORTS)/check_outline.txt)
@@ -602,6 +614,8 @@ ci:
 	$(MAKE) scan-shift-fails
 	$(MAKE) check-outline
 	$(MAKE) check-outline-fails
+	$(MAKE) check-slvt
+	$(MAKE) check-slvt-fails
 	$(MAKE) equivalence
 
 clean:
