@@ -41,7 +41,7 @@ export FLOW_DIR := $(OUT)
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
         route views views-gds-fails power-sources power-sources-fails check-slvt \
-        check-slvt-fails FORCE
+        check-slvt-fails idle-power idle-power-fails FORCE
 
 all: timing-place
 
@@ -576,6 +576,67 @@ reset-xcheck-fails:
 	grep -H '^unknown pcs_tx_valid' $(XCHECK_DIR)_fails/together_seed1.log
 
 # ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+# The kit has models of its RVT cells only. The LVT and SLVT models are
+# copies with the cell names changed, made in the build folder.
+STDCELL_DIR       := $(PLATFORM_DIR)/verilog/stdcell
+RVT_CELL_MODELS   := $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(STDCELL_DIR)/empty.v
+NETLIST_MODEL_DIR := $(OUT)/cell_models
+FLAVOUR_MODELS    := $(foreach flavour,L SL,$(patsubst %.v,$(NETLIST_MODEL_DIR)/%_$(flavour).v,$(notdir $(RVT_CELL_MODELS))))
+NETLIST_MODELS     = $(RVT_CELL_MODELS) $(FLAVOUR_MODELS) $(MACRO_MODELS)
+
+$(NETLIST_MODEL_DIR)/%_L.v: $(STDCELL_DIR)/%.v
+	mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(NETLIST_MODEL_DIR)/%_SL.v: $(STDCELL_DIR)/%.v
+	mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# Activity is taken over one window after reset in which the idle and
+# line_rate runs are in their steady state and the workload run is in
+# traffic. The bench runs first whole, for its verdict and for the start and
+# end of each run's traffic, which the power script holds to the window.
+IDLE_POWER_LIMIT := 0.18
+POWER_DIR        := $(OUT)/power
+POWER_RUNS       := idle line_rate workload
+POWER_FROM_PS    := 500000
+POWER_TO_PS      := 3200000
+POWER_BENCH       = $(NETLIST_MODELS) $(FINAL_NETLIST) $(BENCH_FILES)
+
+$(POWER_DIR)/figures.txt: $(FINAL_NETLIST) $(FLAVOUR_MODELS) $(MACRO_MODELS) $(BENCH_FILES)
+	mkdir -p $(@D)
+	$(RUN_BENCH) --command "$(SIMULATE_NETLIST) $(POWER_BENCH)" --tests "$(POWER_RUNS)" \
+	  --logs $(POWER_DIR)/bench --figures $@.new --summary $(POWER_DIR)/bench/summary.txt
+	mv $@.new $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/figures.txt
+	$(SIMULATE_NETLIST) $(POWER_BENCH) +test=$* +seed=1 \
+	  $(call activity_window,$@.new,$(POWER_FROM_PS),$(POWER_TO_PS)) > $(POWER_DIR)/$*_activity.log 2>&1 || \
+	  $(call activity_window_ended,$@.new)
+	mv $@.new $@
+
+idle_power = POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(FUNC_SDC) POWER_DIR=$(POWER_DIR) \
+  POWER_RUNS="$(POWER_RUNS)" POWER_WINDOW_PS="$(POWER_FROM_PS) $(POWER_TO_PS)" \
+  POWER_LIMIT=$(IDLE_POWER_LIMIT) POWER_CASE=$(2) $(PLACE_AND_ROUTE) scripts/idle_power.tcl > $(1) 2>&1; \
+  grep -E '^(PASS|FAIL|run|idle|line_rate|workload|note|IDLE POWER)' $(1)
+
+idle-power: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)
+	$(call idle_power,$(REPORTS)/idle_power.txt)
+	grep -q '^IDLE POWER PASS' $(REPORTS)/idle_power.txt
+
+# The check must fail when the idle activity is that of the line_rate run
+idle-power-fails: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)
+	$(call idle_power,$(REPORTS)/idle_power_fails.txt,tests/cases/idle_as_line_rate.tcl) || true
+	grep -q '^IDLE POWER FAIL' $(REPORTS)/idle_power_fails.txt
+
+# ----------------------------------------------------------------------------
 # Seed sweep
 # ----------------------------------------------------------------------------
 
@@ -616,6 +677,7 @@ ci:
 	$(MAKE) check-outline-fails
 	$(MAKE) check-slvt
 	$(MAKE) check-slvt-fails
+	$(MAKE) idle-power-fails
 	$(MAKE) equivalence
 
 clean:
