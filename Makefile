@@ -41,7 +41,8 @@ export FLOW_DIR := $(OUT)
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
         route views views-gds-fails power-sources power-sources-fails check-slvt \
-        check-slvt-fails idle-power idle-power-fails FORCE
+        check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
+        reset-xcheck-netlist-fails FORCE
 
 all: timing-place
 
@@ -637,6 +638,46 @@ idle-power-fails: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)
 	grep -q '^IDLE POWER FAIL' $(REPORTS)/idle_power_fails.txt
 
 # ----------------------------------------------------------------------------
+# Four-state reset check of the netlist
+# ----------------------------------------------------------------------------
+
+# The netlist starts from X, but for the four fab phase registers, which
+# have no reset by design and start at a random value, as in silicon. From X
+# the cell models give an unknown edge at every fab clock gate, which leaves
+# the fab side unknown through the first reset. Each seed draws other start
+# values.
+XCHECK_NETLIST_DIR   := $(BENCH_DIR)/reset_xcheck_netlist
+XCHECK_PHASE_SEEDS   := 1 2
+XCHECK_NETLIST_FILES  = $(NETLIST_MODELS) $(1) $(XCHECK_FILES)
+
+# Instance names of the phase registers, which are all the flops of u_clocks
+phase_registers = grep -oE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) +\\u_clocks\.[^ ]+' $(1) | \
+  sed 's/^.* \\//' > $(2).names; test $$(wc -l < $(2).names) -eq 4; $(call random_start_file,$(2).names,$(2))
+
+netlist_xcheck = ( status=0; \
+  for seed in $(4); do \
+    $(RUN_BENCH) --command "$(SIMULATE_NETLIST_RESET_CHECK) $(call random_start,$(2)/phase_start.f,$$seed) \
+      $(call XCHECK_NETLIST_FILES,$(1))" --tests "$(3)" --logs $(2)/phase_seed$$seed \
+      --summary $(2)/phase_seed$$seed/summary.txt || status=1; \
+  done; exit $$status )
+
+reset-xcheck-netlist: $(FINAL_NETLIST) $(FLAVOUR_MODELS)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	$(call phase_registers,$<,$(XCHECK_NETLIST_DIR)/phase_start.f)
+	$(call netlist_xcheck,$<,$(XCHECK_NETLIST_DIR),together core_alone,$(XCHECK_PHASE_SEEDS)) || \
+	  { grep -H '^unknown' $(XCHECK_NETLIST_DIR)/*/*.log; exit 1; }
+
+# The check must fail on a copy of the netlist whose core reset synchronizer
+# drives nothing
+reset-xcheck-netlist-fails: $(FINAL_NETLIST) $(FLAVOUR_MODELS)
+	mkdir -p $(XCHECK_NETLIST_DIR)_fails
+	sed -f tests/cases/cut_core_reset_sync.sed $< > $(XCHECK_NETLIST_DIR)_fails/netlist.v
+	! cmp -s $< $(XCHECK_NETLIST_DIR)_fails/netlist.v
+	$(call phase_registers,$<,$(XCHECK_NETLIST_DIR)_fails/phase_start.f)
+	! $(call netlist_xcheck,$(XCHECK_NETLIST_DIR)_fails/netlist.v,$(XCHECK_NETLIST_DIR)_fails,together,1)
+	grep -H '^unknown pcs_tx_valid' $(XCHECK_NETLIST_DIR)_fails/phase_seed1/together_seed1.log
+
+# ----------------------------------------------------------------------------
 # Seed sweep
 # ----------------------------------------------------------------------------
 
@@ -678,6 +719,8 @@ ci:
 	$(MAKE) check-slvt
 	$(MAKE) check-slvt-fails
 	$(MAKE) idle-power-fails
+	$(MAKE) reset-xcheck-netlist
+	$(MAKE) reset-xcheck-netlist-fails
 	$(MAKE) equivalence
 
 clean:
