@@ -745,20 +745,58 @@ and shows the same throughput and latency.
 
 The sign-off command checks the testbench, coverage and mutants, equivalence,
 clock-domain crossings, timing in both modes, the layout and the power grid.
-The project's own scripts cover the rest, as listed in the table below.
+The project's own scripts cover the rest, as listed in the table below with
+the make target of each. Every check prints one verdict line and passes on
+its own PASS line only, so a missing view or a crash fails it. Each target
+has a twin, named with ``-fails``, that runs the check on a broken input
+from ``tests/cases/`` and must see it fail.
 
-=============================== ===========================================================
-Script or report                Checks
-=============================== ===========================================================
-Insertion and skew script       Insertion delay per clock, skew within each clock and
-                                across 2:1 pairs, over every register pair with a path
-Trunk plan script               Each regional gate's arrival against the trunk plan
-Placed timing report            Setup and hold after placement, gate enables without
-                                exceptions
-Floorplan check                 Utilization, outline, keep-outs, pin sides, macro
-                                orientation, routing layers, scan chains
-Idle power script               Idle against full-load standard-cell power
-SLVT share script               SLVT cells against all cells
-Scan shift simulation           A pattern through every chain to ``scan_out``
-Four-state reset simulation     No control output unknown after reset
-=============================== ===========================================================
+================================ =============================================================
+Target                           Checks
+================================ =============================================================
+Insertion and skew script        Insertion delay per clock, skew within each clock and
+                                 across 2:1 pairs, over every register pair with a path
+Trunk plan script                Each regional gate's arrival against the trunk plan
+``timing-place``                 Setup and hold after placement, gate enables without
+                                 exceptions
+``check-floorplan``              Utilization, outline, keep-outs, pin sides, macro
+                                 orientation, routing layers, scan chains
+``check-outline``                Outline and utilization of the final layout
+``check-slvt``                   SLVT cells against all cells of the final layout
+``idle-power``                   Idle against full-load standard-cell power
+Scan shift simulation            A pattern through every chain to ``scan_out``
+``reset-xcheck``                 No control output unknown after reset, on the RTL
+``reset-xcheck-netlist``         The same on the final netlist
+================================ =============================================================
+
+The checks of the final layout read ``FINAL_DEF``, ``FINAL_NETLIST`` and
+``FINAL_SPEF``. Until the block is routed they point at detailed placement,
+and power then takes placement parasitics.
+
+The SLVT share counts every standard cell with a function, tie cells
+included. Taps, endcaps, fill and decap cells are left out, because the flow
+adds them by area and they would dilute the share. The outline check holds
+the die and the core each to twice as tall as wide within one row plus two
+sites (0.378 um), which is what a whole number of rows and sites allows.
+Utilization counts standard cells, taps and macros over the core, without
+fill, and must lie within 2 points of 52%.
+
+Idle power is measured on the netlist at SS, 0.63 V and 100 C with the
+``func`` constraints, macros excluded. The idle, line_rate and workload runs
+of the testbench run first whole on the netlist and must pass. They then run
+again with activity written from 500 ns to 3,200 ns (2,870 core cycles),
+which must lie inside the steady state that the idle and line_rate runs
+print. Registers of the cell models start at random values, because a
+netlist that starts from X stays X behind its clock gates. Both clocks must
+toggle within 0.5% of their periods in the constraints, and at least 99% of
+the signal pins must get activity. Idle is judged against line_rate, and the
+ratio against workload is reported as well. On a placed netlist the clocks
+are ideal and the clock tree is missing, so the figure is final only on the
+routed netlist.
+
+The netlist reset check starts every register at X except the four fab
+phase registers, which have no reset by design and start at a random value,
+as in silicon, drawn at two seeds. From X the cell models give an unknown
+edge at every fab clock gate until the phase is forced, so no fab register
+takes the first reset. The RTL counts an edge from X as an edge and does not
+show this.
