@@ -42,7 +42,9 @@ export FLOW_DIR := $(OUT)
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
         route views views-gds-fails power-sources power-sources-fails check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
-        reset-xcheck-netlist-fails FORCE
+        reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
+        clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
+        gate-enables-fails FORCE
 
 all: timing-place
 
@@ -401,6 +403,61 @@ check-outline-fails: $(FINAL_DEF)
 	grep -q '^FAIL outline_die' $(REPORTS)/check_outline_fails.txt
 	grep -q '^PASS outline_core' $(REPORTS)/check_outline_fails.txt
 	grep -q '^OUTLINE CHECK FAIL' $(REPORTS)/check_outline_fails.txt
+# Clock checks
+# The checks run on a routed stage with extracted wires at SS. The trunk plan
+# is written once from the placed clock tree and committed, and the routed
+# gate arrivals are held to it. The checks only read a database, so they
+# never start the layout stages that make it, and a missing one fails.
+CLOCK_STAGE ?= 6_1_eco
+CLOCK_DB    := $(OUT)/$(CLOCK_STAGE).odb
+TRUNK_PLAN  ?= signoff/$(DESIGN).trunk_plan.txt
+CLOCK_DIR   := $(OUT)/clock
+clock_check = CLOCK_STAGE=$(CLOCK_STAGE) PLAN_FILE=$(TRUNK_PLAN) CHECK_CASE=$(3) CHECK_SDC=$(4) \
+  $(PLACE_AND_ROUTE) scripts/$(1).tcl > $(2) 2>&1
+# The table and verdict of a check, and its status. A run that ends
+# without a passing verdict line fails.
+run_clock_check = mkdir -p $(CLOCK_DIR); status=0; \
+  $(call clock_check,$(1),$(CLOCK_DIR)/$(2).log) || status=1; \
+  sed -n '/^clock session:/,$$p' $(CLOCK_DIR)/$(2).log | grep -v '^\[' > $(REPORTS)/clock_$(2).txt; \
+  cat $(REPORTS)/clock_$(2).txt; \
+  grep -q '^$(3): PASS' $(REPORTS)/clock_$(2).txt && exit $$status || exit 1
+trunk-plan:
+	@test -f $(OUT)/4_2_clock_tree.odb || { echo "missing $(OUT)/4_2_clock_tree.odb"; false; }
+	mkdir -p $(CLOCK_DIR)
+	PLAN_FILE=$(TRUNK_PLAN) $(PLACE_AND_ROUTE) scripts/plan_gate_arrivals.tcl > $(CLOCK_DIR)/trunk_plan.log 2>&1
+	grep '^trunk plan:' $(CLOCK_DIR)/trunk_plan.log
+clock-latency:
+	@test -f $(CLOCK_DB) || { echo "missing $(CLOCK_DB)"; false; }
+	@$(call run_clock_check,check_insertion_delay,latency,insertion delay)
+clock-skew:
+	@$(call run_clock_check,check_clock_skew,skew,clock skew)
+gate-arrivals:
+	@$(call run_clock_check,check_gate_arrivals,gate_arrivals,gate arrivals)
+gate-enables:
+	@$(call run_clock_check,check_gate_enables,gate_enables,gate enables)
+# Every check runs, and the target fails if one of them does
+clock-checks:
+	status=0; \
+	for check in clock-latency clock-skew gate-arrivals gate-enables; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+# Each check must fail on its case: a lowered limit, a plan with one gate
+# 30 ps later, and a copy of the constraints with an exception on an enable.
+clock-latency-fails:
+	! $(call clock_check,check_insertion_delay,$(CLOCK_DIR)/latency_fails.log,tests/cases/fab_latency_limit_340.tcl)
+	grep -E '^insertion delay: FAIL .*fab_clk [0-9.]+ > 340 ps' $(CLOCK_DIR)/latency_fails.log
+clock-skew-fails:
+	! $(call clock_check,check_clock_skew,$(CLOCK_DIR)/skew_fails.log,tests/cases/skew_limit_20.tcl)
+	grep -E '^clock skew: FAIL .*core_clk to fab_clk -?[0-9.]+ ps' $(CLOCK_DIR)/skew_fails.log
+gate-arrivals-fails:
+	! $(call clock_check,check_gate_arrivals,$(CLOCK_DIR)/gate_arrivals_fails.log,tests/cases/trunk_plan_late_gate.tcl)
+	grep -E '^gate arrivals: FAIL .*u_gate_fab_rx_free\.u_icg -[0-9.]+ ps' $(CLOCK_DIR)/gate_arrivals_fails.log
+gate-enables-fails:
+	cat $(FUNC_SDC) tests/cases/enable_multicycle.sdc > $(CLOCK_DIR)/func_enable_multicycle.sdc
+	! $(call clock_check,check_gate_enables,$(CLOCK_DIR)/gate_enables_fails.log,,$(CLOCK_DIR)/func_enable_multicycle.sdc)
+	grep '^exception set_multicycle_path touches an enable path at: u_clocks.u_gate_rx_pipe.u_icg/ENA' $(CLOCK_DIR)/gate_enables_fails.log
+	grep '^gate enables: FAIL' $(CLOCK_DIR)/gate_enables_fails.log
 
 # ----------------------------------------------------------------------------
 # Pictures
