@@ -215,15 +215,51 @@ rests on SLVT figures.
 On the 126.6 um by 253.3 um core of section 6.1, the taps sit near (31.7,
 63.3), (95.0, 63.3), (31.7, 190.0) and (95.0, 190.0) um from the southwest
 corner of the core, the centre at (63.3, 126.6) um, and each tap is about
-95 um of trunk from the centre and about 285 um from the root. The trunk plan lists each regional gate, its tap, its cell and
-its planned arrival, and the measured arrivals are held to it within 15 ps.
+95 um of trunk from the centre and about 285 um from the root.
+
+The trunk plan gives the clock arrival at every gate clock pin. It is
+computed on the placed clock tree (stage 4_2_clock_tree) with placement
+parasitics and kept in ``signoff/nisyros_mac.trunk_plan.txt``, which
+``make trunk-plan`` writes. ``make gate-arrivals`` measures the routed
+design with extracted parasitics against that file, and every measured
+arrival must be within 15 ps of its plan. Arrivals are nominal rising
+arrivals at SS, counted from the ``core_clk`` source with the port driver
+included. A gate whose tree was faster than the slowest one sees the delay
+buffers put in front of it by the tree balance, so its arrival is later
+than the tap itself.
+
+The plan and the routed arrivals of run r10 (stage 6_1_eco) are compared in
+the table below. Each gate is the instance ``u_clocks.u_gate_<name>.u_icg``
+of section 4.3, and its place is the lower left corner of the cell.
+
+================ ==================== ======== ================ ============= ========= ========== ========
+Gate             Cell                 Tap      Place (um)       Clock out     Plan (ps) Routed     Change
+                                                                                        (ps)       (ps)
+================ ==================== ======== ================ ============= ========= ========== ========
+``fab_out``      ICGx2_ASAP7_75t_R    Root     (22.57, 5.40)    fab_clk_out   54.4      52.0       -2.4
+``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (35.48, 194.13)  core_clk      203.3     185.2      -18.1
+``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (102.98, 194.13) core_clk      184.0     168.5      -15.5
+``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (99.20, 194.13)  fab_clk       223.2     207.8      -15.4
+``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (101.14, 193.86) fab_clk       253.6     238.8      -14.8
+``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (35.80, 67.50)   core_clk      218.4     200.5      -17.9
+``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (103.36, 67.50)  core_clk      252.5     239.3      -13.2
+``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (99.04, 67.50)   fab_clk       252.1     238.3      -13.8
+``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (100.87, 67.50)  fab_clk       314.1     305.6      -8.5
+``cfg``          ICGx4_ASAP7_75t_SL   Centre   (67.39, 141.21)  core_clk      223.7     209.3      -14.4
+================ ==================== ======== ================ ============= ========= ========== ========
+
+Four gates arrive more than 15 ps before their plan, so the target is not
+met on this layout. The routed trunk is faster than its estimate, by 11 ps
+on the wire from the root to the centre and by about 15 ps at every tap
+(run r10).
 
 4.3 Regional Gates
 ------------------
 
-The regional gates are listed in the table below. Each is an
-ICGx2_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
-``scan_mode``. Handshake and status registers, the PCS input and output
+The regional gates are listed in the table below. Each is synthesized as
+an ICGx2_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
+``scan_mode``. The gates at the taps are sized up to ICGx4_ASAP7_75t_SL when
+the trunk is built, and the ``fab_clk_out`` gate keeps its cell. Handshake and status registers, the PCS input and output
 registers and the core phase copy are clocked by ``clk_core``, the ungated
 root clock, at the leaves of each tap.
 

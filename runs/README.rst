@@ -21,4 +21,5 @@ r06   f09ab97 Testbench        n/a          n/a        n/a     n/a       n/a   n
 r07   731e731 Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
 r08   c8993db CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes, mutants 30 and 16
 r09   9ee9e6d Placement        -9.0         -78.0      n/a     n/a       n/a   16,691       16 scan chains stitched, one lockup latch
+r10   11af21a Routed, 6_1_eco  +26.5        0.0        +5.7 SS 15 edges  0     17,297       Clock checks, latency and trunk plan missed
 ===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
