@@ -40,7 +40,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        route views views-gds-fails power-sources power-sources-fails check-slvt \
+        route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -408,7 +408,7 @@ check-outline-fails: $(FINAL_DEF)
 # is written once from the placed clock tree and committed, and the routed
 # gate arrivals are held to it. The checks only read a database, so they
 # never start the layout stages that make it, and a missing one fails.
-CLOCK_STAGE ?= 6_1_eco
+CLOCK_STAGE ?= $(FINAL_STAGE)
 CLOCK_DB    := $(OUT)/$(CLOCK_STAGE).odb
 TRUNK_PLAN  ?= signoff/$(DESIGN).trunk_plan.txt
 CLOCK_DIR   := $(OUT)/clock
@@ -757,8 +757,12 @@ sweep: $(SWEEP_BINARY)
 # ----------------------------------------------------------------------------
 
 # The equivalence check takes longest, so it comes last.
+# The checks of the final layout run here on the placed stage, which is as
+# far as CI builds. make signoff runs them on the routed block.
+PLACED_STAGE := FINAL_STAGE=3_3_detail_place
+
 ci:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) sim-all
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
@@ -771,14 +775,36 @@ ci:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
-	$(MAKE) check-outline
-	$(MAKE) check-outline-fails
-	$(MAKE) check-slvt
-	$(MAKE) check-slvt-fails
-	$(MAKE) idle-power-fails
-	$(MAKE) reset-xcheck-netlist
-	$(MAKE) reset-xcheck-netlist-fails
+	$(MAKE) check-outline $(PLACED_STAGE)
+	$(MAKE) check-outline-fails $(PLACED_STAGE)
+	$(MAKE) check-slvt $(PLACED_STAGE)
+	$(MAKE) check-slvt-fails $(PLACED_STAGE)
+	$(MAKE) idle-power-fails $(PLACED_STAGE)
+	$(MAKE) reset-xcheck-netlist $(PLACED_STAGE)
+	$(MAKE) reset-xcheck-netlist-fails $(PLACED_STAGE)
 	$(MAKE) equivalence
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off command in
+# full and the project's own checks of the routed block. Each check runs
+# even when an earlier one fails, and the summary lists them all.
+SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
+OWN_CHECKS   := clock-checks check-outline check-slvt idle-power reset-xcheck-netlist scan-shift
+
+signoff: route views
+	mkdir -p $(REPORTS)
+	status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
+	tail -1 $(REPORTS)/signoff.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
+	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
+	done | tee $(REPORTS)/own_checks.txt; \
+	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

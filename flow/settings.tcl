@@ -159,7 +159,7 @@ set clock_max_slew     70
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 8
 set clock_balance_limit     12
-set forwarded_clock_lag     15
+set forwarded_clock_lag     50
 set forwarded_delay_buffer  BUFx2_ASAP7_75t_R
 set forwarded_delay_limit   30
 set setup_margin       10
