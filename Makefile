@@ -546,8 +546,8 @@ SCAN_DIR      := $(OUT)/scan_shift
 SCAN_CHAINS   := $(SCAN_DIR)/chains.txt
 STDCELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS     = $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
-FLAVOUR_MODELS = $(SCAN_DIR)/models/asap7sc7p5t_LVT.v $(SCAN_DIR)/models/asap7sc7p5t_SLVT.v
-SCAN_MODELS    = $(RVT_MODELS) $(STDCELL_DIR)/empty.v $(FLAVOUR_MODELS) $(MACRO_MODELS)
+SCAN_FLAVOUR_MODELS = $(SCAN_DIR)/models/asap7sc7p5t_LVT.v $(SCAN_DIR)/models/asap7sc7p5t_SLVT.v
+SCAN_MODELS    = $(RVT_MODELS) $(STDCELL_DIR)/empty.v $(SCAN_FLAVOUR_MODELS) $(MACRO_MODELS)
 
 $(SCAN_DIR)/models/asap7sc7p5t_%VT.v: $(RVT_MODELS)
 	mkdir -p $(@D)
@@ -561,14 +561,14 @@ $(SCAN_CHAINS): $(REPORTS)/3_2_scan_stitch.txt
 scan_shift = $(SIMULATE_SCAN_SHIFT) $(1) $(SCAN_MODELS) tb/scan_shift_tb.sv \
   +chains=$(SCAN_CHAINS) > $(2)/sim.log 2>&1
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLAVOUR_MODELS)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FLAVOUR_MODELS)
 	mkdir -p $(SCAN_DIR)/run
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/run) || { grep -E '^(scan chain|SCAN SHIFT|.*rror)' $(SCAN_DIR)/run/sim.log; false; }
 	grep -E '^(scan chain|SCAN SHIFT)' $(SCAN_DIR)/run/sim.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run/sim.log
 
 # The shift must fail on a copy of the netlist with one scan input tied low
-scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(FLAVOUR_MODELS)
+scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FLAVOUR_MODELS)
 	mkdir -p $(SCAN_DIR)/cut
 	sed -f tests/cases/cut_scan_input.sed $(SCAN_NETLIST) > $(SCAN_DIR)/cut/netlist.v
 	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cut/netlist.v
