@@ -195,14 +195,15 @@ module reset_xcheck_tb;
 
     // Control outputs known once the first release is complete. The core
     // regions leave reset after the seventh core_clk edge and the fab side
-    // four core cycles later.
+    // four core cycles later. scan_out is no control output: on a stitched
+    // netlist it shows the last register of a chain, which may hold data
+    // that no reset clears.
     if (release_cycle < 0 || cycle < release_cycle + CORE_RELEASE) return;
     samples++;
     if ($isunknown(fab_clk_out))          unknown("fab_clk_out", $sformatf("%b", fab_clk_out));
     if ($isunknown(pcs_tx_valid))         unknown("pcs_tx_valid", $sformatf("%b", pcs_tx_valid));
     if ($isunknown(pcs_tx_port))          unknown("pcs_tx_port", $sformatf("%b", pcs_tx_port));
     if ($isunknown(pcs_tx_ctrl))          unknown("pcs_tx_ctrl", $sformatf("%h", pcs_tx_ctrl));
-    if ($isunknown(scan_out))             unknown("scan_out", $sformatf("%h", scan_out));
     if (pcs_tx_valid === 1'b1 && $isunknown(pcs_tx_data)) unknown("pcs_tx_data", "unknown in a valid word");
     if (cycle < release_cycle + FAB_RELEASE) return;
     if ($isunknown(fab_tx_ready))         unknown("fab_tx_ready", $sformatf("%b", fab_tx_ready));
