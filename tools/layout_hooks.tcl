@@ -9,7 +9,7 @@ proc hook_trunk_layers {nets layers} {
 }
 
 # Repair on extracted wires, with routing and extraction between rounds
-proc hook_routed_repair {setup_margin} {
-  repair_routed_timing -setup_margin $setup_margin \
+proc hook_routed_repair {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
