@@ -25,7 +25,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
 # The final layout, which the hand-off views and the own checks read.
 # Power takes placement parasitics while no SPEF is given.
-FINAL_STAGE   ?= 6_3_eco_scan
+FINAL_STAGE   ?= 6_4_eco_scan_fast
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -161,6 +161,7 @@ $(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl 
 $(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
 $(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 $(STAMPS)/4_4_hold_scan.sum:   $(OUT)/4_3_hold.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
+$(STAMPS)/4_5_hold_scan_fast.sum: $(OUT)/4_4_hold_scan.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 
 $(OUT)/4_1_clock_trunk.odb: $(STAMPS)/4_1_clock_trunk.sum
 	$(PLACE_AND_ROUTE) flow/clock_trunk.tcl > $(LOGS)/4_1_clock_trunk.log 2>&1
@@ -169,8 +170,7 @@ $(OUT)/4_2_clock_tree.odb: $(STAMPS)/4_2_clock_tree.sum
 	$(PLACE_AND_ROUTE) flow/clock_tree.tcl > $(LOGS)/4_2_clock_tree.log 2>&1
 
 # Hold is repaired one corner and one mode a session: func at FF, then
-# scan shift at SS, where its scan enable paths are fastest against the
-# tree.
+# scan shift at SS and at FF.
 hold_stage = HOLD_FROM=$(1) HOLD_TO=$(2) HOLD_SDC=$(3) CORNER=$(4) \
   $(PLACE_AND_ROUTE) flow/hold.tcl > $(LOGS)/$(2).log 2>&1
 
@@ -180,18 +180,22 @@ $(OUT)/4_3_hold.odb: $(STAMPS)/4_3_hold.sum
 $(OUT)/4_4_hold_scan.odb: $(STAMPS)/4_4_hold_scan.sum
 	$(call hold_stage,4_3_hold,4_4_hold_scan,$(SCAN_SDC),SS)
 
-clock: $(OUT)/4_4_hold_scan.odb
+$(OUT)/4_5_hold_scan_fast.odb: $(STAMPS)/4_5_hold_scan_fast.sum
+	$(call hold_stage,4_4_hold_scan,4_5_hold_scan_fast,$(SCAN_SDC),FF)
+
+clock: $(OUT)/4_5_hold_scan_fast.odb
 
 # ----------------------------------------------------------------------------
 # Routing and ECO
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_1_global_route.sum: $(OUT)/4_4_hold_scan.odb $(FUNC_SDC) flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/5_1_global_route.sum: $(OUT)/4_5_hold_scan_fast.odb $(FUNC_SDC) flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/5_2_detail_route.sum: $(OUT)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(STAMPS)/5_3_fill.sum:         $(OUT)/5_2_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
 $(STAMPS)/6_1_eco.sum:          $(OUT)/5_3_fill.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/6_2_eco_hold.sum:     $(OUT)/6_1_eco.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/6_3_eco_scan.sum:     $(OUT)/6_2_eco_hold.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/6_4_eco_scan_fast.sum: $(OUT)/6_3_eco_scan.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 
 $(OUT)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(PLACE_AND_ROUTE) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
@@ -214,6 +218,9 @@ $(OUT)/6_2_eco_hold.odb: $(STAMPS)/6_2_eco_hold.sum
 
 $(OUT)/6_3_eco_scan.odb: $(STAMPS)/6_3_eco_scan.sum
 	$(call eco_stage,6_2_eco_hold,6_3_eco_scan,$(SCAN_SDC),SS)
+
+$(OUT)/6_4_eco_scan_fast.odb: $(STAMPS)/6_4_eco_scan_fast.sum
+	$(call eco_stage,6_3_eco_scan,6_4_eco_scan_fast,$(SCAN_SDC),FF)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 

@@ -15,13 +15,14 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # ----------------------------------------------------------------------------
 
 # Each round holds one corner and one mode, as the hold stages do: setup
-# and hold in func at SS, hold in func at FF, then hold in scan shift at SS.
+# and hold in func at SS, hold in func at FF, then hold in scan shift at SS
+# and at FF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
-run_hook routed_repair $eco_setup_margin
+run_hook routed_repair $eco_setup_margin $eco_hold_margin
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_3_hold
+load_stage 4_5_hold_scan_fast
 read_constraints_with_tree
 set_dont_use $dont_use_cells
 

@@ -5,7 +5,7 @@
 
 # Each session loads one corner's libraries and one mode's constraints, so
 # that no clock latency mixes the corners. Functional hold is repaired at
-# FF, and scan shift hold, whose scan enable paths are longest, at SS.
+# FF, and scan shift hold at SS and then at FF.
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $::env(HOLD_FROM)

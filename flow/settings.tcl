@@ -183,3 +183,4 @@ foreach flavour {R L SL} {
   }
 }
 set eco_setup_margin   5
+set eco_hold_margin    5
