@@ -38,7 +38,8 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -buf_list $clock_buffers \
   -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew \
+  -sink_clustering_buffer $clock_leaf_buffer
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -131,8 +132,10 @@ puts "clock balance: slowest tree $slowest ps, $added delay buffers"
 
 # The forwarded clock leaves through the root gate far earlier than the
 # registers see the clock. Delay buffers ahead of its port buffer bring it
-# to the mean register arrival, so that it stands for the fabric registers'
-# clock at the pin, also for the tester in scan shift.
+# past the slowest tree's mean by the lag. The trees' wires do not speed up
+# at FF as the buffers do, so the registers come relatively later there,
+# and the lag keeps the forwarded edge behind them for the tester's hold in
+# scan shift.
 set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports fab_clk_out]] -filter "direction == output"]
 set port_buffer [get_cells -of_objects $port_driver]
 set port_input [get_pins -of_objects $port_buffer -filter "direction == input"]

@@ -83,6 +83,47 @@ foreach iterm [$multiplexer getITerms] {
 }
 puts "clock trunk: root multiplexer [$multiplexer getName] ([[$multiplexer getMaster] getName]), net [$root_net getName]"
 
+# Synthesis maps the multiplexer to an OA222 with a consensus term, whose
+# three-high NMOS stack is slow on the rising edge. An AO22 of the two
+# clocks and the select pair does the same with a stack of two. The select
+# is static, so the consensus term guards against nothing.
+set core_net [[$clock_port_buffer findITerm Y] getNet]
+set scan_net [[[only_load [[$block findBTerm scan_clk] getNet]] findITerm Y] getNet]
+set select_net [[[only_load [[$block findBTerm scan_mode] getNet]] findITerm Y] getNet]
+set select_inverse ""
+set inputs {}
+foreach iterm [$multiplexer getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  lappend inputs [$net getName]
+  foreach other [$net getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && [string match INV* [[$driver getMaster] getName]]
+        && [[[$driver findITerm A] getNet] getName] eq [$select_net getName]} {
+      set select_inverse $net
+    }
+  }
+}
+foreach net [list $core_net $scan_net $select_net] {
+  if {[lsearch $inputs [$net getName]] < 0} {
+    error "root multiplexer [$multiplexer getName] does not read [$net getName]"
+  }
+}
+if {$select_inverse eq ""} {
+  error "root multiplexer [$multiplexer getName] has no inverted select"
+}
+set location [$multiplexer getLocation]
+odb::dbInst_destroy $multiplexer
+set multiplexer [odb::dbInst_create $block [$db findMaster $root_multiplexer] clock_root_multiplexer]
+[$multiplexer findITerm A1] connect $core_net
+[$multiplexer findITerm A2] connect $select_inverse
+[$multiplexer findITerm B1] connect $scan_net
+[$multiplexer findITerm B2] connect $select_net
+[$multiplexer findITerm Y] connect $root_net
+$multiplexer setLocation {*}$location
+$multiplexer setPlacementStatus PLACED
+puts "clock trunk: root multiplexer rebuilt as [$multiplexer getName] ($root_multiplexer)"
+
 set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -132,6 +173,7 @@ set root_buffer [dict get $trunk_cells root]
 [$root_buffer findITerm A] connect $root_net
 set root_x [expr {$pin_x + 3.0}]
 foreach inst [clock_gates $root_gates] {
+  $inst swapMaster [$db findMaster $gate_master]
   place_at $inst $root_x [expr {$core_bottom + 1.0}]
   set root_x [expr {$root_x + 2.0}]
 }
@@ -139,9 +181,6 @@ place_at $clock_port_buffer [expr {$pin_x - 0.5}] [expr {$core_bottom + 0.03}]
 place_at $multiplexer [expr {$pin_x - 1.0}] [expr {$core_bottom + 0.3}]
 set at_root [concat [clock_gates $root_gates] [list $root_buffer]]
 
-# The root and trunk cells are SLVT, which the latency budget rests on.
-set multiplexer_master [regsub {_ASAP7_75t_[A-Z]+$} [[$multiplexer getMaster] getName] _ASAP7_75t_SL]
-$multiplexer swapMaster [$db findMaster $multiplexer_master]
 
 # ----------------------------------------------------------------------------
 # Gates and leaf buffers at the taps

@@ -141,6 +141,7 @@ set tap_gates {
   cfg        {*u_gate_cfg*}
 }
 set root_gates         {*u_gate_fab_out*}
+set root_multiplexer   AO22x2_ASAP7_75t_SL
 set leaf_buffer        BUFx12f_ASAP7_75t_SL
 set gate_master        ICGx4_ASAP7_75t_SL
 set trunk_layers       M6-M7
@@ -156,12 +157,13 @@ set clock_estimate_layer M5
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew     30
 set clock_max_slew     70
+set clock_leaf_buffer  BUFx12f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 8
 set clock_balance_limit     12
-set forwarded_clock_lag     50
-set forwarded_delay_buffer  BUFx2_ASAP7_75t_R
-set forwarded_delay_limit   30
+set forwarded_clock_lag     90
+set forwarded_delay_buffer  BUFx2_ASAP7_75t_SL
+set forwarded_delay_limit   40
 set setup_margin       10
 
 # ----------------------------------------------------------------------------

@@ -5,12 +5,13 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# The trunk plan is made on the placed clock tree with estimated wires, and
-# the checks run on a routed stage with extracted wires.
+# The trunk plan is made on the placed clock tree, globally routed in the
+# session, and the checks run on a routed stage with extracted wires. The
+# placement estimate takes the trunk's double-width wires as single ones
+# and put every gate 15 to 20 ps late.
 if {[info exists plan_stage]} {
   set stage $plan_stage
   load_stage $stage
-  set_wire_rc -clock -layer $clock_estimate_layer
 } else {
   set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_1_eco"}]
   read_db $build/$stage.odb
@@ -26,7 +27,19 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 }
 read_constraints_with_tree
 if {[info exists plan_stage]} {
-  estimate_parasitics -placement
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  run_hook trunk_layers $trunk_nets $trunk_layers
+  global_route
+  estimate_parasitics -global_routing
 }
 puts "clock session: stage $stage, corner $corner, constraints $::env(FUNC_SDC)"
 

@@ -27,7 +27,7 @@ foreach gate [clock_gate_cells] {
 
 set channel [open $plan_file w]
 puts $channel "# Trunk plan, written by scripts/plan_gate_arrivals.tcl (make trunk-plan)"
-puts $channel "# from [file tail $database], sha256 [string range $database_sum 0 15], placement parasitics, clock wires on $clock_estimate_layer"
+puts $channel "# from [file tail $database], sha256 [string range $database_sum 0 15], global routing parasitics"
 puts $channel "# Nominal rising arrival at the gate clock pin in ps, SS, from the core_clk source"
 puts $channel [format "# %-34s %-20s %-8s %7s %7s %-12s %7s" gate cell tap x_um y_um clock arrival]
 foreach line [lsort $lines] {
