@@ -365,11 +365,12 @@ M8_PITCH ?= 21.6
 M8_FIRST ?= 5.4
 power_sources = python3 scripts/power_sources.py --def $(1) --pitch $(M8_PITCH) --first $(M8_FIRST)
 
-$(REPORTS)/power_sources.toml: $(FINAL_DEF) scripts/power_sources.py
-	$(call power_sources,$<) > $@
+# The listing is committed and included by the sign-off configuration.
+POWER_SOURCES := signoff/$(DESIGN).power_sources.toml
 
-power-sources: $(REPORTS)/power_sources.toml
-	@head -3 $<
+power-sources: $(FINAL_DEF) scripts/power_sources.py
+	$(call power_sources,$<) > $(POWER_SOURCES).new && mv $(POWER_SOURCES).new $(POWER_SOURCES)
+	@head -3 $(POWER_SOURCES)
 
 # The listing must fail on a DEF that has no VSS straps on M7.
 power-sources-fails:
