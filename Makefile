@@ -798,17 +798,21 @@ ci:
 
 # Every level from a clean checkout to GDS, then the sign-off command in
 # full and the project's own checks of the routed block. Each check runs
-# even when an earlier one fails, and the summary lists them all.
+# even when an earlier one fails, and the summary lists them all. The
+# simulations read the hand-off netlist, which has no fillers or decaps.
 SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   := clock-checks check-outline check-slvt idle-power reset-xcheck-netlist scan-shift
 
 signoff: route views
 	mkdir -p $(REPORTS)
 	status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -1 $(REPORTS)/signoff.txt; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(VIEWS)/$(DESIGN).v FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \
