@@ -880,6 +880,11 @@ package mac_tb_pkg;
       end
     endfunction
 
+    function void close_at_reset();
+      if (open) dropped_open++;
+      open = 0;
+    endfunction
+
     // One valid segment; cycle is the core cycle at which the fabric samples it
     function void push_segment(logic [63:0] data, bit start, bit last, logic [2:0] empty, bit error,
                                longint cycle);

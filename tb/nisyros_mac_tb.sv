@@ -670,6 +670,10 @@ module nisyros_mac_tb;
       if (fab && step == fab_length) release_resets(0, 1);
     end
 
+    // A core reset empties the FIFOs, and after a fabric reset each port
+    // resumes at a start segment, so no open frame goes on at the fabric
+    for (int port = 0; port < PORTS; port++) rx_check[port].close_at_reset();
+
     wait_cycles(2);
     first_accept_cycle = -1;
     ready_rise_cycle   = -1;
