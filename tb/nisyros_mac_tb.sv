@@ -1234,6 +1234,7 @@ module nisyros_mac_tb;
   task automatic test_config();
     byte unsigned sequence_number;
     bytes_t       packet;
+    int           port_frames;
 
     // Defaults, with the answer time checked while receive is quiet
     env.answer_timing_on = 1;
@@ -1416,6 +1417,61 @@ module nisyros_mac_tb;
     plan_read(ADDR_CFG_DROPPED);
     run_plan();
     check_counters("config end");
+
+    // Port 1 disabled while one of its frames is on the PCS and port 0
+    // keeps running, then enabled again
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 64, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+    configure_ports(4'b0011);
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    set_tx_ready(1, READY_PACED, RATE_10G);
+    env.tx_keep[0]        = -1;
+    env.tx_length_high[0] = 600;
+    traffic_on            = 1;
+    for (int index = 0; index < 3; index++) env.queue_tx_frame(1, random.range(1200, 1500));
+
+    // Disable near the start of a frame, so that it cannot end at 10GbE
+    // before the write is in force
+    for (int waited = 0; waited < 6000 && (source.queued(1) > 0 || !tx_check[1].in_frame ||
+                                          tx_check[1].frame_bytes.size() > 256); waited++) begin
+      @(posedge core_clk);
+    end
+    if (!tx_check[1].in_frame) report_error("no frame of port 1 on the PCS before its disable");
+    for (int index = 0; index < 2; index++) env.queue_tx_frame(1, random.range(300, 600));
+    for (int waited = 0; waited < 400 && source.queued(1) > 0; waited++) @(posedge core_clk);
+    port_frames = tx_check[1].good_frames + tx_check[1].error_frames;
+    foreach (tx_model.expected[1][index]) tx_model.expected[1][index].optional = 1;
+    cfg_write(ADDR_PORT_ENABLE, 32'h1);
+    wait_cycles(40);
+
+    // The frame in flight stops without /T/ and the queued ones are flushed
+    if (tx_check[1].good_frames + tx_check[1].error_frames != port_frames || !tx_check[1].in_frame) begin
+      report_error("a frame of port 1 ended on the PCS after the port was disabled");
+    end
+    report_note($sformatf("port 1 disabled with %0d bytes of a frame on the PCS", tx_check[1].frame_bytes.size()));
+    tx_check[1].reset();
+
+    // Segments of the disabled port are discarded and counted
+    ignore_room[1] = 1;
+    env.queue_tx_frame(1, random.range(100, 300));
+    while (source.queued(1) > 0) wait_cycles(20);
+    wait_cycles(100);
+    ignore_room[1] = 0;
+
+    // Enabled again: segments without a start are dropped, whole frames pass
+    cfg_write(ADDR_PORT_ENABLE, 32'h3);
+    env.queue_tx_stray(1, 3);
+    for (int index = 0; index < 6; index++) env.queue_tx_frame(1, random.range(64, 400));
+    env.tx_keep[0] = 0;
+    drain(12000, "port enabled again");
+    if (tx_check[1].good_frames - port_frames != 6) begin
+      report_error($sformatf("%0d of 6 frames of port 1 sent after it was enabled again",
+                             tx_check[1].good_frames - port_frames));
+    end
+    report_note($sformatf("port 1: %0d frames cut or flushed, %0d transfers discarded while disabled",
+                          tx_check[1].lost_optional, tx_model.discard_transfers[1]));
+    check_counters("port disabled in traffic");
   endtask
 
   // Each reset alone and together, in mid-traffic and after idle, at the
