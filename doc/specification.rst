@@ -758,7 +758,7 @@ errors           Bad FCS, runts, oversize, control characters, a      Frame chec
                  link down mid-frame
 config           Every command and boundary check, outstanding        Configuration, register map,
                  limit, writes while ports run, a port disabled       concurrent requests, a port
-                 with a frame on the PCS and enabled again            disabled in traffic
+                 with a frame open each way and enabled again         disabled in traffic
 resets           Each reset alone in mid-traffic, a transfer in the   Reset lengths, outputs in reset,
                  first cycle after, minimum lengths alone and         cut frames, gate enables
                  together from a random state and at each fab_clk

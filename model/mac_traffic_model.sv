@@ -290,6 +290,11 @@ package mac_traffic_model_pkg;
 
     function void drop_link(int port, longint cycle);
       link_up[port] = 0;
+      disable_port(port, cycle);
+    endfunction
+
+    // The enable itself follows the configuration model
+    function void disable_port(int port, longint cycle);
       foreach (word_counted[index]) word_counted[index] = 0;
       cut_frame(port, cycle);
       preamble_left[port] = 0;

@@ -1235,6 +1235,7 @@ module nisyros_mac_tb;
     byte unsigned sequence_number;
     bytes_t       packet;
     int           port_frames;
+    int           rx_errors;
 
     // Defaults, with the answer time checked while receive is quiet
     env.answer_timing_on = 1;
@@ -1426,6 +1427,7 @@ module nisyros_mac_tb;
     configure_ports(4'b0011);
     set_tx_ready(0, READY_PACED, RATE_100G);
     set_tx_ready(1, READY_PACED, RATE_10G);
+    env.rx_rate[0]        = 0.4;
     env.tx_keep[0]        = -1;
     env.tx_length_high[0] = 600;
     traffic_on            = 1;
@@ -1440,10 +1442,22 @@ module nisyros_mac_tb;
     if (!tx_check[1].in_frame) report_error("no frame of port 1 on the PCS before its disable");
     for (int index = 0; index < 2; index++) env.queue_tx_frame(1, random.range(300, 600));
     for (int waited = 0; waited < 400 && source.queued(1) > 0; waited++) @(posedge core_clk);
+
+    // A receive frame is open too. Its words stop before the write, so
+    // that none of them meets the change.
+    env.rx_rate[1] = 0.5;
+    env.queue_rx_frame(1, 1500);
+    wait_cycles(40);
+    env.rx_rate[1] = 0.0;
+    env.rx_sources[1].flush();
+    rx_model.disable_port(1, core_cycle);
+    rx_errors = rx_check[1].error_frames;
+
     port_frames = tx_check[1].good_frames + tx_check[1].error_frames;
     foreach (tx_model.expected[1][index]) tx_model.expected[1][index].optional = 1;
     cfg_write(ADDR_PORT_ENABLE, 32'h1);
     wait_cycles(40);
+    if (rx_check[1].error_frames != rx_errors + 1) report_error("the open receive frame of port 1 was not cut at its disable");
 
     // The frame in flight stops without /T/ and the queued ones are flushed
     if (tx_check[1].good_frames + tx_check[1].error_frames != port_frames || !tx_check[1].in_frame) begin
@@ -1452,10 +1466,13 @@ module nisyros_mac_tb;
     report_note($sformatf("port 1 disabled with %0d bytes of a frame on the PCS", tx_check[1].frame_bytes.size()));
     tx_check[1].reset();
 
-    // Segments of the disabled port are discarded and counted
+    // Segments and words of the disabled port are discarded and counted
     ignore_room[1] = 1;
     env.queue_tx_frame(1, random.range(100, 300));
-    while (source.queued(1) > 0) wait_cycles(20);
+    env.rx_rate[1] = 0.5;
+    for (int index = 0; index < 2; index++) env.queue_rx_frame(1, random.range(64, 300));
+    while (source.queued(1) > 0 || env.rx_sources[1].columns() > 0) wait_cycles(20);
+    env.rx_rate[1] = 0.0;
     wait_cycles(100);
     ignore_room[1] = 0;
 
@@ -1463,14 +1480,16 @@ module nisyros_mac_tb;
     cfg_write(ADDR_PORT_ENABLE, 32'h3);
     env.queue_tx_stray(1, 3);
     for (int index = 0; index < 6; index++) env.queue_tx_frame(1, random.range(64, 400));
+    env.rx_rate[1] = 0.5;
+    for (int index = 0; index < 4; index++) env.queue_rx_frame(1, random.range(64, 600));
     env.tx_keep[0] = 0;
     drain(12000, "port enabled again");
     if (tx_check[1].good_frames - port_frames != 6) begin
       report_error($sformatf("%0d of 6 frames of port 1 sent after it was enabled again",
                              tx_check[1].good_frames - port_frames));
     end
-    report_note($sformatf("port 1: %0d frames cut or flushed, %0d transfers discarded while disabled",
-                          tx_check[1].lost_optional, tx_model.discard_transfers[1]));
+    report_note($sformatf("port 1: %0d frames cut or flushed, %0d transfers and %0d receive frames discarded while disabled",
+                          tx_check[1].lost_optional, tx_model.discard_transfers[1], rx_model.discarded_frames[1]));
     check_counters("port disabled in traffic");
   endtask
 
