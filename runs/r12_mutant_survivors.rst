@@ -47,21 +47,23 @@ Two checks were added from the interface specification instead. After every
 reset, the receive checker closes the frames that are open at the fabric, so
 a segment without a start after a core or fabric reset fails. The config run
 now disables port 1 near the start of a 10GbE frame, with two frames queued
-behind it, while port 0 keeps sending. The frame must stop without /T/,
-segments sent while the port is disabled are counted in ``tx_discards``, and
-after the enable three segments without a start are dropped and six frames
-pass whole.
+behind it and a receive frame open, while port 0 keeps sending. The transmit
+frame must stop without /T/ and the receive frame must be cut with an error
+end segment. Segments and words sent while the port is disabled are counted
+in ``tx_discards`` and ``rx_discards``, and after the enable three segments
+without a start are dropped and six transmit and four receive frames pass
+whole.
 
 All 150 mutants of the r11 netlist (the drawn ones and their spares) were
 run through the bench at seed 1 before and after. The results are given in
-the table below, from commit a21c24c before and bb6cb2d after.
+the table below, from commit a21c24c before and 16dbc4f after.
 
 =================================== ============== ==============
 Check                               Before         After
 =================================== ============== ==============
 Mutants, all modules                30 of 30       30 of 30
 Mutants, control logic              16 of 20       16 of 20
-Mutants of r11 caught, 150 in all   131            132
+Mutants of r11 caught, 150 in all   121            122
 Lines covered                       1,967 of 2,010 1,967 of 2,010
 Branches covered                    643 of 674     643 of 674
 Seed sweep, 11 runs by 30 seeds     330 of 330     330 of 330
@@ -70,11 +72,11 @@ Seed sweep, 11 runs by 30 seeds     330 of 330     330 of 330
 The spare mutant now caught is 143, a start decode stuck at 1 that counts
 idle words of a disabled port in ``rx_discards``. The config run meets it
 because port 0 then receives idle words while the ports are disabled. The
-sign-off bench took 1.07 s for its eleven runs after the change.
+sign-off bench took 1.13 s for its eleven runs after the change.
 
 3 Not checked
 =============
 
-A port disabled with a receive frame open is not run, so the cut on receive
-and the discard count of such a frame remain untested. The netlist runs of
-the sign-off (gatesim) were not repeated with the new bench.
+The receive words of the disabled port stop before each configuration
+write, so a word that meets the change is not run. The netlist runs of the
+sign-off (gatesim) were not repeated with the new bench.
