@@ -23,5 +23,5 @@ r08   c8993db CI               n/a          n/a        n/a     n/a       n/a   n
 r09   9ee9e6d Placement        -9.0         -78.0      n/a     n/a       n/a   16,691       16 scan chains stitched, one lockup latch
 r10   11af21a Routed, 6_1_eco  +26.5        0.0        +5.7 SS 15 edges  0     17,297       Clock checks, latency and trunk plan missed
 r11   245a65a GDS, full sign-off +22.7        0.0        -21.6 FF 0         0     n/a          Sign-off OPEN: scan shift hold at FF, rtl check
-r12   16dbc4f Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Mutant survivors unseen at the ports, checks added
+r12   f89f634 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Mutant survivors unseen at the ports, checks added
 ===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================

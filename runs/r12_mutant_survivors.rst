@@ -56,7 +56,7 @@ whole.
 
 All 150 mutants of the r11 netlist (the drawn ones and their spares) were
 run through the bench at seed 1 before and after. The results are given in
-the table below, from commit a21c24c before and 16dbc4f after.
+the table below, from commit a21c24c before and f89f634 after.
 
 =================================== ============== ==============
 Check                               Before         After
