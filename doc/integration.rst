@@ -124,9 +124,11 @@ The static drop of the block is judged with feed points where an M8 strap
 crosses an M7 strap of the same net, on M7 at the centre line of the M7
 strap. That gives 12 by 12, or 144 feed points for each net. ``make
 power-sources`` lists them from the final DEF as ``power.sources`` entries of
-the sign-off configuration. ``M8_PITCH`` and ``M8_FIRST`` change the pitch
-and the first VDD strap. The listing fails when a net has no M7 straps or
-when the M8 pitch is no whole multiple of the M7 pitch.
+the sign-off configuration into ``signoff/nisyros_mac.power_sources.toml``,
+which is committed and included by ``signoff/nisyros_mac.toml``.
+``M8_PITCH`` and ``M8_FIRST`` change the pitch and the first VDD strap. The
+listing fails when a net has no M7 straps or when the M8 pitch is no whole
+multiple of the M7 pitch.
 
 4.2 Register File
 -----------------
@@ -135,14 +137,20 @@ The ten register files have no layout and only a typical timing view. Their
 cells in the GDS hold the outline only, and the chip must place no metal of
 its own over the block, since M1 to M7 are obstructed in the abstract.
 
+4.3 Forwarded Clock
+-------------------
+
+``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
+delay buffers, which bring it to 90 ps after the mean register arrival of the
+slowest tree at SS. The trees' wires do not speed up at FF as the buffers do,
+so the lag keeps the forwarded edge behind the registers at every corner.
+The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
+
 ==========
 5 Status
 ==========
 
-The views have been built from a development routing that is not part of
-the flow and still has router violations. On it the merge, the abstract, the
-netlists and the feed point listing ran through make. The extraction refuses
-that routing, because it has shorts and opens, so the parasitics, the timing
-models and the constraints were written from it only by hand with the faults
-allowed. No view has been checked by the sign-off command, and none has been
-read at a chip level.
+The views of run r13 were built by ``make views`` from the stage
+6_4_eco_scan_fast. The sign-off command read the merged GDS and the final DEF
+in that run. The timing models, the parasitics and the handed-off
+constraints have not been read at a chip level.

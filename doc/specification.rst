@@ -218,50 +218,51 @@ corner of the core, the centre at (63.3, 126.6) um, and each tap is about
 95 um of trunk from the centre and about 285 um from the root.
 
 The trunk plan gives the clock arrival at every gate clock pin. It is
-computed on the placed clock tree (stage 4_2_clock_tree) with placement
-parasitics and kept in ``signoff/nisyros_mac.trunk_plan.txt``, which
-``make trunk-plan`` writes. ``make gate-arrivals`` measures the routed
-design with extracted parasitics against that file, and every measured
-arrival must be within 15 ps of its plan. Arrivals are nominal rising
-arrivals at SS, counted from the ``core_clk`` source with the port driver
-included. A gate whose tree was faster than the slowest one sees the delay
-buffers put in front of it by the tree balance, so its arrival is later
-than the tap itself.
+computed on the placed clock tree (stage 4_2_clock_tree), globally routed in
+the planning session with the trunk's layers and rule, and kept in
+``signoff/nisyros_mac.trunk_plan.txt``, which ``make trunk-plan`` writes.
+The placement estimate is not used, because it takes the double-width trunk
+wires as single ones and put every gate 15 to 20 ps late (run r10).
+``make gate-arrivals`` measures the routed design with extracted parasitics
+against that file, and every measured arrival must be within 15 ps of its
+plan. Arrivals are nominal rising arrivals at SS, counted from the
+``core_clk`` source with the port driver included. A gate whose tree was
+faster than the slowest one sees the delay buffers put in front of it by the
+tree balance, so its arrival is later than the tap itself.
 
-The plan and the routed arrivals of run r10 (stage 6_1_eco) are compared in
-the table below. Each gate is the instance ``u_clocks.u_gate_<name>.u_icg``
-of section 4.3, and its place is the lower left corner of the cell.
+The plan and the routed arrivals of run r13 (stage 6_4_eco_scan_fast) are
+compared in the table below. Each gate is the instance
+``u_clocks.u_gate_<name>.u_icg`` of section 4.3, and its place is the lower
+left corner of the cell.
 
 ================ ==================== ======== ================ ============= ========= ========== ========
 Gate             Cell                 Tap      Place (um)       Clock out     Plan (ps) Routed     Change
                                                                                         (ps)       (ps)
 ================ ==================== ======== ================ ============= ========= ========== ========
-``fab_out``      ICGx2_ASAP7_75t_R    Root     (22.57, 5.40)    fab_clk_out   54.4      52.0       -2.4
-``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (35.48, 194.13)  core_clk      203.3     185.2      -18.1
-``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (102.98, 194.13) core_clk      184.0     168.5      -15.5
-``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (99.20, 194.13)  fab_clk       223.2     207.8      -15.4
-``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (101.14, 193.86) fab_clk       253.6     238.8      -14.8
-``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (35.80, 67.50)   core_clk      218.4     200.5      -17.9
-``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (103.36, 67.50)  core_clk      252.5     239.3      -13.2
-``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (99.04, 67.50)   fab_clk       252.1     238.3      -13.8
-``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (100.87, 67.50)  fab_clk       314.1     305.6      -8.5
-``cfg``          ICGx4_ASAP7_75t_SL   Centre   (67.39, 141.21)  core_clk      223.7     209.3      -14.4
+``fab_out``      ICGx4_ASAP7_75t_SL   Root     (22.57, 5.40)    fab_clk_out   57.7      55.3       -2.4
+``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (35.80, 194.13)  core_clk      187.6     186.8      -0.8
+``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (103.14, 193.86) core_clk      168.3     169.6      +1.3
+``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (99.25, 194.13)  fab_clk       206.8     208.8      +2.0
+``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (101.14, 193.86) fab_clk       222.1     223.7      +1.6
+``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (35.80, 67.50)   core_clk      187.9     186.7      -1.2
+``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (103.14, 67.50)  core_clk      220.9     224.3      +3.4
+``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (99.25, 67.50)   fab_clk       221.2     223.8      +2.6
+``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (101.14, 67.50)  fab_clk       268.2     274.0      +5.8
+``cfg``          ICGx4_ASAP7_75t_SL   Centre   (67.45, 141.21)  core_clk      194.4     195.3      +0.9
 ================ ==================== ======== ================ ============= ========= ========== ========
 
-Four gates arrive more than 15 ps before their plan, so the target is not
-met on this layout. The routed trunk is faster than its estimate, by 11 ps
-on the wire from the root to the centre and by about 15 ps at every tap
-(run r10).
+Every gate arrives within 5.8 ps of its plan (run r13).
 
 4.3 Regional Gates
 ------------------
 
 The regional gates are listed in the table below. Each is synthesized as
 an ICGx2_ASAP7_75t_R behind ``mac_clock_gate``, with its test enable on
-``scan_mode``. The gates at the taps are sized up to ICGx4_ASAP7_75t_SL when
-the trunk is built, and the ``fab_clk_out`` gate keeps its cell. Handshake and status registers, the PCS input and output
-registers and the core phase copy are clocked by ``clk_core``, the ungated
-root clock, at the leaves of each tap.
+``scan_mode``. The gates at the taps and the ``fab_clk_out`` gate at the
+root are sized up to ICGx4_ASAP7_75t_SL when the trunk is built. Handshake
+and status registers, the PCS input and output registers and the core phase
+copy are clocked by ``clk_core``, the ungated root clock, at the leaves of
+each tap.
 
 =================== =================== ========== ====================================== ========================================
 Gate                Clock net           Place      Registers                              Enable
@@ -653,6 +654,16 @@ Total                                  320        320
 Limit                                  350        420
 Margin                                 30         100
 ====================================== ========== ==========
+
+The latest ``core_clk`` register of run r13 sees the clock at 342.2 ps with
+the 5% derate, against the limit of 350 ps. The port buffer and the root
+multiplexer take 57 ps, the trunk to the centre 84 ps, the branch to the tap
+27 ps, the balance buffers in front of the gate 37 ps, the gate 24 ps and
+the tree below it 113 ps. The root stage takes twice its budget, and the
+balance buffers make up for it at every tap but the slowest. The synthesized
+OA222 multiplexer, with a three-high stack, took 47 ps and is rebuilt as an
+AO22 when the trunk is placed. The register clusters of the trees are driven
+by BUFx12f, which took about 10 ps off the two trees of 4,000 registers.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
