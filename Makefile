@@ -40,7 +40,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -485,6 +485,10 @@ picture: $(REPORTS)/$(DESIGN)_placed.png
 doc-picture: $(PLACED_DEF) scripts/layout_picture.tcl
 	$(call draw_layout,$<,$(REPORTS)/$(DESIGN)_placed_700.png,700)
 	convert $(REPORTS)/$(DESIGN)_placed_700.png -resize 350x -colors 32 doc/$(DESIGN)_placed.png
+
+doc-picture-routed: $(FINAL_DEF) scripts/layout_picture.tcl
+	$(call draw_layout,$<,$(REPORTS)/$(DESIGN)_routed_700.png,700)
+	convert $(REPORTS)/$(DESIGN)_routed_700.png -resize 350x -colors 32 doc/$(DESIGN)_routed.png
 
 # ----------------------------------------------------------------------------
 # Equivalence
