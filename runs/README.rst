@@ -9,19 +9,20 @@ the stage that they reached. Slacks are the worst setup figures at SS in
 timing figure that involves it is an estimate. Hold, overflow and DRC are
 given once a run reaches the stage that measures them.
 
-===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
-Run   Commit  Stage reached    WNS (ps)     TNS (ps)   Hold    Overflow  DRC   Area (um2)   Outcome
-===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
-r01   1e980e9 Synthesis        -1,914       n/a        n/a     n/a       n/a   17,782       The CRC chain missed the clock, depth 8
-r02   6584313 Synthesis        met          n/a        n/a     n/a       n/a   14,585       Depths 6, 8 and 12 tried, depth 6 chosen
-r03   c750b37 Placement        +11.8        0.0        n/a     n/a       n/a   16,558       Placed timing met on both clocks at 52.1%
-r04   dc19424 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          All runs pass at seed 1, seed sweep misses open
-r05   2575033 Placement        +7.0         0.0        n/a     n/a       n/a   16,621       Configuration region sized at the core centre
-r06   f09ab97 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Seed sweep and four-state faults fixed
-r07   731e731 Placement        -0.6         -1.0       n/a     n/a       n/a   16,708       Placed timing within the limit after the fixes
-r08   c8993db CI               n/a          n/a        n/a     n/a       n/a   n/a          Clean-checkout CI passes, mutants 30 and 16
-r09   9ee9e6d Placement        -9.0         -78.0      n/a     n/a       n/a   16,691       16 scan chains stitched, one lockup latch
-r10   11af21a Routed, 6_1_eco  +26.5        0.0        +5.7 SS 15 edges  0     17,297       Clock checks, latency and trunk plan missed
-r11   245a65a GDS, full sign-off +22.7        0.0        -21.6 FF 0         0     n/a          Sign-off OPEN: scan shift hold at FF, rtl check
-r12   f89f634 Testbench        n/a          n/a        n/a     n/a       n/a   n/a          Mutant survivors unseen at the ports, checks added
-===== ======= ================ ============ ========== ======= ========= ===== ============ ==================================================
+=== ======= =============== ======== ======== ======== ======== === ========== ==================================================
+Run Commit  Stage reached   WNS (ps) TNS (ps) Hold     Overflow DRC Area (um2) Outcome
+=== ======= =============== ======== ======== ======== ======== === ========== ==================================================
+r01 1e980e9 Synthesis       -1,914   n/a      n/a      n/a      n/a 17,782     The CRC chain missed the clock, depth 8
+r02 6584313 Synthesis       met      n/a      n/a      n/a      n/a 14,585     Depths 6, 8 and 12 tried, depth 6 chosen
+r03 c750b37 Placement       +11.8    0.0      n/a      n/a      n/a 16,558     Placed timing met on both clocks at 52.1%
+r04 dc19424 Testbench       n/a      n/a      n/a      n/a      n/a n/a        All runs pass at seed 1, seed sweep misses open
+r05 2575033 Placement       +7.0     0.0      n/a      n/a      n/a 16,621     Configuration region sized at the core centre
+r06 f09ab97 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Seed sweep and four-state faults fixed
+r07 731e731 Placement       -0.6     -1.0     n/a      n/a      n/a 16,708     Placed timing within the limit after the fixes
+r08 c8993db CI              n/a      n/a      n/a      n/a      n/a n/a        Clean-checkout CI passes, mutants 30 and 16
+r09 9ee9e6d Placement       -9.0     -78.0    n/a      n/a      n/a 16,691     16 scan chains stitched, one lockup latch
+r10 11af21a Routed, 6_1_eco +26.5    0.0      +5.7 SS  15 edges 0   17,297     Clock checks, latency and trunk plan missed
+r11 245a65a GDS, sign-off   +22.7    0.0      -21.6 FF 0        0   n/a        Sign-off OPEN: scan shift hold at FF, rtl check
+r12 f89f634 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant survivors unseen at the ports, checks added
+r13 7c6d389 GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     Latency, plan and scan hold met; idle power open
+=== ======= =============== ======== ======== ======== ======== === ========== ==================================================

@@ -1,0 +1,21 @@
+name,figure,value
+nisyros_mac,bench_idle_end_ns,3242.7
+nisyros_mac,bench_idle_start_ns,419.7
+nisyros_mac,bench_line_rate_end_ns,6369.6
+nisyros_mac,bench_line_rate_start_ns,231.5
+nisyros_mac,bench_rx_bytes_per_cycle,32
+nisyros_mac,bench_rx_latency_cycles,12
+nisyros_mac,bench_tx_bytes_per_cycle,31.99
+nisyros_mac,cell_area_um2,14326
+nisyros_mac,core_area_um2,32070.3
+nisyros_mac,die_area_um2,34295.8
+nisyros_mac,excepted_endpoints,48
+nisyros_mac,exceptions,10
+nisyros_mac,hold_slack_ns,0.006776
+nisyros_mac,max_delays_ns,0.941
+nisyros_mac,period_ns,0.941
+nisyros_mac,power_mw,131.119
+nisyros_mac,setup_slack_ns,0.036873
+nisyros_mac,synth_cells,78991
+nisyros_mac,timed_endpoints,84071
+nisyros_mac,wire_length_um,674564
