@@ -25,4 +25,5 @@ r10 11af21a Routed, 6_1_eco +26.5    0.0      +5.7 SS  15 edges 0   17,297     C
 r11 245a65a GDS, sign-off   +22.7    0.0      -21.6 FF 0        0   n/a        Sign-off OPEN: scan shift hold at FF, rtl check
 r12 f89f634 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant survivors unseen at the ports, checks added
 r13 7c6d389 GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     Latency, plan and scan hold met; idle power open
+r14 64972bc GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     SIGNOFF PASS from a clean checkout; idle power open
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
