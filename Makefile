@@ -40,7 +40,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        idle-power-shares doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -700,6 +700,17 @@ idle_power = POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(FUNC_SD
 idle-power: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)
 	$(call idle_power,$(REPORTS)/idle_power.txt)
 	grep -q '^IDLE POWER PASS' $(REPORTS)/idle_power.txt
+
+# Idle power by part and the register arrays that take most, from the
+# activity that idle-power wrote
+SHARES_DIR := $(POWER_DIR)/shares
+
+idle-power-shares: $(FINAL_DEF) $(FINAL_SPEF)
+	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(FUNC_SDC) POWER_DIR=$(POWER_DIR) \
+	  SHARES_DIR=$(SHARES_DIR) $(PLACE_AND_ROUTE) scripts/idle_power_shares.tcl > $(LOGS)/idle_power_shares.log 2>&1 || \
+	  { grep 'idle power shares' $(LOGS)/idle_power_shares.log; false; }
+	python3 scripts/idle_power_shares.py --instances $(SHARES_DIR)/instances.txt \
+	  --clocks $(SHARES_DIR)/register_clocks.txt | tee $(REPORTS)/idle_power_shares.txt
 
 # The check must fail when the idle activity is that of the line_rate run
 idle-power-fails: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)

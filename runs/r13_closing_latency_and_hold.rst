@@ -124,21 +124,32 @@ which has none.
 4 Idle power
 ============
 
-Idle power misses its limit by 1.83 mW. An instance report of the idle
-activity on the routed netlist gave the shares below.
+Idle power misses its limit by 1.83 mW. ``make idle-power-shares``, added
+after this run, splits the idle activity of the routed netlist by part and
+by register array. It gave the figures below on the working build, whose
+DEF and idle power equal this run's.
 
-=============================================== ========== ==========
-Part                                            Cells      Idle (mW)
-=============================================== ========== ==========
-Transmit marker queues, ungated registers       896        0.95
-Fabric TX data registers behind ``fab_tx``      592        0.75
-PCS input and output registers, ungated         576        0.75
-Other clocked registers                         1,247      1.34
-Leaf trees of the ungated registers             93         1.70
-Other tree buffers, gates and trunk             about 320  0.70
-Logic, hold and port buffers                    the rest   1.56
-Total                                                      7.75
-=============================================== ========== ==========
+::
+
+    part                                                cells       mW
+    Ungated registers                                    2704    3.026
+    Tree buffers of the ungated registers                  93    1.703
+    Logic, hold and port buffers, fill                 197814    1.539
+    Registers behind gates                              13472    0.848
+    Other tree buffers, gates and trunk                   355    0.632
+    total, macros excluded                                       7.748
+
+    register array                                      cells       mW
+    u_tx_pipeline.marker_entry                            896    0.953
+    u_tx_gearbox.input_data                               512    0.643
+    u_rx_pipeline.input_data                              256    0.395
+    u_tx_pipeline.pcs_tx_data                             256    0.272
+    u_tx_pipeline.unread_size                              96    0.103
+
+The transmit marker queues are ungated by design, as are the PCS input and
+output registers. The fabric TX data registers sit behind the ``fab_tx``
+gate, which the registered ``fab_tx_ready`` keeps open while the fabric is
+idle.
 
 The bench fills the data of invalid words and transfers with random values,
 which drive 1.1 mW of this through the port buffers, the hold buffers and
