@@ -680,14 +680,18 @@ POWER_FROM_PS    := 500000
 POWER_TO_PS      := 3200000
 POWER_BENCH       = $(NETLIST_MODELS) $(FINAL_NETLIST) $(BENCH_FILES)
 
+# Idle columns and zeros in the cycles and fields that carry no valid data,
+# with frame contents drawn apart from that fill
+POWER_PLUSARGS   := +split_random +quiet_fill
+
 $(POWER_DIR)/figures.txt: $(FINAL_NETLIST) $(FLAVOUR_MODELS) $(MACRO_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)
-	$(RUN_BENCH) --command "$(SIMULATE_NETLIST) $(POWER_BENCH)" --tests "$(POWER_RUNS)" \
+	$(RUN_BENCH) --command "$(SIMULATE_NETLIST) $(POWER_BENCH)" --tests "$(POWER_RUNS)" --plusargs "$(POWER_PLUSARGS)" \
 	  --logs $(POWER_DIR)/bench --figures $@.new --summary $(POWER_DIR)/bench/summary.txt
 	mv $@.new $@
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/figures.txt
-	$(SIMULATE_NETLIST) $(POWER_BENCH) +test=$* +seed=1 \
+	$(SIMULATE_NETLIST) $(POWER_BENCH) +test=$* +seed=1 $(POWER_PLUSARGS) \
 	  $(call activity_window,$@.new,$(POWER_FROM_PS),$(POWER_TO_PS)) > $(POWER_DIR)/$*_activity.log 2>&1 || \
 	  $(call activity_window_ended,$@.new)
 	mv $@.new $@

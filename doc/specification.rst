@@ -834,7 +834,12 @@ Idle power is measured on the netlist at SS, 0.63 V and 100 C with the
 of the testbench run first whole on the netlist and must pass. They then run
 again with activity written from 500 ns to 3,200 ns (2,870 core cycles),
 which must lie inside the steady state that the idle and line_rate runs
-print. Registers of the cell models start at random values, because a
+print. In these runs a cycle without a valid PCS receive word carries idle
+columns, and a fabric transmit field without a valid segment carries zeros,
+as a PCS and a fabric at rest drive them (``+quiet_fill``). Frame contents
+are then drawn apart from that fill (``+split_random``). The other runs fill
+those cycles and fields with random values, to show that the block ignores
+them. Registers of the cell models start at random values, because a
 netlist that starts from X stays X behind its clock gates. Both clocks must
 toggle within 0.5% of their periods in the constraints, and at least 99% of
 the signal pins must get activity. Idle is judged against line_rate, and the

@@ -439,6 +439,12 @@ module nisyros_mac_tb;
         chosen = port;
       end
     end
+    if (chosen < 0 && env.quiet_fill) begin
+      pcs_rx_valid <= 0;
+      pcs_rx_data  <= {32{CHAR_IDLE}};
+      pcs_rx_ctrl  <= '1;
+      return;
+    end
     if (chosen < 0) begin
       pcs_rx_valid <= 0;
       pcs_rx_data  <= {8{env.fill_random.next()}};
