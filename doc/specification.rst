@@ -275,6 +275,8 @@ TX back end         ``clk_tx_back``     TX-east    Transmit gearbox core side, F
                                                    write
 TX pipeline         ``clk_tx_pipe``     TX-west    Transmit pipeline before the output    A port's FIFO not empty, or a frame
                                                    register                               in flight
+TX markers          ``clk_tx_mark``     RX-west    Transmit marker queue entries          Markers queued for a port, or a
+                                                                                          marker row arriving
 Configuration       ``clk_cfg``         Centre     Configuration registers and parser     A request, an answer pending, and the
                                                                                           cycle after a request
 Fabric TX           ``fab_clk_tx``      TX-east    Fabric transmit data registers         Phase, and the registered
@@ -295,6 +297,16 @@ arrives 940 ps after the leaf clock and cannot reach a gate that checks it at
 the next core edge (section 9.3). Its registers hold a registered valid bit
 with their contents. The configuration gate is placed at the centre and fed
 from the trunk with the same planned arrival as the four taps.
+
+The transmit marker queues hold 896 registers that change only while a port
+has markers queued or a marker row arrives, so they have a gate of their own,
+enabled from the ungated marker counts and the registered marker row valid.
+A port that is disabled with an empty queue keeps stale entries, which no
+word plan reads, because every read is qualified by the count. The placer
+puts the marker queues in the west strip between 40 and 160 um, so their gate
+sits at the RX-west tap. On the TX pipeline gate, 160 um from the farthest of
+them, they made that tree 38 ps slower and the insertion delay 362 ps (run
+r15).
 
 =========
 5 Resets

@@ -131,12 +131,14 @@ set taps {
 }
 
 # Regional gates by tap, found by instance name. Each tap also drives the
-# ungated registers of its quadrant through a leaf buffer.
+# ungated registers of its quadrant through a leaf buffer. The transmit
+# marker gate sits at the RX-west tap because the placer puts the marker
+# queues in the west strip from 40 to 160 um, nearer that tap (run r15).
 #   tap        gates
 set tap_gates {
   tx_west    {*u_gate_tx_pipe*}
   tx_east    {*u_gate_tx_back* *u_gate_fab_tx*}
-  rx_west    {*u_gate_rx_pipe*}
+  rx_west    {*u_gate_rx_pipe* *u_gate_tx_mark*}
   rx_east    {*u_gate_rx_back* *u_gate_fab_rx*}
   cfg        {*u_gate_cfg*}
 }

@@ -16,6 +16,7 @@ module mac_clocks (
   input  logic fab_reset_tx,
   input  logic fab_reset_rx,
   input  logic en_tx_pipe,
+  input  logic en_tx_mark,
   input  logic en_tx_back,
   input  logic en_rx_pipe,
   input  logic en_rx_back,
@@ -24,6 +25,7 @@ module mac_clocks (
   input  logic en_fab_rx,
   output logic clk_core,
   output logic clk_tx_pipe,
+  output logic clk_tx_mark,
   output logic clk_tx_back,
   output logic clk_rx_pipe,
   output logic clk_rx_back,
@@ -87,6 +89,13 @@ module mac_clocks (
     .enable      (en_tx_pipe || core_reset_tx_west),
     .test_enable (scan_mode),
     .gated_clk   (clk_tx_pipe)
+  );
+
+  mac_clock_gate u_gate_tx_mark (
+    .clk         (clk_core),
+    .enable      (en_tx_mark || core_reset_tx_west),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_tx_mark)
   );
 
   mac_clock_gate u_gate_tx_back (

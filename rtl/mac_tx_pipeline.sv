@@ -10,6 +10,7 @@ module mac_tx_pipeline
 ) (
   input  logic          clk_core,
   input  logic          clk_tx_pipe,
+  input  logic          clk_tx_mark,
   input  logic          core_reset_tx_west,
 
   input  logic [3:0]    cfg_port_enable,
@@ -36,7 +37,8 @@ module mac_tx_pipeline
 
   output logic [3:0]    tx_count_frame,
   output logic [3:0]    tx_count_error,
-  output logic          en_tx_pipe
+  output logic          en_tx_pipe,
+  output logic          en_tx_mark
 );
 
   // ==========================================================================
@@ -533,6 +535,7 @@ module mac_tx_pipeline
   plan_t       plan          [PORTS];
   logic [2:0]  rows_sent     [PORTS];
 
+  logic [PORTS-1:0] markers_held;
   logic [PORTS-1:0] marker_request;
   logic [PORTS-1:0] prefetch_request;
   logic [1:0]       marker_turn;
@@ -647,10 +650,22 @@ module mac_tx_pipeline
       end
     end
 
-    // Marker queue
+    // Marker queue count
     always_ff @(posedge clk_core) begin
       if (core_reset_tx_west || !cfg_port_enable[port]) begin
         marker_count[port] <= '0;
+      end else begin
+        marker_count[port] <= marker_count[port] - {3'b000, taken} +
+                              (arrive_here ? {3'b000, arrive_size} : 6'd0);
+      end
+    end
+
+    // Marker entries, behind a gate of their own. They change only while
+    // markers are queued or a marker row arrives, which its enable covers.
+    // A port disabled with an empty queue keeps stale entries, which no plan
+    // reads because every read is qualified by the count.
+    always_ff @(posedge clk_tx_mark) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
         for (int index = 0; index < MARKER_DEPTH; index++) begin
           marker_entry[port][index] <= '0;
         end
@@ -670,8 +685,15 @@ module mac_tx_pipeline
             end
           end
         end
-        marker_count[port] <= marker_count[port] - {3'b000, taken} +
-                              (arrive_here ? {3'b000, arrive_size} : 6'd0);
+      end
+    end
+
+    assign markers_held[port] = (marker_count[port] != 6'd0);
+
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_tx_west && cfg_port_enable[port]) begin
+        assert_taken_queued : assert ({3'b000, taken} <= marker_count[port])
+          else $error("port %0d takes %0d segments with %0d markers queued", port, taken, marker_count[port]);
       end
     end
 
@@ -869,6 +891,8 @@ module mac_tx_pipeline
   // Every gated register is written only while its stage is active
   assign en_tx_pipe = word_m.active || word_x.active || read_x || word_c2.active ||
                       word_c3.active || word_f.active;
+
+  assign en_tx_mark = (|markers_held) || marker_row_valid;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_tx_west) begin

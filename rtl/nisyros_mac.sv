@@ -62,6 +62,7 @@ module nisyros_mac #(
 
   logic        clk_core;
   logic        clk_tx_pipe;
+  logic        clk_tx_mark;
   logic        clk_tx_back;
   logic        clk_rx_pipe;
   logic        clk_rx_back;
@@ -84,6 +85,7 @@ module nisyros_mac #(
   logic [3:0]  link_up;
 
   logic        en_tx_pipe;
+  logic        en_tx_mark;
   logic        en_tx_back;
   logic        en_rx_pipe;
   logic        en_rx_back;
@@ -104,6 +106,7 @@ module nisyros_mac #(
     .fab_reset_tx       (fab_reset_tx),
     .fab_reset_rx       (fab_reset_rx),
     .en_tx_pipe         (en_tx_pipe),
+    .en_tx_mark         (en_tx_mark),
     .en_tx_back         (en_tx_back),
     .en_rx_pipe         (en_rx_pipe),
     .en_rx_back         (en_rx_back),
@@ -112,6 +115,7 @@ module nisyros_mac #(
     .en_fab_rx          (en_fab_rx),
     .clk_core           (clk_core),
     .clk_tx_pipe        (clk_tx_pipe),
+    .clk_tx_mark        (clk_tx_mark),
     .clk_tx_back        (clk_tx_back),
     .clk_rx_pipe        (clk_rx_pipe),
     .clk_rx_back        (clk_rx_back),
@@ -312,6 +316,7 @@ module nisyros_mac #(
   ) u_tx_pipeline (
     .clk_core           (clk_core),
     .clk_tx_pipe        (clk_tx_pipe),
+    .clk_tx_mark        (clk_tx_mark),
     .core_reset_tx_west (core_reset_tx_west),
     .cfg_port_enable    (cfg_port_enable),
     .cfg_calendar       (cfg_calendar),
@@ -334,7 +339,8 @@ module nisyros_mac #(
     .pcs_tx_valid       (pcs_tx_valid),
     .tx_count_frame     (tx_count_frame),
     .tx_count_error     (tx_count_error),
-    .en_tx_pipe         (en_tx_pipe)
+    .en_tx_pipe         (en_tx_pipe),
+    .en_tx_mark         (en_tx_mark)
   );
 
   // --------------------------------------------------------------------------
