@@ -7,7 +7,7 @@ Nisyros-MAC Integration
 ==========
 
 Nisyros-MAC is handed to chip integration as one hard block, ``nisyros_mac``,
-of 130.95 um by 261.9 um in ASAP7. It routes on M1 to M7 and leaves M8 and
+of 133.38 um by 266.76 um in ASAP7. It routes on M1 to M7 and leaves M8 and
 above to the chip. The PCS pins lie on the west edge on M4 and M6, the fabric
 pins on the east edge on M6, and the clock, reset and test pins at the
 southwest corner of the south edge on M5. The supplies VDD and VSS enter

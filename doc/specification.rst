@@ -212,10 +212,10 @@ multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
 The root and trunk cells are SLVT, because the latency budget of section 9.2
 rests on SLVT figures.
 
-On the 126.6 um by 253.3 um core of section 6.1, the taps sit near (31.7,
-63.3), (95.0, 63.3), (31.7, 190.0) and (95.0, 190.0) um from the southwest
-corner of the core, the centre at (63.3, 126.6) um, and each tap is about
-95 um of trunk from the centre and about 285 um from the root.
+On the 129.1 um by 258.1 um core of section 6.1, the taps sit near (32.3,
+64.5), (96.8, 64.5), (32.3, 193.6) and (96.8, 193.6) um from the southwest
+corner of the core, the centre at (64.5, 129.1) um, and each tap is about
+97 um of trunk from the centre and about 290 um from the root.
 
 The trunk plan gives the clock arrival at every gate clock pin. It is
 computed on the placed clock tree (stage 4_2_clock_tree), globally routed in
@@ -409,11 +409,14 @@ Core at 52% utilization                               20,385       32,070
 ===================================================== ============ ============
 
 The core is sized from the synthesized cell area, with a buffer at each
-signal port and 4% added for the buffers and resizing of placement, so that
-the placed block lands at 52%. With a width *W* and a height of 2\ *W*,
-2\ *W*\ :sup:`2` = 32,070 um2 gives a core of 126.6 um by 253.3 um, and the
-die adds 2.16 um at each side and 4.32 um at the top and bottom, 131.0 um by
-261.9 um. Routing uses M1 to M7, and the power pins are on M7.
+signal port and 9% added for the buffers, resizing, clock tree and hold
+repair that follow, so that the routed block lands at 52%. The 9% is the
+growth that run r15 measured from synthesis (13,184 um2) to the routed block
+(14,404 um2 of cells), where 4% had left the block at 54.1%. With a width
+*W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 33,313 um2 gives a core of
+129.1 um by 258.1 um, and the die adds 2.16 um at each side and 4.32 um at
+the top and bottom, 133.4 um by 266.8 um. Routing uses M1 to M7, and the
+power pins are on M7.
 
 Hold buffers stand on a line of their own. Each macro input needs about 50 ps
 of hold at every corner, about five buffers. Rows are written whole, so the

@@ -9,7 +9,7 @@
 
 set utilization        0.52
 set utilization_margin 0.02
-set placement_growth   0.04
+set placement_growth   0.09
 set aspect_ratio       2.0
 set site_name          asap7sc7p5t
 set routing_layers     {M1 M2 M3 M4 M5 M6 M7}
