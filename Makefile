@@ -680,8 +680,8 @@ POWER_FROM_PS    := 500000
 POWER_TO_PS      := 3200000
 POWER_BENCH       = $(NETLIST_MODELS) $(FINAL_NETLIST) $(BENCH_FILES)
 
-# Idle columns and zeros in the cycles and fields that carry no valid data,
-# with frame contents drawn apart from that fill
+# Idle columns in PCS cycles without a valid word, with frame contents drawn
+# apart from that fill
 POWER_PLUSARGS   := +split_random +quiet_fill
 
 $(POWER_DIR)/figures.txt: $(FINAL_NETLIST) $(FLAVOUR_MODELS) $(MACRO_MODELS) $(BENCH_FILES)

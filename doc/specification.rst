@@ -745,7 +745,8 @@ Registers                                   Reason
 =========================================== ========================================================
 Clock trunk, root and gates                 Always running
 PCS input and output registers              Ungated, they hold constant idle columns
-Fabric transmit data registers, about 590   Their gate follows ``fab_tx_ready``, which is 1 at idle
+Fabric transmit data registers, about 590   Their gate follows ``fab_tx_ready``, which is 1 at idle,
+                                            but they load only with ``fab_tx_valid``
 Handshake, status and phase registers       Ungated or on the free-running fab gates
 Calendar slot counter, synchronizers        Ungated
 =========================================== ========================================================
@@ -850,11 +851,11 @@ of the testbench run first whole on the netlist and must pass. They then run
 again with activity written from 500 ns to 3,200 ns (2,870 core cycles),
 which must lie inside the steady state that the idle and line_rate runs
 print. In these runs a cycle without a valid PCS receive word carries idle
-columns, and a fabric transmit field without a valid segment carries zeros,
-as a PCS and a fabric at rest drive them (``+quiet_fill``). Frame contents
-are then drawn apart from that fill (``+split_random``). The other runs fill
-those cycles and fields with random values, to show that the block ignores
-them. Registers of the cell models start at random values, because a
+columns, as a PCS at rest drives them (``+quiet_fill``), and frame contents
+are drawn apart from the fill (``+split_random``). The other runs fill those
+cycles with random values, to show that the block ignores them. The fabric
+transmit fields between transfers keep their random fill in every run,
+because the interface leaves them free. Registers of the cell models start at random values, because a
 netlist that starts from X stays X behind its clock gates. Both clocks must
 toggle within 0.5% of their periods in the constraints, and at least 99% of
 the signal pins must get activity. Idle is judged against line_rate, and the

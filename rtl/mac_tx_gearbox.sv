@@ -66,15 +66,19 @@ module mac_tx_gearbox
   logic [2:0]   queue_count;
   logic [3:0]   room_next;
 
-  // The gate passes only edges that can accept a transfer
+  // The gate passes only edges that can accept a transfer. The fields load
+  // only with fab_tx_valid, so don't-care values from the fabric between
+  // transfers do not toggle the logic behind them.
   always_ff @(posedge fab_clk_tx) begin
-    input_data          <= fab_tx_data;
-    input_segment_valid <= fab_tx_segment_valid;
-    input_start         <= fab_tx_start;
-    input_end           <= fab_tx_end;
-    input_empty         <= fab_tx_empty;
-    input_error         <= fab_tx_error;
-    input_tag           <= fab_tx_tag;
+    if (fab_tx_valid) begin
+      input_data          <= fab_tx_data;
+      input_segment_valid <= fab_tx_segment_valid;
+      input_start         <= fab_tx_start;
+      input_end           <= fab_tx_end;
+      input_empty         <= fab_tx_empty;
+      input_error         <= fab_tx_error;
+      input_tag           <= fab_tx_tag;
+    end
   end
 
   // Ready counts the transfer that may still arrive on this edge

@@ -147,12 +147,10 @@ package mac_tb_pkg;
     int        rotate;
     mac_random random;
     mac_random fill_random;
-    bit        quiet_fill;
 
     function new(mac_random random, mac_random fill_random);
       this.random          = random;
       this.fill_random     = fill_random;
-      quiet_fill           = 0;
       policy               = POLICY_DENSE;
       hole_percent         = 0;
       invalid_percent      = 0;
@@ -285,15 +283,13 @@ package mac_tb_pkg;
       int        config_first;
       segment_t  segment;
 
-      transfer = '0;
-      if (!quiet_fill) begin
-        transfer.data  = {16{fill_random.next()}};
-        transfer.empty = 24'(fill_random.next());
-        transfer.tag   = 24'(fill_random.next());
-        transfer.start = 8'(fill_random.next());
-        transfer.last  = 8'(fill_random.next());
-        transfer.error = 8'(fill_random.next());
-      end
+      transfer               = '0;
+      transfer.data          = {16{fill_random.next()}};
+      transfer.empty         = 24'(fill_random.next());
+      transfer.tag           = 24'(fill_random.next());
+      transfer.start         = 8'(fill_random.next());
+      transfer.last          = 8'(fill_random.next());
+      transfer.error         = 8'(fill_random.next());
 
       // Fixed pattern first
       if (pattern.size() > 0) begin
@@ -967,7 +963,7 @@ package mac_tb_pkg;
 
     bit              verbose;
 
-    // Power runs: idle columns and zeros where no valid word or segment is
+    // Power runs: idle columns where no valid PCS word is
     bit              quiet_fill;
 
     // Transfers of eight segments shared by two ports, by the first port's share
@@ -1017,12 +1013,11 @@ package mac_tb_pkg;
       rx_model = new();
       source   = new(random, fill_random);
 
-      // With +quiet_fill, cycles without a valid PCS word carry idle columns
-      // and fabric fields without a valid segment carry zeros, as a PCS and
-      // a fabric at rest would drive them. The power runs take it, since
-      // random fill there would be charged to the ungated input registers.
-      quiet_fill        = $test$plusargs("quiet_fill");
-      source.quiet_fill = quiet_fill;
+      // With +quiet_fill, cycles without a valid PCS word carry idle columns,
+      // as a PCS at rest drives them. The power runs take it, since random
+      // fill there would be charged to the ungated PCS input register. The
+      // fabric fields between transfers keep their random fill.
+      quiet_fill = $test$plusargs("quiet_fill");
       for (int port = 0; port < PORTS; port++) begin
         rx_sources[port]          = new();
         tx_check[port]            = new(port, tx_model);
