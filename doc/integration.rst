@@ -7,7 +7,7 @@ Nisyros-MAC Integration
 ==========
 
 Nisyros-MAC is handed to chip integration as one hard block, ``nisyros_mac``,
-of 133.38 um by 266.76 um in ASAP7. It routes on M1 to M7 and leaves M8 and
+of 133.92 um by 267.84 um in ASAP7. It routes on M1 to M7 and leaves M8 and
 above to the chip. The PCS pins lie on the west edge on M4 and M6, the fabric
 pins on the east edge on M6, and the clock, reset and test pins at the
 southwest corner of the south edge on M5. The supplies VDD and VSS enter
@@ -108,9 +108,10 @@ capacitance and differ only in the session that wrote them.
 ----------------
 
 The block's power pins are vertical M7 straps, 0.544 um wide, with 12 for
-each net at a pitch of 10.8 um. Each VSS strap lies 0.64 um west of a VDD
-strap, with VDD at x = 4.8 + 10.8 *k* um and VSS at x = 4.16 + 10.8 *k* um
-(*k* from 0 to 11). They run from y = 4.311 um to 257.589 um.
+each net at a pitch of 10.8 um, centred on the core. Each VSS strap lies
+0.64 um west of a VDD strap, with the centre lines of VDD at x = 7.61 +
+10.8 *k* um and of VSS at x = 6.97 + 10.8 *k* um (*k* from 0 to 11). They
+run from y = 4.311 um to 263.529 um.
 
 The chip's M8 straps cross the block horizontally at a pitch of 21.6 um for
 each net. This is twice the M7 pitch, so every M8 strap meets the same

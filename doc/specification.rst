@@ -212,10 +212,10 @@ multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
 The root and trunk cells are SLVT, because the latency budget of section 9.2
 rests on SLVT figures.
 
-On the 129.1 um by 258.1 um core of section 6.1, the taps sit near (32.3,
-64.5), (96.8, 64.5), (32.3, 193.6) and (96.8, 193.6) um from the southwest
-corner of the core, the centre at (64.5, 129.1) um, and each tap is about
-97 um of trunk from the centre and about 290 um from the root.
+On the 129.6 um by 259.2 um core of section 6.1, the taps sit near (32.4,
+64.8), (97.2, 64.8), (32.4, 194.4) and (97.2, 194.4) um from the southwest
+corner of the core, the centre at (64.8, 129.6) um, and each tap is about
+97 um of trunk from the centre and about 292 um from the root.
 
 The trunk plan gives the clock arrival at every gate clock pin. It is
 computed on the placed clock tree (stage 4_2_clock_tree), globally routed in
@@ -413,9 +413,9 @@ signal port and 9% added for the buffers, resizing, clock tree and hold
 repair that follow, so that the routed block lands at 52%. The 9% is the
 growth that run r15 measured from synthesis (13,184 um2) to the routed block
 (14,404 um2 of cells), where 4% had left the block at 54.1%. With a width
-*W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 33,313 um2 gives a core of
-129.1 um by 258.1 um, and the die adds 2.16 um at each side and 4.32 um at
-the top and bottom, 133.4 um by 266.8 um. Routing uses M1 to M7, and the
+*W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 33,592 um2 gives a core of
+129.6 um by 259.2 um, and the die adds 2.16 um at each side and 4.32 um at
+the top and bottom, 133.9 um by 267.8 um. Routing uses M1 to M7, and the
 power pins are on M7.
 
 Hold buffers stand on a line of their own. Each macro input needs about 50 ps

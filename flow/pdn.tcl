@@ -25,6 +25,16 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# The M7 strap pairs are centred on the core. From a fixed offset the east
+# edge, where a register file column sits flush, was left 8 um without a
+# strap, and the drop at that column reached 3.2% (run r16).
+set core [ord::get_db_core]
+set core_width [ord::dbu_to_microns [expr {[$core xMax] - [$core xMin]}]]
+set pair_width [expr {2 * $m7_width + $m7_spacing}]
+set m7_pairs [expr {int(($core_width - $pair_width) / $m7_pitch) + 1}]
+set m7_offset [expr {round(50.0 * ($core_width - ($m7_pairs - 1) * $m7_pitch - $pair_width)) / 100.0}]
+puts [format "pdn: %d M7 strap pairs from %.2f um" $m7_pairs $m7_offset]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -83,7 +83,6 @@ set m6_offset          0.513
 set m7_width           0.544
 set m7_spacing         0.096
 set m7_pitch           10.8
-set m7_offset          2.0
 set m7_cut_pitch       {0.34 0.08}
 
 # ----------------------------------------------------------------------------
