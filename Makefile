@@ -738,9 +738,11 @@ XCHECK_NETLIST_FILES  = $(NETLIST_MODELS) $(1) $(XCHECK_FILES)
 phase_registers = grep -oE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) +\\u_clocks\.[^ ]+' $(1) | \
   sed 's/^.* \\//' > $(2).names; test $$(wc -l < $(2).names) -eq 4; $(call random_start_file,$(2).names,$(2))
 
+# Without its core reset the placed netlist takes about 170 s in four states,
+# past the runner's default time-out of 120 s.
 netlist_xcheck = ( status=0; \
   for seed in $(4); do \
-    $(RUN_BENCH) --command "$(SIMULATE_NETLIST_RESET_CHECK) $(call random_start,$(2)/phase_start.f,$$seed) \
+    $(RUN_BENCH) --timeout 600 --command "$(SIMULATE_NETLIST_RESET_CHECK) $(call random_start,$(2)/phase_start.f,$$seed) \
       $(call XCHECK_NETLIST_FILES,$(1))" --tests "$(3)" --logs $(2)/phase_seed$$seed \
       --summary $(2)/phase_seed$$seed/summary.txt || status=1; \
   done; exit $$status )
