@@ -230,7 +230,7 @@ plan. Arrivals are nominal rising arrivals at SS, counted from the
 faster than the slowest one sees the delay buffers put in front of it by the
 tree balance, so its arrival is later than the tap itself.
 
-The plan and the routed arrivals of run r13 (stage 6_4_eco_scan_fast) are
+The plan and the routed arrivals of run r17 (stage 6_4_eco_scan_fast) are
 compared in the table below. Each gate is the instance
 ``u_clocks.u_gate_<name>.u_icg`` of section 4.3, and its place is the lower
 left corner of the cell.
@@ -239,19 +239,20 @@ left corner of the cell.
 Gate             Cell                 Tap      Place (um)       Clock out     Plan (ps) Routed     Change
                                                                                         (ps)       (ps)
 ================ ==================== ======== ================ ============= ========= ========== ========
-``fab_out``      ICGx4_ASAP7_75t_SL   Root     (22.57, 5.40)    fab_clk_out   57.7      55.3       -2.4
-``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (35.80, 194.13)  core_clk      187.6     186.8      -0.8
-``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (103.14, 193.86) core_clk      168.3     169.6      +1.3
-``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (99.25, 194.13)  fab_clk       206.8     208.8      +2.0
-``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (101.14, 193.86) fab_clk       222.1     223.7      +1.6
-``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (35.80, 67.50)   core_clk      187.9     186.7      -1.2
-``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (103.14, 67.50)  core_clk      220.9     224.3      +3.4
-``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (99.25, 67.50)   fab_clk       221.2     223.8      +2.6
-``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (101.14, 67.50)  fab_clk       268.2     274.0      +5.8
-``cfg``          ICGx4_ASAP7_75t_SL   Centre   (67.45, 141.21)  core_clk      194.4     195.3      +0.9
+``fab_out``      ICGx4_ASAP7_75t_SL   Root     (22.57, 5.40)    fab_clk_out   57.6      55.4       -2.2
+``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (36.34, 198.72)  core_clk      191.2     188.1      -3.1
+``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (105.35, 198.72) core_clk      169.3     171.0      +1.7
+``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (101.41, 198.72) fab_clk       192.5     194.9      +2.4
+``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (103.36, 198.72) fab_clk       224.5     227.6      +3.1
+``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (36.56, 69.12)   core_clk      191.0     188.1      -2.9
+``tx_mark``      ICGx4_ASAP7_75t_SL   RX-west  (38.56, 69.12)   core_clk      190.9     188.2      -2.7
+``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (105.35, 69.12)  core_clk      207.3     208.9      +1.6
+``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (101.90, 69.12)  fab_clk       222.8     226.6      +3.8
+``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (103.30, 69.39)  fab_clk       282.7     287.2      +4.5
+``cfg``          ICGx4_ASAP7_75t_SL   Centre   (69.23, 144.18)  core_clk      196.9     195.5      -1.4
 ================ ==================== ======== ================ ============= ========= ========== ========
 
-Every gate arrives within 5.8 ps of its plan (run r13).
+Every gate arrives within 4.5 ps of its plan (run r17).
 
 4.3 Regional Gates
 ------------------
@@ -670,11 +671,11 @@ Limit                                  350        420
 Margin                                 30         100
 ====================================== ========== ==========
 
-The latest ``core_clk`` register of run r13 sees the clock at 342.2 ps with
-the 5% derate, against the limit of 350 ps. The port buffer and the root
-multiplexer take 57 ps, the trunk to the centre 84 ps, the branch to the tap
-27 ps, the balance buffers in front of the gate 37 ps, the gate 24 ps and
-the tree below it 113 ps. The root stage takes twice its budget, and the
+The latest ``core_clk`` register of run r17 sees the clock at 344.4 ps with
+the 5% derate, against the limit of 350 ps. In run r13 (342.2 ps) the port
+buffer and the root multiplexer took 57 ps, the trunk to the centre 84 ps,
+the branch to the tap 27 ps, the balance buffers in front of the gate 37 ps,
+the gate 24 ps and the tree below it 113 ps. The root stage takes twice its budget, and the
 balance buffers make up for it at every tap but the slowest. The synthesized
 OA222 multiplexer, with a three-high stack, took 47 ps and is rebuilt as an
 AO22 when the trunk is placed. The register clusters of the trees are driven

@@ -26,4 +26,6 @@ r11 245a65a GDS, sign-off   +22.7    0.0      -21.6 FF 0        0   n/a        S
 r12 f89f634 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant survivors unseen at the ports, checks added
 r13 7c6d389 GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     Latency, plan and scan hold met; idle power open
 r14 64972bc GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     SIGNOFF PASS from a clean checkout; idle power open
+r15 d97f21c Routed, checks  n/a      n/a      n/a      n/a      n/a 17,350     Power fill, marker gate and core growth tried
+r16 720f1df GDS, sign-off   +39.2    0.0      +5.0 FF  13 edges 0   17,191     Sign-off FAIL on the VDD drop, 3.17%; idle met
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
