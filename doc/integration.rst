@@ -151,7 +151,7 @@ The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
 5 Status
 ==========
 
-The views of run r13 were built by ``make views`` from the stage
+The views of run r17 were built by ``make views`` from the stage
 6_4_eco_scan_fast. The sign-off command read the merged GDS and the final DEF
 in that run. The timing models, the parasitics and the handed-off
 constraints have not been read at a chip level.
