@@ -176,4 +176,28 @@ rows of its region are in the FIFO
 ``pcs_tx_ready`` acts 7 edges later  The output is pipelined, and the figure is the depth of the pipeline
                                      after the slot decision.
 ``fab_tx_room[3:0]`` is added        The fix of S1 needs a per-port output.
+A gate of its own for the transmit   The 896 entries drew 0.95 mW ungated at idle (r14). They sit in the
+marker queues, at the RX-west tap    west strip from 40 to 160 um, and on the TX pipeline gate they made
+                                     the insertion delay 362 ps (r15).
+The fabric transmit input register   Review case T1 below.
+loads only with ``fab_tx_valid``
 ==================================== =======================================================================
+
+The two changes above were reviewed apart from their writing, with the
+result in the table below.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+T1   medium   The idle figure relied on zeros in the fabric transmit fields         Power runs with random fabric
+              between transfers, which the interface leaves free. With random       fill, 15.93% (r17).
+              fill the layout of d97f21c drew 18.27% of line_rate at idle. The
+              input register now loads only with ``fab_tx_valid``.
+T2   low      The specification cited a run that had no record. Runs r15 and r16    runs/README.rst
+              record the trials and the full run.
+==== ======== ===================================================================== ==============================
+
+No write to a marker entry while its gate is closed was found, other than
+the clear of a disabled port with an empty queue, by a monitor over every
+bench run at seeds 1 to 30, and the port traces with and without the gate
+were equal in all 330 runs (r15).
