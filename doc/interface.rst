@@ -211,6 +211,11 @@ back-to-back frames. The testbench checks, for each gap *g*\ :sub:`i` of a
 port, that *g*\ :sub:`i` ≥ 5 and that *d*\ :sub:`i+1` = max(0, *d*\ :sub:`i` +
 12 − *g*\ :sub:`i`) does not exceed 7.
 
+A core reset clears the port's owed gap and *d*, and so does disabling the
+port. The port's first /S/ after a core reset or an enable is therefore in
+column 0 of its word, even where the gap of the frame before would have
+reached into the port's next word.
+
 3.5 Receive
 -----------
 

@@ -504,6 +504,14 @@ package mac_tb_pkg;
     bit          underrun_allowed;
     bit          verbose;
 
+    // Set by a core reset or an enable until the port's next /S/
+    bit          awaiting_first_start;
+
+    // Frame bytes sent so far, and the byte index in the last word of the
+    // latest one (-1 when that word holds none)
+    longint      sent_bytes;
+    int          last_byte_index;
+
     // Results; the counted ones take at most one frame end per word
     int          good_frames;
     int          error_frames;
@@ -540,10 +548,13 @@ package mac_tb_pkg;
       words_at_last_terminate = 0;
       largest_deficit      = 0;
       smallest_gap         = 1000;
+      sent_bytes           = 0;
+      last_byte_index      = -1;
       reset();
     endfunction
 
-    // A core reset cuts the frame in progress without a terminate
+    // A core reset or a disable cuts the frame in progress without a
+    // terminate and clears the owed gap and the deficit idle count
     function void reset();
       in_frame      = 0;
       frame_bytes   = {};
@@ -554,6 +565,7 @@ package mac_tb_pkg;
       gap_open      = 0;
       gap           = 0;
       deficit       = 0;
+      awaiting_first_start = 1;
     endfunction
 
     function void fail(string message);
@@ -677,8 +689,9 @@ package mac_tb_pkg;
 
     function void push_word(logic [255:0] data, logic [31:0] ctrl, longint cycle);
       words++;
-      word_good  = 0;
-      word_error = 0;
+      word_good       = 0;
+      word_error      = 0;
+      last_byte_index = -1;
       for (int index = 0; index < 32; index++) begin
         byte unsigned value;
         bit           control;
@@ -694,8 +707,13 @@ package mac_tb_pkg;
           preamble_left--;
         end else if (in_frame) begin
           if (!control) begin
-            if (saw_error) fail($sformatf("data byte %02x after an error character", value));
-            else frame_bytes.push_back(value);
+            if (saw_error) begin
+              fail($sformatf("data byte %02x after an error character", value));
+            end else begin
+              frame_bytes.push_back(value);
+              sent_bytes++;
+              last_byte_index = index;
+            end
           end else if (value == CHAR_TERMINATE) begin
             in_frame  = 0;
             tail_idle = 1;
@@ -713,7 +731,14 @@ package mac_tb_pkg;
         end else if (control && value == CHAR_IDLE) begin
           if (gap_open) gap++;
         end else if (control && value == CHAR_START && lane == 0 && !tail_idle) begin
+          if (awaiting_first_start && index >= 8) begin
+            fail($sformatf("first /S/ after a core reset or an enable in column %0d", index / 8));
+          end
+          awaiting_first_start = 0;
           start_frame(cycle);
+        end else if (control && value == CHAR_TERMINATE && awaiting_first_start) begin
+          fail($sformatf("/T/ in column %0d lane %0d before the first /S/ after a core reset or an enable",
+                         index / 8, lane));
         end else begin
           fail($sformatf("%s %02x in lane %0d between frames", control ? "control" : "data", value, lane));
         end
@@ -1225,6 +1250,18 @@ package mac_tb_pkg;
       source.add_config(segments);
     endfunction
 
+    // An enable restarts the port's checker when the request is taken,
+    // ahead of the design. The port has sent nothing since its disable, so
+    // no word of it can fall in between.
+    function void apply_write(logic [15:0] address, logic [31:0] value);
+      logic [3:0] was_enabled;
+      was_enabled = cfg.port_enable[3:0];
+      cfg.apply_write(address, value);
+      for (int port = 0; port < PORTS; port++) begin
+        if (!was_enabled[port] && cfg.port_enable[port]) tx_check[port].reset();
+      end
+    endfunction
+
     function int certain_answers();
       int count;
       count = 0;
@@ -1244,7 +1281,7 @@ package mac_tb_pkg;
         answer.maybe_dropped = answers.size() + answers_at_edge >= OUTSTANDING_LIMIT;
         answer.accept_cycle  = accept_cycle;
         if (!answer.maybe_dropped && answer.is_write && answer.status == STATUS_OK) begin
-          cfg.apply_write(answer.address, answer.value);
+          apply_write(answer.address, answer.value);
         end
         answers.push_back(answer);
       end
@@ -1319,7 +1356,7 @@ package mac_tb_pkg;
                                status_name(expected.status)));
       end
       if (expected.maybe_dropped && expected.is_write && expected.status == STATUS_OK) begin
-        cfg.apply_write(expected.address, expected.value);
+        apply_write(expected.address, expected.value);
       end
       answer_done[sequence_number]   = 1;
       answer_value[sequence_number]  = get_word(answer_bytes, 8);

@@ -35,6 +35,9 @@ module nisyros_mac_tb;
   localparam int  ANSWER_CYCLES      = 64;
   localparam int  WATCHDOG_CYCLES    = 60000;
 
+  // Largest legal gap of at most 12 bytes, by the lane of /T/
+  localparam int  GAP_DOWN [8]       = '{8, 7, 6, 5, 12, 11, 10, 9};
+
   // Port rates as PCS words per core cycle
   localparam real RATE_200G = 200.0 / 272.0;
   localparam real RATE_100G = 100.0 / 272.0;
@@ -174,6 +177,8 @@ module nisyros_mac_tb;
   logic [15:0]       ready_history [PORTS];
   int                ready_high_run [PORTS];
   int                tx_words [PORTS];
+  longint            stop_bytes [PORTS];
+  int                stop_index [PORTS];
   logic [15:0]       slot_candidates = '1;
   longint            slot_holdoff    = 0;
   longint            slot_words      = 0;
@@ -393,6 +398,16 @@ module nisyros_mac_tb;
       pcs_level[pcs_tx_port] = 0;
     end
     tx_check[pcs_tx_port].push_word(pcs_tx_data, pcs_tx_ctrl, core_cycle);
+
+    // Stop after the word that carries a planned frame end. pcs_tx_ready
+    // falls before the next edge, in time for a port with one slot in 8 or
+    // fewer.
+    if (stop_bytes[pcs_tx_port] >= 0 && tx_check[pcs_tx_port].sent_bytes >= stop_bytes[pcs_tx_port]) begin
+      ready_mode[pcs_tx_port] = READY_LOW;
+      stop_index[pcs_tx_port] = (tx_check[pcs_tx_port].sent_bytes == stop_bytes[pcs_tx_port]) ?
+                                tx_check[pcs_tx_port].last_byte_index : -1;
+      stop_bytes[pcs_tx_port] = -1;
+    end
   endfunction
 
   // A paced port models a PCS lane buffer that drains at the line rate and
@@ -700,6 +715,126 @@ module nisyros_mac_tb;
       rx_model.optional_window[port] = 0;
       rx_check[port].reset_done      = 1;
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame ends cut by a reset or a disable
+  // --------------------------------------------------------------------------
+
+  // Column and lane of the last data byte before the FCS, and the deficit
+  // idle count before the frame's gap. From lane 4 of column 3 on, the FCS
+  // runs into the next word.
+  localparam int  CUT_ENDS                = 12;
+  localparam int  CUT_COLUMN [CUT_ENDS]   = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 2, 2};
+  localparam int  CUT_LANE [CUT_ENDS]     = '{0, 1, 2, 3, 4, 5, 6, 7, 4, 7, 5, 7};
+  localparam int  CUT_DEFICIT [CUT_ENDS]  = '{7, 7, 7, 7, 7, 7, 7, 7, 0, 0, 7, 7};
+
+  // Stops by the columns of the next word that come before its /S/
+  int             cuts_owing [3];
+
+  // Places a frame of length bytes with its FCS whose /S/ is at byte start
+  // of the port's words, with the next frame ready at its end. Returns the
+  // position of its last FCS byte, and moves start and deficit past its gap.
+  function automatic longint place_frame(inout longint start, inout int deficit, input int length);
+    longint last;
+    int     gap;
+    last = start + 8 + length - 1;
+    gap  = GAP_DOWN[int'((last + 1) % 8)];
+    if (deficit + GAP_NOMINAL - gap <= DEFICIT_LIMIT) begin
+      deficit += GAP_NOMINAL - gap;
+    end else begin
+      deficit += GAP_NOMINAL - 8 - gap;
+      gap     += 8;
+    end
+    start = last + 1 + gap;
+    return last;
+  endfunction
+
+  // Called with the port's words stopped and before its first /S/ after a
+  // reset or an enable. Two frames are queued behind those already in the
+  // FIFO: one that leaves the wanted deficit, and one whose last data byte
+  // lands in the given column and lane, with a third ready behind. The words
+  // then run up to the one that carries that byte.
+  task automatic stop_after_end(int port, int column, int lane, int deficit_wanted);
+    longint start;
+    int     deficit;
+    longint bytes;
+    int     setter;
+    int     target;
+    longint last;
+    longint stop;
+    int     owed;
+
+    // Frames already queued
+    while (source.queued(port) > 0 || holding) wait_cycles(4);
+    start   = 0;
+    deficit = 0;
+    bytes   = tx_check[port].sent_bytes;
+    foreach (tx_model.expected[port][index]) begin
+      if (tx_model.expected[port][index].optional) continue;
+      void'(place_frame(start, deficit, tx_model.expected[port][index].data.size() + 4));
+      bytes += tx_model.expected[port][index].data.size() + 4;
+    end
+
+    // Lengths that give the deficit, then the end
+    setter = 0;
+    target = 0;
+    for (int first = 64; first < 96 && target == 0; first++) begin
+      for (int second = 64; second < 96 && target == 0; second++) begin
+        longint trial_start;
+        int     trial_deficit;
+        trial_start   = start;
+        trial_deficit = deficit;
+        void'(place_frame(trial_start, trial_deficit, first));
+        if (trial_deficit == deficit_wanted &&
+            (place_frame(trial_start, trial_deficit, second) - 4) % 32 == 8 * column + lane) begin
+          setter = first;
+          target = second;
+        end
+      end
+    end
+    if (target == 0) begin
+      report_error($sformatf("no two frames end in column %0d lane %0d with a deficit idle count of %0d",
+                             column, lane, deficit_wanted));
+      return;
+    end
+    void'(place_frame(start, deficit, setter));
+    last  = place_frame(start, deficit, target);
+    stop  = ((last - 4) / 32 + 1) * 32 - 1;
+    if (stop > last) stop = last;
+    owed  = int'(start - (stop + 1)) / 8;
+
+    env.queue_tx_frame(port, setter);
+    env.queue_tx_frame(port, target);
+    env.queue_tx_frame(port, 64 + random.range(0, 63));
+    while (source.queued(port) > 0 || holding) wait_cycles(4);
+    wait_cycles(40);
+
+    // Run to the end
+    stop_bytes[port] = bytes + setter + target - (last - stop);
+    stop_index[port] = -1;
+    set_tx_ready(port, READY_HIGH);
+    for (int waited = 0; waited < 4000 && stop_bytes[port] >= 0; waited++) @(posedge core_clk);
+    if (stop_bytes[port] >= 0) begin
+      report_error($sformatf("pcs tx port %0d: the frame end planned in column %0d lane %0d did not leave",
+                             port, column, lane));
+      stop_bytes[port] = -1;
+      set_tx_ready(port, READY_LOW);
+    end else if (stop_index[port] != int'(stop % 32)) begin
+      report_error($sformatf("pcs tx port %0d: frame end planned in column %0d lane %0d with deficit %0d, %s",
+                             port, column, lane, deficit_wanted, (stop_index[port] < 0) ? "the next frame's bytes share its word" :
+                             $sformatf("word ends at column %0d lane %0d", stop_index[port] / 8, stop_index[port] % 8)));
+    end
+    report_note($sformatf("pcs tx port %0d stopped after a frame end in column %0d lane %0d, deficit %0d, %0d FCS bytes and %0d columns due",
+                          port, column, lane, deficit_wanted, int'(last - stop), owed));
+    cuts_owing[owed]++;
+  endtask
+
+  task automatic check_cuts(string cause);
+    if (cuts_owing[1] == 0 || cuts_owing[2] == 0) begin
+      report_error($sformatf("%s cut %0d gaps owing one column and %0d owing two", cause, cuts_owing[1], cuts_owing[2]));
+    end
+    cuts_owing = '{0, 0, 0};
   endtask
 
   // --------------------------------------------------------------------------
@@ -1497,6 +1632,25 @@ module nisyros_mac_tb;
     report_note($sformatf("port 1: %0d frames cut or flushed, %0d transfers and %0d receive frames discarded while disabled",
                           tx_check[1].lost_optional, tx_model.discard_transfers[1], rx_model.discarded_frames[1]));
     check_counters("port disabled in traffic");
+
+    // Port 1 at 10GbE disabled and enabled again between a frame end and
+    // its next word, while pcs_tx_ready holds its words back
+    env.rx_rate[1] = 0.0;
+    set_tx_ready(0, READY_HIGH);
+    set_tx_ready(1, READY_LOW);
+    for (int slot = 3; slot < CALENDAR_SLOTS; slot += 2) cfg_write(ADDR_CALENDAR + 16'(4 * slot), 32'h4);
+    for (int round = 0; round <= CUT_ENDS; round++) begin
+      foreach (tx_model.expected[1][index]) tx_model.expected[1][index].optional = 1;
+      cfg_write(ADDR_PORT_ENABLE, 32'h1);
+      cfg_write(ADDR_PORT_ENABLE, 32'h3);
+      if (round == CUT_ENDS) break;
+      stop_after_end(1, CUT_COLUMN[round], CUT_LANE[round], CUT_DEFICIT[round]);
+    end
+    check_cuts("disables");
+    env.queue_tx_frame(1, random.range(64, 200));
+    set_tx_ready(1, READY_HIGH);
+    drain(4000, "after disables that cut a gap");
+    check_counters("gaps cut by disables");
   endtask
 
   // Each reset alone and together, in mid-traffic and after idle, at the
@@ -1553,6 +1707,23 @@ module nisyros_mac_tb;
     wait_keep();
     drain(4000, "after the resets");
     check_counters("resets end");
+
+    // Core resets between a frame end and the port's next word. The
+    // calendar gives port 0 one slot after each reset, so that pcs_tx_ready
+    // can stop its words right after the end.
+    env.rx_rate[0] = 0.0;
+    set_tx_ready(0, READY_LOW);
+    for (int round = 0; round <= CUT_ENDS; round++) begin
+      pulse_reset(1, 0, CORE_RESET_CYCLES, FAB_RESET_CYCLES, round % 2, 0.4);
+      if (round == CUT_ENDS) break;
+      for (int slot = 1; slot < CALENDAR_SLOTS; slot++) cfg_write(ADDR_CALENDAR + 16'(4 * slot), 32'h0);
+      stop_after_end(0, CUT_COLUMN[round], CUT_LANE[round], CUT_DEFICIT[round]);
+      wait_cycles(4 + random.range(0, 12));
+    end
+    check_cuts("resets");
+    set_tx_ready(0, READY_HIGH);
+    drain(4000, "after resets that cut a gap");
+    check_counters("gaps cut by resets");
   endtask
 
   // One port stalled by pcs_tx_ready while another runs and configuration
@@ -1746,8 +1917,11 @@ module nisyros_mac_tb;
       ready_history[port]  = '1;
       ready_high_run[port] = 0;
       tx_words[port]       = 0;
+      stop_bytes[port]     = -1;
+      stop_index[port]     = -1;
       rx_credit[port]      = 0.0;
     end
+    cuts_owing = '{0, 0, 0};
     held = '0;
     env.rx_rate[0] = 1.0;
     report_note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
