@@ -29,4 +29,5 @@ r14 64972bc GDS, sign-off   +36.9    0.0      +6.8 FF  17 edges 0   17,277     S
 r15 d97f21c Routed, checks  n/a      n/a      n/a      n/a      n/a 17,350     Power fill, marker gate and core growth tried
 r16 720f1df GDS, sign-off   +39.2    0.0      +5.0 FF  13 edges 0   17,191     Sign-off FAIL on the VDD drop, 3.17%; idle met
 r17 223de5f GDS, sign-off   +33.7    0.0      +5.9 FF  17 edges 0   17,296     SIGNOFF PASS and every own check; idle 15.93%
+r18 779be36 GDS, sign-off   +33.7    0.0      +5.9 FF  17 edges 0   17,296     Repeat of r17 on a new machine; start check added
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
