@@ -7,6 +7,12 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline of the frozen design. The core leaves 40 sites at each side
+# and 16 rows at the top and bottom, and holds 960 rows of 2,400 sites.
+set die_width          133.92
+set die_height         267.84
+set core_margin_x      2.16
+set core_margin_y      4.32
 set utilization        0.52
 set utilization_margin 0.02
 set placement_growth   0.09
