@@ -157,7 +157,7 @@ timing-place: $(REPORTS)/3_4_timing_place.txt
 # Clock
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl $(FLOW_COMMON)
+$(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl flow/trunk.tcl $(FLOW_COMMON)
 $(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
 $(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 $(STAMPS)/4_4_hold_scan.sum:   $(OUT)/4_3_hold.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
@@ -413,8 +413,9 @@ check-outline-fails: $(FINAL_DEF)
 	grep -q '^OUTLINE CHECK FAIL' $(REPORTS)/check_outline_fails.txt
 # Clock checks
 # The checks run on a routed stage with extracted wires at SS. The trunk plan
-# is written once from the placed clock tree and committed, and the routed
-# gate arrivals are held to it. The checks only read a database, so they
+# is a design input, written from the trunk design alone on the floorplan
+# and committed, and it changes only with a redesign of the trunk. The
+# routed gate arrivals are held to it. The checks only read a database, so they
 # never start the layout stages that make it, and a missing one fails.
 CLOCK_STAGE ?= $(FINAL_STAGE)
 CLOCK_DB    := $(OUT)/$(CLOCK_STAGE).odb
@@ -429,8 +430,7 @@ run_clock_check = mkdir -p $(CLOCK_DIR); status=0; \
   sed -n '/^clock session:/,$$p' $(CLOCK_DIR)/$(2).log | grep -v '^\[' > $(REPORTS)/clock_$(2).txt; \
   cat $(REPORTS)/clock_$(2).txt; \
   grep -q '^$(3): PASS' $(REPORTS)/clock_$(2).txt && exit $$status || exit 1
-trunk-plan:
-	@test -f $(OUT)/4_2_clock_tree.odb || { echo "missing $(OUT)/4_2_clock_tree.odb"; false; }
+trunk-plan: $(OUT)/2_6_pdn.odb
 	mkdir -p $(CLOCK_DIR)
 	PLAN_FILE=$(TRUNK_PLAN) $(PLACE_AND_ROUTE) scripts/plan_gate_arrivals.tcl > $(CLOCK_DIR)/trunk_plan.log 2>&1
 	grep '^trunk plan:' $(CLOCK_DIR)/trunk_plan.log
@@ -451,7 +451,8 @@ clock-checks:
 	done; \
 	exit $$status
 # Each check must fail on its case: a lowered limit, a plan with one gate
-# 30 ps later, and a copy of the constraints with an exception on an enable.
+# 30 ps later, a trunk with a smaller east buffer than the plan's, and a copy
+# of the constraints with an exception on an enable.
 clock-latency-fails:
 	! $(call clock_check,check_insertion_delay,$(CLOCK_DIR)/latency_fails.log,tests/cases/fab_latency_limit_340.tcl)
 	grep -E '^insertion delay: FAIL .*fab_clk [0-9.]+ > 340 ps' $(CLOCK_DIR)/latency_fails.log
@@ -461,6 +462,8 @@ clock-skew-fails:
 gate-arrivals-fails:
 	! $(call clock_check,check_gate_arrivals,$(CLOCK_DIR)/gate_arrivals_fails.log,tests/cases/trunk_plan_late_gate.tcl)
 	grep -E '^gate arrivals: FAIL .*u_gate_fab_rx_free\.u_icg -[0-9.]+ ps' $(CLOCK_DIR)/gate_arrivals_fails.log
+	! $(call clock_check,check_gate_arrivals,$(CLOCK_DIR)/gate_arrivals_trunk_fails.log,tests/cases/trunk_east_buffer_small.tcl)
+	grep -E '^gate arrivals: FAIL .*u_gate_tx_back\.u_icg \+[0-9.]+ ps' $(CLOCK_DIR)/gate_arrivals_trunk_fails.log
 gate-enables-fails:
 	cat $(FUNC_SDC) tests/cases/enable_multicycle.sdc > $(CLOCK_DIR)/func_enable_multicycle.sdc
 	! $(call clock_check,check_gate_enables,$(CLOCK_DIR)/gate_enables_fails.log,,$(CLOCK_DIR)/func_enable_multicycle.sdc)

@@ -206,53 +206,99 @@ The ``core_clk`` trunk is an H-tree from the root at the southwest corner to
 the centre of the block, and from there to one tap at the middle of each of
 the four regions. fab_clk has no trunk of its own, and its gates sit at the
 two east taps beside the ``core_clk`` gates of the same regions. The trunk
-buffers are placed by script, and their nets are routed on M6 and M7 with a
-double-width rule. The tree builder works only below the taps. Only the root
-multiplexer, the ``fab_clk_out`` gate and its phase register sit at the root.
-The root and trunk cells are SLVT, because the latency budget of section 9.2
-rests on SLVT figures.
+cells are placed by script, and their nets are routed on M6 and M7 with a
+double-width rule. The tree builder works only below the gates and the leaf
+buffers. Only the root multiplexer, the ``fab_clk_out`` gate and its phase
+register sit at the root. The root and trunk cells are SLVT, because the
+latency budget of section 9.2 rests on SLVT figures.
 
-On the 129.6 um by 259.2 um core of section 6.1, the taps sit near (32.4,
-64.8), (97.2, 64.8), (32.4, 194.4) and (97.2, 194.4) um from the southwest
-corner of the core, the centre at (64.8, 129.6) um, and each tap is about
-97 um of trunk from the centre and about 292 um from the root.
+The trunk cells are listed in the table below, in the order of the clock.
+Each trunk point drives the points or taps listed beside it, and each tap
+drives its gates and one leaf buffer for the ungated registers of its
+quadrant. The ``fab_clk_out`` gate hangs on the root buffer output, which
+has the polarity of the taps.
 
-The trunk plan gives the clock arrival at every gate clock pin. It is
-computed on the placed clock tree (stage 4_2_clock_tree), globally routed in
-the planning session with the trunk's layers and rule, and kept in
-``signoff/nisyros_mac.trunk_plan.txt``, which ``make trunk-plan`` writes.
-The placement estimate is not used, because it takes the double-width trunk
-wires as single ones and put every gate 15 to 20 ps late (run r10).
-``make gate-arrivals`` measures the routed design with extracted parasitics
-against that file, and every measured arrival must be within 15 ps of its
-plan. Arrivals are nominal rising arrivals at SS, counted from the
-``core_clk`` source with the port driver included. A gate whose tree was
-faster than the slowest one sees the delay buffers put in front of it by the
-tree balance, so its arrival is later than the tap itself.
+================== ===================== ================== ==============================================
+Cell               Master                Place (um)         Drives
+================== ===================== ================== ==============================================
+Port buffer        BUFx3_ASAP7_75t_SL    At the pin         Root multiplexer
+Root multiplexer   AO22x2_ASAP7_75t_SL   At the pin         Root buffer
+Root buffer        BUFx16f_ASAP7_75t_SL  At the pin         Centre buffer, ``fab_clk_out`` gate
+Centre buffer      BUFx12f_ASAP7_75t_SL  (64.8, 129.6)      West, east and configuration buffers
+West buffer        BUFx16f_ASAP7_75t_SL  (32.4, 129.6)      TX-west and RX-west taps
+East buffer        BUFx16f_ASAP7_75t_SL  (97.2, 129.6)      TX-east and RX-east taps
+Configuration      BUFx4_ASAP7_75t_SL    (64.8, 134.8)      Configuration gate
+Taps               ICGx4_ASAP7_75t_SL    (32.4, 64.8),      The gates of section 4.3 and a
+                   gates, BUFx12f leaf   (97.2, 64.8),      BUFx12f_ASAP7_75t_SL leaf buffer each
+                   buffer                (32.4, 194.4),
+                                         (97.2, 194.4)
+================== ===================== ================== ==============================================
 
-The plan and the routed arrivals of run r17 (stage 6_4_eco_scan_fast) are
-compared in the table below. Each gate is the instance
-``u_clocks.u_gate_<name>.u_icg`` of section 4.3, and its place is the lower
-left corner of the cell.
+Places are counted from the southwest corner of the core, and each tap is
+about 97 um of trunk from the centre and about 290 um from the root. The root
+and centre buffers are smaller than the largest cells of the kit, because
+the input load of a BUFx24 slowed the multiplexer and the end of the root
+wire by more than its drive gained (run r22).
 
-================ ==================== ======== ================ ============= ========= ========== ========
-Gate             Cell                 Tap      Place (um)       Clock out     Plan (ps) Routed     Change
-                                                                                        (ps)       (ps)
-================ ==================== ======== ================ ============= ========= ========== ========
-``fab_out``      ICGx4_ASAP7_75t_SL   Root     (22.57, 5.40)    fab_clk_out   57.6      55.4       -2.2
-``tx_pipe``      ICGx4_ASAP7_75t_SL   TX-west  (36.34, 198.72)  core_clk      191.2     188.1      -3.1
-``tx_back``      ICGx4_ASAP7_75t_SL   TX-east  (105.35, 198.72) core_clk      169.3     171.0      +1.7
-``fab_tx``       ICGx4_ASAP7_75t_SL   TX-east  (101.41, 198.72) fab_clk       192.5     194.9      +2.4
-``fab_tx_free``  ICGx4_ASAP7_75t_SL   TX-east  (103.36, 198.72) fab_clk       224.5     227.6      +3.1
-``rx_pipe``      ICGx4_ASAP7_75t_SL   RX-west  (36.56, 69.12)   core_clk      191.0     188.1      -2.9
-``tx_mark``      ICGx4_ASAP7_75t_SL   RX-west  (38.56, 69.12)   core_clk      190.9     188.2      -2.7
-``rx_back``      ICGx4_ASAP7_75t_SL   RX-east  (105.35, 69.12)  core_clk      207.3     208.9      +1.6
-``fab_rx``       ICGx4_ASAP7_75t_SL   RX-east  (101.90, 69.12)  fab_clk       222.8     226.6      +3.8
-``fab_rx_free``  ICGx4_ASAP7_75t_SL   RX-east  (103.30, 69.39)  fab_clk       282.7     287.2      +4.5
-``cfg``          ICGx4_ASAP7_75t_SL   Centre   (69.23, 144.18)  core_clk      196.9     195.5      -1.4
-================ ==================== ======== ================ ============= ========= ========== ========
+4.2.1 Trunk Plan
+^^^^^^^^^^^^^^^^
 
-Every gate arrives within 4.5 ps of its plan (run r17).
+The trunk plan gives the clock arrival at every gate clock pin. It is a
+design input, derived from the trunk design alone and kept in
+``signoff/nisyros_mac.trunk_plan.txt``. ``make trunk-plan`` writes it in a
+session that loads the floorplan (stage 2_6_pdn, with the frozen outline,
+the pins, the macros and the power grid), builds the trunk with the same
+script and settings as the clock stage, removes every other cell, and routes
+the trunk globally with its layers and rule. Each tap then drives only its
+gates and its leaf buffer, so the plan does not depend on where the standard
+cells land. The plan changes only with a recorded redesign of the trunk.
+
+The leaf trees below the gates need different delays, because a tree of
+4,000 registers is slower than one of 50. The balance delay between trees
+goes below each gate and leaf buffer, between it and its tree, and never in
+front of a gate, so every gate sees the arrival of its tap. ``make
+gate-arrivals`` measures the routed design with extracted parasitics against
+the plan, and every gate must be within 15 ps of it. A miss is fixed in the
+flow and never by writing the plan again. Arrivals are nominal rising
+arrivals at SS, counted from the ``core_clk`` source with the port driver
+included.
+
+The derivation of the plan and the measured arrivals of run r22 are given
+in the table below, stage by stage. Each gate is the instance
+``u_clocks.u_gate_<name>.u_icg`` of section 4.3.
+
+================== ============ ============ ============
+Stage              End point    Plan (ps)    Routed (ps)
+================== ============ ============ ============
+Root stage         Multiplexer  43.7         42.0
+                   output
+Trunk to the       Centre       110.3        111.7
+centre             buffer
+                   output
+================== ============ ============ ============
+
+The branch from the centre to each gate is compared in the table below.
+
+================ ======== ============= ========= ========== ========
+Gate             Tap      Clock out     Plan (ps) Routed     Change
+                                                  (ps)       (ps)
+================ ======== ============= ========= ========== ========
+``fab_out``      Root     fab_clk_out   71.8      66.1       -5.7
+``tx_pipe``      TX-west  core_clk      145.7     144.4      -1.3
+``tx_back``      TX-east  core_clk      149.2     150.8      +1.6
+``fab_tx``       TX-east  fab_clk       149.1     150.6      +1.5
+``fab_tx_free``  TX-east  fab_clk       149.2     150.7      +1.5
+``rx_pipe``      RX-west  core_clk      146.6     146.2      -0.4
+``tx_mark``      RX-west  core_clk      146.7     146.3      -0.4
+``rx_back``      RX-east  core_clk      149.2     150.9      +1.7
+``fab_rx``       RX-east  fab_clk       149.1     150.5      +1.4
+``fab_rx_free``  RX-east  fab_clk       149.2     150.8      +1.6
+``cfg``          Centre   core_clk      140.0     138.4      -1.6
+================ ======== ============= ========= ========== ========
+
+Every gate arrives within 5.7 ps of its plan (run r22). The check fails on a
+build whose trunk differs from the plan, which ``make gate-arrivals-fails``
+shows with the east trunk buffer swapped for a BUFx2.
 
 4.3 Regional Gates
 ------------------
@@ -409,15 +455,23 @@ Total                                                 10,600       16,708
 Core at 52% utilization                               20,385       32,070
 ===================================================== ============ ============
 
-The core is sized from the synthesized cell area, with a buffer at each
+The core was sized from the synthesized cell area, with a buffer at each
 signal port and 9% added for the buffers, resizing, clock tree and hold
 repair that follow, so that the routed block lands at 52%. The 9% is the
 growth that run r15 measured from synthesis (13,184 um2) to the routed block
 (14,404 um2 of cells), where 4% had left the block at 54.1%. With a width
 *W* and a height of 2\ *W*, 2\ *W*\ :sup:`2` = 33,592 um2 gives a core of
 129.6 um by 259.2 um, and the die adds 2.16 um at each side and 4.32 um at
-the top and bottom, 133.9 um by 267.8 um. Routing uses M1 to M7, and the
-power pins are on M7.
+the top and bottom, 133.92 um by 267.84 um (35,869 um2). Routing uses M1 to
+M7, and the power pins are on M7.
+
+The outline is frozen with the RTL, because the integration notes and the
+LEF give it to the chip. The floorplan stage takes the die and the core
+margins from the settings and no longer sizes them from the netlist, so the
+M7 strap pattern on the chip's M8 grid stays where the integration notes put
+it. The outline check still holds the routed utilization to 52% +- 2%, and a
+later change that no longer fits is a finding, not a new outline. The
+specification's limits cap the die at 36,200 um2.
 
 Hold buffers stand on a line of their own. Each macro input needs about 50 ps
 of hold at every corner, about five buffers. Rows are written whole, so the
@@ -671,15 +725,16 @@ Limit                                  350        420
 Margin                                 30         100
 ====================================== ========== ==========
 
-The latest ``core_clk`` register of run r17 sees the clock at 344.4 ps with
-the 5% derate, against the limit of 350 ps. In run r13 (342.2 ps) the port
-buffer and the root multiplexer took 57 ps, the trunk to the centre 84 ps,
-the branch to the tap 27 ps, the balance buffers in front of the gate 37 ps,
-the gate 24 ps and the tree below it 113 ps. The root stage takes twice its budget, and the
-balance buffers make up for it at every tap but the slowest. The synthesized
-OA222 multiplexer, with a three-high stack, took 47 ps and is rebuilt as an
-AO22 when the trunk is placed. The register clusters of the trees are driven
-by BUFx12f, which took about 10 ps off the two trees of 4,000 registers.
+The latest ``core_clk`` register of run r22 sees the clock at 329.1 ps with
+the 5% derate (313.5 ps nominal), against the limit of 350 ps. The root stage
+takes 42.0 ps, the trunk to the centre 69.7 ps and the branch to a tap 33 to
+39 ps, so the gates see the clock at 138 to 151 ps, and the trees below them
+take up to 163 ps with their balance delay. The root stage still takes more
+than its budget. The synthesized OA222 multiplexer, with a three-high stack,
+took 47 ps and is rebuilt as an AO22 when the trunk is placed, and the port
+buffer and the root buffer are sized for the least delay through the
+multiplexer. In run r18, with BUFx24 root and centre buffers and the balance
+buffers in front of the gates, the latest register saw 344.4 ps.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
@@ -690,13 +745,13 @@ below the gates.
 9.3 Gate Enables
 ----------------
 
-A gate's clock pin sees the clock at the tap, at 175 ps, while the registers
-that launch its enable are leaves at 320 ps. The enable is checked at the next
-core edge, 941 + 175 = 1,116 ps, so with 28 ps of uncertainty the path has 768
-ps, 145 ps less than a register-to-register path. Each enable is therefore a
-short path from a nearby register. An enable taken from a fabric input would
-arrive at 320 + 940 = 1,260 ps against a check at 1,088 ps and fail by 172 ps,
-which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
+A gate's clock pin sees the clock at its tap, at about 150 ps, while the
+registers that launch its enable are leaves at about 300 ps. The enable is
+checked at the next core edge, 941 + 150 = 1,091 ps, so with 28 ps of
+uncertainty the path has about 763 ps, 150 ps less than a register-to-register
+path. Each enable is therefore a short path from a nearby register. An enable
+taken from a fabric input would arrive at 300 + 940 = 1,240 ps against a check
+at 1,063 ps and fail by 177 ps, which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
 
 ====================
 10 Receive Latency

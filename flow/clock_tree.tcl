@@ -47,8 +47,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Each tree is balanced in itself, but a small tree is faster than a large
-# one. Buffers go in front of the faster trees until the mean arrival at
-# their registers is within the tolerance of the slowest tree's.
+# one. Buffers go below the gate or leaf buffer of each faster tree until
+# the mean arrival at its registers is within the tolerance of the slowest
+# tree's. Nothing goes in front of a gate, so every gate keeps the arrival
+# of its tap that the trunk plan gives.
 estimate_parasitics -placement
 
 proc tree_root {iterm} {
@@ -69,11 +71,11 @@ proc tree_root {iterm} {
   }
 }
 
-proc tree_input {inst} {
+proc tree_output {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    return [$inst findITerm CLK]
+    return [$inst findITerm GCLK]
   }
-  return [$inst findITerm A]
+  return [$inst findITerm Y]
 }
 
 proc tree_means {} {
@@ -106,22 +108,48 @@ dict for {name mean} $means {
   set inst [$block findInst $name]
   set shortfall [expr {$slowest - $mean}]
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  set location [$inst getLocation]
+  set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+
+  # The tree's first load keeps its place below the chain of delay buffers
+  set tree_net [[tree_output $inst] getNet]
+  set first_load ""
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set first_load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      break
+    }
+  }
   set count 0
-  while {$shortfall > $clock_balance_tolerance && $count < $clock_balance_limit} {
-    set input [tree_input $inst]
-    set location [$inst getLocation]
-    set pin [get_pins $name/[[$input getMTerm] getName]]
-    set before [get_property $pin arrival_max_rise]
-    set trunk_net [get_nets -of_objects $pin]
-    unset_dont_touch $trunk_net
+  while {$first_load ne "" && $shortfall > $clock_balance_tolerance && $count < $clock_balance_limit} {
+    set before [get_property $first_load arrival_max_rise]
+    set chain [lmap cell [get_cells -quiet clock_delay_${label}_*] {get_full_name $cell}]
+    set output [tree_output $inst]
     unset_dont_touch [get_cells $name]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
-      -buffer_name clock_delay_${label}_$count -net_name clock_delay_net_${label}_$count \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-    set_dont_touch $trunk_net
+    insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [[$output getNet] getName]] \
+      -buffer_name clock_delay_${label}_$count -net_name clock_delay_net_${label}_$count -location $location
     set_dont_touch [get_cells $name]
     estimate_parasitics -placement
-    set after [get_property $pin arrival_max_rise]
+    set after [get_property $first_load arrival_max_rise]
+
+    # A buffer that leaves the tree further past the slowest than it was
+    # short comes out again. The insertion adds a number to the name, so the
+    # new buffer is found by difference. The removal names exactly that one
+    # buffer, because an empty name list would remove every buffer.
+    if {$shortfall - ($after - $before) < -$shortfall} {
+      set new_buffer {}
+      foreach cell [get_cells clock_delay_${label}_*] {
+        if {[get_full_name $cell] ni $chain} {
+          lappend new_buffer [get_full_name $cell]
+        }
+      }
+      if {[llength $new_buffer] != 1} {
+        error "clock balance: no single new buffer below $name"
+      }
+      remove_buffers $new_buffer
+      estimate_parasitics -placement
+      break
+    }
     set shortfall [expr {$shortfall - ($after - $before)}]
     incr count
     incr added

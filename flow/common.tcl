@@ -55,6 +55,14 @@ proc fifo_macros {direction} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# The clock and test ports that buffer_ports skips get a buffer each
+proc buffer_ports_by_hand {} {
+  foreach {port master} $::port_buffers_by_hand {
+    set net [get_nets -of_objects [get_ports $port]]
+    insert_buffer -net $net -buffer_cell $master -buffer_name port_buffer_$port -net_name port_net_$port
+  }
+}
+
 proc load_stage {name} {
   read_db $::build/$name.odb
   source $::platform/setRC.tcl

@@ -18,10 +18,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # The ports that buffer_ports skips, the clocks and the inputs under case
 # analysis, get a buffer of their own. The clock buffers are SLVT, because
 # the root latency budget rests on SLVT figures.
-foreach {port master} $port_buffers_by_hand {
-  set net [get_nets -of_objects [get_ports $port]]
-  insert_buffer -net $net -buffer_cell $master -buffer_name port_buffer_$port -net_name port_net_$port
-}
+buffer_ports_by_hand
 
 # ----------------------------------------------------------------------------
 # Configuration region

@@ -33,7 +33,7 @@ set corner_span        20.0
 set test_span          20.0
 set port_buffer        BUFx2_ASAP7_75t_R
 set port_buffers_by_hand {
-  core_clk   BUFx4_ASAP7_75t_SL
+  core_clk   BUFx3_ASAP7_75t_SL
   scan_clk   BUFx4_ASAP7_75t_SL
   scan_en    BUFx4_ASAP7_75t_R
   scan_mode  BUFx4_ASAP7_75t_R
@@ -116,10 +116,13 @@ set scan_synchronizers   u_reset_sync.u_sync_*
 
 # Trunk points as fractions of the core, from the south-west corner. The
 # root sits at the clock pins and every other point drives the ones listed.
+# The root and centre cells are sized down from the largest buffers, whose
+# input load slowed the multiplexer and the end of the root wire more than
+# their drive gained (trunk plan sessions of run r22).
 #   point      x      y      master                  drives
 set trunk_points {
-  root       pin    pin    BUFx24_ASAP7_75t_SL     {centre}
-  centre     0.5    0.5    BUFx24_ASAP7_75t_SL     {west east cfg}
+  root       pin    pin    BUFx16f_ASAP7_75t_SL    {centre}
+  centre     0.5    0.5    BUFx12f_ASAP7_75t_SL    {west east cfg}
   west       0.25   0.5    BUFx16f_ASAP7_75t_SL    {}
   east       0.75   0.5    BUFx16f_ASAP7_75t_SL    {}
   cfg        0.5    0.52   BUFx4_ASAP7_75t_SL      {}

@@ -17,12 +17,12 @@ set unparsed {}
 set channel [open $plan_file r]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*(#|$)} $line]} continue
-  if {[llength $line] != 7 || ![string is double -strict [lindex $line 6]]} {
+  if {[llength $line] != 9 || ![string is double -strict [lindex $line 6]] || ![string is double -strict [lindex $line 8]]} {
     lappend unparsed $line
     continue
   }
-  lassign $line name cell tap x y clock arrival
-  dict set planned $name [dict create cell $cell tap $tap x $x y $y clock $clock arrival $arrival]
+  lassign $line name cell tap x y clock root centre arrival
+  dict set planned $name [dict create cell $cell tap $tap x $x y $y clock $clock root $root centre $centre arrival $arrival]
 }
 close $channel
 puts "trunk plan: [dict size $planned] gates read from $plan_file"
@@ -40,6 +40,17 @@ if {![dict size $planned]} {
 }
 set measured_names {}
 set worst 0.0
+
+# Root stage and trunk to the centre, planned against measured
+set root_measured   [get_property [get_pins clock_root_multiplexer/Y] arrival_max_rise]
+set centre_measured [get_property [get_pins clock_trunk_centre/Y] arrival_max_rise]
+foreach plan [dict values $planned] {
+  if {[dict get $plan tap] ne "root"} {
+    puts [format "root stage    planned %6.1f measured %6.1f ps" [dict get $plan root] $root_measured]
+    puts [format "trunk, centre planned %6.1f measured %6.1f ps" [dict get $plan centre] $centre_measured]
+    break
+  }
+}
 puts [format "%-36s %-20s %-8s %-14s %-12s %8s %8s %7s" gate cell tap place clock planned measured change]
 foreach gate [clock_gate_cells] {
   set name [get_full_name $gate]
