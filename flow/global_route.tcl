@@ -30,7 +30,18 @@ run_hook trunk_layers $trunk_nets $trunk_layers
 # Route and repair
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+# The router writes its congestion report only when an edge overflows, so
+# a report left from an earlier run is removed first.
+set congestion_report $build/reports/5_1_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report
+set overflows 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report r]
+  set overflows [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "global route: $overflows overflowing edges"
 estimate_parasitics -global_routing
 report_worst_slack -max
 

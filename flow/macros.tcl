@@ -74,6 +74,12 @@ foreach direction {tx rx} {
   if {[llength $macros] != $macros_per_half} {
     error "macros: found [llength $macros] $direction macros, expected $macros_per_half"
   }
+
+  # The marker macro has half the signal pins of a data macro. It takes the
+  # outer column's second place, where every wire to the outer column
+  # crosses the inner column on M6, the only free horizontal layer there.
+  set marker [lsearch -exact [lmap inst $macros {string match *u_marker* [$inst getName]}] 1]
+  set macros [linsert [lreplace $macros $marker $marker] $marker_slot [lindex $macros $marker]]
   set index 0
   foreach inst $macros {
     set column [expr {$index / $per_column}]

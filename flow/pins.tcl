@@ -45,14 +45,17 @@ foreach {group edge part patterns} $pin_groups {
 }
 
 # The register files sit flush with the east core edge and block M4 there,
-# so the fabric ports are placed on M6 first and held. The second pass puts
-# the other ports on both edge layers.
-place_pins -hor_layers $pin_layers_east -ver_layers $pin_layers_south -corner_avoidance 0.5
-set die_right [[[ord::get_db_block] getDieArea] xMax]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    if {[[$bpin getBBox] xMax] == $die_right} {
-      $bpin setPlacementStatus FIRM
+# so the fabric ports are placed on M6 first and held, one group a pass at
+# its own pitch. The last pass puts the other ports on both edge layers.
+foreach {group pitch} $east_pin_pitches {
+  place_pins -hor_layers $pin_layers_east -ver_layers $pin_layers_south -corner_avoidance 0.5 \
+    -min_distance $pitch
+  foreach {name edge part patterns} $pin_groups {
+    if {$name ne $group} continue
+    foreach port [bus_ports $patterns] {
+      foreach bpin [[[ord::get_db_block] findBTerm $port] getBPins] {
+        $bpin setPlacementStatus FIRM
+      }
     }
   }
 }

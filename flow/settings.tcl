@@ -28,6 +28,17 @@ set clock_layers       M4-M7
 
 set pin_layers_edge    {M4 M6}
 set pin_layers_east    {M6}
+# The receive fabric group is spread at three M6 tracks, so that it fills
+# the south half of the east edge. Packed at the pin placer's own pitch, its
+# 593 pins took 20 to 96 um, all behind the two receive macro columns, and
+# with the outer column's read data they needed more M6 tracks over the
+# inner column than global routing had (run r22). The transmit group stays
+# packed, because spread it would reach behind both transmit columns.
+#   group    pitch (um)
+set east_pin_pitches {
+  fab_rx   0.192
+  fab_tx   0.128
+}
 set pin_layers_south   {M5}
 set corner_span        20.0
 set test_span          20.0
@@ -64,6 +75,7 @@ set hold_buffer        BUFx2_ASAP7_75t_R
 set hold_buffers_per_input 5
 set hold_density       0.5
 set macros_per_half    5
+set marker_slot        1
 
 # ----------------------------------------------------------------------------
 # Taps
