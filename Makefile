@@ -451,8 +451,9 @@ clock-checks:
 	done; \
 	exit $$status
 # Each check must fail on its case: a lowered limit, a plan with one gate
-# 30 ps later, a trunk with a smaller east buffer than the plan's, and a copy
-# of the constraints with an exception on an enable.
+# 30 ps later, a trunk with a smaller east buffer than the plan's, a buffer
+# in front of a gate, and a copy of the constraints with an exception on an
+# enable.
 clock-latency-fails:
 	! $(call clock_check,check_insertion_delay,$(CLOCK_DIR)/latency_fails.log,tests/cases/fab_latency_limit_340.tcl)
 	grep -E '^insertion delay: FAIL .*fab_clk [0-9.]+ > 340 ps' $(CLOCK_DIR)/latency_fails.log
@@ -464,6 +465,8 @@ gate-arrivals-fails:
 	grep -E '^gate arrivals: FAIL .*u_gate_fab_rx_free\.u_icg -[0-9.]+ ps' $(CLOCK_DIR)/gate_arrivals_fails.log
 	! $(call clock_check,check_gate_arrivals,$(CLOCK_DIR)/gate_arrivals_trunk_fails.log,tests/cases/trunk_east_buffer_small.tcl)
 	grep -E '^gate arrivals: FAIL .*u_gate_tx_back\.u_icg \+[0-9.]+ ps' $(CLOCK_DIR)/gate_arrivals_trunk_fails.log
+	! $(call clock_check,check_gate_arrivals,$(CLOCK_DIR)/gate_arrivals_buffer_fails.log,tests/cases/buffer_before_gate.tcl)
+	grep -E '^gate arrivals: FAIL .*u_gate_cfg\.u_icg driven by case_delay' $(CLOCK_DIR)/gate_arrivals_buffer_fails.log
 gate-enables-fails:
 	cat $(FUNC_SDC) tests/cases/enable_multicycle.sdc > $(CLOCK_DIR)/func_enable_multicycle.sdc
 	! $(call clock_check,check_gate_enables,$(CLOCK_DIR)/gate_enables_fails.log,,$(CLOCK_DIR)/func_enable_multicycle.sdc)

@@ -94,19 +94,33 @@ proc tree_means {} {
     if {$root eq ""} continue
     dict lappend sums [$root getName] [get_property $pin arrival_max_rise]
   }
-  set means {}
+  set figures {}
   dict for {name arrivals} $sums {
-    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set figures $name mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set figures $name latest [tcl::mathfunc::max {*}$arrivals]
   }
-  return $means
+  return $figures
 }
 
-set means [tree_means]
-set slowest [tcl::mathfunc::max {*}[dict values $means]]
+# A tree is brought up to the slowest tree's mean, but its latest register
+# never past the slowest tree's latest one. A tree with far sinks, such as
+# the receive macros on the RX-east leaf buffer, would otherwise set the
+# insertion delay of the block.
+set figures [tree_means]
+set slowest_tree ""
+set slowest 0.0
+dict for {name tree} $figures {
+  if {[dict get $tree mean] > $slowest} {
+    set slowest [dict get $tree mean]
+    set slowest_tree $name
+  }
+}
+set slowest_latest [dict get $figures $slowest_tree latest]
 set added 0
-dict for {name mean} $means {
+dict for {name tree} $figures {
   set inst [$block findInst $name]
-  set shortfall [expr {$slowest - $mean}]
+  set mean [dict get $tree mean]
+  set shortfall [expr {min($slowest - $mean, $slowest_latest - [dict get $tree latest])}]
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
   set location [$inst getLocation]
   set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
@@ -132,11 +146,13 @@ dict for {name mean} $means {
     estimate_parasitics -placement
     set after [get_property $first_load arrival_max_rise]
 
-    # A buffer that leaves the tree further past the slowest than it was
-    # short comes out again. The insertion adds a number to the name, so the
-    # new buffer is found by difference. The removal names exactly that one
-    # buffer, because an empty name list would remove every buffer.
-    if {$shortfall - ($after - $before) < -$shortfall} {
+    # A buffer that leaves the tree more than half the tolerance past the
+    # slowest comes out again, because a late tree adds to the insertion
+    # delay while an early one only adds skew, and skew has the larger
+    # margin. The insertion adds a number to the name, so the new buffer is
+    # found by difference. The removal names exactly that one buffer,
+    # because an empty name list would remove every buffer.
+    if {$shortfall - ($after - $before) < -$clock_balance_tolerance / 2.0} {
       set new_buffer {}
       foreach cell [get_cells clock_delay_${label}_*] {
         if {[get_full_name $cell] ni $chain} {
@@ -156,7 +172,7 @@ dict for {name mean} $means {
   }
   puts [format "clock balance: %-40s mean %7.1f ps, %d buffers, left %6.1f ps" $name $mean $count $shortfall]
 }
-puts "clock balance: slowest tree $slowest ps, $added delay buffers"
+puts [format "clock balance: slowest tree %s, mean %.1f ps, latest %.1f ps, %d delay buffers" $slowest_tree $slowest $slowest_latest $added]
 
 # The forwarded clock leaves through the root gate far earlier than the
 # registers see the clock. Delay buffers ahead of its port buffer bring it

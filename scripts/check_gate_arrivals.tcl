@@ -41,6 +41,32 @@ if {![dict size $planned]} {
 set measured_names {}
 set worst 0.0
 
+# Structure: each gate hangs directly on its trunk cell, and a trunk net
+# carries only trunk cells, gates and leaf buffers, so that nothing stands
+# in front of a gate that the plan does not hold.
+set trunk_point {root root}
+foreach {tap fraction_x fraction_y point} $taps {
+  dict set trunk_point $tap $point
+}
+foreach gate [clock_gate_cells] {
+  set name [get_full_name $gate]
+  set tap [gate_tap $name]
+  if {![dict exists $trunk_point $tap]} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]
+  if {[get_full_name $driver] ne "clock_trunk_[dict get $trunk_point $tap]"} {
+    lappend misses "$name driven by [get_full_name $driver], not by clock_trunk_[dict get $trunk_point $tap]"
+  }
+}
+foreach net [get_nets clock_trunk_net_*] {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set load [get_cells -of_objects $pin]
+    set load_name [get_full_name $load]
+    if {![string match clock_trunk_* $load_name] && ![string match clock_leaf_* $load_name] && ![dict exists $planned $load_name]} {
+      lappend misses "[get_full_name $net] drives $load_name"
+    }
+  }
+}
+
 # Root stage and trunk to the centre, planned against measured
 set root_measured   [get_property [get_pins clock_root_multiplexer/Y] arrival_max_rise]
 set centre_measured [get_property [get_pins clock_trunk_centre/Y] arrival_max_rise]

@@ -86,5 +86,16 @@ foreach derate {nominal derated} {
     [dict get $arrivals $derate root_max] [dict get $arrivals $derate root_min]]
 }
 
+# Forwarded clock at its port buffer against the mean fab_clk register,
+# nominal, for the integration notes
+if {[dict exists $by_clock fab_clk]} {
+  set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports fab_clk_out]] -filter "direction == output"]
+  set forwarded [get_property $port_driver arrival_max_rise]
+  set fab_pins [dict get $by_clock fab_clk]
+  set fab_mean [expr {[tcl::mathop::+ {*}[lmap pin $fab_pins {dict get $arrivals nominal max $pin}]] / [llength $fab_pins]}]
+  puts [format "forwarded clock: fab_clk_out at %.1f ps, mean fab_clk register at %.1f ps, lag %+.1f ps" \
+    $forwarded $fab_mean [expr {$forwarded - $fab_mean}]]
+}
+
 set summary [join [lmap {clock figure} $worst_figures {format "%s %.1f ps" $clock $figure}] ", "]
 verdict "insertion delay" $misses "latest derated arrival from the core_clk source: $summary"
