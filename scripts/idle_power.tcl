@@ -11,15 +11,20 @@ source [file join [file dirname [info script]] verdict.tcl]
 # ----------------------------------------------------------------------------
 
 read_def $::env(POWER_DEF)
-read_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
+
+# With extracted parasitics the clocks are propagated, so that the register
+# clock pins take the slews of the routed tree. An ideal clock has zero slew,
+# which gave the registers 0.5 mW more at SS.
 set spef $::env(POWER_SPEF)
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "extracted ($spef)"
+  read_constraints_with_tree $::env(POWER_SDC)
+  set parasitics "extracted ($spef), propagated clocks"
 } else {
+  read_sdc $::env(POWER_SDC)
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, ideal clocks"
 }
 
 set power_dir $::env(POWER_DIR)
@@ -141,8 +146,8 @@ set window [expr {$window_to - $window_from}]
 set clock_ports {core_clk core_clk fab_clk_out fab_clk_out}
 
 set cell_power {}
-set table [list [format "%-10s %14s %12s %10s %14s %16s" run "cells (mW)" "macros (mW)" "pins (%)" \
-  "core_clk (ps)" "fab_clk_out (ps)"]]
+set table [list [format "%-10s %10s %10s %10s %10s %10s %10s %8s %9s %11s" run "cells" "clock" "sequential" \
+  "combin." "leakage" "macros" "pins (%)" "core (ps)" "fab_out (ps)"]]
 foreach run $runs {
   set path [dict get $activity_files $run]
   if {![file exists $path]} {
@@ -171,14 +176,21 @@ foreach run $runs {
     [format "%d of %d signal pins with activity (%.2f%%), at least %.0f%%" $found $pins \
       [expr {100.0 * $share}] [expr {100.0 * $least_annotated}]]
 
-  # Totals of each group are the fourth of its four figures
+  # Groups in the order total, sequential, combinational, clock, macro and
+  # pad, each as internal, switching, leakage and total
   set groups [sta::design_power]
   set total [lindex $groups 3]
   set macro [lindex $groups 19]
   set pad   [lindex $groups 23]
+  set leakage [expr {[lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22]}]
   dict set cell_power $run [expr {$total - $macro - $pad}]
-  lappend table [format "%-10s %14.3f %12.3f %10.2f %14s %16s" $run [expr {1000.0 * ($total - $macro - $pad)}] \
-    [expr {1000.0 * $macro}] [expr {100.0 * $share}] {*}$periods]
+  set figures_mw {}
+  foreach value [list [expr {$total - $macro - $pad}] [lindex $groups 15] [lindex $groups 7] [lindex $groups 11] \
+    $leakage $macro] {
+    lappend figures_mw [format %.3f [expr {1000.0 * $value}]]
+  }
+  lappend table [format "%-10s %10s %10s %10s %10s %10s %10s %8.2f %9s %11s" $run {*}$figures_mw \
+    [expr {100.0 * $share}] {*}$periods]
 }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +198,8 @@ foreach run $runs {
 # ----------------------------------------------------------------------------
 
 puts ""
-puts "Standard-cell power at SS 0.63 V 100 C, func constraints, parasitics: $parasitics"
+puts "Power in mW at corner $corner, func constraints, parasitics: $parasitics"
+puts "Cells are every group but the macros, and leakage is that of the cells."
 puts [join $table \n]
 puts ""
 if {$spef eq ""} {
