@@ -51,6 +51,12 @@ activity_window = --activity $(1) --activity-scope nisyros_mac_tb.dut --activity
 # that the limit stopped it. It names the last time step before the limit.
 activity_window_ended = grep -qx 'timeout [0-9]*' $(1).status
 
+# A whole run, from time 0 to its $finish, as the sign-off power check takes
+# it. The status file then names the time step of the finish.
+activity_run = --activity $(1) --activity-scope nisyros_mac_tb.dut --activity-from 0 \
+  --status $(1).status --status-ended
+activity_run_finished = grep -qx 'finish [0-9]*' $(1).status
+
 # Writes an option file in which the instances listed in $(1), one a line,
 # start at random values, and all other registers at X. The simulator
 # expands $$NAME in option files, so each dollar of a name is escaped.
