@@ -40,7 +40,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        idle-power-shares doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        idle-power-shares power-groups power-groups-fails doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -720,6 +720,48 @@ idle-power-shares: $(FINAL_DEF) $(FINAL_SPEF)
 idle-power-fails: $(POWER_RUNS:%=$(POWER_DIR)/%.saif) $(FINAL_DEF) $(FINAL_SPEF)
 	$(call idle_power,$(REPORTS)/idle_power_fails.txt,tests/cases/idle_as_line_rate.tcl) || true
 	grep -q '^IDLE POWER FAIL' $(REPORTS)/idle_power_fails.txt
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+# The sign-off power check takes the whole workload run, with the bench's own
+# fill, at TT. The same run and corner here give figures that can be set
+# against its report group by group. Its report adds power.macro_mw of the
+# limits to the Liberty power of each macro.
+GROUPS_DIR     := $(POWER_DIR)/groups
+GROUPS_CORNER  := TT
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+$(GROUPS_DIR)/workload.saif: $(FINAL_NETLIST) $(FLAVOUR_MODELS) $(MACRO_MODELS) $(BENCH_FILES)
+	mkdir -p $(@D)
+	$(SIMULATE_NETLIST) $(POWER_BENCH) +test=workload +seed=1 $(call activity_run,$@.new) \
+	  > $(GROUPS_DIR)/workload_activity.log 2>&1
+	$(call activity_run_finished,$@.new)
+	grep -q '^BENCH PASS' $(GROUPS_DIR)/workload_activity.log
+	mv $@.new $@
+
+$(GROUPS_DIR)/groups.txt: $(GROUPS_DIR)/workload.saif $(FINAL_DEF) $(VIEWS)/$(DESIGN)_$(GROUPS_CORNER).spef \
+  scripts/power_groups.tcl scripts/activity.tcl
+	CORNER=$(GROUPS_CORNER) POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(VIEWS)/$(DESIGN)_$(GROUPS_CORNER).spef \
+	  POWER_SDC=$(FUNC_SDC) POWER_ACTIVITY=$< POWER_GROUPS=$@.new \
+	  $(PLACE_AND_ROUTE) scripts/power_groups.tcl > $(LOGS)/power_groups.log 2>&1 || \
+	  { tail -3 $(LOGS)/power_groups.log; false; }
+	mv $@.new $@
+
+power_groups = python3 scripts/compare_power_groups.py --groups $(1) --report $(SIGNOFF_REPORT) \
+  --limits signoff/$(DESIGN).limits.toml > $(2); cat $(2)
+
+power-groups: $(GROUPS_DIR)/groups.txt
+	$(call power_groups,$<,$(REPORTS)/power_groups.txt)
+	grep -q '^POWER GROUPS PASS' $(REPORTS)/power_groups.txt
+
+# The comparison must fail when the clock group is missing from the figures
+power-groups-fails: $(GROUPS_DIR)/groups.txt
+	sed -f tests/cases/power_groups_no_clock.sed $< > $(GROUPS_DIR)/groups_no_clock.txt
+	$(call power_groups,$(GROUPS_DIR)/groups_no_clock.txt,$(REPORTS)/power_groups_fails.txt) || true
+	grep -Eq '^clock_power_mw .* FAIL$$' $(REPORTS)/power_groups_fails.txt
+	grep -q '^POWER GROUPS FAIL' $(REPORTS)/power_groups_fails.txt
 
 # ----------------------------------------------------------------------------
 # Four-state reset check of the netlist
