@@ -867,7 +867,7 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := clock-checks check-outline check-slvt idle-power reset-xcheck-netlist scan-shift
+OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift
 
 signoff: route views
 	mkdir -p $(REPORTS)
