@@ -5,21 +5,27 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] activity.tcl]
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
 # ----------------------------------------------------------------------------
 
 read_def $::env(POWER_DEF)
-read_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
+
+# With extracted parasitics the clocks are propagated, so that the register
+# clock pins take the slews of the routed tree. An ideal clock has zero slew,
+# which gave the registers 0.5 mW more at SS.
 set spef $::env(POWER_SPEF)
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "extracted ($spef)"
+  read_constraints_with_tree $::env(POWER_SDC)
+  set parasitics "extracted ($spef), propagated clocks"
 } else {
+  read_sdc $::env(POWER_SDC)
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, ideal clocks"
 }
 
 set power_dir $::env(POWER_DIR)
@@ -55,83 +61,6 @@ foreach run {idle line_rate} {
 }
 
 # ----------------------------------------------------------------------------
-# Activity
-# ----------------------------------------------------------------------------
-
-# The simulator writes activity by net, at the level of the DUT, while the
-# timer takes it by pin. Each net's figures are therefore given to every pin
-# on it, in a second file that is read back.
-proc saif_name {name} {
-  regsub -all {([^A-Za-z0-9_])} $name {\\\1}
-}
-
-proc read_net_activity {path} {
-  set file [open $path]
-  set scopes {}
-  set nets {}
-  set duration 0
-  set unit 1.0
-  foreach line [split [read $file] \n] {
-    set line [string trim $line]
-    if {[regexp {^\(DURATION (\d+)\)} $line -> duration]} continue
-    if {[regexp {^\(TIMESCALE (\d+) (fs|ps|ns)\)} $line -> count scale]} {
-      set unit [expr {$count * [dict get {fs 0.001 ps 1.0 ns 1000.0} $scale]}]
-      continue
-    }
-    if {[string match "(INSTANCE *" $line]} { lappend scopes INSTANCE; continue }
-    if {$line eq "(NET"} { lappend scopes NET; continue }
-    if {$line eq ")"} { set scopes [lrange $scopes 0 end-1]; continue }
-    if {$scopes ne {INSTANCE INSTANCE NET}} continue
-    if {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} $line -> name t0 t1 tx tc]} {
-      dict set nets [string map {\\ ""} $name] [list $t0 $t1 $tx $tc]
-    }
-  }
-  close $file
-  return [list [expr {$duration * $unit}] $unit $nets]
-}
-
-proc write_pin_activity {nets unit duration path} {
-  set block [ord::get_db_block]
-  set pins 0
-  set found 0
-  set lines [list "(SAIFILE" "(SAIFVERSION \"2.0\")" "(DIRECTION \"backward\")" "(DIVIDER / )" \
-    "(TIMESCALE [expr {round($unit * 1000)}] fs)" "(DURATION [expr {round($duration / $unit)}])" \
-    "(INSTANCE nisyros_mac_tb" "(INSTANCE dut" "(NET"]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    incr pins
-    set name [string map {\\ ""} [$bterm getName]]
-    if {[dict exists $nets $name]} {
-      incr found
-      lassign [dict get $nets $name] t0 t1 tx tc
-      lappend lines "([saif_name $name] (T0 $t0) (T1 $t1) (TX $tx) (TC $tc))"
-    }
-  }
-  lappend lines ")"
-  foreach inst [$block getInsts] {
-    set entries {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      incr pins
-      set name [string map {\\ ""} [$net getName]]
-      if {![dict exists $nets $name]} continue
-      incr found
-      lassign [dict get $nets $name] t0 t1 tx tc
-      lappend entries "([saif_name [[$iterm getMTerm] getName]] (T0 $t0) (T1 $t1) (TX $tx) (TC $tc))"
-    }
-    if {[llength $entries]} {
-      lappend lines "(INSTANCE [saif_name [string map {\\ ""} [$inst getName]]]" "(NET" {*}$entries ")" ")"
-    }
-  }
-  lappend lines ")" ")" ")"
-  set file [open $path w]
-  puts $file [join $lines \n]
-  close $file
-  return [list $found $pins]
-}
-
-# ----------------------------------------------------------------------------
 # Power by run
 # ----------------------------------------------------------------------------
 
@@ -141,8 +70,8 @@ set window [expr {$window_to - $window_from}]
 set clock_ports {core_clk core_clk fab_clk_out fab_clk_out}
 
 set cell_power {}
-set table [list [format "%-10s %14s %12s %10s %14s %16s" run "cells (mW)" "macros (mW)" "pins (%)" \
-  "core_clk (ps)" "fab_clk_out (ps)"]]
+set table [list [format "%-10s %10s %10s %10s %10s %10s %10s %8s %9s %11s" run "cells" "clock" "sequential" \
+  "combin." "leakage" "macros" "pins (%)" "core (ps)" "fab_out (ps)"]]
 foreach run $runs {
   set path [dict get $activity_files $run]
   if {![file exists $path]} {
@@ -171,14 +100,21 @@ foreach run $runs {
     [format "%d of %d signal pins with activity (%.2f%%), at least %.0f%%" $found $pins \
       [expr {100.0 * $share}] [expr {100.0 * $least_annotated}]]
 
-  # Totals of each group are the fourth of its four figures
+  # Groups in the order total, sequential, combinational, clock, macro and
+  # pad, each as internal, switching, leakage and total
   set groups [sta::design_power]
   set total [lindex $groups 3]
   set macro [lindex $groups 19]
   set pad   [lindex $groups 23]
+  set leakage [expr {[lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22]}]
   dict set cell_power $run [expr {$total - $macro - $pad}]
-  lappend table [format "%-10s %14.3f %12.3f %10.2f %14s %16s" $run [expr {1000.0 * ($total - $macro - $pad)}] \
-    [expr {1000.0 * $macro}] [expr {100.0 * $share}] {*}$periods]
+  set figures_mw {}
+  foreach value [list [expr {$total - $macro - $pad}] [lindex $groups 15] [lindex $groups 7] [lindex $groups 11] \
+    $leakage $macro] {
+    lappend figures_mw [format %.3f [expr {1000.0 * $value}]]
+  }
+  lappend table [format "%-10s %10s %10s %10s %10s %10s %10s %8.2f %9s %11s" $run {*}$figures_mw \
+    [expr {100.0 * $share}] {*}$periods]
 }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +122,8 @@ foreach run $runs {
 # ----------------------------------------------------------------------------
 
 puts ""
-puts "Standard-cell power at SS 0.63 V 100 C, func constraints, parasitics: $parasitics"
+puts "Power in mW at corner $corner, func constraints, parasitics: $parasitics"
+puts "Cells are every group but the macros, and leakage is that of the cells."
 puts [join $table \n]
 puts ""
 if {$spef eq ""} {
