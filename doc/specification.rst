@@ -208,8 +208,10 @@ the four regions. fab_clk has no trunk of its own, and its gates sit at the
 two east taps beside the ``core_clk`` gates of the same regions. The trunk
 cells are placed by script, and their nets are routed on M6 and M7 with a
 double-width rule. The tree builder works only below the gates and the leaf
-buffers. Only the root multiplexer, the ``fab_clk_out`` gate and its phase
-register sit at the root. The root and trunk cells are SLVT, because the
+buffers. Only the port buffer, the root multiplexer, the root buffer and the
+``fab_clk_out`` gate sit at the root. The gate's phase register is a leaf of
+the RX-west tap, because a register clocked at the root would be far earlier
+than the reset synchronizer that drives it. The root and trunk cells are SLVT, because the
 latency budget of section 9.2 rests on SLVT figures.
 
 The trunk cells are listed in the table below, in the order of the clock.
@@ -235,7 +237,7 @@ Taps               ICGx4_ASAP7_75t_SL    (32.4, 64.8),      The gates of section
 ================== ===================== ================== ==============================================
 
 Places are counted from the southwest corner of the core, and each tap is
-about 97 um of trunk from the centre and about 290 um from the root. The root
+about 97 um of trunk from the centre and about 273 um from the root. The root
 and centre buffers are smaller than the largest cells of the kit, because
 the input load of a BUFx24 slowed the multiplexer and the end of the root
 wire by more than its drive gained (run r22).
@@ -277,7 +279,9 @@ centre             buffer
                    output
 ================== ============ ============ ============
 
-The branch from the centre to each gate is compared in the table below.
+The arrival at each gate, counted from the source, is compared in the table
+below. The ``fab_out`` gate hangs on the root buffer output and takes no
+part in the branch from the centre.
 
 ================ ======== ============= ========= ========== ========
 Gate             Tap      Clock out     Plan (ps) Routed     Change
@@ -296,9 +300,13 @@ Gate             Tap      Clock out     Plan (ps) Routed     Change
 ``cfg``          Centre   core_clk      140.0     138.4      -1.6
 ================ ======== ============= ========= ========== ========
 
-Every gate arrives within 5.7 ps of its plan (run r22). The check fails on a
-build whose trunk differs from the plan, which ``make gate-arrivals-fails``
-shows with the east trunk buffer swapped for a BUFx2.
+Every gate arrives within 5.7 ps of its plan (run r22). The check also
+holds the structure that the plan assumes: each gate is driven directly by
+its trunk cell, and a trunk net drives only trunk cells, gates and leaf
+buffers. ``make gate-arrivals-fails`` shows it failing on a trunk whose east
+buffer is swapped for a BUFx2 (gates 66 ps late) and on one delay buffer put
+in front of the configuration gate, which the structure finds whatever its
+delay.
 
 4.3 Regional Gates
 ------------------
@@ -343,7 +351,8 @@ in the next cycle. The Fabric TX gate is enabled from the registered
 arrives 940 ps after the leaf clock and cannot reach a gate that checks it at
 the next core edge (section 9.3). Its registers hold a registered valid bit
 with their contents. The configuration gate is placed at the centre and fed
-from the trunk with the same planned arrival as the four taps.
+from the trunk by a buffer of its own, and its plan is 6 to 9 ps earlier than
+the four taps', which the tree balance below the gates takes up.
 
 The transmit marker queues hold 896 registers that change only while a port
 has markers queued or a marker row arrives, so they have a gate of their own,
@@ -689,8 +698,15 @@ fab_clk register to register       1,882     56           0         1,826      1
 Fabric input or output             1,882     56           940       886        844
 ``core_clk`` to fab_clk            941       56           0         885        843
 fab_clk to ``core_clk``            941       28           0         913        870
-Gate enable, leaf to tap           941       28           0         768        731
+Gate enable, leaf to a tap gate    941       28           0         740        683
+Gate enable, leaf to the root gate 941       28           0         671        621
 ================================== ========= ============ ========= ========== ============
+
+A gate enable is launched by a leaf register and checked at the gate's
+clock pin, which sees the clock earlier. The two enable rows take the
+latest leaf of run r22 (313.5 ps nominal) against the earliest planned tap
+gate (the configuration gate, 140.0 ps) and the root gate (71.8 ps), and
+their last column applies the derate to both clock paths as well.
 
 The paths known to be long are broken in the RTL, as listed in the table below.
 
@@ -709,49 +725,64 @@ Gate enables                      No more than a few levels from a register near
 9.2 Clock Latency and Skew
 --------------------------
 
-The latency budget at SS is given in the table below. The fab_clk leaves have
-the same budget as the ``core_clk`` leaves.
+The latency budget at SS is given in the table below with the figures of
+run r22, measured at the latest ``core_clk`` register. The limits are judged
+with the 5% derate. The fab_clk leaves have the same budget as the
+``core_clk`` leaves.
 
 ====================================== ========== ==========
-Stage                                  core_clk   fab_clk
+Stage                                  Budget     r22
                                        (ps)       (ps)
 ====================================== ========== ==========
-Root multiplexer                       25         25
-Trunk to the tap                       150        150
-Regional gate                          35         35
-Tree below the gate                    110        110
-Total                                  320        320
-Limit                                  350        420
-Margin                                 30         100
+Root stage, port buffer and            25         42.0
+multiplexer
+Trunk to the tap                       150        108.9
+Gate and tree below it, with the       145        162.6
+balance delay
+Total, nominal                         320        313.5
+Total with the 5% derate               336        329.6
+A gate 15 ps past its plan, derated    16         16
+Limit, ``core_clk``                    350        350
+Margin                                 -2         4.4
 ====================================== ========== ==========
 
-The latest ``core_clk`` register of run r22 sees the clock at 329.1 ps with
-the 5% derate (313.5 ps nominal), against the limit of 350 ps. The root stage
-takes 42.0 ps, the trunk to the centre 69.7 ps and the branch to a tap 33 to
-39 ps, so the gates see the clock at 138 to 151 ps, and the trees below them
-take up to 163 ps with their balance delay. The root stage still takes more
-than its budget. The synthesized OA222 multiplexer, with a three-high stack,
-took 47 ps and is rebuilt as an AO22 when the trunk is placed, and the port
+The latest ``core_clk`` register of run r22 sees the clock at 329.6 ps with
+the derate, 20.4 ps inside the limit, and every gate is within 5.6 ps of its
+plan. A gate at the full 15 ps tolerance of the plan would leave 4.4 ps. The
+gates see the clock at 138 to 151 ps. The root stage still takes more than
+its budget. The synthesized OA222 multiplexer, with a three-high stack, took
+47 ps and is rebuilt as an AO22 when the trunk is placed, and the port
 buffer and the root buffer are sized for the least delay through the
 multiplexer. In run r18, with BUFx24 root and centre buffers and the balance
-buffers in front of the gates, the latest register saw 344.4 ps.
+buffers in front of the gates, the latest register saw 344.4 ps. fab_clk
+leaves see at most 327.3 ps against 420 ps.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
-gates. The 5% derate on the 145 ps that is not shared costs about 15 ps,
-which leaves 65 ps of the 80 ps skew limit for the mismatch between the trees
-below the gates.
+gates. The 5% derate, early and late, on the up to 163 ps that is not shared
+costs about 16 ps, which leaves 64 ps of the 80 ps skew limit for the mismatch
+between the trees below the gates. A 2:1 pair whose trees part at the centre
+buffer has about 202 ps unshared and 60 ps left. The largest difference
+measured over every register pair with a path is 22.0 ps nominal (run r22).
+
+The forwarded clock leaves through the root gate far earlier than the
+registers see the clock, so delay buffers after the gate bring it 90 ps past
+the slowest tree's mean, in the placement estimate. In run r22
+``fab_clk_out`` leaves its port buffer at 415.8 ps, 111.9 ps after the mean
+fab_clk register (303.9 ps, nominal). The fabric port budgets of section 9.1
+count from the mean fab_clk register arrival, so the fabric sees that lag
+at the boundary.
 
 9.3 Gate Enables
 ----------------
 
-A gate's clock pin sees the clock at its tap, at about 150 ps, while the
-registers that launch its enable are leaves at about 300 ps. The enable is
-checked at the next core edge, 941 + 150 = 1,091 ps, so with 28 ps of
-uncertainty the path has about 763 ps, 150 ps less than a register-to-register
-path. Each enable is therefore a short path from a nearby register. An enable
-taken from a fabric input would arrive at 300 + 940 = 1,240 ps against a check
-at 1,063 ps and fail by 177 ps, which is why the Fabric TX gate follows the registered ``fab_tx_ready``.
+A gate's clock pin sees the clock at its tap or at the root, while the
+registers that launch its enable are leaves, so an enable path has less time
+than a register-to-register path, as the two enable rows of section 9.1
+give. Each enable is therefore a short path from a nearby register. An
+enable taken from a fabric input would arrive at 300 + 940 = 1,240 ps
+against a check at 941 + 140 - 28 = 1,053 ps and fail by 187 ps, which is
+why the Fabric TX gate follows the registered ``fab_tx_ready``.
 
 ====================
 10 Receive Latency
