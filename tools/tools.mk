@@ -17,7 +17,10 @@ SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS)
 # Place and route
 # ----------------------------------------------------------------------------
 
-PLACE_AND_ROUTE = laypnr -exit -no_splash -threads $(THREADS)
+# Layout runs at one thread count whatever THREADS is, because the placer
+# and the router give other results at another count.
+LAYOUT_THREADS  := 8
+PLACE_AND_ROUTE = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # An object query in the constraints that matches nothing, or a command left
 # with nothing to act on, is only a warning of the timer, so the stage log is
