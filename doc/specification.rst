@@ -278,8 +278,8 @@ TX pipeline         ``clk_tx_pipe``     TX-west    Transmit pipeline before the 
                                                    register                               in flight
 TX markers          ``clk_tx_mark``     RX-west    Transmit marker queue entries          Markers queued for a port, or a
                                                                                           marker row arriving
-Configuration       ``clk_cfg``         Centre     Configuration registers and parser     A request, an answer pending, and the
-                                                                                          cycle after a request
+Configuration       ``clk_cfg``         Centre     Configuration registers and parser     A request, an answer pending, the cycle
+                                                                                          after a request, or a counted event
 Fabric TX           ``fab_clk_tx``      TX-east    Fabric transmit data registers         Phase, and the registered
                                                                                           ``fab_tx_ready``
 Fabric TX free      ``fab_clk_tx_free`` TX-east    ``fab_tx_ready``, ``fab_tx_room``,     Phase
@@ -308,6 +308,37 @@ puts the marker queues in the west strip between 40 and 160 um, so their gate
 sits at the RX-west tap. On the TX pipeline gate, 160 um from the farthest of
 them, they made that tree 38 ps slower and the insertion delay 362 ps (run
 r15).
+
+4.4 Enables at Idle
+-------------------
+
+A regional gate that stays open at idle changes no output, and only the idle
+power of section 11 would show it. The enable at each gate cell (pin ``ENA``
+of ``u_clocks.u_gate_<name>.u_icg``) is therefore specified for idle as well.
+It must be 0 from the 32nd core cycle after the last event of its region for
+as long as the region holds nothing. Both resets count as events until they
+are released, and ``scan_mode`` is 0. The events and the condition for an
+empty region are given, as seen at the ports, in the table below.
+
+=========================== ============================================= =============================================
+Gates                       Events                                        The region holds nothing when
+=========================== ============================================= =============================================
+TX back end, TX pipeline,   ``fab_tx_valid`` driven, a ``pcs_tx`` word     Every frame accepted at the fabric has ended
+TX markers                  other than eight idle columns                 there and has left the PCS side, or has been
+                                                                          discarded, and no configuration request is
+                                                                          unanswered
+RX pipeline, RX back end,   A valid ``pcs_rx`` word other than eight      Every frame started on the PCS side has ended
+Fabric RX                   idle columns, a change of ``pcs_link_up``,    and has been delivered or discarded, and no
+                            ``fab_rx_valid``, a configuration request     configuration request is unanswered
+Configuration               Any of the above                              Both of the above
+=========================== ============================================= =============================================
+
+The 32 cycles are twice the receive latency limit of section 10. They also
+cover the fab reset, which holds the Fabric RX gate open for up to 10 core
+cycles after its input rises (section 5.2). The marker gate, for example,
+must be closed 32 cycles after the last frame of every port has left with its
+/T/. The Fabric TX gate follows ``fab_tx_ready``, and the free-running and
+``fab_clk_out`` gates follow the phase, so they stay open at idle.
 
 =========
 5 Resets
@@ -762,8 +793,14 @@ Calendar slot counter, synchronizers        Ungated
 The testbench is self-checking against a SystemVerilog reference model, and
 it is written from the interface specification by an author other than the
 RTL's. It drives only the ports and aligns the fabric side to
-``fab_clk_out``. Its runs are listed in the table below with the requirement
-that each covers.
+``fab_clk_out``. Inside the block it reads only the regional gate enables,
+through a probe that is bound into the gate cell (``ICGx2_ASAP7_75t_R``), and
+holds them to section 4.4 in every run. A netlist in which the gate cells are
+sized up or turned into logic gives the probe nothing to bind to, and the run
+then reports the enables as not checked. ``make sim-fails`` runs the workload
+on a copy of the RTL whose marker gate enable is held at 1, and the bench
+must fail. Its runs are listed in the table below with the requirement that
+each covers.
 
 ================ ==================================================== ==================================
 Run              Traffic                                              Covers
