@@ -43,6 +43,38 @@ package mac_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Regional gate enables
+  // --------------------------------------------------------------------------
+
+  localparam int    GATES = 7;
+  localparam string GATE_NAMES [GATES] = '{"tx_back", "tx_pipe", "tx_mark", "rx_pipe", "rx_back", "cfg", "fab_rx"};
+
+  // Enable at the last core_clk edge, written by the probe of each gate cell
+  logic gate_enable [GATES];
+  int   gate_probes [GATES];
+
+  // The instance path names the gate as u_gate_<name>, also in a flattened
+  // netlist, where the path is one escaped name. Other gates are ignored.
+  function automatic int gate_register(string path);
+    int first;
+    int last;
+    first = -1;
+    for (int index = 0; index + 7 <= path.len(); index++) begin
+      if (path.substr(index, index + 6) == "u_gate_") first = index + 7;
+    end
+    if (first < 0) return -1;
+    last = first;
+    while (last < path.len() && path[last] != "." && path[last] != " ") last++;
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (last > first && path.substr(first, last - 1) == GATE_NAMES[gate]) begin
+        gate_probes[gate]++;
+        return gate;
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Random numbers
   // --------------------------------------------------------------------------
 

@@ -34,6 +34,7 @@ module nisyros_mac_tb;
   localparam int  RESET_ACT_CYCLES   = 12;
   localparam int  ANSWER_CYCLES      = 64;
   localparam int  WATCHDOG_CYCLES    = 60000;
+  localparam int  GATE_QUIET_CYCLES  = 32;
 
   // Largest legal gap of at most 12 bytes, by the lane of /T/
   localparam int  GAP_DOWN [8]       = '{8, 7, 6, 5, 12, 11, 10, 9};
@@ -198,6 +199,17 @@ module nisyros_mac_tb;
   bit                clock_check_on      = 0;
   int                fab_periods_checked = 0;
 
+  // Gate enables at idle
+  longint            tx_event_cycle   = 0;
+  longint            rx_event_cycle   = 0;
+  longint            fab_rx_cycle     = 0;
+  longint            config_cycle     = 0;
+  longint            reset_cycle      = 0;
+  logic [3:0]        link_previous    = '1;
+  bit                fabric_open [8];
+  bit                gate_reported [GATES];
+  int                gate_cycles [GATES];
+
   // Port plans
   int                base_plan [PORTS];
   int                size_plan [PORTS];
@@ -250,6 +262,7 @@ module nisyros_mac_tb;
       return;
     end
     if (!fab_rx_valid) return;
+    fab_rx_cycle = sample_cycle;
     if ($isunknown(fab_rx_segment_valid)) report_error("fab_rx_segment_valid is unknown");
     for (int slot = 0; slot < SEGMENTS; slot++) begin
       logic [2:0] tag;
@@ -329,7 +342,16 @@ module nisyros_mac_tb;
     fab_tx_error         <= held.error;
     fab_tx_tag           <= held.tag;
 
+    if (held.valid) tx_event_cycle = edge_cycle;
+    for (int slot = 0; slot < SEGMENTS; slot++) begin
+      if (held.valid && held.segment_valid[slot] && held.tag[3*slot +: 3] == CONFIG_TAG) config_cycle = edge_cycle;
+    end
     if (held.valid && ready_now) begin
+      for (int slot = 0; slot < SEGMENTS; slot++) begin
+        if (!held.segment_valid[slot] || (held.tag[3*slot +: 3] >= PORTS && held.tag[3*slot +: 3] != CONFIG_TAG)) continue;
+        if (held.start[slot]) fabric_open[held.tag[3*slot +: 3]] = 1;
+        if (held.last[slot]) fabric_open[held.tag[3*slot +: 3]] = 0;
+      end
       env.accept_transfer(held, edge_cycle, count);
       for (int port = 0; port < PORTS; port++) begin
         if (!(room_now[port] && room_previous[port])) room_used[port] += count[port];
@@ -391,6 +413,7 @@ module nisyros_mac_tb;
     if (!env.enable_view[pcs_tx_port] && !env.views_pending && core_cycle > env.view_change_cycle + 24) begin
       report_error($sformatf("pcs tx word for disabled port %0d", pcs_tx_port));
     end
+    if (pcs_tx_data !== {32{CHAR_IDLE}} || pcs_tx_ctrl !== '1) tx_event_cycle = core_cycle;
     tx_words[pcs_tx_port]++;
     pcs_level[pcs_tx_port]++;
     if (pcs_level[pcs_tx_port] > PACE_THRESHOLD + IN_FLIGHT_WORDS + 1) begin
@@ -469,6 +492,7 @@ module nisyros_mac_tb;
     end
     rx_credit[chosen] -= 1.0;
     env.rx_sources[chosen].next_word(data, ctrl);
+    if (data !== {32{CHAR_IDLE}} || ctrl !== '1) rx_event_cycle = core_cycle + 1;
     pcs_rx_valid <= 1;
     pcs_rx_port  <= 2'(chosen);
     pcs_rx_data  <= data;
@@ -503,11 +527,98 @@ module nisyros_mac_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Regional gate enables at idle
+  // --------------------------------------------------------------------------
+
+  function automatic bit transmit_held();
+    if (holding || source.queued_total() > 0) return 1;
+    foreach (fabric_open[tag]) if (fabric_open[tag]) return 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (tx_model.expected[port].size() > 0 || tx_check[port].in_frame) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit receive_held();
+    for (int port = 0; port < PORTS; port++) begin
+      if (rx_model.expected[port].size() > 0) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Cycles since the last event of the gate's region, or -1 while the
+  // region holds a frame or a request
+  function automatic longint gate_idle_cycles(int gate);
+    longint last;
+    bit     held;
+    held = env.answers.size() > 0 || source.config_queue.size() > 0;
+    last = (reset_cycle > config_cycle) ? reset_cycle : config_cycle;
+    case (GATE_NAMES[gate])
+      "tx_back", "tx_pipe", "tx_mark": begin
+        held = held || transmit_held();
+        if (tx_event_cycle > last) last = tx_event_cycle;
+      end
+      "rx_pipe", "rx_back", "fab_rx": begin
+        held = held || receive_held();
+        if (rx_event_cycle > last) last = rx_event_cycle;
+        if (fab_rx_cycle > last) last = fab_rx_cycle;
+      end
+      default: begin
+        held = held || transmit_held() || receive_held();
+        if (tx_event_cycle > last) last = tx_event_cycle;
+        if (rx_event_cycle > last) last = rx_event_cycle;
+        if (fab_rx_cycle > last) last = fab_rx_cycle;
+      end
+    endcase
+    return held ? -1 : core_cycle - last;
+  endfunction
+
+  // The probe samples each enable at the core_clk edge before this falling
+  // edge, so a region counts as idle one cycle later than stated.
+  function automatic void check_gate_enables();
+    for (int gate = 0; gate < GATES; gate++) begin
+      longint idle;
+      idle = gate_idle_cycles(gate);
+      if (!started || gate_probes[gate] != 1 || idle <= GATE_QUIET_CYCLES + 1) begin
+        gate_reported[gate] = 0;
+        continue;
+      end
+      gate_cycles[gate]++;
+      if (gate_enable[gate] !== 1'b0 && !gate_reported[gate]) begin
+        report_error($sformatf("clock gate u_gate_%s enable is %b with its region idle for %0d cycles",
+                               GATE_NAMES[gate], gate_enable[gate], idle - 1));
+        gate_reported[gate] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void report_gate_enables();
+    int    found;
+    string counts;
+    found  = 0;
+    counts = "";
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_probes[gate] > 0) found++;
+      counts = {counts, $sformatf(" %s %0d", GATE_NAMES[gate], gate_cycles[gate])};
+    end
+    if (found == 0) begin
+      report_note("gate enables: no gate cells in this build, not checked");
+    end else if (found < GATES || gate_probes.sum() != GATES) begin
+      report_error($sformatf("gate enables: %0d gate cells found of %0d", gate_probes.sum(), GATES));
+    end else begin
+      report_note({"gate enables: idle cycles checked,", counts});
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Engine: the bench acts at the falling edge of core_clk
   // --------------------------------------------------------------------------
 
   always @(negedge core_clk) begin
     cycle_now = core_cycle;
+    if (!core_rst_n || !fab_rst_n) reset_cycle = core_cycle;
+    if (pcs_link_up != link_previous) rx_event_cycle = core_cycle;
+    link_previous = pcs_link_up;
     if (started) begin
       if (fab_edge_pending) begin
         fab_edge_pending    = 0;
@@ -517,6 +628,7 @@ module nisyros_mac_tb;
       end
       monitor_pcs_tx();
       check_reset_outputs();
+      check_gate_enables();
     end
     fab_edge_pending = 0;
     drive_pcs_tx_ready();
@@ -642,6 +754,7 @@ module nisyros_mac_tb;
     end
     tx_model.mark_all_optional();
     rx_model.mark_all_optional();
+    fabric_open = '{default: 0};
     if (core) begin
       rx_model.abandon_all();
       for (int port = 0; port < PORTS; port++) env.rx_sources[port].flush();
@@ -1884,6 +1997,7 @@ module nisyros_mac_tb;
     report_note($sformatf("fab_clk_out periods checked: %0d, pcs tx cycles checked against the calendar: %0d",
                           fab_periods_checked, slot_words));
     if (fab_periods_checked < 100) report_error("fab_clk_out hardly toggled");
+    report_gate_enables();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
