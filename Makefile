@@ -37,7 +37,7 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
-        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-all \
+        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
         idle-power-shares doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
@@ -547,6 +547,18 @@ sim-all:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests "$(BENCH_TESTS)" \
 	  --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
 
+# The workload run must fail on a copy of the RTL whose marker gate enable is
+# held at 1, which only the gate enable check can see
+SIM_FAILS_DIR := $(BENCH_DIR)/sim_fails
+
+sim-fails:
+	mkdir -p $(SIM_FAILS_DIR)
+	sed -f tests/cases/tx_mark_enable_stuck.sed rtl/mac_tx_pipeline.sv > $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
+	! cmp -s rtl/mac_tx_pipeline.sv $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst rtl/mac_tx_pipeline.sv,$(SIM_FAILS_DIR)/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
+	  $(BENCH_FILES)" --tests workload --logs $(SIM_FAILS_DIR)/logs
+	grep -E '^cycle [0-9]+: ERROR clock gate u_gate_tx_mark enable is 1 ' $(SIM_FAILS_DIR)/logs/workload_seed1.log
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -793,6 +805,7 @@ PLACED_STAGE := FINAL_STAGE=3_3_detail_place
 ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) sim-all
+	$(MAKE) sim-fails
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
 	$(MAKE) regress-align
