@@ -538,14 +538,20 @@ MACRO_MODELS := tb/models/fakeregfile_128x64.sv
 SIM_DESIGN    = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
 RUN_BENCH    := python3 scripts/run_bench.py --jobs 4
 
+# The RTL runs also bind the probe into the regional gate cells and hold the
+# enables low at idle, as the extra bench of the sign-off configuration does.
+# Netlist runs leave it out, because the gates there are sized up.
+GATE_BENCH_FILES := $(filter-out tb/nisyros_mac_tb.sv,$(BENCH_FILES)) tb/mac_gate_probe.sv tb/nisyros_mac_tb.sv
+GATE_PLUSARGS    := +gate_enables
+
 # One run, or every run of the sign-off bench, in four states
 sim:
-	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests workload \
-	  --logs $(BENCH_DIR)/sim
+	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests workload \
+	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim
 
 sim-all:
-	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(BENCH_FILES)" --tests "$(BENCH_TESTS)" \
-	  --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
+	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests "$(BENCH_TESTS)" \
+	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see
@@ -556,7 +562,7 @@ sim-fails:
 	sed -f tests/cases/tx_mark_enable_stuck.sed rtl/mac_tx_pipeline.sv > $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
 	! cmp -s rtl/mac_tx_pipeline.sv $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
 	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst rtl/mac_tx_pipeline.sv,$(SIM_FAILS_DIR)/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
-	  $(BENCH_FILES)" --tests workload --logs $(SIM_FAILS_DIR)/logs
+	  $(GATE_BENCH_FILES)" --tests workload --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_DIR)/logs
 	grep -E '^cycle [0-9]+: ERROR clock gate u_gate_tx_mark enable is 1 ' $(SIM_FAILS_DIR)/logs/workload_seed1.log
 
 # ----------------------------------------------------------------------------
@@ -784,14 +790,14 @@ SWEEP_SEEDS  ?= 1-30
 SWEEP_DIR    := $(BENCH_DIR)/sweep
 SWEEP_BINARY := $(SWEEP_DIR)/obj/Vnisyros_mac_tb
 
-$(SWEEP_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+$(SWEEP_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(GATE_BENCH_FILES)
 	mkdir -p $(SWEEP_DIR)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal --top nisyros_mac_tb -Mdir $(SWEEP_DIR)/obj \
-	  $(SIM_DESIGN) $(BENCH_FILES) > $(SWEEP_DIR)/build.log 2>&1
+	  $(SIM_DESIGN) $(GATE_BENCH_FILES) > $(SWEEP_DIR)/build.log 2>&1
 
 sweep: $(SWEEP_BINARY)
 	$(RUN_BENCH) --command "$(SWEEP_BINARY)" --tests "$(BENCH_TESTS)" --seeds "$(SWEEP_SEEDS)" --matrix \
-	  --logs $(SWEEP_DIR)/logs --summary $(SWEEP_DIR)/summary.txt
+	  --plusargs $(GATE_PLUSARGS) --logs $(SWEEP_DIR)/logs --summary $(SWEEP_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
 # CI

@@ -48,7 +48,6 @@
       "model/mac_config_model.sv",
       "model/mac_traffic_model.sv",
       "tb/mac_tb_pkg.sv",
-      "tb/mac_gate_probe.sv",
       "tb/nisyros_mac_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,33 @@ registers = [
 ]
 reason = "synthesis merges equal registers of these arrays and keeps the survivors under names that vary between runs"
 
+# The same runs with a probe bound into each regional gate cell, which
+# holds the enables low at idle (specification section 4.4). It reaches
+# inside the design, which the main bench may not, so it stands apart.
+[[extra_bench]]
+top   = "nisyros_mac_tb"
+files = [
+  "model/mac_model_pkg.sv",
+  "model/mac_config_model.sv",
+  "model/mac_traffic_model.sv",
+  "tb/mac_tb_pkg.sv",
+  "tb/mac_gate_probe.sv",
+  "tb/nisyros_mac_tb.sv",
+]
+plusargs = [
+  "+test=workload +gate_enables",
+  "+test=line_rate +gate_enables",
+  "+test=idle +gate_enables",
+  "+test=latency +gate_enables",
+  "+test=multiport_dense +gate_enables",
+  "+test=multiport_mixed +gate_enables",
+  "+test=errors +gate_enables",
+  "+test=config +gate_enables",
+  "+test=resets +gate_enables",
+  "+test=stall +gate_enables",
+  "+test=random +gate_enables",
+]
+
 # A chain that passes from core_clk to fab_clk takes a lockup latch, open
 # while the launching clock is low, so that the capturing flop may be
 # clocked up to half a scan_clk period late.

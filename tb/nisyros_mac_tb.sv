@@ -200,6 +200,7 @@ module nisyros_mac_tb;
   int                fab_periods_checked = 0;
 
   // Gate enables at idle
+  bit                gate_check_on    = 0;
   longint            tx_event_cycle   = 0;
   longint            rx_event_cycle   = 0;
   longint            fab_rx_cycle     = 0;
@@ -576,6 +577,7 @@ module nisyros_mac_tb;
   // The probe samples each enable at the core_clk edge before this falling
   // edge, so a region counts as idle one cycle later than stated.
   function automatic void check_gate_enables();
+    if (!gate_check_on) return;
     for (int gate = 0; gate < GATES; gate++) begin
       longint idle;
       idle = gate_idle_cycles(gate);
@@ -592,22 +594,19 @@ module nisyros_mac_tb;
     end
   endfunction
 
+  // A run asked to check the enables fails where the probes did not find
+  // exactly one cell of each gate
   function automatic void report_gate_enables();
-    int    found;
     string counts;
-    found  = 0;
+    if (!gate_check_on) return;
     counts = "";
     for (int gate = 0; gate < GATES; gate++) begin
-      if (gate_probes[gate] > 0) found++;
       counts = {counts, $sformatf(" %s %0d", GATE_NAMES[gate], gate_cycles[gate])};
+      if (gate_probes[gate] != 1) begin
+        report_error($sformatf("gate enables: %0d cells of gate u_gate_%s found", gate_probes[gate], GATE_NAMES[gate]));
+      end
     end
-    if (found == 0) begin
-      report_note("gate enables: no gate cells in this build, not checked");
-    end else if (found < GATES || gate_probes.sum() != GATES) begin
-      report_error($sformatf("gate enables: %0d gate cells found of %0d", gate_probes.sum(), GATES));
-    end else begin
-      report_note({"gate enables: idle cycles checked,", counts});
-    end
+    report_note({"gate enables: idle cycles checked,", counts});
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2011,6 +2010,7 @@ module nisyros_mac_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 40;
+    gate_check_on = $test$plusargs("gate_enables");
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
 
     env      = new(seed);
