@@ -793,13 +793,16 @@ Calendar slot counter, synchronizers        Ungated
 The testbench is self-checking against a SystemVerilog reference model, and
 it is written from the interface specification by an author other than the
 RTL's. It drives only the ports and aligns the fabric side to
-``fab_clk_out``. Inside the block it reads only the regional gate enables,
-through a probe that is bound into the gate cell (``ICGx2_ASAP7_75t_R``), and
-holds them to section 4.4 in every run. A netlist in which the gate cells are
-sized up or turned into logic gives the probe nothing to bind to, and the run
-then reports the enables as not checked. ``make sim-fails`` runs the workload
+``fab_clk_out``. A second build of the same testbench adds a probe that is
+bound into each regional gate cell (``ICGx2_ASAP7_75t_R``), and with the
+plusarg ``+gate_enables`` it holds the enables to section 4.4 in every run.
+The sign-off configuration runs that build as an extra bench, because the
+main bench may not reach inside the design, and ``make sim``, ``sim-all`` and
+``sweep`` use it as well. A run with the plusarg fails unless it finds exactly
+one cell of each of the seven gates, so netlists, whose gates are sized up or
+turned into logic, are run without it. ``make sim-fails`` runs the workload
 on a copy of the RTL whose marker gate enable is held at 1, and the bench
-must fail. Its runs are listed in the table below with the requirement that
+must fail. The runs are listed in the table below with the requirement that
 each covers.
 
 ================ ==================================================== ==================================
