@@ -334,8 +334,9 @@ Configuration               Any of the above                              Both o
 =========================== ============================================= =============================================
 
 The 32 cycles are twice the receive latency limit of section 10. They also
-cover the fab reset, which holds the Fabric RX gate open for up to 10 core
-cycles after its input rises (section 5.2). The marker gate, for example,
+cover the release of a core reset, which holds the Fabric RX gate open until
+the fab side leaves reset, about 11 core cycles after the input rises
+(section 5.2). The marker gate, for example,
 must be closed 32 cycles after the last frame of every port has left with its
 /T/. The Fabric TX gate follows ``fab_tx_ready``, and the free-running and
 ``fab_clk_out`` gates follow the phase, so they stay open at idle.
