@@ -201,3 +201,71 @@ No write to a marker entry while its gate is closed was found, other than
 the clear of a disabled port with an empty queue, by a monitor over every
 bench run at seeds 1 to 30, and the port traces with and without the gate
 were equal in all 330 runs (r15).
+
+4.1 Closure Review
+------------------
+
+The signed-off block of r18 was read again as a chip team's reviewer would
+read it: constraints, floorplan and flow scripts, the trunk plan, the run
+records and the routed picture. The faults found are listed in the table
+below. Each was fixed at its cause and no limit was eased.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+C1   n/a      The outline was sized anew from each netlist, while the integration   Outline check, 51.75% (r22);
+              notes and the LEF hand it to the chip. The floorplan stage now takes  the limits' die area goal.
+              the frozen die of 133.92 um by 267.84 um from the settings.
+C2   serious  The trunk plan was written from the build it was checked against, so  ``make gate-arrivals`` and
+              the 15 ps check measured only routing against global routing of one   ``gate-arrivals-fails`` (r22,
+              tree, and delay buffers in front of the gates spread their arrivals   the final run).
+              from 169.3 to 282.7 ps. The plan is now written from the trunk design
+              alone on the floorplan, the balance delay goes below the gates, and
+              the check also holds the trunk's structure.
+C3   medium   The sign-off report gave 130.8 mW for the workload and the idle power ``make power-groups`` (r19,
+              check 36.8 mW of standard-cell power. The report's macro group holds  the final run).
+              the macros' Liberty power (58.8 mW) and 30 mW of the limits, and
+              corner, window, clock propagation and extraction explain the rest, to
+              within 2.1% by group. The check now propagates clocks, lists its
+              groups and is compared with the report.
+C4   medium   Synthesis merged equal transmit registers under names that changed    rtl and equiv checks (r20, the
+              with the thread count, so seven arrays stood under ``[[retimed]]``    final run).
+              and rested on random runs. See r20 for the sets found and the fix.
+C5   low      Detailed routing started with 11 to 17 overflowing edges, at the      Global routing count (r22, the
+              inner receive macro column, where the packed receive fabric pins and  final run).
+              the outer column's read data crossed on M6. The receive pins are
+              spread over their half of the edge and the marker macro takes the
+              outer column's middle place.
+C6   low      Control mutant 92 held the marker gate open, which only power showed. Extra bench with the gate
+              Section 4.4 of the specification gives when each enable must be low,  probe, mutant 92 caught (r21).
+              and an extra bench holds the gates to it. At a release only the main  Listed as a release survivor.
+              bench counts, and 92 survives there.
+==== ======== ===================================================================== ==============================
+
+The trunk change of C2 was reviewed apart from its writing, from the
+requirements, the specification and the change alone, after the planning
+trials of r22 and before the signed-off build. The result is given in the
+table below.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+K1   medium   The forwarded clock's lag behind the fab_clk registers was not        Insertion delay check prints
+              stated, and moving its gate to the root buffer changed it. The        the lag (+111.9 ps in r22).
+              specification now gives the lag, which the delay buffers after the
+              gate set.
+K2   low      The enable budget was given twice, from the old tap and leaf figures, Specification section 9.1.
+              without the derate on the clock paths. It is now derived once, for
+              the earliest tap gate and for the root gate.
+K3   low      The latency budget table was not derated and had no line for a gate   Specification section 9.2.
+              at the full plan tolerance, which leaves 4.4 ps in r22.
+K4   minor    The 2:1 skew derate used the old unshared 145 ps. It is 163 ps, or    Specification section 9.2.
+              202 ps for a pair whose trees part at the centre.
+K5   minor    The configuration gate was said to have the taps' planned arrival.    Specification section 4.3.
+              Its plan is 6 to 9 ps earlier.
+K6   minor    The trunk length, the cells at the root and a table caption were      Specification section 4.2.
+              wrong.
+K7   minor    A delay buffer of 12 ps in front of a gate would have passed the 15   ``gate-arrivals-fails`` with a
+              ps check. The check now fails on any cell between a trunk cell and a  buffer before the
+              gate, or on a trunk net with another load.                            configuration gate.
+==== ======== ===================================================================== ==============================
