@@ -268,13 +268,22 @@ early: $(PLACED_DEF)
 
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACED_DEF)
+# The floorplan and outline checks read the layout after the clock tree and
+# hold repair, where every cell of the block but the fill stands. The
+# placed stage lacks the tree and the hold buffers, about two points of
+# utilization, so the frozen outline holds it just at the lower edge of the
+# band.
+CLOCKED_DEF := $(OUT)/4_5_hold_scan_fast.def
+
+$(CLOCKED_DEF): $(OUT)/4_5_hold_scan_fast.odb
+
+check-floorplan: $(CLOCKED_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) | tee $(REPORTS)/check_floorplan.txt
 	grep -q '^FLOORPLAN CHECK PASS' $(REPORTS)/check_floorplan.txt
 
 # The check must fail on settings that put the PCS transmit pins east, and
 # on a layout with one scan input left open.
-check-floorplan-fails: $(PLACED_DEF)
+check-floorplan-fails: $(CLOCKED_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl CHECK_OVERRIDE=tests/cases/wrong_pin_side.tcl \
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails.txt || true
 	grep '^FAIL pin_side: pcs_tx' $(REPORTS)/check_floorplan_fails.txt
@@ -852,9 +861,11 @@ sweep: $(SWEEP_BINARY)
 # ----------------------------------------------------------------------------
 
 # The equivalence check takes longest, so it comes last.
-# The checks of the final layout run here on the placed stage, which is as
-# far as CI builds. make signoff runs them on the routed block.
+# The checks of the final layout run here on the placed stage, and the
+# floorplan and outline checks on the clock stage, which is as far as CI
+# builds. make signoff runs them on the routed block.
 PLACED_STAGE := FINAL_STAGE=3_3_detail_place
+CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
 
 ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
@@ -871,8 +882,8 @@ ci:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
-	$(MAKE) check-outline $(PLACED_STAGE)
-	$(MAKE) check-outline-fails $(PLACED_STAGE)
+	$(MAKE) check-outline $(CLOCKED_STAGE)
+	$(MAKE) check-outline-fails $(CLOCKED_STAGE)
 	$(MAKE) check-slvt $(PLACED_STAGE)
 	$(MAKE) check-slvt-fails $(PLACED_STAGE)
 	$(MAKE) idle-power-fails $(PLACED_STAGE)

@@ -963,7 +963,12 @@ Scan shift simulation            A pattern through every chain to ``scan_out``
 
 The checks of the final layout read ``FINAL_DEF``, ``FINAL_NETLIST`` and
 ``FINAL_SPEF``. Until the block is routed they point at detailed placement,
-and power then takes placement parasitics.
+and power then takes placement parasitics. In CI the floorplan and outline
+checks read the layout after the clock tree and hold repair
+(4_5_hold_scan_fast), because the placed stage lacks the tree and the hold
+buffers, about two points of utilization, and with the frozen outline it
+stands at the lower edge of the band (49.97% in r22, 51.32% after hold
+repair and 51.75% routed).
 
 The SLVT share counts every standard cell with a function, tie cells
 included. Taps, endcaps, fill and decap cells are left out, because the flow

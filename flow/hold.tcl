@@ -21,3 +21,4 @@ report_worst_slack -min
 report_design_area
 
 write_db $build/$::env(HOLD_TO).odb
+write_def $build/$::env(HOLD_TO).def

@@ -80,6 +80,7 @@ foreach direction {tx rx} {
   # crosses the inner column on M6, the only free horizontal layer there.
   set marker [lsearch -exact [lmap inst $macros {string match *u_marker* [$inst getName]}] 1]
   set macros [linsert [lreplace $macros $marker $marker] $marker_slot [lindex $macros $marker]]
+  dict set placed_order $direction $macros
   set index 0
   foreach inst $macros {
     set column [expr {$index / $per_column}]
@@ -106,7 +107,7 @@ foreach direction {tx rx} {
 # blockage keeps global placement out of it, so the hold buffers of the
 # macro inputs and the repair buffers find room beside the pins.
 foreach direction {tx rx} {
-  set macros [fifo_macros $direction]
+  set macros [dict get $placed_order $direction]
   for {set column 0} {$column < $columns} {incr column} {
     set members [lrange $macros [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
     set x_max [[[lindex $members 0] getBBox] xMin]
