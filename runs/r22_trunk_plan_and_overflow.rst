@@ -110,7 +110,20 @@ crossing at 38 to 72 um halved. The global routing stage now prints its
 count (``global route: 0 overflowing edges``), and neither pass printed an
 overflow message. Detailed routing ended with no violation.
 
-4 Not checked
+4 Channel fault
+===============
+
+In these trials the lower macro of each inner column had no channel
+blockage, because the blockages were still drawn from the macros in name
+order after the marker macro moved. The floorplan check of a clean-checkout
+CI run found it (``soft channel at the pin edge missing``), and ee96570
+fixed it. With the channel the same flow gave 311.1 ps of core_clk insertion
+delay derated, 40.9 ps of skew, gates within 6.1 ps of the plan, setup
++23.5 ps after the ECO and no overflowing edge. The same CI run failed the
+placed utilization at 49.97%, which is judged since ee96570 after hold
+repair (51.32%).
+
+5 Not checked
 =============
 
 The trials did not run the sign-off command. The trunk change was reviewed
