@@ -31,7 +31,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # scan twin, and the small xp cells crowd pin access.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------------
 # Design rules

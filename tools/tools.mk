@@ -9,9 +9,13 @@ THREADS ?= 8
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_VT ?= R L
-SYNTHESIZE = gatesyn tools/synth.tcl
-SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS)
+# Synthesis and its equivalence reference run at one fixed thread count,
+# whatever THREADS the layout stages are given. The count is part of the
+# synthesis stamp, because tools.mk is one of its inputs.
+SYNTH_VT      ?= R L
+SYNTH_THREADS := 4
+SYNTHESIZE      = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------------
 # Place and route
