@@ -76,11 +76,9 @@ module mac_tx_pipeline
     logic [3:0]      end_bytes;
     logic            end_error;
     logic            end_valid;
-    logic            end_continue;
     logic [1:0]      end_start;
     logic [3:0]      end_mask;
     logic            open_valid;
-    logic            open_continue;
     logic [1:0]      open_start;
     logic [3:0]      open_mask;
     logic            frame_good;
@@ -102,11 +100,9 @@ module mac_tx_pipeline
     logic [3:0]      end_bytes;
     logic            end_error;
     logic            end_valid;
-    logic            end_continue;
     logic [1:0]      end_start;
     logic [3:0]      end_mask;
     logic            open_valid;
-    logic            open_continue;
     logic [1:0]      open_start;
     logic [3:0]      open_mask;
   } word_t;
@@ -273,10 +269,9 @@ module mac_tx_pipeline
       end
 
       if (stop == 4) begin
-        plan.consumed      = 3'd4;
-        plan.open_valid    = 1'b1;
-        plan.open_continue = 1'b1;
-        plan.open_mask     = 4'hF;
+        plan.consumed   = 3'd4;
+        plan.open_valid = 1'b1;
+        plan.open_mask  = 4'hF;
       end else if (seg_available[stop_index] && seg_end[stop_index] &&
                    !(seg_start[stop_index] && !(stop == 0 && start_pending))) begin
 
@@ -289,7 +284,6 @@ module mac_tx_pipeline
         plan.end_bytes    = 4'(end_bytes);
         plan.end_error    = seg_error[stop_index];
         plan.end_valid    = 1'b1;
-        plan.end_continue = 1'b1;
         for (int column = 0; column < 4; column++) begin
           plan.end_mask[column] = (column <= end_column);
         end
@@ -778,13 +772,12 @@ module mac_tx_pipeline
 
   // A row goes back to its region once its last segment has left the
   // window, not when it is read. The region count seen by the fabric then
-  // does not depend on the window depth.
+  // does not depend on the window depth. The port of a release is that of
+  // the word in stage a.
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_west) begin
-      release_port <= '0;
       release_rows <= '0;
     end else begin
-      release_port <= word_port;
       release_rows <= rows_sent[word_port];
     end
   end
@@ -807,11 +800,9 @@ module mac_tx_pipeline
       word_new.end_bytes     = plan[word_port].end_bytes;
       word_new.end_error     = plan[word_port].end_error;
       word_new.end_valid     = plan[word_port].end_valid;
-      word_new.end_continue  = plan[word_port].end_continue;
       word_new.end_start     = plan[word_port].end_start;
       word_new.end_mask      = plan[word_port].end_mask;
       word_new.open_valid    = plan[word_port].open_valid;
-      word_new.open_continue = plan[word_port].open_continue;
       word_new.open_start    = plan[word_port].open_start;
       word_new.open_mask     = plan[word_port].open_mask;
     end
@@ -839,6 +830,8 @@ module mac_tx_pipeline
   window_t window_a;
   window_t window_m;
   logic    read_x;
+
+  assign release_port = word_a.port;
 
   // A frame is counted in the word that carries its /T/. When the /T/ falls
   // into the tail of the port's next word, the count waits for that word.
@@ -1072,10 +1065,13 @@ module mac_tx_pipeline
     return value;
   endfunction
 
+  // Only a frame that continues from the port's previous word covers
+  // column 0, because a start column is never part of its own mask. Bit 0 of
+  // each mask therefore chooses the running state.
   always_comb begin
     crc_shifted = apply_state(ADVANCE_WORD, running_crc[word_c2.port]);
-    end_base    = word_c2.end_continue ? crc_shifted : start_state(word_c2.end_start);
-    open_base   = word_c2.open_continue ? crc_shifted : start_state(word_c2.open_start);
+    end_base    = word_c2.end_mask[0] ? crc_shifted : start_state(word_c2.end_start);
+    open_base   = word_c2.open_mask[0] ? crc_shifted : start_state(word_c2.open_start);
     end_sum     = '0;
     open_sum    = '0;
     for (int column = 0; column < 4; column++) begin
