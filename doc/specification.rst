@@ -870,3 +870,37 @@ as in silicon, drawn at two seeds. From X the cell models give an unknown
 edge at every fab clock gate until the phase is forced, so no fab register
 takes the first reset. The RTL counts an edge from X as an edge and does not
 show this.
+
+12.3 Equal Registers
+--------------------
+
+The RTL and the netlist are compared register by register, so every register
+must keep its name through synthesis. Two registers that always hold the same
+value can be merged by any tool that finds them, and the survivor then takes
+either name. The RTL therefore holds no such copy without a reason, and the
+synthesis script keeps constant and equal registers as written (see
+``tools/README.rst``). The copies that remain on purpose are listed in the
+table below.
+
+================================================ ============================== ==============================================
+Registers                                        Equal to                       Reason
+================================================ ============================== ==============================================
+``u_reset_sync`` first distribution stage        One another                    One register for each region and for the
+(``tx_west_stage`` to ``fab_side_stage``)                                       fab side, so each region's reset leaves
+                                                                                from its own leaf of the balanced tree
+``u_reset_sync.core_reset_*``                    One another                    Last stage, placed under each region's tap
+``u_rx_gearbox.fab_rx_tag``                      The same tag bit of the other  One output register per port bit, beside
+                                                 three slots of its half        its pin, for the 940 ps fabric budget
+``u_rx_pipeline.s2_open_mark``,                  Other bits of the same         Each column's marker is written whole as
+``s2_open_held_mark``, ``s2_open_held_end``,     column's marker or release     one word of the marker FIFO
+``s2_new_mark``, ``s2_new_release``,             flag
+``s2_rank_if_closed``
+``u_rx_pipeline.s3_item_more[3]``                ``s3_item_count[2]``           The count and its thermometer code are
+                                                                                registered whole for the queue sum
+================================================ ============================== ==============================================
+
+The transmit word pipeline has no flag for a frame that continues from the
+port's previous word. Bit 0 of the end and open masks is set for exactly such
+a frame, because a start column is never part of its own mask, and the
+running CRC stage reads that bit. The release port sent to the transmit FIFO
+is the port field of pipeline stage a.

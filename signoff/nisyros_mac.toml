@@ -28,24 +28,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow"
 
-# Synthesis merges equal registers of the transmit gearbox and pipeline and
-# keeps each survivor under one of their names. Which name it keeps changed
-# between r11 (synthesized at 6 threads) and r13 (8 threads): the rtl check
-# found 83 registers without a partner in r11 and 24 in r13, all in the
-# arrays below. The equiv check proves the final netlist against the synthesized
-# one register by register; what these arrays feed rests here on the random
+# The open rows of the transmit gearbox are the one part that the rtl check
+# still cannot pair. With the equal registers of the transmit pipeline
+# removed (r20), 9 registers of these arrays had no partner, although the
+# synthesized netlist keeps every register under its own name and the equiv
+# check proves them against it. What they feed rests here on the random
 # runs.
 [[retimed]]
 registers = [
   "u_tx_gearbox.open_data*",
   "u_tx_gearbox.open_marker*",
-  "u_tx_pipeline.data_c2*",
-  "u_tx_pipeline.data_c3*",
-  "u_tx_pipeline.data_f*",
-  "u_tx_pipeline.term_c2*",
-  "u_tx_pipeline.window_data*",
 ]
-reason = "synthesis merges equal registers of these arrays and keeps the survivors under names that vary between runs"
+reason = "the rtl check pairs open row registers of one port and bit across slots, which the synthesized netlist keeps apart by name"
 
 # A chain that passes from core_clk to fab_clk takes a lockup latch, open
 # while the launching clock is low, so that the capturing flop may be
