@@ -30,4 +30,8 @@ r15 d97f21c Routed, checks  n/a      n/a      n/a      n/a      n/a 17,350     P
 r16 720f1df GDS, sign-off   +39.2    0.0      +5.0 FF  13 edges 0   17,191     Sign-off FAIL on the VDD drop, 3.17%; idle met
 r17 223de5f GDS, sign-off   +33.7    0.0      +5.9 FF  17 edges 0   17,296     SIGNOFF PASS and every own check; idle 15.93%
 r18 779be36 GDS, sign-off   +33.7    0.0      +5.9 FF  17 edges 0   17,296     Repeat of r17 on a new machine; start check added
+r19 1ac18ec Routed, power   n/a      n/a      n/a      n/a      n/a 17,296     Sign-off power reconciled by group; idle 15.95%
+r20 eaa01bf Routed, rtl     n/a      n/a      n/a      n/a      n/a n/a        Equal TX registers removed; two arrays left retimed
+r21 5ac26f4 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Gate enables held low at idle; mutant 92 caught
+r22 480aa13 Routed, checks  +23.3    0.0      +5.3 FF  0        0   17,383     Trunk plan from its design, zero overflow
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
