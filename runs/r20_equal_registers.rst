@@ -123,7 +123,29 @@ classes below.
 None of these is an equal or renamed register, and the equiv check proves
 every one against the synthesized netlist.
 
-5 Not checked
+5 Slot order of the open rows
+=============================
+
+One further fix was tried on the merged design of 09f59fc: the slot
+dimension of ``open_data`` and ``open_marker`` was declared downward
+(``[OPEN_SLOTS-1:0]``), so that a flattened bit would read 64 * slot + bit
+on both sides, and the ``[[retimed]]`` entry was removed. The equiv check
+passed (6 of 6 items, 59 s), but the rtl check failed with more registers
+unpaired than before, among them transmit pipeline arrays that had been
+paired, so the change was dropped.
+
+::
+
+    FAIL  rtl          5 of 6 items passed, 798 s
+            fail registers: 163 of 16071 registers' next states differ from the RTL: ...
+            note: 93 registers of the RTL have no partner: u_tx_pipeline.window_data[2][327], u_tx_pipeline.data_c2[199], ...
+
+The open rows therefore stay under ``[[retimed]]``, and signoff/pending
+lists them. What the rtl check cannot pair there, the project's equivalence
+job (``make equivalence``, in CI) proves from the RTL to the synthesized
+netlist, and the equiv check proves from there to the final netlist.
+
+6 Not checked
 =============
 
 The bench, the window depth regression and the four-state reset check
