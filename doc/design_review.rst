@@ -213,33 +213,39 @@ below. Each was fixed at its cause and no limit was eased.
 ==== ======== ===================================================================== ==============================
 ID   Severity Failing case and fix                                                  Test or run that covers it
 ==== ======== ===================================================================== ==============================
-C1   n/a      The outline was sized anew from each netlist, while the integration   Outline check, 51.75% (r22);
+C1   n/a      The outline was sized anew from each netlist, while the integration   Outline check, 51.57% (r23);
               notes and the LEF hand it to the chip. The floorplan stage now takes  the limits' die area goal.
               the frozen die of 133.92 um by 267.84 um from the settings.
 C2   serious  The trunk plan was written from the build it was checked against, so  ``make gate-arrivals`` and
               the 15 ps check measured only routing against global routing of one   ``gate-arrivals-fails`` (r22,
-              tree, and delay buffers in front of the gates spread their arrivals   the final run).
+              tree, and delay buffers in front of the gates spread their arrivals   r23).
               from 169.3 to 282.7 ps. The plan is now written from the trunk design
               alone on the floorplan, the balance delay goes below the gates, and
-              the check also holds the trunk's structure.
+              the check also holds the trunk's structure. The latest register now
+              sees 328.5 ps against 350 ps.
 C3   medium   The sign-off report gave 130.8 mW for the workload and the idle power ``make power-groups`` (r19,
-              check 36.8 mW of standard-cell power. The report's macro group holds  the final run).
+              check 36.8 mW of standard-cell power. The report's macro group holds  r23).
               the macros' Liberty power (58.8 mW) and 30 mW of the limits, and
               corner, window, clock propagation and extraction explain the rest, to
               within 2.1% by group. The check now propagates clocks, lists its
               groups and is compared with the report.
-C4   medium   Synthesis merged equal transmit registers under names that changed    rtl and equiv checks (r20, the
-              with the thread count, so seven arrays stood under ``[[retimed]]``    final run).
-              and rested on random runs. See r20 for the sets found and the fix.
-C5   low      Detailed routing started with 11 to 17 overflowing edges, at the      Global routing count (r22, the
-              inner receive macro column, where the packed receive fabric pins and  final run).
+C4   medium   Synthesis merged equal transmit registers under names that changed    rtl and equiv checks, two
+              with the thread count, so seven arrays stood under ``[[retimed]]``    synthesis builds with one
+              and rested on random runs. The equal registers (``release_port``      sha256 (r20, r23).
+              beside ``word_a.port``, and continue flags equal to a mask bit) left
+              the RTL, the copies kept on purpose are listed in the specification,
+              and synthesis runs at a pinned thread count. The gearbox open rows
+              remain under ``[[retimed]]``, because the rtl check pairs 9 of their
+              registers across slots, and signoff/pending lists them.
+C5   low      Detailed routing started with 11 to 17 overflowing edges, at the      Global routing count, 0 (r22,
+              inner receive macro column, where the packed receive fabric pins and  r23).
               the outer column's read data crossed on M6. The receive pins are
               spread over their half of the edge and the marker macro takes the
               outer column's middle place.
 C6   low      Control mutant 92 held the marker gate open, which only power showed. Extra bench with the gate
-              Section 4.4 of the specification gives when each enable must be low,  probe, mutant 92 caught (r21).
-              and an extra bench holds the gates to it. At a release only the main  Listed as a release survivor.
-              bench counts, and 92 survives there.
+              Section 4.4 of the specification gives when each enable must be low,  probe, mutant 92 caught (r21,
+              and an extra bench holds the gates to it. At a release only the main  r23). Listed as a release
+              bench counts, and 92 survives there.                                  survivor.
 ==== ======== ===================================================================== ==============================
 
 The trunk change of C2 was reviewed apart from its writing, from the

@@ -10,7 +10,10 @@ Nisyros-MAC is handed to chip integration as one hard block, ``nisyros_mac``,
 of 133.92 um by 267.84 um in ASAP7. It routes on M1 to M7 and leaves M8 and
 above to the chip. The PCS pins lie on the west edge on M4 and M6, the fabric
 pins on the east edge on M6, and the clock, reset and test pins at the
-southwest corner of the south edge on M5. The supplies VDD and VSS enter
+southwest corner of the south edge on M5. On the east edge the fabric
+receive pins are spread at 0.192 um from 20 um to 134 um above the south
+edge, and the fabric transmit pins are packed at 0.128 um from 134 um to
+210 um, each group in bus-bit order. The supplies VDD and VSS enter
 through M7 straps that are also the block's power pins.
 
 The views are built from the final routed database by ``make views``, which
@@ -143,15 +146,17 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 
 ``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
 delay buffers, which bring it to 90 ps after the mean register arrival of the
-slowest tree at SS. The trees' wires do not speed up at FF as the buffers do,
-so the lag keeps the forwarded edge behind the registers at every corner.
+slowest tree at SS, in the placement estimate. In run r23 it leaves its port
+buffer 91.2 ps after the mean fab_clk register (388.3 ps against 297.2 ps,
+nominal at SS). The trees' wires do not speed up at FF as the buffers do, so
+the lag keeps the forwarded edge behind the registers at every corner.
 The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
 
 ==========
 5 Status
 ==========
 
-The views of run r17 were built by ``make views`` from the stage
+The views of run r23 were built by ``make views`` from the stage
 6_4_eco_scan_fast. The sign-off command read the merged GDS and the final DEF
 in that run. The timing models, the parasitics and the handed-off
 constraints have not been read at a chip level.

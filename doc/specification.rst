@@ -589,7 +589,7 @@ pin per 0.42 um on each of the two layers.
 7.1 Chains
 ----------
 
-Every flop with a scan twin is an SDFHx1 to SDFHx3 scan flop, and 16,164 of
+Every flop with a scan twin is an SDFHx1 to SDFHx3 scan flop, and 16,154 of
 them form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
 ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every chain. Each
 chain starts at a buffer beside its ``scan_in`` pin and ends through the port
@@ -599,7 +599,7 @@ The chains are stitched after the first global placement, by location. The
 ``core_clk`` flops are ordered in serpentine lanes 2.16 um high (eight rows),
 from the bottom of the core upwards, and the fab_clk flops follow in lanes of
 their own on the east side, from the top downwards. The order is then cut
-into 16 chains of 1,010 or 1,011 flops, so the lengths differ by one flop at
+into 16 chains of 1,009 or 1,010 flops, so the lengths differ by one flop at
 most. Each chain is a band across the core, and the last chain ends near the
 scan pins.
 
@@ -614,32 +614,32 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block are listed in the table below.
+block of run r23 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,011   0        core_clk      inverted    1,626
-1       1,011   0        core_clk      inverted    1,554
-2       1,011   0        core_clk      inverted    1,837
-3       1,011   0        core_clk      inverted    2,190
-4       1,010   0        core_clk      true        2,034
-5       1,010   0        core_clk      true        1,680
-6       1,010   0        core_clk      true        1,845
-7       1,010   0        core_clk      true        1,912
-8       1,010   0        core_clk      true        1,879
-9       1,010   0        core_clk      true        2,078
-10      1,010   0        core_clk      true        2,055
-11      1,010   0        core_clk      true        2,042
-12      1,010   0        core_clk      true        2,046
-13      1,010   0        core_clk      true        1,983
-14      1,010   1        core, fab     true        2,560
-15      1,010   0        fab_clk       true        2,702
+0       1,010   0        core_clk      true        1,694
+1       1,010   0        core_clk      true        1,635
+2       1,010   0        core_clk      true        1,879
+3       1,010   0        core_clk      true        2,314
+4       1,010   0        core_clk      true        1,903
+5       1,010   0        core_clk      true        1,792
+6       1,010   0        core_clk      true        1,854
+7       1,010   0        core_clk      true        1,909
+8       1,010   0        core_clk      true        1,882
+9       1,010   0        core_clk      true        2,083
+10      1,009   0        core_clk      inverted    2,230
+11      1,009   0        core_clk      inverted    2,053
+12      1,009   0        core_clk      inverted    2,104
+13      1,009   0        core_clk      inverted    2,011
+14      1,009   1        core, fab     inverted    2,602
+15      1,009   0        fab_clk       inverted    2,786
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
 chain at global placement, from its ``scan_in`` buffer to its ``scan_out``
-buffer, about 31 mm for all chains. The placer's repair then buffers the long
+buffer, about 33 mm for all chains. The placer's repair then buffers the long
 links to the pins.
 
 7.2 Unchained Registers
