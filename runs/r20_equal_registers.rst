@@ -140,8 +140,25 @@ paired, so the change was dropped.
             fail registers: 163 of 16071 registers' next states differ from the RTL: ...
             note: 93 registers of the RTL have no partner: u_tx_pipeline.window_data[2][327], u_tx_pipeline.data_c2[199], ...
 
-The open rows therefore stay under ``[[retimed]]``, and signoff/pending
-lists them. What the rtl check cannot pair there, the project's equivalence
+A second trial, on 26a75e3, declared the slots as a packed dimension
+(``logic [OPEN_SLOTS-1:0][63:0] open_data [PORTS]``), so that both the
+synthesized netlist and the check's reading of the RTL name each register
+``open_data[port][64 * slot + bit]``. The bench passed and the equiv check
+passed, but the rtl check then left 132 registers of the transmit pipeline
+unpaired, whose unpacked arrays the check's RTL reader names flattened
+(``data_c2[226]``) and synthesis names by element (``data_c2[0][30]``):
+
+::
+
+    note: 132 registers of the RTL have no partner: u_tx_pipeline.window_data[1][354], ..., u_tx_pipeline.data_c2[226] and 127 more
+    note: 133 registers of the final netlist have no partner: scan_lockup_14, u_tx_pipeline.data_c2[0][30], ...
+
+The cause is therefore the naming of unpacked register arrays, flattened on
+one side and by element on the other, which the check's pairing by function
+resolves for most registers but not for all. Which registers fall outside
+changes with the RTL around them. A fix would name every such array alike
+on both sides, and it was not attempted in this run. The open rows therefore
+stay under ``[[retimed]]``, and signoff/pending lists them. What the rtl check cannot pair there, the project's equivalence
 job (``make equivalence``, in CI) proves from the RTL to the synthesized
 netlist, and the equiv check proves from there to the final netlist.
 
