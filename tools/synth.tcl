@@ -49,7 +49,9 @@ set_layout_estimate -wire_capacitance 0.173 -wire_resistance 0.0323
 # Design and constraints
 # ----------------------------------------------------------------------------
 
-read_rtl -top nisyros_mac {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are named as the sign-off command's reading of the
+# RTL names them, so that its register-to-register proof pairs every one.
+read_rtl -top nisyros_mac -arrays bits {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------

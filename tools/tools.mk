@@ -15,7 +15,7 @@ THREADS ?= 8
 SYNTH_VT      ?= R L
 SYNTH_THREADS := 4
 SYNTHESIZE      = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
-SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --threads $(SYNTH_THREADS)
+SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) --names slang --threads $(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------------
 # Place and route
