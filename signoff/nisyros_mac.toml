@@ -28,18 +28,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow"
 
-# The open rows of the transmit gearbox are the one part that the rtl check
-# still cannot pair. With the equal registers of the transmit pipeline
-# removed (r20), 9 registers of these arrays had no partner, although the
-# synthesized netlist keeps every register under its own name and the equiv
-# check proves them against it. What they feed rests here on the random
-# runs.
-[[retimed]]
-registers = [
-  "u_tx_gearbox.open_data*",
-  "u_tx_gearbox.open_marker*",
-]
-reason = "the rtl check pairs open row registers of one port and bit across slots, which the synthesized netlist keeps apart by name"
 
 # The same runs with a probe bound into each regional gate cell, which
 # holds the enables low at idle (specification section 4.4). It reaches
