@@ -213,38 +213,40 @@ below. Each was fixed at its cause and no limit was eased.
 ==== ======== ===================================================================== ==============================
 ID   Severity Failing case and fix                                                  Test or run that covers it
 ==== ======== ===================================================================== ==============================
-C1   n/a      The outline was sized anew from each netlist, while the integration   Outline check, 51.57% (r23);
+C1   n/a      The outline was sized anew from each netlist, while the integration   Outline check, 51.62% (r24);
               notes and the LEF hand it to the chip. The floorplan stage now takes  the limits' die area goal.
               the frozen die of 133.92 um by 267.84 um from the settings.
 C2   serious  The trunk plan was written from the build it was checked against, so  ``make gate-arrivals`` and
               the 15 ps check measured only routing against global routing of one   ``gate-arrivals-fails`` (r22,
-              tree, and delay buffers in front of the gates spread their arrivals   r23).
+              tree, and delay buffers in front of the gates spread their arrivals   r24).
               from 169.3 to 282.7 ps. The plan is now written from the trunk design
               alone on the floorplan, the balance delay goes below the gates, and
               the check also holds the trunk's structure. The latest register now
-              sees 328.5 ps against 350 ps.
+              sees 329.2 ps against 350 ps.
 C3   medium   The sign-off report gave 130.8 mW for the workload and the idle power ``make power-groups`` (r19,
-              check 36.8 mW of standard-cell power. The report's macro group holds  r23).
+              check 36.8 mW of standard-cell power. The report's macro group holds  r24).
               the macros' Liberty power (58.8 mW) and 30 mW of the limits, and
               corner, window, clock propagation and extraction explain the rest, to
               within 2.1% by group. The check now propagates clocks, lists its
               groups and is compared with the report.
-C4   medium   Synthesis merged equal transmit registers under names that changed    rtl and equiv checks, two
-              with the thread count, so seven arrays stood under ``[[retimed]]``    synthesis builds with one
-              and rested on random runs. The equal registers (``release_port``      sha256 (r20, r23).
-              beside ``word_a.port``, and continue flags equal to a mask bit) left
+C4   medium   Synthesis merged equal transmit registers under names that changed    rtl and equiv checks with
+              with the thread count, so seven arrays stood under ``[[retimed]]``    every register paired, two
+              and rested on random runs. The equal registers (``release_port``      builds with one netlist (r20,
+              beside ``word_a.port``, and continue flags equal to a mask bit) left  r24).
               the RTL, the copies kept on purpose are listed in the specification,
-              and synthesis runs at a pinned thread count. The gearbox open rows
-              remain under ``[[retimed]]``, because the rtl check pairs 9 of their
-              registers across slots, and signoff/pending lists them.
+              and synthesis runs at a pinned thread count. The open rows of the
+              gearbox still failed to pair, because synthesis named the bits of
+              unpacked arrays by element and the check's reading of the RTL by
+              first index and bit. Synthesis and its reference now name them the
+              same way, and no register stands under ``[[retimed]]``.
 C5   low      Detailed routing started with 11 to 17 overflowing edges, at the      Global routing count, 0 (r22,
-              inner receive macro column, where the packed receive fabric pins and  r23).
+              inner receive macro column, where the packed receive fabric pins and  r24).
               the outer column's read data crossed on M6. The receive pins are
               spread over their half of the edge and the marker macro takes the
               outer column's middle place.
 C6   low      Control mutant 92 held the marker gate open, which only power showed. Extra bench with the gate
               Section 4.4 of the specification gives when each enable must be low,  probe, mutant 92 caught (r21,
-              and an extra bench holds the gates to it. At a release only the main  r23). Listed as a release
+              and an extra bench holds the gates to it. At a release only the main  r24). Listed as a release
               bench counts, and 92 survives there.                                  survivor.
 ==== ======== ===================================================================== ==============================
 

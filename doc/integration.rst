@@ -146,8 +146,8 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 
 ``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
 delay buffers, which bring it to 90 ps after the mean register arrival of the
-slowest tree at SS, in the placement estimate. In run r23 it leaves its port
-buffer 91.2 ps after the mean fab_clk register (388.3 ps against 297.2 ps,
+slowest tree at SS, in the placement estimate. In run r24 it leaves its port
+buffer 84.2 ps after the mean fab_clk register (386.7 ps against 302.4 ps,
 nominal at SS). The trees' wires do not speed up at FF as the buffers do, so
 the lag keeps the forwarded edge behind the registers at every corner.
 The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
@@ -156,7 +156,7 @@ The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
 5 Status
 ==========
 
-The views of run r23 were built by ``make views`` from the stage
+The views of run r24 were built by ``make views`` from the stage
 6_4_eco_scan_fast. The sign-off command read the merged GDS and the final DEF
 in that run. The timing models, the parasitics and the handed-off
 constraints have not been read at a chip level.

@@ -265,16 +265,16 @@ flow and never by writing the plan again. Arrivals are nominal rising
 arrivals at SS, counted from the ``core_clk`` source with the port driver
 included.
 
-The derivation of the plan and the measured arrivals of run r23 are given
+The derivation of the plan and the measured arrivals of run r24 are given
 in the table below, stage by stage. Each gate is the instance
 ``u_clocks.u_gate_<name>.u_icg`` of section 4.3.
 
 ================== ============ ============ ============
 Stage              End point    Plan (ps)    Routed (ps)
 ================== ============ ============ ============
-Root stage         Multiplexer  43.7         42.0
+Root stage         Multiplexer  43.7         42.1
                    output
-Trunk to the       Centre       110.3        110.4
+Trunk to the       Centre       110.3        110.2
 centre             buffer
                    output
 ================== ============ ============ ============
@@ -287,20 +287,20 @@ part in the branch from the centre.
 Gate             Tap      Clock out     Plan (ps) Routed     Change
                                                   (ps)       (ps)
 ================ ======== ============= ========= ========== ========
-``fab_out``      Root     fab_clk_out   71.8      65.7       -6.1
-``tx_pipe``      TX-west  core_clk      145.7     145.0      -0.7
-``tx_back``      TX-east  core_clk      149.2     151.8      +2.6
-``fab_tx``       TX-east  fab_clk       149.1     151.6      +2.5
-``fab_tx_free``  TX-east  fab_clk       149.2     151.7      +2.5
-``rx_pipe``      RX-west  core_clk      146.6     146.8      +0.2
-``tx_mark``      RX-west  core_clk      146.7     146.9      +0.2
-``rx_back``      RX-east  core_clk      149.2     152.6      +3.4
-``fab_rx``       RX-east  fab_clk       149.1     152.3      +3.2
-``fab_rx_free``  RX-east  fab_clk       149.2     152.4      +3.2
+``fab_out``      Root     fab_clk_out   71.8      66.1       -5.7
+``tx_pipe``      TX-west  core_clk      145.7     144.6      -1.1
+``tx_back``      TX-east  core_clk      149.2     152.2      +3.0
+``fab_tx``       TX-east  fab_clk       149.1     151.9      +2.8
+``fab_tx_free``  TX-east  fab_clk       149.2     152.1      +2.9
+``rx_pipe``      RX-west  core_clk      146.6     147.0      +0.4
+``tx_mark``      RX-west  core_clk      146.7     147.1      +0.4
+``rx_back``      RX-east  core_clk      149.2     152.1      +2.9
+``fab_rx``       RX-east  fab_clk       149.1     151.8      +2.7
+``fab_rx_free``  RX-east  fab_clk       149.2     152.0      +2.8
 ``cfg``          Centre   core_clk      140.0     138.5      -1.5
 ================ ======== ============= ========= ========== ========
 
-Every gate arrives within 6.1 ps of its plan (run r23). The check also
+Every gate arrives within 5.7 ps of its plan (run r24). The check also
 holds the structure that the plan assumes: each gate is driven directly by
 its trunk cell, and a trunk net drives only trunk cells, gates and leaf
 buffers. ``make gate-arrivals-fails`` shows it failing on a trunk whose east
@@ -614,27 +614,27 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block of run r23 are listed in the table below.
+block of run r24 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,010   0        core_clk      true        1,694
-1       1,010   0        core_clk      true        1,635
-2       1,010   0        core_clk      true        1,879
-3       1,010   0        core_clk      true        2,314
-4       1,010   0        core_clk      true        1,903
-5       1,010   0        core_clk      true        1,792
-6       1,010   0        core_clk      true        1,854
-7       1,010   0        core_clk      true        1,909
-8       1,010   0        core_clk      true        1,882
-9       1,010   0        core_clk      true        2,083
-10      1,009   0        core_clk      inverted    2,230
-11      1,009   0        core_clk      inverted    2,053
-12      1,009   0        core_clk      inverted    2,104
-13      1,009   0        core_clk      inverted    2,011
-14      1,009   1        core, fab     inverted    2,602
-15      1,009   0        fab_clk       inverted    2,786
+0       1,010   0        core_clk      true        1,594
+1       1,010   0        core_clk      true        1,563
+2       1,010   0        core_clk      true        1,894
+3       1,010   0        core_clk      true        2,278
+4       1,010   0        core_clk      true        1,931
+5       1,010   0        core_clk      true        1,831
+6       1,010   0        core_clk      true        1,849
+7       1,010   0        core_clk      true        1,889
+8       1,010   0        core_clk      true        1,902
+9       1,010   0        core_clk      true        2,219
+10      1,009   0        core_clk      inverted    2,180
+11      1,009   0        core_clk      inverted    1,987
+12      1,009   0        core_clk      inverted    1,999
+13      1,009   0        core_clk      inverted    2,056
+14      1,009   1        core, fab     inverted    2,621
+15      1,009   0        fab_clk       inverted    2,969
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
@@ -731,12 +731,12 @@ Fabric input or output             1,882     56           940       886        8
 ``core_clk`` to fab_clk            941       56           0         885        843
 fab_clk to ``core_clk``            941       28           0         913        870
 Gate enable, leaf to a tap gate    941       28           0         740        683
-Gate enable, leaf to the root gate 941       28           0         672        622
+Gate enable, leaf to the root gate 941       28           0         671        621
 ================================== ========= ============ ========= ========== ============
 
 A gate enable is launched by a leaf register and checked at the gate's
 clock pin, which sees the clock earlier. The two enable rows take the
-latest leaf of run r23 (312.8 ps nominal) against the earliest planned tap
+latest leaf of run r24 (313.5 ps nominal) against the earliest planned tap
 gate (the configuration gate, 140.0 ps) and the root gate (71.8 ps), and
 their last column applies the derate to both clock paths as well.
 
@@ -758,36 +758,36 @@ Gate enables                      No more than a few levels from a register near
 --------------------------
 
 The latency budget at SS is given in the table below with the figures of
-run r23, measured at the latest ``core_clk`` register. The limits are judged
+run r24, measured at the latest ``core_clk`` register. The limits are judged
 with the 5% derate. The fab_clk leaves have the same budget as the
 ``core_clk`` leaves.
 
 ====================================== ========== ==========
-Stage                                  Budget     r23
+Stage                                  Budget     r24
                                        (ps)       (ps)
 ====================================== ========== ==========
-Root stage, port buffer and            25         42.0
+Root stage, port buffer and            25         42.1
 multiplexer
-Trunk to the tap                       150        110.6
-Gate and tree below it, with the       145        160.2
+Trunk to the tap                       150        110.1
+Gate and tree below it, with the       145        161.3
 balance delay
-Total, nominal                         320        312.8
-Total with the 5% derate               336        328.5
+Total, nominal                         320        313.5
+Total with the 5% derate               336        329.2
 A gate 15 ps past its plan, derated    16         16
 Limit, ``core_clk``                    350        350
-Margin                                 -2         5.5
+Margin                                 -2         4.8
 ====================================== ========== ==========
 
-The latest ``core_clk`` register of run r23 sees the clock at 328.5 ps with
-the derate, 21.5 ps inside the limit, and every gate is within 6.1 ps of its
-plan. A gate at the full 15 ps tolerance of the plan would leave 5.5 ps. The
+The latest ``core_clk`` register of run r24 sees the clock at 329.2 ps with
+the derate, 20.8 ps inside the limit, and every gate is within 5.7 ps of its
+plan. A gate at the full 15 ps tolerance of the plan would leave 4.8 ps. The
 gates see the clock at 138 to 153 ps. The root stage still takes more than
 its budget. The synthesized OA222 multiplexer, with a three-high stack, took
 47 ps and is rebuilt as an AO22 when the trunk is placed, and the port
 buffer and the root buffer are sized for the least delay through the
 multiplexer. In run r18, with BUFx24 root and centre buffers and the balance
 buffers in front of the gates, the latest register saw 344.4 ps. fab_clk
-leaves see at most 323.9 ps against 420 ps.
+leaves see at most 327.2 ps against 420 ps.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
@@ -795,13 +795,13 @@ gates. The 5% derate, early and late, on the up to 160 ps that is not shared
 costs about 16 ps, which leaves 64 ps of the 80 ps skew limit for the mismatch
 between the trees below the gates. A 2:1 pair whose trees part at the centre
 buffer has about 202 ps unshared and 60 ps left. The largest difference
-measured over every register pair with a path is 28.4 ps nominal (run r23).
+measured over every register pair with a path is 20.6 ps nominal (run r24).
 
 The forwarded clock leaves through the root gate far earlier than the
 registers see the clock, so delay buffers after the gate bring it 90 ps past
-the slowest tree's mean, in the placement estimate. In run r23
-``fab_clk_out`` leaves its port buffer at 388.3 ps, 91.2 ps after the mean
-fab_clk register (297.2 ps, nominal). The fabric port budgets of section 9.1
+the slowest tree's mean, in the placement estimate. In run r24
+``fab_clk_out`` leaves its port buffer at 386.7 ps, 84.2 ps after the mean
+fab_clk register (302.4 ps, nominal). The fabric port budgets of section 9.1
 count from the mean fab_clk register arrival, so the fabric sees that lag
 at the boundary.
 
@@ -967,8 +967,8 @@ and power then takes placement parasitics. In CI the floorplan and outline
 checks read the layout after the clock tree and hold repair
 (4_5_hold_scan_fast), because the placed stage lacks the tree and the hold
 buffers, about two points of utilization, and with the frozen outline it
-stands at the lower edge of the band (49.87% in r23, 51.33% after hold
-repair and 51.57% routed).
+stands at the lower edge of the band (49.97% in r24, 51.31% after hold
+repair and 51.62% routed).
 
 The SLVT share counts every standard cell with a function, tie cells
 included. Taps, endcaps, fill and decap cells are left out, because the flow

@@ -35,4 +35,5 @@ r20 eaa01bf Routed, rtl     n/a      n/a      n/a      n/a      n/a n/a        E
 r21 5ac26f4 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Gate enables held low at idle; mutant 92 caught
 r22 480aa13 Routed, checks  +23.3    0.0      +5.3 FF  0        0   17,383     Trunk plan from its design, zero overflow
 r23 0e0743f GDS, sign-off   +29.8    0.0      +5.1 FF  0        0   17,324     SIGNOFF PASS after the closure review; idle 15.86%
+r24 dec1d4f GDS, sign-off   +16.5    0.0      +10.0 FF 0        0   17,340     SIGNOFF PASS, every register paired; idle 15.83%
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
