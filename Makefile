@@ -44,7 +44,7 @@ export FLOW_DIR := $(OUT)
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails FORCE
+        gate-enables-fails views-readback views-readback-fails FORCE
 
 all: timing-place
 
@@ -315,11 +315,12 @@ merge_gds = $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(1) --tech $(PLATFORM_
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).physical.v \
   $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) \
-  $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+  $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.references)
 
 $(STAMPS)/views_gds.sum: $(FINAL_DEF) scripts/merge_gds.py
 $(STAMPS)/views_block.sum: $(FINAL_ODB) flow/views_block.tcl flow/settings.tcl
-$(VIEW_CORNERS:%=$(STAMPS)/views_%.sum): $(FINAL_ODB) $(VIEWS)/func_model.sdc flow/views_corner.tcl flow/corner_libraries.tcl flow/settings.tcl
+$(VIEW_CORNERS:%=$(STAMPS)/views_%.sum): $(FINAL_ODB) $(VIEWS)/func_model.sdc flow/views_corner.tcl flow/corner_libraries.tcl flow/settings.tcl \
+  flow/views_calibrate.tcl flow/port_figures.tcl scripts/chip_wrapper.py scripts/model_shifts.py
 
 $(VIEWS)/$(DESIGN).gds: $(STAMPS)/views_gds.sum
 	mkdir -p $(@D)
@@ -343,14 +344,34 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views_%.sum
 	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func_model.sdc \
 	  $(PLACE_AND_ROUTE) flow/views_corner.tcl > $(LOGS)/views_$*.log 2>&1
 	$(call check_unmatched,$(LOGS)/views_$*.log)
+	python3 scripts/chip_wrapper.py --bare --liberty $(OUT)/models/$(DESIGN)_$*.nominal.lib --block $(DESIGN) \
+	  --output $(OUT)/models/$(DESIGN)_$*_bare.v
+	DESIGN=$(DESIGN) VIEW_CORNER=$* BARE_NETLIST=$(OUT)/models/$(DESIGN)_$*_bare.v \
+	  $(PLACE_AND_ROUTE) flow/views_calibrate.tcl > $(LOGS)/views_calibrate_$*.log 2>&1 || \
+	  { grep '^calibration:' $(LOGS)/views_calibrate_$*.log; false; }
+	$(call check_unmatched,$(LOGS)/views_calibrate_$*.log)
+	python3 scripts/model_shifts.py --model $(OUT)/models/$(DESIGN)_$*.nominal.lib --shifts $(OUT)/models/$(DESIGN)_$*.shifts \
+	  --estimates $(OUT)/models/$(DESIGN)_$*.estimates --corner $* --macro fakeregfile_128x64 --output $(VIEWS)/$(DESIGN)_$*.lib
 
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN)_SS.spef flow/views_sdc.tcl flow/corner_libraries.tcl
 	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$< \
 	  VIEW_SPEF=$(VIEWS)/$(DESIGN)_SS.spef $(PLACE_AND_ROUTE) flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1
 	$(call check_unmatched,$(LOGS)/views_sdc_$*.log)
 
+# The arrivals at the budgets' reference registers, for the chip's balance
+$(VIEWS)/$(DESIGN)_%.references: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/func_model.sdc \
+  flow/views_references.tcl
+	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func_model.sdc \
+	  $(PLACE_AND_ROUTE) flow/views_references.tcl > $(LOGS)/views_references_$*.log 2>&1 || \
+	  { grep '^references:' $(LOGS)/views_references_$*.log; false; }
+	$(call check_unmatched,$(LOGS)/views_references_$*.log)
+
+# Each view's size and digest, for the run record
 views: $(VIEW_FILES)
-	@ls -l $(VIEW_FILES)
+	for file in $(VIEW_FILES); do \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$(basename $$file); \
+	done > $(VIEWS)/manifest.txt
+	cat $(VIEWS)/manifest.txt
 
 # The merge must fail on a cell without a layout, and on a DEF read without
 # the technology LEF, whose vias it then loses.
@@ -362,6 +383,53 @@ views-gds-fails:
 	! $(call merge_gds,tests/cases/gds_unlaid_cell.def,$(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)),$(CELL_GDS),$(VIEWS)/fails/no_vias.gds) \
 	  > $(LOGS)/views_gds_no_vias.log 2>&1
 	grep '^gds: FAIL a via was dropped' $(LOGS)/views_gds_no_vias.log
+
+# ----------------------------------------------------------------------------
+# Views read back at the chip
+# ----------------------------------------------------------------------------
+
+# The routed block is timed flat with its SPEF and handed-off constraints,
+# and a chip-side wrapper of its timing model is timed beside it. Both run
+# at SS and FF, a session a corner.
+READBACK         := $(OUT)/readback
+READBACK_CORNERS := SS FF
+READBACK_FILES   := $(READBACK_CORNERS:%=$(READBACK)/flat_%.txt) $(READBACK_CORNERS:%=$(READBACK)/wrapper_%.txt)
+.SECONDARY: $(READBACK_FILES)
+
+$(READBACK)/flat_%.txt: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_func.sdc scripts/readback_flat.tcl scripts/readback_ports.tcl
+	mkdir -p $(@D)
+	DESIGN=$(DESIGN) FINAL_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* READBACK_FILE=$@ \
+	  $(PLACE_AND_ROUTE) scripts/readback_flat.tcl > $(LOGS)/readback_flat_$*.log 2>&1 || \
+	  { grep '^readback:' $(LOGS)/readback_flat_$*.log; false; }
+	$(call check_unmatched,$(LOGS)/readback_flat_$*.log)
+
+$(READBACK)/$(DESIGN)_chip.v: $(VIEWS)/$(DESIGN)_SS.lib scripts/chip_wrapper.py
+	mkdir -p $(@D)
+	python3 scripts/chip_wrapper.py --liberty $< --block $(DESIGN) --output $@
+
+$(READBACK)/wrapper_%.txt: $(VIEWS)/$(DESIGN)_%.references $(READBACK)/$(DESIGN)_chip.v $(VIEWS)/$(DESIGN)_%.lib \
+  scripts/readback_wrapper.tcl scripts/readback_ports.tcl
+	DESIGN=$(DESIGN) VIEW_CORNER=$* WRAPPER_NETLIST=$(READBACK)/$(DESIGN)_chip.v REFERENCE_FILE=$< \
+	  READBACK_FILE=$@ $(PLACE_AND_ROUTE) scripts/readback_wrapper.tcl > $(LOGS)/readback_wrapper_$*.log 2>&1 || \
+	  { grep '^readback:' $(LOGS)/readback_wrapper_$*.log; false; }
+	$(call check_unmatched,$(LOGS)/readback_wrapper_$*.log)
+
+# The chip wrapper's slacks must equal the flat block's to within the larger
+# of 3 ps and 2% of the port budget, once the flat session's pessimism
+# removal, its input driving cells and the chip clocks' arrivals are allowed
+# for. A view that cannot be read fails the check.
+views-readback: $(READBACK_FILES) scripts/compare_readback.py
+	python3 scripts/compare_readback.py --folder $(READBACK) --corners $(READBACK_CORNERS) \
+	  --references $(VIEWS)/$(DESIGN)_CORNER.references | tee $(REPORTS)/views_readback.txt
+
+# The check must fail on a wrapper figure far from the flat one
+views-readback-fails: $(READBACK_FILES)
+	mkdir -p $(READBACK)/fails
+	cp $(READBACK)/flat_SS.txt $(READBACK)/fails/flat_SS.txt
+	sed -E '/^slack fab_rx_data .*setup/s/[0-9.]+$$/999.0/' $(READBACK)/wrapper_SS.txt > $(READBACK)/fails/wrapper_SS.txt
+	! python3 scripts/compare_readback.py --folder $(READBACK)/fails --corners SS \
+	  --references $(VIEWS)/$(DESIGN)_CORNER.references > $(READBACK)/fails/compare.txt
+	grep '^readback: FAIL 1 of .*SS fab_rx_data setup' $(READBACK)/fails/compare.txt
 
 # ----------------------------------------------------------------------------
 # Chip power feed points
@@ -903,7 +971,7 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift
+OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift views-readback
 
 signoff: route views
 	mkdir -p $(REPORTS)
@@ -915,6 +983,7 @@ signoff: route views
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \
+	cp $(REPORTS)/clock_gate_arrivals.txt $(VIEWS)/$(DESIGN).trunk_arrivals.txt || status=1; \
 	exit $$status
 
 clean:
