@@ -44,7 +44,7 @@ export FLOW_DIR := $(OUT)
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails views-readback views-readback-fails FORCE
+        gate-enables-fails views-readback views-readback-fails views-route views-route-fails FORCE
 
 all: timing-place
 
@@ -430,6 +430,29 @@ views-readback-fails: $(READBACK_FILES)
 	! python3 scripts/compare_readback.py --folder $(READBACK)/fails --corners SS \
 	  --references $(VIEWS)/$(DESIGN)_CORNER.references > $(READBACK)/fails/compare.txt
 	grep '^readback: FAIL 1 of .*SS fab_rx_data setup' $(READBACK)/fails/compare.txt
+
+# The router reads the abstract in a wrapper that faces a port to every
+# block pin on the pin's layer, and must reach every pin without a violation.
+views-route: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib scripts/readback_route.tcl scripts/chip_wrapper.py
+	mkdir -p $(READBACK)/route
+	python3 scripts/chip_wrapper.py --bare --liberty $(VIEWS)/$(DESIGN)_SS.lib --block $(DESIGN) --output $(READBACK)/route/bare.v
+	DESIGN=$(DESIGN) ROUTE_DIR=$(READBACK)/route ROUTE_LEF=$(VIEWS)/$(DESIGN).lef BARE_NETLIST=$(READBACK)/route/bare.v \
+	  $(PLACE_AND_ROUTE) scripts/readback_route.tcl > $(LOGS)/views_route.log 2>&1 || \
+	  { grep '^route:' $(LOGS)/views_route.log; false; }
+	grep '^route:' $(LOGS)/views_route.log | tee $(REPORTS)/views_route.txt
+
+# The routing must fail on an abstract with one pin moved 33 um into the
+# block, under the obstruction.
+views-route-fails: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib
+	mkdir -p $(READBACK)/route_fails
+	python3 scripts/chip_wrapper.py --bare --liberty $(VIEWS)/$(DESIGN)_SS.lib --block $(DESIGN) --output $(READBACK)/route_fails/bare.v
+	awk '/^  PIN fab_rx_data\[0\]$$/ {pin = 1} /^  END / {pin = 0} \
+	  pin && $$1 == "RECT" {$$2 -= 33; $$4 -= 33; $$0 = "        " $$0} {print}' \
+	  $(VIEWS)/$(DESIGN).lef > $(READBACK)/route_fails/$(DESIGN).lef
+	! DESIGN=$(DESIGN) ROUTE_DIR=$(READBACK)/route_fails ROUTE_LEF=$(READBACK)/route_fails/$(DESIGN).lef \
+	  BARE_NETLIST=$(READBACK)/route_fails/bare.v $(PLACE_AND_ROUTE) scripts/readback_route.tcl \
+	  > $(LOGS)/views_route_fails.log 2>&1
+	grep -qE 'fab_rx_data\[0\]' $(LOGS)/views_route_fails.log
 
 # ----------------------------------------------------------------------------
 # Chip power feed points
@@ -971,7 +994,7 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift views-readback
+OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift views-readback views-route
 
 signoff: route views
 	mkdir -p $(REPORTS)

@@ -16,6 +16,55 @@ edge, and the fabric transmit pins are packed at 0.128 um from 134 um to
 210 um, each group in bus-bit order. The supplies VDD and VSS enter
 through M7 straps that are also the block's power pins.
 
+The outline is frozen and counts from the block's lower left corner. The
+chip places the block so that its M8 grid falls on the lines of section 5.1,
+on the 21.6 um pitch of each net, unrotated and unmirrored. The pin map is given in
+the table below, with the centre of the lowest and highest bit in um from the
+south edge (from the west edge for the south pins). Every bus runs in bit
+order from bit 0 upwards.
+
+========================= ===== ====== ===== ============= =============
+Port                      Bits  Edge   Layer Bit 0 (um)    Last bit (um)
+========================= ===== ====== ===== ============= =============
+``pcs_link_up``           4     West   M4    19.69         19.98
+``pcs_rx_data``           256   West   M4    20.08         44.56
+``pcs_rx_ctrl``           32    West   M4    44.65         47.63
+``pcs_rx_port``           2     West   M4    47.72         47.82
+``pcs_rx_valid``          1     West   M4    47.92         47.92
+``pcs_tx_data``           256   West   M4    201.32        225.80
+``pcs_tx_ctrl``           32    West   M4    225.90        228.88
+``pcs_tx_port``           2     West   M4    228.97        229.07
+``pcs_tx_valid``          1     West   M4    229.16        229.16
+``pcs_tx_ready``          4     West   M4    229.26        229.55
+``fab_rx_valid``          1     East   M6    20.11         20.11
+``fab_rx_data``           512   East   M6    20.30         118.42
+``fab_rx_segment_valid``  8     East   M6    118.61        119.95
+``fab_rx_start``          8     East   M6    120.14        121.49
+``fab_rx_end``            8     East   M6    121.68        123.02
+``fab_rx_empty``          24    East   M6    123.22        127.63
+``fab_rx_error``          8     East   M6    127.82        129.17
+``fab_rx_tag``            24    East   M6    129.36        133.78
+``fab_tx_valid``          1     East   M6    134.03        134.03
+``fab_tx_data``           512   East   M6    134.16        199.57
+``fab_tx_segment_valid``  8     East   M6    199.70        200.59
+``fab_tx_start``          8     East   M6    200.72        201.62
+``fab_tx_end``            8     East   M6    201.74        202.64
+``fab_tx_empty``          24    East   M6    202.77        205.71
+``fab_tx_error``          8     East   M6    205.84        206.74
+``fab_tx_tag``            24    East   M6    206.86        209.81
+``fab_tx_ready``          1     East   M6    209.94        209.94
+``fab_tx_room``           4     East   M6    210.06        210.45
+``core_clk``              1     South  M5    19.60         19.60
+``fab_clk_out``           1     South  M5    19.79         19.79
+``core_rst_n``            1     South  M5    19.88         19.88
+``fab_rst_n``             1     South  M5    19.98         19.98
+``scan_clk``              1     South  M5    19.69         19.69
+``scan_mode``             1     South  M5    36.78         36.78
+``scan_en``               1     South  M5    36.88         36.88
+``scan_in``               16    South  M5    36.97         38.41
+``scan_out``              16    South  M5    38.51         39.95
+========================= ===== ====== ===== ============= =============
+
 The views are built from the final routed database by ``make views``, which
 takes the stage from the make variable ``FINAL_STAGE`` and reads
 ``build/nisyros_mac/FINAL_STAGE.odb`` and ``.def``. Every view lands in
@@ -43,7 +92,17 @@ File                            Content
 ``nisyros_mac_FF.spef``         Parasitics for the FF session
 ``nisyros_mac_func.sdc``        Functional constraints, standing alone
 ``nisyros_mac_scan_shift.sdc``  Scan shift constraints, standing alone
+``nisyros_mac_SS.references``   Clock arrivals at the budgets' reference registers at SS
+``nisyros_mac_TT.references``   The same at TT
+``nisyros_mac_FF.references``   The same at FF
+``nisyros_mac.trunk_arrivals``  Trunk plan with the routed arrival at every gate
+``manifest.txt``                Size and SHA-256 digest of every view
 =============================== ==================================================================
+
+``make signoff`` builds every view from the final routed stage in the run
+that signs the block off, and writes the trunk arrivals of its own clock
+checks beside them. The copy of the trunk arrivals in
+``signoff/nisyros_mac.trunk_arrivals.txt`` comes from the release run.
 
 2.1 Layout
 ----------
@@ -83,11 +142,8 @@ loads are those of the block's constraints.
 
 Each corner is extracted and modelled in a session of its own with only that
 corner's libraries loaded, because with several corners in one session the
-fast model takes the slow delays. The timing models come from the functional
-constraints with the ``set_driving_cell`` lines removed, because the model
-would otherwise count the driver of the clock port into every arc. No model
-is written for scan shift, which only the tester uses. What each corner rests
-on is given in the table below.
+fast model takes the slow delays. What each corner rests on is given in the
+table below.
 
 ====== =========================================== ====================== ============
 Corner Standard cells                              Register file          Model
@@ -97,17 +153,97 @@ TT     ASAP7 TT Liberty of RVT, LVT and SLVT       Typical view           As giv
 FF     ASAP7 FF Liberty of RVT, LVT and SLVT       Typical view           Estimate
 ====== =========================================== ====================== ============
 
-The SS and FF models carry a first line that names them estimates. Any arc
-that passes through a register file rests on its typical view, which the
-constraints widen by a 10% cell derate. The platform's extraction rules hold
-one model only, so the three parasitic files carry the same resistance and
-capacitance and differ only in the session that wrote them.
+The platform's extraction rules hold one model only, so the three parasitic
+files carry the same resistance and capacitance and differ only in the
+session that wrote them. The timing of the register file rests on its
+typical view at every corner, widened by a 10% derate. No arc of the timing
+models passes through a register file, since every port meets a register
+first, and the first comment line of each model says so. The SS and FF
+figures that involve the register files inside the block are estimates.
+
+3.1 Timing Models
+-----------------
+
+The layout tool writes each model from the functional constraints without
+their driving cells, because the model would otherwise count the clock
+port's driver into every arc. That model leaves out the 5% derates and folds
+the clock uncertainty into its checks. Each arc is therefore moved, port by
+port and for each edge, to the routed block's own timing in the same
+session: every input driven by a BUFx2 at zero delay from ``core_clk``,
+every output with the load of the constraints, the derates applied and no
+clock uncertainty. The model is timed the same way in a bare wrapper, and
+the difference moves the arc. The chip applies its own clock uncertainty
+and no further derate to the block's arcs. Output delays are read at the end
+of each port's worst path, since several fabric outputs end in long wires
+(30 ps at ``fab_tx_room``). The minimum pulse width, minimum period and
+clock tree path arcs keep the values that the tool wrote.
+
+Every arc is related to ``core_clk``, including those of the fabric ports,
+which only fab_clk registers meet inside the block. At the chip each fabric
+port is a two-cycle path between ``core_clk`` and ``fab_clk_out`` in both
+directions (``set_multicycle_path -setup 2`` with ``-start`` from
+``core_clk`` and ``-end`` into it, and ``-hold 1`` to match), with the 56 ps
+setup uncertainty of fab_clk.
+
+=====================
+4 Budgets and Clocks
+=====================
+
+The port budgets are those of the specification and count from the clock
+pin of one register of the block, the one nearest the mean clock arrival,
+which the handed-off constraints name with ``-reference_pin``. The chip
+balances its registers at the PCS to that arrival, which the
+``.references`` views give for each corner from the ``core_clk`` pin
+without a driving cell. The values of the release build are given in the
+table below in ps, late and early with the 5% derates.
+
+========= ========================= ============== ============== ==============
+Clock     Reference                 SS             TT             FF
+========= ========================= ============== ============== ==============
+core_clk  PCS budgets               307.4 / 262.0  241.3 / 206.6  207.3 / 178.2
+fab_clk   Fabric budgets            312.1 / 267.8  243.0 / 209.2  207.4 / 179.0
+--        ``fab_clk_out`` pin       402.7 / 354.1  297.2 / 262.4  238.8 / 211.6
+========= ========================= ============== ============== ==============
+
+The budgets are given in the table below.
+
+=================== ======================== =========== ========= =================
+Ports               Direction                Max (ps)    Min (ps)  Counts from
+=================== ======================== =========== ========= =================
+``pcs_rx_*``,       Into the block           380         0         core_clk reference
+``pcs_tx_ready``
+``pcs_tx_*``        Out of the block         380         0         core_clk reference
+``fab_tx_*``        Into the block           940         0         fab_clk reference
+``fab_rx_*``,       Out of the block         940         0         fab_clk reference
+``fab_tx_ready``,
+``fab_tx_room``
+=================== ======================== =========== ========= =================
+
+The resets and ``pcs_link_up`` are asynchronous and enter through two-flop
+synchronizers. They must reach the first stage within one ``core_clk``
+period and have no hold relation.
+
+4.1 Forwarded Clock
+-------------------
+
+``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
+delay buffers. It follows the fab_clk reference register by 90.6 ps late at
+SS (402.7 against 312.1 ps), 54.2 ps at TT and 31.4 ps at FF, with the port
+loaded by 3 fF. A chip that clocks its fabric registers straight from
+``fab_clk_out`` reads the 940 ps fabric budget against the reference, not
+against ``fab_clk_out``. Data into the block then has 940 ps less this lag
+for its setup, and data out of the block gains the lag for setup and loses
+it for hold. With the block's own 0 ps minimum output budget, the chip's
+fabric registers miss hold on the block's outputs by up to 19.5 ps at SS and
+6.4 ps at FF (section 6), so the chip must add at least 20 ps at SS of delay
+or clock skew on that side. The timing models carry the arc from
+``core_clk`` to ``fab_clk_out``.
 
 ====================
-4 Integration Notes
+5 Integration Notes
 ====================
 
-4.1 Power Straps
+5.1 Power Straps
 ----------------
 
 The block's power pins are vertical M7 straps, 0.544 um wide, with 12 for
@@ -134,29 +270,94 @@ which is committed and included by ``signoff/nisyros_mac.toml``.
 listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
-4.2 Register File
+The block takes the whole 3% of the specification's static drop from its
+own feed points. Run r25 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
+each macro, so the chip's grid above M7 must keep its own drop at the
+feed points within what the chip's budget leaves beside the block's.
+
+5.2 Register File
 -----------------
 
 The ten register files have no layout and only a typical timing view. Their
 cells in the GDS hold the outline only, and the chip must place no metal of
 its own over the block, since M1 to M7 are obstructed in the abstract.
 
-4.3 Forwarded Clock
--------------------
+5.3 Reset and Scan
+------------------
 
-``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
-delay buffers, which bring it to 90 ps after the mean register arrival of the
-slowest tree at SS, in the placement estimate. In run r24 it leaves its port
-buffer 84.2 ps after the mean fab_clk register (386.7 ps against 302.4 ps,
-nominal at SS). The trees' wires do not speed up at FF as the buffers do, so
-the lag keeps the forwarded edge behind the registers at every corner.
-The timing models carry the arc from ``core_clk`` to ``fab_clk_out``.
+``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted alone or
+together. The minimum reset lengths and the behaviour of each reset are
+given in the specification. The block has full scan in 16 chains from
+``scan_in[i]`` to ``scan_out[i]`` of 1,009 or 1,010 flops, with one lockup
+latch in chain 14 where it changes from ``core_clk`` to fab_clk. In shift
+mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every
+chain at up to 100 MHz. In functional mode ``scan_mode``, ``scan_en`` and
+``scan_clk`` must be held at 0. The scan flops have only an inverted output,
+so a chain of odd length returns the complement of the bit shifted in.
+
+==============
+6 Read-back
+==============
+
+``make views-readback`` reads the views as the chip will. A chip-side
+wrapper, written from the SS model's pins, puts a register on every PCS
+port clocked on ``core_clk`` at the reference arrival of the
+``.references`` view, and a register on every fabric port clocked from
+``fab_clk_out`` through one root buffer. Each chip register launches its
+port's maximum budget after its clock and needs its budget as setup time,
+through SDF, and each input is driven through a BUFx2 of zero delay. The
+wrapper is timed at SS and FF on the models alone, and the routed block is
+timed flat in a fresh session with its SPEF and the handed-off constraints.
+The check compares every bus's worst setup and hold slack. It allows for
+three parts that the flat figure holds and a chip's reading does not: the
+pessimism that the flat session removes between the launch clock and the
+reference register (19.4 ps at SS), the delay of the driving cell at an
+input, and the lag of ``fab_clk_out`` at the fabric ports. What remains must
+lie within 3 ps or 2% of the budget, whichever is larger. The run of the
+release build is summarized in the table below, with the smallest slack of
+each group.
+
+====== ================= ====== ========= ============ ==========
+Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
+                                                       (ps)
+====== ================= ====== ========= ============ ==========
+SS     PCS inputs        setup  196.2     200.6        2.2
+SS     PCS inputs        hold   63.4      43.0         1.4
+SS     PCS outputs       setup  296.5     277.2        0.4
+SS     PCS outputs       hold   94.4      77.7         2.7
+SS     Fabric inputs     setup  465.1     379.9        4.1
+SS     Fabric inputs     hold   58.5      106.2        6.6
+SS     Fabric outputs    setup  546.8     614.5        0.5
+SS     Fabric outputs    hold   89.7      -19.5        2.7
+FF     PCS inputs        setup  365.8     367.9        0.6
+FF     PCS inputs        hold   13.3      8.4          2.2
+FF     PCS outputs       setup  423.5     410.7        0.5
+FF     PCS outputs       hold   35.6      24.6         1.3
+FF     Fabric inputs     setup  658.9     629.9        0.8
+FF     Fabric inputs     hold   15.6      31.0         16.0
+FF     Fabric outputs    setup  715.7     735.6        1.1
+FF     Fabric outputs    hold   36.9      -6.4         1.5
+====== ================= ====== ========= ============ ==========
+
+The largest residual, 16.0 ps at the FF hold of ``fab_tx_data``, lies
+within its limit of 18.8 ps and has not been traced further. The negative
+fabric output hold of the wrapper is the forwarded clock's lag of section
+4.1.
+
+``make views-route`` reads the LEF alone with the platform's technology and
+cell LEFs into a wrapper 17.28 um larger than the block on every side (a
+whole multiple of every track pitch, so that the pins stay on the
+wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
+pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
+Every net must be routed with no violation of the router's own check. The
+release build routed all 1,820 nets with 0 violations, 31.5 mm of wire,
+mostly on M6 and M4. The check fails on an abstract with one pin moved
+33 um into the block, under the obstruction.
 
 ==========
-5 Status
+7 Status
 ==========
 
-The views of run r24 were built by ``make views`` from the stage
-6_4_eco_scan_fast. The sign-off command read the merged GDS and the final DEF
-in that run. The timing models, the parasitics and the handed-off
-constraints have not been read at a chip level.
+The views of the release build come from the stage 6_4_eco_scan_fast in the
+run that signed the block off (r25), and both read-back checks are own
+checks of that run.
