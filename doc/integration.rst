@@ -125,7 +125,7 @@ than the kit's GDS unit (0.25 nm).
 2.2 Constraints
 ---------------
 
-The block's own constraints source a helper of the sign-off command and name
+The block's own constraints source a procedure file of the sign-off command and name
 objects by pattern. The handed-off SDC of each mode is written by the layout
 tool after the constraints are read on the routed block with the clock tree
 built. It lists every object by name and holds numbers only, so it sources
