@@ -98,8 +98,27 @@ Views read back, largest residual    n/a          16.0 ps      18.8 ps
 Abstract routed from outside         n/a          0 violations none
 ==================================== ============ ============ ============
 
-Every hand-off view but the GDS had the same SHA-256 digest as the working
-build of the same design, and the manifest of the run lists them.
+The views of the run are listed below from its ``manifest.txt``, with size
+in bytes and SHA-256 digest. Every view but the GDS had the same digest in
+a working build of the same design.
+
+::
+
+     137002748  1490be4df747e9968b143365b4f7f7cce3fedabe77e0dc71fddff459167988c7  nisyros_mac.gds
+        296545  498ebc913230f7ac2719cb35d6584fa59dd6f5c315d8fa7dfa11cd803f3a0afb  nisyros_mac.lef
+      12502006  8c581d5fe4d570ce985d9c620c75cbb90b2111c65ed04e7923d9ac56d5b5f8b8  nisyros_mac.v
+      23741569  54cd918d20fa5456892e25555e74a28df78e84dc34e428bafa2e1f3611bff6ee  nisyros_mac.physical.v
+       5055470  ab11eb40c2b330b2c60853fd4294d29d51be4082e39f5e724bada68fb52ba602  nisyros_mac_SS.lib
+       4896090  faaf9f09b5b276c27f88ec3e56667de7ea18769cc520b9bce24918da8682864a  nisyros_mac_TT.lib
+       4872374  2ce1d6e4bd88a942f9298cdbf6aef339cf1323409c17b46dda3d6c759cb47280  nisyros_mac_FF.lib
+     123044031  d29bd4b3ae532cab617de236f90c9b74eff1c09f1bd32280647d07f983ec654e  nisyros_mac_SS.spef
+     123044028  c76bde172470f441dbc34f39a65bc242fb934b23214477896887ceee5447deaf  nisyros_mac_TT.spef
+     123044068  7ca8539a944ee69aee0b62d05eb99256ec76c8596e53dab44666da4fb29502d0  nisyros_mac_FF.spef
+        807425  83cc7f0954eda6be90917d46ab84f6fa5ced229c62359d4c79fc109556e0f1d1  nisyros_mac_func.sdc
+        815505  4e578a473e77f98b06f7d4e311d9fb7a4b1dee957cb63768c31af4eff9aa7969  nisyros_mac_scan_shift.sdc
+           291  dc7eb9a7fbf9b5bdfdbb5025ae89225e9a3388760cf2a32cc2b6ebe912ea8d2b  nisyros_mac_SS.references
+           291  5e273639a5ab7614f8f98f82ba475d4a9894e215b42aefaa9f33a617e8ba0090  nisyros_mac_TT.references
+           291  34a5458c0de6b41a91af0d5cf75280f6ab6c41eda1ccee782d78b1a9c152008d  nisyros_mac_FF.references
 
 3 Open and not checked
 ======================
