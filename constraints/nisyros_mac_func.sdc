@@ -71,7 +71,6 @@ set_load 5 [get_ports {fab_tx_ready fab_tx_room* fab_rx_* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set fab_outside  [at_mean_arrival fab_clk]
 
 # ----------------------------------------------------------------------------
 # PCS interface
@@ -92,10 +91,12 @@ set_output_delay {*}$core_outside -min 0   $pcs_outputs
 set fab_inputs  [get_ports {fab_tx_valid fab_tx_data* fab_tx_segment_valid* fab_tx_start* fab_tx_end* fab_tx_empty* fab_tx_error* fab_tx_tag*}]
 set fab_outputs [get_ports {fab_tx_ready fab_tx_room* fab_rx_*}]
 
-set_input_delay  {*}$fab_outside -max 940 $fab_inputs
-set_input_delay  {*}$fab_outside -min 0   $fab_inputs
-set_output_delay {*}$fab_outside -max 940 $fab_outputs
-set_output_delay {*}$fab_outside -min 0   $fab_outputs
+# The fabric clocks its registers from the forwarded clock, so its budgets
+# count from fab_clk_out at the block's pin.
+set_input_delay  -clock fab_clk_out -max 940 $fab_inputs
+set_input_delay  -clock fab_clk_out -min 0   $fab_inputs
+set_output_delay -clock fab_clk_out -max 940 $fab_outputs
+set_output_delay -clock fab_clk_out -min 0   $fab_outputs
 
 # ----------------------------------------------------------------------------
 # Resets and link status
