@@ -23,9 +23,10 @@ PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
 MACRO_LEF   := $(OUT)/macro/fakeregfile_128x64.lef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
-# The final layout, which the hand-off views and the own checks read.
-# Power takes placement parasitics while no SPEF is given.
-FINAL_STAGE   ?= 6_4_eco_scan_fast
+# The final layout, which the hand-off views and the own checks read. It is
+# the ECO of release 1.0's routed block. Power takes placement parasitics
+# while no SPEF is given.
+FINAL_STAGE   ?= 7_1_eco_forwarded
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -40,7 +41,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        idle-power-shares power-groups power-groups-fails doc-picture-routed route views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails forwarded-phase full-build views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -221,6 +222,52 @@ $(OUT)/6_3_eco_scan.odb: $(STAMPS)/6_3_eco_scan.sum
 
 $(OUT)/6_4_eco_scan_fast.odb: $(STAMPS)/6_4_eco_scan_fast.sum
 	$(call eco_stage,6_3_eco_scan,6_4_eco_scan_fast,$(SCAN_SDC),FF)
+
+# ----------------------------------------------------------------------------
+# Release 1.0 and its ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.0 is rebuilt from its code commit in a tree of its own, and its
+# netlist views must have the digests of its release run.
+RELEASE_COMMIT   := 2265deb271ab432d13648cfea06edf2a917d9509
+RELEASE_TREE     := $(BUILD_DIR)/release-1.0
+RELEASE_OUT      := $(RELEASE_TREE)/build/$(DESIGN)
+RELEASE_START    := $(RELEASE_OUT)/6_4_eco_scan_fast.odb
+RELEASE_MANIFEST := runs/r25_manifest.txt
+
+$(RELEASE_TREE)/Makefile:
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+
+# The tree's own make keeps its stamps, so a second call only checks them.
+release-start: $(RELEASE_TREE)/Makefile $(RELEASE_MANIFEST)
+	mkdir -p $(LOGS) $(REPORTS)
+	$(MAKE) -C $(RELEASE_TREE) BUILD_DIR=build FINAL_STAGE=6_4_eco_scan_fast THREADS=$(THREADS) \
+	  route build/$(DESIGN)/views/$(DESIGN).v > $(LOGS)/release_start.log 2>&1 || { tail -5 $(LOGS)/release_start.log; false; }
+	grep -E ' $(DESIGN)(\.physical)?\.v$$' $(RELEASE_MANIFEST) | awk '{ print $$2 "  " $$3 }' > $(REPORTS)/release_digests.txt
+	test $$(wc -l < $(REPORTS)/release_digests.txt) -eq 2
+	cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests.txt > $(abspath $(REPORTS))/release_start.txt || \
+	  { cat $(abspath $(REPORTS))/release_start.txt; false; }
+	cat $(REPORTS)/release_start.txt
+
+$(RELEASE_START): release-start
+
+# The digest check must fail on a manifest with one digest changed
+release-start-fails: $(REPORTS)/release_digests.txt
+	sed '1s/^./x/' $< > $(REPORTS)/release_digests_bad.txt
+	! ( cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests_bad.txt ) \
+	  > $(REPORTS)/release_start_fails.txt 2>&1
+	grep -E '$(DESIGN)\.v: FAILED' $(REPORTS)/release_start_fails.txt
+
+# The port buffer of the forwarded clock moves to an earlier node of its
+# chain, by wires alone.
+$(STAMPS)/7_1_eco_forwarded.sum: $(RELEASE_START) $(FUNC_SDC) flow/eco_forwarded.tcl $(FLOW_COMMON)
+
+$(OUT)/7_1_eco_forwarded.odb: $(STAMPS)/7_1_eco_forwarded.sum
+	ECO_START=$(RELEASE_START) $(PLACE_AND_ROUTE) flow/eco_forwarded.tcl > $(LOGS)/7_1_eco_forwarded.log 2>&1 || \
+	  { grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log; false; }
+	grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 
@@ -455,6 +502,33 @@ views-route-fails: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib
 	grep -qE 'fab_rx_data\[0\]' $(LOGS)/views_route_fails.log
 
 # ----------------------------------------------------------------------------
+# Forwarded clock phase
+# ----------------------------------------------------------------------------
+
+# Arrival at each node of the forwarded clock's chain and the fabric port
+# slacks at the pin, a session a corner and mode, on the final layout
+PHASE_DIR := $(OUT)/phase
+PHASE_FILES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(PHASE_DIR)/$(mode)_%.txt))
+
+$(PHASE_DIR)/%.txt: $(FINAL_ODB) scripts/forwarded_phase.tcl $(MODE_SDCS)
+	mkdir -p $(@D)
+	stem=$*; mode=$${stem%_*}; corner=$${stem##*_}; \
+	VIEW_CORNER=$$corner PHASE_MODE=$$mode PHASE_DB=$(FINAL_ODB) PHASE_SDC=constraints/$(DESIGN)_$$mode.sdc PHASE_FILE=$@ \
+	  $(PLACE_AND_ROUTE) scripts/forwarded_phase.tcl > $(LOGS)/phase_$*.log 2>&1 || { grep '^phase:' $(LOGS)/phase_$*.log; false; }
+
+forwarded-phase: $(PHASE_FILES)
+	cat $(PHASE_FILES) | tee $(REPORTS)/forwarded_phase.txt
+
+# This commit's own flow from RTL, in a build folder of its own, through the
+# clock checks and the forwarded clock's phase. Its clock stage sets the
+# phase of release 1.1 without the ECO. It is not the released layout.
+FULL_BUILD := $(BUILD_DIR)/full
+
+full-build:
+	$(MAKE) --no-print-directory BUILD_DIR=$(FULL_BUILD) FINAL_STAGE=6_4_eco_scan_fast route
+	$(MAKE) --no-print-directory BUILD_DIR=$(FULL_BUILD) FINAL_STAGE=6_4_eco_scan_fast clock-checks forwarded-phase
+
+# ----------------------------------------------------------------------------
 # Chip power feed points
 # ----------------------------------------------------------------------------
 
@@ -679,7 +753,8 @@ sim-fails:
 # their function, so each flavour gets a renamed copy at run time.
 SCAN_NETLIST  ?= $(OUT)/3_3_detail_place.v
 SCAN_DIR      := $(OUT)/scan_shift
-SCAN_CHAINS   := $(SCAN_DIR)/chains.txt
+SCAN_STITCH   ?= $(OUT)
+SCAN_CHAINS   := $(SCAN_DIR)/chains_$(if $(filter $(OUT),$(SCAN_STITCH)),flow,release).txt
 STDCELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS     = $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_FLAVOUR_MODELS = $(SCAN_DIR)/models/asap7sc7p5t_LVT.v $(SCAN_DIR)/models/asap7sc7p5t_SLVT.v
@@ -690,7 +765,7 @@ $(SCAN_DIR)/models/asap7sc7p5t_%VT.v: $(RVT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
 # Chain number, flops and inversion from the stitch report
-$(SCAN_CHAINS): $(REPORTS)/3_2_scan_stitch.txt
+$(SCAN_CHAINS): $(SCAN_STITCH)/reports/3_2_scan_stitch.txt
 	mkdir -p $(@D)
 	awk '$$1 ~ /^[0-9]+$$/ && NF == 9 { print $$1, $$2, $$4 }' $< > $@
 
@@ -994,7 +1069,8 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := clock-checks check-outline check-slvt idle-power power-groups reset-xcheck-netlist scan-shift views-readback views-route
+OWN_CHECKS   := release-start release-start-fails clock-checks check-outline check-slvt idle-power power-groups \
+  reset-xcheck-netlist scan-shift views-readback views-route
 
 signoff: route views
 	mkdir -p $(REPORTS)
@@ -1003,6 +1079,7 @@ signoff: route views
 	tail -1 $(REPORTS)/signoff.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(VIEWS)/$(DESIGN).v FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
+	    SCAN_STITCH=$(RELEASE_OUT) \
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \

@@ -179,7 +179,7 @@ puts [format "clock balance: slowest tree %s, mean %.1f ps, latest %.1f ps, %d d
 # past the slowest tree's mean by the lag. The trees' wires do not speed up
 # at FF as the buffers do, so the registers come relatively later there,
 # and the lag keeps the forwarded edge behind them for the tester's hold in
-# scan shift.
+# scan shift. A longer lag costs the fabric outputs' hold at the pin at SS.
 set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports fab_clk_out]] -filter "direction == output"]
 set port_buffer [get_cells -of_objects $port_driver]
 set port_input [get_pins -of_objects $port_buffer -filter "direction == input"]

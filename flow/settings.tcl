@@ -183,7 +183,10 @@ set clock_leaf_buffer  BUFx12f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 8
 set clock_balance_limit     12
-set forwarded_clock_lag     90
+# The lag sets the forwarded clock's phase in the placement estimate, which
+# runs about 15 ps later than the routed block. 40 ps gives the routed phase
+# of release 1.1.
+set forwarded_clock_lag     40
 set forwarded_delay_buffer  BUFx2_ASAP7_75t_SL
 set forwarded_delay_limit   40
 set setup_margin       10
@@ -208,3 +211,8 @@ foreach flavour {R L SL} {
 }
 set eco_setup_margin   5
 set eco_hold_margin    5
+
+# Release 1.0 forwarded its clock through 17 delay buffers. The metal-only
+# ECO moves the port buffer two buffers earlier in that chain.
+set forwarded_start_buffers 17
+set forwarded_retap         2

@@ -3,9 +3,16 @@ include = ["signoff/nisyros_mac.limits.toml", "signoff/nisyros_mac.power_sources
 design = "design.json"
 
 [files]
-synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
-def   = "build/nisyros_mac/6_4_eco_scan_fast.def"
+synth = "build/release-1.0/build/nisyros_mac/synth/nisyros_mac.synth.v"
+def   = "build/nisyros_mac/7_1_eco_forwarded.def"
 gds   = "build/nisyros_mac/views/nisyros_mac.gds"
+
+# Release 1.1 is release 1.0's routed block with the forwarded clock's port
+# buffer moved two delay buffers earlier, by wires alone.
+[frozen]
+start  = "build/release-1.0/build/nisyros_mac/6_4_eco_scan_fast.def"
+keep   = ["ports", "logic", "pins", "pin_order", "outline", "base_layers"]
+reason = "metal-only ECO of the forwarded clock on the released layout"
 
 [[mode]]
 name = "func"
