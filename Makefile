@@ -439,7 +439,7 @@ views-gds-fails:
 # and a chip-side wrapper of its timing model is timed beside it. Both run
 # at SS and FF, a session a corner.
 READBACK         := $(OUT)/readback
-READBACK_CORNERS := SS FF
+READBACK_CORNERS := SS TT FF
 READBACK_FILES   := $(READBACK_CORNERS:%=$(READBACK)/flat_%.txt) $(READBACK_CORNERS:%=$(READBACK)/wrapper_%.txt)
 .SECONDARY: $(READBACK_FILES)
 

@@ -9,9 +9,9 @@ set design $::env(DESIGN)
 read_db $build/$::env(FINAL_STAGE).odb
 read_spef $views/${design}_$corner.spef
 
-# The budgets count from the registers that the handed-off constraints
-# name. Their arrivals are read as the timing model reads its clock pin,
-# without a driving cell.
+# The PCS budgets count from the register that the handed-off constraints
+# name, and the fabric budgets from fab_clk_out at its pin. The arrivals
+# are read as the timing model reads its clock pin, without a driving cell.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -27,7 +27,7 @@ close $constraints
 
 set output [open $views/${design}_$corner.references w]
 puts $output "# Rising clock arrivals at $corner in ps from the core_clk pin, late and early"
-foreach clock {core_clk fab_clk} {
+foreach clock {core_clk} {
   if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
     puts "references: FAIL the constraints name no single reference pin for $clock"
     exit 1

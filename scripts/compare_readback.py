@@ -16,7 +16,7 @@ args = parser.parse_args()
 
 budgets = {name: float(value) for name, value in (item.split("=") for item in args.budgets.split(","))}
 chip_clocks = {"pcs": "core_clk", "fab": "fab_clk_out"}
-flat_clocks = {"core_clk": "core_clk", "fab_clk_out": "fab_clk"}
+flat_clocks = {"core_clk": "core_clk", "fab_clk_out": "fab_clk_out"}
 
 
 def fail(message):

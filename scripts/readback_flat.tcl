@@ -20,9 +20,9 @@ puts $figures "# Flat block at $corner: stage $::env(FINAL_STAGE), $views/${desi
 # Reference arrivals
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the clock pin that the handed-off constraints
-# name. Its arrival is given from the clock port's own arrival, which holds
-# the driving cell that the timing model leaves out.
+# The PCS budgets count from the clock pin that the handed-off constraints
+# name, and the fabric budgets from fab_clk_out at its pin. The arrivals
+# hold the clock port's driving cell, which the timing model leaves out.
 set sdc_file [open $views/${design}_func.sdc]
 set references {}
 foreach line [split [read $sdc_file] "\n"] {
@@ -32,19 +32,21 @@ foreach line [split [read $sdc_file] "\n"] {
 }
 close $sdc_file
 
-foreach clock {core_clk fab_clk} {
-  if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
-    puts "readback: FAIL the constraints name no single reference pin for $clock"
-    exit 1
-  }
+if {![dict exists $references core_clk] || [dict size [dict get $references core_clk]] != 1} {
+  puts "readback: FAIL the constraints name no single reference pin for core_clk"
+  exit 1
+}
+if {[dict exists $references fab_clk] || [dict exists $references fab_clk_out]} {
+  puts "readback: FAIL the fabric budgets count from a register, not from fab_clk_out at its pin"
+  exit 1
 }
 
-set arrivals {}
-dict for {clock pins} $references {
-  set pin [lindex [dict keys $pins] 0]
-  dict set arrivals [expr {$clock eq "fab_clk" ? "fab_clk_out" : $clock}] \
-    [dict create late [get_property [get_pins $pin] arrival_max_rise] early [get_property [get_pins $pin] arrival_min_rise]]
-}
+set pin [get_pins [lindex [dict keys [dict get $references core_clk]] 0]]
+set arrivals [dict create core_clk \
+  [dict create late [get_property $pin arrival_max_rise] early [get_property $pin arrival_min_rise]]]
+set port [get_ports fab_clk_out]
+dict set arrivals fab_clk_out \
+  [dict create late [get_property $port arrival_max_rise] early [get_property $port arrival_min_rise]]
 
 # ----------------------------------------------------------------------------
 # Fabric ports against fab_clk only

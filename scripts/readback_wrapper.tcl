@@ -25,7 +25,7 @@ foreach line [split [read $reference_file] "\n"] {
   }
 }
 close $reference_file
-foreach clock {core_clk fab_clk fab_clk_out} {
+foreach clock {core_clk fab_clk_out} {
   if {![dict exists $references $clock]} {
     puts "readback: FAIL $::env(REFERENCE_FILE) gives no reference arrival of $clock"
     exit 1
