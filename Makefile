@@ -38,7 +38,7 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
-        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-all \
+        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-fails-gap sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
         idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails forwarded-phase full-build views views-gds-fails power-sources power-sources-fails signoff check-slvt \
@@ -745,6 +745,23 @@ sim-fails:
 	  $(GATE_BENCH_FILES)" --tests workload --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_DIR)/logs
 	grep -E '^cycle [0-9]+: ERROR clock gate u_gate_tx_mark enable is 1 ' $(SIM_FAILS_DIR)/logs/workload_seed1.log
 
+# The config run must fail on copies of the RTL in which a disable leaves
+# the owed gap columns in place, for every port and for port 0 alone. Its
+# first /S/ after the enable then lands in column 1 or 2.
+GAP_CASES         := tx_gap_kept tx_gap_kept_port0
+SIM_FAILS_GAP_DIR := $(BENCH_DIR)/sim_fails_gap
+
+sim-fails-gap: $(addprefix sim-fails-gap-,$(GAP_CASES))
+
+sim-fails-gap-%:
+	mkdir -p $(SIM_FAILS_GAP_DIR)/$*
+	sed -f tests/cases/$*.sed rtl/mac_tx_pipeline.sv > $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
+	! cmp -s rtl/mac_tx_pipeline.sv $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst rtl/mac_tx_pipeline.sv,$(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
+	  $(GATE_BENCH_FILES)" --tests config --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_GAP_DIR)/$*/logs
+	grep -E '^cycle [0-9]+: ERROR pcs tx port 0: first /S/ after a core reset or an enable in column [12]$$' \
+	  $(SIM_FAILS_GAP_DIR)/$*/logs/config_seed1.log
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -1037,6 +1054,7 @@ ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) sim-all
 	$(MAKE) sim-fails
+	$(MAKE) sim-fails-gap
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
 	$(MAKE) regress-align

@@ -890,7 +890,10 @@ main bench may not reach inside the design, and ``make sim``, ``sim-all`` and
 one cell of each of the seven gates, so netlists, whose gates are sized up or
 turned into logic, are run without it. ``make sim-fails`` runs the workload
 on a copy of the RTL whose marker gate enable is held at 1, and the bench
-must fail. The runs are listed in the table below with the requirement that
+must fail. ``make sim-fails-gap`` runs the config run on two copies in which
+a disable leaves the owed gap columns in place, of every port and of port 0
+alone, and the first /S/ of port 0 after an enable must be reported out of
+column 0. The runs are listed in the table below with the requirement that
 each covers.
 
 ================ ==================================================== ==================================
@@ -914,7 +917,10 @@ errors           Bad FCS, runts, oversize, control characters, a      Frame chec
                  link down mid-frame
 config           Every command and boundary check, outstanding        Configuration, register map,
                  limit, writes while ports run, a port disabled       concurrent requests, a port
-                 with a frame open each way and enabled again         disabled in traffic
+                 with a frame open each way and enabled again, and    disabled in traffic, owed gap
+                 ports 0 and 1 disabled while they owe one or two     cleared by a disable
+                 gap columns, the enable answered 4, 22 or 1,046
+                 cycles after the disable
 resets           Each reset alone in mid-traffic, a transfer in the   Reset lengths, outputs in reset,
                  first cycle after, minimum lengths alone and         cut frames, gate enables
                  together from a random state and at each fab_clk

@@ -841,6 +841,17 @@ module nisyros_mac_tb;
   localparam int  CUT_LANE [CUT_ENDS]     = '{0, 1, 2, 3, 4, 5, 6, 7, 4, 7, 5, 7};
   localparam int  CUT_DEFICIT [CUT_ENDS]  = '{7, 7, 7, 7, 7, 7, 7, 7, 0, 0, 7, 7};
 
+  // Ends owing two columns and one, each with and without FCS bytes in the
+  // next word, for the rounds with other disable lengths
+  localparam int  SPREAD_ENDS              = 4;
+  localparam int  SPREAD [SPREAD_ENDS]     = '{0, 4, 8, 10};
+
+  // Disable lengths. Back to back, the enable is sent before the disable is
+  // answered, which gives the shortest disable the configuration path can.
+  localparam int  DISABLE_BACK_TO_BACK = -1;
+  localparam int  DISABLE_ANSWERED     = 0;
+  localparam int  DISABLE_LONG         = 1024;
+
   // Stops by the columns of the next word that come before its /S/
   int             cuts_owing [3];
 
@@ -946,7 +957,62 @@ module nisyros_mac_tb;
     if (cuts_owing[1] == 0 || cuts_owing[2] == 0) begin
       report_error($sformatf("%s cut %0d gaps owing one column and %0d owing two", cause, cuts_owing[1], cuts_owing[2]));
     end
+    report_note($sformatf("%s cut %0d gaps owing one column and %0d owing two", cause, cuts_owing[1], cuts_owing[2]));
     cuts_owing = '{0, 0, 0};
+  endtask
+
+  // Clears the port's enable bit and sets it again, with ports 0 and 1
+  // enabled otherwise. The port's expected frames are flushed with it.
+  // Returns the cycles between the answers of the two writes.
+  task automatic toggle_enable(int port, int disabled_cycles, output int apart);
+    logic [31:0]  enabled;
+    logic [31:0]  disabled;
+    byte unsigned disable_request;
+    byte unsigned enable_request;
+    longint       disable_answer;
+
+    enabled  = 32'h3;
+    disabled = enabled & ~(32'h1 << port);
+    foreach (tx_model.expected[port][index]) tx_model.expected[port][index].optional = 1;
+    if (disabled_cycles == DISABLE_BACK_TO_BACK) begin
+      disable_request = env.send_request(OP_WRITE, ADDR_PORT_ENABLE, disabled, STATUS_OK);
+      enable_request  = env.send_request(OP_WRITE, ADDR_PORT_ENABLE, enabled, STATUS_OK);
+      wait_answer(disable_request);
+      disable_answer = core_cycle;
+      wait_answer(enable_request);
+      apart = int'(core_cycle - disable_answer);
+      wait_cycles(CALENDAR_SETTLE + 4);
+      env.refresh_views();
+    end else begin
+      disable_request = env.send_request(OP_WRITE, ADDR_PORT_ENABLE, disabled, STATUS_OK);
+      wait_answer(disable_request);
+      disable_answer = core_cycle;
+      wait_cycles(CALENDAR_SETTLE + 4);
+      env.refresh_views();
+      wait_cycles(disabled_cycles);
+      cfg_write(ADDR_PORT_ENABLE, enabled);
+      apart = int'(core_cycle - disable_answer) - (CALENDAR_SETTLE + 4);
+    end
+  endtask
+
+  // Cuts the gap after each listed frame end with a disable of the given
+  // length. The port has just been enabled, and its next frames are queued
+  // with pcs_tx_ready low, so the word that follows an enable carries a start.
+  task automatic cut_gaps(int port, int ends [$], int disabled_cycles);
+    int apart;
+    int shortest;
+    int longest;
+
+    shortest = WATCHDOG_CYCLES;
+    longest  = 0;
+    foreach (ends[round]) begin
+      stop_after_end(port, CUT_COLUMN[ends[round]], CUT_LANE[ends[round]], CUT_DEFICIT[ends[round]]);
+      toggle_enable(port, disabled_cycles, apart);
+      if (apart < shortest) shortest = apart;
+      if (apart > longest) longest = apart;
+    end
+    report_note($sformatf("pcs tx port %0d disabled %0d times, enable answered %0d to %0d cycles after the disable",
+                          port, ends.size(), shortest, longest));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1489,6 +1555,9 @@ module nisyros_mac_tb;
     bytes_t       packet;
     int           port_frames;
     int           rx_errors;
+    int           every_end [$];
+    int           spread_ends [$];
+    int           apart;
 
     // Defaults, with the answer time checked while receive is quiet
     env.answer_timing_on = 1;
@@ -1751,17 +1820,33 @@ module nisyros_mac_tb;
     set_tx_ready(0, READY_HIGH);
     set_tx_ready(1, READY_LOW);
     for (int slot = 3; slot < CALENDAR_SLOTS; slot += 2) cfg_write(ADDR_CALENDAR + 16'(4 * slot), 32'h4);
-    for (int round = 0; round <= CUT_ENDS; round++) begin
-      foreach (tx_model.expected[1][index]) tx_model.expected[1][index].optional = 1;
-      cfg_write(ADDR_PORT_ENABLE, 32'h1);
-      cfg_write(ADDR_PORT_ENABLE, 32'h3);
-      if (round == CUT_ENDS) break;
-      stop_after_end(1, CUT_COLUMN[round], CUT_LANE[round], CUT_DEFICIT[round]);
-    end
-    check_cuts("disables");
+    for (int index = 0; index < CUT_ENDS; index++) every_end.push_back(index);
+    for (int index = 0; index < SPREAD_ENDS; index++) spread_ends.push_back(SPREAD[index]);
+    toggle_enable(1, DISABLE_ANSWERED, apart);
+    cut_gaps(1, every_end, DISABLE_ANSWERED);
+    check_cuts("port 1, disables");
+    cut_gaps(1, spread_ends, DISABLE_BACK_TO_BACK);
+    check_cuts("port 1, back-to-back disables");
+    cut_gaps(1, spread_ends, DISABLE_LONG);
+    check_cuts("port 1, long disables");
     env.queue_tx_frame(1, random.range(64, 200));
     set_tx_ready(1, READY_HIGH);
     drain(4000, "after disables that cut a gap");
+
+    // The same for port 0, which takes slot 1 alone, so that pcs_tx_ready
+    // can stop it after one word
+    set_tx_ready(0, READY_LOW);
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      cfg_write(ADDR_CALENDAR + 16'(4 * slot), (slot == 1) ? 32'h4 : 32'h5);
+    end
+    toggle_enable(0, DISABLE_ANSWERED, apart);
+    cut_gaps(0, spread_ends, DISABLE_BACK_TO_BACK);
+    check_cuts("port 0, back-to-back disables");
+    cut_gaps(0, spread_ends, DISABLE_LONG);
+    check_cuts("port 0, long disables");
+    env.queue_tx_frame(0, random.range(64, 200));
+    set_tx_ready(0, READY_HIGH);
+    drain(4000, "after disables of port 0 that cut a gap");
     check_counters("gaps cut by disables");
   endtask
 
