@@ -1102,6 +1102,7 @@ signoff: route views
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \
 	cp $(REPORTS)/clock_gate_arrivals.txt $(VIEWS)/$(DESIGN).trunk_arrivals.txt || status=1; \
+	$(MAKE) --no-print-directory forwarded-phase > $(LOGS)/forwarded_phase.log 2>&1 || status=1; \
 	exit $$status
 
 clean:
