@@ -129,9 +129,10 @@ The block's own constraints source a procedure file of the sign-off command and 
 objects by pattern. The handed-off SDC of each mode is written by the layout
 tool after the constraints are read on the routed block with the clock tree
 built. It lists every object by name and holds numbers only, so it sources
-nothing and needs no Tcl variable. Each port delay refers to the clock pin
-of the register nearest the mean clock arrival at SS (``-reference_pin``),
-as the block's budgets are defined. That pin belongs to the final routing,
+nothing and needs no Tcl variable. Each PCS port delay refers to the clock
+pin of the register nearest the mean clock arrival at SS
+(``-reference_pin``), and each fabric port delay to the generated clock
+``fab_clk_out`` on its own port, as the block's budgets are defined. That pin belongs to the final routing,
 so the SDC must be written again whenever the block is routed again.
 Clocks are propagated, and the derates, case analysis, driving cells and
 loads are those of the block's constraints.
@@ -189,20 +190,22 @@ setup uncertainty of fab_clk.
 4 Budgets and Clocks
 =====================
 
-The port budgets are those of the specification and count from the clock
-pin of one register of the block, the one nearest the mean clock arrival,
-which the handed-off constraints name with ``-reference_pin``. The chip
-balances its registers at the PCS to that arrival, which the
-``.references`` views give for each corner from the ``core_clk`` pin
-without a driving cell. The values of the release build are given in the
-table below in ps, late and early with the 5% derates.
+The port budgets are those of the specification. The PCS budgets count
+from the clock pin of one register of the block, the one nearest the mean
+clock arrival, which the handed-off constraints name with
+``-reference_pin``. The chip balances its registers at the PCS to that
+arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
+from which the chip clocks its fabric registers. The ``.references`` views
+give both arrivals for each corner from the ``core_clk`` pin without a
+driving cell. The values of release 1.1 are given in the table below in ps,
+late and early with the 5% derates.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
 core_clk  PCS budgets               307.4 / 262.0  241.3 / 206.6  207.3 / 178.2
-fab_clk   Fabric budgets            312.1 / 267.8  243.0 / 209.2  207.4 / 179.0
---        ``fab_clk_out`` pin       402.7 / 354.1  297.2 / 262.4  238.8 / 211.6
+--        ``fab_clk_out`` pin,      374.6 / 329.0  276.2 / 243.5  221.6 / 196.2
+          fabric budgets
 ========= ========================= ============== ============== ==============
 
 The budgets are given in the table below.
@@ -213,8 +216,8 @@ Ports               Direction                Max (ps)    Min (ps)  Counts from
 ``pcs_rx_*``,       Into the block           380         0         core_clk reference
 ``pcs_tx_ready``
 ``pcs_tx_*``        Out of the block         380         0         core_clk reference
-``fab_tx_*``        Into the block           940         0         fab_clk reference
-``fab_rx_*``,       Out of the block         940         0         fab_clk reference
+``fab_tx_*``        Into the block           940         0         ``fab_clk_out`` pin
+``fab_rx_*``,       Out of the block         940         0         ``fab_clk_out`` pin
 ``fab_tx_ready``,
 ``fab_tx_room``
 =================== ======================== =========== ========= =================
@@ -226,18 +229,30 @@ period and have no hold relation.
 4.1 Forwarded Clock
 -------------------
 
-``fab_clk_out`` leaves the block through the root gate and a chain of SLVT
-delay buffers. It follows the fab_clk reference register by 90.6 ps late at
-SS (402.7 against 312.1 ps), 54.2 ps at TT and 31.4 ps at FF, with the port
-loaded by 3 fF. A chip that clocks its fabric registers straight from
-``fab_clk_out`` reads the 940 ps fabric budget against the reference, not
-against ``fab_clk_out``. Data into the block then has 940 ps less this lag
-for its setup, and data out of the block gains the lag for setup and loses
-it for hold. With the block's own 0 ps minimum output budget, the chip's
-fabric registers miss hold on the block's outputs by up to 19.5 ps at SS and
-6.4 ps at FF (section 6), so the chip must add at least 20 ps at SS of delay
-or clock skew on that side. The timing models carry the arc from
-``core_clk`` to ``fab_clk_out``.
+``fab_clk_out`` leaves the block through the root gate and a chain of 15
+SLVT delay buffers, and the block meets every fabric budget against it at
+its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
+fabric registers from ``fab_clk_out`` and times its side of the fabric
+ports from that pin. It needs no delay or skew of its own at that boundary.
+The block's own slacks at the pin, from the sign-off run of release 1.1,
+are given in the table below in ps.
+
+====== ============ =========== ============ ===========
+Corner Output hold  Input hold  Output setup Input setup
+====== ============ =========== ============ ===========
+SS     18.0         123.5       598.8        419.1
+TT     17.1         68.1        680.4        571.8
+FF     17.8         33.8        721.2        654.7
+====== ============ =========== ============ ===========
+
+A chip whose fabric registers see the clock later than the pin by some
+insertion delay takes that delay from its own hold budget of the block's
+outputs and adds it to the hold of the block's inputs. Release 1.0 left its
+forwarded clock 90.6 ps behind the fab_clk registers at SS, so its fabric
+outputs missed hold at the pin by 10.2 ps at SS and 4.0 ps at TT. Release
+1.1 moved the port buffer two buffers earlier in the chain by a change of
+wires alone (specification section 9.4). The timing models carry the arc
+from ``core_clk`` to ``fab_clk_out``.
 
 ====================
 5 Integration Notes
@@ -303,16 +318,18 @@ so a chain of odd length returns the complement of the bit shifted in.
 wrapper, written from the SS model's pins, puts a register on every PCS
 port clocked on ``core_clk`` at the reference arrival of the
 ``.references`` view, and a register on every fabric port clocked from
-``fab_clk_out`` through one root buffer. Each chip register launches its
-port's maximum budget after its clock and needs its budget as setup time,
-through SDF, and each input is driven through a BUFx2 of zero delay. The
-wrapper is timed at SS and FF on the models alone, and the routed block is
-timed flat in a fresh session with its SPEF and the handed-off constraints.
+``fab_clk_out`` through one root buffer of zero delay, so that they see
+the clock as it leaves the model. Each chip register launches its port's
+maximum budget after its clock and needs its budget as setup time, through
+SDF, and each input is driven through a BUFx2 of zero delay. The wrapper is
+timed at SS, TT and FF on the models alone, and the routed block is timed
+flat in a fresh session with its SPEF and the handed-off constraints.
 The check compares every bus's worst setup and hold slack. It allows for
 three parts that the flat figure holds and a chip's reading does not: the
 pessimism that the flat session removes between the launch clock and the
-reference register (19.4 ps at SS), the delay of the driving cell at an
-input, and the lag of ``fab_clk_out`` at the fabric ports. What remains must
+reference register (up to 19.4 ps at SS), the delay of the driving cell at
+an input, and the difference between the model's clock arrivals and the
+block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The run of the
 release build is summarized in the table below, with the smallest slack of
 each group.
@@ -325,24 +342,38 @@ SS     PCS inputs        setup  196.2     200.6        2.2
 SS     PCS inputs        hold   63.4      43.0         1.4
 SS     PCS outputs       setup  296.5     277.2        0.4
 SS     PCS outputs       hold   94.4      77.7         2.7
-SS     Fabric inputs     setup  465.1     379.9        4.1
-SS     Fabric inputs     hold   58.5      106.2        6.6
-SS     Fabric outputs    setup  546.8     614.5        0.5
-SS     Fabric outputs    hold   89.7      -19.5        2.7
+SS     Fabric inputs     setup  412.3     408.0        4.1
+SS     Fabric inputs     hold   129.4     81.1         6.6
+SS     Fabric outputs    setup  598.1     589.4        0.5
+SS     Fabric outputs    hold   17.3      8.5          2.6
+TT     PCS inputs        setup  308.4     311.2        0.7
+TT     PCS inputs        hold   35.6      22.0         0.8
+TT     PCS outputs       setup  377.6     362.4        0.4
+TT     PCS outputs       hold   57.9      44.8         1.7
+TT     Fabric inputs     setup  566.0     562.3        2.1
+TT     Fabric inputs     hold   73.3      41.8         13.6
+TT     Fabric outputs    setup  681.5     674.9        0.7
+TT     Fabric outputs    hold   15.5      9.2          1.8
 FF     PCS inputs        setup  365.8     367.9        0.6
-FF     PCS inputs        hold   13.3      8.4          2.2
+FF     PCS inputs        hold   20.3      8.4          2.2
 FF     PCS outputs       setup  423.5     410.7        0.5
 FF     PCS outputs       hold   35.6      24.6         1.3
-FF     Fabric inputs     setup  658.9     629.9        0.8
-FF     Fabric inputs     hold   15.6      31.0         16.0
-FF     Fabric outputs    setup  715.7     735.6        1.1
-FF     Fabric outputs    hold   36.9      -6.4         1.5
+FF     Fabric inputs     setup  649.9     647.0        0.9
+FF     Fabric inputs     hold   38.1      15.6         16.0
+FF     Fabric outputs    setup  725.8     720.2        1.0
+FF     Fabric outputs    hold   15.6      10.7         1.6
 ====== ================= ====== ========= ============ ==========
 
-The largest residual, 16.0 ps at the FF hold of ``fab_tx_data``, lies
-within its limit of 18.8 ps and has not been traced further. The negative
-fabric output hold of the wrapper is the forwarded clock's lag of section
-4.1.
+Every wrapper figure of the fabric ports is met, with the chip's fabric
+registers clocked straight from ``fab_clk_out``. The largest residual,
+16.0 ps at the FF hold of ``fab_tx_data``, comes from comparing buses. The
+flat block's worst bit there (``fab_tx_data[137]``) has a driving cell
+delay of 1.9 ps, while the wrapper's worst bit (``fab_tx_data[414]``) has
+17.0 ps in the flat session, which the wrapper's zero-delay driver leaves
+out. Compared bit by bit over the 512 bits at FF, the residual lies between
+-7.1 and +0.7 ps, and it grows with the driving cell's delay, since the
+flat session also passes that cell's slew on to the first gate. The same
+cause gives the 13.6 ps at TT.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -358,6 +389,6 @@ mostly on M6 and M4. The check fails on an abstract with one pin moved
 7 Status
 ==========
 
-The views of the release build come from the stage 6_4_eco_scan_fast in the
-run that signed the block off (r25), and both read-back checks are own
-checks of that run.
+The views of release 1.1 come from the stage 7_1_eco_forwarded, the ECO of
+release 1.0's routed block, in the run that signed the block off (r27), and
+both read-back checks are own checks of that run.

@@ -717,9 +717,13 @@ Total                          18.9
 
 The budgets of the main path classes are derived in the table below. A
 ``core_clk`` path gets 941 ps less 28 ps of uncertainty, and a 5% late derate
-on cells and nets leaves the nominal figure in the last column. The port
-budgets are counted from the mean clock arrival at the port registers. A 2:1
-path gets one core period less the uncertainty of its capturing clock.
+on cells and nets leaves the nominal figure in the last column. The PCS
+budgets are counted from the mean ``core_clk`` arrival at the port registers,
+and the fabric budgets from ``fab_clk_out`` at the block's pin, since the
+fabric clocks its registers from that forwarded clock. A fabric path inside
+the block therefore has 886 ps less the forwarded clock's lag behind its
+fab_clk registers (section 9.4). A 2:1 path gets one core period less the
+uncertainty of its capturing clock.
 
 ================================== ========= ============ ========= ========== ============
 Path                               Period    Uncertainty  Outside   Inside     After 5%
@@ -799,12 +803,8 @@ buffer has about 202 ps unshared and 60 ps left. The largest difference
 measured over every register pair with a path is 20.6 ps nominal (run r24).
 
 The forwarded clock leaves through the root gate far earlier than the
-registers see the clock, so delay buffers after the gate bring it 90 ps past
-the slowest tree's mean, in the placement estimate. In run r24
-``fab_clk_out`` leaves its port buffer at 386.7 ps, 84.2 ps after the mean
-fab_clk register (302.4 ps, nominal). The fabric port budgets of section 9.1
-count from the mean fab_clk register arrival, so the fabric sees that lag
-at the boundary.
+registers see the clock, so delay buffers after the gate bring it past the
+mean fab_clk register. Its phase is derived in section 9.4.
 
 9.3 Gate Enables
 ----------------
@@ -816,6 +816,83 @@ give. Each enable is therefore a short path from a nearby register. An
 enable taken from a fabric input would arrive at 300 + 940 = 1,240 ps
 against a check at 941 + 140 - 28 = 1,053 ps and fail by 187 ps, which is
 why the Fabric TX gate follows the registered ``fab_tx_ready``.
+
+9.4 Forwarded Clock Phase
+-------------------------
+
+``fab_clk_out`` leaves through the root gate, a chain of BUFx2 SLVT delay
+buffers, the port buffer (BUFx2 RVT) and about 46 um of wire to its pin.
+Five boundary checks depend on the time at which its edge reaches the pin.
+Moving that edge earlier by *d* changes each of them as listed in the
+table below.
+
+=========================================================== ============
+Check                                                       Change
+=========================================================== ============
+Fabric outputs, hold at the pin (0 ps minimum)              +\ *d*
+Fabric inputs launched from the pin, hold at the registers  -\ *d*
+Fabric outputs, setup at the pin (940 ps budget)            -\ *d*
+Fabric inputs launched from the pin, setup                  +\ *d*
+Scan shift, ``fab_clk_out`` as data at the tester, hold     -\ *d*
+=========================================================== ============
+
+Release 1.0 forwarded the clock through 17 delay buffers, set 90 ps past the
+slowest tree's mean in the placement estimate. Its routed block, timed by
+the sign-off command with the budgets at the pin, gave the slacks in the
+table below. The window is the range of *d* in which every check is met,
+and the last column is the delay of one buffer of the chain.
+
+====== ======== ======== ========= ========= ======== ============== ========
+Corner Output   Input    Output    Input     Shift    Window of *d*  Buffer
+       hold     hold     setup     setup     hold     (ps)           (ps)
+       (ps)     (ps)     (ps)      (ps)      (ps)
+====== ======== ======== ========= ========= ======== ============== ========
+SS     -10.2    148.6    623.9     390.9     80.2     10.2 to 80.2   15.4
+TT     -4.0     87.0     699.3     550.7     44.3     4.0 to 44.3    11.5
+FF     0.6      49.2     736.6     637.6     22.2     -0.6 to 22.2   9.3
+====== ======== ======== ========= ========= ======== ============== ========
+
+The output hold sets the lower end at SS and TT, and the scan shift hold
+the upper end at FF, where the buffers speed up more than the trees' wires.
+The window common to the three corners is therefore set by FF on one side
+and SS on the other. Taking the port buffer from a node *n* buffers earlier
+moves the edge by *n* buffer delays, less the longer wire from that node.
+One buffer left 2.7 ps of output hold at SS in a trial on the routed block,
+because the new wire took back 2.5 ps of the 15.4 ps. Three buffers would
+take about 28 ps at FF and miss the scan shift hold. Two buffers leave both
+sides with margin, at least 17 ps on the outputs, which covers the 4 to
+6 ps by which flat timing at a chip can read hold worse than the block
+alone, and 6.8 ps on the scan shift side at FF. Release 1.1 takes the
+port buffer from the 15th buffer of the chain, and its sign-off run gives
+the slacks in the table below.
+
+====== ======== ======== ========= ========= ======== ========
+Corner Output   Input    Output    Input     Shift    Shift
+       hold     hold     setup     setup     hold     setup
+       (ps)     (ps)     (ps)      (ps)      (ps)     (ps)
+====== ======== ======== ========= ========= ======== ========
+SS     18.0     123.5    598.8     419.1     55.0     1,809.4
+TT     17.1     68.1     680.4     571.8     25.4     1,859.0
+FF     17.8     33.8     721.2     654.7     6.8      1,886.3
+====== ======== ======== ========= ========= ======== ========
+
+In the routed block ``fab_clk_out`` then leaves its port buffer 57.5 ps after
+the mean fab_clk register at SS (nominal), against 84.2 ps in release 1.0.
+The placement estimate puts the chain about 15 ps later than the route does,
+so the clock stage of a full build aims 40 ps past the slowest tree's mean.
+A full build of the same commit placed 16 buffers and gave a routed lag of
+62.3 ps, with the slacks of the table below from the sign-off command's
+timing.
+
+====== ======== ======== ========= ========= ========
+Corner Output   Input    Output    Input     Shift
+       hold     hold     setup     setup     hold
+       (ps)     (ps)     (ps)      (ps)      (ps)
+====== ======== ======== ========= ========= ========
+SS     23.0     112.5    564.2     423.8     52.2
+TT     20.0     60.3     661.8     574.3     23.8
+FF     19.3     27.8     713.0     655.1     5.9
+====== ======== ======== ========= ========= ========
 
 ====================
 10 Receive Latency
