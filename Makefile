@@ -255,7 +255,8 @@ $(RELEASE_START): release-start
 
 # The digest check must fail on a manifest with one digest changed
 release-start-fails: $(REPORTS)/release_digests.txt
-	sed '1s/^./x/' $< > $(REPORTS)/release_digests_bad.txt
+	sed '1{s/^[0-9a-e]/f/;t;s/^f/0/}' $< > $(REPORTS)/release_digests_bad.txt
+	! cmp -s $< $(REPORTS)/release_digests_bad.txt
 	! ( cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests_bad.txt ) \
 	  > $(REPORTS)/release_start_fails.txt 2>&1
 	grep -E '$(DESIGN)\.v: FAILED' $(REPORTS)/release_start_fails.txt
