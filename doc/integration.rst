@@ -286,7 +286,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r25 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r27 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 

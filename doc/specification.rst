@@ -265,8 +265,8 @@ flow and never by writing the plan again. Arrivals are nominal rising
 arrivals at SS, counted from the ``core_clk`` source with the port driver
 included.
 
-The derivation of the plan and the measured arrivals of the release run r25
-(the same as r24) are given in the table below, stage by stage. The same
+The derivation of the plan and the measured arrivals of the release run r27
+(the same as r24 and r25) are given in the table below, stage by stage. The same
 table is handed over in ``signoff/nisyros_mac.trunk_arrivals.txt``. Each gate is the instance
 ``u_clocks.u_gate_<name>.u_icg`` of section 4.3.
 
@@ -301,7 +301,7 @@ Gate             Tap      Clock out     Plan (ps) Routed     Change
 ``cfg``          Centre   core_clk      140.0     138.5      -1.5
 ================ ======== ============= ========= ========== ========
 
-Every gate arrives within 5.7 ps of its plan (runs r24 and r25). The check also
+Every gate arrives within 5.7 ps of its plan (runs r24, r25 and r27). The check also
 holds the structure that the plan assumes: each gate is driven directly by
 its trunk cell, and a trunk net drives only trunk cells, gates and leaf
 buffers. ``make gate-arrivals-fails`` shows it failing on a trunk whose east

@@ -37,5 +37,6 @@ r22 480aa13 Routed, checks  +23.3    0.0      +5.3 FF  0        0   17,383     T
 r23 0e0743f GDS, sign-off   +29.8    0.0      +5.1 FF  0        0   17,324     SIGNOFF PASS after the closure review; idle 15.86%
 r24 dec1d4f GDS, sign-off   +16.5    0.0      +10.0 FF 0        0   17,340     SIGNOFF PASS, every register paired; idle 15.83%
 r25 2265deb GDS, release    +16.5    0.0      +10.0 FF 0        0   17,340     Release bars PASS; views read back at the chip
-r26 5effd53 Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant 106 unseen at any port; disables cut gaps
+r26 0972f4a Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant 106 unseen at any port; disables cut gaps
+r27 3423ad1 GDS, release    +16.5    0.0      +6.8 FF  0        0   17,340     Release 1.1 PASS, forwarded clock retapped by ECO
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================

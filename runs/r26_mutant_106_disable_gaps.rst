@@ -65,10 +65,10 @@ The command's own proof stopped at its 42 s CPU limit
 
 Three copies of ``rtl/mac_tx_pipeline.sv`` under ``build/`` change line 722
 alone. The config and resets runs were made on each with the bench before
-(cb040ed) and after (5effd53) this change, as shown in the table below.
+(cb040ed) and after (0972f4a) this change, as shown in the table below.
 
 =================================== ========================== ========================
-Copy                                Bench of cb040ed           Bench of 5effd53
+Copy                                Bench of cb040ed           Bench of 0972f4a
 =================================== ========================== ========================
 Count never cleared, every port     config 12 errors,          config 28 errors,
 (the description of 106)            resets 12 errors           resets 12 errors
@@ -122,7 +122,7 @@ in these lines:
 4 Mutant check
 ==============
 
-``signoff run signoff/nisyros_mac.toml --only mutants -j 4`` on 5effd53 gave
+``signoff run signoff/nisyros_mac.toml --only mutants -j 4`` on 0972f4a gave
 the lines below in 271 s.
 
 ::
