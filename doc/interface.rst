@@ -381,9 +381,30 @@ gets words again.
 -----------
 
 A received frame is good when its length, from destination address to the last
-FCS byte, is at least 64 and at most ``MAX_FRAME`` bytes, its FCS is correct,
-and it holds no control character other than its final /T/. A good frame is
-delivered with error 0 and counted in ``rx_frames``.
+FCS byte, is at least 64 bytes and at most its largest good length, its FCS is
+correct, and it holds no control character other than its final /T/. A good
+frame is delivered with error 0 and counted in ``rx_frames``.
+
+The largest good length follows the VLAN tags that the frame carries, since a
+tagged frame may be 4 bytes longer per tag than a basic frame (IEEE 802.3
+clause 3.5 for the IEEE 802.1Q tag, IEEE 802.1ad for an outer service tag).
+It is given in the table below. Bytes are numbered from 0 at the first byte of
+the destination address, and a two-byte field holds its first byte in bits
+15:8. A frame too short to hold a field does not carry it.
+
+==================== ==================== ========================
+Bytes 12 and 13      Bytes 16 and 17      Largest good length
+==================== ==================== ========================
+``0x8100``           ``0x8100``           ``MAX_FRAME`` + 8
+``0x88A8``           ``0x8100``           ``MAX_FRAME`` + 8
+``0x8100``           other                ``MAX_FRAME`` + 4
+``0x88A8``           other                ``MAX_FRAME`` + 4
+other                any                  ``MAX_FRAME``
+==================== ==================== ========================
+
+At the reset value of ``MAX_FRAME`` a frame may thus be 1,518 bytes long
+untagged, 1,522 bytes with one tag and 1,526 bytes with two. Bytes 16 and 17
+count only behind a tag in bytes 12 and 13, and no further tag is looked for.
 
 A bad frame is counted in one counter only, that of the first matching row in
 the table below.
@@ -399,7 +420,7 @@ Row Condition                             Delivery                              
     frame is open
 4   Receive FIFO region full              Rest discarded, cut                   ``rx_other_errors``
 5   Shorter than 64 bytes or longer than  Whole, error on the end segment       ``rx_length_errors``
-    ``MAX_FRAME``
+    the largest good length
 6   FCS wrong                             Whole, error on the end segment       ``rx_fcs_errors``
 === ===================================== ===================================== ======================
 
@@ -630,8 +651,9 @@ Address               Name               Access Reset          Fields and bounds
                                                                value, every enabled port must have a region of
                                                                size 1 or more, and no two enabled ports'
                                                                regions may overlap, else RANGE.
-``0x008``             ``MAX_FRAME``      RW     1518           [13:0] largest good receive frame in bytes with
-                                                               FCS. The value must be 64 to 9600, else RANGE.
+``0x008``             ``MAX_FRAME``      RW     1518           [13:0] largest good untagged receive frame in
+                                                               bytes with FCS, 4 or 8 more with tags (section
+                                                               5.2). The value must be 64 to 9600, else RANGE.
 ``0x00C``             ``LINK_STATUS``    RO     ``0x0``        [3:0] synchronized ``pcs_link_up``
 ``0x010+4p``          ``REGION`` *p*     RW     See below      [6:0] base, [7] zero, [15:8] size 0 to 128,
                                                                [31:16] zero. base + size ≤ 128, else RANGE.

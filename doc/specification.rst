@@ -159,6 +159,23 @@ through the receive FIFO, and the receive gearbox sends a partly filled
 transfer rather than wait for a second row. It also merges the configuration
 answers into the receive transfers.
 
+The length limit of a frame follows its tags (interface specification
+section 5.2). A frame's bytes 12 and 13 lie in its second data column, and
+bytes 16 and 17 in its third, so the start column decides where they fall.
+With /S/ in column 0 or 1 the tag field is in the start word, and with /S/ in
+column 2 or 3 it is in the port's next word, which on a 10GbE port comes many
+cycles later. Stage 2 therefore compares the tag values in the columns that
+a new frame and an open frame can use, apart from the hold, which moves only
+delivered columns. Stage 3 keeps two tag bits per port with the frame's byte
+count. A word that starts a frame loads them from that word alone, and the
+port's next word can only set them, so no tag outlives its frame, whether
+it ends, is cut or its port goes down. Every frame longer than 17 bytes
+has both fields in its first two words, and every frame that ends later
+than its second word is 64 bytes or longer, so the bits are complete before
+any verdict that they can change. Stage 3 adds 0, 4 or 8 to ``MAX_FRAME``
+from the bits of the frame in flight and registers the limit, so that the
+verdict in stage 4 keeps one 14-bit compare between two registers.
+
 ===========
 4 Clocking
 ===========
@@ -757,6 +774,7 @@ CRC combine across the width      Per-port running CRC in a stage of its own, sh
                                   precomputed
 Crossbar select                   Select codes registered one stage ahead of the multiplexers
 Gate enables                      No more than a few levels from a register near the tap
+Receive length verdict            Tagged limit added and registered in stage 3, one compare in stage 4
 ================================= ====================================================================
 
 9.2 Clock Latency and Skew
