@@ -277,3 +277,61 @@ K7   minor    A delay buffer of 12 ps in front of a gate would have passed the 1
               ps check. The check now fails on any cell between a trunk cell and a  buffer before the
               gate, or on a trunk net with another load.                            configuration gate.
 ==== ======== ===================================================================== ==============================
+
+=========================================
+5 Tagged Receive Length (Release 1.2)
+=========================================
+
+The receive length limit of tagged frames (interface specification section
+5.2, specification section 3.3) was reviewed before its RTL patch was
+written, from the requirements, the specification and the receive pipeline
+as it stood, by working each case by hand through the words, columns and
+lanes. Nothing was simulated for the review. The plan was fixed as each row
+says, and each row names the directed test or run that covers it. The
+``tagged`` run is the twelfth run of the patched testbench.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+T1   medium   With /S/ in column 1, bytes 16 and 17 lie in column 0 of the port's   ``tagged``: /S/ in columns 0
+              next word, but the plan placed both fields in the start word. A good  to 3 at every rate, 10GbE
+              double-tagged 1,526-byte frame on a 10GbE port would have been        among other ports' words.
+              counted in ``rx_length_errors``. The specification now gives the
+              column and word of each field for each start column.
+T2   serious  A tagged frame cut, its port disabled or its link lost, or a core     ``tagged``: cuts by /E/, by a
+              reset, then an untagged frame of ``MAX_FRAME`` + 1 to + 4 bytes on    start without terminate, by a
+              the same port. Stale tag bits would pass it as good. Handled: the     full region, a disable, a link
+              word that starts a frame loads both bits from its own compares, so no loss and a core reset, each
+              reset of the bits is needed.                                          followed by those frames.
+T3   medium   The hold of a word's last data column moves bytes 12 to 17 into the   ``tagged``: /S/ in columns 0
+              port's next word for delivery. Handled: the compares read the whole   and 1, whose tag fields fall
+              word in stage 2, ahead of the hold.                                   in the held column.
+T4   serious  Off-by-one at each limit. Handled by the table of interface section   ``tagged``: every class at its
+              5.2: 1,518/1,519 untagged, 1,522/1,523 with either TPID, 1,526/1,527  limit and one byte over, at
+              double-tagged, and the same classes at limits of 64 and 9,600.        ``MAX_FRAME`` 1,518, 64 and
+                                                                                    9,600.
+T5   low      Selecting the new-frame compares by start column in stage 2 would     Setup at SS on the ECO's
+              pull the column decode into the cones of the new registers. The raw   database, and the equivalence
+              compares of every column are registered in stage 2 and selected in    check of its netlist.
+              stage 3 by the start word's byte count.
+T6   medium   The plan did not say which columns of the next word may set the       ``tagged``: untagged frames
+              bits. ORed over every column, source address bytes 28 and 29 of       with tag values at bytes 20
+              ``0x8100`` would pass 1,519 to 1,522-byte untagged frames. The bits   and beyond, and non-tag
+              are set only in the frame's second word (byte count 0, 8 or 16), at   values close to the TPIDs.
+              the columns of its start column.
+T7   minor    The plan said that a frame ending after its second word is 64 bytes   None beyond T4.
+              or longer, which a 32-byte frame disproves. Reworded: a frame that
+              ends within its first two words is 55 bytes at most.
+T8   low      One word ends a frame and starts another. The limit must take the     ``tagged``: classes sent back
+              bits stored before the word, and the ending word only loads, or a     to back with /S/ in each
+              good 1,526-byte frame fails and an untagged 1,519-byte frame passes.  column.
+              The specification now says so.
+T9   medium   The reference model still judged ``length > MAX_FRAME``, so random    Model patch, checked against
+              frames with a TPID in bytes 12 and 13 would have failed by seed. The  the run's own verdict table
+              model follows interface section 5.2 in the patch.                     for every frame.
+T10  medium   A ``MAX_FRAME`` write in traffic. Handled: the limit is registered    ``config`` run writes in
+              per word in stage 3, one cycle ahead of the compare, within the rule  traffic. A write during a
+              of interface section 8.5.                                             tagged frame is not run.
+T11  low      Length and limit widths. Handled: the largest limit is 9,608 in 14    Existing oversize checks.
+              bits, and a saturated byte count reads as oversize or as a runt.
+==== ======== ===================================================================== ==============================

@@ -160,21 +160,36 @@ transfer rather than wait for a second row. It also merges the configuration
 answers into the receive transfers.
 
 The length limit of a frame follows its tags (interface specification
-section 5.2). A frame's bytes 12 and 13 lie in its second data column, and
-bytes 16 and 17 in its third, so the start column decides where they fall.
-With /S/ in column 0 or 1 the tag field is in the start word, and with /S/ in
-column 2 or 3 it is in the port's next word, which on a 10GbE port comes many
-cycles later. Stage 2 therefore compares the tag values in the columns that
-a new frame and an open frame can use, apart from the hold, which moves only
-delivered columns. Stage 3 keeps two tag bits per port with the frame's byte
-count. A word that starts a frame loads them from that word alone, and the
-port's next word can only set them, so no tag outlives its frame, whether
-it ends, is cut or its port goes down. Every frame longer than 17 bytes
-has both fields in its first two words, and every frame that ends later
-than its second word is 64 bytes or longer, so the bits are complete before
-any verdict that they can change. Stage 3 adds 0, 4 or 8 to ``MAX_FRAME``
-from the bits of the frame in flight and registers the limit, so that the
-verdict in stage 4 keeps one 14-bit compare between two registers.
+section 5.2). Frame byte *n* lies in column *s* + 1 + *n*/8 and lane *n* mod
+8 for /S/ in column *s*, counting on into the port's next word, so the start
+column decides where the two tag fields fall, as the table below gives. On a
+10GbE port the next word comes many cycles later, with other ports' words in
+between. Byte 12 of a tag sits in the lower lane, so ``0x8100`` reads as
+``0x81`` in lane 4 and ``0x00`` in lane 5.
+
+============= ============================ ============================
+/S/ column    Bytes 12 and 13              Bytes 16 and 17
+============= ============================ ============================
+0             Start word, column 2         Start word, column 3
+1             Start word, column 3         Next word, column 0
+2             Next word, column 0          Next word, column 1
+3             Next word, column 1          Next word, column 2
+============= ============================ ============================
+
+Stage 2 registers the tag compares of every column that the table names,
+from the whole word, apart from the hold, which moves only delivered
+columns. Stage 3 keeps an outer and an inner tag bit per port with the
+frame's byte count. A word that starts a frame loads both bits from its own
+compares, chosen by the start column, and a word that ends the open frame
+takes only that load. The port's next word can only set the bits, and only
+while the byte count shows the frame's second word (0, 8 or 16 bytes), at the
+columns of the frame's start column, so no tag outlives its frame whether it
+ends, is cut or its port goes down, and no payload byte is read as a tag. A
+frame that ends within its first two words is 55 bytes at most, so every
+frame that the limit can fail has both bits complete before its verdict.
+Stage 3 adds 0, 4 or 8 to ``MAX_FRAME`` from the bits stored before the word,
+which belong to the frame that the word ends, and registers the limit, so
+that the verdict in stage 4 keeps one 14-bit compare between two registers.
 
 ===========
 4 Clocking
@@ -1027,7 +1042,16 @@ stall            One port with ``pcs_tx_ready`` held low while        Room per p
 random           Four ports at mixed rates in both directions with    Interactions that the directed
                  random errors, gaps, invalid tags and split          runs do not reach
                  configuration requests
+tagged           Receive frames with VLAN tags and near-miss values   Tagged length limit, no tag state
+                 at bytes 12, 16 and 20, /S/ in every column at every left from a cut, disabled or reset
+                 rate, each class at its limit and one byte over at   frame
+                 ``MAX_FRAME`` 1,518, 64 and 9,600, and cut, runt,
+                 disabled, link-lost and reset tagged frames each
+                 followed by untagged frames 1 to 4 bytes too long
 ================ ==================================================== ==================================
+
+The tagged run belongs to the testbench of release 1.2, which is the patch
+eco/rx_tagged_length_tb.patch applied with the RTL and model patches.
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.
