@@ -11,11 +11,14 @@ LOGS         := $(OUT)/logs
 REPORTS      := $(OUT)/reports
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The own checks of release 1.2 read the patched design's description
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC  := constraints/nisyros_mac_func.sdc
 SCAN_SDC  := constraints/nisyros_mac_scan_shift.sdc
 MODE_SDCS := $(FUNC_SDC) $(SCAN_SDC)
-SIGNOFF   := signoff/nisyros_mac.toml
+SIGNOFF        := signoff/nisyros_mac_tagged.toml
+SIGNOFF_FROZEN := signoff/nisyros_mac.toml
 
 SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
 PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
@@ -26,7 +29,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 # The final layout, which the hand-off views and the own checks read. It is
 # the ECO of release 1.0's routed block. Power takes placement parasitics
 # while no SPEF is given.
-FINAL_STAGE   ?= 7_1_eco_forwarded
+FINAL_STAGE   ?= 7_2_eco_tagged
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -45,7 +48,7 @@ export FLOW_DIR := $(OUT)
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails views-readback views-readback-fails views-route views-route-fails FORCE
+        gate-enables-fails views-readback views-readback-fails views-route views-route-fails eco-tree sim-fails-tagged FORCE
 
 all: timing-place
 
@@ -270,6 +273,74 @@ $(OUT)/7_1_eco_forwarded.odb: $(STAMPS)/7_1_eco_forwarded.sum
 	  { grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log; false; }
 	grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log
 
+# ----------------------------------------------------------------------------
+# Release 1.2: tagged receive length limit
+# ----------------------------------------------------------------------------
+
+# The RTL, model and testbench changes are patches, applied to a copy of the
+# tracked files, with a description of the copy for the sign-off command,
+# which reads it from the project's root. The copy is synthesized with
+# release 1.0's synthesis inputs, apart from the RTL patch, so that the two
+# netlists differ only where the patch does.
+ECO_PATCHES := eco/rx_tagged_length_rtl.patch eco/rx_tagged_length_model.patch eco/rx_tagged_length_tb.patch
+ECO_TREE    := $(BUILD_DIR)/eco-tagged
+ECO_OUT     := $(ECO_TREE)/build/$(DESIGN)
+ECO_SYNTH   := $(ECO_OUT)/synth/$(DESIGN).synth.v
+ECO_SOURCES := $(shell git ls-files 2>/dev/null)
+ECO_CONES   := $(OUT)/eco_tagged/cones.tcl
+
+$(STAMPS)/eco_tree.sum: $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_TREE)/design.json: $(STAMPS)/eco_tree.sum
+	mkdir -p $(ECO_TREE)/build
+	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --forward -d $(ECO_TREE) < $$patch || exit 1; done
+	python3 -c "import json, sys; tree = sys.argv[1]; design = json.load(open(tree + '/design.json')); \
+	  prefix = lambda paths: [tree + '/' + path for path in paths]; \
+	  design.update(files=prefix(design['files']), model=tree + '/' + design['model']); \
+	  design['bench'].update(files=prefix(design['bench']['files'])); \
+	  json.dump(design, open(tree + '/design.signoff.json', 'w'), indent=2)" $(ECO_TREE)
+
+$(ECO_TREE)/design.signoff.json: $(ECO_TREE)/design.json
+
+eco-tree: $(ECO_TREE)/design.signoff.json
+
+# The simulations of release 1.2 run the patched RTL, model and testbench
+ECO_DESIGN := DESIGN_JSON=$(ECO_TREE)/design.signoff.json
+
+$(ECO_SYNTH): $(ECO_TREE)/design.json $(RELEASE_START)
+	$(MAKE) -C $(ECO_TREE) BUILD_DIR=build DESIGN_JSON=design.json FUNC_SDC=$(abspath $(RELEASE_TREE))/constraints/$(DESIGN)_func.sdc \
+	  synth > $(LOGS)/eco_synth.log 2>&1 || { tail -5 $(LOGS)/eco_synth.log; false; }
+
+CONE_LEFS      = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CONE_LIBERTIES = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavour,R L SL,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib.gz)))
+
+# The start is the layout's own netlist, and the scan ports and lockup
+# latch, which only the layout has, are left out of the comparison
+$(ECO_CONES): $(ECO_SYNTH) $(OUT)/7_1_eco_forwarded.v scripts/eco_cones.py
+	mkdir -p $(@D) $(REPORTS)
+	python3 scripts/eco_cones.py --old $(OUT)/7_1_eco_forwarded.v --new $(ECO_SYNTH) --inserted 'scan_out*' 'scan_lockup_*' \
+	  --lef $(CONE_LEFS) --liberty $(CONE_LIBERTIES) --prefix eco_tagged_ --tcl $@ --report $(REPORTS)/7_2_eco_cones.txt
+
+$(OUT)/7_1_eco_forwarded.v: $(OUT)/7_1_eco_forwarded.odb
+
+$(STAMPS)/7_2_eco_tagged.sum: $(OUT)/7_1_eco_forwarded.odb $(ECO_CONES) $(FUNC_SDC) flow/eco_tagged.tcl $(FLOW_COMMON)
+
+$(OUT)/7_2_eco_tagged.odb: $(STAMPS)/7_2_eco_tagged.sum
+	ECO_START=$(OUT)/7_1_eco_forwarded.odb ECO_CONES=$(ECO_CONES) ECO_REPORTS=$(REPORTS)/7_2_eco_tagged \
+	  $(PLACE_AND_ROUTE) flow/eco_tagged.tcl > $(LOGS)/7_2_eco_tagged.log 2>&1 || \
+	  { grep '^tagged eco:' $(LOGS)/7_2_eco_tagged.log; false; }
+	grep '^tagged eco:' $(LOGS)/7_2_eco_tagged.log | grep -v 'joins chain\|clocked from'
+	python3 scripts/frozen_table.py --start $(OUT)/7_1_eco_forwarded.def \
+	  --keep "ports pins pin_order outline placement clock_tree" \
+	  --reason "functional ECO of the receive length limit on release 1.1's layout" \
+	  --group $(REPORTS)/7_2_eco_tagged/removed_gates.txt "gates left without loads by the new cones, removed" \
+	  --group $(REPORTS)/7_2_eco_tagged/added_registers.txt "registers of the tagged limit, on the receive pipeline's clock leaves" \
+	  --output $(REPORTS)/7_2_eco_tagged/frozen.toml
+
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 
 route: $(OUT)/$(FINAL_STAGE).odb
@@ -312,7 +383,7 @@ ci-flow-fails: $(OUT)/3_1_global_place.odb
 
 # Constraints of both modes and the taps, judged on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF) -j $(THREADS) --early $< --out $(OUT)/signoff_early
+	signoff run $(SIGNOFF_FROZEN) -j $(THREADS) --early $< --out $(OUT)/signoff_early
 
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -712,8 +783,10 @@ comma := ,
 # ----------------------------------------------------------------------------
 
 BENCH_DIR    := $(OUT)/bench
-BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TESTS  := $(shell python3 -c "import json; print(' '.join(run.split('=')[1] for run in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_TESTS  := $(shell python3 -c "import json; print(' '.join(run.split('=')[1] for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+BENCH_MAIN   := $(filter %nisyros_mac_tb.sv,$(BENCH_FILES))
+TX_PIPELINE  := $(filter %mac_tx_pipeline.sv,$(RTL_FILES))
 CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := tb/models/fakeregfile_128x64.sv
 SIM_DESIGN    = $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS)
@@ -722,7 +795,7 @@ RUN_BENCH    := python3 scripts/run_bench.py --jobs 4
 # The RTL runs also bind the probe into the regional gate cells and hold the
 # enables low at idle, as the extra bench of the sign-off configuration does.
 # Netlist runs leave it out, because the gates there are sized up.
-GATE_BENCH_FILES := $(filter-out tb/nisyros_mac_tb.sv,$(BENCH_FILES)) tb/mac_gate_probe.sv tb/nisyros_mac_tb.sv
+GATE_BENCH_FILES := $(filter-out $(BENCH_MAIN),$(BENCH_FILES)) $(dir $(BENCH_MAIN))mac_gate_probe.sv $(BENCH_MAIN)
 GATE_PLUSARGS    := +gate_enables
 
 # One run, or every run of the sign-off bench, in four states
@@ -740,9 +813,9 @@ SIM_FAILS_DIR := $(BENCH_DIR)/sim_fails
 
 sim-fails:
 	mkdir -p $(SIM_FAILS_DIR)
-	sed -f tests/cases/tx_mark_enable_stuck.sed rtl/mac_tx_pipeline.sv > $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
-	! cmp -s rtl/mac_tx_pipeline.sv $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
-	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst rtl/mac_tx_pipeline.sv,$(SIM_FAILS_DIR)/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
+	sed -f tests/cases/tx_mark_enable_stuck.sed $(TX_PIPELINE) > $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
+	! cmp -s $(TX_PIPELINE) $(SIM_FAILS_DIR)/mac_tx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst $(TX_PIPELINE),$(SIM_FAILS_DIR)/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
 	  $(GATE_BENCH_FILES)" --tests workload --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_DIR)/logs
 	grep -E '^cycle [0-9]+: ERROR clock gate u_gate_tx_mark enable is 1 ' $(SIM_FAILS_DIR)/logs/workload_seed1.log
 
@@ -756,12 +829,25 @@ sim-fails-gap: $(addprefix sim-fails-gap-,$(GAP_CASES))
 
 sim-fails-gap-%:
 	mkdir -p $(SIM_FAILS_GAP_DIR)/$*
-	sed -f tests/cases/$*.sed rtl/mac_tx_pipeline.sv > $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
-	! cmp -s rtl/mac_tx_pipeline.sv $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
-	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst rtl/mac_tx_pipeline.sv,$(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
+	sed -f tests/cases/$*.sed $(TX_PIPELINE) > $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
+	! cmp -s $(TX_PIPELINE) $(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst $(TX_PIPELINE),$(SIM_FAILS_GAP_DIR)/$*/mac_tx_pipeline.sv,$(SIM_DESIGN)) \
 	  $(GATE_BENCH_FILES)" --tests config --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_GAP_DIR)/$*/logs
 	grep -E '^cycle [0-9]+: ERROR pcs tx port 0: first /S/ after a core reset or an enable in column [12]$$' \
 	  $(SIM_FAILS_GAP_DIR)/$*/logs/config_seed1.log
+
+# The tagged run of release 1.2 must fail on the RTL of release 1.1, whose
+# length limit ignores the tags: its first single-tagged frame of 1,522
+# bytes is delivered with error 1.
+SIM_FAILS_TAGGED_DIR := $(BENCH_DIR)/sim_fails_tagged
+FROZEN_RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+sim-fails-tagged:
+	mkdir -p $(SIM_FAILS_TAGGED_DIR)
+	! $(RUN_BENCH) --command "$(SIMULATE) $(FROZEN_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) $(GATE_BENCH_FILES)" \
+	  --tests tagged --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_TAGGED_DIR)/logs
+	grep -m1 -E '^cycle [0-9]+: ERROR fabric rx port 0: frame 1: 1518 bytes delivered with error 1, expected 1518 bytes \(good\)' \
+	  $(SIM_FAILS_TAGGED_DIR)/logs/tagged_seed1.log
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -771,8 +857,8 @@ sim-fails-gap-%:
 # their function, so each flavour gets a renamed copy at run time.
 SCAN_NETLIST  ?= $(OUT)/3_3_detail_place.v
 SCAN_DIR      := $(OUT)/scan_shift
-SCAN_STITCH   ?= $(OUT)
-SCAN_CHAINS   := $(SCAN_DIR)/chains_$(if $(filter $(OUT),$(SCAN_STITCH)),flow,release).txt
+SCAN_REPORT   ?= $(REPORTS)/3_2_scan_stitch.txt
+SCAN_CHAINS   := $(SCAN_DIR)/chains_$(if $(filter $(REPORTS)/3_2_scan_stitch.txt,$(SCAN_REPORT)),flow,eco).txt
 STDCELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS     = $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_FLAVOUR_MODELS = $(SCAN_DIR)/models/asap7sc7p5t_LVT.v $(SCAN_DIR)/models/asap7sc7p5t_SLVT.v
@@ -783,7 +869,7 @@ $(SCAN_DIR)/models/asap7sc7p5t_%VT.v: $(RVT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
 # Chain number, flops and inversion from the stitch report
-$(SCAN_CHAINS): $(SCAN_STITCH)/reports/3_2_scan_stitch.txt
+$(SCAN_CHAINS): $(SCAN_REPORT)
 	mkdir -p $(@D)
 	awk '$$1 ~ /^[0-9]+$$/ && NF == 9 { print $$1, $$2, $$4 }' $< > $@
 
@@ -817,12 +903,12 @@ ALIGN_TESTS   ?= $(BENCH_TESTS)
 ALIGN_FIGURES := tx_bytes_per_cycle rx_bytes_per_cycle rx_latency_cycles
 ALIGN_DIR     ?= $(BENCH_DIR)/align
 ALIGN_EXTRA   ?=
-ALIGN_PACKAGES = $(filter-out tb/nisyros_mac_tb.sv,$(BENCH_FILES))
+ALIGN_PACKAGES = $(filter-out $(BENCH_MAIN),$(BENCH_FILES))
 
 regress-align:
 	rm -rf $(ALIGN_DIR)
 	$(foreach depth,$(ALIGN_DEPTHS),mkdir -p $(ALIGN_DIR)/$(depth) && \
-	  python3 scripts/make_align_top.py --depth $(depth) --output $(ALIGN_DIR)/$(depth)/nisyros_mac_tb.sv &&) true
+	  python3 scripts/make_align_top.py --depth $(depth) --top $(BENCH_MAIN) --output $(ALIGN_DIR)/$(depth)/nisyros_mac_tb.sv &&) true
 	status=0; \
 	for depth in $(ALIGN_DEPTHS); do \
 	  echo "ALIGN_SEGMENTS $$depth"; \
@@ -1051,15 +1137,16 @@ sweep: $(SWEEP_BINARY)
 PLACED_STAGE := FINAL_STAGE=3_3_detail_place
 CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
 
-ci:
+ci: eco-tree
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
-	$(MAKE) sim-all
-	$(MAKE) sim-fails
-	$(MAKE) sim-fails-gap
-	$(MAKE) reset-xcheck
-	$(MAKE) reset-xcheck-fails
-	$(MAKE) regress-align
-	$(MAKE) regress-align-fails
+	$(MAKE) sim-all $(ECO_DESIGN)
+	$(MAKE) sim-fails $(ECO_DESIGN)
+	$(MAKE) sim-fails-gap $(ECO_DESIGN)
+	$(MAKE) sim-fails-tagged $(ECO_DESIGN)
+	$(MAKE) reset-xcheck $(ECO_DESIGN)
+	$(MAKE) reset-xcheck-fails $(ECO_DESIGN)
+	$(MAKE) regress-align $(ECO_DESIGN)
+	$(MAKE) regress-align-fails $(ECO_DESIGN)
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-fails
 	$(MAKE) early
@@ -1091,14 +1178,14 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   := release-start release-start-fails clock-checks check-outline check-slvt idle-power power-groups \
   reset-xcheck-netlist scan-shift views-readback views-route
 
-signoff: route views
+signoff: route views eco-tree
 	mkdir -p $(REPORTS)
 	status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -1 $(REPORTS)/signoff.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(VIEWS)/$(DESIGN).v FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
-	    SCAN_STITCH=$(RELEASE_OUT) \
+	    SCAN_REPORT=$(REPORTS)/7_2_eco_tagged/scan_chains.txt $(ECO_DESIGN) \
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \
