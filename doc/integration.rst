@@ -303,8 +303,11 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted alone or
 together. The minimum reset lengths and the behaviour of each reset are
 given in the specification. The block has full scan in 16 chains from
-``scan_in[i]`` to ``scan_out[i]`` of 1,009 or 1,010 flops, with one lockup
-latch in chain 14 where it changes from ``core_clk`` to fab_clk. In shift
+``scan_in[i]`` to ``scan_out[i]`` of 1,011 or 1,012 flops, with one lockup
+latch in chain 14 where it changes from ``core_clk`` to fab_clk. The 30
+registers that release 1.2 added sit at the ends of the chains, behind the
+buffer that drove each scan output before, so chains 14 and 15 end in
+``core_clk`` flops after their fab_clk flops, which needs no lockup. In shift
 mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every
 chain at up to 100 MHz. In functional mode ``scan_mode``, ``scan_en`` and
 ``scan_clk`` must be held at 0. The scan flops have only an inverted output,
@@ -385,8 +388,23 @@ release build routed all 1,820 nets with 0 violations, 31.5 mm of wire,
 mostly on M6 and M4. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
+==============================
+7 Function by Release
+==============================
+
+Release 1.2 changes one receive rule. A frame that carries an IEEE 802.1Q
+tag (``0x8100``) or a service tag (``0x88A8``) in bytes 12 and 13 may be 4
+bytes longer than ``MAX_FRAME``, and 8 bytes longer with a second tag of
+``0x8100`` in bytes 16 and 17 (interface specification section 5.2). At
+the reset value a tagged frame of 1,519 to 1,522 bytes, or a double-tagged
+one of up to 1,526 bytes, is now delivered with error 0 and counted in
+``rx_frames``, where releases 1.0 and 1.1 gave error 1 and counted it in
+``rx_length_errors``. The register map, the counters, the ports, the pins
+and the outline are unchanged. Fabric logic that raised ``MAX_FRAME`` by 4
+or 8 to pass tagged frames should now write the untagged limit.
+
 ==========
-7 Status
+8 Status
 ==========
 
 The views of release 1.1 come from the stage 7_1_eco_forwarded, the ECO of
