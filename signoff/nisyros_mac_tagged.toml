@@ -16,11 +16,11 @@ synth = "build/eco-tagged/build/nisyros_mac/synth/nisyros_mac.synth.v"
 def   = "build/nisyros_mac/7_2_eco_tagged.def"
 gds   = "build/nisyros_mac/views/nisyros_mac.gds"
 
-# Estimate from the patched synthesis: 204 gates and 30 registers in the
+# Estimate from the patched synthesis: 205 gates and 30 registers in the
 # cones of the changed registers
 [[goal]]
 figure = "cells_added"
-max = 468
+max = 470
 
 [[goal]]
 figure = "cells_moved"
