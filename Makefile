@@ -48,7 +48,7 @@ export FLOW_DIR := $(OUT)
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails views-readback views-readback-fails views-route views-route-fails eco-tree sim-fails-tagged FORCE
+        gate-enables-fails views-readback views-readback-fails views-route views-route-fails eco-tree sim-fails-tagged sim-fails-tag-kept FORCE
 
 all: timing-place
 
@@ -849,6 +849,19 @@ sim-fails-tagged:
 	grep -m1 -E '^cycle [0-9]+: ERROR fabric rx port 0: frame 1: 1518 bytes delivered with error 1, expected 1518 bytes \(good\)' \
 	  $(SIM_FAILS_TAGGED_DIR)/logs/tagged_seed1.log
 
+# It must also fail on a copy of the patched RTL in which a new frame keeps
+# the tag bits of the last one, which lets a too long untagged frame pass
+RX_PIPELINE := $(filter %mac_rx_pipeline.sv,$(RTL_FILES))
+
+sim-fails-tag-kept:
+	mkdir -p $(SIM_FAILS_TAGGED_DIR)/kept
+	sed -f tests/cases/rx_tag_kept.sed $(RX_PIPELINE) > $(SIM_FAILS_TAGGED_DIR)/kept/mac_rx_pipeline.sv
+	! cmp -s $(RX_PIPELINE) $(SIM_FAILS_TAGGED_DIR)/kept/mac_rx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst $(RX_PIPELINE),$(SIM_FAILS_TAGGED_DIR)/kept/mac_rx_pipeline.sv,$(SIM_DESIGN)) \
+	  $(GATE_BENCH_FILES)" --tests tagged --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_TAGGED_DIR)/kept/logs
+	grep -m1 -E '^cycle [0-9]+: ERROR fabric rx port [0-3]: frame [0-9]+: [0-9]+ bytes delivered with error 0, expected [0-9]+ bytes \(length_error\)' \
+	  $(SIM_FAILS_TAGGED_DIR)/kept/logs/tagged_seed1.log
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -1143,6 +1156,7 @@ ci: eco-tree
 	$(MAKE) sim-fails $(ECO_DESIGN)
 	$(MAKE) sim-fails-gap $(ECO_DESIGN)
 	$(MAKE) sim-fails-tagged $(ECO_DESIGN)
+	$(MAKE) sim-fails-tag-kept $(ECO_DESIGN)
 	$(MAKE) reset-xcheck $(ECO_DESIGN)
 	$(MAKE) reset-xcheck-fails $(ECO_DESIGN)
 	$(MAKE) regress-align $(ECO_DESIGN)

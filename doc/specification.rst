@@ -1052,6 +1052,11 @@ tagged           Receive frames with VLAN tags and near-miss values   Tagged len
 
 The tagged run belongs to the testbench of release 1.2, which is the patch
 eco/rx_tagged_length_tb.patch applied with the RTL and model patches.
+``make sim-fails-tagged`` runs it on the RTL of release 1.1, where the
+first single-tagged frame of 1,522 bytes must come out with error 1, and
+``make sim-fails-tag-kept`` on a copy of the patched RTL in which a new
+frame keeps the tag bits of the port's last frame, where a too long
+untagged frame must come out without error.
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.
