@@ -197,14 +197,14 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 1.1 are given in the table below in ps,
+driving cell. The values of release 1.2 are given in the table below in ps,
 late and early with the 5% derates.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               307.4 / 262.0  241.3 / 206.6  207.3 / 178.2
---        ``fab_clk_out`` pin,      374.6 / 329.0  276.2 / 243.5  221.6 / 196.2
+core_clk  PCS budgets               307.5 / 262.3  241.1 / 206.7  207.1 / 178.2
+--        ``fab_clk_out`` pin,      374.7 / 329.1  276.3 / 243.6  221.7 / 196.2
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -234,15 +234,15 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the sign-off run of release 1.1,
-are given in the table below in ps.
+The block's own slacks at the pin, from the sign-off run of release 1.2
+(r29), are given in the table below in ps.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     18.0         123.5       598.8        419.1
-TT     17.1         68.1        680.4        571.8
-FF     17.8         33.8        721.2        654.7
+SS     18.1         123.2       598.6        419.3
+TT     17.3         67.9        680.2        572.0
+FF     17.9         33.6        721.0        654.9
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -286,7 +286,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r27 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r29 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -341,42 +341,42 @@ each group.
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  196.2     200.6        2.2
-SS     PCS inputs        hold   63.4      43.0         1.4
-SS     PCS outputs       setup  296.5     277.2        0.4
+SS     PCS inputs        setup  196.1     200.4        2.3
+SS     PCS inputs        hold   63.6      43.2         1.3
+SS     PCS outputs       setup  296.7     277.4        0.4
 SS     PCS outputs       hold   94.4      77.7         2.7
-SS     Fabric inputs     setup  412.3     408.0        4.1
-SS     Fabric inputs     hold   129.4     81.1         6.6
-SS     Fabric outputs    setup  598.1     589.4        0.5
+SS     Fabric inputs     setup  412.2     407.9        4.1
+SS     Fabric inputs     hold   129.4     81.1         6.5
+SS     Fabric outputs    setup  598.2     589.5        0.5
 SS     Fabric outputs    hold   17.3      8.5          2.6
-TT     PCS inputs        setup  308.4     311.2        0.7
-TT     PCS inputs        hold   35.6      22.0         0.8
+TT     PCS inputs        setup  308.4     311.3        0.8
+TT     PCS inputs        hold   35.6      22.1         0.9
 TT     PCS outputs       setup  377.6     362.4        0.4
-TT     PCS outputs       hold   57.9      44.8         1.7
+TT     PCS outputs       hold   58.1      45.0         1.8
 TT     Fabric inputs     setup  566.0     562.3        2.1
-TT     Fabric inputs     hold   73.3      41.8         13.6
+TT     Fabric inputs     hold   73.4      41.8         13.7
 TT     Fabric outputs    setup  681.5     674.9        0.7
-TT     Fabric outputs    hold   15.5      9.2          1.8
-FF     PCS inputs        setup  365.8     367.9        0.6
-FF     PCS inputs        hold   20.3      8.4          2.2
-FF     PCS outputs       setup  423.5     410.7        0.5
-FF     PCS outputs       hold   35.6      24.6         1.3
-FF     Fabric inputs     setup  649.9     647.0        0.9
-FF     Fabric inputs     hold   38.1      15.6         16.0
-FF     Fabric outputs    setup  725.8     720.2        1.0
-FF     Fabric outputs    hold   15.6      10.7         1.6
+TT     Fabric outputs    hold   15.4      9.1          1.7
+FF     PCS inputs        setup  366.0     368.1        0.5
+FF     PCS inputs        hold   20.2      8.3          2.2
+FF     PCS outputs       setup  423.4     410.6        0.5
+FF     PCS outputs       hold   35.9      24.9         1.3
+FF     Fabric inputs     setup  649.9     647.0        0.8
+FF     Fabric inputs     hold   38.1      15.6         16.1
+FF     Fabric outputs    setup  725.9     720.3        1.1
+FF     Fabric outputs    hold   15.6      10.7         1.5
 ====== ================= ====== ========= ============ ==========
 
 Every wrapper figure of the fabric ports is met, with the chip's fabric
 registers clocked straight from ``fab_clk_out``. The largest residual,
-16.0 ps at the FF hold of ``fab_tx_data``, comes from comparing buses. The
+16.1 ps at the FF hold of ``fab_tx_data``, comes from comparing buses. The
 flat block's worst bit there (``fab_tx_data[137]``) has a driving cell
 delay of 1.9 ps, while the wrapper's worst bit (``fab_tx_data[414]``) has
 17.0 ps in the flat session, which the wrapper's zero-delay driver leaves
 out. Compared bit by bit over the 512 bits at FF, the residual lies between
 -7.1 and +0.7 ps, and it grows with the driving cell's delay, since the
 flat session also passes that cell's slew on to the first gate. The same
-cause gives the 13.6 ps at TT.
+cause gives the 13.7 ps at TT.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -407,6 +407,7 @@ or 8 to pass tagged frames should now write the untagged limit.
 8 Status
 ==========
 
-The views of release 1.1 come from the stage 7_1_eco_forwarded, the ECO of
-release 1.0's routed block, in the run that signed the block off (r27), and
-both read-back checks are own checks of that run.
+The views of release 1.2 come from the stage 7_2_eco_tagged, the ECO of
+release 1.1's routed block, in the run that signed the block off (r29), and
+both read-back checks are own checks of that run. The figures of section 6
+are from that run.

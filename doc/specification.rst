@@ -297,8 +297,8 @@ flow and never by writing the plan again. Arrivals are nominal rising
 arrivals at SS, counted from the ``core_clk`` source with the port driver
 included.
 
-The derivation of the plan and the measured arrivals of the release run r27
-(the same as r24 and r25) are given in the table below, stage by stage. The same
+The derivation of the plan and the measured arrivals of the release run r29
+are given in the table below, stage by stage. The same
 table is handed over in ``signoff/nisyros_mac.trunk_arrivals.txt``. Each gate is the instance
 ``u_clocks.u_gate_<name>.u_icg`` of section 4.3.
 
@@ -307,7 +307,7 @@ Stage              End point    Plan (ps)    Routed (ps)
 ================== ============ ============ ============
 Root stage         Multiplexer  43.7         42.1
                    output
-Trunk to the       Centre       110.3        110.2
+Trunk to the       Centre       110.3        110.3
 centre             buffer
                    output
 ================== ============ ============ ============
@@ -321,19 +321,19 @@ Gate             Tap      Clock out     Plan (ps) Routed     Change
                                                   (ps)       (ps)
 ================ ======== ============= ========= ========== ========
 ``fab_out``      Root     fab_clk_out   71.8      66.1       -5.7
-``tx_pipe``      TX-west  core_clk      145.7     144.6      -1.1
+``tx_pipe``      TX-west  core_clk      145.7     144.7      -1.0
 ``tx_back``      TX-east  core_clk      149.2     152.2      +3.0
 ``fab_tx``       TX-east  fab_clk       149.1     151.9      +2.8
-``fab_tx_free``  TX-east  fab_clk       149.2     152.1      +2.9
-``rx_pipe``      RX-west  core_clk      146.6     147.0      +0.4
+``fab_tx_free``  TX-east  fab_clk       149.2     152.2      +3.0
+``rx_pipe``      RX-west  core_clk      146.6     147.1      +0.5
 ``tx_mark``      RX-west  core_clk      146.7     147.1      +0.4
 ``rx_back``      RX-east  core_clk      149.2     152.1      +2.9
-``fab_rx``       RX-east  fab_clk       149.1     151.8      +2.7
-``fab_rx_free``  RX-east  fab_clk       149.2     152.0      +2.8
-``cfg``          Centre   core_clk      140.0     138.5      -1.5
+``fab_rx``       RX-east  fab_clk       149.1     151.9      +2.8
+``fab_rx_free``  RX-east  fab_clk       149.2     152.1      +2.9
+``cfg``          Centre   core_clk      140.0     138.6      -1.4
 ================ ======== ============= ========= ========== ========
 
-Every gate arrives within 5.7 ps of its plan (runs r24, r25 and r27). The check also
+Every gate arrives within 5.7 ps of its plan (runs r24, r25, r27 and r29). The check also
 holds the structure that the plan assumes: each gate is driven directly by
 its trunk cell, and a trunk net drives only trunk cells, gates and leaf
 buffers. ``make gate-arrivals-fails`` shows it failing on a trunk whose east
@@ -675,6 +675,16 @@ chain at global placement, from its ``scan_in`` buffer to its ``scan_out``
 buffer, about 33 mm for all chains. The placer's repair then buffers the long
 links to the pins.
 
+Release 1.2 adds 30 flops by its ECO, each on the shortest chain at the
+time, so chains 0 to 7 and 10 to 15 take two and chains 8 and 9 one, up to
+1,012 flops on chains 0 to 7 and 1,011 on chains 8 to 15 (run r29). They
+join at the chain ends, behind the buffer that drove each ``scan_out`` pin,
+and a new buffer beside the last of them drives the pin. No functional net
+of the routed block carries the new scan wires, and chains 14 and 15 then
+end in ``core_clk`` flops after fab_clk flops, which needs no lockup,
+since the ``core_clk`` flop is clocked no later. Chains 0 to 7 now give
+the bit shifted in and chains 8 to 15 its complement.
+
 7.2 Unchained Registers
 -----------------------
 
@@ -825,7 +835,10 @@ its budget. The synthesized OA222 multiplexer, with a three-high stack, took
 buffer and the root buffer are sized for the least delay through the
 multiplexer. In run r18, with BUFx24 root and centre buffers and the balance
 buffers in front of the gates, the latest register saw 344.4 ps. fab_clk
-leaves see at most 327.2 ps against 420 ps.
+leaves see at most 327.2 ps against 420 ps. Release 1.2 (run r29), whose 30
+added registers hang on leaves of the receive pipeline gate near them,
+gives 329.3 ps with the derate (313.6 ps nominal) on ``core_clk``, 327.2 ps
+on fab_clk and 20.7 ps of skew over 626,832 register pairs.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
@@ -908,6 +921,11 @@ SS     18.0     123.5    598.8     419.1     55.0     1,809.4
 TT     17.1     68.1     680.4     571.8     25.4     1,859.0
 FF     17.8     33.8     721.2     654.7     6.8      1,886.3
 ====== ======== ======== ========= ========= ======== ========
+
+Release 1.2 keeps the chain and the port buffer, and its run r29 moves
+these slacks by 0.4 ps at most: output hold 18.1, 17.3 and 17.9 ps, input
+hold 123.2, 67.9 and 33.6 ps and shift hold 55.4, 25.2 and 6.6 ps at SS,
+TT and FF.
 
 In the routed block ``fab_clk_out`` then leaves its port buffer 57.5 ps after
 the mean fab_clk register at SS (nominal), against 84.2 ps in release 1.0.

@@ -39,4 +39,6 @@ r24 dec1d4f GDS, sign-off   +16.5    0.0      +10.0 FF 0        0   17,340     S
 r25 2265deb GDS, release    +16.5    0.0      +10.0 FF 0        0   17,340     Release bars PASS; views read back at the chip
 r26 0972f4a Testbench       n/a      n/a      n/a      n/a      n/a n/a        Mutant 106 unseen at any port; disables cut gaps
 r27 3423ad1 GDS, release    +16.5    0.0      +6.8 FF  0        0   17,340     Release 1.1 PASS, forwarded clock retapped by ECO
+r28 631360b GDS, sign-off   +16.5    0.0      +6.6 FF  n/a      0   17,365     Tagged length ECO: cones by function, PASS
+r29 eb26c7f GDS, release    +16.5    0.0      +6.6 FF  n/a      0   17,365     Release 1.2 PASS, tagged length limit by ECO
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
