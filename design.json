@@ -65,7 +65,8 @@
       "+test=config",
       "+test=resets",
       "+test=stall",
-      "+test=random"
+      "+test=random",
+      "+test=tagged"
     ]
   },
   "spec": "doc/specification.rst",

@@ -406,6 +406,25 @@ At the reset value of ``MAX_FRAME`` a frame may thus be 1,518 bytes long
 untagged, 1,522 bytes with one tag and 1,526 bytes with two. Bytes 16 and 17
 count only behind a tag in bytes 12 and 13, and no further tag is looked for.
 
+Each frame is judged against one value of ``MAX_FRAME`` plus the allowance of
+its own tags. Around a write to ``MAX_FRAME``, the value is chosen by the edge
+that samples the frame's /T/ word at the PCS, as the table below gives. A
+frame that starts before the write and ends after its answer therefore takes
+the new value.
+
+=========================================================== ==================
+/T/ word sampled                                            ``MAX_FRAME`` used
+=========================================================== ==================
+Before the transfer that carries the request's end segment  Old value
+At either of those two transfers or between them            Old or new value
+After the transfer that carries the answer                  New value
+=========================================================== ==================
+
+A frame whose length lies between its largest good length under the old
+value and under the new one may thus be delivered good or bad in that window,
+and it is counted in ``rx_frames`` or ``rx_length_errors`` to match. No other
+limit is applied, such as the new value without the tag allowance.
+
 A bad frame is counted in one counter only, that of the first matching row in
 the table below.
 
@@ -617,7 +636,7 @@ free.
 A write is in force when its answer reaches the fabric output. Traffic that
 enters the block after that transfer is handled with the new value. Traffic
 already inside the block may be handled with the old value or the new one. The
-calendar has its own rule in section 6.
+calendar has its own rule in section 6, and ``MAX_FRAME`` in section 5.2.
 
 8.6 Example
 -----------
@@ -678,7 +697,8 @@ The port counters are given in the table below, for port *p* at index *k*.
 1   ``tx_errors``          Frame ended on the PCS with /E/ (error bit, underrun, overflow, cut)
 2   ``tx_discards``        Transfer in which segments of the port were discarded (disabled
                            port, region overflow, missing start)
-3   ``rx_frames``          Good frame delivered
+3   ``rx_frames``          Good frame ended in the receive pipeline, also when a fabric reset
+                           keeps its end from the fabric
 4   ``rx_fcs_errors``      Frame with a wrong FCS
 5   ``rx_length_errors``   Runt or oversize frame
 6   ``rx_other_errors``    Control character, start without terminate, link down, disabled
@@ -764,6 +784,12 @@ after ``fab_tx_ready`` has risen is delivered whole. A frame received during
 the reset is delivered whole or not at all. A request whose answer has not
 reached the fabric output when ``fab_rst_n`` falls may be answered or lost.
 
+The receive pipeline is not reset, so a frame that is open at the PCS when
+``fab_rst_n`` falls is received up to its /T/ as usual. Its verdict uses its
+own largest good length (section 5.2), and it is counted by that verdict
+whether or not the fabric sees its end. Each later frame of the port is judged
+by its own tags, and no tag of the cut frame carries over to it.
+
 10.4 Frames Cut by a Reset
 --------------------------
 
@@ -830,9 +856,8 @@ Port disabled in traffic           Transmit flushes the port, and a frame in fli
 Port enabled mid-frame             Segments are taken from the port's next start segment.
 Region write in traffic            Refused with BUSY, and nothing changes.
 Calendar write in traffic          Accepted. The timing of its effect is in section 6.
-``MAX_FRAME`` write in traffic     A frame whose /T/ word is sampled after the answer has reached the
-                                   fabric output is judged by the new value. Earlier frames are judged by
-                                   either value.
+``MAX_FRAME`` write in traffic     Each frame is judged by the old or the new value with its own tag
+                                   allowance, as the edge of its /T/ word decides (section 5.2).
 Counter read while counting        Returns the value of a cycle between request and answer.
 Write then read                    The read returns the written value.
 Region write and enable            Carried out in request order, so region first and then enable succeeds,

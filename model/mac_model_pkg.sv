@@ -24,6 +24,10 @@ package mac_model_pkg;
 
   localparam int MIN_FRAME     = 64;
   localparam int DEFAULT_MAX   = 1518;
+  localparam int TAG_BYTES     = 4;
+
+  localparam logic [15:0] TPID_CUSTOMER = 16'h8100;
+  localparam logic [15:0] TPID_SERVICE  = 16'h88A8;
   localparam int GAP_NOMINAL   = 12;
   localparam int DEFICIT_LIMIT = 7;
   localparam int GAP_MINIMUM   = 5;
@@ -75,6 +79,33 @@ package mac_model_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // VLAN tags and the largest good receive length
+  // --------------------------------------------------------------------------
+
+  // Field of two bytes at a frame offset, first byte in bits 15:8. A frame
+  // too short to hold it carries none, which reads as 0.
+  function automatic logic [15:0] frame_field(input bytes_t data, input int offset);
+    if (data.size() < offset + 2) return 16'h0000;
+    return {data[offset], data[offset + 1]};
+  endfunction
+
+  // Bytes allowed beyond MAX_FRAME. Bytes 16 and 17 count only behind a tag
+  // in bytes 12 and 13, and only as a customer tag.
+  function automatic int tag_allowance(input bytes_t data);
+    logic [15:0] outer;
+    logic [15:0] inner;
+    outer = frame_field(data, 12);
+    inner = frame_field(data, 16);
+    if (outer != TPID_CUSTOMER && outer != TPID_SERVICE) return 0;
+    if (inner == TPID_CUSTOMER) return 2 * TAG_BYTES;
+    return TAG_BYTES;
+  endfunction
+
+  function automatic int largest_good_length(input bytes_t data, input int max_frame);
+    return max_frame + tag_allowance(data);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Frames
   // --------------------------------------------------------------------------
 
@@ -116,6 +147,12 @@ package mac_model_pkg;
     longint      first_cycle;
     longint      end_cycle;
 
+    // Receive verdict that a MAX_FRAME write left open: the frame may come
+    // out as kind or as other_kind
+    bit          kind_free;
+    frame_kind_e other_kind;
+    bit          counted;
+
     function new(int id, int port);
       this.id          = id;
       this.port        = port;
@@ -129,6 +166,9 @@ package mac_model_pkg;
       this.control_position = -1;
       this.first_cycle = -1;
       this.end_cycle   = -1;
+      this.kind_free   = 0;
+      this.other_kind  = FRAME_GOOD;
+      this.counted     = 0;
     endfunction
 
     function bit is_error();

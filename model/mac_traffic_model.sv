@@ -134,6 +134,19 @@ package mac_traffic_model_pkg;
     int       max_frame;
     int       next_id;
 
+    // MAX_FRAME writes taken from the fabric but not yet answered, and
+    // values that an answer replaced, which frames whose /T/ word is sampled
+    // up to the answer's edge may still meet
+    int       pending_max [$];
+    longint   pending_from [$];
+    int       replaced_max [$];
+    longint   replaced_until [$];
+
+    // Frames that ended while a MAX_FRAME write was outstanding, and those
+    // of them whose verdict it left open
+    int       outstanding_ends;
+    int       free_ends;
+
     // A control character inside a frame is kept as data. Set, the frame is
     // delivered whole with error; cleared, it is cut at the end of the column
     // that holds the character.
@@ -160,6 +173,9 @@ package mac_traffic_model_pkg;
 
     function void reset();
       max_frame = DEFAULT_MAX;
+      forget_max_frame_writes();
+      outstanding_ends = 0;
+      free_ends        = 0;
       foreach (expected[port]) begin
         expected[port]          = {};
         current[port]           = null;
@@ -181,16 +197,97 @@ package mac_traffic_model_pkg;
       foreach (word_counted[index]) word_counted[index] = 0;
     endfunction
 
-    // Index 0 good, 1 FCS, 2 length, 3 other
-    function void count(int port, int index);
-      if (word_counted[index]) return;
+    // Index 0 good, 1 FCS, 2 length, 3 other. Returns 0 where the word has
+    // already counted one.
+    function bit count(int port, int index);
+      if (word_counted[index]) return 0;
       word_counted[index] = 1;
+      add_count(port, index, 1);
+      return 1;
+    endfunction
+
+    function void add_count(int port, int index, int step);
       case (index)
-        0:       good_frames[port]++;
-        1:       fcs_errors[port]++;
-        2:       length_errors[port]++;
-        default: other_errors[port]++;
+        0:       good_frames[port] += step;
+        1:       fcs_errors[port] += step;
+        2:       length_errors[port] += step;
+        default: other_errors[port] += step;
       endcase
+    endfunction
+
+    function int kind_counter(frame_kind_e kind);
+      case (kind)
+        FRAME_GOOD:         return 0;
+        FRAME_FCS_ERROR:    return 1;
+        FRAME_LENGTH_ERROR: return 2;
+        default:            return 3;
+      endcase
+    endfunction
+
+    // A MAX_FRAME write taken in the transfer at edge cycle
+    function void take_max_frame(int value, longint cycle);
+      pending_max.push_back(value);
+      pending_from.push_back(cycle);
+    endfunction
+
+    // The oldest write answered at edge cycle
+    function void answer_max_frame(longint cycle);
+      if (pending_max.size() == 0) return;
+      replaced_max.push_back(max_frame);
+      replaced_until.push_back(cycle);
+      max_frame = pending_max.pop_front();
+      void'(pending_from.pop_front());
+    endfunction
+
+    // The oldest write dropped without an answer
+    function void drop_max_frame();
+      if (pending_max.size() == 0) return;
+      void'(pending_max.pop_front());
+      void'(pending_from.pop_front());
+    endfunction
+
+    function void forget_max_frame_writes();
+      pending_max    = {};
+      pending_from   = {};
+      replaced_max   = {};
+      replaced_until = {};
+    endfunction
+
+    // Values other than the one in force that a frame whose /T/ word is
+    // sampled at cycle may be judged by
+    function void other_limits(longint cycle, ref int limits [$]);
+      limits = {};
+      while (replaced_until.size() > 0 && replaced_until[0] < cycle) begin
+        void'(replaced_max.pop_front());
+        void'(replaced_until.pop_front());
+      end
+      foreach (replaced_max[index]) limits.push_back(replaced_max[index]);
+      foreach (pending_max[index]) begin
+        if (cycle >= pending_from[index]) limits.push_back(pending_max[index]);
+      end
+    endfunction
+
+    function frame_kind_e judge(int port, mac_frame frame, int limit);
+      int length;
+      length = frame.data.size();
+      if (control_seen[port]) return FRAME_CONTROL_ERROR;
+      if (length < MIN_FRAME || length > largest_good_length(frame.data, limit)) return FRAME_LENGTH_ERROR;
+      if (!fcs_good(frame.data)) return FRAME_FCS_ERROR;
+      return FRAME_GOOD;
+    endfunction
+
+    // The fabric saw the other verdict of a frame that a write left open,
+    // so its count moves to the other counter
+    function void take_other_kind(mac_frame frame);
+      frame_kind_e kind;
+      if (frame.counted) begin
+        add_count(frame.port, kind_counter(frame.kind), -1);
+        add_count(frame.port, kind_counter(frame.other_kind), 1);
+      end
+      kind             = frame.kind;
+      frame.kind       = frame.other_kind;
+      frame.other_kind = kind;
+      frame.kind_free  = 0;
     endfunction
 
     function void start_frame(int port, longint cycle);
@@ -207,27 +304,30 @@ package mac_traffic_model_pkg;
       expected[port].push_back(frame);
     endfunction
 
+    // A frame that a write leaves between a length error and an FCS error
+    // is counted by the value in force, because its error bit cannot tell
+    // the two apart
     function void close_frame(int port, longint cycle);
       mac_frame frame;
-      int       length;
+      int       limits [$];
       frame           = current[port];
       frame.end_cycle = cycle;
       frame.complete  = 1;
-      length          = frame.data.size();
       last_end_cycle[port] = cycle;
-      counted_bytes[port] += length + 20;
-      if (control_seen[port]) begin
-        frame.kind = FRAME_CONTROL_ERROR;
-        count(port, 3);
-      end else if (length < MIN_FRAME || length > max_frame) begin
-        frame.kind = FRAME_LENGTH_ERROR;
-        count(port, 2);
-      end else if (!fcs_good(frame.data)) begin
-        frame.kind = FRAME_FCS_ERROR;
-        count(port, 1);
-      end else begin
-        count(port, 0);
+      counted_bytes[port] += frame.data.size() + 20;
+      frame.kind = judge(port, frame, max_frame);
+      other_limits(cycle, limits);
+      foreach (limits[index]) begin
+        frame_kind_e kind;
+        kind = judge(port, frame, limits[index]);
+        if (kind != frame.kind) begin
+          frame.kind_free  = 1;
+          frame.other_kind = kind;
+        end
       end
+      if (limits.size() > 0) outstanding_ends++;
+      if (frame.kind_free) free_ends++;
+      frame.counted = count(port, kind_counter(frame.kind));
       current[port] = null;
     endfunction
 
@@ -237,7 +337,7 @@ package mac_traffic_model_pkg;
       current[port].kind      = FRAME_CUT;
       current[port].complete  = 1;
       current[port].end_cycle = cycle;
-      count(port, 3);
+      void'(count(port, 3));
       current[port] = null;
     endfunction
 

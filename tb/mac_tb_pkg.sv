@@ -805,6 +805,8 @@ package mac_tb_pkg;
     int          dropped_open;
     int          region_good;
     int          region_cuts;
+    int          free_good;
+    int          free_bad;
     int          latency_first_max;
     int          latency_end_max;
     int          latency_first_min;
@@ -827,6 +829,8 @@ package mac_tb_pkg;
       dropped_open      = 0;
       region_good       = 0;
       region_cuts       = 0;
+      free_good         = 0;
+      free_bad          = 0;
       measure_latency   = 0;
       verbose           = 0;
       latency_samples   = 0;
@@ -886,6 +890,14 @@ package mac_tb_pkg;
         expected.delivered_bytes(wanted);
         exact = bytes_equal(frame_bytes, wanted) ||
                 (wanted.size() == 0 && frame_bytes.size() == 1 && last_count == 1);
+
+        // A frame that a MAX_FRAME write left open may come out either way
+        if (expected.kind_free && exact) begin
+          if (error != expected.is_error()) model.take_other_kind(expected);
+          if (error) free_bad++;
+          else free_good++;
+        end
+
         if (error == expected.is_error() && expected.kind != FRAME_CUT && exact) begin
           void'(model.expected[port].pop_front());
           if (error) error_frames++;
@@ -1120,7 +1132,7 @@ package mac_tb_pkg;
         tx_model.enabled[port] = cfg.port_enable[port];
         rx_model.enabled[port] = cfg.port_enable[port];
       end
-      rx_model.max_frame = int'(cfg.max_frame);
+      if (rx_model.pending_max.size() == 0) rx_model.max_frame = int'(cfg.max_frame);
       for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_view[slot] = cfg.calendar[slot][2:0];
       enable_view       = cfg.port_enable[3:0];
       view_change_cycle = cycle_now;
@@ -1158,6 +1170,30 @@ package mac_tb_pkg;
     function void queue_rx_raw(int port, bytes_t data);
       rx_sources[port].add_frame(data, END_TERMINATE, -1, 0);
       rx_frames_queued[port]++;
+    endfunction
+
+    // Receive frame bytes with two-byte fields at bytes 12, 16 and 20, first
+    // byte in bits 15:8, and the FCS appended. A field that falls on the FCS
+    // or past the end is left out.
+    function void field_frame(ref bytes_t data, input int length, input logic [15:0] outer,
+                              input logic [15:0] inner, input logic [15:0] third);
+      int          offsets [$];
+      logic [15:0] fields [$];
+      offsets = {12, 16, 20};
+      fields  = {outer, inner, third};
+      field_frame_at(data, length, offsets, fields);
+    endfunction
+
+    // The same with fields at any offsets, a later one over an earlier one
+    function void field_frame_at(ref bytes_t data, input int length, input int offsets [$],
+                                 input logic [15:0] fields [$]);
+      rx_random.fill(data, length - 4);
+      foreach (offsets[field]) begin
+        for (int index = 0; index < 2; index++) begin
+          if (offsets[field] + index < data.size()) data[offsets[field] + index] = fields[field][15 - 8 * index -: 8];
+        end
+      end
+      append_fcs(data);
     endfunction
 
     // Segments of a frame whose start never comes
@@ -1315,8 +1351,22 @@ package mac_tb_pkg;
         if (!answer.maybe_dropped && answer.is_write && answer.status == STATUS_OK) begin
           apply_write(answer.address, answer.value);
         end
+        if (limit_write(answer)) rx_model.take_max_frame(int'(answer.value), accept_cycle);
         answers.push_back(answer);
       end
+    endfunction
+
+    // A MAX_FRAME write, which the receive model follows from the transfer
+    // that carries it to the edge that samples its answer
+    function bit limit_write(cfg_answer answer);
+      return answer.is_write && answer.address == ADDR_MAX_FRAME;
+    endfunction
+
+    function void drop_answer();
+      if (limit_write(answers[0])) rx_model.drop_max_frame();
+      void'(answers.pop_front());
+      requests_dropped++;
+      cfg.cfg_dropped++;
     endfunction
 
     // Tag 7 segment at fabric receive; slot is its index in the transfer
@@ -1349,9 +1399,7 @@ package mac_tb_pkg;
       end
       sequence_number = answer_bytes[3];
       while (answers.size() > 0 && answers[0].maybe_dropped && answers[0].sequence_number != sequence_number) begin
-        void'(answers.pop_front());
-        requests_dropped++;
-        cfg.cfg_dropped++;
+        drop_answer();
       end
       if (answers.size() == 0) begin
         report_error($sformatf("configuration answer with sequence %0d that was not expected: %s",
@@ -1359,6 +1407,7 @@ package mac_tb_pkg;
         return;
       end
       expected = answers.pop_front();
+      if (limit_write(expected)) rx_model.answer_max_frame(cycle);
       if (answer_timing_on && cycle - expected.accept_cycle > answer_latency_max) begin
         answer_latency_max = int'(cycle - expected.accept_cycle);
       end
@@ -1397,11 +1446,7 @@ package mac_tb_pkg;
 
     // Requests that may have been dropped and got no answer were dropped
     function void settle_answers();
-      while (answers.size() > 0 && answers[0].maybe_dropped) begin
-        void'(answers.pop_front());
-        requests_dropped++;
-        cfg.cfg_dropped++;
-      end
+      while (answers.size() > 0 && answers[0].maybe_dropped) drop_answer();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1536,6 +1581,7 @@ package mac_tb_pkg;
       if (drained(holding, holding_config)) begin
         settle_answers();
         answers = {};
+        rx_model.forget_max_frame_writes();
         return;
       end
       for (int port = 0; port < PORTS; port++) begin
@@ -1567,6 +1613,7 @@ package mac_tb_pkg;
       end
       settle_answers();
       answers = {};
+      rx_model.forget_max_frame_writes();
     endfunction
   endclass
 

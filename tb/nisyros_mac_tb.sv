@@ -774,6 +774,7 @@ module nisyros_mac_tb;
       for (int port = 0; port < PORTS; port++) tx_check[port].reset();
       cfg.reset();
       cfg.link_status = {28'd0, pcs_link_up};
+      rx_model.forget_max_frame_writes();
       env.refresh_views();
       env.clear_tallies();
       env.answers     = {};
@@ -2067,6 +2068,505 @@ module nisyros_mac_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Tagged receive frames
+  // --------------------------------------------------------------------------
+
+  localparam int FIELD_CUSTOMER = 0;
+  localparam int FIELD_SERVICE  = 1;
+  localparam int FIELD_OTHER    = 2;
+
+  // Values that are no tag: common EtherTypes, the two tag values with their
+  // bytes swapped, and values one bit away from them
+  localparam int          OTHER_TYPES             = 8;
+  localparam logic [15:0] OTHER_TYPE [OTHER_TYPES] = '{16'h0800, 16'h86DD, 16'h0081, 16'hA888,
+                                                       16'h8101, 16'h8900, 16'h88A9, 16'h9100};
+
+  // Field codes at bytes 12, 16 and 20 of each class, and the bytes it may
+  // carry over MAX_FRAME. Untagged classes stand between the tagged ones, so
+  // that a tag left over from one frame shows on the next.
+  localparam int TAG_CLASSES                  = 10;
+  localparam int CLASS_OUTER [TAG_CLASSES]     = '{0, 2, 1, 2, 0, 2, 1, 0, 1, 0};
+  localparam int CLASS_INNER [TAG_CLASSES]     = '{2, 2, 2, 0, 0, 2, 0, 1, 1, 0};
+  localparam int CLASS_THIRD [TAG_CLASSES]     = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 0};
+  localparam int CLASS_ALLOWANCE [TAG_CLASSES] = '{4, 0, 4, 0, 8, 0, 8, 4, 4, 8};
+
+  // Class indices used by name
+  localparam int CLASS_CUSTOMER = 0;
+  localparam int CLASS_UNTAGGED = 1;
+  localparam int CLASS_SERVICE  = 2;
+  localparam int CLASS_DOUBLE   = 4;
+  localparam int CLASS_STACKED  = 6;
+
+  // Offsets where no tag is looked for. Each meets the outer compare (lanes
+  // 4 and 5) or the inner compare (lanes 0 and 1) of some column at some
+  // start column, and 44 and 48 lie one word behind bytes 12 and 16.
+  localparam int DECOY_OFFSETS                = 10;
+  localparam int DECOY_OFFSET [DECOY_OFFSETS] = '{0, 4, 8, 24, 28, 32, 36, 40, 44, 48};
+
+  // Control characters cut a frame in its outer field, its inner field and
+  // behind both
+  localparam int CUT_POSITION [4] = '{13, 17, 30, 52};
+
+  // Verdicts the test stated since the last mark. A free frame may come
+  // out good or bad.
+  int tagged_good [PORTS];
+  int tagged_bad [PORTS];
+  int tagged_free [PORTS];
+  int good_mark [PORTS];
+  int bad_mark [PORTS];
+
+  function automatic logic [15:0] field_value(int field);
+    case (field)
+      FIELD_CUSTOMER: return TPID_CUSTOMER;
+      FIELD_SERVICE:  return TPID_SERVICE;
+      default:        return OTHER_TYPE[random.range(0, OTHER_TYPES - 1)];
+    endcase
+  endfunction
+
+  // Queues a frame with /S/ in the given column (-1 for any) and counts the
+  // verdict that the class and its length give, by the MAX_FRAME in force
+  // and by next_max where a write may change it first. The model must find
+  // the same largest good lengths.
+  function automatic void queue_fields(int port, int length, logic [15:0] outer, logic [15:0] inner,
+                                       logic [15:0] third, int allowance, int column = -1,
+                                       frame_end_e ending = END_TERMINATE, int error_position = -1,
+                                       int next_max = -1);
+    bytes_t data;
+    env.field_frame(data, length, outer, inner, third);
+    queue_bytes(port, data, allowance, column, ending, error_position, next_max);
+  endfunction
+
+  function automatic void queue_bytes(int port, bytes_t data, int allowance, int column, frame_end_e ending,
+                                      int error_position, int next_max);
+    int length;
+    int limits [2];
+    int good_count;
+    length     = data.size();
+    limits     = '{rx_model.max_frame, (next_max < 0) ? rx_model.max_frame : next_max};
+    good_count = 0;
+    foreach (limits[index]) begin
+      int largest;
+      largest = limits[index] + allowance;
+      if (length >= 22 && largest_good_length(data, limits[index]) != largest) begin
+        report_error($sformatf("model gives %0d bytes as the largest good length with fields %04x %04x %04x, the test expects %0d",
+                               largest_good_length(data, limits[index]), frame_field(data, 12),
+                               frame_field(data, 16), frame_field(data, 20), largest));
+      end
+      if (ending == END_TERMINATE && error_position < 0 && length >= MIN_FRAME && length <= largest) good_count++;
+    end
+    if (column >= 0) env.rx_sources[port].align_column(column);
+    env.rx_sources[port].add_frame(data, ending, error_position, 0);
+    env.rx_frames_queued[port]++;
+    case (good_count)
+      2:       tagged_good[port]++;
+      0:       tagged_bad[port]++;
+      default: tagged_free[port]++;
+    endcase
+  endfunction
+
+  function automatic void queue_class(int port, int class_index, int length, int column = -1,
+                                      frame_end_e ending = END_TERMINATE, int error_position = -1,
+                                      int next_max = -1);
+    queue_fields(port, length, field_value(CLASS_OUTER[class_index]), field_value(CLASS_INNER[class_index]),
+                 field_value(CLASS_THIRD[class_index]), CLASS_ALLOWANCE[class_index], column, ending, error_position,
+                 next_max);
+  endfunction
+
+  // Untagged frames with a tag value at one decoy offset, and single-tagged
+  // ones with 0x8100 at a decoy offset of the inner compare, each at its
+  // limit and one byte over in every start column
+  function automatic void decoy_frames(int port);
+    for (int column = 0; column < 4; column++) begin
+      foreach (DECOY_OFFSET[index]) begin
+        int          offset;
+        logic [15:0] value;
+        offset = DECOY_OFFSET[index];
+        value  = (offset % 8 == 4 && column % 2 == 1) ? TPID_SERVICE : TPID_CUSTOMER;
+        for (int over = 0; over < 2; over++) begin
+          queue_decoy(port, field_value(FIELD_OTHER), offset, value, rx_model.max_frame + over, column);
+          if (offset % 8 == 0) begin
+            queue_decoy(port, TPID_CUSTOMER, offset, TPID_CUSTOMER, rx_model.max_frame + TAG_BYTES + over, column);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void queue_decoy(int port, logic [15:0] outer, int offset, logic [15:0] value, int length,
+                                      int column);
+    bytes_t      data;
+    int          offsets [$];
+    logic [15:0] fields [$];
+    offsets = {12, 16, 20, offset};
+    fields  = {outer, field_value(FIELD_OTHER), field_value(FIELD_OTHER), value};
+    env.field_frame_at(data, length, offsets, fields);
+    queue_bytes(port, data, (outer == TPID_CUSTOMER) ? TAG_BYTES : 0, column, END_TERMINATE, -1, -1);
+  endfunction
+
+  function automatic void mark_tagged();
+    for (int port = 0; port < PORTS; port++) begin
+      good_mark[port]   = rx_check[port].good_frames;
+      bad_mark[port]    = rx_check[port].error_frames;
+      tagged_good[port] = 0;
+      tagged_bad[port]  = 0;
+      tagged_free[port] = 0;
+    end
+  endfunction
+
+  // Deliveries since the mark against the stated verdicts
+  task automatic settle_tagged(string where, int timeout);
+    drain(timeout, where);
+    for (int port = 0; port < PORTS; port++) begin
+      int good;
+      int bad;
+      good = rx_check[port].good_frames - good_mark[port];
+      bad  = rx_check[port].error_frames - bad_mark[port];
+      if (good < tagged_good[port] || bad < tagged_bad[port] ||
+          good + bad != tagged_good[port] + tagged_bad[port] + tagged_free[port]) begin
+        report_error($sformatf("%s: port %0d delivered %0d good and %0d bad frames, expected %0d good and %0d bad%s",
+                               where, port, good, bad, tagged_good[port], tagged_bad[port],
+                               tagged_free[port] ? $sformatf(" and %0d either way", tagged_free[port]) : ""));
+      end else if (good + bad > 0) begin
+        report_note($sformatf("%s: port %0d delivered %0d good and %0d bad frames as stated", where, port, good, bad));
+      end
+    end
+    mark_tagged();
+  endtask
+
+  // Each class at its largest good length and one byte over, with /S/ in
+  // every column when columns is 4
+  function automatic void class_limits(int port, int columns, int first_column);
+    for (int column = 0; column < columns; column++) begin
+      for (int class_index = 0; class_index < TAG_CLASSES; class_index++) begin
+        int largest;
+        largest = rx_model.max_frame + CLASS_ALLOWANCE[class_index];
+        queue_class(port, class_index, largest + 1, (first_column + column + class_index) % 4);
+        queue_class(port, class_index, largest, (first_column + column) % 4);
+      end
+    end
+  endfunction
+
+  // Tagged frames cut by a control character or by a start without a
+  // terminate, and tagged runts, each followed by an untagged frame of
+  // MAX_FRAME + 1 to + 4 bytes
+  function automatic void cut_rounds(int port);
+    int max_frame;
+    max_frame = rx_model.max_frame;
+    for (int round = 0; round < 4; round++) begin
+      int columns;
+      int tag_class;
+      tag_class = (round % 2) ? CLASS_DOUBLE : (round == 0) ? CLASS_CUSTOMER : CLASS_STACKED;
+
+      queue_class(port, tag_class, (max_frame < 200) ? max_frame + 40 : 300, round, END_TERMINATE,
+                  CUT_POSITION[round]);
+      queue_class(port, CLASS_UNTAGGED, max_frame + 1 + round, (round + 2) % 4);
+
+      // The next /S/ lands in column 3 - round, right behind the cut frame
+      columns = 7 + ((3 - round) - round - 1 - 7 + 16) % 4;
+      queue_class(port, tag_class, 8 * columns - 3, round, END_NONE);
+      queue_class(port, CLASS_UNTAGGED, max_frame + 1 + round);
+
+      queue_class(port, tag_class, 18 + 12 * round, round);
+      queue_class(port, CLASS_UNTAGGED, max_frame + 4 - round, (round + 1) % 4);
+    end
+    queue_class(port, CLASS_UNTAGGED, max_frame);
+  endfunction
+
+  // Untagged frames of MAX_FRAME + 1 to + 4 bytes, then good frames at the
+  // untagged and the single-tag limit
+  function automatic void followers(int port);
+    for (int over = 1; over <= 4; over++) queue_class(port, CLASS_UNTAGGED, rx_model.max_frame + over, over - 1);
+    queue_class(port, CLASS_UNTAGGED, rx_model.max_frame, 2);
+    queue_class(port, CLASS_CUSTOMER, rx_model.max_frame + TAG_BYTES, 3);
+  endfunction
+
+  // Waits until the model holds count bytes of the port's open frame
+  task automatic wait_frame_bytes(int port, int count);
+    for (int waited = 0; waited < 6000; waited++) begin
+      if (rx_model.current[port] != null && rx_model.current[port].data.size() >= count) return;
+      @(posedge core_clk);
+    end
+    report_error($sformatf("port %0d: no open receive frame of %0d bytes", port, count));
+  endtask
+
+  // Frames of every class at the largest good lengths of two MAX_FRAME
+  // values and one byte past them. With next_max the frames may end before
+  // or after a write from the value in force to next_max.
+  function automatic void span_frames(int port, int low, int high, int count, int next_max = -1);
+    for (int index = 0; index < count; index++) begin
+      int class_index;
+      int allowance;
+      int length;
+      class_index = index % TAG_CLASSES;
+      allowance   = CLASS_ALLOWANCE[class_index];
+      case ((index + index / TAG_CLASSES) % 4)
+        0:       length = low + allowance;
+        1:       length = low + allowance + 1;
+        2:       length = high + allowance;
+        default: length = high + allowance + 1;
+      endcase
+      queue_class(port, class_index, length, (index + port) % 4, END_TERMINATE, -1, next_max);
+    end
+  endfunction
+
+  // MAX_FRAME written, delay cycles into a run of frames of every class on
+  // ports 0 and 3, then the same frames after the answer. The 10GbE frames
+  // of port 3 span the write, so some start before it and end after the
+  // answer.
+  task automatic write_in_flight(int new_max, int delay);
+    byte unsigned request;
+    int           old_max;
+    int           low;
+    int           high;
+    int           outstanding;
+    int           between;
+    int           free_good;
+    int           free_bad;
+    int           by_old;
+
+    old_max     = rx_model.max_frame;
+    low         = (old_max < new_max) ? old_max : new_max;
+    high        = (old_max < new_max) ? new_max : old_max;
+    outstanding = rx_model.outstanding_ends;
+    between     = rx_model.free_ends;
+    free_good   = rx_check[0].free_good + rx_check[3].free_good;
+    free_bad    = rx_check[0].free_bad + rx_check[3].free_bad;
+    mark_tagged();
+    env.rx_rate = '{1.0 - RATE_10G, 0.0, 0.0, RATE_10G};
+    span_frames(0, low, high, 4 * TAG_CLASSES, new_max);
+    span_frames(3, low, high, 6, new_max);
+    wait_cycles(delay);
+    request = env.send_request(OP_WRITE, ADDR_MAX_FRAME, new_max, STATUS_OK);
+    wait_answer(request);
+    if (rx_model.max_frame != new_max) report_error($sformatf("model holds MAX_FRAME %0d after the answer", rx_model.max_frame));
+    span_frames(0, low, high, 4 * TAG_CLASSES);
+    span_frames(3, low, high, 2);
+    settle_tagged($sformatf("MAX_FRAME %0d to %0d in flight", old_max, new_max), 8000);
+    env.refresh_views();
+
+    outstanding = rx_model.outstanding_ends - outstanding;
+    between     = rx_model.free_ends - between;
+    free_good   = rx_check[0].free_good + rx_check[3].free_good - free_good;
+    free_bad    = rx_check[0].free_bad + rx_check[3].free_bad - free_bad;
+    by_old      = (new_max < old_max) ? free_good : free_bad;
+    report_note($sformatf("MAX_FRAME %0d to %0d: %0d frames ended while the write was outstanding, %0d of them between the limits (%0d judged by the old value, %0d by the new)",
+                          old_max, new_max, outstanding, between, by_old, between - by_old));
+    if (between == 0) report_error($sformatf("MAX_FRAME %0d to %0d: no frame between the limits ended while the write was outstanding",
+                                          old_max, new_max));
+  endtask
+
+  // Fabric reset while a tagged frame of the port is open, past the given
+  // byte count. The PCS words go on, so the frame ends in the core as usual
+  // and is counted. The frames after the reset sit at their limits and one
+  // byte over.
+  task automatic fabric_reset_in_frame(int port, int class_index, int length, int column, int bytes_before,
+                                       real rate);
+    int dropped;
+    int lost;
+    env.rx_rate       = '{0.0, 0.0, 0.0, 0.0};
+    env.rx_rate[port] = rate;
+    dropped           = rx_check[port].dropped_open;
+    lost              = rx_check[port].lost_optional;
+    queue_class(port, class_index, length, column);
+    queue_class(port, CLASS_UNTAGGED, DEFAULT_MAX + 1);
+    queue_class(port, CLASS_CUSTOMER, DEFAULT_MAX + TAG_BYTES);
+    wait_frame_bytes(port, bytes_before);
+    pulse_reset(0, 1, CORE_RESET_CYCLES, FAB_RESET_CYCLES, port % 2, 0.4);
+    drain(8000, "after a fabric reset");
+    report_note($sformatf("fabric reset in a tagged frame of port %0d: %0d frames left open at the fabric, %0d not delivered",
+                          port, rx_check[port].dropped_open - dropped, rx_check[port].lost_optional - lost));
+
+    mark_tagged();
+    queue_class(port, CLASS_UNTAGGED, DEFAULT_MAX + 1, 0);
+    queue_class(port, CLASS_CUSTOMER, DEFAULT_MAX + TAG_BYTES + 1, 1);
+    queue_class(port, CLASS_DOUBLE, DEFAULT_MAX + 2 * TAG_BYTES, 2);
+    queue_class(port, CLASS_STACKED, DEFAULT_MAX + 2 * TAG_BYTES + 1, 3);
+    queue_class(port, CLASS_UNTAGGED, DEFAULT_MAX, 1);
+    queue_class(port, CLASS_SERVICE, DEFAULT_MAX + TAG_BYTES, 2);
+    settle_tagged($sformatf("port %0d after a fabric reset", port), 12000);
+  endtask
+
+  // Receive length limits by VLAN tag, at every port rate and start column,
+  // around frames that are cut, MAX_FRAME writes in flight and resets
+  task automatic test_tagged();
+    int cuts_before;
+    int lost_before;
+
+    // Every class at 1518 on port 0 at 200GbE
+    mark_tagged();
+    env.rx_rate[0] = RATE_200G;
+    class_limits(0, 1, 0);
+    for (int index = 0; index < OTHER_TYPES; index++) begin
+      queue_fields(0, DEFAULT_MAX + 1, OTHER_TYPE[index], TPID_CUSTOMER, TPID_CUSTOMER, 0, index % 4);
+    end
+    settle_tagged("tag classes at 1518", 8000);
+    check_counters("tag classes at 1518");
+
+    // MAX_FRAME at its upper bound
+    cfg_write(ADDR_MAX_FRAME, 9600);
+    queue_class(0, CLASS_UNTAGGED, 9601, 0);
+    queue_class(0, CLASS_UNTAGGED, 9600, 1);
+    queue_class(0, CLASS_SERVICE, 9605, 2);
+    queue_class(0, CLASS_CUSTOMER, 9604, 3);
+    queue_class(0, CLASS_DOUBLE, 9609, 1);
+    queue_class(0, CLASS_STACKED, 9608, 2);
+    settle_tagged("tag classes at 9600", 8000);
+
+    // MAX_FRAME at its lower bound: every class in every column at 200GbE,
+    // then cut frames and runts
+    cfg_write(ADDR_MAX_FRAME, 64);
+    class_limits(0, 4, 0);
+    for (int index = 0; index < OTHER_TYPES; index++) begin
+      queue_fields(0, 65, OTHER_TYPE[index], TPID_CUSTOMER, TPID_CUSTOMER, 0, index % 4);
+      queue_fields(0, 69, TPID_SERVICE, OTHER_TYPE[index], TPID_CUSTOMER, 4, (index + 1) % 4);
+    end
+    decoy_frames(0);
+    settle_tagged("tag columns at 200GbE", 4000);
+    cut_rounds(0);
+    settle_tagged("cut frames at 200GbE", 4000);
+
+    // The same at 100, 50, 25 and 10GbE on ports 0 to 3 together, so that
+    // other ports' words fall between the words of each frame
+    for (int port = 0; port < PORTS; port++) begin
+      base_plan[port] = 32 * port;
+      size_plan[port] = 32;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 :
+                            (slot % 8 == 3) ? 3'b110 : (slot == 7) ? 3'b111 : 3'b000;
+    end
+    env.rx_rate[0] = 0.0;
+    configure_ports(4'b1111);
+    mark_tagged();
+    env.rx_rate = '{RATE_100G, RATE_50G, RATE_25G, RATE_10G};
+    for (int port = 0; port < PORTS; port++) begin
+      class_limits(port, 4, port);
+      cut_rounds(port);
+    end
+    settle_tagged("tag columns at every rate", 20000);
+    check_counters("tag columns at every rate");
+
+    // MAX_FRAME back at 1518: long frames hold their tag through many
+    // words, and cut frames on the 100GbE port
+    cfg_write(ADDR_MAX_FRAME, DEFAULT_MAX);
+    for (int step = 0; step < 6; step++) begin
+      int class_index;
+      class_index = (step < 4) ? step : (step == 4) ? CLASS_DOUBLE : CLASS_STACKED;
+      queue_class(0, class_index, DEFAULT_MAX + CLASS_ALLOWANCE[class_index], step % 4);
+      queue_class(0, class_index, DEFAULT_MAX + CLASS_ALLOWANCE[class_index] + 1, (step + 1) % 4);
+    end
+    for (int step = 0; step < 3; step++) begin
+      int class_index;
+      class_index = (step == 0) ? CLASS_CUSTOMER : (step == 1) ? CLASS_DOUBLE : CLASS_UNTAGGED;
+      queue_class(1, class_index, DEFAULT_MAX + CLASS_ALLOWANCE[class_index] + step % 2, (step + 1) % 4);
+      queue_class(2, class_index, DEFAULT_MAX + CLASS_ALLOWANCE[class_index] + 1 - step % 2, (step + 2) % 4);
+      queue_class(3, class_index, DEFAULT_MAX + CLASS_ALLOWANCE[class_index] + step % 2, 3 - step);
+    end
+    cut_rounds(0);
+    settle_tagged("long tagged frames at every rate", 20000);
+
+    // MAX_FRAME written with tagged frames in flight, down, up and by less
+    // than one tag, at values where a write spans several frames. The
+    // delays move the write against the frame ends.
+    cfg_write(ADDR_MAX_FRAME, 72);
+    write_in_flight(64, 60);
+    write_in_flight(72, 64);
+    write_in_flight(69, 67);
+    write_in_flight(72, 71);
+    cfg_write(ADDR_MAX_FRAME, DEFAULT_MAX);
+    check_counters("MAX_FRAME written in flight");
+
+    // Port 2 with a region of two rows at the full word rate, so that its
+    // tagged frames are cut or discarded, then frames at a third of it. A
+    // frame that never arrives was discarded at its start, which
+    // rx_discards must count.
+    env.rx_rate = '{0.0, 0.0, 0.0, 0.0};
+    cfg_write(ADDR_PORT_ENABLE, 32'hB);
+    cfg_write(ADDR_REGION + 8, {16'd0, 8'd2, 1'b0, 7'd64});
+    cfg_write(ADDR_PORT_ENABLE, 32'hF);
+    rx_model.overflow_window[2] = 1;
+    env.rx_region_full[2]       = 1;
+    env.rx_region_frames[2]    += 24;
+    cuts_before                 = rx_check[2].region_cuts;
+    lost_before                 = rx_check[2].lost_optional;
+    env.rx_rate[2]              = 1.0;
+    for (int index = 0; index < 24; index++) begin
+      int class_index;
+      class_index = (index % 3 == 0) ? CLASS_CUSTOMER : (index % 3 == 1) ? CLASS_DOUBLE : CLASS_STACKED;
+      queue_class(2, class_index, random.range(64, 400), index % 4);
+    end
+    drain(6000, "tagged frames into a full region");
+    rx_model.overflow_window[2] = 0;
+    if (rx_check[2].lost_optional > lost_before) env.rx_discard_expected[2] = 1;
+    report_note($sformatf("full rx region: %0d of 24 tagged frames whole, %0d cut, %0d discarded",
+                          rx_check[2].region_good, rx_check[2].region_cuts - cuts_before,
+                          rx_check[2].lost_optional - lost_before));
+    if (rx_check[2].region_cuts == cuts_before) report_error("no tagged frame was cut by a full receive region");
+    mark_tagged();
+    env.rx_rate[2] = 1.0 / 3.0;
+    followers(2);
+    settle_tagged("after a full region", 6000);
+
+    // Port 1 disabled while a tagged frame is open, after its tag. The frames
+    // cut here are one byte over their limit, so they count as bad whether
+    // cut or not.
+    env.rx_rate[1] = RATE_50G;
+    queue_class(1, CLASS_STACKED, DEFAULT_MAX + 9, 2);
+    wait_frame_bytes(1, 48);
+    env.rx_rate[1] = 0.0;
+    env.rx_sources[1].flush();
+    rx_model.disable_port(1, core_cycle);
+    cfg_write(ADDR_PORT_ENABLE, 32'hD);
+    wait_cycles(40);
+    cfg_write(ADDR_PORT_ENABLE, 32'hF);
+    env.rx_rate[1] = RATE_50G;
+    followers(1);
+    settle_tagged("after a disable", 8000);
+
+    // Link down on port 3 at 10GbE while a tagged frame is open. With /S/
+    // in column 3 its tag comes in the port's next word.
+    env.rx_rate = '{RATE_100G, RATE_50G, RATE_25G, RATE_10G};
+    queue_class(3, CLASS_DOUBLE, DEFAULT_MAX + 9, 3);
+    wait_frame_bytes(3, 48);
+    env.rx_rate[3] = 0.0;
+    pcs_link_up[3] = 0;
+    rx_model.drop_link(3, core_cycle);
+    env.rx_sources[3].flush();
+    wait_cycles(40);
+    cfg.link_status = 4'b0111;
+    cfg_read(ADDR_LINK_STATUS);
+    pcs_link_up[3] = 1;
+    wait_cycles(40);
+    rx_model.link_up[3] = 1;
+    cfg.link_status     = 4'b1111;
+    cfg_read(ADDR_LINK_STATUS);
+    env.rx_rate = '{0.0, 0.0, 0.0, 0.5};
+    followers(3);
+    settle_tagged("after a link loss", 8000);
+
+    // Fabric resets in a tagged frame, at both fab_clk phases: at 100GbE
+    // with its head delivered, and at 50GbE between the words of its outer
+    // and its inner tag
+    fabric_reset_in_frame(0, CLASS_DOUBLE, DEFAULT_MAX + 2 * TAG_BYTES, 1, 640, RATE_100G);
+    fabric_reset_in_frame(1, CLASS_STACKED, DEFAULT_MAX + 2 * TAG_BYTES + 1, 1, 16, RATE_50G);
+    check_counters("tagged frames cut in traffic");
+
+    // Core reset while a tagged frame of port 0 is open. The counters were
+    // read just before, because the reset clears them.
+    env.rx_rate = '{RATE_100G, 0.0, 0.0, 0.0};
+    queue_class(0, CLASS_DOUBLE, DEFAULT_MAX + 8, 1);
+    wait_frame_bytes(0, 64);
+    env.rx_rate[0] = 0.0;
+    pulse_reset(1, 0, CORE_RESET_CYCLES, FAB_RESET_CYCLES, 0, 0.4);
+    drain(4000, "after a core reset");
+    mark_tagged();
+    env.rx_rate[0] = RATE_200G;
+    followers(0);
+    settle_tagged("after a core reset", 6000);
+    check_counters("tagged end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -2161,6 +2661,7 @@ module nisyros_mac_tb;
       "resets":          test_resets();
       "stall":           test_stall();
       "random":          test_random();
+      "tagged":          test_tagged();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
