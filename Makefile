@@ -11,14 +11,12 @@ LOGS         := $(OUT)/logs
 REPORTS      := $(OUT)/reports
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# The own checks of release 1.2 read the patched design's description
-DESIGN_JSON ?= design.json
+DESIGN_JSON := design.json
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC  := constraints/nisyros_mac_func.sdc
 SCAN_SDC  := constraints/nisyros_mac_scan_shift.sdc
 MODE_SDCS := $(FUNC_SDC) $(SCAN_SDC)
-SIGNOFF        := signoff/nisyros_mac_tagged.toml
-SIGNOFF_FROZEN := signoff/nisyros_mac.toml
+SIGNOFF   := signoff/nisyros_mac.toml
 
 SYNTH_NETLIST := $(OUT)/synth/$(DESIGN).synth.v
 PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
@@ -26,10 +24,9 @@ PLACED_DEF    := $(OUT)/place/$(DESIGN).placed.def
 MACRO_LEF   := $(OUT)/macro/fakeregfile_128x64.lef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
-# The final layout, which the hand-off views and the own checks read. It is
-# the ECO of release 1.0's routed block. Power takes placement parasitics
-# while no SPEF is given.
-FINAL_STAGE   ?= 7_2_eco_tagged
+# The final layout, which the hand-off views and the own checks read. Power
+# takes placement parasitics while no SPEF is given.
+FINAL_STAGE   ?= 6_4_eco_scan_fast
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -40,15 +37,15 @@ export PLATFORM_DIR FUNC_SDC MACRO_LEF
 export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan-stitch place timing-place early equivalence check-floorplan \
+.PHONY: all synth floorplan scan-stitch spares place timing-place early equivalence check-floorplan \
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-fails-gap sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
-        scan-shift-fails check-outline check-outline-fails sweep clean picture doc-picture clock \
-        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails forwarded-phase full-build views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        scan-shift-fails check-outline check-outline-fails check-spares check-spares-fails sweep clean picture doc-picture clock \
+        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails release-diff forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails views-readback views-readback-fails views-route views-route-fails eco-tree sim-fails-tagged sim-fails-tag-kept FORCE
+        gate-enables-fails views-readback views-readback-fails views-route views-route-fails sim-fails-tagged sim-fails-tag-kept FORCE
 
 all: timing-place
 
@@ -126,8 +123,9 @@ floorplan: $(OUT)/2_6_pdn.odb
 
 $(STAMPS)/3_1_global_place.sum: $(OUT)/2_6_pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_COMMON)
 $(STAMPS)/3_2_scan_stitch.sum:  $(OUT)/3_1_global_place.odb $(FUNC_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
-$(STAMPS)/3_3_detail_place.sum: $(OUT)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
-$(STAMPS)/3_4_timing_place.sum: $(OUT)/3_3_detail_place.odb $(FUNC_SDC) flow/timing_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_3_spares.sum:       $(OUT)/3_2_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON)
+$(STAMPS)/3_4_detail_place.sum: $(OUT)/3_3_spares.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_5_timing_place.sum: $(OUT)/3_4_detail_place.odb $(FUNC_SDC) flow/timing_place.tcl $(FLOW_COMMON)
 
 $(OUT)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sum
 	$(PLACE_AND_ROUTE) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1
@@ -138,30 +136,37 @@ $(OUT)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sum
 
 $(REPORTS)/3_2_scan_stitch.txt: $(OUT)/3_2_scan_stitch.odb
 
-$(OUT)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sum
-	$(PLACE_AND_ROUTE) flow/detail_place.tcl > $(LOGS)/3_3_detail_place.log 2>&1
+$(OUT)/3_3_spares.odb: $(STAMPS)/3_3_spares.sum
+	SPARES_REPORT=$(REPORTS)/3_3_spares.txt $(PLACE_AND_ROUTE) flow/spares.tcl > $(LOGS)/3_3_spares.log 2>&1 || \
+	  { grep '^spares:' $(LOGS)/3_3_spares.log; false; }
+	grep '^spares:' $(LOGS)/3_3_spares.log
 
-$(OUT)/3_3_detail_place.def $(OUT)/3_3_detail_place.v: $(OUT)/3_3_detail_place.odb
+$(OUT)/3_4_detail_place.odb: $(STAMPS)/3_4_detail_place.sum
+	$(PLACE_AND_ROUTE) flow/detail_place.tcl > $(LOGS)/3_4_detail_place.log 2>&1
 
-$(PLACED_DEF): $(OUT)/3_3_detail_place.def
+$(OUT)/3_4_detail_place.def $(OUT)/3_4_detail_place.v: $(OUT)/3_4_detail_place.odb
+
+$(PLACED_DEF): $(OUT)/3_4_detail_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(REPORTS)/3_4_timing_place.txt: $(STAMPS)/3_4_timing_place.sum
-	TIMING_REPORT=$@ $(PLACE_AND_ROUTE) flow/timing_place.tcl > $(LOGS)/3_4_timing_place.log 2>&1
+$(REPORTS)/3_5_timing_place.txt: $(STAMPS)/3_5_timing_place.sum
+	TIMING_REPORT=$@ $(PLACE_AND_ROUTE) flow/timing_place.tcl > $(LOGS)/3_5_timing_place.log 2>&1
 
 scan-stitch: $(OUT)/3_2_scan_stitch.odb
 
+spares: $(OUT)/3_3_spares.odb
+
 place: $(PLACED_DEF)
 
-timing-place: $(REPORTS)/3_4_timing_place.txt
+timing-place: $(REPORTS)/3_5_timing_place.txt
 	@head -8 $<
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_3_detail_place.odb flow/clock_trunk.tcl flow/trunk.tcl $(FLOW_COMMON)
+$(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_4_detail_place.odb flow/clock_trunk.tcl flow/trunk.tcl $(FLOW_COMMON)
 $(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
 $(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 $(STAMPS)/4_4_hold_scan.sum:   $(OUT)/4_3_hold.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
@@ -227,27 +232,31 @@ $(OUT)/6_4_eco_scan_fast.odb: $(STAMPS)/6_4_eco_scan_fast.sum
 	$(call eco_stage,6_3_eco_scan,6_4_eco_scan_fast,$(SCAN_SDC),FF)
 
 # ----------------------------------------------------------------------------
-# Release 1.0 and its ECO
+# Release 1.2
 # ----------------------------------------------------------------------------
 
-# Release 1.0 is rebuilt from its code commit in a tree of its own, and its
-# netlist views must have the digests of its release run.
-RELEASE_COMMIT   := 2265deb271ab432d13648cfea06edf2a917d9509
-RELEASE_TREE     := $(BUILD_DIR)/release-1.0
+# Release 1.2 is rebuilt from its code commit in a work tree of its own, and
+# its netlist views must have the digests of its release run. Its own make
+# rebuilds release 1.0 and checks that one's digests in turn. The routed
+# DEF is the start of the frozen pins and outline.
+RELEASE_COMMIT   := eb26c7fbdc1491451e5cae007cd7949832e20d9f
+RELEASE_TREE     := $(BUILD_DIR)/release-1.2
 RELEASE_OUT      := $(RELEASE_TREE)/build/$(DESIGN)
-RELEASE_START    := $(RELEASE_OUT)/6_4_eco_scan_fast.odb
-RELEASE_MANIFEST := runs/r25_manifest.txt
+RELEASE_START    := $(RELEASE_OUT)/7_2_eco_tagged.def
+RELEASE_MANIFEST := runs/r29_manifest.txt
 
 $(RELEASE_TREE)/Makefile:
 	rm -rf $(RELEASE_TREE)
+	git worktree prune
+	git worktree add --force --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
 	mkdir -p $(RELEASE_TREE)/build
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
 
 # The tree's own make keeps its stamps, so a second call only checks them.
 release-start: $(RELEASE_TREE)/Makefile $(RELEASE_MANIFEST)
 	mkdir -p $(LOGS) $(REPORTS)
-	$(MAKE) -C $(RELEASE_TREE) BUILD_DIR=build FINAL_STAGE=6_4_eco_scan_fast THREADS=$(THREADS) \
-	  route build/$(DESIGN)/views/$(DESIGN).v > $(LOGS)/release_start.log 2>&1 || { tail -5 $(LOGS)/release_start.log; false; }
+	$(MAKE) -C $(RELEASE_TREE) BUILD_DIR=build THREADS=$(THREADS) \
+	  route build/$(DESIGN)/7_2_eco_tagged.def build/$(DESIGN)/views/$(DESIGN).v > $(LOGS)/release_start.log 2>&1 || \
+	  { tail -5 $(LOGS)/release_start.log; false; }
 	grep -E ' $(DESIGN)(\.physical)?\.v$$' $(RELEASE_MANIFEST) | awk '{ print $$2 "  " $$3 }' > $(REPORTS)/release_digests.txt
 	test $$(wc -l < $(REPORTS)/release_digests.txt) -eq 2
 	cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests.txt > $(abspath $(REPORTS))/release_start.txt || \
@@ -256,6 +265,14 @@ release-start: $(RELEASE_TREE)/Makefile $(RELEASE_MANIFEST)
 
 $(RELEASE_START): release-start
 
+# The RTL, model and testbench against release 1.2's patched copy, for the
+# run record. Every difference must be stated there with its reason.
+release-diff: $(RELEASE_START)
+	for dir in rtl model tb; do \
+	  diff -ru $(RELEASE_TREE)/build/eco-tagged/$$dir $$dir; \
+	done > $(REPORTS)/release_diff.txt || true
+	grep -E '^diff -ru' $(REPORTS)/release_diff.txt | awk '{ print $$NF }'
+
 # The digest check must fail on a manifest with one digest changed
 release-start-fails: $(REPORTS)/release_digests.txt
 	sed '1{s/^[0-9a-e]/f/;t;s/^f/0/}' $< > $(REPORTS)/release_digests_bad.txt
@@ -263,83 +280,6 @@ release-start-fails: $(REPORTS)/release_digests.txt
 	! ( cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests_bad.txt ) \
 	  > $(REPORTS)/release_start_fails.txt 2>&1
 	grep -E '$(DESIGN)\.v: FAILED' $(REPORTS)/release_start_fails.txt
-
-# The port buffer of the forwarded clock moves to an earlier node of its
-# chain, by wires alone.
-$(STAMPS)/7_1_eco_forwarded.sum: $(RELEASE_START) $(FUNC_SDC) flow/eco_forwarded.tcl $(FLOW_COMMON)
-
-$(OUT)/7_1_eco_forwarded.odb: $(STAMPS)/7_1_eco_forwarded.sum
-	ECO_START=$(RELEASE_START) $(PLACE_AND_ROUTE) flow/eco_forwarded.tcl > $(LOGS)/7_1_eco_forwarded.log 2>&1 || \
-	  { grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log; false; }
-	grep '^forwarded eco:' $(LOGS)/7_1_eco_forwarded.log
-
-# ----------------------------------------------------------------------------
-# Release 1.2: tagged receive length limit
-# ----------------------------------------------------------------------------
-
-# The RTL, model and testbench changes are patches, applied to a copy of the
-# tracked files, with a description of the copy for the sign-off command,
-# which reads it from the project's root. The copy is synthesized with
-# release 1.0's synthesis inputs, apart from the RTL patch, so that the two
-# netlists differ only where the patch does.
-ECO_PATCHES := eco/rx_tagged_length_rtl.patch eco/rx_tagged_length_model.patch eco/rx_tagged_length_tb.patch
-ECO_TREE    := $(BUILD_DIR)/eco-tagged
-ECO_OUT     := $(ECO_TREE)/build/$(DESIGN)
-ECO_SYNTH   := $(ECO_OUT)/synth/$(DESIGN).synth.v
-ECO_SOURCES := $(shell git ls-files 2>/dev/null)
-ECO_CONES   := $(OUT)/eco_tagged/cones.tcl
-
-$(STAMPS)/eco_tree.sum: $(ECO_SOURCES) $(ECO_PATCHES)
-
-$(ECO_TREE)/design.json: $(STAMPS)/eco_tree.sum
-	mkdir -p $(ECO_TREE)/build
-	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(ECO_TREE)
-	for patch in $(ECO_PATCHES); do patch -p1 --batch --forward -d $(ECO_TREE) < $$patch || exit 1; done
-	python3 -c "import json, sys; tree = sys.argv[1]; design = json.load(open(tree + '/design.json')); \
-	  prefix = lambda paths: [tree + '/' + path for path in paths]; \
-	  design.update(files=prefix(design['files']), model=tree + '/' + design['model']); \
-	  design['bench'].update(files=prefix(design['bench']['files'])); \
-	  json.dump(design, open(tree + '/design.signoff.json', 'w'), indent=2)" $(ECO_TREE)
-
-$(ECO_TREE)/design.signoff.json: $(ECO_TREE)/design.json
-
-eco-tree: $(ECO_TREE)/design.signoff.json
-
-# The simulations of release 1.2 run the patched RTL, model and testbench
-ECO_DESIGN := DESIGN_JSON=$(ECO_TREE)/design.signoff.json
-
-$(ECO_SYNTH): $(ECO_TREE)/design.json $(RELEASE_START)
-	$(MAKE) -C $(ECO_TREE) BUILD_DIR=build DESIGN_JSON=design.json FUNC_SDC=$(abspath $(RELEASE_TREE))/constraints/$(DESIGN)_func.sdc \
-	  synth > $(LOGS)/eco_synth.log 2>&1 || { tail -5 $(LOGS)/eco_synth.log; false; }
-
-CONE_LEFS      = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-CONE_LIBERTIES = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavour,R L SL,\
-  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib.gz)))
-
-# The start is the layout's own netlist, and the scan ports and lockup
-# latch, which only the layout has, are left out of the comparison
-$(ECO_CONES): $(ECO_SYNTH) $(OUT)/7_1_eco_forwarded.v scripts/eco_cones.py
-	mkdir -p $(@D) $(REPORTS)
-	python3 scripts/eco_cones.py --old $(OUT)/7_1_eco_forwarded.v --new $(ECO_SYNTH) --inserted 'scan_out*' 'scan_lockup_*' \
-	  --lef $(CONE_LEFS) --liberty $(CONE_LIBERTIES) --prefix eco_tagged_ --tcl $@ --report $(REPORTS)/7_2_eco_cones.txt
-
-$(OUT)/7_1_eco_forwarded.v: $(OUT)/7_1_eco_forwarded.odb
-
-$(STAMPS)/7_2_eco_tagged.sum: $(OUT)/7_1_eco_forwarded.odb $(ECO_CONES) $(FUNC_SDC) flow/eco_tagged.tcl $(FLOW_COMMON)
-
-$(OUT)/7_2_eco_tagged.odb: $(STAMPS)/7_2_eco_tagged.sum
-	ECO_START=$(OUT)/7_1_eco_forwarded.odb ECO_CONES=$(ECO_CONES) ECO_REPORTS=$(REPORTS)/7_2_eco_tagged \
-	  $(PLACE_AND_ROUTE) flow/eco_tagged.tcl > $(LOGS)/7_2_eco_tagged.log 2>&1 || \
-	  { grep '^tagged eco:' $(LOGS)/7_2_eco_tagged.log; false; }
-	grep '^tagged eco:' $(LOGS)/7_2_eco_tagged.log | grep -v 'joins chain\|clocked from'
-	python3 scripts/frozen_table.py --start $(OUT)/7_1_eco_forwarded.def \
-	  --keep "ports pins pin_order outline placement clock_tree" \
-	  --reason "functional ECO of the receive length limit on release 1.1's layout" \
-	  --group $(REPORTS)/7_2_eco_tagged/removed_gates.txt "gates left without loads by the new cones, removed" \
-	  --group $(REPORTS)/7_2_eco_tagged/added_registers.txt "registers of the tagged limit, on the receive pipeline's clock leaves" \
-	  --output $(REPORTS)/7_2_eco_tagged/frozen.toml
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 
@@ -383,7 +323,7 @@ ci-flow-fails: $(OUT)/3_1_global_place.odb
 
 # Constraints of both modes and the taps, judged on the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_FROZEN) -j $(THREADS) --early $< --out $(OUT)/signoff_early
+	signoff run $(SIGNOFF) -j $(THREADS) --early $< --out $(OUT)/signoff_early
 
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -591,15 +531,6 @@ $(PHASE_DIR)/%.txt: $(FINAL_ODB) scripts/forwarded_phase.tcl $(MODE_SDCS)
 forwarded-phase: $(PHASE_FILES)
 	cat $(PHASE_FILES) | tee $(REPORTS)/forwarded_phase.txt
 
-# This commit's own flow from RTL, in a build folder of its own, through the
-# clock checks and the forwarded clock's phase. Its clock stage sets the
-# phase of release 1.1 without the ECO. It is not the released layout.
-FULL_BUILD := $(BUILD_DIR)/full
-
-full-build:
-	$(MAKE) --no-print-directory BUILD_DIR=$(FULL_BUILD) FINAL_STAGE=6_4_eco_scan_fast route
-	$(MAKE) --no-print-directory BUILD_DIR=$(FULL_BUILD) FINAL_STAGE=6_4_eco_scan_fast clock-checks forwarded-phase
-
 # ----------------------------------------------------------------------------
 # Chip power feed points
 # ----------------------------------------------------------------------------
@@ -657,6 +588,18 @@ check-outline-fails: $(FINAL_DEF)
 	grep -q '^FAIL outline_die' $(REPORTS)/check_outline_fails.txt
 	grep -q '^PASS outline_core' $(REPORTS)/check_outline_fails.txt
 	grep -q '^OUTLINE CHECK FAIL' $(REPORTS)/check_outline_fails.txt
+# The spare groups, their ties and open outputs, and their reach from the
+# registers of both pipelines
+check-spares: $(FINAL_DEF)
+	$(call layout_check,check_spares,$<,$(REPORTS)/check_spares.txt)
+	grep -q '^SPARES CHECK PASS' $(REPORTS)/check_spares.txt
+
+# The check must fail on a layout with one spare flop's clock pin open
+check-spares-fails: $(FINAL_DEF)
+	CHECK_CASE=tests/cases/spare_input_open.tcl $(call layout_check,check_spares,$<,$(REPORTS)/check_spares_fails.txt) || true
+	grep -q '^FAIL spare_inputs: .* 1 inputs not on a spare tie spare_u_rx_pipeline_0_SDFHx1_0/CLK' $(REPORTS)/check_spares_fails.txt
+	grep -q '^SPARES CHECK FAIL' $(REPORTS)/check_spares_fails.txt
+
 # Clock checks
 # The checks run on a routed stage with extracted wires at SS. The trunk plan
 # is a design input, written from the trunk design alone on the floorplan
@@ -759,11 +702,11 @@ stage_netlist = CHECK_STAGE=$(1) CHECK_NETLIST=$(2) \
   $(PLACE_AND_ROUTE) flow/check_netlist.tcl > $(LOGS)/check_netlist_$(1).log 2>&1
 equivalence_job = sed "s|@LIBERTY_FILES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))|" $(1) > $(2)
 
-equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/3_3_detail_place.odb $(SYNTH_NETLIST)
+equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/3_4_detail_place.odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/layout/inputs $(EQUIVALENCE_DIR)/synthesis/inputs
 	$(call stage_netlist,2_1_floorplan,$(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v)
-	$(call stage_netlist,3_3_detail_place,$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
+	$(call stage_netlist,3_4_detail_place,$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
 	cp $(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v $(EQUIVALENCE_DIR)/layout/inputs/
 	$(call equivalence_job,$(EQUIVALENCE_JOB_LAYOUT),$(EQUIVALENCE_DIR)/layout/job.yaml)
 	cd $(EQUIVALENCE_DIR)/layout && $(EQUIVALENCE) job.yaml
@@ -836,22 +779,23 @@ sim-fails-gap-%:
 	grep -E '^cycle [0-9]+: ERROR pcs tx port 0: first /S/ after a core reset or an enable in column [12]$$' \
 	  $(SIM_FAILS_GAP_DIR)/$*/logs/config_seed1.log
 
-# The tagged run of release 1.2 must fail on the RTL of release 1.1, whose
-# length limit ignores the tags: its first single-tagged frame of 1,522
-# bytes is delivered with error 1.
+# The tagged run must fail on a copy of the RTL whose length limit ignores
+# the tags, as release 1.1's did: its first single-tagged frame of 1,522
+# bytes is then delivered with error 1.
 SIM_FAILS_TAGGED_DIR := $(BENCH_DIR)/sim_fails_tagged
-FROZEN_RTL_FILES      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RX_PIPELINE := $(filter %mac_rx_pipeline.sv,$(RTL_FILES))
 
 sim-fails-tagged:
-	mkdir -p $(SIM_FAILS_TAGGED_DIR)
-	! $(RUN_BENCH) --command "$(SIMULATE) $(FROZEN_RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) $(GATE_BENCH_FILES)" \
-	  --tests tagged --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_TAGGED_DIR)/logs
+	mkdir -p $(SIM_FAILS_TAGGED_DIR)/ignored
+	sed -f tests/cases/rx_tags_ignored.sed $(RX_PIPELINE) > $(SIM_FAILS_TAGGED_DIR)/ignored/mac_rx_pipeline.sv
+	! cmp -s $(RX_PIPELINE) $(SIM_FAILS_TAGGED_DIR)/ignored/mac_rx_pipeline.sv
+	! $(RUN_BENCH) --command "$(SIMULATE) $(patsubst $(RX_PIPELINE),$(SIM_FAILS_TAGGED_DIR)/ignored/mac_rx_pipeline.sv,$(SIM_DESIGN)) \
+	  $(GATE_BENCH_FILES)" --tests tagged --plusargs $(GATE_PLUSARGS) --logs $(SIM_FAILS_TAGGED_DIR)/ignored/logs
 	grep -m1 -E '^cycle [0-9]+: ERROR fabric rx port 0: frame 1: 1518 bytes delivered with error 1, expected 1518 bytes \(good\)' \
-	  $(SIM_FAILS_TAGGED_DIR)/logs/tagged_seed1.log
+	  $(SIM_FAILS_TAGGED_DIR)/ignored/logs/tagged_seed1.log
 
-# It must also fail on a copy of the patched RTL in which a new frame keeps
-# the tag bits of the last one, which lets a too long untagged frame pass
-RX_PIPELINE := $(filter %mac_rx_pipeline.sv,$(RTL_FILES))
+# It must also fail on a copy of the RTL in which a new frame keeps the tag
+# bits of the last one, which lets a too long untagged frame pass
 
 sim-fails-tag-kept:
 	mkdir -p $(SIM_FAILS_TAGGED_DIR)/kept
@@ -868,7 +812,7 @@ sim-fails-tag-kept:
 
 # The kit has models of its RVT cells only. The LVT and SLVT cells share
 # their function, so each flavour gets a renamed copy at run time.
-SCAN_NETLIST  ?= $(OUT)/3_3_detail_place.v
+SCAN_NETLIST  ?= $(OUT)/3_4_detail_place.v
 SCAN_DIR      := $(OUT)/scan_shift
 SCAN_REPORT   ?= $(REPORTS)/3_2_scan_stitch.txt
 SCAN_CHAINS   := $(SCAN_DIR)/chains_$(if $(filter $(REPORTS)/3_2_scan_stitch.txt,$(SCAN_REPORT)),flow,eco).txt
@@ -1147,20 +1091,20 @@ sweep: $(SWEEP_BINARY)
 # The checks of the final layout run here on the placed stage, and the
 # floorplan and outline checks on the clock stage, which is as far as CI
 # builds. make signoff runs them on the routed block.
-PLACED_STAGE := FINAL_STAGE=3_3_detail_place
+PLACED_STAGE := FINAL_STAGE=3_4_detail_place
 CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
 
-ci: eco-tree
+ci:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
-	$(MAKE) sim-all $(ECO_DESIGN)
-	$(MAKE) sim-fails $(ECO_DESIGN)
-	$(MAKE) sim-fails-gap $(ECO_DESIGN)
-	$(MAKE) sim-fails-tagged $(ECO_DESIGN)
-	$(MAKE) sim-fails-tag-kept $(ECO_DESIGN)
-	$(MAKE) reset-xcheck $(ECO_DESIGN)
-	$(MAKE) reset-xcheck-fails $(ECO_DESIGN)
-	$(MAKE) regress-align $(ECO_DESIGN)
-	$(MAKE) regress-align-fails $(ECO_DESIGN)
+	$(MAKE) sim-all
+	$(MAKE) sim-fails
+	$(MAKE) sim-fails-gap
+	$(MAKE) sim-fails-tagged
+	$(MAKE) sim-fails-tag-kept
+	$(MAKE) reset-xcheck
+	$(MAKE) reset-xcheck-fails
+	$(MAKE) regress-align
+	$(MAKE) regress-align-fails
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-fails
 	$(MAKE) early
@@ -1168,6 +1112,8 @@ ci: eco-tree
 	$(MAKE) check-floorplan-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
+	$(MAKE) check-spares $(PLACED_STAGE)
+	$(MAKE) check-spares-fails $(PLACED_STAGE)
 	$(MAKE) check-outline $(CLOCKED_STAGE)
 	$(MAKE) check-outline-fails $(CLOCKED_STAGE)
 	$(MAKE) check-slvt $(PLACED_STAGE)
@@ -1189,17 +1135,20 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := release-start release-start-fails clock-checks check-outline check-slvt idle-power power-groups \
-  reset-xcheck-netlist scan-shift views-readback views-route
+OWN_CHECKS   := release-start clock-checks check-floorplan check-outline check-slvt check-spares idle-power \
+  power-groups reset-xcheck-netlist scan-shift views-readback views-route
+# The checks that need the routed block fail once each on their bad input
+# here, and the others in CI.
+OWN_FAILS    := release-start-fails clock-latency-fails clock-skew-fails gate-arrivals-fails gate-enables-fails \
+  views-gds-fails views-readback-fails views-route-fails power-groups-fails power-sources-fails
 
-signoff: route views eco-tree
+signoff: route views $(RELEASE_START)
 	mkdir -p $(REPORTS)
 	status=0; \
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -1 $(REPORTS)/signoff.txt; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_FAILS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(VIEWS)/$(DESIGN).v FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
-	    SCAN_REPORT=$(REPORTS)/7_2_eco_tagged/scan_chains.txt $(ECO_DESIGN) \
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \

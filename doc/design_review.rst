@@ -335,3 +335,52 @@ T10  medium   A ``MAX_FRAME`` write in traffic. Handled: the limit is registered
 T11  low      Length and limit widths. Handled: the largest limit is 9,608 in 14    Existing oversize checks.
               bits, and a saturated byte count reads as oversize or as a runt.
 ==== ======== ===================================================================== ==============================
+
+=====================================
+6 Spare Cells (Release 2.0)
+=====================================
+
+The spare cell plan of specification section 6.5 was reviewed from the
+requirements, the specification and the spare stage's settings and scripts,
+by a reviewer who had no part in the plan. The stage script and a trial
+build with the first mix existed by then, and the review read that trial's
+layout, netlist and sign-off timing, and mapped release 1.2's change cones
+onto the spare cell types. Nothing was rebuilt or simulated for the review.
+Ties, unclocked spare flops, the outline, the power and the layers held.
+Every pipeline register lay within 38.3 um of a spare of each type. The
+spares' leakage is 1.3 to 2.0 uW at SS against 0.67 mW for the block, so
+the idle share and the static drop move by less than 0.01 point. The plan
+was then fixed as each row says.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+P1   serious  The plan claimed that one pipeline's ten groups hold a change of      The mapping, kept in the run
+              release 1.2's size. The 205 gates of that change, mapped onto the     record of release 2.0.
+              first mix's cell types, take about 405 gates, 153 of them AND2,
+              against 210 gates with 10 AND2 in a pipeline. The mix now leans on
+              NAND2, NOR2, AND2 and inverters, and the plan states that a pipeline
+              holds a change of about half that size, and that a full-size one
+              would need about 2% of the cells.
+P2   medium   A spare that a later change uses keeps its name, so the spare check   None until the first
+              fails it as untied and loaded, the equivalence netlist drops it and   metal-only change, which must
+              leaves its output undriven, and a used spare flop off the chains      carry a case of each.
+              passes the floorplan check. The plan now has the change rename every
+              spare that it uses, so that the checks hold only the unused ones.
+P3   medium   Thirty core flops joined to chains 0 to 13 alone would spread the     ``check-floorplan``
+              lengths by 3 against the limit of 1. A fab_clk flop behind a core     (``scan_chains``) and
+              flop needs a lockup latch, which no group holds. The plan now joins   ``scan-shift`` on the changed
+              each flop to the shortest chain, a fab_clk flop only behind a         layout.
+              fab_clk flop or at a chain head.
+P4   medium   The trial missed the sign-off clock slew limit, 73.8 ps at TT         Sign-off ``clocks`` check.
+              against 60, on one leaf of the configuration gate whose 64 sinks lay
+              28 to 37 um from its buffer. No spare lay among them. The tree
+              builder's clusters now take at most 40 sinks.
+P5   low      The plan said that a spare flop joins a leaf sized for about 30       Sign-off ``clocks`` check and
+              sinks. The trial's leaves held 43 to 64. With clusters of 40 the      ``make clock-checks`` on the
+              plan gives that figure, and the change times the leaf it loads.       changed layout.
+P6   low      The plan gave no utilization with the spares. The trial read 50.71%   ``check-outline`` in CI and in
+              placed, 52.09% after hold repair and 52.59% routed, of which 0.41     ``make signoff``.
+              points are spares and 0.48 come from the rebuild. The run record of
+              release 2.0 gives the signed-off figures.
+==== ======== ===================================================================== ==============================

@@ -615,6 +615,96 @@ link status pins at the south end of the west edge.
 The densest edge is the east north half, with 598 pins in 127 um, which is one
 pin per 0.42 um on each of the two layers.
 
+6.5 Spare Cells
+---------------
+
+Spare cells let a later fix be made by a metal-only change, which keeps every
+base layer and redraws only the wiring. Release 1.2's functional change had
+to place 251 new cells, and with them every layer of the block. The spares
+are grouped, and every group holds the same mix of cells, given in the table
+below. All are RVT cells of drive 1 or 2. The mix leans on the two-input
+gates and inverters that synthesis needs most when a control cone is mapped
+onto a few simple cells.
+
+========================= ====== ============ ==============
+Cell                      Count  Width (um)   Inputs tied
+========================= ====== ============ ==============
+SDFHx1 (scan flop)        3      1.350        D, SI, SE, CLK
+INVx1                     3      0.162        A
+BUFx2                     1      0.270        A
+NAND2x1                   4      0.324        A, B
+NOR2x1                    3      0.324        A, B
+AND2x2                    3      0.324        A, B
+OR2x2                     1      0.324        A, B
+AOI22x1                   1      0.540        4
+OAI22x1                   1      0.540        4
+AOI21x1                   1      0.432        3
+OAI21x1                   1      0.432        3
+XOR2x1                    1      0.648        A, B
+XNOR2x1                   1      0.648        A, B
+TIELOx1 (tie)             3      0.162        none
+========================= ====== ============ ==============
+
+A group has 24 spare cells (21 gates and 3 flops) with 56 inputs, and three
+tie cells, 12.10 um of row or 3.27 um2. The groups are spread over the units
+as listed in the table below. The two pipelines take ten groups each, and
+the gearboxes and configuration most of the rest.
+
+================== ======== ========= ===========
+Unit               Groups   Spares    Registers
+================== ======== ========= ===========
+Transmit pipeline  10       240       4,738
+Receive pipeline   10       240       2,511
+Transmit gearbox   8        192       4,678
+Configuration      5        120       2,339
+Receive gearbox    3        72        891
+Transmit FIFO      2        48        559
+Receive FIFO       2        48        441
+Total              40       960       16,157
+================== ======== ========= ===========
+
+The 960 spares are 1.0% of the placed cells. With their 120 ties they take
+130.6 um2, 0.39% of the core. Either pipeline's groups hold 210 gates and
+30 scan flops. The cones of release 1.2's change (205 gates and 30
+registers of the full library), mapped onto the spare cell types, take
+about 405 gates, 153 of them two-input ANDs, so one pipeline's spares hold
+a change of about half that size. A change of release 1.2's full size in
+one pipeline would need about 2% of the cells as spares.
+
+The groups are placed in a flow stage of their own after global placement
+and scan stitching, before detailed placement. The groups of a unit stand
+at the centres of a k-means split of the unit's placed registers, each at
+the register nearest its centre, so that no group lands on a macro. A group
+fills two rows of about 6 um, and detailed placement makes it legal. The
+layout check holds every register of the two pipelines within 40 um
+(Manhattan, centre to centre) of a spare of each cell type, and reports the
+largest and mean distance for each type.
+
+Each tie drives at most 24 inputs of its own group, and the spare outputs
+are left open. The gates and ties are set dont_touch, so that repair never
+removes or resizes them. The flops are left free, because the clock tree
+builder stops on a register that cannot be touched. Their clock pins are on
+tie nets and not on a clock net, so the tree builder does not see them, and
+they stay off the scan chains.
+
+A metal-only change keeps the cells' own M1 and every base layer, and may
+redraw M2 to M7 and vias V1 to V6. It disconnects a spare's inputs from the
+tie, connects them to the change's nets, and renames the spare with the
+change's prefix, so that the spare checks and the equivalence netlist keep
+holding only the unused spares. A spare flop that takes a register's place
+is clocked from the nearest leaf net of the clock gate of the registers it
+works with. A leaf holds at most 40 sinks, so that one more changes its
+slew by a few ps, and the change times that leaf again. Its SE pin joins
+the ``scan_en`` net of that leaf's registers. It joins the shortest chain at
+the chain's end, between the last flop and the scan-out buffer, so that the
+chains stay within one flop of each other. Where that chain ends on the
+other clock, the join is timed in scan shift as release 1.2's added flops
+were, and a core flop placed behind a fab_clk flop needs no lockup latch,
+because it captures on the same edge of the same tree. A fab_clk flop
+behind a core flop would need one, and no group holds a latch, so such a
+flop joins a chain that ends on fab_clk, or the head of a chain behind its
+``scan_in`` buffer.
+
 =========
 7 Scan
 =========
@@ -719,7 +809,8 @@ The floorplan check traces every chain in the placed layout, from
 ``scan_in[i]`` through buffers, lockups and scan flops to ``scan_out[i]``. It
 requires the lengths within one flop, every scan flop on exactly one chain,
 plain flops only at synchronizers, and each synchronizer first stage driving
-its second stage alone. The scan shift simulation (``make scan-shift``) runs
+its second stage alone. Unused spare flops (section 6.5) are left out and
+counted apart, and the spare check holds them tied and off the chains. The scan shift simulation (``make scan-shift``) runs
 the netlist with the kit's cell models, shifts 128 random bits past the
 longest chain, and compares every ``scan_out`` with the bit shifted in as many
 edges earlier as its chain has flops, inverted for odd lengths.
@@ -1061,20 +1152,29 @@ random           Four ports at mixed rates in both directions with    Interactio
                  random errors, gaps, invalid tags and split          runs do not reach
                  configuration requests
 tagged           Receive frames with VLAN tags and near-miss values   Tagged length limit, no tag state
-                 at bytes 12, 16 and 20, /S/ in every column at every left from a cut, disabled or reset
-                 rate, each class at its limit and one byte over at   frame
-                 ``MAX_FRAME`` 1,518, 64 and 9,600, and cut, runt,
-                 disabled, link-lost and reset tagged frames each
-                 followed by untagged frames 1 to 4 bytes too long
+                 at bytes 12, 16 and 20, tag values at ten offsets    left from a cut, disabled or reset
+                 where no tag is looked for, /S/ in every column at   frame, no tag read from the
+                 every rate, each class at its limit and one byte     payload, the old or new limit for
+                 over at ``MAX_FRAME`` 1,518, 64 and 9,600, and cut,  a frame in flight at a
+                 runt, disabled, link-lost and reset tagged frames    ``MAX_FRAME`` write, fabric reset
+                 each followed by untagged frames 1 to 4 bytes too    in a tagged frame
+                 long. ``MAX_FRAME`` written between 64, 69 and 72
+                 while frames of every class at both limits end
+                 before, during and after the write, and fabric
+                 resets in a tagged frame followed by frames at
+                 their limits
 ================ ==================================================== ==================================
 
-The tagged run belongs to the testbench of release 1.2, which is the patch
-eco/rx_tagged_length_tb.patch applied with the RTL and model patches.
-``make sim-fails-tagged`` runs it on the RTL of release 1.1, where the
-first single-tagged frame of 1,522 bytes must come out with error 1, and
-``make sim-fails-tag-kept`` on a copy of the patched RTL in which a new
-frame keeps the tag bits of the port's last frame, where a too long
-untagged frame must come out without error.
+The tagged run came with release 1.2 and is one of the main runs from
+release 2.0. ``make sim-fails-tagged`` runs it on a copy of the RTL whose
+length limit ignores the tags, as release 1.1's did, where the first
+single-tagged frame of 1,522 bytes must come out with error 1, and
+``make sim-fails-tag-kept`` on a copy in which a new frame keeps the tag
+bits of the port's last frame, where a too long untagged frame must come
+out without error. Each ``MAX_FRAME`` write of the
+run prints how many frames between the two limits ended while it was
+outstanding and how many of those took the old value, and the run fails when
+there were none.
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.

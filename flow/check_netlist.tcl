@@ -33,4 +33,18 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output
 }
 
+# Spare cells have no counterpart in the synthesized netlist, and their
+# outputs are open (check-spares), so they leave the compared netlist with
+# their tie nets.
+set tie_nets [lmap net [$block getNets] {
+  expr {[string match "${spare_prefix}_*_tie_net_*" [$net getName]] ? $net : [continue]}
+}]
+foreach net $tie_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+  if {![string match "${spare_prefix}_*" [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net $tie_nets { odb::dbNet_destroy $net }
+
 write_verilog -remove_cells [list $tap_master] $::env(CHECK_NETLIST)

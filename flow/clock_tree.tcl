@@ -39,6 +39,7 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -root_buf [lindex $clock_buffers end] \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size \
   -sink_clustering_buffer $clock_leaf_buffer
 set_propagated_clock [all_clocks]
 

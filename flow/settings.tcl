@@ -123,6 +123,44 @@ set scan_fab_gates       u_clocks.u_gate_fab_*
 set scan_synchronizers   u_reset_sync.u_sync_*
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group, inputs tied low and outputs open
+#   master                  count
+set spare_mix {
+  SDFHx1_ASAP7_75t_R        3
+  INVx1_ASAP7_75t_R         3
+  BUFx2_ASAP7_75t_R         1
+  NAND2x1_ASAP7_75t_R       4
+  NOR2x1_ASAP7_75t_R        3
+  AND2x2_ASAP7_75t_R        3
+  OR2x2_ASAP7_75t_R         1
+  AOI22x1_ASAP7_75t_R       1
+  OAI22x1_ASAP7_75t_R       1
+  AOI21x1_ASAP7_75t_R       1
+  OAI21x1_ASAP7_75t_R       1
+  XOR2x1_ASAP7_75t_R        1
+  XNOR2x1_ASAP7_75t_R       1
+}
+set spare_tie            TIELOx1_ASAP7_75t_R
+set spare_tie_fanout     24
+set spare_prefix         spare
+set spare_reach          40.0
+
+# Groups of each unit, spread over its registers
+#   unit            groups
+set spare_units {
+  u_tx_pipeline   10
+  u_rx_pipeline   10
+  u_tx_gearbox    8
+  u_config        5
+  u_rx_gearbox    3
+  u_tx_fifo       2
+  u_rx_fifo       2
+}
+
+# ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
 
@@ -179,14 +217,20 @@ set clock_estimate_layer M5
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew     30
 set clock_max_slew     70
+# The sign-off limit is 60 ps at TT on every register clock pin. Clusters
+# of 64 sinks, the tree builder's default, let the leaves of the
+# configuration gate, whose registers are spread at lower density, reach
+# 74 ps at TT, so a cluster takes at most 40 sinks.
+set clock_cluster_size 40
 set clock_leaf_buffer  BUFx12f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_tolerance 8
 set clock_balance_limit     12
-# The lag sets the forwarded clock's phase in the placement estimate, which
-# runs about 15 ps later than the routed block. 40 ps gives the routed phase
-# of release 1.1.
-set forwarded_clock_lag     40
+# The lag sets the forwarded clock's phase in the placement estimate. At
+# 40 ps the routed block left 0.8 ps of scan shift hold on fab_clk_out at
+# FF against 34.8 ps of fabric output hold, so 65 ps adds two buffers and
+# sets the edge near the middle of that window.
+set forwarded_clock_lag     65
 set forwarded_delay_buffer  BUFx2_ASAP7_75t_SL
 set forwarded_delay_limit   40
 set setup_margin       10
@@ -211,8 +255,3 @@ foreach flavour {R L SL} {
 }
 set eco_setup_margin   5
 set eco_hold_margin    5
-
-# Release 1.0 forwarded its clock through 17 delay buffers. The metal-only
-# ECO moves the port buffer two buffers earlier in that chain.
-set forwarded_start_buffers 17
-set forwarded_retap         2

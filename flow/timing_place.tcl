@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_3_detail_place
+load_stage 3_4_detail_place
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 

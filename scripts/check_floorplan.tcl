@@ -222,12 +222,18 @@ result [expr {![llength $stray] && $top_layer eq [lindex $routing_layers end] &&
 # Scan
 # ----------------------------------------------------------------------------
 
-# Only synchronizer stages may stay plain flops
+# Only synchronizer stages may stay plain flops. Spare flops stay off the
+# chains until a metal-only change uses them, and check-spares holds them.
 set plain {}
 set kept {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match "${spare_prefix}_*" [$inst getName]]} {
+    incr spare_flops [[$inst getMaster] isSequential]
+    continue
+  }
   if {[regexp {^DFF[HL]QNx[123]_} $name]} {
     if {[string match $scan_synchronizers [$inst getName]]} {
       lappend kept [$inst getName]
@@ -238,7 +244,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x[1-4]_} $name]} { lappend scan_flops $inst }
 }
 result [expr {![llength $plain] && [llength $scan_flops]}] scan_cells \
-  "[llength $scan_flops] scan flops, [llength $kept] synchronizer flops plain, [llength $plain] other flops left plain [lrange $plain 0 3]"
+  "[llength $scan_flops] scan flops, $spare_flops spare flops apart, [llength $kept] synchronizer flops plain, [llength $plain] other flops left plain [lrange $plain 0 3]"
 
 proc repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
