@@ -41,7 +41,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-fails-gap sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails check-spares check-spares-fails sweep clean picture doc-picture clock \
-        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails release-diff forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails release-diff pin-map forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -93,7 +93,7 @@ synth: $(SYNTH_NETLIST)
 $(STAMPS)/2_1_floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 $(STAMPS)/2_2_scan_swap.sum: $(OUT)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(STAMPS)/2_3_macros.sum:    $(OUT)/2_2_scan_swap.odb flow/macros.tcl $(FLOW_COMMON)
-$(STAMPS)/2_4_pins.sum:      $(OUT)/2_3_macros.odb flow/pins.tcl $(FLOW_COMMON)
+$(STAMPS)/2_4_pins.sum:      $(OUT)/2_3_macros.odb flow/pins.tcl signoff/$(DESIGN).pin_map.txt $(FLOW_COMMON)
 $(STAMPS)/2_5_taps.sum:      $(OUT)/2_4_pins.odb flow/taps.tcl $(FLOW_COMMON)
 $(STAMPS)/2_6_pdn.sum:       $(OUT)/2_5_taps.odb flow/pdn.tcl $(FLOW_COMMON)
 
@@ -264,6 +264,16 @@ release-start: $(RELEASE_TREE)/Makefile $(RELEASE_MANIFEST)
 	cat $(REPORTS)/release_start.txt
 
 $(RELEASE_START): release-start
+
+# The signal pins of release 1.2, which the pin stage puts back in place
+# after its own placement, so that the chip's abstract does not change. The
+# map is committed and rewritten only for a new footprint.
+PIN_MAP := signoff/$(DESIGN).pin_map.txt
+
+pin-map: $(RELEASE_START) scripts/pin_map.tcl
+	CHECK_DEF=$(RELEASE_START) CHECK_SETTINGS=flow/settings.tcl PIN_MAP=$(PIN_MAP) \
+	  openroad -exit -no_splash scripts/pin_map.tcl > $(LOGS)/pin_map.log 2>&1 || { grep '^pin map:' $(LOGS)/pin_map.log; false; }
+	grep '^pin map:' $(LOGS)/pin_map.log
 
 # The RTL, model and testbench against release 1.2's patched copy, for the
 # run record. Every difference must be stated there with its reason.

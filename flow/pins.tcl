@@ -61,4 +61,36 @@ foreach {group pitch} $east_pin_pitches {
 }
 place_pins -hor_layers $pin_layers_edge -ver_layers $pin_layers_south -corner_avoidance 0.5
 
+# ----------------------------------------------------------------------------
+# Frozen places
+# ----------------------------------------------------------------------------
+
+# The chip's abstract holds the pins of release 1.2. The pin placer's result
+# follows the netlist, and the folded RTL moved the PCS transmit group by
+# 1.248 um, so every signal pin is put back where the map has it.
+set block [ord::get_db_block]
+set moved 0
+set placed 0
+set map [open $pin_map]
+while {[gets $map line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line port layer x_min y_min x_max y_max
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  if {[ord::dbu_to_microns [$box xMin]] != $x_min || [ord::dbu_to_microns [$box yMin]] != $y_min} { incr moved }
+
+  # The shape is drawn at its own corners, because a centre of half a
+  # database unit would be rounded by place_pin
+  set bterm [$block findBTerm $port]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $x_min] [ord::microns_to_dbu $y_min] [ord::microns_to_dbu $x_max] [ord::microns_to_dbu $y_max]
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+close $map
+set signal_pins [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]]
+puts "pins: $placed of $signal_pins signal pins from the map, $moved moved"
+if {$placed != $signal_pins} { error "pins: the map covers $placed of $signal_pins signal pins" }
+
 write_db $build/2_4_pins.odb

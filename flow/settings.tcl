@@ -26,6 +26,7 @@ set clock_layers       M4-M7
 # Pins
 # ----------------------------------------------------------------------------
 
+set pin_map            signoff/nisyros_mac.pin_map.txt
 set pin_layers_edge    {M4 M6}
 set pin_layers_east    {M6}
 # The receive fabric group is spread at three M6 tracks, so that it fills
