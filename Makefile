@@ -654,8 +654,8 @@ clock-checks:
 # in front of a gate, and a copy of the constraints with an exception on an
 # enable.
 clock-latency-fails:
-	! $(call clock_check,check_insertion_delay,$(CLOCK_DIR)/latency_fails.log,tests/cases/fab_latency_limit_340.tcl)
-	grep -E '^insertion delay: FAIL .*fab_clk [0-9.]+ > 340 ps' $(CLOCK_DIR)/latency_fails.log
+	! $(call clock_check,check_insertion_delay,$(CLOCK_DIR)/latency_fails.log,tests/cases/fab_latency_limit_300.tcl)
+	grep -E '^insertion delay: FAIL .*fab_clk [0-9.]+ > 300 ps' $(CLOCK_DIR)/latency_fails.log
 clock-skew-fails:
 	! $(call clock_check,check_clock_skew,$(CLOCK_DIR)/skew_fails.log,tests/cases/skew_limit_20.tcl)
 	grep -E '^clock skew: FAIL .*core_clk to fab_clk -?[0-9.]+ ps' $(CLOCK_DIR)/skew_fails.log
