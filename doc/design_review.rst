@@ -330,8 +330,9 @@ T9   medium   The reference model still judged ``length > MAX_FRAME``, so random
               frames with a TPID in bytes 12 and 13 would have failed by seed. The  the run's own verdict table
               model follows interface section 5.2 in the patch.                     for every frame.
 T10  medium   A ``MAX_FRAME`` write in traffic. Handled: the limit is registered    ``config`` run writes in
-              per word in stage 3, one cycle ahead of the compare, within the rule  traffic. A write during a
-              of interface section 8.5.                                             tagged frame is not run.
+              per word in stage 3, one cycle ahead of the compare, within the rule  traffic. From release 2.0
+              of interface section 8.5.                                             ``tagged`` writes it during
+                                                                                    tagged frames at both limits.
 T11  low      Length and limit widths. Handled: the largest limit is 9,608 in 14    Existing oversize checks.
               bits, and a saturated byte count reads as oversize or as a runt.
 ==== ======== ===================================================================== ==============================

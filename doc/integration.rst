@@ -197,14 +197,14 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 1.2 are given in the table below in ps,
-late and early with the 5% derates.
+driving cell. The values of release 2.0 (run r31) are given in the table
+below in ps, late and early with the 5% derates.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               307.5 / 262.3  241.1 / 206.7  207.1 / 178.2
---        ``fab_clk_out`` pin,      374.7 / 329.1  276.3 / 243.6  221.7 / 196.2
+core_clk  PCS budgets               300.9 / 256.7  235.9 / 202.1  202.0 / 173.7
+--        ``fab_clk_out`` pin,      388.0 / 341.2  286.2 / 252.6  229.7 / 203.5
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -229,20 +229,20 @@ period and have no hold relation.
 4.1 Forwarded Clock
 -------------------
 
-``fab_clk_out`` leaves the block through the root gate and a chain of 15
+``fab_clk_out`` leaves the block through the root gate and a chain of 16
 SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the sign-off run of release 1.2
-(r29), are given in the table below in ps.
+The block's own slacks at the pin, from the sign-off run of release 2.0
+(r31), are given in the table below in ps.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     18.1         123.2       598.6        419.3
-TT     17.3         67.9        680.2        572.0
-FF     17.9         33.6        721.0        654.9
+SS     19.4         176.3       536.9        306.2
+TT     16.5         103.1       645.7        495.6
+FF     15.6         58.2        704.9        598.4
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -251,7 +251,9 @@ outputs and adds it to the hold of the block's inputs. Release 1.0 left its
 forwarded clock 90.6 ps behind the fab_clk registers at SS, so its fabric
 outputs missed hold at the pin by 10.2 ps at SS and 4.0 ps at TT. Release
 1.1 moved the port buffer two buffers earlier in the chain by a change of
-wires alone (specification section 9.4). The timing models carry the arc
+wires alone, and release 2.0 builds its chain of 16 buffers so that the
+scan shift hold of ``fab_clk_out`` at FF (17.9 ps) and the output hold
+(15.6 ps) are about equal (specification section 9.4). The timing models carry the arc
 from ``core_clk`` to ``fab_clk_out``.
 
 ====================
@@ -286,7 +288,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r29 gave 2.67% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r31 gave 2.74% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -304,14 +306,27 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 together. The minimum reset lengths and the behaviour of each reset are
 given in the specification. The block has full scan in 16 chains from
 ``scan_in[i]`` to ``scan_out[i]`` of 1,011 or 1,012 flops, with one lockup
-latch in chain 14 where it changes from ``core_clk`` to fab_clk. The 30
-registers that release 1.2 added sit at the ends of the chains, behind the
-buffer that drove each scan output before, so chains 14 and 15 end in
-``core_clk`` flops after their fab_clk flops, which needs no lockup. In shift
+latch in chain 14 where it changes from ``core_clk`` to fab_clk. The spare
+flops are on no chain. In shift
 mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every
 chain at up to 100 MHz. In functional mode ``scan_mode``, ``scan_en`` and
 ``scan_clk`` must be held at 0. The scan flops have only an inverted output,
 so a chain of odd length returns the complement of the bit shifted in.
+
+5.4 Spare Cells
+---------------
+
+The block holds 960 spare cells in 40 groups for metal-only changes, as
+specification section 6.5 gives: in each group three SDFHx1 scan flops,
+inverters, a buffer and two-input and complex gates, held low by three
+TIELOx1 cells and with their outputs open. They are named
+``spare_UNIT_GROUP_CELL_INDEX`` and sit among the registers of the unit
+that names them. They serve no function, carry no clock and are on no
+scan chain, so they change neither the timing model nor the abstract. A
+metal-only change of the block redraws M2 to M7 and the vias V1 to V6
+inside the outline, and renames each spare that it uses. The pins, the
+obstructions and the outline of the abstract stay as they are, and the
+chip gets new GDS, netlist, timing models and parasitics of the block.
 
 ==============
 6 Read-back
@@ -330,7 +345,7 @@ flat in a fresh session with its SPEF and the handed-off constraints.
 The check compares every bus's worst setup and hold slack. It allows for
 three parts that the flat figure holds and a chip's reading does not: the
 pessimism that the flat session removes between the launch clock and the
-reference register (up to 19.4 ps at SS), the delay of the driving cell at
+reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The run of the
@@ -341,42 +356,40 @@ each group.
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  196.1     200.4        2.3
-SS     PCS inputs        hold   63.6      43.2         1.3
-SS     PCS outputs       setup  296.7     277.4        0.4
-SS     PCS outputs       hold   94.4      77.7         2.7
-SS     Fabric inputs     setup  412.2     407.9        4.1
-SS     Fabric inputs     hold   129.4     81.1         6.5
-SS     Fabric outputs    setup  598.2     589.5        0.5
-SS     Fabric outputs    hold   17.3      8.5          2.6
-TT     PCS inputs        setup  308.4     311.3        0.8
-TT     PCS inputs        hold   35.6      22.1         0.9
-TT     PCS outputs       setup  377.6     362.4        0.4
-TT     PCS outputs       hold   58.1      45.0         1.8
-TT     Fabric inputs     setup  566.0     562.3        2.1
-TT     Fabric inputs     hold   73.4      41.8         13.7
-TT     Fabric outputs    setup  681.5     674.9        0.7
-TT     Fabric outputs    hold   15.4      9.1          1.7
-FF     PCS inputs        setup  366.0     368.1        0.5
-FF     PCS inputs        hold   20.2      8.3          2.2
-FF     PCS outputs       setup  423.4     410.6        0.5
-FF     PCS outputs       hold   35.9      24.9         1.3
-FF     Fabric inputs     setup  649.9     647.0        0.8
-FF     Fabric inputs     hold   38.1      15.6         16.1
-FF     Fabric outputs    setup  725.9     720.3        1.1
-FF     Fabric outputs    hold   15.6      10.7         1.5
+SS     PCS inputs        setup  199.8     204.4        1.2
+SS     PCS inputs        hold   79.2      73.5         1.3
+SS     PCS outputs       setup  301.8     282.2        0.5
+SS     PCS outputs       hold   92.0      75.4         2.7
+SS     Fabric inputs     setup  300.9     300.3        5.1
+SS     Fabric inputs     hold   178.7     141.7        7.7
+SS     Fabric outputs    setup  543.1     534.4        0.6
+SS     Fabric outputs    hold   18.4      9.6          2.7
+TT     PCS inputs        setup  312.7     315.8        1.3
+TT     PCS inputs        hold   42.5      40.5         0.9
+TT     PCS outputs       setup  381.0     366.1        0.4
+TT     PCS outputs       hold   56.9      44.0         1.8
+TT     Fabric inputs     setup  491.7     491.1        3.7
+TT     Fabric inputs     hold   108.2     82.4         17.5
+TT     Fabric outputs    setup  651.3     645.1        0.7
+TT     Fabric outputs    hold   14.8      8.6          2.0
+FF     PCS inputs        setup  371.7     373.9        0.6
+FF     PCS inputs        hold   20.9      20.2         0.6
+FF     PCS outputs       setup  425.0     412.6        0.5
+FF     PCS outputs       hold   35.7      25.0         1.4
+FF     Fabric inputs     setup  595.0     594.0        10.9
+FF     Fabric inputs     hold   62.6      44.9         11.5
+FF     Fabric outputs    setup  710.4     705.4        1.2
+FF     Fabric outputs    hold   13.5      8.7          1.7
 ====== ================= ====== ========= ============ ==========
 
 Every wrapper figure of the fabric ports is met, with the chip's fabric
 registers clocked straight from ``fab_clk_out``. The largest residual,
-16.1 ps at the FF hold of ``fab_tx_data``, comes from comparing buses. The
-flat block's worst bit there (``fab_tx_data[137]``) has a driving cell
-delay of 1.9 ps, while the wrapper's worst bit (``fab_tx_data[414]``) has
-17.0 ps in the flat session, which the wrapper's zero-delay driver leaves
-out. Compared bit by bit over the 512 bits at FF, the residual lies between
--7.1 and +0.7 ps, and it grows with the driving cell's delay, since the
-flat session also passes that cell's slew on to the first gate. The same
-cause gives the 13.7 ps at TT.
+17.5 ps at the TT hold of ``fab_tx_data`` (11.5 ps at FF), comes from
+comparing buses. In release 1.2's run the same figure (16.1 ps at FF) was
+traced to the driving cell: the flat block's worst bit and the wrapper's
+worst bit differ, the wrapper's zero-delay driver leaves that cell's delay
+out, and bit by bit the residual grew with it. The release 2.0 figure was
+not traced bit by bit again.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -384,8 +397,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. The
-release build routed all 1,820 nets with 0 violations, 31.5 mm of wire,
-mostly on M6 and M4. The check fails on an abstract with one pin moved
+release build routed all 1,820 nets with 0 violations. The abstract of
+release 2.0 is byte for byte that of release 1.2. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -403,11 +416,17 @@ one of up to 1,526 bytes, is now delivered with error 0 and counted in
 and the outline are unchanged. Fabric logic that raised ``MAX_FRAME`` by 4
 or 8 to pass tagged frames should now write the untagged limit.
 
+Release 2.0 has the function of release 1.2, built from RTL in one flow
+with the same floorplan, pins, pin order and outline, so the abstract and
+the chip's 24 placements do not change. The timing models, the parasitics
+and the reference arrivals have new figures (sections 3 and 4), and the
+block now holds the spare cells of section 5.4.
+
 ==========
 8 Status
 ==========
 
-The views of release 1.2 come from the stage 7_2_eco_tagged, the ECO of
-release 1.1's routed block, in the run that signed the block off (r29), and
-both read-back checks are own checks of that run. The figures of section 6
-are from that run.
+The views of release 2.0 come from the stage 6_4_eco_scan_fast of the full
+build, in the run that signed the block off (r31), and both read-back checks
+are own checks of that run. The figures of sections 4 to 6 are from that
+run.

@@ -297,7 +297,7 @@ flow and never by writing the plan again. Arrivals are nominal rising
 arrivals at SS, counted from the ``core_clk`` source with the port driver
 included.
 
-The derivation of the plan and the measured arrivals of the release run r29
+The derivation of the plan and the measured arrivals of the release run r31
 are given in the table below, stage by stage. The same
 table is handed over in ``signoff/nisyros_mac.trunk_arrivals.txt``. Each gate is the instance
 ``u_clocks.u_gate_<name>.u_icg`` of section 4.3.
@@ -305,9 +305,9 @@ table is handed over in ``signoff/nisyros_mac.trunk_arrivals.txt``. Each gate is
 ================== ============ ============ ============
 Stage              End point    Plan (ps)    Routed (ps)
 ================== ============ ============ ============
-Root stage         Multiplexer  43.7         42.1
+Root stage         Multiplexer  43.7         42.0
                    output
-Trunk to the       Centre       110.3        110.3
+Trunk to the       Centre       110.3        108.5
 centre             buffer
                    output
 ================== ============ ============ ============
@@ -320,20 +320,21 @@ part in the branch from the centre.
 Gate             Tap      Clock out     Plan (ps) Routed     Change
                                                   (ps)       (ps)
 ================ ======== ============= ========= ========== ========
-``fab_out``      Root     fab_clk_out   71.8      66.1       -5.7
-``tx_pipe``      TX-west  core_clk      145.7     144.7      -1.0
-``tx_back``      TX-east  core_clk      149.2     152.2      +3.0
-``fab_tx``       TX-east  fab_clk       149.1     151.9      +2.8
-``fab_tx_free``  TX-east  fab_clk       149.2     152.2      +3.0
-``rx_pipe``      RX-west  core_clk      146.6     147.1      +0.5
-``tx_mark``      RX-west  core_clk      146.7     147.1      +0.4
-``rx_back``      RX-east  core_clk      149.2     152.1      +2.9
-``fab_rx``       RX-east  fab_clk       149.1     151.9      +2.8
-``fab_rx_free``  RX-east  fab_clk       149.2     152.1      +2.9
-``cfg``          Centre   core_clk      140.0     138.6      -1.4
+``fab_out``      Root     fab_clk_out   71.8      65.5       -6.3
+``tx_pipe``      TX-west  core_clk      145.7     143.2      -2.5
+``tx_back``      TX-east  core_clk      149.2     150.1      +0.9
+``fab_tx``       TX-east  fab_clk       149.1     150.0      +0.9
+``fab_tx_free``  TX-east  fab_clk       149.2     150.1      +0.9
+``rx_pipe``      RX-west  core_clk      146.6     144.9      -1.7
+``tx_mark``      RX-west  core_clk      146.7     144.9      -1.8
+``rx_back``      RX-east  core_clk      149.2     149.6      +0.4
+``fab_rx``       RX-east  fab_clk       149.1     149.3      +0.2
+``fab_rx_free``  RX-east  fab_clk       149.2     149.5      +0.3
+``cfg``          Centre   core_clk      140.0     136.8      -3.2
 ================ ======== ============= ========= ========== ========
 
-Every gate arrives within 5.7 ps of its plan (runs r24, r25, r27 and r29). The check also
+Every gate arrives within 5.7 ps of its plan in runs r24 to r29, and within
+6.3 ps in the full build of release 2.0 (r31). The check also
 holds the structure that the plan assumes: each gate is driven directly by
 its trunk cell, and a trunk net drives only trunk cells, gates and leaf
 buffers. ``make gate-arrivals-fails`` shows it failing on a trunk whose east
@@ -664,7 +665,10 @@ Total              40       960       16,157
 ================== ======== ========= ===========
 
 The 960 spares are 1.0% of the placed cells. With their 120 ties they take
-130.6 um2, 0.39% of the core. Either pipeline's groups hold 210 gates and
+130.6 um2, 0.39% of the core. Release 2.0's routed block (run r31) stands at
+52.81% utilization against 51.69% for release 1.2 (run r29), inside
+52% +- 2%: the spares add 0.39 points, and the rest is the full build's own
+tree, repair and hold buffers on the new netlist. Either pipeline's groups hold 210 gates and
 30 scan flops. The cones of release 1.2's change (205 gates and 30
 registers of the full library), mapped onto the spare cell types, take
 about 405 gates, 153 of them two-input ANDs, so one pipeline's spares hold
@@ -678,7 +682,9 @@ the register nearest its centre, so that no group lands on a macro. A group
 fills two rows of about 6 um, and detailed placement makes it legal. The
 layout check holds every register of the two pipelines within 40 um
 (Manhattan, centre to centre) of a spare of each cell type, and reports the
-largest and mean distance for each type.
+largest and mean distance for each type. In run r31 the 7,249 pipeline
+registers lie within 33.3 um (NOR2x1) to 39.2 um (XNOR2x1) of the nearest
+spare of each type, with means of 10.2 to 12.8 um.
 
 Each tie drives at most 24 inputs of its own group, and the spare outputs
 are left open. The gates and ties are set dont_touch, so that repair never
@@ -774,6 +780,12 @@ of the routed block carries the new scan wires, and chains 14 and 15 then
 end in ``core_clk`` flops after fab_clk flops, which needs no lockup,
 since the ``core_clk`` flop is clocked no later. Chains 0 to 7 now give
 the bit shifted in and chains 8 to 15 its complement.
+
+Release 2.0 stitches its chains again by location after global placement,
+with the 30 registers of the tagged length limit among the others. The
+chains hold 1,012 flops on chains 0 to 7 and 1,011 on chains 8 to 15, with
+one lockup latch in chain 14 and chain 15 on fab_clk alone, as before the
+ECO (run r31). The spare flops stay off the chains.
 
 7.2 Unchained Registers
 -----------------------
@@ -929,7 +941,10 @@ buffers in front of the gates, the latest register saw 344.4 ps. fab_clk
 leaves see at most 327.2 ps against 420 ps. Release 1.2 (run r29), whose 30
 added registers hang on leaves of the receive pipeline gate near them,
 gives 329.3 ps with the derate (313.6 ps nominal) on ``core_clk``, 327.2 ps
-on fab_clk and 20.7 ps of skew over 626,832 register pairs.
+on fab_clk and 20.7 ps of skew over 626,832 register pairs. The full build
+of release 2.0 (run r31), whose leaf clusters take at most 40 sinks, gives
+322.2 ps with the derate (306.9 ps nominal) on ``core_clk``, 321.8 ps on
+fab_clk and 28.8 ps of skew over 627,686 pairs.
 
 ``core_clk`` and fab_clk leaves share the root and the trunk, and their gates
 are of one cell at one tap, so the 2:1 skew is only the mismatch below the
@@ -1018,11 +1033,11 @@ these slacks by 0.4 ps at most: output hold 18.1, 17.3 and 17.9 ps, input
 hold 123.2, 67.9 and 33.6 ps and shift hold 55.4, 25.2 and 6.6 ps at SS,
 TT and FF.
 
-In the routed block ``fab_clk_out`` then leaves its port buffer 57.5 ps after
+In release 1.1's routed block ``fab_clk_out`` leaves its port buffer 57.5 ps after
 the mean fab_clk register at SS (nominal), against 84.2 ps in release 1.0.
 The placement estimate puts the chain about 15 ps later than the route does,
-so the clock stage of a full build aims 40 ps past the slowest tree's mean.
-A full build of the same commit placed 16 buffers and gave a routed lag of
+so the clock stage of release 1.1's full build aimed 40 ps past the slowest
+tree's mean. That full build placed 16 buffers and gave a routed lag of
 62.3 ps, with the slacks of the table below from the sign-off command's
 timing.
 
@@ -1034,6 +1049,29 @@ Corner Output   Input    Output    Input     Shift
 SS     23.0     112.5    564.2     423.8     52.2
 TT     20.0     60.3     661.8     574.3     23.8
 FF     19.3     27.8     713.0     655.1     5.9
+====== ======== ======== ========= ========= ========
+
+Release 2.0 sets the chain in its own clock stage, nearer the middle of the
+window at FF, where the scan shift hold and the output hold bound it. Its
+first full build, at a lag of 40 ps, placed 14 buffers and left 0.8 ps of
+shift hold against 34.8 ps of output hold at FF. Moving the edge later by
+*x* at FF costs the output hold about 1.65 *x* at SS, the ratio of the
+buffer delays, so the two sides meet at about 18 ps for *x* of about 17 ps,
+nearly two buffers. The lag is therefore 65 ps, which places 16 buffers, and
+the routed lag is 79.4 ps at SS. The sign-off run of release 2.0 (r31)
+gives the slacks of the table below, with about 2 ps between the output
+hold and the shift hold at FF. Input setup at SS is 113 ps below release
+1.2's, of which about 31 ps are the later edge. The rest was not traced,
+and 306 ps of the 940 ps budget are left.
+
+====== ======== ======== ========= ========= ========
+Corner Output   Input    Output    Input     Shift
+       hold     hold     setup     setup     hold
+       (ps)     (ps)     (ps)      (ps)      (ps)
+====== ======== ======== ========= ========= ========
+SS     19.4     176.3    536.9     306.2     72.7
+TT     16.5     103.1    645.7     495.6     38.9
+FF     15.6     58.2     704.9     598.4     17.9
 ====== ======== ======== ========= ========= ========
 
 ====================
@@ -1204,6 +1242,10 @@ Trunk plan script                Each regional gate's arrival against the trunk 
                                  orientation, routing layers, scan chains
 ``check-outline``                Outline and utilization of the final layout
 ``check-slvt``                   SLVT cells against all cells of the final layout
+``check-spares``                 Spare groups and mix, ties, open outputs, reach from every
+                                 pipeline register
+``release-start``                Release 1.2 rebuilt from its code commit, netlist digests
+                                 against its manifest
 ``idle-power``                   Idle against full-load standard-cell power
 Scan shift simulation            A pattern through every chain to ``scan_out``
 ``reset-xcheck``                 No control output unknown after reset, on the RTL
@@ -1217,7 +1259,8 @@ checks read the layout after the clock tree and hold repair
 (4_5_hold_scan_fast), because the placed stage lacks the tree and the hold
 buffers, about two points of utilization, and with the frozen outline it
 stands at the lower edge of the band (49.97% in r24, 51.31% after hold
-repair and 51.62% routed).
+repair and 51.62% routed). In CI the spare, SLVT and netlist reset checks
+read the placed stage, which holds the spares from 3_3_spares on.
 
 The SLVT share counts every standard cell with a function, tie cells
 included. Taps, endcaps, fill and decap cells are left out, because the flow

@@ -41,4 +41,6 @@ r26 0972f4a Testbench       n/a      n/a      n/a      n/a      n/a n/a        M
 r27 3423ad1 GDS, release    +16.5    0.0      +6.8 FF  0        0   17,340     Release 1.1 PASS, forwarded clock retapped by ECO
 r28 631360b GDS, sign-off   +16.5    0.0      +6.6 FF  n/a      0   17,365     Tagged length ECO: cones by function, PASS
 r29 eb26c7f GDS, release    +16.5    0.0      +6.6 FF  n/a      0   17,365     Release 1.2 PASS, tagged length limit by ECO
+r30 2328f32 GDS, slack      +25.5    0.0      +6.4 FF  n/a      0   n/a        Full build: lag 65 ps, clusters of 40, spare mix
+r31 f7746d3 GDS, release    +20.7    0.0      +10.2 FF n/a      0   17,740     Release 2.0 PASS, one flow from RTL with spares
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
