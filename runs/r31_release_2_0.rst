@@ -15,7 +15,9 @@ settings are in r30.
 Clean checkouts with an empty home folder ran ``make signoff THREADS=8``
 with ``SIGNOFF_FLAGS=--record`` at 9797494 (40 min), which renewed
 runs/signoff.csv (f7746d3), and with ``SIGNOFF_FLAGS=--release`` at
-f7746d3. The record run gave the figures below.
+f7746d3 (42 min). The record run gave the figures below, and the release
+run the same figures, with the GDS digest the only difference among the
+views and 30 checks passed, the record check among them.
 
 ::
 
@@ -68,8 +70,10 @@ and fails as required on a copy whose limit ignores the tags
 (``make sim-fails-tagged``) and on one whose new frame keeps the last
 frame's tag bits (``make sim-fails-tag-kept``). Each ``MAX_FRAME`` write had
 7 to 15 frames end while it was outstanding, 3 to 7 of them between the two
-limits. Mutants at the release: 30 of 30, and 16 of 20 in control logic with
-the gate probe bench (bars 26 and 14). The survivors are 97 (transmit spill
+limits. Mutants: 30 of 30, and 16 of 20 in control logic with the gate
+probe bench in the record run, 15 of 20 at the release bars, where the main
+bench alone counts and 92 (the marker gate held open) survives, as in r29
+(bars 26 and 14). The other survivors are 97 (transmit spill
 bytes written on every valid word), 105 (the receive counter carry stuck at
 1), 106 (``tail_columns`` not cleared by a reset or a disable) and 107 (a
 reset constant of ``window_fill`` with bit 0 inverted). None falls in the
@@ -194,8 +198,9 @@ the change widened and the registers it added.
 6 Views
 =======
 
-The views of the run, from its ``manifest.txt``, with size in bytes and
-SHA-256 digest::
+The views of the record run, from its ``manifest.txt``, with size in bytes
+and SHA-256 digest. The release run's GDS has the digest
+``6e2045846a9e8e0f...``, and every other view the digest listed::
 
        139665188  6738da9bb2c3b9d72ed4771d6d744e902d9835fab93ebb9c473e8867366f0d89  nisyros_mac.gds
           296545  498ebc913230f7ac2719cb35d6584fa59dd6f5c315d8fa7dfa11cd803f3a0afb  nisyros_mac.lef
