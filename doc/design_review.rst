@@ -341,9 +341,9 @@ T11  low      Length and limit widths. Handled: the largest limit is 9,608 in 14
 6 Spare Cells (Release 2.0)
 =====================================
 
-The spare cell plan of specification section 6.5 was reviewed from the
-requirements, the specification and the spare stage's settings and scripts,
-by a reviewer who had no part in the plan. The stage script and a trial
+The spare cell plan of specification section 6.5 was reviewed apart from
+its writing, from the requirements, the specification and the spare stage's
+settings and scripts. The stage script and a trial
 build with the first mix existed by then, and the review read that trial's
 layout, netlist and sign-off timing, and mapped release 1.2's change cones
 onto the spare cell types. Nothing was rebuilt or simulated for the review.
