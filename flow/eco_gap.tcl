@@ -387,6 +387,58 @@ foreach flop $eco_flops {
 }
 
 # ----------------------------------------------------------------------------
+# Deficit register leaves
+# ----------------------------------------------------------------------------
+
+# Release 2.0's tree put port 0's deficit registers on leaves of two trunk
+# taps, while the unread-row count that launches their worst paths sits on
+# one of them. Pessimism removal then stops at the west trunk buffer, which
+# cost about 21 ps of setup at SS. A port whose deficit registers hang from
+# more than one tap moves them onto the leaf of its unread-row count, on
+# the same free-running clock, by wiring alone. Leaves under one tap are
+# left as they are, since a moved sink slows the leaf that it joins.
+proc trunk_tap {net} {
+  while {![string match clock_leaf_net_* [$net getName]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set moved_clock_pins 0
+for {set port 0} {[$block findInst [layout_name "u_tx_pipeline.deficit\[$port\]\[0\]\$_DFFE_PP_"]] ne "NULL"} {incr port} {
+  set registers {}
+  set taps {}
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set register [find_inst "u_tx_pipeline.deficit\[$port\]\[$bit\]\$_DFFE_PP_"]
+    lappend registers $register
+    lappend taps [trunk_tap [[$register findITerm CLK] getNet]]
+  }
+  if {"" in $taps} {
+    eco_fail "deficit registers of port $port without a trunk tap"
+  }
+  if {[llength [lsort -unique $taps]] == 1} continue
+  set count_leaf [[[find_inst "u_tx_pipeline.unread_rows\[$port\]\[0\]\$_DFF_P_"] findITerm CLK] getNet]
+  if {[clock_root $count_leaf] ne [clock_root [[[lindex $registers 0] findITerm CLK] getNet]]} {
+    eco_fail "deficit registers of port $port and their count are on other clock gates"
+  }
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    if {[$clock_pin getNet] eq $count_leaf} continue
+    touch [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $count_leaf
+    incr moved_clock_pins
+    puts "gap eco: [$register getName] to [$count_leaf getName]"
+  }
+  touch $count_leaf
+}
+puts "gap eco: deficit clock pins moved $moved_clock_pins"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
