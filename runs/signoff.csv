@@ -13,11 +13,11 @@ nisyros_mac,core_area_um2,33592.3
 nisyros_mac,die_area_um2,35869.1
 nisyros_mac,excepted_endpoints,48
 nisyros_mac,exceptions,10
-nisyros_mac,hold_slack_ns,0.010202
+nisyros_mac,hold_slack_ns,0.003004
 nisyros_mac,max_delays_ns,0.941
 nisyros_mac,period_ns,0.941
-nisyros_mac,power_mw,132.826
-nisyros_mac,setup_slack_ns,-0.04996
+nisyros_mac,power_mw,132.827
+nisyros_mac,setup_slack_ns,-0.042031
 nisyros_mac,synth_cells,83050
 nisyros_mac,timed_endpoints,84193
-nisyros_mac,wire_length_um,694310
+nisyros_mac,wire_length_um,694323
