@@ -444,7 +444,9 @@ flops need a buffer each for their scan path, and each field reaches the
 transmit pipeline through an AND2, which makes 52 gates against the plan's
 41. G2's case came out as the row feared in timing: the reach rule holds
 (39.2 um), but setup at SS misses on the deficit registers of ports 0 to 2
-by up to 50.0 ps, since only 9 spares within 7 um of them may be taken.
+by up to 50.0 ps, since only 9 spares within 7 um of them may be taken
+(r32), and by up to 42.0 ps once port 0's registers share their count's
+clock leaf (r33).
 G3's region registers did not keep their margin: they have +23.5 ps at SS
 against 131.9 ps in run r31, because the queue head's select nets now also
 reach the two OAI22 that pick bit 16, in groups 2 and 4. The field flops,

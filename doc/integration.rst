@@ -197,14 +197,14 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 2.1 (run r32) are given in the table
+driving cell. The values of release 2.1 (run r33) are given in the table
 below in ps, late and early with the 5% derates. Release 2.0's differed by
 0.6 ps at most.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               301.1 / 257.1  235.6 / 202.0  201.4 / 173.3
+core_clk  PCS budgets               301.2 / 257.3  235.7 / 202.2  201.5 / 173.4
 --        ``fab_clk_out`` pin,      388.0 / 341.2  286.2 / 252.6  229.7 / 203.5
           fabric budgets
 ========= ========================= ============== ============== ==============
@@ -236,7 +236,7 @@ its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
 The block's own slacks at the pin, from the sign-off run of release 2.1
-(r32), are given in the table below in ps. They are within 0.1 ps of
+(r33), are given in the table below in ps. They are within 0.1 ps of
 release 2.0's, since the change leaves the clock tree and the boundary
 paths as they were.
 
@@ -245,7 +245,7 @@ Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
 SS     19.5         176.2       536.8        306.3
 TT     16.5         103.0       645.7        495.6
-FF     15.7         58.2        704.8        598.5
+FF     15.7         58.1        704.8        598.5
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -379,7 +379,10 @@ an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
 of release 2.1 (r32) is summarized in the table below, with the smallest
-slack of each group and its largest residual.
+slack of each group and its largest residual. The record run of r33, after
+the deficit clock move, passed the same 162 figures with the same largest
+residual (17.5 ps at the TT hold of ``fab_tx_data``). Its group figures
+were not tabled again.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
@@ -481,12 +484,12 @@ models, parasitics and reference arrivals.
 
 The views of release 2.1 come from the stage 7_1_eco_gap, the metal-only
 change on release 2.0's routed block, in the record and release runs of
-r32, and both read-back checks are own checks of those runs. The figures of
+r33, and both read-back checks are own checks of those runs. The figures of
 sections 4 to 6 are from the record run. Release 2.1 is not signed off:
-setup at SS misses by up to 50.0 ps on the deficit registers of ports 0 to
+setup at SS misses by up to 42.0 ps on the deficit registers of ports 0 to
 2 (specification section 6.6), and the sign-off command's equivalence
 check leaves six CRC registers undecided, where the project's own
 equivalence job proves the final netlist equal to the synthesized one. The
 deficit paths are in use at every port rate and under either rule, so at
-the SS corner the block meets a period of about 991 ps and not 941 ps. TT
+the SS corner the block meets a period of about 983 ps and not 941 ps. TT
 and FF are met.

@@ -792,12 +792,13 @@ The new flops are clocked from the nearest leaf of the configuration gate,
 join ``scan_en`` there and go at the end of the four shortest chains
 through their scan buffers, which leaves 12 chains of 1,012 flops and 4 of
 1,011.
-The stage reroutes the 128 nets that it touches (72 existing nets whose
-connections change and 56 new ones), incrementally on the global route
-and with their wires destroyed before the detailed route. The router moved
-7 neighbouring nets besides, so the sign-off command counts 135 nets
-rerouted. Of the clock nets only the four leaf nets that gained a flop
-changed, and no trunk net moved.
+The stage reroutes the 131 nets that it touches (72 existing nets whose
+connections change, 56 new ones and the three clock leaves of the deficit
+registers below), incrementally on the global route and with their wires
+destroyed before the detailed route. The router moved 7 neighbouring nets
+besides, so the sign-off command counts 138 nets rerouted (run r33). Of
+the clock nets only the four leaf nets that gained a flop and those three
+leaves changed, and no trunk net moved.
 
 The deficit count's next value arrives late: release 2.0 has 110 to 140 ps
 of setup slack at SS on the twelve deficit registers (the layout tool's
@@ -805,9 +806,9 @@ reading). Only one spare group, 24 cells of the transmit pipeline, stands
 within 7 um of those registers, and the reach rule lets the change take 9
 of its gates. The next spares stand 15 um (configuration group 0) to 35 um
 away. Two levels of these x1 RVT gates on the next value, with the wires to
-them, cost 130 to 200 ps, so ports 0, 1 and 2 miss setup at SS by up to
+them, cost 130 to 200 ps, so ports 0, 1 and 2 missed setup at SS by up to
 50.0 ps (8 endpoints), while port 3 (+14.4 ps) and the configuration paths
-are met (run r32). Four
+were met (run r32). Four
 mappings were tried and timed by the layout tool, whose worst setup slacks
 at SS are given in the table below.
 
@@ -822,13 +823,36 @@ NAND form with both field polarities, port 0 first   +5.6, -119.6, -78.1 and -1.
 
 The third is release 2.1's. Taking the nearest spares without the reach
 rule gave port 0 +18 to +45 ps and ports 1 to 3 -13 to -46 ps, and left a
-spare type 57 um from some pipeline registers. A later edge of the
-deficit registers' clock by a spare buffer could gain about 25 ps before
-``core_clk`` reaches its 350 ps insertion limit, which is short of the
-50 ps, and was not tried. The limit is the distance from the deficit registers to spares that
-may be taken: closing the paths needs spares placed beside those
-registers, or the count's offset moved off its critical path, which is a
-change of the base layers.
+spare type 57 um from some pipeline registers.
+
+A later clock edge at the deficit registers was then tried on the routed
+block, timed by the layout tool at SS (run r33). A spare BUFx2 fed from
+the leaf and driving the four worst registers delayed their clock by
+about 55 ps and put the latest derated ``core_clk`` arrival at 362.6 ps,
+over the 350 ps limit. Fed one tree level higher, the same buffer for port
+0 and a spare OR2 for port 1 held that arrival to 336.7 ps and gained 5 to
+33 ps, but they are the only spares of their types within 40 um of some
+pipeline registers, and taking them left a spare type 57.2 um away.
+
+What remains without spares is pessimism removal. Release 2.0's tree hung
+port 0's deficit registers from leaves of the west transmit and receive
+trunk taps, while the unread-row count that launches their worst paths sits
+on one receive leaf, so pessimism removal stopped at the west trunk buffer.
+The stage therefore moves the clock pins of a port whose deficit registers
+span two taps onto the leaf of its unread-row count, which is wiring alone
+on the same free-running clock. This takes port 0 from -50.0 to -27.2 ps
+(run r33), and leaves 7 endpoints that miss by up to 42.0 ps on port 1,
+-158.7 ps in all. The moved bit 2 register's scan path from the transmit tap
+holds by 3.0 ps at FF, the block's least hold slack. The same move for port
+1's bit 2 and for port 2 slowed the leaves that the moved pins joined, and
+cost port 2 more than it gained, so only port 0 is moved. Every leaf under
+the west taps arrives within 300 to 313 ps, so no other leaf has a later
+edge to offer.
+
+The limit is the distance from the deficit registers to spares that may be
+taken, with the insertion limit bounding any clock skew: closing the paths
+needs spares placed beside those registers, or the count's offset moved
+off its critical path, which is a change of the base layers.
 
 =========
 7 Scan
