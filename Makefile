@@ -38,7 +38,7 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch spares place timing-place early equivalence check-floorplan \
-        check-floorplan-fails ci-flow ci-flow-fails ci sim sim-fails sim-fails-gap sim-all \
+        check-floorplan-fails ci-flow ci-flow-fails ci ci-bench ci-layout ci-early ci-layout-checks sim sim-fails sim-fails-gap sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails check-spares check-spares-fails sweep clean picture doc-picture clock \
         idle-power-shares power-groups power-groups-fails doc-picture-routed route eco eco-equivalence eco-equivalence-fails eco-map-fails check-spares-used-fails release-start release-start-fails release-diff pin-map forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
@@ -55,11 +55,13 @@ all: timing-place
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stamp holds a checksum of the inputs and the settings named for it,
-# and is rewritten only when that checksum changes.
+# and is rewritten only when that checksum changes. The new checksum goes
+# to a file of the make process's own, since CI runs two makes side by side
+# that check the same stamps.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ----------------------------------------------------------------------------
 # Register file abstract
@@ -1204,15 +1206,42 @@ sweep: $(SWEEP_BINARY)
 # CI
 # ----------------------------------------------------------------------------
 
-# The equivalence check takes longest, so it comes last.
+# CI runs two groups side by side, each step of a group after the last: the
+# bench group (the sign-off command's bench and mutant checks at
+# CI_BENCH_THREADS, then the own simulations) and the layout group. The
+# layout group builds through detailed placement, then runs the early
+# sign-off of the placed design at CI_EARLY_THREADS beside the clock stages
+# and the layout checks; the equivalence check takes longest, so it comes
+# last. Each group's log is kept in the build folder, the bench group's and
+# the early sign-off's are printed at the end, and CI fails if either
+# group fails. The threads, 8 for the layout tool and 6 and 2 here, stay
+# within the machine's 15 cores.
 # The checks of the final layout run here on the placed stage, and the
 # floorplan and outline checks on the clock stage, which is as far as CI
 # builds. make signoff runs them on the routed block.
 PLACED_STAGE := FINAL_STAGE=3_4_detail_place
 CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
+CI_BENCH_THREADS ?= 6
+CI_EARLY_THREADS ?= 2
+CI_LOGS := $(BUILD_DIR)/ci
+
+# Runs a make target in the background and the next line in the fore, and
+# fails when either fails, after printing the background target's log.
+define side_by_side
+	mkdir -p $(CI_LOGS)
+	$(MAKE) $(1) > $(CI_LOGS)/$(1).log 2>&1 & background=$$!; \
+	$(MAKE) $(2); foreground=$$?; \
+	wait $$background; background_status=$$?; \
+	cat $(CI_LOGS)/$(1).log; \
+	echo "ci: $(1) exit $$background_status, $(2) exit $$foreground"; \
+	test $$background_status -eq 0 && test $$foreground -eq 0
+endef
 
 ci:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants,coverage
+	$(call side_by_side,ci-bench,ci-layout)
+
+ci-bench:
+	signoff run $(SIGNOFF) -j $(CI_BENCH_THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) sim-all
 	$(MAKE) sim-fails
 	$(MAKE) sim-fails-gap
@@ -1223,9 +1252,17 @@ ci:
 	$(MAKE) reset-xcheck-fails
 	$(MAKE) regress-align
 	$(MAKE) regress-align-fails
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow-fails
-	$(MAKE) early
+	$(MAKE) $(PLACED_DEF)
+	$(call side_by_side,ci-early,ci-layout-checks)
+
+ci-early:
+	$(MAKE) early THREADS=$(CI_EARLY_THREADS)
+
+ci-layout-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) scan-shift
