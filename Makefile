@@ -1214,15 +1214,16 @@ sweep: $(SWEEP_BINARY)
 # and the layout checks; the equivalence check takes longest, so it comes
 # last. Each group's log is kept in the build folder, the bench group's and
 # the early sign-off's are printed at the end, and CI fails if either
-# group fails. The threads, 8 for the layout tool and 6 and 2 here, stay
-# within the machine's 15 cores.
+# group fails. The layout tool takes 8 threads and each sign-off run 6;
+# most steps use only part of theirs, and the early sign-off at 2 threads
+# took 17 of CI's 20 minutes (run r34).
 # The checks of the final layout run here on the placed stage, and the
 # floorplan and outline checks on the clock stage, which is as far as CI
 # builds. make signoff runs them on the routed block.
 PLACED_STAGE := FINAL_STAGE=3_4_detail_place
 CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
 CI_BENCH_THREADS ?= 6
-CI_EARLY_THREADS ?= 2
+CI_EARLY_THREADS ?= 6
 CI_LOGS := $(BUILD_DIR)/ci
 
 # Runs a make target in the background and the next line in the fore, and
