@@ -446,7 +446,9 @@ transmit pipeline through an AND2, which makes 52 gates against the plan's
 (39.2 um), but setup at SS misses on the deficit registers of ports 0 to 2
 by up to 50.0 ps, since only 9 spares within 7 um of them may be taken
 (r32), and by up to 42.0 ps once port 0's registers share their count's
-clock leaf (r33).
+clock leaf (r33). The offset on the read side (-92.2 ps) or in the update
+term of the data pin's AO32 (-39.6 ps, by the layout tool) did not close
+it either (r34).
 G3's region registers did not keep their margin: they have +23.5 ps at SS
 against 131.9 ps in run r31, because the queue head's select nets now also
 reach the two OAI22 that pick bit 16, in groups 2 and 4. The field flops,

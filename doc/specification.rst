@@ -849,10 +849,20 @@ cost port 2 more than it gained, so only port 0 is moved. Every leaf under
 the west taps arrives within 300 to 313 ps, so no other leaf has a later
 edge to offer.
 
+Two forms of the same function that take the offset off the count's late
+next value were then tried on spares, and timed by the layout tool at SS
+(run r34), which reads -46.7 ps on release 2.1 as built. With the offset on
+the read side, every reader of a deficit register takes the offset count,
+so the register's x1 output and the field drive the wires to the spares,
+and paths through the registers' outputs miss by 92.2 ps. With the offset
+in the AO32's update term, which takes the plan's next value, the late
+update nets drive the wires instead, and the worst slack comes to -39.6
+ps, with 9 endpoints missing. Neither closes, so neither is built.
+
 The limit is the distance from the deficit registers to spares that may be
 taken, with the insertion limit bounding any clock skew: closing the paths
 needs spares placed beside those registers, or the count's offset moved
-off its critical path, which is a change of the base layers.
+off its critical path inside a cell of the base layers.
 
 =========
 7 Scan

@@ -45,4 +45,5 @@ r30 2328f32 GDS, slack      +25.5    0.0      +6.4 FF  n/a      0   n/a        F
 r31 f7746d3 GDS, release    +20.7    0.0      +10.2 FF n/a      0   17,740     Release 2.0 PASS, one flow from RTL with spares
 r32 ef2f199 GDS, release    -50.0    -194.9   +10.2 FF n/a      0   17,740     Release 2.1 OPEN: gap rule on spares, SS setup
 r33 34a38c6 GDS, release    -42.0    -158.7   +3.0 FF  n/a      0   17,740     Release 2.1 OPEN: port 0's deficit clock leaf
+r34 1efd855 Routed, trials  -39.6    -230.2   n/a      n/a      n/a n/a        Offset forms by layout tool, not built; CI 17 min
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================
