@@ -307,7 +307,8 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted alone or
 together. The minimum reset lengths and the behaviour of each reset are
-given in the specification. The block has full scan in 16 chains from
+given in the specification. A core reset must follow power-up and every
+return of ``scan_mode`` to 0 (interface specification section 10.1). The block has full scan in 16 chains from
 ``scan_in[i]`` to ``scan_out[i]`` of 1,011 or 1,012 flops, with one lockup
 latch in chain 14 where it changes from ``core_clk`` to fab_clk. The unused
 spare flops are on no chain, and the four used by release 2.1 end chains 8

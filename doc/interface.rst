@@ -16,7 +16,7 @@ out on ``fab_clk_out``, and carries eight 64-bit segments per transfer in each
 direction. Configuration travels in-band as packets on a reserved fabric tag
 and is answered on the receive side.
 
-The top level has one parameter, ``ALIGN_SEGMENTS`` (default 8, legal 6 to
+The top level has one parameter, ``ALIGN_SEGMENTS`` (default 6, legal 6 to
 12), which sets the depth of the alignment windows. It changes area only, and
 the figures in this document hold at each legal value.
 
@@ -178,13 +178,17 @@ must absorb them. The rules are:
 - A slot of port *p* carries a word when ``pcs_tx_ready[p]`` was sampled 1 at
   the rising edge 7 edges before it.
 
+That word is launched at the seventh edge, so the PCS samples it at the
+eighth.
+
 Frames leave as the fabric gave them, with the 4-byte FCS appended. No
 padding is added and no length is checked on transmit. Transmission of a
 frame begins once its end segment is in the FIFO, or 24 of its segments are,
 or the port's region holds at least 6 unread rows. The fabric must then keep
-pace with the port until the frame ends (section 5.1). A frame of one or two
-segments starts one word later than a longer frame would, because a word
-carries at most one start and one end. The link status
+pace with the port until the frame ends (section 5.1). A word carries at most
+one start and one end. A frame of one or two segments that would start and
+end in a word that already holds an end starts instead in column 0 of the
+port's next word that holds none. The link status
 inputs do not affect transmit, which the PCS throttles through
 ``pcs_tx_ready``.
 
@@ -222,7 +226,8 @@ g\ :sub:`down` if *d* + 12 − g\ :sub:`down` ≤ *D*, and *d* becomes *d* + 12
 − g\ :sub:`down`. Otherwise the gap is g\ :sub:`down` + 8 and *d* becomes
 max(0, *d* + 4 − g\ :sub:`down`). The next frame is ready when it may
 begin at the frame end by the start rule of section 3.3. When no frame is ready the gap is
-longer and *d* becomes max(0, *d* + 12 − *g*). A frame ended by /E/ /T/
+longer and *d* becomes max(0, *d* + 12 − *g*), and *d* becomes 0 where a
+frame of one or two segments is moved to the port's next word (section 3.3). A frame ended by /E/ /T/
 (section 5.1) has /T/ in lane 1, and no /S/ is placed in the word of that
 column. Its gap is the rule's, and *d* follows the rule, where that gap
 reaches at least to the end of the word of /E/. Where the rule's gap would
@@ -426,7 +431,9 @@ Invalid tag (4 to 6)         Segment discarded                       ``TX_INVALI
 ============================ ======================================= ==========================
 
 An underrun occurs when the port's slot comes in mid-frame and its next data
-is not in the FIFO. A frame that starts on a port whose frame is still open
+is not in the FIFO. The rest of a frame cut by an underrun is discarded
+without a count as the port's words reach it, and its rows count against the
+region until then. A frame that starts on a port whose frame is still open
 cuts that frame. Segments of a frame whose start was not taken, after a reset,
 an enable or an overflow, are discarded as a missing start and are not
 counted. Disabling a port flushes its transmit FIFO region, its alignment
@@ -664,11 +671,15 @@ request, and the next tag 7 segment completes it. A request may be split over
 two transfers. The cases are:
 
 - A start segment with end also set is answered with LENGTH.
-- A second segment without end is answered with LENGTH, and the tag 7 segments
-  that follow, up to and including the next end, are discarded.
+- A request whose second segment has no end stays open. The tag 7 segments
+  that follow are discarded up to the next end, which closes it, and it is
+  answered with LENGTH. A segment with start among them cuts it as below.
 - A second segment with start is a cut. The open request is answered with
   LENGTH and the new one is parsed.
 - A tag 7 segment that arrives with no request open is discarded.
+
+When the segments of one transfer end three requests, the first two are
+answered and the third is discarded and counted in ``CFG_DROPPED``.
 
 The parser takes at most two tag 7 segments from one transfer, and further tag
 7 segments of that transfer are discarded. A request sent whole in one
@@ -682,8 +693,10 @@ next tag 7 segment completes it or cuts it as above.
 ---------------------
 
 A request is outstanding from the transfer that carries its end segment until
-the transfer that carries its answer. A request sent while fewer than 4 are
-outstanding is always answered. A request sent while 4 are outstanding may be
+the transfer that carries its answer. For a request whose second segment has
+no end, the segment that closes or cuts it counts as its end segment. A
+request sent while fewer than 4 are outstanding is always answered, except
+the third request ended by one transfer (section 8.4). A request sent while 4 are outstanding may be
 discarded without an answer, and is then counted in ``CFG_DROPPED``.
 
 Requests are carried out in order, and answers keep the order of their
@@ -692,7 +705,9 @@ written value. Each answer is two adjacent tag 7 segments of one transfer,
 start on the first and end on the second. Without receive traffic the answer
 reaches the fabric output within 64 core cycles of the transfer that carries
 the request's end segment. The order of answers against receive traffic is
-free.
+free. Answers take fabric receive transfers from receive data, so with
+receive words in every core cycle and gaps shorter than 12 bytes they can
+fill a receive region (section 5.2, row 4).
 
 A write is in force when its answer reaches the fabric output. Traffic that
 enters the block after that transfer is handled with the new value. Traffic
@@ -733,7 +748,8 @@ Address               Name               Access Reset          Fields and bounds
                                                                regions may overlap, else RANGE.
 ``0x008``             ``MAX_FRAME``      RW     1518           [13:0] largest good untagged receive frame in
                                                                bytes with FCS, 4 or 8 more with tags (section
-                                                               5.2). The value must be 64 to 9600, else RANGE.
+                                                               5.2), [31:14] zero. The value must be 64 to
+                                                               9600, else RANGE.
 ``0x00C``             ``LINK_STATUS``    RO     ``0x0``        [3:0] synchronized ``pcs_link_up``
 ``0x010+4p``          ``REGION`` *p*     RW     See below      [6:0] base, [7] zero, [15:8] size 0 to 128,
                                                                [16] ``XGMII_GAP`` (section 3.4), [31:17]
@@ -758,14 +774,15 @@ The port counters are given in the table below, for port *p* at index *k*.
 0   ``tx_frames``          Frame ended on the PCS with a good FCS
 1   ``tx_errors``          Frame ended on the PCS with /E/ (error bit, underrun, overflow, cut)
 2   ``tx_discards``        Transfer in which segments of the port were discarded (disabled
-                           port, region overflow, missing start)
+                           port, region overflow)
 3   ``rx_frames``          Good frame ended in the receive pipeline, also when a fabric reset
                            keeps its end from the fabric
 4   ``rx_fcs_errors``      Frame with a wrong FCS
 5   ``rx_length_errors``   Runt or oversize frame
 6   ``rx_other_errors``    Control character, start without terminate, link down, disabled
                            port, FIFO overflow
-7   ``rx_discards``        Discarded receive frame that carries a start
+7   ``rx_discards``        Discarded receive frame that carries a start. Two discarded
+                           frames whose starts share a word count once or twice.
 === ====================== ==================================================================
 
 Counters are 32 bits wide and wrap. They are cleared only by a core reset. A
@@ -815,7 +832,10 @@ either fab_clk phase. With both asserted, ``fab_tx_ready`` rises within 32
 core cycles of the later release.
 
 ``fab_clk_out`` runs through both resets. All fab clocks take one common phase
-in the cycle after a core reset is released. This can lengthen one low period
+in the cycle after a core reset is released. A core reset of at least the
+minimum length must follow power-up and every return of ``scan_mode`` to 0,
+since until then the fab clocks and ``fab_clk_out`` can be in different
+phases, and a fabric reset does not set them. This can lengthen one low period
 of ``fab_clk_out`` by one core period, and it never shortens a period.
 
 10.2 Core Reset
@@ -824,9 +844,10 @@ of ``fab_clk_out`` by one core period, and it never shortens a period.
 A core reset resets the whole block, including the fabric side. The
 registers return to their reset values, the FIFOs are emptied, the counters,
 the calendar slot index and the deficit idle counts are 0, and the calendar
-and regions take their defaults. Receive words are taken from the eighth
-rising edge of ``core_clk`` after ``core_rst_n`` rises, and earlier words are
-discarded. Requests not yet answered are lost.
+and regions take their defaults. Receive words are taken from the seventh
+rising edge of ``core_clk`` after ``core_rst_n`` rises, or from the eighth
+when the synchronizer's first stage resolves late, and words of earlier
+edges are discarded. Requests not yet answered are lost.
 
 10.3 Fabric Reset
 -----------------

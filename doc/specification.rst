@@ -524,7 +524,7 @@ set at 8 fab_clk cycles (16 core cycles).
 On release, the core synchronizer takes 2 edges, or 3 when its first stage
 resolves late, and the four plain stages take 4 more. All core regions leave
 reset together after edge 6 or 7, which is why receive words are taken from
-the eighth edge. The phase is forced in that cycle, and the fab side leaves
+the seventh edge, or from the eighth when the first stage resolves late. The phase is forced in that cycle, and the fab side leaves
 reset two fab_clk cycles, or 4 core cycles, later. ``fab_tx_ready`` is
 registered on fab_clk and rises at the fab edge after that, about 13 core
 cycles after the input rises, against the limit of 32. After a fab reset alone,
@@ -567,7 +567,7 @@ The outline is frozen with the RTL, because the integration notes and the
 LEF give it to the chip. The floorplan stage takes the die and the core
 margins from the settings and no longer sizes them from the netlist, so the
 M7 strap pattern on the chip's M8 grid stays where the integration notes put
-it. The outline check still holds the routed utilization to 52% +- 2%, and a
+it. The outline check still holds the routed utilization to 52% +- 1%, and a
 later change that no longer fits is a finding, not a new outline. The
 specification's limits cap the die at 36,200 um2.
 
@@ -690,7 +690,7 @@ Total              40       960       16,157
 The 960 spares are 1.0% of the placed cells. With their 120 ties they take
 130.6 um2, 0.39% of the core. Release 2.0's routed block (run r31) stands at
 52.81% utilization against 51.69% for release 1.2 (run r29), inside
-52% +- 2%: the spares add 0.39 points, and the rest is the full build's own
+52% +- 1%: the spares add 0.39 points, and the rest is the full build's own
 tree, repair and hold buffers on the new netlist. Either pipeline's groups hold 210 gates and
 30 scan flops. The cones of release 1.2's change (205 gates and 30
 registers of the full library), mapped onto the spare cell types, take
@@ -1486,7 +1486,8 @@ adds them by area and they would dilute the share. The outline check holds
 the die and the core each to twice as tall as wide within one row plus two
 sites (0.378 um), which is what a whole number of rows and sites allows.
 Utilization counts standard cells, taps and macros over the core, without
-fill, and must lie within 2 points of 52%.
+fill, and must lie within 1 point of 52%, the tolerance from which the
+specification's limits derive the die area.
 
 Idle power is measured on the netlist at SS, 0.63 V and 100 C with the
 ``func`` constraints, macros excluded. The idle, line_rate and workload runs
