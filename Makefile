@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
 # The final layout, which the hand-off views and the own checks read. Power
 # takes placement parasitics while no SPEF is given.
-FINAL_STAGE   ?= 7_1_eco_gap
+FINAL_STAGE   ?= 6_4_eco_scan_fast
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -41,7 +41,7 @@ export FLOW_DIR := $(OUT)
         check-floorplan-fails ci-flow ci-flow-fails ci ci-bench ci-layout ci-early ci-layout-checks sim sim-fails sim-fails-gap sim-all \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails check-spares check-spares-fails sweep clean picture doc-picture clock \
-        idle-power-shares power-groups power-groups-fails doc-picture-routed route eco eco-equivalence eco-equivalence-fails eco-map-fails check-spares-used-fails release-start release-start-fails release-diff pin-map forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
+        idle-power-shares power-groups power-groups-fails doc-picture-routed route release-start release-start-fails release-diff pin-map forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
@@ -239,16 +239,13 @@ $(OUT)/6_4_eco_scan_fast.odb: $(STAMPS)/6_4_eco_scan_fast.sum
 
 # Release 2.0 is rebuilt from its code commit in a work tree of its own, and
 # its netlist views must have the digests of its release run. It is built at
-# its own fixed thread count, so that the digests repeat. Its routed database
-# is the start of the metal-only change, and its DEF the start of the frozen
-# table.
+# its own fixed thread count, so that the digests repeat. Its routed DEF is
+# the start of the frozen table, which holds the footprint.
 RELEASE_COMMIT   := f7746d39fe921560d7a26e893278fab9ac1addee
 RELEASE_TREE     := $(BUILD_DIR)/release-2.0
 RELEASE_OUT      := $(RELEASE_TREE)/build/$(DESIGN)
 RELEASE_STAGE    := 6_4_eco_scan_fast
 RELEASE_START    := $(RELEASE_OUT)/$(RELEASE_STAGE).def
-RELEASE_DB       := $(RELEASE_OUT)/$(RELEASE_STAGE).odb
-RELEASE_NETLIST  := $(RELEASE_OUT)/$(RELEASE_STAGE).v
 RELEASE_MANIFEST := runs/r31_manifest.txt
 
 $(RELEASE_TREE)/Makefile:
@@ -274,7 +271,7 @@ $(REPORTS)/release_start.txt: $(RELEASE_TREE)/Makefile $(RELEASE_MANIFEST)
 	  { cat $(abspath $(REPORTS))/release_check.txt; false; }
 	mv $(REPORTS)/release_check.txt $@
 
-$(RELEASE_START) $(RELEASE_DB) $(RELEASE_NETLIST) $(REPORTS)/release_digests.txt: $(REPORTS)/release_start.txt
+$(RELEASE_START) $(REPORTS)/release_digests.txt: $(REPORTS)/release_start.txt
 
 # The signal pins of the released footprint, which the pin stage puts back
 # in place after its own placement, so that the chip's abstract does not
@@ -301,68 +298,6 @@ release-start-fails: $(REPORTS)/release_digests.txt
 	! ( cd $(RELEASE_OUT)/views && sha256sum --check $(abspath $(REPORTS))/release_digests_bad.txt ) \
 	  > $(REPORTS)/release_start_fails.txt 2>&1
 	grep -E '$(DESIGN)\.v: FAILED' $(REPORTS)/release_start_fails.txt
-
-# ----------------------------------------------------------------------------
-# Release 2.1: gap rule on spare cells
-# ----------------------------------------------------------------------------
-
-# The change is mapped onto release 2.0's spares from its routed netlist and
-# the changed RTL's synthesis, which the mapping must match register by
-# register. The layout stage then wires the spares, metal only.
-ECO_STAGE   := 7_1_eco_gap
-ECO_EDITS   := $(OUT)/eco/gap_edits.tcl
-ECO_REPORTS := $(REPORTS)/$(ECO_STAGE)
-
-$(STAMPS)/eco_gap_map.sum: $(RELEASE_NETLIST) $(RELEASE_START) $(SYNTH_NETLIST) scripts/eco_gap_map.py
-
-$(ECO_EDITS): $(STAMPS)/eco_gap_map.sum
-	mkdir -p $(@D) $(ECO_REPORTS)
-	python3 scripts/eco_gap_map.py --netlist $(RELEASE_NETLIST) --def $(RELEASE_START) --synth $(SYNTH_NETLIST) \
-	  --liberty $(PLATFORM_DIR)/lib/NLDM --edits $@ --report $(ECO_REPORTS)/spare_map.txt > $(LOGS)/eco_gap_map.log 2>&1 || \
-	  { grep '^eco map:' $(LOGS)/eco_gap_map.log; false; }
-	grep '^eco map:' $(LOGS)/eco_gap_map.log
-
-# The mapping's checks must fail when two of its anchor nets are swapped
-eco-map-fails: $(RELEASE_NETLIST) $(RELEASE_START) $(SYNTH_NETLIST)
-	mkdir -p $(OUT)/eco
-	! python3 scripts/eco_gap_map.py --netlist $(RELEASE_NETLIST) --def $(RELEASE_START) --synth $(SYNTH_NETLIST) \
-	  --liberty $(PLATFORM_DIR)/lib/NLDM --edits $(OUT)/eco/bad_edits.tcl --report $(OUT)/eco/bad_map.txt --bad-anchor \
-	  > $(LOGS)/eco_gap_map_fails.log 2>&1
-	grep -E '^eco map: anchor head_port_n\[0\]' $(LOGS)/eco_gap_map_fails.log
-	grep '^eco map: FAIL anchors' $(LOGS)/eco_gap_map_fails.log
-
-$(STAMPS)/$(ECO_STAGE).sum: $(RELEASE_DB) $(ECO_EDITS) $(FUNC_SDC) flow/eco_gap.tcl $(FLOW_COMMON)
-
-$(OUT)/$(ECO_STAGE).odb: $(STAMPS)/$(ECO_STAGE).sum
-	ECO_START=$(RELEASE_DB) ECO_EDITS=$(ECO_EDITS) ECO_REPORTS=$(ECO_REPORTS) ECO_TO=$(ECO_STAGE) \
-	  $(PLACE_AND_ROUTE) flow/eco_gap.tcl > $(LOGS)/$(ECO_STAGE).log 2>&1 || { grep '^gap eco:' $(LOGS)/$(ECO_STAGE).log; false; }
-	grep '^gap eco:' $(LOGS)/$(ECO_STAGE).log
-
-$(ECO_REPORTS)/scan_chains.txt: $(OUT)/$(ECO_STAGE).odb
-
-eco: $(OUT)/$(ECO_STAGE).odb
-
-# The changed layout's netlist against the synthesized changed RTL, as read
-# by the floorplan stage, register by register
-ECO_EQUIVALENCE_DIR = $(realpath $(OUT))/eco_equivalence
-
-eco-equivalence: $(OUT)/2_1_floorplan.odb $(OUT)/$(ECO_STAGE).odb
-	rm -rf $(ECO_EQUIVALENCE_DIR)
-	mkdir -p $(ECO_EQUIVALENCE_DIR)/inputs
-	$(call stage_netlist,2_1_floorplan,$(ECO_EQUIVALENCE_DIR)/inputs/synthesized.v)
-	$(call stage_netlist,$(ECO_STAGE),$(ECO_EQUIVALENCE_DIR)/inputs/placed.v)
-	$(call equivalence_job,$(EQUIVALENCE_JOB_LAYOUT),$(ECO_EQUIVALENCE_DIR)/job.yaml)
-	cd $(ECO_EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yaml
-
-# It must fail on release 2.0's routed netlist, which lacks the gap rule
-eco-equivalence-fails: $(OUT)/2_1_floorplan.odb $(RELEASE_DB)
-	rm -rf $(ECO_EQUIVALENCE_DIR)_fails
-	mkdir -p $(ECO_EQUIVALENCE_DIR)_fails/inputs
-	$(call stage_netlist,2_1_floorplan,$(ECO_EQUIVALENCE_DIR)_fails/inputs/synthesized.v)
-	FLOW_DIR=$(RELEASE_OUT) $(call stage_netlist,$(RELEASE_STAGE),$(ECO_EQUIVALENCE_DIR)_fails/inputs/placed.v)
-	$(call equivalence_job,$(EQUIVALENCE_JOB_LAYOUT),$(ECO_EQUIVALENCE_DIR)_fails/job.yaml)
-	! (cd $(ECO_EQUIVALENCE_DIR)_fails && $(EQUIVALENCE) job.yaml)
-	grep -E '$(EQUIVALENCE_DIFFERS).*u_config\.p2_range_bad' $(ECO_EQUIVALENCE_DIR)_fails/$(EQUIVALENCE_LOG)
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(OUT)/$(FINAL_STAGE).odb
 
@@ -419,15 +354,8 @@ CLOCKED_DEF := $(OUT)/4_5_hold_scan_fast.def
 
 $(CLOCKED_DEF): $(OUT)/4_5_hold_scan_fast.odb
 
-# The spares that a metal-only change used, listed by its stage, for the
-# checks of its layout. The floorplan check takes them only on that layout,
-# since an earlier stage of the flow has no used spare.
-CHECK_SPARES_USED ?= $(if $(filter $(ECO_STAGE),$(FINAL_STAGE)),$(ECO_REPORTS)/spares_used.txt)
-
 check-floorplan: $(CLOCKED_DEF)
-	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl \
-	  CHECK_SPARES_USED=$(if $(filter $(OUT)/$(ECO_STAGE).def,$<),$(CHECK_SPARES_USED)) $(CHECK_FLOORPLAN) \
-	  | tee $(REPORTS)/check_floorplan.txt
+	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) | tee $(REPORTS)/check_floorplan.txt
 	grep -q '^FLOORPLAN CHECK PASS' $(REPORTS)/check_floorplan.txt
 
 # The check must fail on settings that put the PCS transmit pins east, and
@@ -653,7 +581,7 @@ CHECK_LAYOUT  = openroad -exit -no_splash
 
 # A layout check passes on its own PASS verdict line only, so a crash or a
 # missing view fails it.
-layout_check = CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl SLVT_LIMIT=$(SLVT_LIMIT) CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
+layout_check = CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl SLVT_LIMIT=$(SLVT_LIMIT) \
   $(CHECK_LAYOUT) scripts/$(1).tcl > $(3) 2>&1; grep -E '^(PASS|FAIL|NOT CHECKED|[A-Z]+ CHECK)' $(3)
 
 check-slvt: $(FINAL_DEF)
@@ -683,19 +611,6 @@ check-outline-fails: $(FINAL_DEF)
 check-spares: $(FINAL_DEF)
 	$(call layout_check,check_spares,$<,$(REPORTS)/check_spares.txt)
 	grep -q '^SPARES CHECK PASS' $(REPORTS)/check_spares.txt
-
-# On the changed layout, the checks must fail when the list of used spares
-# names one that is not there, and when the floorplan check is not told of
-# the used spare flops outside the configuration fence
-check-spares-used-fails: $(FINAL_DEF) $(CLOCKED_DEF)
-	sed '1s/[^ ]*$$/gap46_missing/' $(CHECK_SPARES_USED) > $(REPORTS)/spares_used_bad.txt
-	! cmp -s $(CHECK_SPARES_USED) $(REPORTS)/spares_used_bad.txt
-	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl SLVT_LIMIT=$(SLVT_LIMIT) CHECK_SPARES_USED=$(REPORTS)/spares_used_bad.txt \
-	  $(CHECK_LAYOUT) scripts/check_spares.tcl > $(REPORTS)/check_spares_used_fails.txt 2>&1 || true
-	grep -q '^FAIL spare_used: .* 1 not found' $(REPORTS)/check_spares_used_fails.txt
-	CHECK_DEF=$(CLOCKED_DEF) CHECK_SETTINGS=flow/settings.tcl CHECK_SPARES_USED= $(CHECK_FLOORPLAN) \
-	  > $(REPORTS)/check_floorplan_used_fails.txt 2>&1 || true
-	grep -q '^FAIL config_region: .* [1-9][0-9]* of [0-9]* registers outside' $(REPORTS)/check_floorplan_used_fails.txt
 
 # The check must fail on a layout with one spare flop's clock pin open
 check-spares-fails: $(FINAL_DEF)
@@ -1291,11 +1206,11 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff/$(DESIGN)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := release-start eco-equivalence clock-checks check-floorplan check-outline check-slvt check-spares idle-power \
+OWN_CHECKS   := release-start clock-checks check-floorplan check-outline check-slvt check-spares idle-power \
   power-groups reset-xcheck-netlist scan-shift views-readback views-route
 # The checks that need the routed block fail once each on their bad input
 # here, and the others in CI.
-OWN_FAILS    := release-start-fails eco-equivalence-fails eco-map-fails check-spares-used-fails clock-latency-fails clock-skew-fails gate-arrivals-fails \
+OWN_FAILS    := release-start-fails clock-latency-fails clock-skew-fails gate-arrivals-fails \
   gate-enables-fails views-gds-fails views-readback-fails views-route-fails power-groups-fails power-sources-fails
 
 signoff: route views $(RELEASE_START)
@@ -1305,7 +1220,6 @@ signoff: route views $(RELEASE_START)
 	tail -1 $(REPORTS)/signoff.txt; \
 	for check in $(OWN_CHECKS) $(OWN_FAILS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(VIEWS)/$(DESIGN).v FINAL_SPEF=$(VIEWS)/$(DESIGN)_SS.spef \
-	    CLOCKED_DEF=$(FINAL_DEF) SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
 	    > $(LOGS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done | tee $(REPORTS)/own_checks.txt; \
 	grep -q '^FAIL' $(REPORTS)/own_checks.txt && status=1; \

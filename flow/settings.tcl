@@ -14,7 +14,7 @@ set die_height         267.84
 set core_margin_x      2.16
 set core_margin_y      4.32
 set utilization        0.52
-set utilization_margin 0.02
+set utilization_margin 0.01
 set placement_growth   0.09
 set aspect_ratio       2.0
 set site_name          asap7sc7p5t

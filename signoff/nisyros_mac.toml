@@ -7,23 +7,16 @@ design = "design.json"
 
 [files]
 synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
-def   = "build/nisyros_mac/7_1_eco_gap.def"
+def   = "build/nisyros_mac/6_4_eco_scan_fast.def"
 gds   = "build/nisyros_mac/views/nisyros_mac.gds"
 
-# Release 2.1 is a metal-only change of release 2.0's routed block, made on
-# its spare cells. The start is release 2.0's routed block, rebuilt from its
-# code commit by make release-start.
+# The block is built from RTL in one flow on release 2.0's footprint, so the
+# chip keeps its abstract. The start is release 2.0's routed block, rebuilt
+# from its code commit by make release-start.
 [frozen]
 start  = "build/release-2.0/build/nisyros_mac/6_4_eco_scan_fast.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only change on spare cells: every cell, fill and base layer stays, ports and pins unchanged for the chip's abstract"
-
-# No cell is moved by a metal-only change. A used spare takes a new name, so
-# the frozen figures count each one as added and removed by name; that no
-# cell was added, removed or resized is what base_layers holds.
-[[goal]]
-figure = "cells_moved"
-max    = 0
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "new revision from RTL on the released footprint: ports, pins and outline unchanged for the chip's abstract"
 
 # The same runs with a probe bound into each regional gate cell, which
 # holds the enables low at idle (specification section 4.4). It reaches
