@@ -19,6 +19,7 @@ module mac_reset_sync (
   output logic       fab_reset_tx,
   output logic       fab_reset_rx,
   output logic       fab_reset_core,
+  output logic       fab_reset_ready,
   output logic [3:0] link_up
 );
 
@@ -124,6 +125,11 @@ module mac_reset_sync (
   always_ff @(posedge clk_core) begin
     fab_reset_core <= fab_tx_stage || fab_reset_tx || fab_rx_stage || fab_reset_rx;
   end
+
+  // fab_tx_ready is cleared from the second hold stages, the earliest reset
+  // signals that never change asynchronously. It is then 0 from the first
+  // fab_clk edge at which fab_reset_core or core_reset_tx_east is asserted.
+  assign fab_reset_ready = fab_hold_second || core_hold_second;
 
   // --------------------------------------------------------------------------
   // Link status

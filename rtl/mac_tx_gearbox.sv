@@ -14,6 +14,7 @@ module mac_tx_gearbox
   input  logic          core_reset_tx_east,
   input  logic          fab_reset_tx,
   input  logic          fab_reset_core,
+  input  logic          fab_reset_ready,
 
   input  logic          fab_tx_valid,
   input  logic [511:0]  fab_tx_data,
@@ -89,7 +90,7 @@ module mac_tx_gearbox
       fab_tx_room  <= '0;
     end else begin
       input_valid  <= fab_tx_valid && fab_tx_ready;
-      fab_tx_ready <= ({1'b0, queue_count} + {3'd0, fab_tx_ready} + 4'd1 <= 4'(QUEUE_DEPTH));
+      fab_tx_ready <= !fab_reset_ready && ({1'b0, queue_count} + {3'd0, fab_tx_ready} + 4'd1 <= 4'(QUEUE_DEPTH));
       fab_tx_room  <= room_next;
     end
   end

@@ -82,6 +82,7 @@ module nisyros_mac #(
   logic        fab_reset_tx;
   logic        fab_reset_rx;
   logic        fab_reset_core;
+  logic        fab_reset_ready;
   logic [3:0]  link_up;
 
   logic        en_tx_pipe;
@@ -144,6 +145,7 @@ module nisyros_mac #(
     .fab_reset_tx       (fab_reset_tx),
     .fab_reset_rx       (fab_reset_rx),
     .fab_reset_core     (fab_reset_core),
+    .fab_reset_ready    (fab_reset_ready),
     .link_up            (link_up)
   );
 
@@ -254,6 +256,7 @@ module nisyros_mac #(
     .core_reset_tx_east   (core_reset_tx_east),
     .fab_reset_tx         (fab_reset_tx),
     .fab_reset_core       (fab_reset_core),
+    .fab_reset_ready      (fab_reset_ready),
     .fab_tx_valid         (fab_tx_valid),
     .fab_tx_data          (fab_tx_data),
     .fab_tx_segment_valid (fab_tx_segment_valid),
