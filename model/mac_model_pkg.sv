@@ -44,6 +44,12 @@ package mac_model_pkg;
   localparam int CUT_TERMINATE_LANE = 1;
 
   localparam int WORD_COLUMNS = 4;
+  localparam int WORD_BYTES   = 32;
+
+  // Transmit start rule and room
+  localparam int START_SEGMENTS = 24;
+  localparam int ROW_SEGMENTS   = 4;
+  localparam int ROOM_ROWS      = 16;
 
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;
   localparam logic [31:0] CRC_RESIDUE        = 32'hDEBB20E3;
@@ -137,6 +143,17 @@ package mac_model_pkg;
     return ready_gap(CUT_TERMINATE_LANE, deficit, bound);
   endfunction
 
+  // A frame of one or two segments whose start and end would both fall in
+  // the word that holds the end before it starts in column 0 of the port's
+  // next word, since a word carries at most one start and one end. The
+  // terminate is at byte position of its word, and length counts the frame
+  // bytes with FCS.
+  function automatic bit short_frame_moved(int position, int gap, int length);
+    int start;
+    start = position + gap;
+    return start < WORD_BYTES && start + 8 + length < WORD_BYTES;
+  endfunction
+
   // --------------------------------------------------------------------------
   // VLAN tags and the largest good receive length
   // --------------------------------------------------------------------------
@@ -212,6 +229,14 @@ package mac_model_pkg;
     frame_kind_e other_kind;
     bit          counted;
 
+    // Transmit: accept cycle of each fabric segment, the cycle at which the
+    // rest of the frame was lost to a cut at the fabric side (a new start,
+    // an overflow or a fabric reset), and the bytes that must leave ahead
+    // of /E/ after such a cut (-1 where any prefix may)
+    longint      segment_cycles [$];
+    longint      cut_cycle;
+    int          stored_bytes;
+
     function new(int id, int port);
       this.id          = id;
       this.port        = port;
@@ -228,6 +253,23 @@ package mac_model_pkg;
       this.kind_free   = 0;
       this.other_kind  = FRAME_GOOD;
       this.counted     = 0;
+      this.cut_cycle    = -1;
+      this.stored_bytes = -1;
+    endfunction
+
+    // First accept cycle from which the transmit start rule lets the frame
+    // begin: its end segment, its cut, or its 24th segment. Rows leave the
+    // region and the room rule is not modelled, so -1 can also mean that
+    // only that part of the rule would start it.
+    function longint start_cycle();
+      longint earliest;
+      earliest = end_cycle;
+      if (cut_cycle >= 0 && (earliest < 0 || cut_cycle < earliest)) earliest = cut_cycle;
+      if (segment_cycles.size() >= START_SEGMENTS &&
+          (earliest < 0 || segment_cycles[START_SEGMENTS - 1] < earliest)) begin
+        earliest = segment_cycles[START_SEGMENTS - 1];
+      end
+      return earliest;
     endfunction
 
     function bit is_error();

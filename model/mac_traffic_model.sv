@@ -56,10 +56,7 @@ package mac_traffic_model_pkg;
         return;
       end
       if (start) begin
-        if (open_frame[port] != null) begin
-          open_frame[port].kind     = FRAME_CUT;
-          open_frame[port].complete = 1;
-        end
+        if (open_frame[port] != null) cut_open(port, cycle);
         frame             = new(next_id, port);
         frame.first_cycle = cycle;
         frame.allow_error = overflow_window[port];
@@ -74,12 +71,41 @@ package mac_traffic_model_pkg;
       for (int index = 0; index < count; index++) begin
         frame.data.push_back(data[8*index +: 8]);
       end
+      frame.segment_cycles.push_back(cycle);
       if (last) begin
         frame.complete  = 1;
         frame.end_cycle = cycle;
         if (error) frame.kind = FRAME_TX_ERROR;
         open_frame[port] = null;
       end
+    endfunction
+
+    // A frame cut at the fabric side by a new start or a fabric reset leaves
+    // with every byte it had, then /E/ /T/. One that may also have met a full
+    // region leaves any prefix.
+    function void cut_open(int port, longint cycle);
+      mac_frame frame;
+      frame = open_frame[port];
+      if (frame == null) return;
+      frame.kind      = FRAME_CUT;
+      frame.complete  = 1;
+      frame.cut_cycle = cycle;
+      if (!frame.optional && !frame.allow_error) frame.stored_bytes = frame.data.size();
+      open_frame[port] = null;
+    endfunction
+
+    // A frame that overflowed its region after the given number of its
+    // segments: the rest is discarded in that transfer, which tx_discards
+    // counts, and the stored part leaves with /E/ /T/
+    function void overflow(mac_frame frame, int stored_segments);
+      frame.kind         = FRAME_CUT;
+      frame.complete     = 1;
+      frame.optional     = 0;
+      frame.allow_error  = 0;
+      frame.cut_cycle    = frame.segment_cycles[stored_segments];
+      frame.stored_bytes = 8 * stored_segments;
+      discard_transfers[frame.port]++;
+      if (open_frame[frame.port] == frame) open_frame[frame.port] = null;
     endfunction
 
     // The discard counter counts transfers

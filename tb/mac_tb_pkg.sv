@@ -593,6 +593,41 @@ package mac_tb_pkg;
     int          lane_gaps [8];
     int          lane_gap_bytes [8];
 
+    // Core cycles from the fabric edge that takes a segment until it is in
+    // the FIFO, and from the plan of a word until it leaves the pins
+    int          fifo_cycles;
+    int          plan_cycles;
+
+    // With ready_rule set, every gap whose next frame could start by the
+    // start rule at the frame end is checked exactly, not only those of a
+    // planned burst
+    bit          ready_rule;
+    bit          next_ready;
+
+    // Starts and ends in the current word, words that carry more than one
+    // of either, and frame ends of any kind
+    int          word_starts;
+    int          word_ends;
+    int          crowded_words;
+    int          frame_ends;
+
+    // FIFO rows of the frames that have left, for a fabric that paces a
+    // small region itself
+    longint      rows_done;
+
+    // Byte positions in the port's words of /T/ of good frames, while
+    // recording
+    bit          record_ends;
+    longint      end_positions [$];
+
+    // Frames of one or two segments moved to the next word by the rule of
+    // one end a word
+    int          moved_starts;
+
+    // Bytes ahead of /T/, or of /E/, in the latest frame
+    int          last_bytes;
+    bit          last_error;
+
     function new(int port, mac_tx_model model);
       this.port  = port;
       this.model = model;
@@ -603,6 +638,14 @@ package mac_tb_pkg;
       underrun_allowed     = 0;
       verbose              = 0;
       xgmii_gap            = 0;
+      fifo_cycles          = 40;
+      plan_cycles          = 8;
+      ready_rule           = 0;
+      record_ends          = 0;
+      rows_done            = 0;
+      moved_starts         = 0;
+      crowded_words        = 0;
+      frame_ends           = 0;
       clear_figures();
       reset();
     endfunction
@@ -664,6 +707,7 @@ package mac_tb_pkg;
       gap_column    = 0;
       cut_end       = 0;
       next_end_taken = 0;
+      next_ready    = 0;
       deficit       = 0;
       free_starts   = 0;
       ready_starts  = 0;
@@ -701,6 +745,8 @@ package mac_tb_pkg;
       mac_frame expected;
       bytes_t   wanted;
       bit       allowed;
+      last_bytes = frame_bytes.size();
+      last_error = saw_error;
       if (verbose) begin
         report_note($sformatf("pcs tx port %0d: frame of %0d bytes%s ends", port, frame_bytes.size(),
                               saw_error ? " with an error character" : ""));
@@ -727,6 +773,7 @@ package mac_tb_pkg;
             lost_optional++;
             continue;
           end
+          if (skip_lost(cycle)) return;
           fail($sformatf("frame %0d: %0d bytes sent without error, fabric gave %0d bytes (%s%s), first difference at byte %0d",
                          expected.id, frame_bytes.size(), expected.data.size(), kind_name(expected.kind),
                          expected.complete ? "" : ", incomplete", bytes_mismatch(frame_bytes, wanted)));
@@ -743,6 +790,7 @@ package mac_tb_pkg;
             return;
           end
         end else if (allowed && bytes_prefix(frame_bytes, frame_bytes.size(), wanted)) begin
+          check_cut(expected, cycle);
           void'(model.expected[port].pop_front());
           expected.consumed = 1;
           count_error();
@@ -755,6 +803,7 @@ package mac_tb_pkg;
           continue;
         end
         if (!allowed) begin
+          check_cut(expected, cycle);
           fail($sformatf("frame %0d (%0d bytes, %s) ended with an error character after %0d bytes",
                          expected.id, wanted.size(), kind_name(expected.kind), frame_bytes.size()));
         end else begin
@@ -767,9 +816,59 @@ package mac_tb_pkg;
       end
     endfunction
 
+    // A frame that leaves with /E/ /T/: a cut at the fabric side must carry
+    // all of its stored bytes, and an underrun may only come where the next
+    // segment was not yet in the FIFO when the word was planned
+    function void check_cut(mac_frame expected, longint cycle);
+      int segment;
+      if (expected.stored_bytes >= 0 && frame_bytes.size() != expected.stored_bytes) begin
+        fail($sformatf("frame %0d cut at the fabric side left %0d bytes before /E/, %0d were stored",
+                       expected.id, frame_bytes.size(), expected.stored_bytes));
+      end
+      if (expected.optional || expected.allow_error || expected.stored_bytes >= 0) return;
+      segment = frame_bytes.size() / 8;
+      if (segment < expected.segment_cycles.size() &&
+          expected.segment_cycles[segment] + fifo_cycles + plan_cycles <= cycle) begin
+        fail($sformatf("frame %0d (%0d bytes) cut with /E/ after %0d bytes, although its segment %0d was taken %0d cycles before",
+                       expected.id, expected.data.size(), frame_bytes.size(), segment,
+                       cycle - expected.segment_cycles[segment]));
+      end
+    endfunction
+
+    // Frames the fabric handed over that never left, where a later one
+    // matches the frame on the PCS
+    function bit skip_lost(longint cycle);
+      bytes_t wanted;
+      for (int index = 1; index < model.expected[port].size(); index++) begin
+        mac_frame later;
+        later = model.expected[port][index];
+        if (!later.complete || later.kind != FRAME_GOOD) continue;
+        later.wire_bytes(wanted);
+        if (!bytes_equal(frame_bytes, wanted)) continue;
+        fail($sformatf("frames %0d to %0d, taken from cycle %0d on, never left; frame %0d follows",
+                       model.expected[port][0].id, model.expected[port][index - 1].id,
+                       model.expected[port][0].first_cycle, later.id));
+        repeat (index) void'(model.expected[port].pop_front());
+        void'(model.expected[port].pop_front());
+        count_good();
+        counted_bytes += frame_bytes.size() + 20;
+        return 1;
+      end
+      return 0;
+    endfunction
+
     function bit next_end_given();
       if (model.expected[port].size() == 0) return 0;
       return model.expected[port][0].end_cycle >= 0;
+    endfunction
+
+    // The next frame could start by the start rule when the word of /T/
+    // was planned
+    function bit next_frame_ready(longint cycle);
+      longint ready;
+      if (model.expected[port].size() == 0 || model.expected[port][0].optional) return 0;
+      ready = model.expected[port][0].start_cycle();
+      return ready >= 0 && ready + fifo_cycles + plan_cycles <= cycle;
     endfunction
 
     function string end_name();
@@ -783,11 +882,19 @@ package mac_tb_pkg;
       int bound;
       int next_deficit;
       int expected;
+      int position;
       bit clears;
       bound        = deficit_bound(xgmii_gap);
       next_deficit = deficit_after(deficit, gap);
       expected     = cut_end ? cut_gap(gap_column, deficit, bound) : ready_gap(gap_lane, deficit, bound);
       clears       = cut_end && cut_gap_clears(gap_column, deficit, bound);
+      position     = 8 * gap_column + gap_lane;
+      if (!cut_end && model.expected[port].size() > 0 &&
+          short_frame_moved(position, expected, model.expected[port][0].data.size() + 4)) begin
+        expected = WORD_BYTES - position;
+        clears   = 1;
+        if (gap == expected) moved_starts++;
+      end
       if (gap < least_gap(xgmii_gap)) begin
         fail($sformatf("gap of %0d bytes after %s with deficit idle count %0d, below the least gap of %0d under XGMII_GAP %0b",
                        gap, end_name(), deficit, least_gap(xgmii_gap), xgmii_gap));
@@ -798,7 +905,7 @@ package mac_tb_pkg;
       end
       if (exact) begin
         exact_gaps++;
-        if (!next_end_taken) begin
+        if (!next_end_taken && !next_ready) begin
           fail($sformatf("gap after %s is planned with the next frame ready, but the fabric gave its end segment after /T/ left",
                          end_name()));
         end
@@ -812,9 +919,10 @@ package mac_tb_pkg;
         end
       end
 
-      // The count is cleared wherever the gap after /E/ /T/ runs to the end
-      // of the word as a ready frame's does, because a frame that is not
-      // ready takes a longer gap
+      // The count is cleared wherever the gap after /E/ /T/, or before a
+      // moved frame of one or two segments, runs to the end of the word as a
+      // ready frame's does, because a frame that is not ready takes a longer
+      // gap
       if (clears && gap == expected) next_deficit = 0;
       if (gap < smallest_gap) smallest_gap = gap;
       if (next_deficit > largest_deficit) largest_deficit = next_deficit;
@@ -837,6 +945,8 @@ package mac_tb_pkg;
       end else if (ready_starts > 0) begin
         ready_starts--;
         exact = 1;
+      end else if (ready_rule && next_ready) begin
+        exact = 1;
       end
       if (gap_open) begin
         check_gap(exact);
@@ -856,6 +966,8 @@ package mac_tb_pkg;
       words++;
       word_good       = 0;
       word_error      = 0;
+      word_starts     = 0;
+      word_ends       = 0;
       last_byte_index = -1;
       for (int index = 0; index < 32; index++) begin
         byte unsigned value;
@@ -880,6 +992,10 @@ package mac_tb_pkg;
               last_byte_index = index;
             end
           end else if (value == CHAR_TERMINATE) begin
+            word_ends++;
+            frame_ends++;
+            rows_done += (frame_bytes.size() - (saw_error ? 0 : 4) + 8 * ROW_SEGMENTS - 1) / (8 * ROW_SEGMENTS);
+            if (record_ends && !saw_error) end_positions.push_back(longint'(WORD_BYTES) * (words - 1) + index);
             in_frame   = 0;
             tail_idle  = 1;
             gap_open   = 1;
@@ -891,6 +1007,7 @@ package mac_tb_pkg;
             words_at_last_terminate = words;
             frame_done(cycle);
             next_end_taken = next_end_given();
+            next_ready     = next_frame_ready(cycle);
           end else if (value == CHAR_ERROR) begin
             saw_error = 1;
           end else begin
@@ -904,6 +1021,7 @@ package mac_tb_pkg;
             fail($sformatf("first /S/ after a core reset or an enable in column %0d", index / 8));
           end
           awaiting_first_start = 0;
+          word_starts++;
           start_frame(cycle);
         end else if (control && value == CHAR_TERMINATE && awaiting_first_start) begin
           fail($sformatf("/T/ in column %0d lane %0d before the first /S/ after a core reset or an enable",
@@ -912,6 +1030,17 @@ package mac_tb_pkg;
           fail($sformatf("%s %02x in lane %0d between frames", control ? "control" : "data", value, lane));
         end
       end
+      // Only the first few are printed, since a fault here repeats at each
+      // short frame
+      if (word_ends > 1 || word_starts > 1) begin
+        crowded_words++;
+        if (crowded_words <= 2) fail($sformatf("word carries %0d starts and %0d ends", word_starts, word_ends));
+      end
+    endfunction
+
+    // Rows of the open frame that have surely left the FIFO
+    function longint rows_left();
+      return rows_done + (in_frame ? frame_bytes.size() / (8 * ROW_SEGMENTS) : 0);
     endfunction
   endclass
 
