@@ -38,7 +38,7 @@ export FLOW_DIR := $(OUT)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan-stitch spares place timing-place early equivalence check-floorplan \
-        check-floorplan-fails ci-flow ci-flow-fails ci ci-bench ci-layout ci-early ci-layout-checks sim sim-fails sim-fails-gap sim-all \
+        check-floorplan-fails ci-flow ci-flow-fails ci ci-bench ci-layout ci-early ci-layout-checks sim sim-fails sim-fails-gap sim-all sim-tx \
         regress-align regress-align-fails reset-xcheck reset-xcheck-fails scan-shift \
         scan-shift-fails check-outline check-outline-fails check-spares check-spares-fails sweep clean picture doc-picture clock \
         idle-power-shares power-groups power-groups-fails doc-picture-routed route eco eco-equivalence eco-equivalence-fails eco-map-fails check-spares-used-fails release-start release-start-fails release-diff pin-map forwarded-phase views views-gds-fails power-sources power-sources-fails signoff check-slvt \
@@ -852,6 +852,15 @@ sim:
 sim-all:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests "$(BENCH_TESTS)" \
 	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
+
+# Runs of the transmit rules, outside the sign-off bench, with the
+# throughput of each frame size in the figures file
+TX_TESTS := tx_cut tx_read_rate tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
+
+sim-tx:
+	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests "$(TX_TESTS)" \
+	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim_tx --summary $(BENCH_DIR)/sim_tx/summary.txt \
+	  --figures $(BENCH_DIR)/sim_tx/figures.txt
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see

@@ -32,6 +32,17 @@ module nisyros_mac_tb;
   localparam int  CALENDAR_SETTLE    = 4;
 
   localparam int  RESET_ACT_CYCLES   = 12;
+
+  // Transmit: core cycles from the fabric edge that takes a segment until
+  // it is in the FIFO, and from the plan of a port's word until it leaves
+  // the pins, with margin over the 7 edges of pcs_tx_ready
+  localparam int  TX_FIFO_CYCLES     = 40;
+  localparam int  TX_PLAN_CYCLES     = 16;
+
+  // Core cycles from the fall of core_rst_n to the first fab_clk_out edge
+  // that must find fab_tx_ready at 0. The transfer queue is already being
+  // cleared there.
+  localparam int  CORE_RESET_READY_CYCLES = 4;
   localparam int  ANSWER_CYCLES      = 64;
   localparam int  WATCHDOG_CYCLES    = 60000;
   localparam int  GATE_QUIET_CYCLES  = 32;
@@ -135,6 +146,7 @@ module nisyros_mac_tb;
   // --------------------------------------------------------------------------
 
   real               period_ns;
+  int                watchdog;
   real               high_ns;
   string             test_name;
   int unsigned       seed;
@@ -166,6 +178,17 @@ module nisyros_mac_tb;
   int                fab_cycles_counted = 0;
   int                fab_ready_cycles   = 0;
   logic [3:0]        room_seen_low      = '0;
+
+  // A fabric that paces a region itself keeps the rows it has sent, less
+  // those that have left the PCS, within the region
+  int                pace_rows [PORTS];
+  longint            rows_taken [PORTS];
+  longint            rows_base [PORTS];
+  int                pace_segments [PORTS];
+  int                pace_frame_rows [PORTS];
+  bit                pace_open [PORTS];
+  bit                pace_cut [PORTS];
+  bit                core_ready_check = 0;
 
   // PCS transmit side
   int                ready_mode [PORTS];
@@ -318,6 +341,11 @@ module nisyros_mac_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (room_now[port] && room_previous[port]) room_used[port] = 0;
     end
+    if (core_ready_check && !core_rst_n && core_assert_cycle >= 0 && ready_now &&
+        edge_cycle - (core_assert_cycle + 1) >= CORE_RESET_READY_CYCLES) begin
+      report_error($sformatf("fab_tx_ready is 1 at the fab_clk_out edge %0d core cycles after core_rst_n fell",
+                             edge_cycle - (core_assert_cycle + 1)));
+    end
     if (!holding) begin
       held = '0;
       if (tx_drive_on) begin
@@ -327,6 +355,7 @@ module nisyros_mac_tb;
           end else begin
             source.budget[port] = (room_used[port] >= ROOM_ALLOWANCE) ? 0 : ROOM_ALLOWANCE - room_used[port];
           end
+          if (pace_rows[port] > 0) source.budget[port] = paced_budget(port);
         end
         held = source.build();
       end
@@ -351,6 +380,7 @@ module nisyros_mac_tb;
         if (held.start[slot]) fabric_open[held.tag[3*slot +: 3]] = 1;
         if (held.last[slot]) fabric_open[held.tag[3*slot +: 3]] = 0;
       end
+      count_rows(held);
       env.accept_transfer(held, edge_cycle, count);
       for (int port = 0; port < PORTS; port++) begin
         if (!(room_now[port] && room_previous[port])) room_used[port] += count[port];
@@ -361,6 +391,57 @@ module nisyros_mac_tb;
       holding = held.valid;
     end
     room_previous = room_now;
+  endfunction
+
+  // Rows of an accepted transfer as the region stores them: each frame
+  // starts a row, and a segment without a frame takes none
+  function automatic void count_rows(transfer_t transfer);
+    for (int slot = 0; slot < SEGMENTS; slot++) begin
+      int port;
+      if (!transfer.segment_valid[slot] || transfer.tag[3*slot +: 3] >= PORTS) continue;
+      port = int'(transfer.tag[3*slot +: 3]);
+      if (transfer.start[slot]) begin
+        pace_open[port]       = 1;
+        pace_cut[port]        = 0;
+        pace_segments[port]   = 0;
+        pace_frame_rows[port] = 0;
+      end
+      if (!pace_open[port]) continue;
+
+      // The rest of a frame that the port has already ended with /E/ is
+      // discarded and takes no row
+      if (!transfer.start[slot] && tx_model.open_frame[port] != null && tx_model.open_frame[port].consumed) continue;
+      if (pace_segments[port] % ROW_SEGMENTS == 0) begin
+        rows_taken[port]++;
+        pace_frame_rows[port]++;
+      end
+      pace_segments[port]++;
+      if (transfer.last[slot]) pace_open[port] = 0;
+    end
+  endfunction
+
+  // The source takes a start as a whole row and other segments as a
+  // quarter, so four segments a free row never overfill the region. A
+  // frame that the port ended with /E/ while the fabric was still sending
+  // it holds only the rows that left.
+  function automatic int paced_budget(int port);
+    longint used;
+    if (pace_open[port] && !pace_cut[port] && tx_model.open_frame[port] != null && tx_model.open_frame[port].consumed) begin
+      rows_taken[port] -= pace_frame_rows[port] - (tx_check[port].last_bytes + 8 * ROW_SEGMENTS - 1) / (8 * ROW_SEGMENTS);
+      pace_cut[port] = 1;
+    end
+    used = rows_taken[port] - (tx_check[port].rows_left() - rows_base[port]);
+    return (used >= pace_rows[port]) ? 0 : int'(ROW_SEGMENTS * (pace_rows[port] - used));
+  endfunction
+
+  // The region is empty when pacing starts
+  function automatic void pace_region(int port, int rows);
+    pace_rows[port]     = rows;
+    rows_taken[port]    = 0;
+    rows_base[port]     = tx_check[port].rows_left();
+    pace_segments[port] = 0;
+    pace_open[port]     = 0;
+    pace_cut[port]      = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -3089,6 +3170,648 @@ module nisyros_mac_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transmit rules
+  // --------------------------------------------------------------------------
+
+  // Waits until the port has ended count frames in all, and reports a port
+  // that stops short of it
+  task automatic await_frames(int port, int count, int timeout, string what);
+    for (int waited = 0; waited < timeout && frames_ended(port) < count; waited++) @(posedge core_clk);
+    if (frames_ended(port) < count) begin
+      report_error($sformatf("pcs tx port %0d stops: %s within %0d cycles (%0d of %0d frames ended, fab_tx_ready %b, fab_tx_room %b, %0d segments waiting at the fabric)",
+                             port, what, timeout, frames_ended(port), count,
+                             fab_tx_ready, fab_tx_room, source.queued(port)));
+    end
+  endtask
+
+  function automatic int frames_ended(int port);
+    return tx_check[port].frame_ends;
+  endfunction
+
+  // Writes the port's region between a disable and an enable
+  task automatic set_region(int port, int base, int size);
+    base_plan[port] = base;
+    size_plan[port] = size;
+    cfg_write(ADDR_PORT_ENABLE, cfg.port_enable & ~(32'h1 << port));
+    cfg_write(ADDR_REGION + 16'(4 * port), region_plan(port));
+    cfg_write(ADDR_PORT_ENABLE, cfg.port_enable | (32'h1 << port));
+  endtask
+
+  // A port that stopped for good is flushed by a disable, and the fabric
+  // drops what it still holds of the port
+  task automatic flush_port(int port);
+    ignore_room[port] = 0;
+    pace_rows[port]   = 0;
+    source.port_queue[port] = {};
+    tx_model.abandon_open(port);
+    for (int index = 0; index < tx_model.expected[port].size(); index++) tx_model.expected[port][index].optional = 1;
+    while (holding) wait_cycles(2);
+    cfg_write(ADDR_PORT_ENABLE, cfg.port_enable & ~(32'h1 << port));
+    cfg_write(ADDR_PORT_ENABLE, cfg.port_enable | (32'h1 << port));
+    env.forget_optional();
+  endtask
+
+  // Waits until the fabric has sent every queued segment of the port and
+  // the last of them is in the FIFO
+  task automatic await_fabric(int port, int timeout, string what);
+    for (int waited = 0; waited < timeout && (source.queued(port) > 0 || holding); waited++) @(posedge core_clk);
+    if (source.queued(port) > 0 || holding) begin
+      report_error($sformatf("the fabric could not send %s for port %0d within %0d cycles (fab_tx_ready %b, fab_tx_room %b)",
+                             what, port, timeout, fab_tx_ready, fab_tx_room));
+    end
+    wait_cycles(TX_FIFO_CYCLES);
+  endtask
+
+  // Fabric reset alone, asserted phase core cycles after a fab_clk_out
+  // rising edge plus offset_ns. A frame open at the fabric is cut with all
+  // that it carried, and the fabric restarts every port at a start segment.
+  task automatic fabric_reset_alone(int length, int phase, real offset_ns);
+    @(posedge fab_clk_out);
+    repeat (phase) @(posedge core_clk);
+    #(offset_ns);
+    for (int port = 0; port < PORTS; port++) begin
+      source.abandon(port);
+      tx_model.cut_open(port, core_cycle);
+      pace_open[port] = 0;
+    end
+    fabric_open       = '{default: 0};
+    fab_rst_n         = 0;
+    fab_assert_cycle  = core_cycle;
+    ready_deadline_on = 0;
+    repeat (length) #(period_ns);
+    release_resets(0, 1);
+  endtask
+
+  // Region overflow and fabric reset: the stored part of the cut frame
+  // leaves at once with /E/ /T/, and the port goes on
+  task automatic test_tx_cut();
+    mac_frame cut;
+    int       ended;
+    int       errors;
+    int       discards;
+
+    // Frames of 160 and 128 bytes into a region of 8 rows with the port
+    // stalled. The second overflows in its fourth row.
+    set_region(0, 0, 8);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    ignore_room[0] = 1;
+    env.queue_tx_frame(0, 164);
+    env.queue_tx_frame(0, 132);
+    await_fabric(0, 400, "two frames");
+    ignore_room[0] = 0;
+    cut = tx_model.expected[0][tx_model.expected[0].size() - 1];
+    cut.allow_error = 1;
+    ended    = frames_ended(0);
+    errors   = tx_check[0].error_frames;
+    discards = tx_model.discard_transfers[0];
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 2, 300, "the frame cut by a region overflow did not leave after the frame before it");
+    if (frames_ended(0) == ended + 2 && tx_check[0].last_error) begin
+      report_note($sformatf("overflow: the cut frame left %0d bytes and /E/ /T/", tx_check[0].last_bytes));
+      if (tx_check[0].last_bytes < 96) report_error($sformatf("frame cut by a region overflow left only %0d of 96 stored bytes",
+                                                               tx_check[0].last_bytes));
+    end
+    if (frames_ended(0) < ended + 2 || tx_check[0].last_error) tx_model.discard_transfers[0]++;
+    env.queue_tx_frame(0, 104);
+    await_frames(0, ended + 3, 300, "the frame after an overflow did not leave");
+    if (frames_ended(0) < ended + 3) flush_port(0);
+    check_counters("overflow of 8 rows");
+
+    // A region of 2 rows: a 100-byte frame keeps its first 64 bytes, and
+    // frames of 60 bytes paced by the fabric follow
+    set_region(0, 0, 2);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    ignore_room[0] = 1;
+    env.queue_tx_frame(0, 104);
+    await_fabric(0, 400, "a 100-byte frame");
+    ignore_room[0] = 0;
+    tx_model.expected[0][tx_model.expected[0].size() - 1].allow_error = 1;
+    ended = frames_ended(0);
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 1, 300, "the frame cut by a region overflow did not leave");
+    if (frames_ended(0) < ended + 1 || tx_check[0].last_error) tx_model.discard_transfers[0]++;
+    pace_region(0, 2);
+    for (int index = 0; index < 4; index++) begin
+      env.queue_tx_frame(0, 64);
+      await_frames(0, ended + 2 + index, 300, "a 60-byte frame in a region of 2 rows after an overflow did not leave");
+    end
+    if (frames_ended(0) < ended + 5) flush_port(0);
+    pace_rows[0] = 0;
+    check_counters("overflow of 2 rows");
+
+    // Fabric reset with a whole frame and ten segments of the next stored
+    set_region(0, 0, 128);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    env.queue_tx_frame(0, 84);
+    env.queue_tx_partial(0, 1204, 10);
+    await_fabric(0, 400, "a frame and a part of one");
+    ended  = frames_ended(0);
+    errors = tx_check[0].error_frames;
+    fabric_reset_alone(FAB_RESET_CYCLES, 0, 0.3);
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 2, 300, "the frame cut by a fabric reset did not leave after the frame before it");
+    if (tx_check[0].error_frames != errors + 1) report_error("the frame cut by a fabric reset did not end with /E/ /T/");
+    wait_cycles(600);
+    env.queue_tx_frame(0, 300);
+    await_frames(0, ended + 3, 600, "the frame after a fabric reset did not leave");
+    check_counters("tx cut end");
+  endtask
+
+  // Four ports at 100, 50, 25 and 25GbE, every pcs_tx_ready high, frames
+  // of 60 to 1,500 bytes. The 16-row regions are paced by the fabric.
+  task automatic read_rate_round(string where, int frames [PORTS], logic [3:0] paced, int low [PORTS] = '{64, 64, 64, 64},
+                                 int high [PORTS] = '{1504, 1504, 1504, 1504});
+    int errors [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      set_tx_ready(port, READY_HIGH);
+      env.tx_length_low[port]  = low[port];
+      env.tx_length_high[port] = high[port];
+      tx_check[port].underrun_allowed = 1;
+      if (paced[port]) pace_region(port, size_plan[port]);
+    end
+    env.tx_keep   = frames;
+    errors        = '{tx_check[0].error_frames, tx_check[1].error_frames, tx_check[2].error_frames,
+                      tx_check[3].error_frames};
+
+    // The ports start from full regions
+    for (int port = 0; port < PORTS; port++) hold_port(port);
+    traffic_on = 1;
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++) release_port(port);
+    for (int waited = 0; waited < 200 && env.keeping(); waited++) wait_cycles(100);
+    if (env.keeping()) report_error($sformatf("%s: the fabric could not send its frames in 20,000 cycles", where));
+    env.tx_keep = '{default: 0};
+    drain(20000, where);
+    traffic_on = 0;
+    pace_rows  = '{default: 0};
+    report_note($sformatf("%s: underruns by port %0d %0d %0d %0d", where, tx_check[0].error_frames - errors[0],
+                          tx_check[1].error_frames - errors[1], tx_check[2].error_frames - errors[2],
+                          tx_check[3].error_frames - errors[3]));
+  endtask
+
+  // Rounds in which the ports are held while the fabric fills their
+  // regions with whole frames, and then released together. Every row is
+  // in the FIFO before the first word, so no frame may be cut.
+  task automatic full_regions(string where, logic [3:0] ports, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int port = 0; port < PORTS; port++) if (ports[port]) hold_port(port);
+      wait_cycles(IN_FLIGHT_WORDS + 2);
+      for (int port = 0; port < PORTS; port++) begin
+        int rows;
+        if (!ports[port]) continue;
+        rows = 0;
+        forever begin
+          int length;
+          length = (random.range(0, 2) == 0) ? random.range(64, 1504) : random.range(64, 200);
+          if (rows + (length + 27) / 32 > size_plan[port] - 1) break;
+          rows += (length + 27) / 32;
+          env.queue_tx_frame(port, length);
+        end
+        ignore_room[port] = 1;
+      end
+      fill_regions(ports);
+      wait_cycles(TX_FIFO_CYCLES);
+      for (int port = 0; port < PORTS; port++) begin
+        ignore_room[port] = 0;
+        if (ports[port]) release_port(port);
+      end
+      for (int port = 0; port < PORTS; port++) if (ports[port]) wait_idle(port);
+    end
+    report_note($sformatf("%s: %0d rounds from full regions", where, rounds));
+  endtask
+
+  task automatic test_tx_read_rate();
+    int frames [PORTS];
+
+    // The fabric serves the ports in the order of their frames and may fall
+    // behind one, so an underrun is a fault only where the next segment was
+    // in the FIFO
+
+    // Case A, slots spread evenly
+    base_plan = '{0, 64, 96, 112};
+    size_plan = '{64, 32, 16, 16};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 : (slot % 8 == 3) ? 3'b110 : 3'b111;
+    end
+    configure_ports(4'b1111);
+    frames = '{150, 75, 38, 38};
+    read_rate_round("four ports, even slots", frames, 4'b1100);
+
+    full_regions("four ports, even slots", 4'b1111, 12);
+
+    // Long frames on port 0 while the others take frames of 4k+1
+    // segments, whose last rows hold one segment
+    frames = '{40, 200, 100, 100};
+    read_rate_round("four ports, long frames on port 0", frames, 4'b1100, '{1004, 69, 69, 69}, '{1504, 69, 69, 69});
+
+    // Four 50GbE ports with 32-row regions, then the same rates in runs of
+    // adjacent slots
+    base_plan = '{0, 32, 64, 96};
+    size_plan = '{32, 32, 32, 32};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 4)};
+    configure_ports(4'b1111);
+    frames = '{60, 60, 60, 60};
+    read_rate_round("four 50GbE ports", frames, 4'b0000);
+    full_regions("four 50GbE ports", 4'b1111, 8);
+    base_plan = '{0, 64, 96, 112};
+    size_plan = '{64, 32, 16, 16};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      calendar_plan[slot] = (slot < 8) ? 3'b100 : (slot < 12) ? 3'b101 : (slot < 14) ? 3'b110 : 3'b111;
+    end
+    configure_ports(4'b1111);
+    frames = '{100, 50, 25, 25};
+    read_rate_round("four ports, uneven slots", frames, 4'b1100);
+    frames = '{40, 200, 100, 100};
+    read_rate_round("four ports, uneven slots, long frames on port 0", frames, 4'b1100, '{1004, 69, 69, 69},
+                    '{1504, 69, 69, 69});
+    full_regions("four ports, uneven slots", 4'b1111, 12);
+
+    // Case B, two 100GbE ports, with port 1 given 15 slots and then 8 in
+    // traffic
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 64, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+    configure_ports(4'b0011);
+    set_tx_ready(0, READY_HIGH);
+    set_tx_ready(1, READY_HIGH);
+    env.tx_length_low[1]  = 204;
+    env.tx_length_high[1] = 1504;
+    env.tx_keep[1] = -1;
+    traffic_on     = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) cfg_write(ADDR_CALENDAR + 16'(4 * slot), (slot < 15) ? 32'h5 : 32'h4);
+      wait_cycles(1500);
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) cfg_write(ADDR_CALENDAR + 16'(4 * slot), {29'd0, 1'b1, 2'(slot % 2)});
+      wait_cycles(1500);
+    end
+    env.tx_keep[1] = 0;
+    drain(20000, "calendar changes in traffic");
+    for (int port = 0; port < PORTS; port++) tx_check[port].underrun_allowed = 0;
+    check_counters("tx read rate end");
+  endtask
+
+  // Throughput at each fabric frame size, with pcs_tx_ready high, for each
+  // calendar below. Each port's figure is taken between the /T/ of its
+  // later frames, counted in bytes of its words, and given in bytes per
+  // core cycle at its share of the slots. Underruns are allowed where the
+  // shared fabric falls behind, but not with the next segment in the FIFO.
+  localparam int    SIZE_CALENDARS                    = 5;
+  localparam string SIZE_CALENDAR_NAME [SIZE_CALENDARS] = '{"200g", "100g", "50g", "mixed", "uneven"};
+  localparam int    SIZE_SKIPPED                      = 4;
+
+  function automatic void size_calendar(int index, output logic [3:0] ports, output string names [PORTS]);
+    names = '{"", "", "", ""};
+    case (index)
+      0: begin
+        base_plan = '{0, 0, 0, 0};
+        size_plan = '{128, 0, 0, 0};
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = 3'b100;
+        ports = 4'b0001;
+        names = '{"200g", "", "", ""};
+      end
+      1: begin
+        base_plan = '{0, 64, 0, 0};
+        size_plan = '{64, 64, 0, 0};
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+        ports = 4'b0011;
+        names = '{"100g_port0", "100g_port1", "", ""};
+      end
+      2: begin
+        base_plan = '{0, 32, 64, 96};
+        size_plan = '{32, 32, 32, 32};
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 4)};
+        ports = 4'b1111;
+        names = '{"50g_port0", "50g_port1", "50g_port2", "50g_port3"};
+      end
+      3: begin
+        base_plan = '{0, 48, 80, 104};
+        size_plan = '{48, 32, 24, 24};
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+          calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 : (slot % 4 == 1) ? 3'b101 : (slot % 8 == 3) ? 3'b110 :
+                                (slot == 7) ? 3'b111 : 3'b000;
+        end
+        ports = 4'b1111;
+        names = '{"mixed_100g", "mixed_50g", "25g", "10g"};
+      end
+      default: begin
+        base_plan = '{0, 96, 0, 0};
+        size_plan = '{96, 32, 0, 0};
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = (slot < 12) ? 3'b100 : 3'b101;
+        ports = 4'b0011;
+        names = '{"uneven_12_slots", "uneven_4_slots", "", ""};
+      end
+    endcase
+  endfunction
+
+  task automatic test_tx_sizes();
+    int sizes [$];
+    for (int size = 60; size <= 141; size++) sizes.push_back(size);
+    sizes.push_back(1514);
+    for (int index = 0; index < SIZE_CALENDARS; index++) begin
+      logic [3:0] ports;
+      string      names [PORTS];
+      int         slots [PORTS];
+      size_calendar(index, ports, names);
+      if (index > 0) configure_ports(ports);
+      slots = '{0, 0, 0, 0};
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) if (calendar_plan[slot][2]) slots[calendar_plan[slot][1:0]]++;
+      foreach (sizes[entry]) begin
+        int size;
+        size = sizes[entry];
+        int counts [PORTS];
+        for (int port = 0; port < PORTS; port++) begin
+          counts[port] = 0;
+          if (!ports[port]) continue;
+          set_tx_ready(port, READY_HIGH);
+          wait_idle(port);
+          tx_check[port].record_ends      = 1;
+          tx_check[port].end_positions    = {};
+          tx_check[port].underrun_allowed = 1;
+          counts[port] = SIZE_SKIPPED + 4 + ((size > 200) ? 2 : 2 * slots[port]);
+        end
+
+        // The ports wait while the fabric fills their regions, so that the
+        // fabric shared by several ports does not set the figures
+        for (int port = 0; port < PORTS; port++) if (ports[port]) hold_port(port);
+        wait_cycles(IN_FLIGHT_WORDS + 2);
+        for (int round = 0; round < 2 * CALENDAR_SLOTS + SIZE_SKIPPED + 4; round++) begin
+          for (int port = 0; port < PORTS; port++) begin
+            if (round < counts[port]) env.queue_tx_frame(port, size + 4);
+          end
+        end
+        fill_regions(ports);
+        for (int port = 0; port < PORTS; port++) if (ports[port]) release_port(port);
+        for (int port = 0; port < PORTS; port++) if (ports[port]) wait_idle(port);
+        for (int port = 0; port < PORTS; port++) begin
+          int     ends;
+          longint span;
+          real    figure;
+          if (!ports[port]) continue;
+          tx_check[port].record_ends      = 0;
+          tx_check[port].underrun_allowed = 0;
+          ends = tx_check[port].end_positions.size();
+          if (ends < SIZE_SKIPPED + 2) begin
+            report_error($sformatf("pcs tx port %0d: only %0d good %0d-byte frames on the %s calendar", port, ends, size,
+                                   SIZE_CALENDAR_NAME[index]));
+            continue;
+          end
+          span   = tx_check[port].end_positions[ends - 1] - tx_check[port].end_positions[SIZE_SKIPPED];
+          figure = real'(WORD_BYTES * slots[port] * (ends - 1 - SIZE_SKIPPED) * (size + 24)) /
+                   real'(CALENDAR_SLOTS * span);
+          $display("FIGURE tx_size_%0d_%s %0.3f", size, names[port], figure);
+          if (index == 0 && figure < 31.9) begin
+            report_error($sformatf("tx throughput of %0.3f bytes per cycle with %0d-byte frames at 200GbE", figure, size));
+          end
+        end
+      end
+      drain(4000, {"frame sizes on the ", SIZE_CALENDAR_NAME[index], " calendar"});
+    end
+    check_counters("tx sizes end");
+  endtask
+
+  // A region too small for the start rule to be met before fab_tx_room
+  // stops the fabric
+  task automatic test_tx_start_room();
+    int firsts [5] = '{4, 6, 9, 10, 14};
+    int ended;
+
+    // 20 rows at 10GbE with the room rule: a frame of some rows, then
+    // 1,000 bytes. The frame may underrun where the fabric waits for room.
+    base_plan = '{0, 0, 0, 0};
+    size_plan = '{20, 0, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = (slot == 0) ? 3'b100 : 3'b000;
+    configure_ports(4'b0001);
+    tx_check[0].underrun_allowed = 1;
+    foreach (firsts[index]) begin
+      ended = frames_ended(0);
+      env.queue_tx_frame(0, 32 * firsts[index] + 4);
+      env.queue_tx_frame(0, 1004);
+      await_frames(0, ended + 2, 3000,
+                   $sformatf("a 1,000-byte frame after one of %0d rows in a region of 20 rows did not leave", firsts[index]));
+      if (frames_ended(0) < ended + 2) flush_port(0);
+    end
+    drain(3000, "region of 20 rows");
+    tx_check[0].underrun_allowed = 0;
+
+    // 4 rows at 10GbE, paced by the fabric: 100 bytes, then 200
+    size_plan[0] = 4;
+    configure_ports(4'b0001);
+    set_tx_ready(0, READY_PACED, RATE_10G);
+    pace_region(0, 4);
+    ended = frames_ended(0);
+    env.queue_tx_frame(0, 104);
+    await_frames(0, ended + 1, 3000, "a 100-byte frame in a region of 4 rows did not leave");
+    env.queue_tx_frame(0, 204);
+    await_frames(0, ended + 2, 3000, "a 200-byte frame in a region of 4 rows did not leave");
+    if (frames_ended(0) < ended + 2) flush_port(0);
+    pace_rows[0] = 0;
+    check_counters("tx start room end");
+  endtask
+
+  // fab_tx_room[0] stays at level over a window of fab cycles
+  task automatic expect_room(bit level, int cycles, string what);
+    for (int waited = 0; waited < cycles; waited++) begin
+      @(negedge core_clk);
+      if (fab_tx_room[0] !== level) begin
+        report_error($sformatf("fab_tx_room[0] is %b %s", fab_tx_room[0], what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_tx_room_16();
+    int ended;
+
+    // Empty regions of 16, 15 and 17 rows
+    set_region(0, 112, 16);
+    wait_cycles(TX_FIFO_CYCLES);
+    expect_room(1, 64, "with an empty region of 16 rows");
+    set_region(0, 112, 15);
+    wait_cycles(TX_FIFO_CYCLES);
+    expect_room(0, 64, "with a region of 15 rows");
+    set_region(0, 111, 17);
+    wait_cycles(TX_FIFO_CYCLES);
+    expect_room(1, 64, "with an empty region of 17 rows");
+
+    // 16 rows before and after a frame
+    set_region(0, 112, 16);
+    wait_cycles(TX_FIFO_CYCLES);
+    ended = frames_ended(0);
+    pace_region(0, 16);
+    env.queue_tx_frame(0, 404);
+    await_frames(0, ended + 1, 2000, "a 400-byte frame in a region of 16 rows did not leave");
+    pace_rows[0] = 0;
+    wait_cycles(TX_FIFO_CYCLES);
+    expect_room(1, 64, "after a frame has left a region of 16 rows");
+
+    // 32 rows with 16 of them stored and the port stalled
+    set_region(0, 0, 32);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    repeat (4) env.queue_tx_frame(0, 132);
+    await_fabric(0, 400, "16 rows");
+    wait_cycles(8);
+    expect_room(1, 64, "with 16 of 32 rows stored and none accepted since");
+    set_tx_ready(0, READY_HIGH);
+    drain(3000, "room of 16 rows");
+    check_counters("tx room 16 end");
+  endtask
+
+  // Transfers of whole frames of 1 to 24 bytes, one a fab cycle
+  function automatic void queue_whole_transfers(int port, int count);
+    for (int transfer = 0; transfer < count; transfer++) begin
+      logic [31:0] codes;
+      int          used;
+      codes = {8{4'(SLOT_HOLE)}};
+      used  = 0;
+      forever begin
+        int bytes;
+        bytes = random.range(1, 24);
+        if (used + (bytes + 7) / 8 > SEGMENTS) break;
+        env.queue_tx_frame(port, bytes + 4);
+        for (int slot = used; slot < used + (bytes + 7) / 8; slot++) codes[4*slot +: 4] = 4'(port);
+        used += (bytes + 7) / 8;
+      end
+      source.pattern.push_back(codes);
+    end
+  endfunction
+
+  // fab_tx_ready falls before any logic behind it is in reset: every frame
+  // of a transfer taken around a fabric reset leaves, and a core reset
+  // finds fab_tx_ready low
+  task automatic test_tx_ready_reset();
+    for (int round = 0; round < 8; round++) begin
+      queue_whole_transfers(0, 24 + random.range(0, 8));
+      wait_cycles(2 * random.range(8, 16));
+      fabric_reset_alone(FAB_RESET_CYCLES, round % 2, 0.1 + 0.1 * (round / 2));
+      wait_cycles(2 * IN_FLIGHT_WORDS);
+      queue_whole_transfers(0, 16);
+      while (source.pattern.size() > 0) wait_cycles(8);
+      drain(3000, $sformatf("fabric reset %0d", round));
+    end
+    check_counters("fabric resets");
+
+    core_ready_check = 1;
+    for (int round = 0; round < 4; round++) begin
+      queue_whole_transfers(0, 40);
+      wait_cycles(2 * random.range(8, 16));
+      pulse_reset(1, 0, CORE_RESET_CYCLES, FAB_RESET_CYCLES, round % 2, 0.2 + 0.2 * (round / 2));
+      source.pattern = {};
+      drain(3000, $sformatf("core reset %0d", round));
+    end
+    core_ready_check = 0;
+    check_counters("tx ready reset end");
+  endtask
+
+  // Gaps of back-to-back frames held in the FIFO, and with +ready_gaps the
+  // exact gap wherever the next frame was ready
+  task automatic test_tx_gap_ready();
+    int segments [$] = '{13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 32};
+    foreach (segments[index]) begin
+      plan_burst(0, 8 * segments[index] + 4, 3);
+      run_bursts($sformatf("bursts of %0d segments", segments[index]));
+    end
+
+    // 100GbE with the fabric ahead, every ready frame end checked
+    for (int port = 0; port < PORTS; port++) tx_check[port].ready_rule = 1;
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 64, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+    configure_ports(4'b0011);
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    set_tx_ready(1, READY_PACED, RATE_100G);
+    env.tx_keep          = '{60, 60, 0, 0};
+    env.tx_length_low    = '{64, 64, 64, 64};
+    env.tx_length_high   = '{400, 400, 1518, 1518};
+    traffic_on = 1;
+    wait_keep();
+    drain(12000, "gaps at 100GbE");
+    report_note($sformatf("pcs tx ports 0 and 1: %0d and %0d gaps checked exactly", tx_check[0].exact_gaps,
+                          tx_check[1].exact_gaps));
+    check_counters("tx gap ready end");
+  endtask
+
+  // A frame of one or two segments behind a frame whose /T/ falls in
+  // column 0 of the next word, at a deficit idle count of 0
+  task automatic test_tx_one_end();
+    int lanes [4]   = '{0, 1, 2, 3};
+    int shorts [4]  = '{1, 8, 11, 9};
+    foreach (lanes[index]) begin
+      int moved;
+      int ended;
+      wait_idle(0);
+      cfg_write(ADDR_PORT_ENABLE, 0);
+      set_tx_ready(0, READY_LOW);
+      cfg_write(ADDR_PORT_ENABLE, 1);
+      wait_cycles(IN_FLIGHT_WORDS + 2);
+      moved = tx_check[0].moved_starts;
+      ended = frames_ended(0);
+      tx_check[0].expect_back_to_back(3);
+      env.queue_tx_frame(0, 56 + lanes[index]);
+      env.queue_tx_frame(0, shorts[index] + 4);
+      env.queue_tx_frame(0, 68);
+      await_fabric(0, 400, "three frames");
+      set_tx_ready(0, READY_HIGH);
+      await_frames(0, ended + 3, 400, "three short frames did not leave");
+      if (tx_check[0].moved_starts != moved + 1) begin
+        report_error($sformatf("pcs tx port 0: the frame behind /T/ in column 0 lane %0d (%0d fabric bytes) did not move to the next word",
+                               lanes[index], shorts[index]));
+      end
+    end
+    check_counters("tx one end");
+  endtask
+
+  // fab_tx_room of port 0 must stay 1 while room_hold is set
+  bit room_hold = 0;
+
+  always @(negedge core_clk) begin
+    if (room_hold && fab_tx_room[0] !== 1'b1) begin
+      report_error($sformatf("fab_tx_room[0] is %b while only segments without a start were sent", fab_tx_room[0]));
+      room_hold = 0;
+    end
+  end
+
+  // Segments without a start take no room and count nowhere
+  task automatic test_tx_no_start();
+    int ended;
+
+    set_region(0, 0, 40);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    room_hold = 1;
+    env.queue_tx_stray(0, 140);
+    env.queue_tx_frame(0, 644);
+    await_fabric(0, 2000, "140 segments without a start and a 640-byte frame");
+    if (source.queued(0) > 0) begin
+      ignore_room[0] = 1;
+      await_fabric(0, 400, "the rest regardless of fab_tx_room");
+      ignore_room[0] = 0;
+    end
+    room_hold = 0;
+    ended = frames_ended(0);
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 1, 600, "the 640-byte frame behind segments without a start did not leave");
+    check_counters("segments without a start");
+
+    // Port 0 enabled while the fabric is inside a long frame
+    cfg_write(ADDR_PORT_ENABLE, 0);
+    env.queue_tx_frame(0, 1504);
+    env.tx_discard_expected[0] = 1;
+    for (int waited = 0; waited < 400 && source.queued(0) > 150; waited++) @(posedge core_clk);
+    cfg_write(ADDR_PORT_ENABLE, 1);
+    room_hold = 1;
+    await_fabric(0, 400, "the rest of a frame after an enable");
+    room_hold = 0;
+    ended = frames_ended(0);
+    env.queue_tx_frame(0, 200);
+    await_frames(0, ended + 1, 600, "a frame after an enable inside a frame did not leave");
+    check_counters("tx no start end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -3104,6 +3827,12 @@ module nisyros_mac_tb;
                           fab_periods_checked, slot_words));
     if (fab_periods_checked < 100) report_error("fab_clk_out hardly toggled");
     report_gate_enables();
+    for (int port = 0; port < PORTS; port++) begin
+      if (tx_check[port].crowded_words > 2) begin
+        report_error($sformatf("pcs tx port %0d: %0d words carry more than one start or end", port,
+                               tx_check[port].crowded_words));
+      end
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3141,6 +3870,16 @@ module nisyros_mac_tb;
       stop_bytes[port]     = -1;
       stop_index[port]     = -1;
       rx_credit[port]      = 0.0;
+      pace_rows[port]      = 0;
+      rows_taken[port]     = 0;
+      rows_base[port]      = 0;
+      pace_segments[port]  = 0;
+      pace_frame_rows[port] = 0;
+      pace_open[port]      = 0;
+      pace_cut[port]       = 0;
+      tx_check[port].fifo_cycles = TX_FIFO_CYCLES;
+      tx_check[port].plan_cycles = TX_PLAN_CYCLES;
+      tx_check[port].ready_rule  = $test$plusargs("ready_gaps");
     end
     cuts_owing = '{0, 0, 0};
     held = '0;
@@ -3161,10 +3900,13 @@ module nisyros_mac_tb;
       end
     join_none
 
+    // The size sweep and the read rate test run longer than the others
+    watchdog = (test_name == "tx_sizes") ? 8 * WATCHDOG_CYCLES :
+               (test_name == "tx_read_rate") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     fork
       begin
-        wait_cycles(WATCHDOG_CYCLES);
-        report_error($sformatf("watchdog: %s did not finish in %0d core cycles", test_name, WATCHDOG_CYCLES));
+        wait_cycles(watchdog);
+        report_error($sformatf("watchdog: %s did not finish in %0d core cycles", test_name, watchdog));
         finish_run();
       end
     join_none
@@ -3191,6 +3933,15 @@ module nisyros_mac_tb;
       "random":          test_random();
       "tagged":          test_tagged();
       "gap_rule":        test_gap_rule();
+      "tx_cut":          test_tx_cut();
+      "tx_read_rate":    test_tx_read_rate();
+      "tx_sizes":        test_tx_sizes();
+      "tx_start_room":   test_tx_start_room();
+      "tx_room_16":      test_tx_room_16();
+      "tx_ready_reset":  test_tx_ready_reset();
+      "tx_gap_ready":    test_tx_gap_ready();
+      "tx_one_end":      test_tx_one_end();
+      "tx_no_start":     test_tx_no_start();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
