@@ -94,20 +94,6 @@ package mac_traffic_model_pkg;
       open_frame[port] = null;
     endfunction
 
-    // A frame that overflowed its region after the given number of its
-    // segments: the rest is discarded in that transfer, which tx_discards
-    // counts, and the stored part leaves with /E/ /T/
-    function void overflow(mac_frame frame, int stored_segments);
-      frame.kind         = FRAME_CUT;
-      frame.complete     = 1;
-      frame.optional     = 0;
-      frame.allow_error  = 0;
-      frame.cut_cycle    = frame.segment_cycles[stored_segments];
-      frame.stored_bytes = 8 * stored_segments;
-      discard_transfers[frame.port]++;
-      if (open_frame[frame.port] == frame) open_frame[frame.port] = null;
-    endfunction
-
     // The discard counter counts transfers
     function void end_transfer();
       foreach (discard_in_transfer[port]) begin

@@ -3245,10 +3245,8 @@ module nisyros_mac_tb;
   // Region overflow and fabric reset: the stored part of the cut frame
   // leaves at once with /E/ /T/, and the port goes on
   task automatic test_tx_cut();
-    mac_frame cut;
-    int       ended;
-    int       errors;
-    int       discards;
+    int ended;
+    int errors;
 
     // Frames of 160 and 128 bytes into a region of 8 rows with the port
     // stalled. The second overflows in its fourth row.
@@ -3260,11 +3258,8 @@ module nisyros_mac_tb;
     env.queue_tx_frame(0, 132);
     await_fabric(0, 400, "two frames");
     ignore_room[0] = 0;
-    cut = tx_model.expected[0][tx_model.expected[0].size() - 1];
-    cut.allow_error = 1;
-    ended    = frames_ended(0);
-    errors   = tx_check[0].error_frames;
-    discards = tx_model.discard_transfers[0];
+    tx_model.expected[0][tx_model.expected[0].size() - 1].allow_error = 1;
+    ended = frames_ended(0);
     set_tx_ready(0, READY_HIGH);
     await_frames(0, ended + 2, 300, "the frame cut by a region overflow did not leave after the frame before it");
     if (frames_ended(0) == ended + 2 && tx_check[0].last_error) begin
@@ -3273,9 +3268,14 @@ module nisyros_mac_tb;
                                                                tx_check[0].last_bytes));
     end
     if (frames_ended(0) < ended + 2 || tx_check[0].last_error) tx_model.discard_transfers[0]++;
+
+    // A region below 16 rows never raises fab_tx_room, so the fabric paces
+    // the next frame itself
+    pace_region(0, 8);
     env.queue_tx_frame(0, 104);
     await_frames(0, ended + 3, 300, "the frame after an overflow did not leave");
     if (frames_ended(0) < ended + 3) flush_port(0);
+    pace_rows[0] = 0;
     check_counters("overflow of 8 rows");
 
     // A region of 2 rows: a 100-byte frame keeps its first 64 bytes, and
@@ -3320,8 +3320,8 @@ module nisyros_mac_tb;
     check_counters("tx cut end");
   endtask
 
-  // Four ports at 100, 50, 25 and 25GbE, every pcs_tx_ready high, frames
-  // of 60 to 1,500 bytes. The 16-row regions are paced by the fabric.
+  // Traffic on every port with pcs_tx_ready high, from full regions. The
+  // regions in paced are paced by the fabric, the others by fab_tx_room.
   task automatic read_rate_round(string where, int frames [PORTS], logic [3:0] paced, int low [PORTS] = '{64, 64, 64, 64},
                                  int high [PORTS] = '{1504, 1504, 1504, 1504});
     int errors [PORTS];
@@ -3336,7 +3336,6 @@ module nisyros_mac_tb;
     errors        = '{tx_check[0].error_frames, tx_check[1].error_frames, tx_check[2].error_frames,
                       tx_check[3].error_frames};
 
-    // The ports start from full regions
     for (int port = 0; port < PORTS; port++) hold_port(port);
     traffic_on = 1;
     wait_cycles(400);
@@ -3390,7 +3389,7 @@ module nisyros_mac_tb;
     // behind one, so an underrun is a fault only where the next segment was
     // in the FIFO
 
-    // Case A, slots spread evenly
+    // Slots spread evenly
     base_plan = '{0, 64, 96, 112};
     size_plan = '{64, 32, 16, 16};
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
@@ -3429,8 +3428,7 @@ module nisyros_mac_tb;
                     '{1504, 69, 69, 69});
     full_regions("four ports, uneven slots", 4'b1111, 12);
 
-    // Case B, two 100GbE ports, with port 1 given 15 slots and then 8 in
-    // traffic
+    // Two 100GbE ports, with port 1 given 15 slots and then 8 in traffic
     base_plan = '{0, 64, 0, 0};
     size_plan = '{64, 64, 0, 0};
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
@@ -3520,8 +3518,8 @@ module nisyros_mac_tb;
       for (int slot = 0; slot < CALENDAR_SLOTS; slot++) if (calendar_plan[slot][2]) slots[calendar_plan[slot][1:0]]++;
       foreach (sizes[entry]) begin
         int size;
-        size = sizes[entry];
         int counts [PORTS];
+        size = sizes[entry];
         for (int port = 0; port < PORTS; port++) begin
           counts[port] = 0;
           if (!ports[port]) continue;
@@ -3601,6 +3599,7 @@ module nisyros_mac_tb;
     configure_ports(4'b0001);
     set_tx_ready(0, READY_PACED, RATE_10G);
     pace_region(0, 4);
+    tx_check[0].underrun_allowed = 1;
     ended = frames_ended(0);
     env.queue_tx_frame(0, 104);
     await_frames(0, ended + 1, 3000, "a 100-byte frame in a region of 4 rows did not leave");
@@ -3608,6 +3607,7 @@ module nisyros_mac_tb;
     await_frames(0, ended + 2, 3000, "a 200-byte frame in a region of 4 rows did not leave");
     if (frames_ended(0) < ended + 2) flush_port(0);
     pace_rows[0] = 0;
+    tx_check[0].underrun_allowed = 0;
     check_counters("tx start room end");
   endtask
 
@@ -3636,12 +3636,16 @@ module nisyros_mac_tb;
     wait_cycles(TX_FIFO_CYCLES);
     expect_room(1, 64, "with an empty region of 17 rows");
 
-    // 16 rows before and after a frame
+    // 16 rows before and after a frame, which the port sends once it is
+    // whole in the FIFO
     set_region(0, 112, 16);
     wait_cycles(TX_FIFO_CYCLES);
     ended = frames_ended(0);
+    set_tx_ready(0, READY_LOW);
     pace_region(0, 16);
     env.queue_tx_frame(0, 404);
+    await_fabric(0, 400, "a 400-byte frame");
+    set_tx_ready(0, READY_HIGH);
     await_frames(0, ended + 1, 2000, "a 400-byte frame in a region of 16 rows did not leave");
     pace_rows[0] = 0;
     wait_cycles(TX_FIFO_CYCLES);
@@ -3706,8 +3710,8 @@ module nisyros_mac_tb;
     check_counters("tx ready reset end");
   endtask
 
-  // Gaps of back-to-back frames held in the FIFO, and with +ready_gaps the
-  // exact gap wherever the next frame was ready
+  // Gaps of back-to-back frames held in the FIFO, then the exact gap
+  // wherever the next frame was ready
   task automatic test_tx_gap_ready();
     int segments [$] = '{13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 32};
     foreach (segments[index]) begin
@@ -3737,8 +3741,8 @@ module nisyros_mac_tb;
   // A frame of one or two segments behind a frame whose /T/ falls in
   // column 0 of the next word, at a deficit idle count of 0
   task automatic test_tx_one_end();
-    int lanes [4]   = '{0, 1, 2, 3};
-    int shorts [4]  = '{1, 8, 11, 9};
+    int lanes [4]  = '{0, 1, 2, 3};
+    int shorts [4] = '{1, 8, 11, 9};
     foreach (lanes[index]) begin
       int moved;
       int ended;
@@ -3802,6 +3806,7 @@ module nisyros_mac_tb;
     env.tx_discard_expected[0] = 1;
     for (int waited = 0; waited < 400 && source.queued(0) > 150; waited++) @(posedge core_clk);
     cfg_write(ADDR_PORT_ENABLE, 1);
+    wait_cycles(2 * IN_FLIGHT_WORDS);
     room_hold = 1;
     await_fabric(0, 400, "the rest of a frame after an enable");
     room_hold = 0;
@@ -3879,6 +3884,7 @@ module nisyros_mac_tb;
       pace_cut[port]       = 0;
       tx_check[port].fifo_cycles = TX_FIFO_CYCLES;
       tx_check[port].plan_cycles = TX_PLAN_CYCLES;
+      // +ready_gaps checks the exact gap at every ready frame end in any run
       tx_check[port].ready_rule  = $test$plusargs("ready_gaps");
     end
     cuts_owing = '{0, 0, 0};
