@@ -46,10 +46,9 @@ package mac_model_pkg;
   localparam int WORD_COLUMNS = 4;
   localparam int WORD_BYTES   = 32;
 
-  // Transmit start rule and room
+  // Transmit start rule and FIFO rows
   localparam int START_SEGMENTS = 24;
   localparam int ROW_SEGMENTS   = 4;
-  localparam int ROOM_ROWS      = 16;
 
   localparam logic [31:0] CRC_POLY_REFLECTED = 32'hEDB88320;
   localparam logic [31:0] CRC_RESIDUE        = 32'hDEBB20E3;
@@ -146,8 +145,8 @@ package mac_model_pkg;
   // A frame of one or two segments whose start and end would both fall in
   // the word that holds the end before it starts in column 0 of the port's
   // next word, since a word carries at most one start and one end. The
-  // terminate is at byte position of its word, and length counts the frame
-  // bytes with FCS.
+  // position is that of /T/ in its word, and length counts the frame bytes
+  // with FCS.
   function automatic bit short_frame_moved(int position, int gap, int length);
     int start;
     start = position + gap;
@@ -253,7 +252,7 @@ package mac_model_pkg;
       this.kind_free   = 0;
       this.other_kind  = FRAME_GOOD;
       this.counted     = 0;
-      this.cut_cycle    = -1;
+      this.cut_cycle   = -1;
       this.stored_bytes = -1;
     endfunction
 

@@ -773,7 +773,7 @@ package mac_tb_pkg;
             lost_optional++;
             continue;
           end
-          if (skip_lost(cycle)) return;
+          if (skip_lost()) return;
           fail($sformatf("frame %0d: %0d bytes sent without error, fabric gave %0d bytes (%s%s), first difference at byte %0d",
                          expected.id, frame_bytes.size(), expected.data.size(), kind_name(expected.kind),
                          expected.complete ? "" : ", incomplete", bytes_mismatch(frame_bytes, wanted)));
@@ -837,7 +837,7 @@ package mac_tb_pkg;
 
     // Frames the fabric handed over that never left, where a later one
     // matches the frame on the PCS
-    function bit skip_lost(longint cycle);
+    function bit skip_lost();
       bytes_t wanted;
       for (int index = 1; index < model.expected[port].size(); index++) begin
         mac_frame later;
@@ -1030,6 +1030,7 @@ package mac_tb_pkg;
           fail($sformatf("%s %02x in lane %0d between frames", control ? "control" : "data", value, lane));
         end
       end
+
       // Only the first few are printed, since a fault here repeats at each
       // short frame
       if (word_ends > 1 || word_starts > 1) begin
@@ -1038,7 +1039,7 @@ package mac_tb_pkg;
       end
     endfunction
 
-    // Rows of the open frame that have surely left the FIFO
+    // Rows that have surely left the FIFO, the open frame's included
     function longint rows_left();
       return rows_done + (in_frame ? frame_bytes.size() / (8 * ROW_SEGMENTS) : 0);
     endfunction

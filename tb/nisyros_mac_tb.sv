@@ -421,17 +421,19 @@ module nisyros_mac_tb;
   endfunction
 
   // The source takes a start as a whole row and other segments as a
-  // quarter, so four segments a free row never overfill the region. A
-  // frame that the port ended with /E/ while the fabric was still sending
-  // it holds only the rows that left.
+  // quarter, so four segments a free row, and the free places of the open
+  // row, never overfill the region. A frame that the port ended with /E/
+  // while the fabric was still sending it holds only the rows that left.
   function automatic int paced_budget(int port);
     longint used;
+    int     open_places;
     if (pace_open[port] && !pace_cut[port] && tx_model.open_frame[port] != null && tx_model.open_frame[port].consumed) begin
       rows_taken[port] -= pace_frame_rows[port] - (tx_check[port].last_bytes + 8 * ROW_SEGMENTS - 1) / (8 * ROW_SEGMENTS);
       pace_cut[port] = 1;
     end
-    used = rows_taken[port] - (tx_check[port].rows_left() - rows_base[port]);
-    return (used >= pace_rows[port]) ? 0 : int'(ROW_SEGMENTS * (pace_rows[port] - used));
+    used        = rows_taken[port] - (tx_check[port].rows_left() - rows_base[port]);
+    open_places = pace_open[port] ? (ROW_SEGMENTS - pace_segments[port] % ROW_SEGMENTS) % ROW_SEGMENTS : 0;
+    return open_places + ((used >= pace_rows[port]) ? 0 : int'(ROW_SEGMENTS * (pace_rows[port] - used)));
   endfunction
 
   // The region is empty when pacing starts
@@ -3292,9 +3294,14 @@ module nisyros_mac_tb;
     set_tx_ready(0, READY_HIGH);
     await_frames(0, ended + 1, 300, "the frame cut by a region overflow did not leave");
     if (frames_ended(0) < ended + 1 || tx_check[0].last_error) tx_model.discard_transfers[0]++;
+
+    // Each frame fills the region, and the port waits until it is whole
     pace_region(0, 2);
     for (int index = 0; index < 4; index++) begin
+      set_tx_ready(0, READY_LOW);
       env.queue_tx_frame(0, 64);
+      await_fabric(0, 200, "a 60-byte frame");
+      set_tx_ready(0, READY_HIGH);
       await_frames(0, ended + 2 + index, 300, "a 60-byte frame in a region of 2 rows after an overflow did not leave");
     end
     if (frames_ended(0) < ended + 5) flush_port(0);
