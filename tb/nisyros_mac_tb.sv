@@ -3768,8 +3768,8 @@ module nisyros_mac_tb;
       set_tx_ready(0, READY_HIGH);
       await_frames(0, ended + 3, 400, "three short frames did not leave");
       if (tx_check[0].moved_starts != moved + 1) begin
-        report_error($sformatf("pcs tx port 0: the frame behind /T/ in column 0 lane %0d (%0d fabric bytes) did not move to the next word",
-                               lanes[index], shorts[index]));
+        report_error($sformatf("pcs tx port 0: the short frame behind /T/ in column 0 lane %0d did not move to the next word",
+                               lanes[index]));
       end
     end
     check_counters("tx one end");
