@@ -3462,7 +3462,8 @@ module nisyros_mac_tb;
   // calendar below. Each port's figure is taken between the /T/ of its
   // later frames, counted in bytes of its words, and given in bytes per
   // core cycle at its share of the slots. Underruns are allowed where the
-  // shared fabric falls behind, but not with the next segment in the FIFO.
+  // fabric serving several ports falls behind, but not with the next
+  // segment in the FIFO.
   localparam int    SIZE_CALENDARS                    = 5;
   localparam string SIZE_CALENDAR_NAME [SIZE_CALENDARS] = '{"200g", "100g", "50g", "mixed", "uneven"};
   localparam int    SIZE_SKIPPED                      = 4;
@@ -3539,7 +3540,7 @@ module nisyros_mac_tb;
         end
 
         // The ports wait while the fabric fills their regions, so that the
-        // fabric shared by several ports does not set the figures
+        // fabric serving several ports does not set the figures
         for (int port = 0; port < PORTS; port++) if (ports[port]) hold_port(port);
         wait_cycles(IN_FLIGHT_WORDS + 2);
         for (int round = 0; round < 2 * CALENDAR_SLOTS + SIZE_SKIPPED + 4; round++) begin
