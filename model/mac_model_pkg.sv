@@ -204,6 +204,13 @@ package mac_model_pkg;
     endcase
   endfunction
 
+  // Earlier of two cycles, where -1 stands for none
+  function automatic longint earliest_cycle(longint first, longint second);
+    if (first < 0) return second;
+    if (second < 0) return first;
+    return (first < second) ? first : second;
+  endfunction
+
   // One frame as the model expects it at the far side. For transmit, data
   // holds the fabric bytes without FCS. For receive, data holds every byte
   // between the start column and the terminate, FCS included.
@@ -230,10 +237,12 @@ package mac_model_pkg;
 
     // Transmit: accept cycle of each fabric segment, the cycle at which the
     // rest of the frame was lost to a cut at the fabric side (a new start,
-    // an overflow or a fabric reset), and the bytes that must leave ahead
-    // of /E/ after such a cut (-1 where any prefix may)
+    // an overflow or a fabric reset), the frame whose start cut it, and the
+    // bytes that must leave ahead of /E/ after such a cut (-1 where any
+    // prefix may)
     longint      segment_cycles [$];
     longint      cut_cycle;
+    mac_frame    cut_by;
     int          stored_bytes;
 
     function new(int id, int port);
@@ -253,21 +262,35 @@ package mac_model_pkg;
       this.other_kind  = FRAME_GOOD;
       this.counted     = 0;
       this.cut_cycle   = -1;
+      this.cut_by      = null;
       this.stored_bytes = -1;
     endfunction
 
+    // Transmit: accept cycle from which a segment counts as written to the
+    // FIFO, or -1 while its row is still open. The gearbox writes a row once
+    // its fourth segment or the frame's end segment is taken, or the frame
+    // is cut, so a segment waits in a part-filled row until then.
+    function longint row_cycle(int segment);
+      int last;
+      if (segment < 0 || segment >= segment_cycles.size()) return -1;
+      last = (segment / ROW_SEGMENTS + 1) * ROW_SEGMENTS - 1;
+      if (last < segment_cycles.size()) return segment_cycles[last];
+      if (end_cycle >= 0) return end_cycle;
+      return cut_cycle;
+    endfunction
+
     // First accept cycle from which the transmit start rule lets the frame
-    // begin: its end segment, its cut, or its 24th segment. Rows leave the
-    // region and the room rule is not modelled, so -1 can also mean that
-    // only that part of the rule would start it.
+    // begin: the row of its end segment, the row of the start segment that
+    // cut it, the cut itself where the rest was discarded, or the row of its
+    // 24th segment. Rows leave the region and the room rule is not
+    // modelled, so -1 can also mean that only that part of the rule would
+    // start it.
     function longint start_cycle();
       longint earliest;
-      earliest = end_cycle;
-      if (cut_cycle >= 0 && (earliest < 0 || cut_cycle < earliest)) earliest = cut_cycle;
-      if (segment_cycles.size() >= START_SEGMENTS &&
-          (earliest < 0 || segment_cycles[START_SEGMENTS - 1] < earliest)) begin
-        earliest = segment_cycles[START_SEGMENTS - 1];
-      end
+      if (end_cycle >= 0) earliest = end_cycle;
+      else if (cut_by != null) earliest = cut_by.row_cycle(0);
+      else earliest = cut_cycle;
+      if (segment_cycles.size() >= START_SEGMENTS) earliest = earliest_cycle(earliest, row_cycle(START_SEGMENTS - 1));
       return earliest;
     endfunction
 

@@ -56,12 +56,15 @@ package mac_traffic_model_pkg;
         return;
       end
       if (start) begin
-        if (open_frame[port] != null) cut_open(port, cycle);
         frame             = new(next_id, port);
         frame.first_cycle = cycle;
         frame.allow_error = overflow_window[port];
         frame.optional    = overflow_window[port];
         next_id++;
+        if (open_frame[port] != null) begin
+          open_frame[port].cut_by = frame;
+          cut_open(port, cycle);
+        end
         open_frame[port] = frame;
         expected[port].push_back(frame);
       end
