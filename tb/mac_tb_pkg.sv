@@ -593,8 +593,9 @@ package mac_tb_pkg;
     int          lane_gaps [8];
     int          lane_gap_bytes [8];
 
-    // Core cycles from the fabric edge that takes a segment until it is in
-    // the FIFO, and from the plan of a word until it leaves the pins
+    // Core cycles from the fabric edge that takes the segment completing a
+    // row until the row is in the FIFO, and from the plan of a word until
+    // it leaves the pins
     int          fifo_cycles;
     int          plan_cycles;
 
@@ -820,18 +821,18 @@ package mac_tb_pkg;
     // all of its stored bytes, and an underrun may only come where the next
     // segment was not yet in the FIFO when the word was planned
     function void check_cut(mac_frame expected, longint cycle);
-      int segment;
+      int     segment;
+      longint written;
       if (expected.stored_bytes >= 0 && frame_bytes.size() != expected.stored_bytes) begin
         fail($sformatf("frame %0d cut at the fabric side left %0d bytes before /E/, %0d were stored",
                        expected.id, frame_bytes.size(), expected.stored_bytes));
       end
       if (expected.optional || expected.allow_error || expected.stored_bytes >= 0) return;
       segment = frame_bytes.size() / 8;
-      if (segment < expected.segment_cycles.size() &&
-          expected.segment_cycles[segment] + fifo_cycles + plan_cycles <= cycle) begin
-        fail($sformatf("frame %0d (%0d bytes) cut with /E/ after %0d bytes, although its segment %0d was taken %0d cycles before",
-                       expected.id, expected.data.size(), frame_bytes.size(), segment,
-                       cycle - expected.segment_cycles[segment]));
+      written = expected.row_cycle(segment);
+      if (written >= 0 && written + fifo_cycles + plan_cycles <= cycle) begin
+        fail($sformatf("frame %0d (%0d bytes) cut with /E/ after %0d bytes, although the row of its segment %0d was complete %0d cycles before",
+                       expected.id, expected.data.size(), frame_bytes.size(), segment, cycle - written));
       end
     endfunction
 
@@ -863,7 +864,7 @@ package mac_tb_pkg;
     endfunction
 
     // The next frame could start by the start rule when the word of /T/
-    // was planned
+    // was planned, counting each segment from the write of its row
     function bit next_frame_ready(longint cycle);
       longint ready;
       if (model.expected[port].size() == 0 || model.expected[port][0].optional) return 0;

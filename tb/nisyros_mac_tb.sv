@@ -33,9 +33,10 @@ module nisyros_mac_tb;
 
   localparam int  RESET_ACT_CYCLES   = 12;
 
-  // Transmit: core cycles from the fabric edge that takes a segment until
-  // it is in the FIFO, and from the plan of a port's word until it leaves
-  // the pins, with margin over the 7 edges of pcs_tx_ready
+  // Transmit: core cycles from the fabric edge that takes the segment
+  // completing a row until the row is in the FIFO, and from the plan of a
+  // port's word until it leaves the pins, with margin over the 7 edges of
+  // pcs_tx_ready
   localparam int  TX_FIFO_CYCLES     = 40;
   localparam int  TX_PLAN_CYCLES     = 16;
 
@@ -3214,7 +3215,7 @@ module nisyros_mac_tb;
   endtask
 
   // Waits until the fabric has sent every queued segment of the port and
-  // the last of them is in the FIFO
+  // every row that they completed is in the FIFO
   task automatic await_fabric(int port, int timeout, string what);
     for (int waited = 0; waited < timeout && (source.queued(port) > 0 || holding); waited++) @(posedge core_clk);
     if (source.queued(port) > 0 || holding) begin
