@@ -407,6 +407,12 @@ module mac_tx_pipeline
             plan.open_mask[column] = (column > start_column);
           end
 
+        end else if (tail_first) begin
+
+          // Column 0 already holds the previous frame's /T/, so a frame that
+          // would also end here starts in column 0 of the next word
+          plan.next_deficit = 3'd0;
+
         end else if (seg_available[stop_index] && seg_end[stop_index] &&
                      !(stop > 0 && seg_start[stop_index])) begin
 
