@@ -771,16 +771,95 @@ module mac_tx_pipeline
   // FIFO reads
   // ==========================================================================
 
-  // Marker rows run ahead of the data, so every plan knows its segments
-  assign marker_winner     = round_robin(marker_request, marker_turn);
+  // Calendar lookahead, registered for the next slot. It keeps a slot
+  // count of its own, one ahead of slot, to leave the word plan's slot
+  // register without further load.
+  localparam int LOOKAHEAD = 8;
+
+  logic [3:0] slot_next;
+  logic [3:0] slots_soon [PORTS];
+  logic       slot_near  [PORTS];
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_west) begin
+      slot_next <= 4'd1;
+      for (int port = 0; port < PORTS; port++) begin
+        slots_soon[port] <= '0;
+        slot_near[port]  <= 1'b0;
+      end
+    end else begin
+      slot_next <= slot_next + 4'd1;
+      for (int port = 0; port < PORTS; port++) begin
+        logic [3:0] count;
+        logic       near;
+        count = '0;
+        near  = 1'b0;
+        for (int offset = 1; offset <= LOOKAHEAD; offset++) begin
+          logic [3:0] position;
+          logic [2:0] entry;
+          position = slot_next + 4'(offset - 1);
+          entry    = cfg_calendar[3*position +: 3];
+          if (entry[2] && entry[1:0] == 2'(port)) begin
+            count = count + 4'd1;
+            if (offset == 2 || offset == 3) begin
+              near = 1'b1;
+            end
+          end
+        end
+        slots_soon[port] <= count;
+        slot_near[port]  <= near;
+      end
+    end
+  end
+
+  // Marker rows go to the port with the least slack, its rows held against
+  // its slots in this cycle and the next seven. The lookahead covers the
+  // four cycles from request to queue entry with margin.
+  logic signed [4:0] marker_slack [PORTS];
+  logic [PORTS-1:0]  marker_least;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      marker_slack[port] = $signed({1'b0, row_credit[port]}) - $signed({1'b0, slots_soon[port]});
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      marker_least[port] = marker_request[port];
+      for (int other = 0; other < PORTS; other++) begin
+        if (other != port && marker_request[other] && marker_slack[other] < marker_slack[port]) begin
+          marker_least[port] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign marker_winner     = round_robin(marker_least, marker_turn);
   assign marker_read_valid = |marker_request;
   assign marker_read_port  = marker_winner;
 
-  // Data rows are read when a plan needs them, else prefetched into a window
+  // Data rows are read when a plan needs them, else prefetched into a
+  // window. A port with less than a word in its window and a slot in one of
+  // the next two cycles goes first, so that a word that ends one frame and
+  // starts the next finds the older row in the window. The bound of 4 is
+  // lowered at the smallest depths, so that an urgent row always fits.
+  localparam int URGENT_WINDOW = (WINDOW - 3 < 4) ? WINDOW - 3 : 4;
+
+  logic [PORTS-1:0] prefetch_urgent;
+  logic [1:0]       urgent_winner;
+  logic [1:0]       prefetch_choice;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      prefetch_urgent[port] = cfg_port_enable[port] && slot_near[port] && (unread_rows[port] != 4'd0) &&
+                              (window_count[port] < 4'(URGENT_WINDOW));
+    end
+  end
+
+  assign urgent_winner   = round_robin(prefetch_urgent, prefetch_turn);
   assign prefetch_winner = round_robin(prefetch_request, prefetch_turn);
+  assign prefetch_choice = (|prefetch_urgent) ? urgent_winner : prefetch_winner;
   assign demand_read     = word_allowed && ({1'b0, plan[word_port].consumed} > window_count[word_port]);
   assign data_read_valid = demand_read || (|prefetch_request);
-  assign data_read_port  = demand_read ? word_port : prefetch_winner;
+  assign data_read_port  = demand_read ? word_port : prefetch_choice;
 
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_west) begin
@@ -791,7 +870,7 @@ module mac_tx_pipeline
         marker_turn <= marker_winner + 2'd1;
       end
       if (!demand_read && (|prefetch_request)) begin
-        prefetch_turn <= prefetch_winner + 2'd1;
+        prefetch_turn <= prefetch_choice + 2'd1;
       end
     end
   end
