@@ -125,9 +125,23 @@ the region is full, the rest of that frame is discarded, so the queue always
 drains and a stalled port cannot block the others or the configuration
 channel. Tag 7 segments go to the configuration unit and never enter the FIFO.
 
-FIFO reads are not tied to the calendar. In each cycle one row is read for a
-port whose alignment window has room, so partly filled rows cannot starve a
-port. The macro output is registered before any logic. The crossbar selects
+FIFO reads are not tied to the calendar. Each cycle reads at most one marker
+row and one data row. A word that needs more segments than its port's window
+holds reads the port's next data row in its own cycle. Otherwise the data row
+is prefetched, first for a port with less than a word in its window and a slot
+in one of the next two cycles, then for any port whose window has room. The
+marker row goes to the port with the least slack, which is the number of rows
+in its marker queue or in flight less its slots in the current cycle and the
+next seven. That lookahead covers the four cycles from request to queue entry,
+so a port with a run of slots is served ahead of ports that only refill.
+
+Because each frame starts a new row and one data row is read a cycle, one port
+in every slot sends at most (*L* + 24) / ⌈*n*/4⌉ bytes a cycle for
+back-to-back frames of *L* bytes in *n* segments. This is below 31.9 only
+where the last row of a frame holds one segment, for example at 65 to 71, 97
+to 103 and 129 to 135 bytes.
+
+The macro output is registered before any logic. The crossbar selects
 the four output columns from the port's window and the registered row
 together, so the window need not take a whole row before it is used. Its
 select codes are registered one stage ahead of the multiplexers.
