@@ -564,10 +564,14 @@ module mac_tx_gearbox
     end
   end
 
+  // Rows that the pending segments can take: a row per four segments, and
+  // one more for each frame end and for the open row. Nothing pending takes
+  // no row.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       logic [7:0] needed;
-      needed = 8'(ROOM_ROWS + 1) + {4'd0, pending_segments[port][5:2]} + {2'd0, pending_ends[port]};
+      needed = 8'(ROOM_ROWS) + {7'd0, pending_segments[port] != 6'd0} +
+               {4'd0, pending_segments[port][5:2]} + {2'd0, pending_ends[port]};
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
       room_next[port]         = cfg_port_enable[port] && (fifo_free_rows[8*port +: 8] >= needed);
     end
