@@ -48,7 +48,6 @@ module mac_tx_fifo
   logic [6:0] data_pointer   [PORTS];
   logic [7:0] used_rows      [PORTS];
   logic [7:0] unread_markers [PORTS];
-  logic       cutting        [PORTS];
   logic [6:0] region_base    [PORTS];
   logic [7:0] region_size    [PORTS];
   logic [6:0] region_last    [PORTS];
@@ -81,10 +80,13 @@ module mac_tx_fifo
   // ==========================================================================
 
   // A row that finds its region full is dropped with the rest of its frame,
-  // so the gearbox never waits on one port
+  // so the gearbox never waits on one port. A frame starts in slot 0 of its
+  // first row, and a row without a start is dropped while no frame is open.
+  logic       frame_open [PORTS];
   logic       row_full;
   logic       row_starts_frame;
   logic       row_ends_frame;
+  logic       row_live;
   logic       row_drop;
   logic       row_write;
   logic [6:0] row_address;
@@ -94,10 +96,21 @@ module mac_tx_fifo
     row_starts_frame = gearbox_row_marker[0];
     row_ends_frame   = gearbox_row_marker[1] || gearbox_row_marker[7] ||
                        gearbox_row_marker[13] || gearbox_row_marker[19];
-    row_drop         = !cfg_port_enable[gearbox_row_port] || row_full ||
-                       (cutting[gearbox_row_port] && !row_starts_frame);
+    row_live         = frame_open[gearbox_row_port] || row_starts_frame;
+    row_drop         = !cfg_port_enable[gearbox_row_port] || row_full || !row_live;
     row_write        = gearbox_row_valid && !row_drop;
     row_address      = write_pointer[gearbox_row_port];
+  end
+
+  // Frame open at the write side
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (core_reset_tx_east || !cfg_port_enable[port]) begin
+        frame_open[port] <= 1'b0;
+      end else if (gearbox_row_valid && gearbox_row_port == 2'(port) && row_live) begin
+        frame_open[port] <= !row_full && !row_ends_frame;
+      end
+    end
   end
 
   // ==========================================================================
@@ -151,7 +164,6 @@ module mac_tx_fifo
         data_pointer[port]   <= region_base[port];
         used_rows[port]      <= '0;
         unread_markers[port] <= '0;
-        cutting[port]        <= 1'b0;
       end else begin
         if (write_here) begin
           write_pointer[port] <= next_row(write_pointer[port], region_base[port], region_last[port]);
@@ -165,9 +177,6 @@ module mac_tx_fifo
         used_rows[port]      <= used_rows[port] + {7'd0, write_here} -
                                 ((release_port == 2'(port)) ? {5'd0, release_rows} : 8'd0);
         unread_markers[port] <= unread_markers[port] + {7'd0, write_here} - {7'd0, marker_here};
-        if (gearbox_row_valid && gearbox_row_port == 2'(port)) begin
-          cutting[port] <= row_drop && !row_ends_frame;
-        end
       end
     end
   end
@@ -228,6 +237,8 @@ module mac_tx_fifo
 
   localparam int BACKLOG_ROWS = 6;
 
+  // A frame that loses rows to a full region is counted once, at its first
+  // dropped row
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_east) begin
       tx_port_empty    <= '1;
@@ -239,7 +250,7 @@ module mac_tx_fifo
         tx_port_empty[port]    <= (used_rows[port] == 8'd0) && gearbox_port_idle[port];
         tx_count_discard[port] <= gearbox_discard[port] ||
                                   (gearbox_row_valid && gearbox_row_port == 2'(port) &&
-                                   cfg_port_enable[port] && row_drop && !cutting[port]);
+                                   cfg_port_enable[port] && row_full && row_live);
       end
     end
   end
