@@ -115,6 +115,8 @@ module mac_tx_gearbox
   logic [2:0] segment_rank [8];
   logic [3:0] port_count   [PORTS];
   logic [3:0] port_ends    [PORTS];
+  logic [7:0] closes;
+  logic [3:0] first_starts;
 
   assign copy_now = input_valid && !fab_phase && !fab_reset_core;
 
@@ -151,6 +153,33 @@ module mac_tx_gearbox
         end
       end
     end
+
+    // A segment closes its row when it ends a frame or when the next segment
+    // of its port in the transfer starts one
+    for (int index = 0; index < 8; index++) begin
+      logic found;
+      found         = 1'b0;
+      closes[index] = input_end[index];
+      for (int later = index + 1; later < 8; later++) begin
+        if (!found && keep[later] && segment_port[later] == segment_port[index]) begin
+          found         = 1'b1;
+          closes[index] = closes[index] || input_start[later];
+        end
+      end
+    end
+
+    // First segment of each port starts a frame
+    for (int port = 0; port < PORTS; port++) begin
+      logic found;
+      found              = 1'b0;
+      first_starts[port] = 1'b0;
+      for (int index = 0; index < 8; index++) begin
+        if (!found && keep[index] && segment_port[index] == 2'(port)) begin
+          found              = 1'b1;
+          first_starts[port] = input_start[index];
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -161,6 +190,8 @@ module mac_tx_gearbox
   logic [7:0]   entry_keep  [QUEUE_DEPTH];
   logic [7:0]   entry_start [QUEUE_DEPTH];
   logic [7:0]   entry_end   [QUEUE_DEPTH];
+  logic [7:0]   entry_close [QUEUE_DEPTH];
+  logic [3:0]   entry_first [QUEUE_DEPTH];
   logic [23:0]  entry_empty [QUEUE_DEPTH];
   logic [7:0]   entry_error [QUEUE_DEPTH];
   logic [31:0]  entry_owner [QUEUE_DEPTH];
@@ -176,6 +207,8 @@ module mac_tx_gearbox
       entry_keep[write_index]  <= keep;
       entry_start[write_index] <= input_start;
       entry_end[write_index]   <= input_end;
+      entry_close[write_index] <= closes;
+      entry_first[write_index] <= first_starts;
       entry_empty[write_index] <= input_empty;
       entry_error[write_index] <= input_error;
       for (int index = 0; index < 8; index++) begin
@@ -296,12 +329,17 @@ module mac_tx_gearbox
 
   // Each cycle one port may finish a row. Every other port whose segments in
   // the head transfer only fill its open row takes them in the same cycle.
+  // Every start begins a row, so an open row is finished alone when the next
+  // segment of its port starts a frame.
   logic [7:0]  consumed;
   logic [3:0]  done_count [PORTS];
   logic [2:0]  open_fill  [PORTS];
 
+  logic        head_valid;
   logic [7:0]  head_keep;
   logic [7:0]  head_end;
+  logic [7:0]  head_close;
+  logic [3:0]  head_first;
   logic [31:0] head_owner;
   logic [23:0] head_rank;
   logic [15:0] head_count;
@@ -310,13 +348,15 @@ module mac_tx_gearbox
   logic [7:0]  mine          [PORTS];
   logic [3:0]  chunk_count   [PORTS];
   logic [2:0]  relative_rank [PORTS][8];
-  logic        has_end       [PORTS];
-  logic [2:0]  end_rank      [PORTS];
+  logic        has_close     [PORTS];
+  logic [2:0]  close_rank    [PORTS];
+  logic        break_row     [PORTS];
   logic [3:0]  take          [PORTS];
   logic        complete      [PORTS];
   logic [3:0]  leftover      [PORTS];
   logic        absorb_rest   [PORTS];
   logic [3:0]  chunk_ends    [PORTS];
+  logic [3:0]  chunk_closes  [PORTS];
   logic [3:0]  finish_ready;
   logic        emit;
   logic [1:0]  emit_port;
@@ -329,55 +369,68 @@ module mac_tx_gearbox
   logic [8:0]  open_select_next [PORTS][OPEN_SLOTS];
 
   always_comb begin
+    head_valid = (queue_count != 3'd0);
     head_keep  = entry_keep[read_index];
     head_end   = entry_end[read_index];
+    head_close = entry_close[read_index];
+    head_first = entry_first[read_index];
     head_owner = entry_owner[read_index];
     head_rank  = entry_rank[read_index];
     head_count = entry_count[read_index];
-    remaining  = (queue_count != 3'd0) ? (head_keep & ~consumed) : 8'd0;
+    remaining  = head_valid ? (head_keep & ~consumed) : 8'd0;
     working    = |remaining;
 
     // Chunk of every port
     for (int port = 0; port < PORTS; port++) begin
       logic [2:0] fill;
-      fill             = open_fill[port];
-      has_end[port]    = 1'b0;
-      end_rank[port]   = '0;
-      chunk_ends[port] = '0;
+      fill               = open_fill[port];
+      has_close[port]    = 1'b0;
+      close_rank[port]   = '0;
+      chunk_ends[port]   = '0;
+      chunk_closes[port] = '0;
       for (int index = 0; index < 8; index++) begin
         mine[port][index] = remaining[index] && head_owner[8*port + index];
       end
       chunk_count[port] = head_count[4*port +: 4] - done_count[port];
       for (int index = 7; index >= 0; index--) begin
         relative_rank[port][index] = head_rank[3*index +: 3] - done_count[port][2:0];
-        if (mine[port][index] && head_end[index]) begin
-          has_end[port]  = 1'b1;
-          end_rank[port] = relative_rank[port][index];
+        if (mine[port][index] && head_close[index]) begin
+          has_close[port]  = 1'b1;
+          close_rank[port] = relative_rank[port][index];
         end
       end
       for (int index = 0; index < 8; index++) begin
         if (mine[port][index] && head_end[index]) begin
           chunk_ends[port] = chunk_ends[port] + 4'd1;
         end
+        if (mine[port][index] && head_close[index]) begin
+          chunk_closes[port] = chunk_closes[port] + 4'd1;
+        end
       end
 
-      if (has_end[port] && ({1'b0, end_rank[port]} + 4'd1 <= 4'd4 - {1'b0, fill})) begin
-        take[port] = {1'b0, end_rank[port]} + 4'd1;
+      // The open row leaves without new segments when the port's first
+      // segment in the transfer starts a frame
+      break_row[port] = (fill != 3'd0) && head_valid && head_first[port] && (done_count[port] == 4'd0);
+
+      if (break_row[port]) begin
+        take[port] = 4'd0;
+      end else if (has_close[port] && ({1'b0, close_rank[port]} + 4'd1 <= 4'd4 - {1'b0, fill})) begin
+        take[port] = {1'b0, close_rank[port]} + 4'd1;
       end else if (chunk_count[port] < 4'd4 - {1'b0, fill}) begin
         take[port] = chunk_count[port];
       end else begin
         take[port] = 4'd4 - {1'b0, fill};
       end
-      complete[port]     = ({1'b0, fill} + take[port] == 4'd4) ||
-                           (has_end[port] && {1'b0, end_rank[port]} < take[port]);
+      complete[port]     = break_row[port] || ({1'b0, fill} + take[port] == 4'd4) ||
+                           (has_close[port] && {1'b0, close_rank[port]} < take[port]);
       leftover[port]     = chunk_count[port] - take[port];
       // The rest of the chunk becomes the open row only when it holds no
-      // end: a rest that ends a frame is a row of its own, finished in the
-      // next cycle. Only the first end can lie within the row, so the rest
-      // holds an end when the chunk has two, or its first end is past take.
+      // close: a rest that closes a row is a row of its own, finished in the
+      // next cycle. Only the first close can lie within the row, so the rest
+      // holds one when the chunk has two, or its first close is past take.
       absorb_rest[port]  = complete[port] && (leftover[port] <= 4'd3) &&
-                           (chunk_ends[port] <= 4'd1) &&
-                           !(has_end[port] && {1'b0, end_rank[port]} >= take[port]);
+                           (chunk_closes[port] <= 4'd1) &&
+                           !(has_close[port] && {1'b0, close_rank[port]} >= take[port]);
       finish_ready[port] = (mine[port] != 8'd0) && cfg_port_enable[port] && complete[port];
     end
 
@@ -467,7 +520,7 @@ module mac_tx_gearbox
     end
   end
 
-  assign pop = (queue_count != 3'd0) && ((remaining & ~consumed_now) == 8'd0);
+  assign pop = head_valid && ((remaining & ~consumed_now) == 8'd0);
 
   // ==========================================================================
   // Row builder state
