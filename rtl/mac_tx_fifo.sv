@@ -19,11 +19,12 @@ module mac_tx_fifo
   input  logic [26:0]   gearbox_row_marker,
   input  logic [255:0]  gearbox_row_data,
   input  logic [3:0]    gearbox_discard,
+  input  logic [3:0]    gearbox_cut,
   input  logic [3:0]    gearbox_port_idle,
   output logic [31:0]   fifo_free_rows,
 
   output logic [3:0]    marker_available,
-  output logic [3:0]    marker_backlog,
+  output logic [7:0]    frame_ready_events,
   input  logic          marker_read_valid,
   input  logic [1:0]    marker_read_port,
   output logic          marker_row_valid,
@@ -100,17 +101,6 @@ module mac_tx_fifo
     row_drop         = !cfg_port_enable[gearbox_row_port] || row_full || !row_live;
     row_write        = gearbox_row_valid && !row_drop;
     row_address      = write_pointer[gearbox_row_port];
-  end
-
-  // Frame open at the write side
-  always_ff @(posedge clk_core) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (core_reset_tx_east || !cfg_port_enable[port]) begin
-        frame_open[port] <= 1'b0;
-      end else if (gearbox_row_valid && gearbox_row_port == 2'(port) && row_live) begin
-        frame_open[port] <= !row_full && !row_ends_frame;
-      end
-    end
   end
 
   // ==========================================================================
@@ -232,10 +222,105 @@ module mac_tx_fifo
   end
 
   // ==========================================================================
-  // Status and counters
+  // Frames ready to start
   // ==========================================================================
 
-  localparam int BACKLOG_ROWS = 6;
+  // Each frame stored is reported ready once, when no more of it can arrive
+  // or enough of it is stored: its end, a start or a cut closes it, or it
+  // holds START_SEGMENTS segments, or its region has fewer than ROOM_ROWS
+  // free rows. Frames become ready in the order they are written.
+  localparam int START_SEGMENTS = 24;
+  localparam int ROOM_ROWS      = 16;
+
+  // A report leaves REPORT_DELAY cycles after the row that gave it. By the
+  // port's next word the row's markers are then in the marker queue, also
+  // when three other ports read before it, so a frame never starts and then
+  // runs dry on rows that are already stored.
+  localparam int REPORT_DELAY = 6;
+
+  logic       frame_ready    [PORTS];
+  logic [4:0] frame_segments [PORTS];
+  logic       region_tight   [PORTS];
+  logic [7:0] report_line    [REPORT_DELAY];
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic       row_here;
+      logic       open_next;
+      logic       ready_next;
+      logic [4:0] segments_next;
+      logic       closed_report;
+      logic       ready_report;
+
+      row_here      = gearbox_row_valid && (gearbox_row_port == 2'(port));
+      open_next     = frame_open[port];
+      ready_next    = frame_ready[port];
+      segments_next = frame_segments[port];
+      closed_report = 1'b0;
+      ready_report  = 1'b0;
+
+      // Row of this port
+      if (row_here && row_live) begin
+        if (frame_open[port] && (row_full || row_starts_frame)) begin
+          closed_report = !frame_ready[port];
+          open_next     = 1'b0;
+          ready_next    = 1'b0;
+        end
+        if (!row_full) begin
+          if (row_starts_frame) begin
+            open_next     = 1'b1;
+            segments_next = {2'd0, gearbox_row_marker[26:24]};
+          end else begin
+            segments_next = frame_segments[port] + {2'd0, gearbox_row_marker[26:24]};
+          end
+          if (row_ends_frame) begin
+            ready_report = !ready_next;
+            open_next    = 1'b0;
+            ready_next   = 1'b0;
+          end
+        end
+      end
+
+      // Cut after the row, size and room
+      if (open_next && !ready_next &&
+          (gearbox_cut[port] || region_tight[port] || segments_next >= 5'(START_SEGMENTS))) begin
+        ready_report = 1'b1;
+        ready_next   = 1'b1;
+      end
+      if (gearbox_cut[port]) begin
+        open_next  = 1'b0;
+        ready_next = 1'b0;
+      end
+      if (segments_next > 5'(START_SEGMENTS)) begin
+        segments_next = 5'(START_SEGMENTS);
+      end
+
+      if (core_reset_tx_east || !cfg_port_enable[port]) begin
+        frame_open[port]     <= 1'b0;
+        frame_ready[port]    <= 1'b0;
+        frame_segments[port] <= '0;
+        region_tight[port]   <= 1'b0;
+        for (int stage = 0; stage < REPORT_DELAY; stage++) begin
+          report_line[stage][2*port +: 2] <= '0;
+        end
+      end else begin
+        frame_open[port]     <= open_next;
+        frame_ready[port]    <= ready_next;
+        frame_segments[port] <= segments_next;
+        region_tight[port]   <= (fifo_free_rows[8*port +: 8] < 8'(ROOM_ROWS));
+        report_line[0][2*port +: 2] <= {1'b0, closed_report} + {1'b0, ready_report};
+        for (int stage = 1; stage < REPORT_DELAY; stage++) begin
+          report_line[stage][2*port +: 2] <= report_line[stage - 1][2*port +: 2];
+        end
+      end
+    end
+  end
+
+  assign frame_ready_events = report_line[REPORT_DELAY - 1];
+
+  // ==========================================================================
+  // Status and counters
+  // ==========================================================================
 
   // A frame that loses rows to a full region is counted once, at its first
   // dropped row
@@ -243,10 +328,8 @@ module mac_tx_fifo
     if (core_reset_tx_east) begin
       tx_port_empty    <= '1;
       tx_count_discard <= '0;
-      marker_backlog   <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        marker_backlog[port]   <= (unread_markers[port] >= 8'(BACKLOG_ROWS));
         tx_port_empty[port]    <= (used_rows[port] == 8'd0) && gearbox_port_idle[port];
         tx_count_discard[port] <= gearbox_discard[port] ||
                                   (gearbox_row_valid && gearbox_row_port == 2'(port) &&

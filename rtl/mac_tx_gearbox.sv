@@ -40,6 +40,7 @@ module mac_tx_gearbox
   output logic [26:0]   gearbox_row_marker,
   output logic [255:0]  gearbox_row_data,
   output logic [3:0]    gearbox_discard,
+  output logic [3:0]    gearbox_cut,
   output logic [3:0]    gearbox_port_idle,
   input  logic [31:0]   fifo_free_rows,
 
@@ -335,6 +336,13 @@ module mac_tx_gearbox
   logic [3:0]  done_count [PORTS];
   logic [2:0]  open_fill  [PORTS];
 
+  logic        flush_requested;
+  logic [2:0]  flush_entries;
+  logic        pop_seen;
+  logic [3:0]  flush_pending;
+  logic        flush_active;
+  logic [3:0]  cut_now;
+
   logic        head_valid;
   logic [7:0]  head_keep;
   logic [7:0]  head_end;
@@ -369,7 +377,7 @@ module mac_tx_gearbox
   logic [8:0]  open_select_next [PORTS][OPEN_SLOTS];
 
   always_comb begin
-    head_valid = (queue_count != 3'd0);
+    head_valid = (queue_count != 3'd0) && !flush_active;
     head_keep  = entry_keep[read_index];
     head_end   = entry_end[read_index];
     head_close = entry_close[read_index];
@@ -409,8 +417,10 @@ module mac_tx_gearbox
       end
 
       // The open row leaves without new segments when the port's first
-      // segment in the transfer starts a frame
-      break_row[port] = (fill != 3'd0) && head_valid && head_first[port] && (done_count[port] == 4'd0);
+      // segment in the transfer starts a frame, or in a flush
+      break_row[port] = (fill != 3'd0) &&
+                        (flush_active ? flush_pending[port] :
+                                        (head_valid && head_first[port] && done_count[port] == 4'd0));
 
       if (break_row[port]) begin
         take[port] = 4'd0;
@@ -431,7 +441,8 @@ module mac_tx_gearbox
       absorb_rest[port]  = complete[port] && (leftover[port] <= 4'd3) &&
                            (chunk_closes[port] <= 4'd1) &&
                            !(has_close[port] && {1'b0, close_rank[port]} >= take[port]);
-      finish_ready[port] = (mine[port] != 8'd0) && cfg_port_enable[port] && complete[port];
+      finish_ready[port] = ((mine[port] != 8'd0) || break_row[port]) && cfg_port_enable[port] &&
+                           complete[port];
     end
 
     // One row per cycle
@@ -470,6 +481,8 @@ module mac_tx_gearbox
             end
           end
         end
+      end else if (emit && emit_port == 2'(port)) begin
+        fill_next[port] = '0;
       end
       if (port_done[port]) begin
         consumed_now    = consumed_now | mine[port];
@@ -523,11 +536,51 @@ module mac_tx_gearbox
   assign pop = head_valid && ((remaining & ~consumed_now) == 8'd0);
 
   // ==========================================================================
+  // Flush after a fabric reset
+  // ==========================================================================
+
+  // Transfers taken before the reset are built first. Each port's open row
+  // then leaves, and its frame is cut in the FIFO after that row. The count
+  // of those transfers takes each pop a cycle late, to keep the pop off its
+  // input, and the compare allows for the pop not yet taken.
+  assign flush_active = flush_requested && !fab_reset_core && (flush_entries == {2'd0, pop_seen});
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      cut_now[port] = flush_active && flush_pending[port] &&
+                      ((open_fill[port] == 3'd0) || (emit && emit_port == 2'(port)));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_east) begin
+      flush_requested <= 1'b0;
+      flush_entries   <= '0;
+      flush_pending   <= '0;
+      pop_seen        <= 1'b0;
+    end else begin
+      pop_seen <= pop;
+      if (fab_reset_core) begin
+        flush_requested <= 1'b1;
+        flush_entries   <= queue_count + {2'd0, copy_now};
+        flush_pending   <= '1;
+      end else if (flush_requested) begin
+        flush_entries <= flush_entries - {2'd0, pop_seen};
+        flush_pending <= flush_pending & ~cut_now;
+        if (flush_active && (flush_pending & ~cut_now) == 4'd0) begin
+          flush_requested <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Row builder state
   // ==========================================================================
 
   logic        select_pending;
   logic        select_emit;
+  logic [3:0]  select_cut;
   logic [1:0]  select_port;
   logic [2:0]  select_count;
   logic [1:0]  select_entry;
@@ -545,6 +598,7 @@ module mac_tx_gearbox
       consumed       <= '0;
       select_pending <= 1'b0;
       select_emit    <= 1'b0;
+      select_cut     <= '0;
       select_port    <= '0;
       select_count   <= '0;
       drop_discard   <= '0;
@@ -553,8 +607,9 @@ module mac_tx_gearbox
         open_fill[port]  <= '0;
       end
     end else begin
-      select_pending <= working;
+      select_pending <= working || flush_active;
       select_emit    <= emit;
+      select_cut     <= cut_now;
       select_port    <= emit_port;
       select_count   <= open_fill[emit_port] + take[emit_port][2:0];
       drop_discard   <= dropped;
@@ -697,9 +752,11 @@ module mac_tx_gearbox
     if (core_reset_tx_east) begin
       gearbox_row_valid <= 1'b0;
       gearbox_row_port  <= '0;
+      gearbox_cut       <= '0;
     end else begin
       gearbox_row_valid <= select_emit;
       gearbox_row_port  <= select_port;
+      gearbox_cut       <= select_cut;
     end
   end
 
@@ -707,11 +764,12 @@ module mac_tx_gearbox
   // Gate enable
   // ==========================================================================
 
-  assign en_tx_back = input_valid || (queue_count != 3'd0) || select_pending;
+  assign en_tx_back = input_valid || (queue_count != 3'd0) || select_pending || flush_requested;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_tx_east) begin
-      assert_gate_tx_back : assert (!(copy_now || working || select_pending) || en_tx_back);
+      assert_gate_tx_back : assert (!(copy_now || working || select_pending || flush_active) ||
+                                    en_tx_back);
     end
   end
 

@@ -18,7 +18,7 @@ module mac_tx_pipeline
   input  logic [47:0]   cfg_calendar,
 
   input  logic [3:0]    marker_available,
-  input  logic [3:0]    marker_backlog,
+  input  logic [7:0]    frame_ready_events,
   output logic          marker_read_valid,
   output logic [1:0]    marker_read_port,
   input  logic          marker_row_valid,
@@ -49,7 +49,6 @@ module mac_tx_pipeline
   localparam int WINDOW       = ALIGN_SEGMENTS;
   localparam int MARKER_ROWS  = 8;
   localparam int MARKER_DEPTH = 4 * MARKER_ROWS;
-  localparam int START_SEGMENTS = 24;
   localparam int WINDOW_SOURCES = 9;
   localparam int COLUMN_SOURCES = 4 * PORTS + 4;
 
@@ -520,7 +519,8 @@ module mac_tx_pipeline
   logic [3:0]  unread_rows   [PORTS];
   logic [3:0]  window_count  [PORTS];
   logic [3:0]  row_credit    [PORTS];
-  logic [5:0]  ends_queued   [PORTS];
+  logic [7:0]  frames_ready  [PORTS];
+  logic        frame_waiting [PORTS];
   logic        frame_open    [PORTS];
   logic        start_pending [PORTS];
   logic [1:0]  tail_columns  [PORTS];
@@ -570,10 +570,10 @@ module mac_tx_pipeline
     logic            arrive_here;
     logic [2:0]      arrive_size;
     logic [2:0]      rows_done;
-    logic [2:0]      ends_done;
-    logic [2:0]      ends_arriving;
     logic            start_ready;
     logic            start_ready_next;
+    logic            started;
+    logic [1:0]      ready_events;
     logic            grant_here;
     logic            window_room;
     logic [2:0]      deficit_kept;
@@ -595,11 +595,11 @@ module mac_tx_pipeline
       end
     end
 
-    // A frame starts once its end is queued or enough of it is buffered, so
-    // that rows of other ports written in between cannot make it run dry
-    assign start_ready      = (ends_queued[port] != 6'd0) || marker_backlog[port] ||
-                              (marker_count[port] >= 6'(START_SEGMENTS));
-    assign start_ready_next = (ends_queued[port] >= 6'd2) || marker_backlog[port];
+    // The FIFO reports each frame once it may start. The port's next frame
+    // to start, at the queue head or after the frame that ends in this word,
+    // is the oldest of those not yet started.
+    assign start_ready      = frame_waiting[port];
+    assign start_ready_next = frame_waiting[port];
 
     assign plan[port] = plan_word(frame_open[port], start_pending[port], tail_columns[port],
                                   tail_first[port], deficit[port], segment_start, segment_end,
@@ -633,17 +633,31 @@ module mac_tx_pipeline
     end
 
     always_comb begin
-      rows_done     = '0;
-      ends_done     = '0;
-      ends_arriving = '0;
+      rows_done = '0;
       for (int index = 0; index < 4; index++) begin
         if (3'(index) < taken) begin
           rows_done = rows_done + {2'b00, marker_entry[port][index][MARK_LAST]};
-          ends_done = ends_done + {2'b00, marker_entry[port][index][MARK_END]};
         end
-        if (arrive_here && 3'(index) < arrive_size) begin
-          ends_arriving = ends_arriving + {2'b00, marker_row[6*index + 1]};
-        end
+      end
+    end
+
+    // Frames ready and not yet started. The flag is the count's next value
+    // against zero, with the start of this word chosen last.
+    assign ready_events = frame_ready_events[2*port +: 2];
+    assign started      = commit && ((plan[port].col_type[0] == COL_START) ||
+                                     (plan[port].col_type[1] == COL_START) ||
+                                     (plan[port].col_type[2] == COL_START) ||
+                                     (plan[port].col_type[3] == COL_START));
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
+        frames_ready[port]  <= '0;
+        frame_waiting[port] <= 1'b0;
+      end else begin
+        logic [7:0] reported;
+        reported = frames_ready[port] + {6'd0, ready_events};
+        frames_ready[port]  <= reported - {7'd0, started};
+        frame_waiting[port] <= started ? (reported > 8'd1) : (reported != 8'd0);
       end
     end
 
@@ -719,7 +733,6 @@ module mac_tx_pipeline
       if (core_reset_tx_west || !cfg_port_enable[port]) begin
         window_count[port]  <= '0;
         row_credit[port]    <= '0;
-        ends_queued[port]   <= '0;
         frame_open[port]    <= 1'b0;
         start_pending[port] <= 1'b0;
         tail_columns[port]  <= '0;
@@ -729,7 +742,6 @@ module mac_tx_pipeline
         window_count[port] <= window_count[port] - {1'b0, taken} +
                               (read_here ? {1'b0, unread_size[port][0]} : 4'd0);
         row_credit[port]   <= row_credit[port] + {3'b000, grant_here} - {1'b0, rows_done};
-        ends_queued[port]  <= ends_queued[port] + {3'b000, ends_arriving} - {3'b000, ends_done};
         if (commit) begin
           frame_open[port]    <= plan[port].next_open;
           start_pending[port] <= plan[port].next_start_pending;

@@ -229,11 +229,12 @@ module nisyros_mac #(
   logic [26:0]  gearbox_row_marker;
   logic [255:0] gearbox_row_data;
   logic [3:0]   gearbox_discard;
+  logic [3:0]   gearbox_cut;
   logic [3:0]   gearbox_port_idle;
   logic [31:0]  fifo_free_rows;
 
   logic [3:0]   marker_available;
-  logic [3:0]   marker_backlog;
+  logic [7:0]   frame_ready_events;
   logic         marker_read_valid;
   logic [1:0]   marker_read_port;
   logic         marker_row_valid;
@@ -277,6 +278,7 @@ module nisyros_mac #(
     .gearbox_row_marker   (gearbox_row_marker),
     .gearbox_row_data     (gearbox_row_data),
     .gearbox_discard      (gearbox_discard),
+    .gearbox_cut          (gearbox_cut),
     .gearbox_port_idle    (gearbox_port_idle),
     .fifo_free_rows       (fifo_free_rows),
     .en_tx_back           (en_tx_back),
@@ -295,10 +297,11 @@ module nisyros_mac #(
     .gearbox_row_marker (gearbox_row_marker),
     .gearbox_row_data   (gearbox_row_data),
     .gearbox_discard    (gearbox_discard),
+    .gearbox_cut        (gearbox_cut),
     .gearbox_port_idle  (gearbox_port_idle),
     .fifo_free_rows     (fifo_free_rows),
     .marker_available   (marker_available),
-    .marker_backlog     (marker_backlog),
+    .frame_ready_events (frame_ready_events),
     .marker_read_valid  (marker_read_valid),
     .marker_read_port   (marker_read_port),
     .marker_row_valid   (marker_row_valid),
@@ -324,7 +327,7 @@ module nisyros_mac #(
     .cfg_xgmii_gap      (cfg_xgmii_gap),
     .cfg_calendar       (cfg_calendar),
     .marker_available   (marker_available),
-    .marker_backlog     (marker_backlog),
+    .frame_ready_events (frame_ready_events),
     .marker_read_valid  (marker_read_valid),
     .marker_read_port   (marker_read_port),
     .marker_row_valid   (marker_row_valid),
