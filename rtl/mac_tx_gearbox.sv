@@ -104,6 +104,65 @@ module mac_tx_gearbox
   end
 
   // ==========================================================================
+  // Rows of each transfer
+  // ==========================================================================
+
+  // The rows that a transfer adds to each port are counted in fabric order,
+  // as the row builder will form them: a start or a full row begins a row,
+  // an end closes it. Segments without a start while no frame is open take
+  // no row, because the FIFO drops them. The count is made from the ports,
+  // whose budget leaves room for it, so that the copy into the queue stays
+  // as short as before.
+  logic [1:0] row_tail      [PORTS];
+  logic       row_open      [PORTS];
+  logic [1:0] tail_after    [PORTS];
+  logic       open_after    [PORTS];
+  logic [3:0] transfer_rows [PORTS];
+  logic [3:0] input_rows    [PORTS];
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [1:0] tail;
+      logic       open;
+      logic [3:0] rows;
+      tail = row_tail[port];
+      open = row_open[port];
+      rows = '0;
+      for (int index = 0; index < 8; index++) begin
+        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)} &&
+            (open || fab_tx_start[index])) begin
+          if (fab_tx_start[index] || tail == 2'd0) begin
+            rows = rows + 4'd1;
+          end
+          tail = fab_tx_end[index] ? 2'd0 : (fab_tx_start[index] ? 2'd1 : tail + 2'd1);
+          open = !fab_tx_end[index];
+        end
+      end
+      tail_after[port]    = tail;
+      open_after[port]    = open;
+      transfer_rows[port] = rows;
+    end
+  end
+
+  always_ff @(posedge fab_clk_tx_free) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (fab_reset_tx || !cfg_port_enable[port]) begin
+        row_tail[port] <= '0;
+        row_open[port] <= 1'b0;
+      end else if (fab_tx_valid && fab_tx_ready) begin
+        row_tail[port] <= tail_after[port];
+        row_open[port] <= open_after[port];
+      end
+    end
+  end
+
+  always_ff @(posedge fab_clk_tx) begin
+    if (fab_tx_valid) begin
+      input_rows <= transfer_rows;
+    end
+  end
+
+  // ==========================================================================
   // Segment classification
   // ==========================================================================
 
@@ -115,7 +174,6 @@ module mac_tx_gearbox
   logic [1:0] segment_port [8];
   logic [2:0] segment_rank [8];
   logic [3:0] port_count   [PORTS];
-  logic [3:0] port_ends    [PORTS];
   logic [7:0] closes;
   logic [3:0] first_starts;
 
@@ -138,7 +196,6 @@ module mac_tx_gearbox
     // Rank of each segment among the segments of its port
     for (int port = 0; port < PORTS; port++) begin
       port_count[port] = '0;
-      port_ends[port]  = '0;
     end
     for (int index = 0; index < 8; index++) begin
       segment_rank[index] = '0;
@@ -149,9 +206,6 @@ module mac_tx_gearbox
       end
       if (keep[index]) begin
         port_count[segment_port[index]] = port_count[segment_port[index]] + 4'd1;
-        if (input_end[index]) begin
-          port_ends[segment_port[index]] = port_ends[segment_port[index]] + 4'd1;
-        end
       end
     end
 
@@ -345,7 +399,6 @@ module mac_tx_gearbox
 
   logic        head_valid;
   logic [7:0]  head_keep;
-  logic [7:0]  head_end;
   logic [7:0]  head_close;
   logic [3:0]  head_first;
   logic [31:0] head_owner;
@@ -363,7 +416,6 @@ module mac_tx_gearbox
   logic        complete      [PORTS];
   logic [3:0]  leftover      [PORTS];
   logic        absorb_rest   [PORTS];
-  logic [3:0]  chunk_ends    [PORTS];
   logic [3:0]  chunk_closes  [PORTS];
   logic [3:0]  finish_ready;
   logic        emit;
@@ -379,7 +431,6 @@ module mac_tx_gearbox
   always_comb begin
     head_valid = (queue_count != 3'd0) && !flush_active;
     head_keep  = entry_keep[read_index];
-    head_end   = entry_end[read_index];
     head_close = entry_close[read_index];
     head_first = entry_first[read_index];
     head_owner = entry_owner[read_index];
@@ -394,7 +445,6 @@ module mac_tx_gearbox
       fill               = open_fill[port];
       has_close[port]    = 1'b0;
       close_rank[port]   = '0;
-      chunk_ends[port]   = '0;
       chunk_closes[port] = '0;
       for (int index = 0; index < 8; index++) begin
         mine[port][index] = remaining[index] && head_owner[8*port + index];
@@ -408,9 +458,6 @@ module mac_tx_gearbox
         end
       end
       for (int index = 0; index < 8; index++) begin
-        if (mine[port][index] && head_end[index]) begin
-          chunk_ends[port] = chunk_ends[port] + 4'd1;
-        end
         if (mine[port][index] && head_close[index]) begin
           chunk_closes[port] = chunk_closes[port] + 4'd1;
         end
@@ -587,7 +634,8 @@ module mac_tx_gearbox
   logic [8:0]  row_select  [4];
   logic [8:0]  open_select [PORTS][OPEN_SLOTS];
   logic [5:0]  pending_segments [PORTS];
-  logic [5:0]  pending_ends     [PORTS];
+  logic [5:0]  pending_rows     [PORTS];
+  logic        output_open      [PORTS];
   logic        row_has_end;
 
   assign row_has_end = gearbox_row_marker[1] || gearbox_row_marker[7] ||
@@ -645,43 +693,54 @@ module mac_tx_gearbox
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] added;
       logic [5:0] removed;
-      logic [5:0] added_ends;
-      logic [5:0] removed_ends;
-      added        = copy_now ? {2'd0, port_count[port]} : 6'd0;
-      added_ends   = copy_now ? {2'd0, port_ends[port]} : 6'd0;
-      removed      = '0;
-      removed_ends = '0;
+      added   = copy_now ? {2'd0, port_count[port]} : 6'd0;
+      removed = '0;
       if (gearbox_row_valid && gearbox_row_port == 2'(port)) begin
-        removed      = removed + {3'd0, gearbox_row_marker[26:24]};
-        removed_ends = removed_ends + {5'd0, row_has_end};
+        removed = removed + {3'd0, gearbox_row_marker[26:24]};
       end
       if (dropped[port]) begin
-        removed      = removed + {2'd0, chunk_count[port]};
-        removed_ends = removed_ends + {2'd0, chunk_ends[port]};
+        removed = removed + {2'd0, chunk_count[port]};
       end
       if (!cfg_port_enable[port]) begin
         removed = removed + {3'd0, open_fill[port]};
       end
       if (core_reset_tx_east) begin
         pending_segments[port] <= '0;
-        pending_ends[port]     <= '0;
       end else begin
         pending_segments[port] <= pending_segments[port] + added - removed;
-        pending_ends[port]     <= pending_ends[port] + added_ends - removed_ends;
       end
     end
   end
 
-  // Rows that the pending segments can take: a row per four segments, and
-  // one more for each frame end and for the open row. Nothing pending takes
-  // no row.
+  // Rows accepted for each port until they reach the FIFO. As at the fabric
+  // side, a row without a start after the end of a frame or a cut is not
+  // counted.
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic row_here;
+      logic row_counted;
+      row_here    = gearbox_row_valid && (gearbox_row_port == 2'(port));
+      row_counted = row_here && (gearbox_row_marker[0] || output_open[port]);
+      if (core_reset_tx_east || !cfg_port_enable[port]) begin
+        pending_rows[port] <= '0;
+        output_open[port]  <= 1'b0;
+      end else begin
+        pending_rows[port] <= pending_rows[port] + (copy_now ? {2'd0, input_rows[port]} : 6'd0) -
+                              {5'd0, row_counted};
+        if (gearbox_cut[port]) begin
+          output_open[port] <= 1'b0;
+        end else if (row_counted) begin
+          output_open[port] <= !row_has_end;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic [7:0] needed;
-      needed = 8'(ROOM_ROWS) + {7'd0, pending_segments[port] != 6'd0} +
-               {4'd0, pending_segments[port][5:2]} + {2'd0, pending_ends[port]};
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
-      room_next[port]         = cfg_port_enable[port] && (fifo_free_rows[8*port +: 8] >= needed);
+      room_next[port]         = cfg_port_enable[port] &&
+                                (fifo_free_rows[8*port +: 8] >= 8'(ROOM_ROWS) + {2'd0, pending_rows[port]});
     end
   end
 
