@@ -412,6 +412,7 @@ module mac_tx_gearbox
   logic        has_close     [PORTS];
   logic [2:0]  close_rank    [PORTS];
   logic        break_row     [PORTS];
+  logic [3:0]  row_space     [PORTS];
   logic [3:0]  take          [PORTS];
   logic        complete      [PORTS];
   logic [3:0]  leftover      [PORTS];
@@ -464,21 +465,22 @@ module mac_tx_gearbox
       end
 
       // The open row leaves without new segments when the port's first
-      // segment in the transfer starts a frame, or in a flush
+      // segment in the transfer starts a frame, or in a flush. The break
+      // sets the row's space to 0 rather than overriding the take, to keep
+      // it off the take's path.
       break_row[port] = (fill != 3'd0) &&
                         (flush_active ? flush_pending[port] :
                                         (head_valid && head_first[port] && done_count[port] == 4'd0));
+      row_space[port] = break_row[port] ? 4'd0 : 4'd4 - {1'b0, fill};
 
-      if (break_row[port]) begin
-        take[port] = 4'd0;
-      end else if (has_close[port] && ({1'b0, close_rank[port]} + 4'd1 <= 4'd4 - {1'b0, fill})) begin
+      if (has_close[port] && ({1'b0, close_rank[port]} + 4'd1 <= row_space[port])) begin
         take[port] = {1'b0, close_rank[port]} + 4'd1;
-      end else if (chunk_count[port] < 4'd4 - {1'b0, fill}) begin
+      end else if (chunk_count[port] < row_space[port]) begin
         take[port] = chunk_count[port];
       end else begin
-        take[port] = 4'd4 - {1'b0, fill};
+        take[port] = row_space[port];
       end
-      complete[port]     = break_row[port] || ({1'b0, fill} + take[port] == 4'd4) ||
+      complete[port]     = (take[port] == row_space[port]) ||
                            (has_close[port] && {1'b0, close_rank[port]} < take[port]);
       leftover[port]     = chunk_count[port] - take[port];
       // The rest of the chunk becomes the open row only when it holds no
