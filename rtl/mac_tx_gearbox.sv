@@ -41,6 +41,7 @@ module mac_tx_gearbox
   output logic [26:0]   gearbox_row_marker,
   output logic [255:0]  gearbox_row_data,
   output logic [3:0]    gearbox_discard,
+  output logic [3:0]    gearbox_cut,
   output logic [3:0]    gearbox_port_idle,
   input  logic [31:0]   fifo_free_rows,
 
@@ -104,6 +105,65 @@ module mac_tx_gearbox
   end
 
   // ==========================================================================
+  // Rows of each transfer
+  // ==========================================================================
+
+  // The rows that a transfer adds to each port are counted in fabric order,
+  // as the row builder will form them: a start or a full row begins a row,
+  // an end closes it. Segments without a start while no frame is open take
+  // no row, because the FIFO drops them. The count is made from the ports,
+  // whose budget leaves room for it, so that the copy into the queue stays
+  // as short as before.
+  logic [1:0] row_tail      [PORTS];
+  logic       row_open      [PORTS];
+  logic [1:0] tail_after    [PORTS];
+  logic       open_after    [PORTS];
+  logic [3:0] transfer_rows [PORTS];
+  logic [3:0] input_rows    [PORTS];
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [1:0] tail;
+      logic       open;
+      logic [3:0] rows;
+      tail = row_tail[port];
+      open = row_open[port];
+      rows = '0;
+      for (int index = 0; index < 8; index++) begin
+        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)} &&
+            (open || fab_tx_start[index])) begin
+          if (fab_tx_start[index] || tail == 2'd0) begin
+            rows = rows + 4'd1;
+          end
+          tail = fab_tx_end[index] ? 2'd0 : (fab_tx_start[index] ? 2'd1 : tail + 2'd1);
+          open = !fab_tx_end[index];
+        end
+      end
+      tail_after[port]    = tail;
+      open_after[port]    = open;
+      transfer_rows[port] = rows;
+    end
+  end
+
+  always_ff @(posedge fab_clk_tx_free) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (fab_reset_tx || !cfg_port_enable[port]) begin
+        row_tail[port] <= '0;
+        row_open[port] <= 1'b0;
+      end else if (fab_tx_valid && fab_tx_ready) begin
+        row_tail[port] <= tail_after[port];
+        row_open[port] <= open_after[port];
+      end
+    end
+  end
+
+  always_ff @(posedge fab_clk_tx) begin
+    if (fab_tx_valid) begin
+      input_rows <= transfer_rows;
+    end
+  end
+
+  // ==========================================================================
   // Segment classification
   // ==========================================================================
 
@@ -115,7 +175,8 @@ module mac_tx_gearbox
   logic [1:0] segment_port [8];
   logic [2:0] segment_rank [8];
   logic [3:0] port_count   [PORTS];
-  logic [3:0] port_ends    [PORTS];
+  logic [7:0] closes;
+  logic [3:0] first_starts;
 
   assign copy_now = input_valid && !fab_phase && !fab_reset_core;
 
@@ -136,7 +197,6 @@ module mac_tx_gearbox
     // Rank of each segment among the segments of its port
     for (int port = 0; port < PORTS; port++) begin
       port_count[port] = '0;
-      port_ends[port]  = '0;
     end
     for (int index = 0; index < 8; index++) begin
       segment_rank[index] = '0;
@@ -147,8 +207,32 @@ module mac_tx_gearbox
       end
       if (keep[index]) begin
         port_count[segment_port[index]] = port_count[segment_port[index]] + 4'd1;
-        if (input_end[index]) begin
-          port_ends[segment_port[index]] = port_ends[segment_port[index]] + 4'd1;
+      end
+    end
+
+    // A segment closes its row when it ends a frame or when the next segment
+    // of its port in the transfer starts one
+    for (int index = 0; index < 8; index++) begin
+      logic found;
+      found         = 1'b0;
+      closes[index] = input_end[index];
+      for (int later = index + 1; later < 8; later++) begin
+        if (!found && keep[later] && segment_port[later] == segment_port[index]) begin
+          found         = 1'b1;
+          closes[index] = closes[index] || input_start[later];
+        end
+      end
+    end
+
+    // First segment of each port starts a frame
+    for (int port = 0; port < PORTS; port++) begin
+      logic found;
+      found              = 1'b0;
+      first_starts[port] = 1'b0;
+      for (int index = 0; index < 8; index++) begin
+        if (!found && keep[index] && segment_port[index] == 2'(port)) begin
+          found              = 1'b1;
+          first_starts[port] = input_start[index];
         end
       end
     end
@@ -162,6 +246,8 @@ module mac_tx_gearbox
   logic [7:0]   entry_keep  [QUEUE_DEPTH];
   logic [7:0]   entry_start [QUEUE_DEPTH];
   logic [7:0]   entry_end   [QUEUE_DEPTH];
+  logic [7:0]   entry_close [QUEUE_DEPTH];
+  logic [3:0]   entry_first [QUEUE_DEPTH];
   logic [23:0]  entry_empty [QUEUE_DEPTH];
   logic [7:0]   entry_error [QUEUE_DEPTH];
   logic [31:0]  entry_owner [QUEUE_DEPTH];
@@ -177,6 +263,8 @@ module mac_tx_gearbox
       entry_keep[write_index]  <= keep;
       entry_start[write_index] <= input_start;
       entry_end[write_index]   <= input_end;
+      entry_close[write_index] <= closes;
+      entry_first[write_index] <= first_starts;
       entry_empty[write_index] <= input_empty;
       entry_error[write_index] <= input_error;
       for (int index = 0; index < 8; index++) begin
@@ -297,12 +385,23 @@ module mac_tx_gearbox
 
   // Each cycle one port may finish a row. Every other port whose segments in
   // the head transfer only fill its open row takes them in the same cycle.
+  // Every start begins a row, so an open row is finished alone when the next
+  // segment of its port starts a frame.
   logic [7:0]  consumed;
   logic [3:0]  done_count [PORTS];
   logic [2:0]  open_fill  [PORTS];
 
+  logic        flush_requested;
+  logic [2:0]  flush_entries;
+  logic        pop_seen;
+  logic [3:0]  flush_pending;
+  logic        flush_active;
+  logic [3:0]  cut_now;
+
+  logic        head_valid;
   logic [7:0]  head_keep;
-  logic [7:0]  head_end;
+  logic [7:0]  head_close;
+  logic [3:0]  head_first;
   logic [31:0] head_owner;
   logic [23:0] head_rank;
   logic [15:0] head_count;
@@ -311,13 +410,15 @@ module mac_tx_gearbox
   logic [7:0]  mine          [PORTS];
   logic [3:0]  chunk_count   [PORTS];
   logic [2:0]  relative_rank [PORTS][8];
-  logic        has_end       [PORTS];
-  logic [2:0]  end_rank      [PORTS];
+  logic        has_close     [PORTS];
+  logic [2:0]  close_rank    [PORTS];
+  logic        break_row     [PORTS];
+  logic [3:0]  row_space     [PORTS];
   logic [3:0]  take          [PORTS];
   logic        complete      [PORTS];
   logic [3:0]  leftover      [PORTS];
   logic        absorb_rest   [PORTS];
-  logic [3:0]  chunk_ends    [PORTS];
+  logic [3:0]  chunk_closes  [PORTS];
   logic [3:0]  finish_ready;
   logic        emit;
   logic [1:0]  emit_port;
@@ -330,56 +431,68 @@ module mac_tx_gearbox
   logic [8:0]  open_select_next [PORTS][OPEN_SLOTS];
 
   always_comb begin
+    head_valid = (queue_count != 3'd0) && !flush_active;
     head_keep  = entry_keep[read_index];
-    head_end   = entry_end[read_index];
+    head_close = entry_close[read_index];
+    head_first = entry_first[read_index];
     head_owner = entry_owner[read_index];
     head_rank  = entry_rank[read_index];
     head_count = entry_count[read_index];
-    remaining  = (queue_count != 3'd0) ? (head_keep & ~consumed) : 8'd0;
+    remaining  = head_valid ? (head_keep & ~consumed) : 8'd0;
     working    = |remaining;
 
     // Chunk of every port
     for (int port = 0; port < PORTS; port++) begin
       logic [2:0] fill;
-      fill             = open_fill[port];
-      has_end[port]    = 1'b0;
-      end_rank[port]   = '0;
-      chunk_ends[port] = '0;
+      fill               = open_fill[port];
+      has_close[port]    = 1'b0;
+      close_rank[port]   = '0;
+      chunk_closes[port] = '0;
       for (int index = 0; index < 8; index++) begin
         mine[port][index] = remaining[index] && head_owner[8*port + index];
       end
       chunk_count[port] = head_count[4*port +: 4] - done_count[port];
       for (int index = 7; index >= 0; index--) begin
         relative_rank[port][index] = head_rank[3*index +: 3] - done_count[port][2:0];
-        if (mine[port][index] && head_end[index]) begin
-          has_end[port]  = 1'b1;
-          end_rank[port] = relative_rank[port][index];
+        if (mine[port][index] && head_close[index]) begin
+          has_close[port]  = 1'b1;
+          close_rank[port] = relative_rank[port][index];
         end
       end
       for (int index = 0; index < 8; index++) begin
-        if (mine[port][index] && head_end[index]) begin
-          chunk_ends[port] = chunk_ends[port] + 4'd1;
+        if (mine[port][index] && head_close[index]) begin
+          chunk_closes[port] = chunk_closes[port] + 4'd1;
         end
       end
 
-      if (has_end[port] && ({1'b0, end_rank[port]} + 4'd1 <= 4'd4 - {1'b0, fill})) begin
-        take[port] = {1'b0, end_rank[port]} + 4'd1;
-      end else if (chunk_count[port] < 4'd4 - {1'b0, fill}) begin
+      // The open row leaves without new segments when the port's first
+      // segment in the transfer starts a frame, or in a flush. The break
+      // sets the row's space to 0 rather than overriding the take, to keep
+      // it off the take's path.
+      break_row[port] = (fill != 3'd0) &&
+                        (flush_active ? flush_pending[port] :
+                                        (head_valid && head_first[port] && done_count[port] == 4'd0));
+      row_space[port] = break_row[port] ? 4'd0 : 4'd4 - {1'b0, fill};
+
+      if (has_close[port] && ({1'b0, close_rank[port]} + 4'd1 <= row_space[port])) begin
+        take[port] = {1'b0, close_rank[port]} + 4'd1;
+      end else if (chunk_count[port] < row_space[port]) begin
         take[port] = chunk_count[port];
       end else begin
-        take[port] = 4'd4 - {1'b0, fill};
+        take[port] = row_space[port];
       end
-      complete[port]     = ({1'b0, fill} + take[port] == 4'd4) ||
-                           (has_end[port] && {1'b0, end_rank[port]} < take[port]);
+      complete[port]     = (take[port] == row_space[port]) ||
+                           (has_close[port] && {1'b0, close_rank[port]} < take[port]);
       leftover[port]     = chunk_count[port] - take[port];
       // The rest of the chunk becomes the open row only when it holds no
-      // end: a rest that ends a frame is a row of its own, finished in the
-      // next cycle. Only the first end can lie within the row, so the rest
-      // holds an end when the chunk has two, or its first end is past take.
+      // close: a rest that closes a row is a row of its own, finished in the
+      // next cycle. Only the first close can lie within the row, so the rest
+      // holds one when the chunk has two, or its first close is past take.
       absorb_rest[port]  = complete[port] && (leftover[port] <= 4'd3) &&
-                           (chunk_ends[port] <= 4'd1) &&
-                           !(has_end[port] && {1'b0, end_rank[port]} >= take[port]);
-      finish_ready[port] = (mine[port] != 8'd0) && cfg_port_enable[port] && complete[port];
+                           (chunk_closes[port] <= 4'd1) &&
+                           !(has_close[port] && {1'b0, close_rank[port]} >= take[port]);
+      finish_ready[port] = ((mine[port] != 8'd0) || break_row[port]) && cfg_port_enable[port] &&
+                           complete[port];
     end
 
     // One row per cycle
@@ -418,6 +531,8 @@ module mac_tx_gearbox
             end
           end
         end
+      end else if (emit && emit_port == 2'(port)) begin
+        fill_next[port] = '0;
       end
       if (port_done[port]) begin
         consumed_now    = consumed_now | mine[port];
@@ -468,7 +583,46 @@ module mac_tx_gearbox
     end
   end
 
-  assign pop = (queue_count != 3'd0) && ((remaining & ~consumed_now) == 8'd0);
+  assign pop = head_valid && ((remaining & ~consumed_now) == 8'd0);
+
+  // ==========================================================================
+  // Flush after a fabric reset
+  // ==========================================================================
+
+  // Transfers taken before the reset are built first. Each port's open row
+  // then leaves, and its frame is cut in the FIFO after that row. The count
+  // of those transfers takes each pop a cycle late, to keep the pop off its
+  // input, and the compare allows for the pop not yet taken.
+  assign flush_active = flush_requested && !fab_reset_core && (flush_entries == {2'd0, pop_seen});
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      cut_now[port] = flush_active && flush_pending[port] &&
+                      ((open_fill[port] == 3'd0) || (emit && emit_port == 2'(port)));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_tx_east) begin
+      flush_requested <= 1'b0;
+      flush_entries   <= '0;
+      flush_pending   <= '0;
+      pop_seen        <= 1'b0;
+    end else begin
+      pop_seen <= pop;
+      if (fab_reset_core) begin
+        flush_requested <= 1'b1;
+        flush_entries   <= queue_count + {2'd0, copy_now};
+        flush_pending   <= '1;
+      end else if (flush_requested) begin
+        flush_entries <= flush_entries - {2'd0, pop_seen};
+        flush_pending <= flush_pending & ~cut_now;
+        if (flush_active && (flush_pending & ~cut_now) == 4'd0) begin
+          flush_requested <= 1'b0;
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Row builder state
@@ -476,13 +630,15 @@ module mac_tx_gearbox
 
   logic        select_pending;
   logic        select_emit;
+  logic [3:0]  select_cut;
   logic [1:0]  select_port;
   logic [2:0]  select_count;
   logic [1:0]  select_entry;
   logic [8:0]  row_select  [4];
   logic [8:0]  open_select [PORTS][OPEN_SLOTS];
   logic [5:0]  pending_segments [PORTS];
-  logic [5:0]  pending_ends     [PORTS];
+  logic [5:0]  pending_rows     [PORTS];
+  logic        output_open      [PORTS];
   logic        row_has_end;
 
   assign row_has_end = gearbox_row_marker[1] || gearbox_row_marker[7] ||
@@ -493,6 +649,7 @@ module mac_tx_gearbox
       consumed       <= '0;
       select_pending <= 1'b0;
       select_emit    <= 1'b0;
+      select_cut     <= '0;
       select_port    <= '0;
       select_count   <= '0;
       drop_discard   <= '0;
@@ -501,8 +658,9 @@ module mac_tx_gearbox
         open_fill[port]  <= '0;
       end
     end else begin
-      select_pending <= working;
+      select_pending <= working || flush_active;
       select_emit    <= emit;
+      select_cut     <= cut_now;
       select_port    <= emit_port;
       select_count   <= open_fill[emit_port] + take[emit_port][2:0];
       drop_discard   <= dropped;
@@ -538,39 +696,54 @@ module mac_tx_gearbox
     for (int port = 0; port < PORTS; port++) begin
       logic [5:0] added;
       logic [5:0] removed;
-      logic [5:0] added_ends;
-      logic [5:0] removed_ends;
-      added        = copy_now ? {2'd0, port_count[port]} : 6'd0;
-      added_ends   = copy_now ? {2'd0, port_ends[port]} : 6'd0;
-      removed      = '0;
-      removed_ends = '0;
+      added   = copy_now ? {2'd0, port_count[port]} : 6'd0;
+      removed = '0;
       if (gearbox_row_valid && gearbox_row_port == 2'(port)) begin
-        removed      = removed + {3'd0, gearbox_row_marker[26:24]};
-        removed_ends = removed_ends + {5'd0, row_has_end};
+        removed = removed + {3'd0, gearbox_row_marker[26:24]};
       end
       if (dropped[port]) begin
-        removed      = removed + {2'd0, chunk_count[port]};
-        removed_ends = removed_ends + {2'd0, chunk_ends[port]};
+        removed = removed + {2'd0, chunk_count[port]};
       end
       if (!cfg_port_enable[port]) begin
         removed = removed + {3'd0, open_fill[port]};
       end
       if (core_reset_tx_east) begin
         pending_segments[port] <= '0;
-        pending_ends[port]     <= '0;
       end else begin
         pending_segments[port] <= pending_segments[port] + added - removed;
-        pending_ends[port]     <= pending_ends[port] + added_ends - removed_ends;
+      end
+    end
+  end
+
+  // Rows accepted for each port until they reach the FIFO. As at the fabric
+  // side, a row without a start after the end of a frame or a cut is not
+  // counted.
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic row_here;
+      logic row_counted;
+      row_here    = gearbox_row_valid && (gearbox_row_port == 2'(port));
+      row_counted = row_here && (gearbox_row_marker[0] || output_open[port]);
+      if (core_reset_tx_east || !cfg_port_enable[port]) begin
+        pending_rows[port] <= '0;
+        output_open[port]  <= 1'b0;
+      end else begin
+        pending_rows[port] <= pending_rows[port] + (copy_now ? {2'd0, input_rows[port]} : 6'd0) -
+                              {5'd0, row_counted};
+        if (gearbox_cut[port]) begin
+          output_open[port] <= 1'b0;
+        end else if (row_counted) begin
+          output_open[port] <= !row_has_end;
+        end
       end
     end
   end
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic [7:0] needed;
-      needed = 8'(ROOM_ROWS + 1) + {4'd0, pending_segments[port][5:2]} + {2'd0, pending_ends[port]};
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
-      room_next[port]         = cfg_port_enable[port] && (fifo_free_rows[8*port +: 8] >= needed);
+      room_next[port]         = cfg_port_enable[port] &&
+                                (fifo_free_rows[8*port +: 8] >= 8'(ROOM_ROWS) + {2'd0, pending_rows[port]});
     end
   end
 
@@ -641,9 +814,11 @@ module mac_tx_gearbox
     if (core_reset_tx_east) begin
       gearbox_row_valid <= 1'b0;
       gearbox_row_port  <= '0;
+      gearbox_cut       <= '0;
     end else begin
       gearbox_row_valid <= select_emit;
       gearbox_row_port  <= select_port;
+      gearbox_cut       <= select_cut;
     end
   end
 
@@ -651,11 +826,12 @@ module mac_tx_gearbox
   // Gate enable
   // ==========================================================================
 
-  assign en_tx_back = input_valid || (queue_count != 3'd0) || select_pending;
+  assign en_tx_back = input_valid || (queue_count != 3'd0) || select_pending || flush_requested;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_tx_east) begin
-      assert_gate_tx_back : assert (!(copy_now || working || select_pending) || en_tx_back);
+      assert_gate_tx_back : assert (!(copy_now || working || select_pending || flush_active) ||
+                                    en_tx_back);
     end
   end
 
