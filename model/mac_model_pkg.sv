@@ -153,6 +153,13 @@ package mac_model_pkg;
     return start < WORD_BYTES && start + 8 + length < WORD_BYTES;
   endfunction
 
+  // The frame after one that started in the word of its own end starts in
+  // column 0 of the port's next word, where the rule's gap would put a
+  // second start into that word
+  function automatic bit second_start_moved(int position, int gap);
+    return position + gap < WORD_BYTES;
+  endfunction
+
   // --------------------------------------------------------------------------
   // VLAN tags and the largest good receive length
   // --------------------------------------------------------------------------

@@ -569,6 +569,7 @@ package mac_tb_pkg;
 
     // The open gap follows a column that starts with /E/ /T/
     bit          cut_end;
+    bit          end_after_start;
 
     // The fabric had given the end segment of the port's next frame when
     // /T/ left, which a frame ready at the frame end must have
@@ -895,6 +896,9 @@ package mac_tb_pkg;
         expected = WORD_BYTES - position;
         clears   = 1;
         if (gap == expected) moved_starts++;
+      end else if (!cut_end && end_after_start && second_start_moved(position, expected)) begin
+        expected = WORD_BYTES - position;
+        clears   = 1;
       end
       if (gap < least_gap(xgmii_gap)) begin
         fail($sformatf("gap of %0d bytes after %s with deficit idle count %0d, below the least gap of %0d under XGMII_GAP %0b",
@@ -1004,6 +1008,7 @@ package mac_tb_pkg;
             gap_lane   = lane;
             gap_column = index / 8;
             cut_end    = lane == CUT_TERMINATE_LANE && ctrl[index - 1] && data[8*(index-1) +: 8] == CHAR_ERROR;
+            end_after_start = word_starts > 0;
             last_terminate_cycle    = cycle;
             words_at_last_terminate = words;
             frame_done(cycle);
