@@ -112,8 +112,8 @@ module mac_tx_gearbox
   // as the row builder will form them: a start or a full row begins a row,
   // an end closes it. Segments without a start while no frame is open take
   // no row, because the FIFO drops them. The count is made from the ports,
-  // whose budget leaves room for it, so that the copy into the queue stays
-  // as short as before.
+  // whose budget leaves room for it, so that the copy into the queue gains
+  // no logic.
   logic [1:0] row_tail      [PORTS];
   logic       row_open      [PORTS];
   logic [1:0] tail_after    [PORTS];
