@@ -183,9 +183,25 @@ eighth.
 
 Frames leave as the fabric gave them, with the 4-byte FCS appended. No
 padding is added and no length is checked on transmit. Transmission of a
-frame begins once its end segment is in the FIFO, or 24 of its segments are,
-or the port's region holds at least 6 unread rows. The fabric must then keep
-pace with the port until the frame ends (section 5.1). A word carries at most
+frame begins once no more of it can arrive or enough of it is in the FIFO,
+that is once any of the following holds:
+
+- its end segment is in the FIFO,
+- the port's next start segment is in the FIFO, which cuts the frame,
+- the frame is cut at the fabric side by a region overflow (section 4.4) or
+  a fabric reset (section 10.3),
+- 24 of its segments are in the FIFO,
+- fewer than 16 rows of the port's region are free.
+
+A region of fewer than 16 rows therefore starts each frame on its first row.
+The fabric must keep pace with the port until the frame ends (section 5.1).
+A segment is in the FIFO, for this rule and for the gap of section 3.4, from
+the 41st rising edge of ``core_clk`` after the ``fab_clk_out`` edge that takes
+the segment completing its row, which is the fourth segment of that row of
+its frame or the frame's end segment. Where transfers ahead of it in the
+queue carry frames without an end the bound is 57 edges, and for the first
+transfers after a fabric reset 45. The word that the rule decides is
+launched 7 edges later. A word carries at most
 one start and one end. A frame of one or two segments that would start and
 end in a word that already holds an end starts instead in column 0 of the
 port's next word that holds none. The link status
@@ -364,7 +380,8 @@ an offered transfer to be held while ``fab_tx_ready`` is 0, so the fabric may
 change or withdraw it.
 
 ``fab_tx_ready`` is a registered output and depends only on the transmit row
-queue. It is 1 only when the queue can take the rows of one more transfer,
+queue and the resets (section 10.1). It is 1 only when the queue can take the
+rows of one more transfer,
 which is up to 8 rows, counting transfers already accepted. One transfer can
 finish 8 rows, for example when it carries the last two segments of four
 interleaved frames. A full region does not hold ``fab_tx_ready`` low, so
@@ -381,11 +398,16 @@ so a frame of *n* segments takes ⌈\ *n*/4⌉ rows. After ``fab_tx_room[p]`` ha
 been 1 and is then sampled 0, the fabric may still send up to 32 segments for
 port *p* without loss. This allowance holds for frames of at least 60 bytes at
 the fabric (64 bytes on the line). A region of fewer than 16 rows does not raise
-``fab_tx_room[p]``, and the fabric must then pace that port itself.
+``fab_tx_room[p]``, and the fabric must then pace that port itself. In a
+region of fewer than 22 rows a frame can begin (section 3.3) while the room
+rule still holds the fabric back, and a port at full rate then ends it as an
+underrun.
 
 If a region overflows anyway, the rest of the frame being written is discarded
-and counted in ``tx_discards``, and the frame is ended with /E/ on the PCS. The
-port's segments are taken again from its next start segment.
+and counted in ``tx_discards``, and the frame is ended with /E/ on the PCS once
+its stored part has been sent. The port's segments are taken again from its
+next start segment. A start segment always begins a new row, so a frame cut
+without its end leaves its last row partly filled.
 
 4.5 Receive
 -----------
@@ -435,8 +457,8 @@ is not in the FIFO. The rest of a frame cut by an underrun is discarded
 without a count as the port's words reach it, and its rows count against the
 region until then. A frame that starts on a port whose frame is still open
 cuts that frame. Segments of a frame whose start was not taken, after a reset,
-an enable or an overflow, are discarded as a missing start and are not
-counted. Disabling a port flushes its transmit FIFO region, its alignment
+an enable or an overflow, are discarded as a missing start when they arrive,
+take no rows of the region and are not counted. Disabling a port flushes its transmit FIFO region, its alignment
 window and its open row. A frame of that port in flight on the PCS then stops
 without /T/, as at a core reset.
 
@@ -773,8 +795,8 @@ The port counters are given in the table below, for port *p* at index *k*.
 === ====================== ==================================================================
 0   ``tx_frames``          Frame ended on the PCS with a good FCS
 1   ``tx_errors``          Frame ended on the PCS with /E/ (error bit, underrun, overflow, cut)
-2   ``tx_discards``        Transfer in which segments of the port were discarded (disabled
-                           port, region overflow)
+2   ``tx_discards``        Transfer in which segments of the port were discarded at a disabled
+                           port, and frame cut by a region overflow
 3   ``rx_frames``          Good frame ended in the receive pipeline, also when a fabric reset
                            keeps its end from the fabric
 4   ``rx_fcs_errors``      Frame with a wrong FCS
@@ -786,9 +808,10 @@ The port counters are given in the table below, for port *p* at index *k*.
 === ====================== ==================================================================
 
 Counters are 32 bits wide and wrap. They are cleared only by a core reset. A
-counter counts at most one event per core cycle, so ``TX_INVALID_TAG`` and
-``tx_discards`` count transfers, and a receive counter counts at most one frame
-end of its port per word. A read returns the value of a cycle between the
+counter counts at most one event per core cycle, so ``TX_INVALID_TAG`` counts
+transfers, ``tx_discards`` counts transfers at a disabled port and frames cut
+by an overflow, and a receive counter counts at most one frame end of its port
+per word. A read returns the value of a cycle between the
 transfer that carries the request's end segment and its answer.
 
 ==========
@@ -824,8 +847,14 @@ Both inputs assert asynchronously and are released through a two-flop
 synchronizer in their own domain, as in "Deterministic Cortex-M Replay"
 (section DDR nibble pairing, async FIFO, and CDC). The synchronous reset behind
 each synchronizer follows through registers, so the outputs in the table reach
-0 within 12 core cycles after the input falls. A transfer or word taken in those
-cycles is lost with the reset. The outputs stay at 0 until the release is
+0 within 12 core cycles after the input falls. ``fab_tx_ready`` is 0 from the
+first ``fab_clk_out`` edge at which logic behind it is in reset, which is the
+third rising edge after ``core_rst_n`` falls and the fourth after ``fab_rst_n``
+falls, or one edge later where the synchronizer's first stage resolves late.
+A transfer taken before that edge is kept whole through a fabric reset, and
+the whole frames that it carries leave the PCS. A core reset empties the
+FIFO, and such a transfer is lost with the rest (section 10.4). A PCS word
+received while the logic behind it is in reset is discarded. The outputs stay at 0 until the release is
 complete, and the first transfer offered while ``fab_tx_ready`` is 1 is taken
 normally. The resets may assert and release in any order, in any cycle and at
 either fab_clk phase. With both asserted, ``fab_tx_ready`` rises within 32
@@ -855,8 +884,9 @@ edges are discarded. Requests not yet answered are lost.
 A fabric reset alone resets the fabric-side registers of both gearboxes, while
 the core, the configuration, the counters and the FIFO contents are kept.
 
-On transmit, a frame cut by the reset is ended on the PCS with /E/ and /T/ as
-an underrun, and rows already in the FIFO are sent. After the reset each
+On transmit, the segments of a frame cut by the reset that were taken before
+it are written to the FIFO, a partly filled row as it stands, and the frame
+is sent up to there and ended on the PCS with /E/ and /T/ as an underrun. After the reset each
 port's segments are taken from its next start segment.
 
 On receive, the core side keeps reading the FIFO while the fabric side is in

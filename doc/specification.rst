@@ -116,14 +116,41 @@ region of rows, given by configuration, in both directions.
 ------------
 
 The transmit gearbox registers each fabric transfer on fab_clk and sorts its
-segments by tag into one open row per port. A row is queued when it is full or
-its frame ends, so one transfer can finish up to 8 rows, for example with the
-last two segments of four interleaved frames. ``fab_tx_ready`` falls when the
-queue cannot take the rows of one more transfer, counting transfers already
-accepted. The queue writes one row per core cycle into the port's region. When
-the region is full, the rest of that frame is discarded, so the queue always
-drains and a stalled port cannot block the others or the configuration
-channel. Tag 7 segments go to the configuration unit and never enter the FIFO.
+segments by tag into one open row per port. A row is queued when it is full,
+when its frame ends, or when the port's next segment starts a frame, since
+every frame starts a new row. One transfer can finish up to 8 rows, for
+example with the last two segments of four interleaved frames.
+``fab_tx_ready`` falls when the queue cannot take the rows of one more
+transfer, counting transfers already accepted, and from the first fab_clk
+edge at which the queue or the copy into it is in reset, which the second
+hold stage of either reset synchronizer gives. A fabric reset writes out
+each port's partly filled row behind the transfers already queued, and cuts
+its frame there. The queue writes one row per core cycle into the port's
+region. When the region is full, the rest of that frame is discarded, so the
+queue always drains and a stalled port cannot block the others or the
+configuration channel. A row that carries no start while no frame of its port
+is open is dropped at the FIFO and takes no room. ``fab_tx_room`` counts the
+rows that each accepted transfer adds to each port as the row builder will
+form them, at the fabric input. Tag 7 segments go to the configuration unit
+and never enter the FIFO.
+
+The FIFO reports each stored frame to the transmit pipeline once it may
+start by the start rule of interface section 3.3: a row ends it, the port's
+next row starts a frame, a cut closes it, it holds 24 segments, or its region
+has fewer than 16 free rows. The report leaves 6 cycles after the row that
+gave it, so that the row's markers are in the marker queue by the port's next
+word, also when three other ports read markers first. The pipeline counts the
+frames reported and not yet started per port, and a flag register of that
+count is the word plan's start condition, at the queue head and after a frame
+that ends in the word.
+
+The bound of interface section 3.3 on when a segment is in the FIFO follows
+from the queue. The copy into the queue takes one cycle. Ahead of the row
+that a segment completes, at most 3 queued transfers and its own transfer
+form 31 rows, one a cycle, and the FIFO write, the report delay and the flag
+take 9 cycles, so the plan sees the row 41 cycles after the fabric edge.
+Frames without an end add up to 4 rows a transfer (57 cycles), and the rows
+that a fabric reset writes out add 4 (45 cycles).
 
 FIFO reads are not tied to the calendar. Each cycle reads at most one marker
 row and one data row. A word that needs more segments than its port's window
