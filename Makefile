@@ -45,7 +45,7 @@ export FLOW_DIR := $(OUT)
         check-slvt-fails idle-power idle-power-fails reset-xcheck-netlist \
         reset-xcheck-netlist-fails trunk-plan clock-checks clock-latency clock-latency-fails \
         clock-skew clock-skew-fails gate-arrivals gate-arrivals-fails gate-enables \
-        gate-enables-fails views-readback views-readback-fails views-route views-route-fails sim-fails-tagged sim-fails-tag-kept FORCE
+        gate-enables-fails views-readback views-readback-fails views-route views-route-fails sim-fails-tagged sim-fails-tag-kept sim-tx-misses-fails sim-tx-fails FORCE
 
 all: timing-place
 
@@ -769,13 +769,48 @@ sim-all:
 	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim_all --summary $(BENCH_DIR)/sim_all/summary.txt
 
 # Runs of the transmit rules, outside the sign-off bench, with the
-# throughput of each frame size in the figures file
-TX_TESTS := tx_cut tx_read_rate tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
+# throughput of each frame size in the figures file. A run that fails must
+# be listed in signoff/pending under sim-tx/NAME, and a listed run must fail,
+# so a known miss stays in and is printed without stopping CI.
+TX_TESTS    := tx_cut tx_read_rate tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
+SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
+TX_PENDING  := signoff/pending
+
+check_listed_misses = awk 'NR == FNR { if ($$1 ~ /^sim-tx\//) listed[substr($$1, 8)] = 1; next } \
+  $$1 == "FAIL" { if ($$2 in listed) { missed[$$2] = 1; print "listed miss: " $$0 } else { print "unlisted failure: " $$0; bad = 1 } } \
+  $$1 != "PASS" && $$1 != "FAIL" && !/^[0-9]+ of [0-9]+ runs pass, / { print "unread line: " $$0; bad = 1 } \
+  END { for (name in listed) if (!(name in missed)) { print "listed miss passes, remove its row: " name; bad = 1 } exit bad }' \
+  $(TX_PENDING) $(1)
 
 sim-tx:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests "$(TX_TESTS)" \
-	  --plusargs $(GATE_PLUSARGS) --logs $(BENCH_DIR)/sim_tx --summary $(BENCH_DIR)/sim_tx/summary.txt \
-	  --figures $(BENCH_DIR)/sim_tx/figures.txt
+	  --plusargs $(GATE_PLUSARGS) --logs $(SIM_TX_DIR) --summary $(SIM_TX_DIR)/summary.txt \
+	  --figures $(SIM_TX_DIR)/figures.txt || true
+	test $$(grep -cE '^(PASS|FAIL) ' $(SIM_TX_DIR)/summary.txt) -eq $(words $(TX_TESTS))
+	$(call check_listed_misses,$(SIM_TX_DIR)/summary.txt)
+	! grep -h ERROR $(SIM_TX_DIR)/tx_sizes_seed1.log | \
+	  grep -vE '^cycle [0-9]+: ERROR tx throughput of [0-9.]+ bytes per cycle with [0-9]+-byte frames at 200GbE$$'
+
+# The check of listed misses must fail when a run fails that is not listed
+sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
+	sed '1s/^PASS /FAIL /' $< > $(SIM_TX_DIR)/summary_bad.txt
+	! cmp -s $< $(SIM_TX_DIR)/summary_bad.txt
+	! $(call check_listed_misses,$(SIM_TX_DIR)/summary_bad.txt) > $(SIM_TX_DIR)/misses_fails.txt
+	grep -q '^unlisted failure: FAIL  tx_cut ' $(SIM_TX_DIR)/misses_fails.txt
+
+# Every transmit run must fail on release 2.1's RTL, which has the faults
+# that they test. The RTL is taken from the commit that holds it.
+TX_FAULTS_COMMIT := 4ac40e9
+SIM_TX_FAILS_DIR := $(BENCH_DIR)/sim_tx_fails
+
+sim-tx-fails:
+	rm -rf $(SIM_TX_FAILS_DIR)
+	mkdir -p $(SIM_TX_FAILS_DIR)/rtl
+	for file in $(RTL_FILES); do git show $(TX_FAULTS_COMMIT):$$file > $(SIM_TX_FAILS_DIR)/$$file || exit 1; done
+	$(RUN_BENCH) --command "$(SIMULATE) $(addprefix $(SIM_TX_FAILS_DIR)/,$(RTL_FILES)) $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(GATE_BENCH_FILES)" --tests "$(TX_TESTS)" --plusargs $(GATE_PLUSARGS) --logs $(SIM_TX_FAILS_DIR)/logs \
+	  --summary $(SIM_TX_FAILS_DIR)/summary.txt || true
+	test $$(grep -c '^FAIL ' $(SIM_TX_FAILS_DIR)/summary.txt) -eq $(words $(TX_TESTS))
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see
@@ -1173,6 +1208,8 @@ ci-bench:
 	$(MAKE) sim-fails-tagged
 	$(MAKE) sim-fails-tag-kept
 	$(MAKE) sim-fails-gap-rule
+	$(MAKE) sim-tx
+	$(MAKE) sim-tx-misses-fails
 	$(MAKE) reset-xcheck
 	$(MAKE) reset-xcheck-fails
 	$(MAKE) regress-align
@@ -1219,7 +1256,7 @@ OWN_CHECKS   := release-start clock-checks check-floorplan check-outline check-s
   power-groups reset-xcheck-netlist scan-shift views-readback views-route
 # The checks that need the routed block fail once each on their bad input
 # here, and the others in CI.
-OWN_FAILS    := release-start-fails clock-latency-fails clock-skew-fails gate-arrivals-fails \
+OWN_FAILS    := release-start-fails sim-tx-fails clock-latency-fails clock-skew-fails gate-arrivals-fails \
   gate-enables-fails views-gds-fails views-readback-fails views-route-fails power-groups-fails power-sources-fails
 
 signoff: route views $(RELEASE_START)
