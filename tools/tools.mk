@@ -78,11 +78,6 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB_SYNTHESIS = tools/eqcheck_synthesis.yaml
 EQUIVALENCE_JOB_LAYOUT    = tools/eqcheck_layout.yaml
 
-# The job's log, and the line that names the registers whose next states
-# differ
-EQUIVALENCE_LOG     = eqcheck.log
-EQUIVALENCE_DIFFERS = \[eqcheck\] diagnosis: points that differ
-
 # ----------------------------------------------------------------------------
 # Layout hooks
 # ----------------------------------------------------------------------------
