@@ -739,11 +739,17 @@ module mac_tx_gearbox
     end
   end
 
+  // A row still open for more segments of its frame at the fabric side is
+  // left out of the room, so a fabric that waits for room after a partial
+  // row gets room again until that row fills and reaches the FIFO, where it
+  // counts against the start rule's free rows. Otherwise a region of 16 to
+  // 21 rows could hold the frame's start in the open row for good.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
       room_next[port]         = cfg_port_enable[port] &&
-                                (fifo_free_rows[8*port +: 8] >= 8'(ROOM_ROWS) + {2'd0, pending_rows[port]});
+                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, row_tail[port] != 2'd0} >=
+                                 9'(ROOM_ROWS) + {3'd0, pending_rows[port]});
     end
   end
 
