@@ -198,13 +198,16 @@ The fabric must keep pace with the port until the frame ends (section 5.1).
 A segment is in the FIFO, for this rule and for the gap of section 3.4, from
 the 41st rising edge of ``core_clk`` after the ``fab_clk_out`` edge that takes
 the segment completing its row, which is the fourth segment of that row of
-its frame or the frame's end segment. Where transfers ahead of it in the
+its frame, the frame's end segment or the port's next start segment. For the
+last row of a frame cut by a fabric reset it is the edge at which
+``fab_tx_ready`` falls. Where transfers ahead of it in the
 queue carry frames without an end the bound is 57 edges, and for the first
 transfers after a fabric reset 45. The word that the rule decides is
 launched 7 edges later. A word carries at most
 one start and one end. A frame of one or two segments that would start and
 end in a word that already holds an end starts instead in column 0 of the
-port's next word that holds none. The link status
+port's next word that holds none, and a frame that would start in a word
+that already holds a start starts in column 0 of the port's next word. The link status
 inputs do not affect transmit, which the PCS throttles through
 ``pcs_tx_ready``.
 
@@ -243,7 +246,10 @@ g\ :sub:`down` if *d* + 12 − g\ :sub:`down` ≤ *D*, and *d* becomes *d* + 12
 max(0, *d* + 4 − g\ :sub:`down`). The next frame is ready when it may
 begin at the frame end by the start rule of section 3.3. When no frame is ready the gap is
 longer and *d* becomes max(0, *d* + 12 − *g*), and *d* becomes 0 where a
-frame of one or two segments is moved to the port's next word (section 3.3). A frame ended by /E/ /T/
+frame is moved to the port's next word (section 3.3). The gap is also longer
+where the port's rows are read more slowly than its words leave, which one
+port in every slot meets with frames whose last row holds one segment
+(specification section 3.2). A frame ended by /E/ /T/
 (section 5.1) has /T/ in lane 1, and no /S/ is placed in the word of that
 column. Its gap is the rule's, and *d* follows the rule, where that gap
 reaches at least to the end of the word of /E/. Where the rule's gap would
@@ -251,7 +257,8 @@ end inside that word, the next /S/ is placed in column 0 of the port's next
 word, the gap runs to the end of the word of /E/, and *d* becomes 0. The testbench checks, for
 each gap *g*\ :sub:`i` of a port, that *g*\ :sub:`i` ≥ 12 − *D* and that
 *d* after it, by the rules above, does not exceed *D*. It checks the exact
-gap where the next frame's end segment was in the FIFO at the frame end.
+gap where the next frame was ready at the frame end, in runs whose rows are
+read as fast as the port's words leave.
 
 Under ``XGMII_GAP`` 0 the gap averages 12 bytes over back-to-back frames.
 The 10 and 25 Gb/s RS of IEEE 802.3 align a start to 32 bits, while this
@@ -380,11 +387,12 @@ an offered transfer to be held while ``fab_tx_ready`` is 0, so the fabric may
 change or withdraw it.
 
 ``fab_tx_ready`` is a registered output and depends only on the transmit row
-queue and the resets (section 10.1). It is 1 only when the queue can take the
-rows of one more transfer,
-which is up to 8 rows, counting transfers already accepted. One transfer can
+queue and the resets (section 10.1). The queue holds 4 transfers, and
+``fab_tx_ready`` is 1 only when it can take one more, counting transfers
+already accepted. The queue's rows are written one a cycle. One transfer can
 finish 8 rows, for example when it carries the last two segments of four
-interleaved frames. A full region does not hold ``fab_tx_ready`` low, so
+interleaved frames, and up to 12 where its start segments also close the
+rows of frames without an end. A full region does not hold ``fab_tx_ready`` low, so
 configuration packets and the other ports keep moving while one port is
 stalled.
 
@@ -392,7 +400,11 @@ stalled.
 -----------------
 
 ``fab_tx_room[p]`` is a registered output that is 1 when region *p* has room
-for at least 16 more rows, counting rows already accepted for port *p*. On
+for at least 16 more rows, counting rows already accepted for port *p*. The
+row that port *p*'s last accepted segment left open, which its fourth
+segment, its frame's end or the port's next start segment closes, counts once
+it is closed. The rows of a frame's rest after an overflow count until they
+reach the FIFO and are dropped there, at most 41 core cycles. On
 transmit each frame starts a new row and each row holds up to four segments,
 so a frame of *n* segments takes ⌈\ *n*/4⌉ rows. After ``fab_tx_room[p]`` has
 been 1 and is then sampled 0, the fabric may still send up to 32 segments for
@@ -405,7 +417,9 @@ underrun.
 
 If a region overflows anyway, the rest of the frame being written is discarded
 and counted in ``tx_discards``, and the frame is ended with /E/ on the PCS once
-its stored part has been sent. The port's segments are taken again from its
+its stored part has been sent. A frame whose first row finds the region full
+has no stored part: it is discarded whole, counted in ``tx_discards`` only, and
+does not appear on the PCS. The port's segments are taken again from its
 next start segment. A start segment always begins a new row, so a frame cut
 without its end leaves its last row partly filled.
 
@@ -959,7 +973,7 @@ in the table below.
 ================================== ===========================================================================
 Case                               Outcome
 ================================== ===========================================================================
-Several ports in one transfer      Each segment goes to its own port in index order. Up to 8 rows finish,
+Several ports in one transfer      Each segment goes to its own port in index order. Up to 12 rows finish,
                                    and none is lost while the handshake is kept.
 Configuration and port segments    Port segments go to their ports, and up to two tag 7 segments go to the
                                    parser (section 8.4).

@@ -118,8 +118,10 @@ region of rows, given by configuration, in both directions.
 The transmit gearbox registers each fabric transfer on fab_clk and sorts its
 segments by tag into one open row per port. A row is queued when it is full,
 when its frame ends, or when the port's next segment starts a frame, since
-every frame starts a new row. One transfer can finish up to 8 rows, for
-example with the last two segments of four interleaved frames.
+every frame starts a new row. The queue holds 4 transfers. One transfer can
+finish up to 8 rows, for example with the last two segments of four
+interleaved frames, and up to 12 where its starts close rows of frames
+without an end.
 ``fab_tx_ready`` falls when the queue cannot take the rows of one more
 transfer, counting transfers already accepted, and from the first fab_clk
 edge at which the queue or the copy into it is in reset, which the second
@@ -131,7 +133,10 @@ queue always drains and a stalled port cannot block the others or the
 configuration channel. A row that carries no start while no frame of its port
 is open is dropped at the FIFO and takes no room. ``fab_tx_room`` counts the
 rows that each accepted transfer adds to each port as the row builder will
-form them, at the fabric input. Tag 7 segments go to the configuration unit
+form them, at the fabric input, and leaves out the row still open at the
+fabric side until it is closed. A fabric that waits for room after a partial
+row thus gets room until that row fills and reaches the FIFO, where it counts
+in the start rule's free rows. Tag 7 segments go to the configuration unit
 and never enter the FIFO.
 
 The FIFO reports each stored frame to the transmit pipeline once it may
@@ -180,7 +185,8 @@ after the last data byte, followed by /T/ and idle under the deficit idle
 count. A frame whose data is late is ended with /E/ and /T/.
 
 Each port keeps its deficit idle count in three bits, and a frame end adds
-the bytes of its last column to the count. A sum of 8 or more sends one more
+the data bytes of its end segment (1 to 8), which is 12 − g\ :sub:`down` of
+interface section 3.4 modulo 8, to the count. A sum of 8 or more sends one more
 idle column and keeps the sum less 8. Under the clause 46 gap rule
 (``XGMII_GAP``, interface section 3.4) the count is held with an offset of 4,
 so that the same sum passes 8 once the true count would pass 3, and any value
@@ -196,8 +202,11 @@ Next value *n*      Held under ``XGMII_GAP`` 0         Held under 1
 =================== ================================== ======================
 
 With that encoding an end that would leave the true count above 3 sends the
-longer gap and the count falls to max(0, count + 4 − g\ :sub:`down`), and a
-cut frame (/T/ in lane 1) always sends the gap of 15 with a count of 0. The
+longer gap and the count falls to max(0, count + 4 − g\ :sub:`down`). A cut
+frame (/T/ in lane 1) whose /E/ falls in column 2 or 3 sends the gap of 15
+with a count of 0, and one whose /E/ falls in column 0 or 1 has its gap run
+to the end of the word, as interface section 3.4 places no /S/ in the word of
+/E/. The
 field is a register of the configuration unit, one bit per port, loaded
 with the region's other fields and cleared with them by the core reset, and
 read back in bit 16 of ``REGION``.
