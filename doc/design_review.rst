@@ -170,9 +170,12 @@ transmit windows alone, and the      window never holds more than the word being
 receive window holds one entry       registers that no input can fill.
 ``ALIGN_SEGMENTS`` is 6, not 8       The smallest depth gives the cell count nearest 50,000 (section 1 of
                                      the specification, run r02).
-A transmit frame starts when its end A frame that started on its first row could underrun at once whenever
-segment, 24 of its segments or 6     the fabric paused, and the PCS would see /E/ on a healthy link.
-rows of its region are in the FIFO
+A transmit frame starts when no      A frame that started on its first row could underrun at once whenever
+more of it can arrive (its end, the  the fabric paused, and the PCS would see /E/ on a healthy link. A frame
+port's next start or a cut), 24 of   that can get no more segments, or whose region can take no more under
+its segments are in the FIFO, or     the room rule, must start or its port stops (section 8, X1 and X3).
+fewer than 16 rows of its region
+are free
 ``pcs_tx_ready`` acts 7 edges later  The output is pipelined, and the figure is the depth of the pipeline
                                      after the slot decision.
 ``fab_tx_room[3:0]`` is added        The fix of S1 needs a per-port output.
@@ -453,3 +456,94 @@ G3's region registers did not keep their margin: they have +23.5 ps at SS
 against 131.9 ps in run r31, because the queue head's select nets now also
 reach the two OAI22 that pick bit 16, in groups 2 and 4. The field flops,
 placed beside their AOI22, have +22.0 ps at SS.
+
+=====================================================
+8 Transmit Faults Found at the Ports (Release 3.0)
+=====================================================
+
+Release 2.1's transmit side was driven at its ports against the interface
+specification, and the faults below were found. Each was mended at its
+cause, the interface specification states the rule that the design now
+follows, and each has a run of the project's testbench that fails on
+release 2.1's RTL and passes on release 3.0's (``make sim-tx``).
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+X1   serious  A frame cut by a region overflow or a fabric reset never got an end   ``tx_cut``: 8-row and 2-row
+              segment, so the start rule held it and, behind it, the port. The FIFO regions, a fabric reset in
+              now reports a cut frame ready, the pipeline sends it to its cut and   mid-frame.
+              ends it with /E/ /T/ as an underrun, and every start segment begins a
+              new row, so a fabric reset writes out the open rows.
+X2   serious  FIFO reads went in turn among the ports, so a port with a run of      ``tx_read_rate``: four rates,
+              slots ran dry with rows of its frame waiting in the FIFO and its      even and uneven calendars, a
+              frame was cut. Marker reads now go to the port with the least slack   calendar rewritten in traffic.
+              against its slots over an 8-cycle lookahead, and data prefetches to a ``tx_sizes``: sizes 60 to 141
+              port with a slot within two cycles first. One port in every slot      and 1,514 bytes at five
+              stays below 31.9 bytes a cycle where a frame's last row holds one     calendars, below 31.9 where
+              segment (open, section 3.2 of the specification).                     stated (open).
+X3   serious  With the room rule, a region of fewer than 22 rows could hold a frame ``tx_start_room``: 20-row
+              short of every start condition while ``fab_tx_room`` was 0, and a     region after frames of 4 to 14
+              region of fewer than 6 rows never met the 6-row condition. A frame    rows, 4-row region paced by
+              now starts once fewer than 16 rows of its region are free, and the    the fabric.
+              6-row condition is gone.
+X4   medium   ``fab_tx_room`` asked for 17 free rows with nothing accepted, so a    ``tx_room_16``.
+              16-row region never raised it. The rows accepted are now counted at
+              the fabric input exactly.
+X5   serious  ``fab_tx_ready`` stayed 1 for two fab_clk edges after the copy into   ``tx_ready_reset``: fabric and
+              the transfer queue was blocked by a fabric reset, and those           core resets at both phases and
+              transfers were lost. It now falls from the second hold stage of       four offsets.
+              either reset synchronizer.
+X6   medium   The next frame counted as ready at a frame end only with its end      ``tx_gap_ready``: held bursts
+              among the markers already read, so held frames got gaps of 52 to 59   of 13 to 32 segments, two
+              bytes where the rule gives 6 to 12. The FIFO's report now drives the  100GbE ports.
+              start condition at the frame end as at the queue head.
+X7   medium   A frame of one or two segments could start and end in a word whose    tx_one_end``; the one start
+              `` column 0 held the last frame's /T/, so the word carried two ends   and one end check of every
+              and ``tx_frames`` counted once. It now starts in column 0 of the next run.
+              word with the deficit idle count at 0.
+X8   medium   Segments without a start were stored while no frame was open and      tx_no_start``: 140 segments
+              `` held the region until the port's words reached them. The FIFO now  without a start before a
+              drops them as they arrive.                                            640-byte frame, and an enable
+                                                                                    in mid-frame.
+==== ======== ===================================================================== ==============================
+
+The changed transmit rules were then reviewed apart from their writing,
+from the requirements and the two specifications alone, by working cases by
+hand and recomputing the bounds with short scripts. Nothing was simulated
+for the review. The findings are listed in the table below with the fix
+that followed.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+V1   serious  A 16-row region raised ``fab_tx_room``. A transfer with only the      ``tx_start_room``: 16 and
+              start segment of a long frame took it to 0, while the segment stayed  20-row regions, the fabric
+              in the gearbox's open row, so no start condition could hold and a     strictly on room after a
+              fabric that waits for room stopped the port. Regions of 17 to 21 rows partial first transfer.
+              hung the same way. ``fab_tx_room`` now leaves out the row still open
+              at the fabric side until it is closed.
+V2   serious  One port in every slot stays below the 32 bytes a cycle of the        ``tx_sizes``, a listed miss
+              requirements with frames whose last row holds one segment, and gaps   (signoff/pending).
+              there are longer than the exact rule. Not fixed: it needs a FIFO that
+              packs frames across rows. The interface now says where the gap is
+              longer, and the miss is listed.
+V3   medium   A frame of 1 to 7 bytes starting in column 0 puts the next frame's    ``tx_one_end``, and the one
+              /S/ by the exact gap into the same word. The design moves the next    start and one end check of
+              frame to column 0 of the next word with the count at 0, and the       every run.
+              interface now states it.
+V4   medium   One transfer can finish 12 rows where its starts close rows of frames Documents only. The queue
+              without an end, where the interface said 8. The queue holds 4         holds transfers, so no row is
+              transfers and writes their rows one a cycle, which the interface and  lost (``tx_read_rate``,
+              the bound of 57 cycles now state.                                     ``random``).
+V5   low      A frame whose first row finds its region full had no stated outcome.  ``tx_cut``: a 64-byte frame
+              It is discarded whole and counted in ``tx_discards`` only.            beyond the allowance.
+V6   low      The in-FIFO bound named no closing segment for a row closed by a      Documents only.
+              start or a fabric reset, and room counts the rest of an overflowing
+              frame until it reaches the FIFO. Both are now stated.
+V7   low      The specification gave the deficit increment as the bytes of the last Documents only. The bench
+              column and the gap after /E/ /T/ under ``XGMII_GAP`` 1 as always 15.  checks the interface rule.
+              It now gives 12 − g\ :sub:`down` modulo 8 and the gap by the column
+              of /E/.
+==== ======== ===================================================================== ==============================
+
