@@ -173,6 +173,7 @@ module nisyros_mac_tb;
   logic [3:0]        room_previous      = '0;
   int                room_used [PORTS];
   bit                ignore_room [PORTS];
+  bit                room_strict [PORTS];
   longint            ready_rise_cycle   = -1;
   longint            first_accept_cycle = -1;
   bit                ready_previous     = 0;
@@ -357,6 +358,9 @@ module nisyros_mac_tb;
             source.budget[port] = (room_used[port] >= ROOM_ALLOWANCE) ? 0 : ROOM_ALLOWANCE - room_used[port];
           end
           if (pace_rows[port] > 0) source.budget[port] = paced_budget(port);
+
+          // A strict fabric takes none of the allowance
+          if (room_strict[port]) source.budget[port] = room_now[port] ? -1 : 0;
         end
         held = source.build();
       end
@@ -3143,6 +3147,7 @@ module nisyros_mac_tb;
       set_tx_ready(port, READY_HIGH);
       rx_credit[port]          = 0.0;
       ignore_room[port]        = 0;
+      room_strict[port]        = 0;
       stop_bytes[port]         = -1;
       stop_index[port]         = -1;
     end
@@ -3579,11 +3584,87 @@ module nisyros_mac_tb;
     check_counters("tx sizes end");
   endtask
 
+  // Waits until the port has ended count frames in all, and reports a port
+  // from which no frame byte or end leaves for quiet cycles
+  task automatic await_progress(int port, int count, int quiet, string what);
+    longint seen;
+    int     still;
+    seen  = tx_check[port].sent_bytes + frames_ended(port);
+    still = 0;
+    while (frames_ended(port) < count && still < quiet) begin
+      @(posedge core_clk);
+      if (tx_check[port].sent_bytes + frames_ended(port) != seen) begin
+        seen  = tx_check[port].sent_bytes + frames_ended(port);
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    if (frames_ended(port) < count) begin
+      report_error($sformatf("pcs tx port %0d stops for good: %s, no frame byte for %0d cycles with %0d segments waiting at the fabric (fab_tx_ready %b, fab_tx_room %b)",
+                             port, what, quiet, source.queued(port), fab_tx_ready, fab_tx_room));
+    end
+  endtask
+
+  // A fabric that keeps the room rule strictly sends a 1,500-byte frame into
+  // an empty region at 200GbE, the first transfer holding only its first
+  // segments, then a 60-byte frame in one transfer so that it is whole when
+  // it starts
+  task automatic strict_room_frame(int rows, int first_segments);
+    logic [31:0] codes;
+    int          ended;
+    string       where;
+    where = $sformatf("region of %0d rows, first transfer with %0d of its segments", rows, first_segments);
+    set_region(0, 0, rows);
+    for (int waited = 0; waited < 200 && fab_tx_room[0] !== 1'b1; waited++) @(posedge core_clk);
+    if (fab_tx_room[0] !== 1'b1) begin
+      report_error($sformatf("fab_tx_room[0] is %b with an empty region of %0d rows", fab_tx_room[0], rows));
+      return;
+    end
+
+    // Long frame
+    ended = frames_ended(0);
+    room_strict[0] = 1;
+    tx_check[0].underrun_allowed = 1;
+    codes = {SEGMENTS{4'(SLOT_HOLE)}};
+    for (int slot = 0; slot < first_segments; slot++) codes[4*slot +: 4] = 4'd0;
+    env.queue_tx_frame(0, 1504);
+    source.pattern.push_back(codes);
+    await_progress(0, ended + 1, 2000, {"a 1,500-byte frame did not leave, ", where});
+    if (frames_ended(0) < ended + 1) begin
+      flush_port(0);
+      room_strict[0] = 0;
+      tx_check[0].underrun_allowed = 0;
+      return;
+    end
+    report_note($sformatf("strict room, %s: the 1,500-byte frame left %s after %0d bytes", where,
+                          tx_check[0].last_error ? "with /E/ /T/" : "good with /T/", tx_check[0].last_bytes));
+
+    // Following frame
+    for (int waited = 0; waited < 2000 && (source.queued(0) > 0 || holding); waited++) @(posedge core_clk);
+    tx_check[0].underrun_allowed = 0;
+    env.queue_tx_frame(0, 64);
+    await_progress(0, ended + 2, 2000, {"the 60-byte frame after a 1,500-byte one did not leave, ", where});
+    if (frames_ended(0) < ended + 2) begin
+      flush_port(0);
+    end else if (tx_check[0].last_error) begin
+      report_error($sformatf("pcs tx port 0: the 60-byte frame after a 1,500-byte one ended with /E/ /T/, %s", where));
+    end
+    room_strict[0] = 0;
+  endtask
+
   // A region too small for the start rule to be met before fab_tx_room
   // stops the fabric
   task automatic test_tx_start_room();
     int firsts [5] = '{4, 6, 9, 10, 14};
     int ended;
+
+    // Regions of 16 and 20 rows at 200GbE, where the fabric sends only
+    // while fab_tx_room is 1
+    for (int rows = 16; rows <= 20; rows += 4) begin
+      for (int first = 1; first <= 3; first++) strict_room_frame(rows, first);
+    end
+    drain(3000, "strict room at 200GbE");
 
     // 20 rows at 10GbE with the room rule: a frame of some rows, then
     // 1,000 bytes. The frame may underrun where the fabric waits for room.
@@ -3874,6 +3955,7 @@ module nisyros_mac_tb;
       rx_check[port]       = env.rx_check[port];
       room_used[port]      = 0;
       ignore_room[port]    = 0;
+      room_strict[port]    = 0;
       ready_mode[port]     = READY_HIGH;
       ready_rate[port]     = 0.0;
       pcs_level[port]      = 0;
