@@ -623,8 +623,13 @@ package mac_tb_pkg;
     longint      end_positions [$];
 
     // Frames of one or two segments moved to the next word by the rule of
-    // one end a word
+    // one end a word, and frames moved there because the frame before
+    // started in the word of its end
     int          moved_starts;
+    int          moved_second_starts;
+
+    // Every /S/ of the port
+    int          frame_starts;
 
     // Bytes ahead of /T/, or of /E/, in the latest frame
     int          last_bytes;
@@ -646,6 +651,8 @@ package mac_tb_pkg;
       record_ends          = 0;
       rows_done            = 0;
       moved_starts         = 0;
+      moved_second_starts  = 0;
+      frame_starts         = 0;
       crowded_words        = 0;
       frame_ends           = 0;
       clear_figures();
@@ -899,6 +906,7 @@ package mac_tb_pkg;
       end else if (!cut_end && end_after_start && second_start_moved(position, expected)) begin
         expected = WORD_BYTES - position;
         clears   = 1;
+        if (gap == expected) moved_second_starts++;
       end
       if (gap < least_gap(xgmii_gap)) begin
         fail($sformatf("gap of %0d bytes after %s with deficit idle count %0d, below the least gap of %0d under XGMII_GAP %0b",
@@ -953,6 +961,7 @@ package mac_tb_pkg;
       end else if (ready_rule && next_ready) begin
         exact = 1;
       end
+      frame_starts++;
       if (gap_open) begin
         check_gap(exact);
         gap_open = 0;

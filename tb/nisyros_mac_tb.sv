@@ -3833,6 +3833,7 @@ module nisyros_mac_tb;
   task automatic test_tx_one_end();
     int lanes [4]  = '{0, 1, 2, 3};
     int shorts [4] = '{1, 8, 11, 9};
+    int first_moved;
     foreach (lanes[index]) begin
       int moved;
       int ended;
@@ -3855,6 +3856,40 @@ module nisyros_mac_tb;
                                lanes[index]));
       end
     end
+
+    // A frame of 1 to 7 bytes from column 0 ends in the word of its start,
+    // so the frame behind it starts in column 0 of the next word. The third
+    // frame's exact gap shows the deficit idle count at 0.
+    first_moved = tx_check[0].moved_second_starts;
+    for (int bytes = 1; bytes <= 7; bytes++) begin
+      int moved;
+      int crowded;
+      int ended;
+      wait_idle(0);
+      cfg_write(ADDR_PORT_ENABLE, 0);
+      set_tx_ready(0, READY_LOW);
+      cfg_write(ADDR_PORT_ENABLE, 1);
+      wait_cycles(IN_FLIGHT_WORDS + 2);
+      moved   = tx_check[0].moved_second_starts;
+      crowded = tx_check[0].crowded_words;
+      ended   = frames_ended(0);
+      tx_check[0].expect_back_to_back(3);
+      env.queue_tx_frame(0, bytes + 4);
+      env.queue_tx_frame(0, 104);
+      env.queue_tx_frame(0, 104);
+      await_fabric(0, 400, "three frames");
+      set_tx_ready(0, READY_HIGH);
+      await_frames(0, ended + 3, 400, $sformatf("a %0d-byte frame and two of 100 bytes did not leave", bytes));
+      if (tx_check[0].moved_second_starts != moved + 1) begin
+        report_error($sformatf("pcs tx port 0: the frame behind a %0d-byte frame from column 0 did not start in column 0 of the next word",
+                               bytes));
+      end
+      if (tx_check[0].crowded_words != crowded) begin
+        report_error($sformatf("pcs tx port 0: a word behind a %0d-byte frame carries more than one start or end", bytes));
+      end
+    end
+    report_note($sformatf("pcs tx port 0: %0d of 7 frames started in the word after a frame of 1 to 7 bytes from column 0",
+                          tx_check[0].moved_second_starts - first_moved));
     check_counters("tx one end");
   endtask
 
