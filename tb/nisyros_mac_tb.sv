@@ -3255,6 +3255,8 @@ module nisyros_mac_tb;
   task automatic test_tx_cut();
     int ended;
     int errors;
+    int starts;
+    int good;
 
     // Frames of 160 and 128 bytes into a region of 8 rows with the port
     // stalled. The second overflows in its fourth row.
@@ -3313,6 +3315,42 @@ module nisyros_mac_tb;
     if (frames_ended(0) < ended + 5) flush_port(0);
     pace_rows[0] = 0;
     check_counters("overflow of 2 rows");
+
+    // Two frames of 4 rows fill a region of 8, and the first row of a
+    // 64-byte frame behind them finds it full. Nothing of that frame is
+    // stored, so it never reaches the PCS and counts once in tx_discards.
+    set_region(0, 0, 8);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    ignore_room[0] = 1;
+    env.queue_tx_frame(0, 132);
+    env.queue_tx_frame(0, 132);
+    env.queue_tx_frame(0, 68);
+    await_fabric(0, 400, "two frames of 4 rows and one of 64 bytes");
+    ignore_room[0] = 0;
+    tx_model.expected[0][tx_model.expected[0].size() - 1].optional = 1;
+    tx_model.discard_transfers[0]++;
+    ended  = frames_ended(0);
+    errors = tx_check[0].error_frames;
+    starts = tx_check[0].frame_starts;
+    good   = tx_check[0].good_frames;
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 2, 300, "the two frames that filled a region of 8 rows did not leave");
+    pace_region(0, 8);
+    env.queue_tx_frame(0, 104);
+    await_frames(0, ended + 3, 300, "the frame after one lost to a full region did not leave");
+    if (frames_ended(0) < ended + 3) flush_port(0);
+    pace_rows[0] = 0;
+    report_note($sformatf("overflow at a first row: %0d starts, %0d good and %0d errored frames on the PCS",
+                          tx_check[0].frame_starts - starts, tx_check[0].good_frames - good,
+                          tx_check[0].error_frames - errors));
+    if (tx_check[0].frame_starts != starts + 3 || tx_check[0].good_frames != good + 3 ||
+        tx_check[0].error_frames != errors) begin
+      report_error($sformatf("pcs tx port 0: %0d starts, %0d good and %0d errored frames where two frames fill a region of 8 rows, a 64-byte frame finds it full and one more follows; 3, 3 and 0 expected",
+                             tx_check[0].frame_starts - starts, tx_check[0].good_frames - good,
+                             tx_check[0].error_frames - errors));
+    end
+    check_counters("overflow at a first row");
 
     // Fabric reset with a whole frame and ten segments of the next stored
     set_region(0, 0, 128);
