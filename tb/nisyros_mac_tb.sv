@@ -173,6 +173,7 @@ module nisyros_mac_tb;
   logic [3:0]        room_previous      = '0;
   int                room_used [PORTS];
   bit                ignore_room [PORTS];
+  bit                room_strict [PORTS];
   longint            ready_rise_cycle   = -1;
   longint            first_accept_cycle = -1;
   bit                ready_previous     = 0;
@@ -357,6 +358,9 @@ module nisyros_mac_tb;
             source.budget[port] = (room_used[port] >= ROOM_ALLOWANCE) ? 0 : ROOM_ALLOWANCE - room_used[port];
           end
           if (pace_rows[port] > 0) source.budget[port] = paced_budget(port);
+
+          // A strict fabric takes none of the allowance
+          if (room_strict[port]) source.budget[port] = room_now[port] ? -1 : 0;
         end
         held = source.build();
       end
@@ -3143,6 +3147,7 @@ module nisyros_mac_tb;
       set_tx_ready(port, READY_HIGH);
       rx_credit[port]          = 0.0;
       ignore_room[port]        = 0;
+      room_strict[port]        = 0;
       stop_bytes[port]         = -1;
       stop_index[port]         = -1;
     end
@@ -3250,6 +3255,8 @@ module nisyros_mac_tb;
   task automatic test_tx_cut();
     int ended;
     int errors;
+    int starts;
+    int good;
 
     // Frames of 160 and 128 bytes into a region of 8 rows with the port
     // stalled. The second overflows in its fourth row.
@@ -3308,6 +3315,42 @@ module nisyros_mac_tb;
     if (frames_ended(0) < ended + 5) flush_port(0);
     pace_rows[0] = 0;
     check_counters("overflow of 2 rows");
+
+    // Two frames of 4 rows fill a region of 8, and the first row of a
+    // 64-byte frame behind them finds it full. Nothing of that frame is
+    // stored, so it never reaches the PCS and counts once in tx_discards.
+    set_region(0, 0, 8);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    ignore_room[0] = 1;
+    env.queue_tx_frame(0, 132);
+    env.queue_tx_frame(0, 132);
+    env.queue_tx_frame(0, 68);
+    await_fabric(0, 400, "two frames of 4 rows and one of 64 bytes");
+    ignore_room[0] = 0;
+    tx_model.expected[0][tx_model.expected[0].size() - 1].optional = 1;
+    tx_model.discard_transfers[0]++;
+    ended  = frames_ended(0);
+    errors = tx_check[0].error_frames;
+    starts = tx_check[0].frame_starts;
+    good   = tx_check[0].good_frames;
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + 2, 300, "the two frames that filled a region of 8 rows did not leave");
+    pace_region(0, 8);
+    env.queue_tx_frame(0, 104);
+    await_frames(0, ended + 3, 300, "the frame after one lost to a full region did not leave");
+    if (frames_ended(0) < ended + 3) flush_port(0);
+    pace_rows[0] = 0;
+    report_note($sformatf("overflow at a first row: %0d starts, %0d good and %0d errored frames on the PCS",
+                          tx_check[0].frame_starts - starts, tx_check[0].good_frames - good,
+                          tx_check[0].error_frames - errors));
+    if (tx_check[0].frame_starts != starts + 3 || tx_check[0].good_frames != good + 3 ||
+        tx_check[0].error_frames != errors) begin
+      report_error($sformatf("pcs tx port 0: %0d starts, %0d good and %0d errored frames where two frames fill a region of 8 rows, a 64-byte frame finds it full and one more follows; 3, 3 and 0 expected",
+                             tx_check[0].frame_starts - starts, tx_check[0].good_frames - good,
+                             tx_check[0].error_frames - errors));
+    end
+    check_counters("overflow at a first row");
 
     // Fabric reset with a whole frame and ten segments of the next stored
     set_region(0, 0, 128);
@@ -3579,11 +3622,87 @@ module nisyros_mac_tb;
     check_counters("tx sizes end");
   endtask
 
+  // Waits until the port has ended count frames in all, and reports a port
+  // from which no frame byte or end leaves for quiet cycles
+  task automatic await_progress(int port, int count, int quiet, string what);
+    longint seen;
+    int     still;
+    seen  = tx_check[port].sent_bytes + frames_ended(port);
+    still = 0;
+    while (frames_ended(port) < count && still < quiet) begin
+      @(posedge core_clk);
+      if (tx_check[port].sent_bytes + frames_ended(port) != seen) begin
+        seen  = tx_check[port].sent_bytes + frames_ended(port);
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    if (frames_ended(port) < count) begin
+      report_error($sformatf("pcs tx port %0d stops for good: %s, no frame byte for %0d cycles with %0d segments waiting at the fabric (fab_tx_ready %b, fab_tx_room %b)",
+                             port, what, quiet, source.queued(port), fab_tx_ready, fab_tx_room));
+    end
+  endtask
+
+  // A fabric that keeps the room rule strictly sends a 1,500-byte frame into
+  // an empty region at 200GbE, the first transfer holding only its first
+  // segments, then a 60-byte frame in one transfer so that it is whole when
+  // it starts
+  task automatic strict_room_frame(int rows, int first_segments);
+    logic [31:0] codes;
+    int          ended;
+    string       where;
+    where = $sformatf("region of %0d rows, first transfer with %0d of its segments", rows, first_segments);
+    set_region(0, 0, rows);
+    for (int waited = 0; waited < 200 && fab_tx_room[0] !== 1'b1; waited++) @(posedge core_clk);
+    if (fab_tx_room[0] !== 1'b1) begin
+      report_error($sformatf("fab_tx_room[0] is %b with an empty region of %0d rows", fab_tx_room[0], rows));
+      return;
+    end
+
+    // Long frame
+    ended = frames_ended(0);
+    room_strict[0] = 1;
+    tx_check[0].underrun_allowed = 1;
+    codes = {SEGMENTS{4'(SLOT_HOLE)}};
+    for (int slot = 0; slot < first_segments; slot++) codes[4*slot +: 4] = 4'd0;
+    env.queue_tx_frame(0, 1504);
+    source.pattern.push_back(codes);
+    await_progress(0, ended + 1, 2000, {"a 1,500-byte frame did not leave, ", where});
+    if (frames_ended(0) < ended + 1) begin
+      flush_port(0);
+      room_strict[0] = 0;
+      tx_check[0].underrun_allowed = 0;
+      return;
+    end
+    report_note($sformatf("strict room, %s: the 1,500-byte frame left %s after %0d bytes", where,
+                          tx_check[0].last_error ? "with /E/ /T/" : "good with /T/", tx_check[0].last_bytes));
+
+    // Following frame
+    for (int waited = 0; waited < 2000 && (source.queued(0) > 0 || holding); waited++) @(posedge core_clk);
+    tx_check[0].underrun_allowed = 0;
+    env.queue_tx_frame(0, 64);
+    await_progress(0, ended + 2, 2000, {"the 60-byte frame after a 1,500-byte one did not leave, ", where});
+    if (frames_ended(0) < ended + 2) begin
+      flush_port(0);
+    end else if (tx_check[0].last_error) begin
+      report_error($sformatf("pcs tx port 0: the 60-byte frame after a 1,500-byte one ended with /E/ /T/, %s", where));
+    end
+    room_strict[0] = 0;
+  endtask
+
   // A region too small for the start rule to be met before fab_tx_room
   // stops the fabric
   task automatic test_tx_start_room();
     int firsts [5] = '{4, 6, 9, 10, 14};
     int ended;
+
+    // Regions of 16 and 20 rows at 200GbE, where the fabric sends only
+    // while fab_tx_room is 1
+    for (int rows = 16; rows <= 20; rows += 4) begin
+      for (int first = 1; first <= 3; first++) strict_room_frame(rows, first);
+    end
+    drain(3000, "strict room at 200GbE");
 
     // 20 rows at 10GbE with the room rule: a frame of some rows, then
     // 1,000 bytes. The frame may underrun where the fabric waits for room.
@@ -3752,6 +3871,7 @@ module nisyros_mac_tb;
   task automatic test_tx_one_end();
     int lanes [4]  = '{0, 1, 2, 3};
     int shorts [4] = '{1, 8, 11, 9};
+    int first_moved;
     foreach (lanes[index]) begin
       int moved;
       int ended;
@@ -3774,6 +3894,40 @@ module nisyros_mac_tb;
                                lanes[index]));
       end
     end
+
+    // A frame of 1 to 7 bytes from column 0 ends in the word of its start,
+    // so the frame behind it starts in column 0 of the next word. The third
+    // frame's exact gap shows the deficit idle count at 0.
+    first_moved = tx_check[0].moved_second_starts;
+    for (int bytes = 1; bytes <= 7; bytes++) begin
+      int moved;
+      int crowded;
+      int ended;
+      wait_idle(0);
+      cfg_write(ADDR_PORT_ENABLE, 0);
+      set_tx_ready(0, READY_LOW);
+      cfg_write(ADDR_PORT_ENABLE, 1);
+      wait_cycles(IN_FLIGHT_WORDS + 2);
+      moved   = tx_check[0].moved_second_starts;
+      crowded = tx_check[0].crowded_words;
+      ended   = frames_ended(0);
+      tx_check[0].expect_back_to_back(3);
+      env.queue_tx_frame(0, bytes + 4);
+      env.queue_tx_frame(0, 104);
+      env.queue_tx_frame(0, 104);
+      await_fabric(0, 400, "three frames");
+      set_tx_ready(0, READY_HIGH);
+      await_frames(0, ended + 3, 400, $sformatf("a %0d-byte frame and two of 100 bytes did not leave", bytes));
+      if (tx_check[0].moved_second_starts != moved + 1) begin
+        report_error($sformatf("pcs tx port 0: the frame behind a %0d-byte frame from column 0 did not start in column 0 of the next word",
+                               bytes));
+      end
+      if (tx_check[0].crowded_words != crowded) begin
+        report_error($sformatf("pcs tx port 0: a word behind a %0d-byte frame carries more than one start or end", bytes));
+      end
+    end
+    report_note($sformatf("pcs tx port 0: %0d of 7 frames started in the word after a frame of 1 to 7 bytes from column 0",
+                          tx_check[0].moved_second_starts - first_moved));
     check_counters("tx one end");
   endtask
 
@@ -3874,6 +4028,7 @@ module nisyros_mac_tb;
       rx_check[port]       = env.rx_check[port];
       room_used[port]      = 0;
       ignore_room[port]    = 0;
+      room_strict[port]    = 0;
       ready_mode[port]     = READY_HIGH;
       ready_rate[port]     = 0.0;
       pcs_level[port]      = 0;
