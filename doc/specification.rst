@@ -786,133 +786,16 @@ behind a core flop would need one, and no group holds a latch, so such a
 flop joins a chain that ends on fab_clk, or the head of a chain behind its
 ``scan_in`` buffer.
 
-6.6 Release 2.1 Change
+6.6 Metal-Only Changes
 ----------------------
 
-Release 2.1 adds the clause 46 gap rule as a metal-only change of release
-2.0's routed block. ``make route`` rebuilds release 2.0 (section 6.5),
-maps the change onto its spares with scripts/eco_gap_map.py and wires them
-in the stage 7_1_eco_gap. The mapping reads release 2.0's routed netlist
-and DEF and the synthesized netlist of the changed RTL. It checks 16
-anchor nets of the old netlist against the function that the change
-expects of each, and it simulates all 48,600 registers of the changed
-netlist against the synthesized one over 24,576 patterns before it writes
-the edits. The change takes 52 gates and 4 scan flops, listed by function
-in the table below. No cell is added, removed, resized or moved, and every
-used spare is renamed ``gap46_`` and its function, or takes the register's
-name where it is a flop.
-
-================== =============================================== ====================== ========
-Unit               Function                                        Gates                  Flops
-================== =============================================== ====================== ========
-Configuration      ``XGMII_GAP`` *p*: loads bit 16 of the queue    2 OAI22, OR2, 4 NAND2, 4
-                   head's data on the region's load net (a write   4 AOI22
-                   or the core reset, the bit gated by the
-                   reset), else holds
-Configuration      The field to the transmit pipeline, through an  4 AND2                 0
-                   AND2 with both inputs on it
-Configuration      Each new flop's scan output to its chain        4 BUF                  0
-Configuration      Bit 16 left out of the ``REGION`` range check   2 NAND2, OR2, OAI21    0
-                   (request bit 16 masked where the word is a
-                   region's)
-Configuration      Read-back: bit 16 of the read data takes the    2 OAI22, OR2, AOI21,   0
-                   head port's field under a region word           INV
-Transmit pipeline  Offset of the deficit count, ports 0 and 3:     2 OR2, 4 AND2, 2 INV,  0
-                   the next value *n* becomes (n2 or field, n1     2 NAND2
-                   and y, n0 and y) with y = n2 or not field
-Transmit pipeline  The same, ports 1 and 2, as NOR2 of the         6 NOR2, 5 NAND2 or     0
-                   inverted terms                                  NOR2 as inverters,
-                                                                   INV, 2 NAND2
-Total                                                              52                     4
-================== =============================================== ====================== ========
-
-The configuration's gates all take configuration spares. The deficit
-count's 24 gates take 15 spares of the transmit pipeline, 7 of the
-configuration and 2 of the transmit FIFO, whose groups stand as near the
-deficit registers. Each port takes the form whose cells stand nearest its
-deficit registers among the spares left, and the four ports are placed in the order whose
-farthest cell is nearest. A gate that drives a register's data pin is
-taken nearest that register, and each field flop stands in a configuration
-group whose AOI22 takes its data multiplexer, so that the late nets reach
-the registers over short wires. A spare is taken only while every register
-of the two pipelines keeps a spare of each type within 40 um. The used and
-remaining spares are given by type and unit in run r32.
-
-The new flops are clocked from the nearest leaf of the configuration gate,
-join ``scan_en`` there and go at the end of the four shortest chains
-through their scan buffers, which leaves 12 chains of 1,012 flops and 4 of
-1,011.
-The stage reroutes the 131 nets that it touches (72 existing nets whose
-connections change, 56 new ones and the three clock leaves of the deficit
-registers below), incrementally on the global route and with their wires
-destroyed before the detailed route. The router moved 7 neighbouring nets
-besides, so the sign-off command counts 138 nets rerouted (run r33). Of
-the clock nets only the four leaf nets that gained a flop and those three
-leaves changed, and no trunk net moved.
-
-The deficit count's next value arrives late: release 2.0 has 110 to 140 ps
-of setup slack at SS on the twelve deficit registers (the layout tool's
-reading). Only one spare group, 24 cells of the transmit pipeline, stands
-within 7 um of those registers, and the reach rule lets the change take 9
-of its gates. The next spares stand 15 um (configuration group 0) to 35 um
-away. Two levels of these x1 RVT gates on the next value, with the wires to
-them, cost 130 to 200 ps, so ports 0, 1 and 2 missed setup at SS by up to
-50.0 ps (8 endpoints), while port 3 (+14.4 ps) and the configuration paths
-were met (run r32). Four
-mappings were tried and timed by the layout tool, whose worst setup slacks
-at SS are given in the table below.
-
-==================================================== ================================================
-Mapping                                              Worst setup slack at SS (ps)
-==================================================== ================================================
-Inverters, NAND2 and AND2, each gate taken greedily  -184, and -103 on the next port
-One NOR form for every port                          -118
-A form per port, ports ordered, reach kept           -62.1, -48.1, -25.7 and +1.6 on ports 0 to 3
-NAND form with both field polarities, port 0 first   +5.6, -119.6, -78.1 and -1.4 on ports 0 to 3
-==================================================== ================================================
-
-The third is release 2.1's. Taking the nearest spares without the reach
-rule gave port 0 +18 to +45 ps and ports 1 to 3 -13 to -46 ps, and left a
-spare type 57 um from some pipeline registers.
-
-A later clock edge at the deficit registers was then tried on the routed
-block, timed by the layout tool at SS (run r33). A spare BUFx2 fed from
-the leaf and driving the four worst registers delayed their clock by
-about 55 ps and put the latest derated ``core_clk`` arrival at 362.6 ps,
-over the 350 ps limit. Fed one tree level higher, the same buffer for port
-0 and a spare OR2 for port 1 held that arrival to 336.7 ps and gained 5 to
-33 ps, but they are the only spares of their types within 40 um of some
-pipeline registers, and taking them left a spare type 57.2 um away.
-
-What remains without spares is pessimism removal. Release 2.0's tree hung
-port 0's deficit registers from leaves of the west transmit and receive
-trunk taps, while the unread-row count that launches their worst paths sits
-on one receive leaf, so pessimism removal stopped at the west trunk buffer.
-The stage therefore moves the clock pins of a port whose deficit registers
-span two taps onto the leaf of its unread-row count, which is wiring alone
-on the same free-running clock. This takes port 0 from -50.0 to -27.2 ps
-(run r33), and leaves 7 endpoints that miss by up to 42.0 ps on port 1,
--158.7 ps in all. The moved bit 2 register's scan path from the transmit tap
-holds by 3.0 ps at FF, the block's least hold slack. The same move for port
-1's bit 2 and for port 2 slowed the leaves that the moved pins joined, and
-cost port 2 more than it gained, so only port 0 is moved. Every leaf under
-the west taps arrives within 300 to 313 ps, so no other leaf has a later
-edge to offer.
-
-Two forms of the same function that take the offset off the count's late
-next value were then tried on spares, and timed by the layout tool at SS
-(run r34), which reads -46.7 ps on release 2.1 as built. With the offset on
-the read side, every reader of a deficit register takes the offset count,
-so the register's x1 output and the field drive the wires to the spares,
-and paths through the registers' outputs miss by 92.2 ps. With the offset
-in the AO32's update term, which takes the plan's next value, the late
-update nets drive the wires instead, and the worst slack comes to -39.6
-ps, with 9 endpoints missing. Neither closes, so neither is built.
-
-The limit is the distance from the deficit registers to spares that may be
-taken, with the insertion limit bounding any clock skew: closing the paths
-needs spares placed beside those registers, or the count's offset moved
-off its critical path inside a cell of the base layers.
+Release 2.1 made the clause 46 gap rule as a metal-only change of release
+2.0's routed block on 52 spare gates and 4 spare flops (run records r32 to
+r34). Its spare map (scripts/eco_gap_map.py) and layout stage
+(flow/eco_gap.tcl) stay in the tree and run at commit 4ac40e9, outside the
+build. Release 3.0 builds the rule from RTL with the rest of the design, so
+every spare of its layout is unused and the reach figures of section 6.5
+hold for all 960.
 
 =========
 7 Scan
@@ -990,11 +873,6 @@ chains hold 1,012 flops on chains 0 to 7 and 1,011 on chains 8 to 15, with
 one lockup latch in chain 14 and chain 15 on fab_clk alone, as before the
 ECO (run r31). The spare flops stay off the chains.
 
-Release 2.1 adds its four field flops at the ends of chains 8 to 11, the
-shortest (section 6.6), behind the buffer that drove each ``scan_out`` pin
-and through a spare buffer beside each flop. Chains 0 to 11 then hold 1,012
-flops and chains 12 to 15 hold 1,011, so chains 0 to 11 give the bit
-shifted in and chains 12 to 15 its complement.
 
 7.2 Unchained Registers
 -----------------------
@@ -1316,8 +1194,7 @@ command's SPEF (-2.6 ps against -6.0 ps with the same timer). The sum is
 only the command's reading is judged. One setting of the flow was wrong:
 the routed repair rounds loaded the extraction without
 ``-for_timing``, so they timed the block with no wires, and the last round
-worked from that reading. The rounds now load it for timing. Release 2.1
-starts from release 2.0's routed block and does not run them again.
+worked from that reading. The rounds now load it for timing.
 
 ====================
 10 Receive Latency
@@ -1453,11 +1330,11 @@ tagged           Receive frames with VLAN tags and near-miss values   Tagged len
                  their limits
 ================ ==================================================== ==================================
 
-The gap rule part of multiport_mixed came with release 2.1. It prints
+The gap rule part of multiport_mixed prints
 ``FIGURE tx_gap_rule_worst_loss_pct`` (4.545) and
 ``FIGURE tx_gap_rule_mean_loss_pct`` (0.348), the loss of interface section
-3.4 measured at 25GbE, and checks the exact gap wherever the next frame's end
-segment was in the FIFO at the frame end. The sign-off command allows 12
+3.4 measured at 25GbE, and checks the exact gap wherever the next frame was
+ready at the frame end. The sign-off command allows 12
 runs, so it shares the run and starts from a reset with its figures cleared.
 ``make sim-fails-gap-rule`` runs multiport_mixed on a copy of the RTL whose
 deficit idle count ignores ``XGMII_GAP``, as release 2.0's did, where the
@@ -1481,6 +1358,39 @@ out without error. Each ``MAX_FRAME`` write of the
 run prints how many frames between the two limits ended while it was
 outstanding and how many of those took the old value, and the run fails when
 there were none.
+
+The transmit runs of ``make sim-tx`` stand outside the sign-off bench and are
+listed in the table below. Each fails on release 2.1's RTL (``make
+sim-tx-fails``). Every run of the bench, these and the 12 above, also checks
+that a word carries at most one start and one end, and that no good frame is
+cut while the row of its next segment had been in the FIFO for 40 core cycles
+(the bound of interface section 3.3) plus 16 cycles for the word's plan.
+
+============== ============================================================= ============================
+Run            Traffic                                                       Covers
+============== ============================================================= ============================
+tx_cut         Overflows of an 8-row and a 2-row region with the port held,  Cut frames sent to their cut
+               a frame beyond the allowance whose first row finds the        and ended with /E/ /T/, the
+               region full, and a fabric reset in mid-frame                  port going on
+tx_read_rate   Four ports at 100, 50, 25 and 25GbE, even and uneven          Reads by need, no frame cut
+               calendars, a port moved to 15 slots and back in traffic       with its rows in the FIFO
+tx_sizes       Back-to-back frames of each size from 60 to 141 bytes and     Throughput of each size,
+               1,514 bytes at 200GbE, 2 x 100, 4 x 50, mixed and uneven      printed as
+               calendars, ``pcs_tx_ready`` held at 1                         ``FIGURE tx_size_*``
+tx_start_room  Regions of 20 and 16 rows under the room rule after frames    The start rule's region
+               of 4 to 14 rows and after a partial first transfer, a 4-row   conditions, no port stopped
+               region paced by the fabric
+tx_room_16     Empty regions of 15, 16 and 17 rows, 16 of 32 rows stored     ``fab_tx_room`` at 16 free
+                                                                             rows
+tx_ready_reset Whole frames on every fabric edge through fabric and core     ``fab_tx_ready`` in reset,
+               resets at both phases and four offsets                        no accepted frame lost
+tx_gap_ready   Held bursts of 13 to 32 segments, two 100GbE ports            Exact gap with the next
+                                                                             frame ready
+tx_one_end     Short frames behind /T/ in column 0 and behind frames of 1    One start and one end a
+               to 7 bytes                                                    word, moved frames
+tx_no_start    140 segments without a start before a 640-byte frame, and an  Missing starts dropped as
+               enable in mid-frame                                           they arrive
+============== ============================================================= ============================
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.
