@@ -241,7 +241,7 @@ module mac_tx_fifo
   logic       frame_ready    [PORTS];
   logic [4:0] frame_segments [PORTS];
   logic       region_tight   [PORTS];
-  logic [7:0] report_line    [REPORT_DELAY];
+  logic [REPORT_DELAY-1:0][7:0] report_line;
 
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < PORTS; port++) begin
