@@ -20,7 +20,7 @@ foreach bterm [$block getBTerms] {
 # Lockup latches lie on scan paths alone, which scan_en held at 0 leaves
 # unread. The checker pairs every register with one of the golden, so each
 # latch is bridged from its input to its loads for the comparison.
-set lockup_masters [regsub {_[A-Z]+$} $scan_lockup_cell {_*}]
+set lockup_masters [regsub {x[0-9]+_(.*)_[A-Z]+$} $scan_lockup_cell {x*_\1_*}]
 foreach inst [$block getInsts] {
   if {![string match $lockup_masters [[$inst getMaster] getName]]} continue
   set input  [[$inst findITerm D] getNet]

@@ -268,8 +268,9 @@ proc repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# The lockup latch in any threshold flavour, since timing repair may swap it
-set lockup_masters [regsub {_[A-Z]+$} $::scan_lockup_cell {_*}]
+# The lockup latch in any drive and threshold flavour, since timing repair
+# may resize or swap it
+set lockup_masters [regsub {x[0-9]+_(.*)_[A-Z]+$} $::scan_lockup_cell {x*_\1_*}]
 
 # Pins that carry the chain on from a net: scan inputs, lockup latch inputs
 # and scan outputs, found through buffers and inverters. Each entry holds
