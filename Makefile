@@ -345,22 +345,32 @@ early: $(PLACED_DEF)
 
 CHECK_FLOORPLAN = openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# The floorplan and outline checks read the layout after the clock tree and
-# hold repair, where every cell of the block but the fill stands. The
-# placed stage lacks the tree and the hold buffers, about two points of
-# utilization, so the frozen outline holds it just at the lower edge of the
-# band.
-CLOCKED_DEF := $(OUT)/4_5_hold_scan_fast.def
+# A layout check passes when its verdict is PASS, or when every item that
+# fails is listed in signoff/pending as CHECK/ITEM and every listed item of
+# the check fails, so a known miss stays in and is printed. $(1) is the
+# check, $(2) its report and $(3) its verdict title.
+PENDING := signoff/pending
 
-$(CLOCKED_DEF): $(OUT)/4_5_hold_scan_fast.odb
+judge_listed_items = grep -qE '^$(3) (PASS|FAIL)' $(2) && \
+  awk -v check='$(1)' 'NR == FNR { if (index($$1, check "/") == 1) listed[substr($$1, length(check) + 2)] = 1; next } \
+  /^FAIL / { item = $$2; sub(/:$$/, "", item); if (item in listed) { missed[item] = 1; print "listed miss: " $$0 } \
+    else { print "unlisted failure: " $$0; bad = 1 } } \
+  /^NOT CHECKED/ { print "not checked: " $$0; bad = 1 } \
+  END { for (name in listed) if (!(name in missed)) { print "listed miss passes, remove its row: " check "/" name; bad = 1 } \
+    exit bad }' $(PENDING) $(2)
 
-check-floorplan: $(CLOCKED_DEF)
+# The floorplan and outline checks read the routed block, whose cells, taps
+# and macros give the utilization that the target holds. The stages before
+# routing carry repair buffers that the routed ECO rounds take out again
+# (53.09% after hold repair against 52.76% routed, run r35), so CI routes
+# the block for these two checks.
+check-floorplan: $(FINAL_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN) | tee $(REPORTS)/check_floorplan.txt
-	grep -q '^FLOORPLAN CHECK PASS' $(REPORTS)/check_floorplan.txt
+	$(call judge_listed_items,check-floorplan,$(REPORTS)/check_floorplan.txt,FLOORPLAN CHECK)
 
 # The check must fail on settings that put the PCS transmit pins east, and
 # on a layout with one scan input left open.
-check-floorplan-fails: $(CLOCKED_DEF)
+check-floorplan-fails: $(FINAL_DEF)
 	CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl CHECK_OVERRIDE=tests/cases/wrong_pin_side.tcl \
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails.txt || true
 	grep '^FAIL pin_side: pcs_tx' $(REPORTS)/check_floorplan_fails.txt
@@ -369,6 +379,9 @@ check-floorplan-fails: $(CLOCKED_DEF)
 	  $(CHECK_FLOORPLAN) > $(REPORTS)/check_floorplan_fails_scan.txt || true
 	grep '^FAIL scan_chains: .* 1 broken' $(REPORTS)/check_floorplan_fails_scan.txt
 	grep -q '^FLOORPLAN CHECK FAIL' $(REPORTS)/check_floorplan_fails_scan.txt
+	! ( $(call judge_listed_items,check-floorplan,$(REPORTS)/check_floorplan_fails_scan.txt,FLOORPLAN CHECK) ) \
+	  > $(REPORTS)/check_floorplan_fails_listed.txt
+	grep -q '^unlisted failure: FAIL scan_chains' $(REPORTS)/check_floorplan_fails_listed.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -597,7 +610,7 @@ check-slvt-fails: $(FINAL_DEF)
 
 check-outline: $(FINAL_DEF)
 	$(call layout_check,check_outline,$<,$(REPORTS)/check_outline.txt)
-	grep -q '^OUTLINE CHECK PASS' $(REPORTS)/check_outline.txt
+	$(call judge_listed_items,check-outline,$(REPORTS)/check_outline.txt,OUTLINE CHECK)
 
 # The check must fail on a copy of the layout with a square die
 check-outline-fails: $(FINAL_DEF)
@@ -774,13 +787,12 @@ sim-all:
 # so a known miss stays in and is printed without stopping CI.
 TX_TESTS    := tx_cut tx_read_rate tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
 SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
-TX_PENDING  := signoff/pending
 
 check_listed_misses = awk 'NR == FNR { if ($$1 ~ /^sim-tx\//) listed[substr($$1, 8)] = 1; next } \
   $$1 == "FAIL" { if ($$2 in listed) { missed[$$2] = 1; print "listed miss: " $$0 } else { print "unlisted failure: " $$0; bad = 1 } } \
   $$1 != "PASS" && $$1 != "FAIL" && !/^[0-9]+ of [0-9]+ runs pass, / { print "unread line: " $$0; bad = 1 } \
   END { for (name in listed) if (!(name in missed)) { print "listed miss passes, remove its row: " name; bad = 1 } exit bad }' \
-  $(TX_PENDING) $(1)
+  $(PENDING) $(1)
 
 sim-tx:
 	$(RUN_BENCH) --command "$(SIMULATE) $(SIM_DESIGN) $(GATE_BENCH_FILES)" --tests "$(TX_TESTS)" \
@@ -795,7 +807,7 @@ sim-tx:
 sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
 	sed '1s/^PASS /FAIL /' $< > $(SIM_TX_DIR)/summary_bad.txt
 	! cmp -s $< $(SIM_TX_DIR)/summary_bad.txt
-	! $(call check_listed_misses,$(SIM_TX_DIR)/summary_bad.txt) > $(SIM_TX_DIR)/misses_fails.txt
+	! ( $(call check_listed_misses,$(SIM_TX_DIR)/summary_bad.txt) ) > $(SIM_TX_DIR)/misses_fails.txt
 	grep -q '^unlisted failure: FAIL  tx_cut ' $(SIM_TX_DIR)/misses_fails.txt
 
 # Every transmit run must fail on release 2.1's RTL, which has the faults
@@ -1176,11 +1188,11 @@ sweep: $(SWEEP_BINARY)
 # group fails. The layout tool takes 8 threads and each sign-off run 6;
 # most steps use only part of theirs, and the early sign-off at 2 threads
 # took 17 of CI's 20 minutes (run r34).
-# The checks of the final layout run here on the placed stage, and the
-# floorplan and outline checks on the clock stage, which is as far as CI
-# builds. make signoff runs them on the routed block.
+# The spare, SLVT, power and netlist checks of the final layout run here on
+# the placed stage, and the floorplan and outline checks on the routed
+# block, which CI builds for them. make signoff runs them all on the routed
+# block.
 PLACED_STAGE := FINAL_STAGE=3_4_detail_place
-CLOCKED_STAGE := FINAL_STAGE=4_5_hold_scan_fast
 CI_BENCH_THREADS ?= 6
 CI_EARLY_THREADS ?= 6
 CI_LOGS := $(BUILD_DIR)/ci
@@ -1231,8 +1243,8 @@ ci-layout-checks:
 	$(MAKE) scan-shift-fails
 	$(MAKE) check-spares $(PLACED_STAGE)
 	$(MAKE) check-spares-fails $(PLACED_STAGE)
-	$(MAKE) check-outline $(CLOCKED_STAGE)
-	$(MAKE) check-outline-fails $(CLOCKED_STAGE)
+	$(MAKE) check-outline
+	$(MAKE) check-outline-fails
 	$(MAKE) check-slvt $(PLACED_STAGE)
 	$(MAKE) check-slvt-fails $(PLACED_STAGE)
 	$(MAKE) idle-power-fails $(PLACED_STAGE)
