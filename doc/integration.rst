@@ -309,10 +309,9 @@ its own over the block, since M1 to M7 are obstructed in the abstract.
 together. The minimum reset lengths and the behaviour of each reset are
 given in the specification. A core reset must follow power-up and every
 return of ``scan_mode`` to 0 (interface specification section 10.1). The block has full scan in 16 chains from
-``scan_in[i]`` to ``scan_out[i]`` of 1,011 or 1,012 flops, with one lockup
-latch in chain 14 where it changes from ``core_clk`` to fab_clk. The unused
-spare flops are on no chain, and the four used by release 2.1 end chains 8
-to 11. In shift
+``scan_in[i]`` to ``scan_out[i]`` of 1,024 or 1,025 flops, with one lockup
+latch in chain 14 where it changes from ``core_clk`` to fab_clk. The spare
+flops are on no chain. In shift
 mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every
 chain at up to 100 MHz. In functional mode ``scan_mode``, ``scan_en`` and
 ``scan_clk`` must be held at 0. The scan flops have only an inverted output,
@@ -333,30 +332,9 @@ inside the outline, and renames each spare that it uses. The pins, the
 obstructions and the outline of the abstract stay as they are, and the
 chip gets new GDS, netlist, timing models and parasitics of the block.
 
-Release 2.1 is such a change. It uses 56 spares, 39 of the configuration
-groups, 15 of the transmit pipeline's and 2 of the transmit FIFO's, and
-renames them ``gap46_`` and their function, or the register's name for its
-four flops (specification section 6.6). The spares used and left are given
-by unit in the table below. Every register of the two pipelines still has
-a spare of each type within 39.2 um.
-
-================== ======= ====== ======= ========================================================
-Unit               Spares  Used   Left    Used by type
-================== ======= ====== ======= ========================================================
-Transmit pipeline  240     15     225     7 NAND2, 3 INV, 2 NOR2, 2 AND2, OR2
-Receive pipeline   240     0      240
-Transmit gearbox   192     0      192
-Configuration      120     39     81      7 NAND2, 6 AND2, 4 SDFH, 4 BUF, 4 OR2, 4 AOI22, 4 OAI22,
-                                          3 NOR2, INV, AOI21, OAI21
-Receive gearbox    72      0      72
-Transmit FIFO      48      2      46      2 NOR2
-Receive FIFO       48      0      48
-Total              960     56     904
-================== ======= ====== ======= ========================================================
-
-The configuration groups have one BUF, one OR2, one AOI22 and one OAI22
-left in all, so a later change of the configuration logic will find few
-complex gates there.
+Release 3.0 uses none of them. Release 2.1 made its gap rule as such a
+change on 56 spares of release 2.0's block, and release 3.0 builds that rule
+from RTL.
 
 ==============
 6 Read-back
@@ -474,10 +452,28 @@ frames into lane 0 of a column, a shift decided frame by frame, or the
 frames are lost. This requirement on the PCS is open and is not tested
 inside the block.
 
-Release 2.1 is a metal-only change of release 2.0: every base layer, the
-pins, the pin order, the outline and the abstract (LEF) are unchanged, and
-only M2 to M7 and V1 to V6 differ. The chip takes new GDS, netlist, timing
-models, parasitics and reference arrivals.
+Release 3.0 changes the transmit side as seen from the fabric (interface
+specification sections 3.3, 4.3, 4.4, 5.1, 9 and 10). A frame starts once
+no more of it can arrive, 24 of its segments are in the FIFO or fewer than
+16 rows of its region are free, and the 6-row condition is gone. A frame cut
+by an overflow, a fabric reset or a start without an end is sent up to its
+cut and ended with /E/ /T/ at once, where earlier releases held it, and the
+port behind it, until a later frame came. Segments without a start are
+dropped as they arrive and take no room. ``fab_tx_room`` is 1 for a region
+of exactly 16 free rows, and leaves out a row that the fabric has left
+partly filled. ``fab_tx_ready`` is 0 from the first edge at which logic
+behind it is in reset, so no transfer is lost in a fabric reset.
+``tx_discards`` counts each frame cut by an overflow. A frame that would
+start in a word that already holds a start or an end moves to the next
+word. Fabric logic that relied on a cut frame waiting, or that paces a
+region of 16 to 21 rows by ``fab_tx_room``, should be checked against these
+rules.
+
+Release 3.0 is laid out anew from RTL on release 2.0's footprint: the
+ports, pins, pin order and outline are kept, so the abstract (LEF) and the
+chip's 24 placements do not change, while every cell and wire inside the
+outline is new. The chip takes new GDS, netlist, timing models, parasitics
+and reference arrivals.
 
 ==========
 8 Status

@@ -804,7 +804,7 @@ hold for all 960.
 7.1 Chains
 ----------
 
-Every flop with a scan twin is an SDFHx1 to SDFHx3 scan flop, and 16,154 of
+Every flop with a scan twin is an SDFHx1 to SDFHx3 scan flop, and 16,393 of
 them form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
 ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every chain. Each
 chain starts at a buffer beside its ``scan_in`` pin and ends through the port
@@ -814,7 +814,7 @@ The chains are stitched after the first global placement, by location. The
 ``core_clk`` flops are ordered in serpentine lanes 2.16 um high (eight rows),
 from the bottom of the core upwards, and the fab_clk flops follow in lanes of
 their own on the east side, from the top downwards. The order is then cut
-into 16 chains of 1,009 or 1,010 flops, so the lengths differ by one flop at
+into 16 chains of 1,024 or 1,025 flops, so the lengths differ by one flop at
 most. Each chain is a band across the core, and the last chain ends near the
 scan pins.
 
@@ -829,27 +829,27 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block of run r24 are listed in the table below.
+block of run r35 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,010   0        core_clk      true        1,594
-1       1,010   0        core_clk      true        1,563
-2       1,010   0        core_clk      true        1,894
-3       1,010   0        core_clk      true        2,278
-4       1,010   0        core_clk      true        1,931
-5       1,010   0        core_clk      true        1,831
-6       1,010   0        core_clk      true        1,849
-7       1,010   0        core_clk      true        1,889
-8       1,010   0        core_clk      true        1,902
-9       1,010   0        core_clk      true        2,219
-10      1,009   0        core_clk      inverted    2,180
-11      1,009   0        core_clk      inverted    1,987
-12      1,009   0        core_clk      inverted    1,999
-13      1,009   0        core_clk      inverted    2,056
-14      1,009   1        core, fab     inverted    2,621
-15      1,009   0        fab_clk       inverted    2,969
+0       1,025   0        core_clk      inverted    1,608
+1       1,025   0        core_clk      inverted    1,665
+2       1,025   0        core_clk      inverted    1,794
+3       1,025   0        core_clk      inverted    2,169
+4       1,025   0        core_clk      inverted    2,044
+5       1,025   0        core_clk      inverted    1,851
+6       1,025   0        core_clk      inverted    1,904
+7       1,025   0        core_clk      inverted    1,932
+8       1,025   0        core_clk      inverted    1,911
+9       1,024   0        core_clk      true        2,061
+10      1,024   0        core_clk      true        2,052
+11      1,024   0        core_clk      true        2,025
+12      1,024   0        core_clk      true        1,916
+13      1,024   0        core_clk      true        2,152
+14      1,024   1        core, fab     true        2,879
+15      1,024   0        fab_clk       true        3,021
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
@@ -867,11 +867,7 @@ end in ``core_clk`` flops after fab_clk flops, which needs no lockup,
 since the ``core_clk`` flop is clocked no later. Chains 0 to 7 now give
 the bit shifted in and chains 8 to 15 its complement.
 
-Release 2.0 stitches its chains again by location after global placement,
-with the 30 registers of the tagged length limit among the others. The
-chains hold 1,012 flops on chains 0 to 7 and 1,011 on chains 8 to 15, with
-one lockup latch in chain 14 and chain 15 on fab_clk alone, as before the
-ECO (run r31). The spare flops stay off the chains.
+The spare flops stay off the chains.
 
 
 7.2 Unchained Registers
