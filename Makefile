@@ -511,6 +511,7 @@ $(READBACK)/wrapper_%.txt: $(VIEWS)/$(DESIGN)_%.references $(READBACK)/$(DESIGN)
 views-readback: $(READBACK_FILES) scripts/compare_readback.py
 	python3 scripts/compare_readback.py --folder $(READBACK) --corners $(READBACK_CORNERS) \
 	  --references $(VIEWS)/$(DESIGN)_CORNER.references | tee $(REPORTS)/views_readback.txt
+	grep -q '^readback: PASS' $(REPORTS)/views_readback.txt
 
 # The check must fail on a wrapper figure far from the flat one
 views-readback-fails: $(READBACK_FILES)
