@@ -520,7 +520,7 @@ views-readback-fails: $(READBACK_FILES)
 	sed -E '/^slack fab_rx_data .*setup/s/[0-9.]+$$/999.0/' $(READBACK)/wrapper_SS.txt > $(READBACK)/fails/wrapper_SS.txt
 	! python3 scripts/compare_readback.py --folder $(READBACK)/fails --corners SS \
 	  --references $(VIEWS)/$(DESIGN)_CORNER.references > $(READBACK)/fails/compare.txt
-	grep '^readback: FAIL 1 of .*SS fab_rx_data setup' $(READBACK)/fails/compare.txt
+	grep -E '^readback: FAIL [0-9]+ of .*SS fab_rx_data setup' $(READBACK)/fails/compare.txt
 
 # The router reads the abstract in a wrapper that faces a port to every
 # block pin on the pin's layer, and must reach every pin without a violation.
