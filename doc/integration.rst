@@ -197,15 +197,15 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 2.1 (run r33) are given in the table
-below in ps, late and early with the 5% derates. Release 2.0's differed by
-0.6 ps at most.
+driving cell. The values of release 3.0 (run r35) are given in the table
+below in ps, late and early with the 5% derates. Release 2.1's differed by
+1.2 ps at most.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               301.2 / 257.3  235.7 / 202.2  201.5 / 173.4
---        ``fab_clk_out`` pin,      388.0 / 341.2  286.2 / 252.6  229.7 / 203.5
+core_clk  PCS budgets               300.0 / 257.4  235.0 / 202.7  200.7 / 173.7
+--        ``fab_clk_out`` pin,      388.6 / 341.8  286.6 / 253.1  230.1 / 203.9
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -235,17 +235,17 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the sign-off run of release 2.1
-(r33), are given in the table below in ps. They are within 0.1 ps of
-release 2.0's, since the change leaves the clock tree and the boundary
-paths as they were.
+The block's own slacks at the pin, from the record run of release 3.0
+(r35), are given in the table below in ps. The input setup is lower than
+release 2.1's (306.3 ps at SS), because the fabric inputs now also feed the
+count of the rows that each transfer adds for ``fab_tx_room``.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     19.5         176.2       536.8        306.3
-TT     16.5         103.0       645.7        495.6
-FF     15.7         58.1        704.8        598.5
+SS     15.3         128.5       538.9        49.4
+TT     13.0         70.7        647.6        311.5
+FF     12.9         36.2        707.0        452.5
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -291,7 +291,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r31 gave 2.74% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r35 gave 2.75% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -357,50 +357,49 @@ reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
-of release 2.1 (r32) is summarized in the table below, with the smallest
-slack of each group and its largest residual. The record run of r33, after
-the deficit clock move, passed the same 162 figures with the same largest
-residual (17.5 ps at the TT hold of ``fab_tx_data``). Its group figures
-were not tabled again.
+of release 3.0 (r35) is summarized in the table below, with the smallest
+slack of each group and its largest residual.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  199.7     204.4        1.2
-SS     PCS inputs        hold   79.5      73.7         1.2
-SS     PCS outputs       setup  302.1     282.5        0.5
-SS     PCS outputs       hold   91.9      75.3         2.6
-SS     Fabric inputs     setup  301.0     300.4        5.2
-SS     Fabric inputs     hold   178.6     141.6        7.7
-SS     Fabric outputs    setup  542.9     534.2        0.6
-SS     Fabric outputs    hold   18.5      9.7          2.7
-TT     PCS inputs        setup  313.1     316.2        1.3
-TT     PCS inputs        hold   42.4      40.2         0.8
-TT     PCS outputs       setup  380.8     365.9        0.5
-TT     PCS outputs       hold   57.3      44.5         1.8
-TT     Fabric inputs     setup  491.8     491.2        3.7
-TT     Fabric inputs     hold   108.1     82.3         17.5
-TT     Fabric outputs    setup  651.2     645.0        0.7
-TT     Fabric outputs    hold   14.9      8.7          2.0
-FF     PCS inputs        setup  372.5     374.6        0.6
-FF     PCS inputs        hold   20.4      19.6         0.5
-FF     PCS outputs       setup  424.5     412.1        0.5
-FF     PCS outputs       hold   36.4      25.7         1.4
-FF     Fabric inputs     setup  595.1     594.1        11.0
-FF     Fabric inputs     hold   62.5      44.8         11.5
-FF     Fabric outputs    setup  710.3     705.3        1.2
-FF     Fabric outputs    hold   13.6      8.7          1.7
+SS     PCS inputs        setup  151.0     160.0        1.2
+SS     PCS inputs        hold   66.4      42.4         1.3
+SS     PCS outputs       setup  312.7     277.7        0.5
+SS     PCS outputs       hold   108.8     75.5         2.6
+SS     Fabric inputs     setup  49.4      54.5         40.8
+SS     Fabric inputs     hold   128.5     96.7         7.2
+SS     Fabric outputs    setup  538.9     530.0        0.6
+SS     Fabric outputs    hold   15.3      6.1          2.7
+TT     PCS inputs        setup  277.6     283.5        1.3
+TT     PCS inputs        hold   34.3      21.5         1.4
+TT     PCS outputs       setup  388.1     361.7        0.4
+TT     PCS outputs       hold   69.5      44.2         1.8
+TT     Fabric inputs     setup  311.5     312.0        23.3
+TT     Fabric inputs     hold   70.7      49.2         5.5
+TT     Fabric outputs    setup  647.6     641.2        0.5
+TT     Fabric outputs    hold   13.0      6.5          2.0
+FF     PCS inputs        setup  346.0     349.9        1.4
+FF     PCS inputs        hold   13.0      8.7          0.8
+FF     PCS outputs       setup  430.8     408.7        0.5
+FF     PCS outputs       hold   47.1      25.8         1.3
+FF     Fabric inputs     setup  452.5     452.8        7.7
+FF     Fabric inputs     hold   36.2      20.1         7.1
+FF     Fabric outputs    setup  707.0     702.0        0.5
+FF     Fabric outputs    hold   12.9      7.8          1.4
 ====== ================= ====== ========= ============ ==========
 
-Every wrapper figure of the fabric ports is met, with the chip's fabric
-registers clocked straight from ``fab_clk_out``. The largest residual,
-17.5 ps at the TT hold of ``fab_tx_data`` (11.5 ps at FF), comes from
-comparing buses. In release 1.2's run the same figure (16.1 ps at FF) was
-traced to the driving cell: the flat block's worst bit and the wrapper's
-worst bit differ, the wrapper's zero-delay driver leaves that cell's delay
-out, and bit by bit the residual grew with it. The figures of releases 2.0
-and 2.1 were not traced bit by bit again.
+Every wrapper figure is met, with the chip's fabric registers clocked
+straight from ``fab_clk_out``. Two of the 162 figures miss their limit of
+18.8 ps: the setup of ``fab_tx_data`` at SS (40.8 ps) and TT (23.3 ps), where
+the model is the more pessimistic. The flat and wrapper slacks of that bus
+agree within 0.5 ps, while the flat session puts 52.5 ps behind the input's
+driving cell on its worst bit at SS, which the check expects the wrapper to
+gain. Which bit the model's worst arc takes has not been traced, so the
+miss stands open. In release 1.2's run a smaller residual of the same kind
+(16.1 ps at FF) was traced to the flat block's worst bit and the wrapper's
+worst bit differing.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -408,8 +407,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. Release
-2.1's record run routed all 1,820 nets with 0 violations. The abstract of
-release 2.1 is byte for byte that of releases 1.2 and 2.0. The check fails on an abstract with one pin moved
+3.0's record run routed all 1,820 nets with 0 violations. The abstract of
+release 3.0 is byte for byte that of releases 1.2 to 2.1. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -479,14 +478,12 @@ and reference arrivals.
 8 Status
 ==========
 
-The views of release 2.1 come from the stage 7_1_eco_gap, the metal-only
-change on release 2.0's routed block, in the record and release runs of
-r33, and both read-back checks are own checks of those runs. The figures of
-sections 4 to 6 are from the record run. Release 2.1 is not signed off:
-setup at SS misses by up to 42.0 ps on the deficit registers of ports 0 to
-2 (specification section 6.6), and the sign-off command's equivalence
-check leaves six CRC registers undecided, where the project's own
-equivalence job proves the final netlist equal to the synthesized one. The
-deficit paths are in use at every port rate and under either rule, so at
-the SS corner the block meets a period of about 983 ps and not 941 ps. TT
-and FF are met.
+The views of release 3.0 come from the stage 6_4_eco_scan_fast of the flow
+from RTL, in the record and release runs of r35, and both read-back checks
+are own checks of those runs. The figures of sections 4 to 6 are from the
+record run. The sign-off command passes at the release bars. The chip
+should note the open items of the project: the timing model is up to
+40.8 ps pessimistic on the setup of ``fab_tx_data`` (section 6), one
+200GbE port falls below 31.9 bytes a cycle for back-to-back frames of some
+sizes with ``pcs_tx_ready`` held at 1 (interface specification section
+3.4), and the routed block uses 53.36% of its core against 52% +- 1%.
