@@ -162,4 +162,17 @@ mutants do not see them.
 5 Release run
 =============
 
-{RELEASE}
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+178ce63, which holds the record of section 3, with an empty home folder took
+66 min and gave::
+
+    SIGNOFF PASS nisyros_mac: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the record check matched. The own checks gave the same
+verdicts as the record run's, since 178ce63 predates the mended read-back
+targets. With the Makefile of 9931cd5 on the same build, ``make
+views-readback`` fails on the two misses of fab_tx_data, as it must, and
+``make views-readback-fails`` passes. The hand-off views have the digests of
+the record run's, but for the GDS, whose merge writes the time of the run into its library and
+cell headers (1,326 bytes differ);
+runs/r35_manifest.txt lists the release run's.
