@@ -517,7 +517,7 @@ views-readback: $(READBACK_FILES) scripts/compare_readback.py
 views-readback-fails: $(READBACK_FILES)
 	mkdir -p $(READBACK)/fails
 	cp $(READBACK)/flat_SS.txt $(READBACK)/fails/flat_SS.txt
-	sed -E '/^slack fab_rx_data .*setup/s/[0-9.]+$$/999.0/' $(READBACK)/wrapper_SS.txt > $(READBACK)/fails/wrapper_SS.txt
+	sed -E '/^slack fab_rx_data\[[0-9]+\] .*setup/s/[0-9.]+$$/999.0/' $(READBACK)/wrapper_SS.txt > $(READBACK)/fails/wrapper_SS.txt
 	! python3 scripts/compare_readback.py --folder $(READBACK)/fails --corners SS \
 	  --references $(VIEWS)/$(DESIGN)_CORNER.references > $(READBACK)/fails/compare.txt
 	grep -E '^readback: FAIL [0-9]+ of .*SS fab_rx_data setup' $(READBACK)/fails/compare.txt

@@ -59,8 +59,12 @@ for corner in args.corners:
     flat_references, _ = read(args.references.replace("CORNER", corner), 0)
     wrapper_references, wrapper = read(f"{args.folder}/wrapper_{corner}.txt", 1)
     if set(flat) != set(wrapper):
-        fail(f"{corner}: the wrapper and the flat block time different buses")
-    for (bus, check), (direction, (flat_slack, crpr, drive)) in sorted(flat.items()):
+        fail(f"{corner}: the wrapper and the flat block time different ports")
+
+    # Each port's residual, kept by bus as the largest in size
+    buses = {}
+    for (port, check), (direction, (flat_slack, crpr, drive)) in sorted(flat.items()):
+        bus = re.sub(r"\[\d+\]$", "", port)
         clock = chip_clocks[bus[:3]]
         budget = budgets[clock]
         chip_late, chip_early = wrapper_references[clock]
@@ -74,20 +78,29 @@ for corner in args.corners:
             expected += -(chip_late - block_late) if check == "setup" else chip_early - block_early
         else:
             expected += chip_early - block_early if check == "setup" else -(chip_late - block_late)
-        wrapper_slack = wrapper[(bus, check)][1][0]
+        wrapper_slack = wrapper[(port, check)][1][0]
         residual = wrapper_slack - flat_slack - expected
-        tolerance = max(3.0, 0.02 * budget)
+        entry = buses.setdefault((bus, check), {"direction": direction, "budget": budget, "flat": flat_slack,
+                                                "wrapper": wrapper_slack, "worst": None})
+        entry["flat"] = min(entry["flat"], flat_slack)
+        entry["wrapper"] = min(entry["wrapper"], wrapper_slack)
+        if entry["worst"] is None or abs(residual) > abs(entry["worst"][0]):
+            entry["worst"] = (residual, port, -abs(crpr), expected + abs(crpr))
+
+    for (bus, check), entry in sorted(buses.items()):
+        residual, port, crpr, clock = entry["worst"]
+        tolerance = max(3.0, 0.02 * entry["budget"])
         state = "ok" if abs(residual) <= tolerance else "MISS"
-        rows.append((corner, bus, direction, check, flat_slack, wrapper_slack, -abs(crpr),
-                     expected + abs(crpr), residual, tolerance, state))
+        rows.append((corner, bus, entry["direction"], check, entry["flat"], entry["wrapper"], crpr, clock,
+                     residual, tolerance, state, port))
         if state == "MISS":
-            misses.append(f"{corner} {bus} {check} {residual:+.1f} ps")
+            misses.append(f"{corner} {bus} {check} {residual:+.1f} ps at {port}")
 
 print(f"{'corner':<6} {'bus':<22} {'dir':<6} {'check':<5} {'flat':>7} {'wrapper':>7} "
-      f"{'crpr':>6} {'clock':>6} {'residual':>8} {'limit':>5}")
-for corner, bus, direction, check, flat_slack, wrapper_slack, crpr, clock, residual, tolerance, state in rows:
+      f"{'crpr':>6} {'clock':>6} {'residual':>8} {'limit':>5}       port")
+for corner, bus, direction, check, flat_slack, wrapper_slack, crpr, clock, residual, tolerance, state, port in rows:
     print(f"{corner:<6} {bus:<22} {direction:<6} {check:<5} {flat_slack:7.1f} {wrapper_slack:7.1f} "
-          f"{crpr:6.1f} {clock:6.1f} {residual:+8.1f} {tolerance:5.1f} {state}")
+          f"{crpr:6.1f} {clock:6.1f} {residual:+8.1f} {tolerance:5.1f} {state:<4}  {port}")
 
 largest = max(abs(row[8]) for row in rows)
 if misses:

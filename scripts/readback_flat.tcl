@@ -69,33 +69,37 @@ if {[llength $crossings]} {
 puts $figures "fabric ports: every path stays on fab_clk"
 
 # ----------------------------------------------------------------------------
-# Worst slack by bus
+# Worst slack by port
 # ----------------------------------------------------------------------------
 
 # Beside each slack stand the two parts that a chip-side reading has not:
 # the pessimism removed between the launch and reference clock paths, and
-# the driving cell's delay at an input port.
+# the driving cell's delay at an input port. Ports are taken one at a time,
+# because the driving cell's delay differs by bit and the wrapper's worst
+# bit need not be the flat block's.
 foreach {bus direction clock} [readback_buses [get_ports *]] {
-  set ports [get_ports $bus*]
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set budget [dict get $readback_budgets $clock]
-  foreach {check kind} {setup max hold min} {
-    set paths [find_timing_paths $side $ports -path_delay $kind -group_path_count 1]
-    if {![llength $paths]} {
-      puts "readback: FAIL no $check path at $bus"
-      exit 1
+  foreach port [get_ports $bus*] {
+    set name [get_full_name $port]
+    foreach {check kind} {setup max hold min} {
+      set paths [find_timing_paths $side $port -path_delay $kind -group_path_count 1]
+      if {![llength $paths]} {
+        puts "readback: FAIL no $check path at $name"
+        exit 1
+      }
+      set worst [lindex [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
+      set slack [get_property $worst slack]
+      set crpr [sta::time_sta_ui [$worst crpr]]
+      set drive 0.0
+      if {$direction eq "input"} {
+        set start [get_property [lindex [$worst points] 0] arrival]
+        set edge [expr {$kind eq "max" ? [dict get $arrivals $clock late] + $budget : [dict get $arrivals $clock early]}]
+        set drive [expr {$start - $edge}]
+      }
+      puts $figures [format "slack %-24s %-6s %-5s %8.1f %8.1f %8.1f" $name $direction $check $slack $crpr $drive]
     }
-    set worst [lindex [lsort -real -command {apply {{a b} {
-      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
-    set slack [get_property $worst slack]
-    set crpr [sta::time_sta_ui [$worst crpr]]
-    set drive 0.0
-    if {$direction eq "input"} {
-      set start [get_property [lindex [$worst points] 0] arrival]
-      set edge [expr {$kind eq "max" ? [dict get $arrivals $clock late] + $budget : [dict get $arrivals $clock early]}]
-      set drive [expr {$start - $edge}]
-    }
-    puts $figures [format "slack %-24s %-6s %-5s %8.1f %8.1f %8.1f" $bus $direction $check $slack $crpr $drive]
   }
 }
 close $figures

@@ -116,7 +116,7 @@ close $sdf
 read_sdf $sdf_file
 
 # ----------------------------------------------------------------------------
-# Worst slack by bus
+# Worst slack by port
 # ----------------------------------------------------------------------------
 
 set figures [open $output w]
@@ -127,16 +127,18 @@ puts $figures [format "reference %-12s %8.1f %8.1f %s" fab_clk_out [get_property
   [get_property $forwarded arrival_min_rise] "model arc"]
 
 foreach {bus direction clock} $buses {
-  set pins [get_pins u_block/$bus*]
   set side [expr {$direction eq "input" ? "-to" : "-through"}]
-  foreach {check kind} {setup max hold min} {
-    set paths [find_timing_paths $side $pins -path_delay $kind -group_path_count 1]
-    if {![llength $paths]} {
-      puts "readback: FAIL no $check path at $bus"
-      exit 1
+  foreach pin [get_pins u_block/$bus*] {
+    regsub {^.*/} [get_full_name $pin] {} name
+    foreach {check kind} {setup max hold min} {
+      set paths [find_timing_paths $side $pin -path_delay $kind -group_path_count 1]
+      if {![llength $paths]} {
+        puts "readback: FAIL no $check path at $name"
+        exit 1
+      }
+      set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      puts $figures [format "slack %-24s %-6s %-5s %8.1f" $name $direction $check $slack]
     }
-    set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-    puts $figures [format "slack %-24s %-6s %-5s %8.1f" $bus $direction $check $slack]
   }
 }
 
