@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(HOLD_FROM)
 read_constraints_with_tree $::env(HOLD_SDC)
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 estimate_parasitics -placement
 
 report_worst_slack -min
