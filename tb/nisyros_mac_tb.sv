@@ -40,6 +40,11 @@ module nisyros_mac_tb;
   localparam int  TX_FIFO_CYCLES     = 40;
   localparam int  TX_PLAN_CYCLES     = 16;
 
+  // Core cycles for a port's two short frames to leave once the fabric
+  // has four transfers to send: 8 to take them, 48 to the pins, and four
+  // of the port's words at one slot in four, with margin
+  localparam int  CLOSE_PAIR_CYCLES  = 120;
+
   // Core cycles from the fall of core_rst_n to the first fab_clk_out edge
   // that must find fab_tx_ready at 0. The transfer queue is already being
   // cleared there.
@@ -1261,6 +1266,26 @@ module nisyros_mac_tb;
 
   // Four 50GbE ports: transfers that finish eight and five rows, then dense
   // frames of about 1518 bytes that split transfers in every ratio
+  // Each port gets one transfer of its own, with a frame that ends in
+  // segment last and a frame of one segment behind it, and nothing more.
+  // Both ends are in the FIFO by the start rule's bound, so both frames
+  // must leave without a later segment to push the second one out.
+  task automatic close_pair(int last);
+    int ended [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      logic [31:0] codes;
+      ended[port] = frames_ended(port);
+      env.queue_tx_frame(port, 8 * (last + 1) + 4);
+      env.queue_tx_frame(port, random.range(5, 12));
+      for (int slot = 0; slot < SEGMENTS; slot++) codes[4*slot +: 4] = (slot <= last + 1) ? 4'(port) : 4'(SLOT_HOLE);
+      source.pattern.push_back(codes);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      await_frames(port, ended[port] + 2, CLOSE_PAIR_CYCLES,
+                   $sformatf("two frames ending in segments %0d and %0d of one transfer", last, last + 1));
+    end
+  endtask
+
   task automatic test_multiport_dense();
     for (int port = 0; port < PORTS; port++) begin
       base_plan[port] = 32 * port;
@@ -1325,6 +1350,9 @@ module nisyros_mac_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (!room_seen_low[port]) report_note($sformatf("fab_tx_room of port %0d never fell", port));
     end
+
+    // Short frames that end in one transfer
+    for (int last = 0; last < SEGMENTS - 1; last++) close_pair(last);
 
     // Port 3 in every slot with frames of five to seven segments. Their
     // rows reach its marker queue no faster than its words take them, so
