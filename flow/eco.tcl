@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(ECO_FROM)
 read_constraints_with_tree $::env(ECO_SDC)
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------

@@ -112,8 +112,10 @@ set place_density      0.62
 set config_pattern     u_config.*
 set config_density     0.55
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
-# Hold repair takes the delay cells back from the pattern above. They give
-# about twice a buffer's delay for the same area.
+# Hold repair before routing takes the delay cells back from the pattern
+# above. They give about twice a buffer's delay for the same area. The
+# routed repair keeps them barred, because it also turns port and repair
+# buffers that drive long wires into them.
 set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
