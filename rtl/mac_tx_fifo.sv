@@ -24,7 +24,8 @@ module mac_tx_fifo
   output logic [31:0]   fifo_free_rows,
 
   output logic [3:0]    marker_available,
-  output logic [7:0]    frame_ready_events,
+  output logic [3:0]    frame_final,
+  output logic [11:0]   frame_ready_events,
   input  logic          marker_read_valid,
   input  logic [1:0]    marker_read_port,
   output logic          marker_row_valid,
@@ -81,26 +82,44 @@ module mac_tx_fifo
   // ==========================================================================
 
   // A row that finds its region full is dropped with the rest of its frame,
-  // so the gearbox never waits on one port. A frame starts in slot 0 of its
-  // first row, and a row without a start is dropped while no frame is open.
+  // so the gearbox never waits on one port. A row without a start is dropped
+  // while no frame is open.
   logic       frame_open [PORTS];
+  logic [3:0] slot_start;
+  logic [3:0] slot_end;
   logic       row_full;
-  logic       row_starts_frame;
-  logic       row_ends_frame;
   logic       row_live;
   logic       row_drop;
   logic       row_write;
   logic [6:0] row_address;
+  logic [26:0] row_marker;
 
   always_comb begin
+    for (int slot_index = 0; slot_index < 4; slot_index++) begin
+      slot_start[slot_index] = gearbox_row_marker[6*slot_index];
+      slot_end[slot_index]   = gearbox_row_marker[6*slot_index + 1];
+    end
     row_full         = (used_rows[gearbox_row_port] == region_size[gearbox_row_port]);
-    row_starts_frame = gearbox_row_marker[0];
-    row_ends_frame   = gearbox_row_marker[1] || gearbox_row_marker[7] ||
-                       gearbox_row_marker[13] || gearbox_row_marker[19];
-    row_live         = frame_open[gearbox_row_port] || row_starts_frame;
+    row_live         = frame_open[gearbox_row_port] || (slot_start != 4'd0);
     row_drop         = !cfg_port_enable[gearbox_row_port] || row_full || !row_live;
     row_write        = gearbox_row_valid && !row_drop;
     row_address      = write_pointer[gearbox_row_port];
+  end
+
+  // Segments ahead of a start while no frame is open belong to a frame whose
+  // start was dropped. They are stored with the start's row and marked by
+  // error without end, which the pipeline drops and which never occurs
+  // otherwise, since error counts on an end segment only.
+  always_comb begin
+    logic before_start;
+    before_start = !frame_open[gearbox_row_port];
+    row_marker   = gearbox_row_marker;
+    for (int slot_index = 0; slot_index < 4; slot_index++) begin
+      before_start = before_start && !slot_start[slot_index];
+      row_marker[6*slot_index + 1] = slot_end[slot_index] && !before_start;
+      row_marker[6*slot_index + 5] = slot_end[slot_index] ? gearbox_row_marker[6*slot_index + 5] :
+                                     before_start && (3'(slot_index) < gearbox_row_marker[26:24]);
+    end
   end
 
   // ==========================================================================
@@ -196,7 +215,7 @@ module mac_tx_fifo
     .clk           (clk_core),
     .write_enable  (row_write),
     .write_address (row_address),
-    .write_data    ({37'd0, gearbox_row_marker}),
+    .write_data    ({37'd0, row_marker}),
     .read_enable   (marker_enable),
     .read_address  (marker_address),
     .read_data     (marker_read_word)
@@ -221,6 +240,23 @@ module mac_tx_fifo
     data_row <= {data_read_word[3], data_read_word[2], data_read_word[1], data_read_word[0]};
   end
 
+  // A port's stored frames are final once its last frame is closed and all
+  // its rows have reached the marker queue. A frame cut with less than a
+  // word stored then starts without waiting for more.
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (core_reset_tx_east) begin
+        frame_final[port] <= 1'b0;
+      end else begin
+        frame_final[port] <= !frame_open[port] && (unread_markers[port] == 8'd0) &&
+                             !(marker_read_valid && marker_read_port == 2'(port)) &&
+                             !(marker_enable && marker_port == 2'(port)) &&
+                             !(marker_pending && marker_pending_port == 2'(port)) &&
+                             !(marker_row_valid && marker_row_port == 2'(port));
+      end
+    end
+  end
+
   // ==========================================================================
   // Frames ready to start
   // ==========================================================================
@@ -241,42 +277,49 @@ module mac_tx_fifo
   logic       frame_ready    [PORTS];
   logic [4:0] frame_segments [PORTS];
   logic       region_tight   [PORTS];
-  logic [REPORT_DELAY-1:0][7:0] report_line;
+  logic [REPORT_DELAY-1:0][11:0] report_line;
 
+  // A row holds the end of one frame and the starts of the next ones where
+  // they came in one transfer, so each slot is taken in turn. A start in
+  // slot 0 cuts a frame still open.
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < PORTS; port++) begin
       logic       row_here;
       logic       open_next;
       logic       ready_next;
       logic [4:0] segments_next;
-      logic       closed_report;
-      logic       ready_report;
+      logic [2:0] reports;
 
       row_here      = gearbox_row_valid && (gearbox_row_port == 2'(port));
       open_next     = frame_open[port];
       ready_next    = frame_ready[port];
       segments_next = frame_segments[port];
-      closed_report = 1'b0;
-      ready_report  = 1'b0;
+      reports       = '0;
 
       // Row of this port
       if (row_here && row_live) begin
-        if (frame_open[port] && (row_full || row_starts_frame)) begin
-          closed_report = !frame_ready[port];
-          open_next     = 1'b0;
-          ready_next    = 1'b0;
-        end
-        if (!row_full) begin
-          if (row_starts_frame) begin
-            open_next     = 1'b1;
-            segments_next = {2'd0, gearbox_row_marker[26:24]};
-          end else begin
-            segments_next = frame_segments[port] + {2'd0, gearbox_row_marker[26:24]};
-          end
-          if (row_ends_frame) begin
-            ready_report = !ready_next;
-            open_next    = 1'b0;
-            ready_next   = 1'b0;
+        if (row_full) begin
+          reports    = {2'd0, frame_open[port] && !frame_ready[port]};
+          open_next  = 1'b0;
+          ready_next = 1'b0;
+        end else begin
+          for (int slot_index = 0; slot_index < 4; slot_index++) begin
+            if (3'(slot_index) < gearbox_row_marker[26:24]) begin
+              if (slot_start[slot_index]) begin
+                reports       = reports + {2'd0, open_next && !ready_next};
+                open_next     = 1'b1;
+                ready_next    = 1'b0;
+                segments_next = '0;
+              end
+              if (open_next && segments_next < 5'(START_SEGMENTS)) begin
+                segments_next = segments_next + 5'd1;
+              end
+              if (open_next && slot_end[slot_index]) begin
+                reports    = reports + {2'd0, !ready_next};
+                open_next  = 1'b0;
+                ready_next = 1'b0;
+              end
+            end
           end
         end
       end
@@ -284,15 +327,12 @@ module mac_tx_fifo
       // Cut after the row, size and room
       if (open_next && !ready_next &&
           (gearbox_cut[port] || region_tight[port] || segments_next >= 5'(START_SEGMENTS))) begin
-        ready_report = 1'b1;
-        ready_next   = 1'b1;
+        reports    = reports + 3'd1;
+        ready_next = 1'b1;
       end
       if (gearbox_cut[port]) begin
         open_next  = 1'b0;
         ready_next = 1'b0;
-      end
-      if (segments_next > 5'(START_SEGMENTS)) begin
-        segments_next = 5'(START_SEGMENTS);
       end
 
       if (core_reset_tx_east || !cfg_port_enable[port]) begin
@@ -301,16 +341,16 @@ module mac_tx_fifo
         frame_segments[port] <= '0;
         region_tight[port]   <= 1'b0;
         for (int stage = 0; stage < REPORT_DELAY; stage++) begin
-          report_line[stage][2*port +: 2] <= '0;
+          report_line[stage][3*port +: 3] <= '0;
         end
       end else begin
         frame_open[port]     <= open_next;
         frame_ready[port]    <= ready_next;
         frame_segments[port] <= segments_next;
         region_tight[port]   <= (fifo_free_rows[8*port +: 8] < 8'(ROOM_ROWS));
-        report_line[0][2*port +: 2] <= {1'b0, closed_report} + {1'b0, ready_report};
+        report_line[0][3*port +: 3] <= reports;
         for (int stage = 1; stage < REPORT_DELAY; stage++) begin
-          report_line[stage][2*port +: 2] <= report_line[stage - 1][2*port +: 2];
+          report_line[stage][3*port +: 3] <= report_line[stage - 1][3*port +: 3];
         end
       end
     end
@@ -323,17 +363,40 @@ module mac_tx_fifo
   // ==========================================================================
 
   // A frame that loses rows to a full region is counted once, at its first
-  // dropped row
+  // dropped row. A row can lose the end of one frame and whole frames after
+  // it, so the events wait in a count and leave one a cycle.
+  logic [3:0] discards_waiting [PORTS];
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      logic [3:0] events;
+      logic [4:0] total;
+      events = {3'd0, gearbox_discard[port]};
+      if (gearbox_row_valid && gearbox_row_port == 2'(port) && cfg_port_enable[port] && row_full && row_live) begin
+        events = events + {3'd0, frame_open[port] && !slot_start[0]};
+        for (int slot_index = 0; slot_index < 4; slot_index++) begin
+          if (3'(slot_index) < gearbox_row_marker[26:24]) begin
+            events = events + {3'd0, slot_start[slot_index]};
+          end
+        end
+      end
+      total = {1'b0, discards_waiting[port]} + {1'b0, events};
+      if (core_reset_tx_east) begin
+        discards_waiting[port] <= '0;
+        tx_count_discard[port] <= 1'b0;
+      end else begin
+        discards_waiting[port] <= (total > 5'd15) ? 4'd15 : 4'(total - {4'd0, total != 5'd0});
+        tx_count_discard[port] <= (total != 5'd0);
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_east) begin
-      tx_port_empty    <= '1;
-      tx_count_discard <= '0;
+      tx_port_empty <= '1;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        tx_port_empty[port]    <= (used_rows[port] == 8'd0) && gearbox_port_idle[port];
-        tx_count_discard[port] <= gearbox_discard[port] ||
-                                  (gearbox_row_valid && gearbox_row_port == 2'(port) &&
-                                   cfg_port_enable[port] && row_full && row_live);
+        tx_port_empty[port] <= (used_rows[port] == 8'd0) && gearbox_port_idle[port];
       end
     end
   end

@@ -28,6 +28,7 @@ module mac_tx_gearbox
   output logic [3:0]    fab_tx_room,
 
   input  logic [3:0]    cfg_port_enable,
+  input  logic [31:0]   cfg_region_size,
   output logic [1:0]    cfg_seg_valid,
   output logic [1:0]    cfg_seg_start,
   output logic [1:0]    cfg_seg_end,
@@ -52,6 +53,17 @@ module mac_tx_gearbox
   localparam int QUEUE_DEPTH = 4;
   localparam int ROOM_ROWS   = 16;
   localparam int OPEN_SLOTS  = 3;
+
+  // Frames share rows only in regions above ROOM_ROWS. A smaller region is
+  // paced by the fabric, which then counts a row from each start. A region
+  // changes only while its port is disabled.
+  logic [3:0] pack_rows;
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      pack_rows[port] <= (cfg_region_size[8*port +: 8] > 8'(ROOM_ROWS));
+    end
+  end
 
   // ==========================================================================
   // Fabric input register
@@ -109,15 +121,20 @@ module mac_tx_gearbox
   // ==========================================================================
 
   // The rows that a transfer adds to each port are counted in fabric order,
-  // as the row builder will form them: a start or a full row begins a row,
-  // an end closes it. Segments without a start while no frame is open take
-  // no row, because the FIFO drops them. The count is made from the ports,
-  // whose budget leaves room for it, so that the copy into the queue gains
-  // no logic.
+  // as the row builder will form them. A row ends when it is full, at an
+  // end not followed by a start of its port in the transfer, before a start
+  // that does not follow an end or whose region does not share rows, and at
+  // the port's last segment in the transfer once it holds an end. A row counts once it holds a segment of
+  // a frame. Segments without a start while no frame is open take no row,
+  // because the FIFO drops them, unless a start joins their row. The count
+  // is made from the ports, whose budget leaves room for it, so that the
+  // copy into the queue gains no logic.
   logic [1:0] row_tail      [PORTS];
   logic       row_open      [PORTS];
+  logic       row_counted   [PORTS];
   logic [1:0] tail_after    [PORTS];
   logic       open_after    [PORTS];
+  logic       counted_after [PORTS];
   logic [3:0] transfer_rows [PORTS];
   logic [3:0] input_rows    [PORTS];
 
@@ -125,22 +142,47 @@ module mac_tx_gearbox
     for (int port = 0; port < PORTS; port++) begin
       logic [1:0] tail;
       logic       open;
+      logic       counted;
+      logic       has_end;
+      logic       seen;
+      logic       last_end;
       logic [3:0] rows;
-      tail = row_tail[port];
-      open = row_open[port];
-      rows = '0;
+      tail     = row_tail[port];
+      open     = row_open[port];
+      counted  = row_counted[port];
+      has_end  = 1'b0;
+      seen     = 1'b0;
+      last_end = 1'b0;
+      rows     = '0;
       for (int index = 0; index < 8; index++) begin
-        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)} &&
-            (open || fab_tx_start[index])) begin
-          if (fab_tx_start[index] || tail == 2'd0) begin
-            rows = rows + 4'd1;
+        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)}) begin
+          if (seen ? (fab_tx_start[index] ? !(last_end && pack_rows[port]) : last_end) :
+                     (fab_tx_start[index] && tail != 2'd0)) begin
+            tail = 2'd0;
           end
-          tail = fab_tx_end[index] ? 2'd0 : (fab_tx_start[index] ? 2'd1 : tail + 2'd1);
-          open = !fab_tx_end[index];
+          if (tail == 2'd0) begin
+            counted = 1'b0;
+            has_end = 1'b0;
+          end
+          if ((open || fab_tx_start[index]) && !counted) begin
+            rows    = rows + 4'd1;
+            counted = 1'b1;
+          end
+          if (open || fab_tx_start[index]) begin
+            open = !fab_tx_end[index];
+          end
+          has_end  = has_end || fab_tx_end[index];
+          tail     = tail + 2'd1;
+          seen     = 1'b1;
+          last_end = fab_tx_end[index];
         end
+      end
+      if (has_end) begin
+        tail = 2'd0;
       end
       tail_after[port]    = tail;
       open_after[port]    = open;
+      counted_after[port] = counted && (tail != 2'd0);
       transfer_rows[port] = rows;
     end
   end
@@ -148,11 +190,13 @@ module mac_tx_gearbox
   always_ff @(posedge fab_clk_tx_free) begin
     for (int port = 0; port < PORTS; port++) begin
       if (fab_reset_tx || !cfg_port_enable[port]) begin
-        row_tail[port] <= '0;
-        row_open[port] <= 1'b0;
+        row_tail[port]    <= '0;
+        row_open[port]    <= 1'b0;
+        row_counted[port] <= 1'b0;
       end else if (fab_tx_valid && fab_tx_ready) begin
-        row_tail[port] <= tail_after[port];
-        row_open[port] <= open_after[port];
+        row_tail[port]    <= tail_after[port];
+        row_open[port]    <= open_after[port];
+        row_counted[port] <= counted_after[port];
       end
     end
   end
@@ -210,8 +254,9 @@ module mac_tx_gearbox
       end
     end
 
-    // A segment closes its row when it ends a frame or when the next segment
-    // of its port in the transfer starts one
+    // A segment closes its row when it ends a frame and the next segment of
+    // its port in the transfer does not start one, or when that next segment
+    // starts a frame that does not follow an end or cannot share the row
     for (int index = 0; index < 8; index++) begin
       logic found;
       found         = 1'b0;
@@ -219,7 +264,8 @@ module mac_tx_gearbox
       for (int later = index + 1; later < 8; later++) begin
         if (!found && keep[later] && segment_port[later] == segment_port[index]) begin
           found         = 1'b1;
-          closes[index] = closes[index] || input_start[later];
+          closes[index] = input_start[later] ? !(input_end[index] && pack_rows[segment_port[index]]) :
+                                               input_end[index];
         end
       end
     end
@@ -385,8 +431,8 @@ module mac_tx_gearbox
 
   // Each cycle one port may finish a row. Every other port whose segments in
   // the head transfer only fill its open row takes them in the same cycle.
-  // Every start begins a row, so an open row is finished alone when the next
-  // segment of its port starts a frame.
+  // An open row never holds an end, so it is finished alone when the port's
+  // first segment in the transfer starts a frame.
   logic [7:0]  consumed;
   logic [3:0]  done_count [PORTS];
   logic [2:0]  open_fill  [PORTS];
@@ -401,6 +447,7 @@ module mac_tx_gearbox
   logic        head_valid;
   logic [7:0]  head_keep;
   logic [7:0]  head_close;
+  logic [7:0]  head_end;
   logic [3:0]  head_first;
   logic [31:0] head_owner;
   logic [23:0] head_rank;
@@ -419,6 +466,8 @@ module mac_tx_gearbox
   logic [3:0]  leftover      [PORTS];
   logic        absorb_rest   [PORTS];
   logic [3:0]  chunk_closes  [PORTS];
+  logic        chunk_ends    [PORTS];
+  logic        rest_ends     [PORTS];
   logic [3:0]  finish_ready;
   logic        emit;
   logic [1:0]  emit_port;
@@ -434,6 +483,7 @@ module mac_tx_gearbox
     head_valid = (queue_count != 3'd0) && !flush_active;
     head_keep  = entry_keep[read_index];
     head_close = entry_close[read_index];
+    head_end   = entry_end[read_index];
     head_first = entry_first[read_index];
     head_owner = entry_owner[read_index];
     head_rank  = entry_rank[read_index];
@@ -448,6 +498,7 @@ module mac_tx_gearbox
       has_close[port]    = 1'b0;
       close_rank[port]   = '0;
       chunk_closes[port] = '0;
+      chunk_ends[port]   = 1'b0;
       for (int index = 0; index < 8; index++) begin
         mine[port][index] = remaining[index] && head_owner[8*port + index];
       end
@@ -463,6 +514,7 @@ module mac_tx_gearbox
         if (mine[port][index] && head_close[index]) begin
           chunk_closes[port] = chunk_closes[port] + 4'd1;
         end
+        chunk_ends[port] = chunk_ends[port] || (mine[port][index] && head_end[index]);
       end
 
       // The open row leaves without new segments when the port's first
@@ -481,15 +533,25 @@ module mac_tx_gearbox
       end else begin
         take[port] = row_space[port];
       end
+      // A row that would stay open with an end in it leaves instead, so that
+      // a frame's end never waits for later transfers. An end inside such a
+      // chunk is followed by a start, since the chunk holds no close.
       complete[port]     = (take[port] == row_space[port]) ||
-                           (has_close[port] && {1'b0, close_rank[port]} < take[port]);
+                           (has_close[port] && {1'b0, close_rank[port]} < take[port]) ||
+                           chunk_ends[port];
       leftover[port]     = chunk_count[port] - take[port];
+      rest_ends[port]    = 1'b0;
+      for (int index = 0; index < 8; index++) begin
+        if (mine[port][index] && head_end[index] && {1'b0, relative_rank[port][index]} >= take[port]) begin
+          rest_ends[port] = 1'b1;
+        end
+      end
       // The rest of the chunk becomes the open row only when it holds no
-      // close: a rest that closes a row is a row of its own, finished in the
+      // close and no end: such a rest is a row of its own, finished in the
       // next cycle. Only the first close can lie within the row, so the rest
       // holds one when the chunk has two, or its first close is past take.
       absorb_rest[port]  = complete[port] && (leftover[port] <= 4'd3) &&
-                           (chunk_closes[port] <= 4'd1) &&
+                           (chunk_closes[port] <= 4'd1) && !rest_ends[port] &&
                            !(has_close[port] && {1'b0, close_rank[port]} >= take[port]);
       finish_ready[port] = ((mine[port] != 8'd0) || break_row[port]) && cfg_port_enable[port] &&
                            complete[port];
@@ -639,10 +701,6 @@ module mac_tx_gearbox
   logic [5:0]  pending_segments [PORTS];
   logic [5:0]  pending_rows     [PORTS];
   logic        output_open      [PORTS];
-  logic        row_has_end;
-
-  assign row_has_end = gearbox_row_marker[1] || gearbox_row_marker[7] ||
-                       gearbox_row_marker[13] || gearbox_row_marker[19];
 
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_east) begin
@@ -716,24 +774,40 @@ module mac_tx_gearbox
   end
 
   // Rows accepted for each port until they reach the FIFO. As at the fabric
-  // side, a row without a start after the end of a frame or a cut is not
-  // counted.
+  // side, a row counts when it holds a start or its port's frame is open.
+  logic row_has_start;
+  logic row_open_after;
+
+  always_comb begin
+    row_has_start  = 1'b0;
+    row_open_after = output_open[gearbox_row_port];
+    for (int slot_index = 0; slot_index < 4; slot_index++) begin
+      if (gearbox_row_marker[6*slot_index]) begin
+        row_has_start  = 1'b1;
+        row_open_after = 1'b1;
+      end
+      if (gearbox_row_marker[6*slot_index + 1]) begin
+        row_open_after = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < PORTS; port++) begin
       logic row_here;
-      logic row_counted;
-      row_here    = gearbox_row_valid && (gearbox_row_port == 2'(port));
-      row_counted = row_here && (gearbox_row_marker[0] || output_open[port]);
+      logic row_counted_here;
+      row_here         = gearbox_row_valid && (gearbox_row_port == 2'(port));
+      row_counted_here = row_here && (row_has_start || output_open[port]);
       if (core_reset_tx_east || !cfg_port_enable[port]) begin
         pending_rows[port] <= '0;
         output_open[port]  <= 1'b0;
       end else begin
         pending_rows[port] <= pending_rows[port] + (copy_now ? {2'd0, input_rows[port]} : 6'd0) -
-                              {5'd0, row_counted};
+                              {5'd0, row_counted_here};
         if (gearbox_cut[port]) begin
           output_open[port] <= 1'b0;
-        end else if (row_counted) begin
-          output_open[port] <= !row_has_end;
+        end else if (row_here) begin
+          output_open[port] <= row_open_after;
         end
       end
     end
@@ -743,13 +817,21 @@ module mac_tx_gearbox
   // left out of the room, so a fabric that waits for room after a partial
   // row gets room again until that row fills and reaches the FIFO, where it
   // counts against the start rule's free rows. Otherwise a region of 16 to
-  // 21 rows could hold the frame's start in the open row for good.
+  // 21 rows could hold the frame's start in the open row for good. The
+  // transfer taken at this edge counts at once, so that the room seen at the
+  // next edge holds it, and the fabric's allowance starts from there.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
+      logic       taken;
+      logic [3:0] rows_now;
+      logic       open_now;
+      taken    = fab_tx_valid && fab_tx_ready;
+      rows_now = taken ? transfer_rows[port] : 4'd0;
+      open_now = taken ? counted_after[port] : row_counted[port];
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
       room_next[port]         = cfg_port_enable[port] &&
-                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, row_tail[port] != 2'd0} >=
-                                 9'(ROOM_ROWS) + {3'd0, pending_rows[port]});
+                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, open_now} >=
+                                 9'(ROOM_ROWS) + {3'd0, pending_rows[port]} + {5'd0, rows_now});
     end
   end
 

@@ -18,7 +18,8 @@ module mac_tx_pipeline
   input  logic [47:0]   cfg_calendar,
 
   input  logic [3:0]    marker_available,
-  input  logic [7:0]    frame_ready_events,
+  input  logic [3:0]    frame_final,
+  input  logic [11:0]   frame_ready_events,
   output logic          marker_read_valid,
   output logic [1:0]    marker_read_port,
   input  logic          marker_row_valid,
@@ -223,7 +224,8 @@ module mac_tx_pipeline
     input logic [3:0]      seg_available,
     input logic [3:0]      seg_queued,
     input logic            start_ready,
-    input logic            start_ready_next
+    input logic            start_ready_next,
+    input logic            segments_final
   );
     plan_t      plan;
     int         stop;
@@ -252,7 +254,7 @@ module mac_tx_pipeline
       // Frame continues from the previous word
       stop = 4;
       for (int index = 3; index >= 0; index--) begin
-        stop_here = !seg_available[index] || seg_end[index] ||
+        stop_here = !seg_available[index] || seg_end[index] || (seg_error[index] && !seg_end[index]) ||
                     (seg_start[index] && !(index == 0 && start_pending));
         if (stop_here) begin
           stop = index;
@@ -337,7 +339,7 @@ module mac_tx_pipeline
 
       end else begin
 
-        // Underrun, or a new start cuts the frame
+        // Underrun, or a new start or a dropped segment cuts the frame
         plan.col_type[stop_index] = COL_ERROR;
         plan.frame_bad      = 1'b1;
         plan.consumed       = 3'(stop);
@@ -379,7 +381,7 @@ module mac_tx_pipeline
         for (int index = 2; index >= 0; index--) begin
           if (index < data_count) begin
             stop_here = !seg_available[index] || seg_end[index] ||
-                        (index > 0 && seg_start[index]);
+                        (seg_error[index] && !seg_end[index]) || (index > 0 && seg_start[index]);
             if (stop_here) begin
               stop = index;
             end
@@ -454,14 +456,16 @@ module mac_tx_pipeline
             plan.next_deficit = 3'd0;
           end
 
-        end else if (!seg_available[stop_index]) begin
+        end else if (!seg_available[stop_index] && !(segments_final && !seg_queued[stop_index])) begin
 
-          // Start waits until its first word is complete
+          // Start waits until its first word is complete, unless no more of
+          // the frame can arrive
           plan.next_deficit = 3'd0;
 
         end else begin
 
-          // Frame cut by a new start within this word, sent as an underrun
+          // Frame cut by a new start or a drop within this word, or ended
+          // with less than a word stored, sent as an underrun
           error_column = start_column + 1 + stop;
           plan.col_type[start_column] = COL_START;
           for (int column = 0; column < 4; column++) begin
@@ -579,7 +583,7 @@ module mac_tx_pipeline
     logic            start_ready;
     logic            start_ready_next;
     logic            started;
-    logic [1:0]      ready_events;
+    logic [2:0]      ready_events;
     logic            grant_here;
     logic            window_room;
     logic [2:0]      deficit_kept;
@@ -610,7 +614,7 @@ module mac_tx_pipeline
     assign plan[port] = plan_word(frame_open[port], start_pending[port], tail_columns[port],
                                   tail_first[port], deficit[port], segment_start, segment_end,
                                   segment_empty, segment_error, segment_available, segment_queued,
-                                  start_ready, start_ready_next);
+                                  start_ready, start_ready_next, frame_final[port]);
 
     assign commit      = word_allowed && (word_port == 2'(port));
     assign taken       = commit ? plan[port].consumed : 3'd0;
@@ -649,7 +653,7 @@ module mac_tx_pipeline
 
     // Frames ready and not yet started. The flag is the count's next value
     // against zero, with the start of this word chosen last.
-    assign ready_events = frame_ready_events[2*port +: 2];
+    assign ready_events = frame_ready_events[3*port +: 3];
     assign started      = commit && ((plan[port].col_type[0] == COL_START) ||
                                      (plan[port].col_type[1] == COL_START) ||
                                      (plan[port].col_type[2] == COL_START) ||
@@ -661,7 +665,7 @@ module mac_tx_pipeline
         frame_waiting[port] <= 1'b0;
       end else begin
         logic [7:0] reported;
-        reported = frames_ready[port] + {6'd0, ready_events};
+        reported = frames_ready[port] + {5'd0, ready_events};
         frames_ready[port]  <= reported - {7'd0, started};
         frame_waiting[port] <= started ? (reported > 8'd1) : (reported != 8'd0);
       end

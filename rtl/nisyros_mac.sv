@@ -236,7 +236,8 @@ module nisyros_mac #(
   logic [31:0]  fifo_free_rows;
 
   logic [3:0]   marker_available;
-  logic [7:0]   frame_ready_events;
+  logic [3:0]   frame_final;
+  logic [11:0]  frame_ready_events;
   logic         marker_read_valid;
   logic [1:0]   marker_read_port;
   logic         marker_row_valid;
@@ -269,6 +270,7 @@ module nisyros_mac #(
     .fab_tx_ready         (fab_tx_ready),
     .fab_tx_room          (fab_tx_room),
     .cfg_port_enable      (cfg_port_enable),
+    .cfg_region_size      (cfg_region_size),
     .cfg_seg_valid        (cfg_seg_valid),
     .cfg_seg_start        (cfg_seg_start),
     .cfg_seg_end          (cfg_seg_end),
@@ -304,6 +306,7 @@ module nisyros_mac #(
     .gearbox_port_idle  (gearbox_port_idle),
     .fifo_free_rows     (fifo_free_rows),
     .marker_available   (marker_available),
+    .frame_final        (frame_final),
     .frame_ready_events (frame_ready_events),
     .marker_read_valid  (marker_read_valid),
     .marker_read_port   (marker_read_port),
@@ -330,6 +333,7 @@ module nisyros_mac #(
     .cfg_xgmii_gap      (cfg_xgmii_gap),
     .cfg_calendar       (cfg_calendar),
     .marker_available   (marker_available),
+    .frame_final        (frame_final),
     .frame_ready_events (frame_ready_events),
     .marker_read_valid  (marker_read_valid),
     .marker_read_port   (marker_read_port),

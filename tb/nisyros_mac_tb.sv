@@ -2120,14 +2120,14 @@ module nisyros_mac_tb;
       report_error("a region overflow did not end its frame with an error character");
     end
 
-    // Overflow with 44 frames of five segments. Each frame starts a new
-    // row, so they need 88 rows of a region of 64.
+    // Overflow with 60 frames of five or six segments, which need at least
+    // 75 rows of a region of 64 however the rows are packed.
     set_tx_ready(0, READY_LOW);
     wait_cycles(50);
     tx_model.open_overflow_window(0);
     ignore_room[0] = 1;
     good_before    = tx_check[0].good_frames;
-    for (int index = 0; index < 44; index++) env.queue_tx_frame(0, random.range(37, 44));
+    for (int index = 0; index < 60; index++) env.queue_tx_frame(0, random.range(37, 44));
     while (source.queued(0) > 0) wait_cycles(20);
     ignore_room[0]              = 0;
     tx_model.overflow_window[0] = 0;
@@ -2143,10 +2143,10 @@ module nisyros_mac_tb;
     end
     set_tx_ready(0, READY_PACED, RATE_10G);
     drain(4000, "after the row overflow");
-    report_note($sformatf("row overflow: %0d of 44 frames of five segments sent whole",
+    report_note($sformatf("row overflow: %0d of 60 frames of five or six segments sent whole",
                           tx_check[0].good_frames - good_before));
-    if (tx_check[0].good_frames - good_before >= 44) begin
-      report_error("44 frames of two rows each fitted in a region of 64 rows");
+    if (tx_check[0].good_frames - good_before >= 60) begin
+      report_error("60 frames of five or six segments fitted in a region of 64 rows");
     end
 
     // Idle, then traffic again
