@@ -3530,6 +3530,38 @@ module nisyros_mac_tb;
     check_counters("tx read rate end");
   endtask
 
+  // Four ports of 32 rows under six calendars, with runs of slots, uneven
+  // and random shares, and frames of 69 to 76 bytes, whose last rows hold
+  // one segment, then 64 to 140 bytes. No frame may underrun while its next
+  // segment is in the FIFO.
+  task automatic test_tx_read_calendars();
+    int frames [PORTS];
+    base_plan = '{0, 32, 64, 96};
+    size_plan = '{32, 32, 32, 32};
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+        case (pattern)
+          0: calendar_plan[slot] = (slot < 8) ? 3'b100 : (slot < 12) ? 3'b101 : (slot < 14) ? 3'b110 : 3'b111;
+          1: calendar_plan[slot] = {1'b1, 2'(slot % 4)};
+          2: calendar_plan[slot] = (slot < 13) ? 3'b100 : {1'b1, 2'(slot - 12)};
+          3: calendar_plan[slot] = (slot < 4) ? 3'b100 : (slot < 8) ? 3'b101 : (slot < 12) ? 3'b110 : 3'b111;
+          4: calendar_plan[slot] = (slot < 4) ? {1'b1, 2'(slot)} : {1'b1, 2'(random.range(0, 3))};
+          5: calendar_plan[slot] = (slot % 2 == 0) ? 3'b100 :
+                                   (slot < 6) ? {1'b1, 2'(slot / 2 + 1)} : {1'b1, 2'(random.range(1, 3))};
+        endcase
+      end
+      configure_ports(4'b1111);
+      frames = '{150, 150, 150, 150};
+      read_rate_round($sformatf("calendar %0d, 69 to 76 bytes", pattern), frames, 4'b0000,
+                      '{69, 69, 69, 69}, '{76, 76, 76, 76});
+      frames = '{100, 100, 100, 100};
+      read_rate_round($sformatf("calendar %0d, 64 to 140 bytes", pattern), frames, 4'b0000,
+                      '{64, 64, 64, 64}, '{140, 140, 140, 140});
+    end
+    for (int port = 0; port < PORTS; port++) tx_check[port].underrun_allowed = 0;
+    check_counters("tx read calendars end");
+  endtask
+
   // Throughput at each fabric frame size, with pcs_tx_ready high, for each
   // calendar below. Each port's figure is taken between the /T/ of its
   // later frames, counted in bytes of its words, and given in bytes per
@@ -4100,7 +4132,7 @@ module nisyros_mac_tb;
 
     // The size sweep and the read rate test run longer than the others
     watchdog = (test_name == "tx_sizes") ? 8 * WATCHDOG_CYCLES :
-               (test_name == "tx_read_rate") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+               (test_name == "tx_read_rate" || test_name == "tx_read_calendars") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     fork
       begin
         wait_cycles(watchdog);
@@ -4133,6 +4165,7 @@ module nisyros_mac_tb;
       "gap_rule":        test_gap_rule();
       "tx_cut":          test_tx_cut();
       "tx_read_rate":    test_tx_read_rate();
+      "tx_read_calendars": test_tx_read_calendars();
       "tx_sizes":        test_tx_sizes();
       "tx_start_room":   test_tx_start_room();
       "tx_room_16":      test_tx_room_16();
