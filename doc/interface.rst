@@ -197,8 +197,10 @@ A region of fewer than 16 rows therefore starts each frame on its first row.
 The fabric must keep pace with the port until the frame ends (section 5.1).
 A segment is in the FIFO, for this rule and for the gap of section 3.4, from
 the 41st rising edge of ``core_clk`` after the ``fab_clk_out`` edge that takes
-the segment completing its row, which is the fourth segment of that row of
-its frame, the frame's end segment or the port's next start segment. For the
+the segment that completes its row by the row rule of section 4.4: the row's
+fourth segment, an end segment that no start of the port follows in its
+transfer, the port's last segment in a transfer whose row holds an end, or
+the segment ahead of a start that begins a row. For the
 last row of a frame cut by a fabric reset it is the edge at which
 ``fab_tx_ready`` falls. Where transfers ahead of it in the
 queue carry frames without an end the bound is 57 edges, and for the first
@@ -248,8 +250,8 @@ begin at the frame end by the start rule of section 3.3. When no frame is ready 
 longer and *d* becomes max(0, *d* + 12 − *g*), and *d* becomes 0 where a
 frame is moved to the port's next word (section 3.3). The gap is also longer
 where the port's rows are read more slowly than its words leave, which one
-port in every slot meets with frames whose last row holds one segment
-(specification section 3.2). A frame ended by /E/ /T/
+port in every slot meets in a region of 16 rows or fewer with frames whose
+last row holds one segment (specification section 3.2). A frame ended by /E/ /T/
 (section 5.1) has /T/ in lane 1, and no /S/ is placed in the word of that
 column. Its gap is the rule's, and *d* follows the rule, where that gap
 reaches at least to the end of the word of /E/. Where the rule's gap would
@@ -399,29 +401,41 @@ stalled.
 4.4 Room per Port
 -----------------
 
+A transmit row holds up to four segments of one port, taken in fabric
+order. A row ends when it is full, at an end segment that the port's next
+segment in the same transfer does not follow with a start, before a start
+segment that does not follow an end, and at the port's last segment in a
+transfer once the row holds an end. A frame that the fabric sends right
+behind the end of the previous one, in the same transfer, thus shares that
+end's row, in a region of more than 16 rows. In a region of 16 rows or
+fewer, every start segment begins a row, so a frame of *n* segments takes
+⌈\ *n*/4⌉ rows, and a row leaves the region once all its segments have been
+sent.
+
 ``fab_tx_room[p]`` is a registered output that is 1 when region *p* has room
-for at least 16 more rows, counting rows already accepted for port *p*. The
-row that port *p*'s last accepted segment left open, which its fourth
-segment, its frame's end or the port's next start segment closes, counts once
-it is closed. The rows of a frame's rest after an overflow count until they
-reach the FIFO and are dropped there, at most 41 core cycles. On
-transmit each frame starts a new row and each row holds up to four segments,
-so a frame of *n* segments takes ⌈\ *n*/4⌉ rows. After ``fab_tx_room[p]`` has
-been 1 and is then sampled 0, the fabric may still send up to 32 segments for
-port *p* without loss. This allowance holds for frames of at least 60 bytes at
-the fabric (64 bytes on the line). A region of fewer than 16 rows does not raise
-``fab_tx_room[p]``, and the fabric must then pace that port itself. In a
-region of fewer than 22 rows a frame can begin (section 3.3) while the room
-rule still holds the fabric back, and a port at full rate then ends it as an
-underrun.
+for at least 16 more rows, counting rows already accepted for port *p*, the
+transfer taken at the same edge included. The row that port *p*'s last
+accepted segment left open counts once it is closed. The rows of a frame's
+rest after an overflow count until they reach the FIFO and are dropped there,
+at most 41 core cycles. After ``fab_tx_room[p]`` has been 1 and is then
+sampled 0, the fabric may still send up to 32 segments for port *p* without
+loss. This allowance holds for frames of at least 60 bytes at the fabric (64
+bytes on the line). A region of fewer than 16 rows does not raise
+``fab_tx_room[p]``, and the fabric must then pace that port itself, by the row
+rule above. In a region of fewer than 22 rows a frame can begin (section 3.3)
+while the room rule still holds the fabric back, and a port at full rate then
+ends it as an underrun.
 
 If a region overflows anyway, the rest of the frame being written is discarded
 and counted in ``tx_discards``, and the frame is ended with /E/ on the PCS once
 its stored part has been sent. A frame whose first row finds the region full
 has no stored part: it is discarded whole, counted in ``tx_discards`` only, and
 does not appear on the PCS. The port's segments are taken again from its
-next start segment. A start segment always begins a new row, so a frame cut
-without its end leaves its last row partly filled.
+next start segment. A start segment that does not follow an end begins a new
+row, so a frame cut without its end leaves its last row partly filled. Where
+the next start shares a row with the rest of a frame whose first row found
+the region full, that rest is dropped in the pipeline, and a frame that it
+would continue is cut there.
 
 4.5 Receive
 -----------
@@ -825,7 +839,9 @@ Counters are 32 bits wide and wrap. They are cleared only by a core reset. A
 counter counts at most one event per core cycle, so ``TX_INVALID_TAG`` counts
 transfers, ``tx_discards`` counts transfers at a disabled port and frames cut
 by an overflow, and a receive counter counts at most one frame end of its port
-per word. A read returns the value of a cycle between the
+per word. A transmit row that finds its region full can cut the end of one
+frame and hold whole frames after it. Each of those frames counts in
+``tx_discards``, one a cycle from the cycle after the row. A read returns the value of a cycle between the
 transfer that carries the request's end segment and its answer.
 
 ==========

@@ -110,16 +110,24 @@ of the four data macros at one address, and the marker macro holds the row's
 per-segment valid bits, start and end markers, empty counts and error flags. A
 row belongs to one port and is written whole, so each core cycle writes at
 most one row per direction and the write masks are tied high. Each port owns a
-region of rows, given by configuration, in both directions.
+region of rows, given by configuration, in both directions. On transmit a row
+can hold the end of one frame and the start of the next.
 
 3.2 Transmit
 ------------
 
 The transmit gearbox registers each fabric transfer on fab_clk and sorts its
-segments by tag into one open row per port. A row is queued when it is full,
-when its frame ends, or when the port's next segment starts a frame, since
-every frame starts a new row. The queue holds 4 transfers. One transfer can
-finish up to 8 rows, for example with the last two segments of four
+segments by tag into one open row per port. A row is queued when it is
+full, when its frame ends and the port's next segment in the transfer does
+not start a frame, when the port's next segment starts a frame that does not
+follow an end, and at the port's last segment in the transfer once the row
+holds an end. A start that follows an end of its port in the same transfer
+thus joins that end's row, so that short frames fill rows. This holds in
+regions of more than 16 rows. A region of 16 rows or fewer, which the fabric
+paces itself (interface section 4.4), begins a row at every start, so that
+the fabric can count its rows. An open row never holds an end, and an end
+never waits for a later transfer. The queue holds 4 transfers. One transfer
+can finish up to 8 rows, for example with the last two segments of four
 interleaved frames, and up to 12 where its starts close rows of frames
 without an end.
 ``fab_tx_ready`` falls when the queue cannot take the rows of one more
@@ -131,23 +139,32 @@ its frame there. The queue writes one row per core cycle into the port's
 region. When the region is full, the rest of that frame is discarded, so the
 queue always drains and a stalled port cannot block the others or the
 configuration channel. A row that carries no start while no frame of its port
-is open is dropped at the FIFO and takes no room. ``fab_tx_room`` counts the
-rows that each accepted transfer adds to each port as the row builder will
-form them, at the fabric input, and leaves out the row still open at the
-fabric side until it is closed. A fabric that waits for room after a partial
-row thus gets room until that row fills and reaches the FIFO, where it counts
-in the start rule's free rows. Tag 7 segments go to the configuration unit
-and never enter the FIFO.
+is open is dropped at the FIFO and takes no room. Where a row that was dropped
+held a start, the rest of that frame can reach the FIFO in the row of the next
+start. Those segments are stored marked as error without end, which never
+occurs otherwise because error counts on end segments only, and the pipeline
+drops them and cuts a frame that they would continue. ``fab_tx_room`` counts
+the rows that each accepted transfer adds to each port as the row builder
+will form them, at the fabric input, including the transfer taken at the same
+edge, and leaves out the row still open at the fabric side until it is
+closed. A fabric that waits for room after a partial row thus gets room until
+that row fills and reaches the FIFO, where it counts in the start rule's free
+rows. Tag 7 segments go to the configuration unit and never enter the FIFO.
 
 The FIFO reports each stored frame to the transmit pipeline once it may
-start by the start rule of interface section 3.3: a row ends it, the port's
-next row starts a frame, a cut closes it, it holds 24 segments, or its region
-has fewer than 16 free rows. The report leaves 6 cycles after the row that
+start by the start rule of interface section 3.3: its end is written, the
+port's next row starts a frame in its first slot, a cut closes it, it holds 24
+segments, or its region has fewer than 16 free rows. The FIFO follows each
+slot of a row in turn, so one row can give up to five reports. The report
+leaves 6 cycles after the row that
 gave it, so that the row's markers are in the marker queue by the port's next
 word, also when three other ports read markers first. The pipeline counts the
 frames reported and not yet started per port, and a flag register of that
 count is the word plan's start condition, at the queue head and after a frame
-that ends in the word.
+that ends in the word. A frame whose first word is not yet stored waits,
+unless the FIFO holds no more rows of the port and its last frame is closed.
+Such a frame, cut with less than a word stored, then starts and ends at once
+as an underrun.
 
 The bound of interface section 3.3 on when a segment is in the FIFO follows
 from the queue. The copy into the queue takes one cycle. Ahead of the row
@@ -167,11 +184,13 @@ in its marker queue or in flight less its slots in the current cycle and the
 next seven. That lookahead covers the four cycles from request to queue entry,
 so a port with a run of slots is served ahead of ports that only refill.
 
-Because each frame starts a new row and one data row is read a cycle, one port
-in every slot sends at most (*L* + 24) / ⌈*n*/4⌉ bytes a cycle for
-back-to-back frames of *L* bytes in *n* segments. This is below 31.9 only
-where the last row of a frame holds one segment, for example at 65 to 71, 97
-to 103 and 129 to 135 bytes.
+One data row is read a cycle. In a region of 16 rows or fewer, where each
+frame starts a new row, one port in every slot sends at most (*L* + 24) /
+⌈*n*/4⌉ bytes a cycle for back-to-back frames of *L* bytes in *n* segments,
+which is below 31.9 where the last row of a frame holds one segment, for
+example at 65 to 71 bytes. In a larger region the frames that the fabric
+sends back to back share rows, and one 200GbE port sends at least 31.96
+bytes a cycle at every size of ``make sim-tx``'s ``tx_sizes`` run.
 
 The macro output is registered before any logic. The crossbar selects
 the four output columns from the port's window and the registered row
@@ -1356,37 +1375,41 @@ outstanding and how many of those took the old value, and the run fails when
 there were none.
 
 The transmit runs of ``make sim-tx`` stand outside the sign-off bench and are
-listed in the table below. Each fails on release 2.1's RTL (``make
-sim-tx-fails``). Every run of the bench, these and the 12 above, also checks
+listed in the table below. Each fails on the RTL of the release before the
+one that mended what it tests (``make sim-tx-fails``): ``tx_read_calendars``
+on release 3.0's, the others on release 2.1's. Every run of the bench, these
+and the 12 above, also checks
 that a word carries at most one start and one end, and that no good frame is
 cut while the row of its next segment had been in the FIFO for 40 core cycles
 (the bound of interface section 3.3) plus 16 cycles for the word's plan.
 
-============== ============================================================= ============================
-Run            Traffic                                                       Covers
-============== ============================================================= ============================
-tx_cut         Overflows of an 8-row and a 2-row region with the port held,  Cut frames sent to their cut
-               a frame beyond the allowance whose first row finds the        and ended with /E/ /T/, the
-               region full, and a fabric reset in mid-frame                  port going on
-tx_read_rate   Four ports at 100, 50, 25 and 25GbE, even and uneven          Reads by need, no frame cut
-               calendars, a port moved to 15 slots and back in traffic       with its rows in the FIFO
-tx_sizes       Back-to-back frames of each size from 60 to 141 bytes and     Throughput of each size,
-               1,514 bytes at 200GbE, 2 x 100, 4 x 50, mixed and uneven      printed as
-               calendars, ``pcs_tx_ready`` held at 1                         ``FIGURE tx_size_*``
-tx_start_room  Regions of 20 and 16 rows under the room rule after frames    The start rule's region
-               of 4 to 14 rows and after a partial first transfer, a 4-row   conditions, no port stopped
-               region paced by the fabric
-tx_room_16     Empty regions of 15, 16 and 17 rows, 16 of 32 rows stored     ``fab_tx_room`` at 16 free
-                                                                             rows
-tx_ready_reset Whole frames on every fabric edge through fabric and core     ``fab_tx_ready`` in reset,
-               resets at both phases and four offsets                        no accepted frame lost
-tx_gap_ready   Held bursts of 13 to 32 segments, two 100GbE ports            Exact gap with the next
-                                                                             frame ready
-tx_one_end     Short frames behind /T/ in column 0 and behind frames of 1    One start and one end a
-               to 7 bytes                                                    word, moved frames
-tx_no_start    140 segments without a start before a 640-byte frame, and an  Missing starts dropped as
-               enable in mid-frame                                           they arrive
-============== ============================================================= ============================
+================= ============================================================= ============================
+Run               Traffic                                                       Covers
+================= ============================================================= ============================
+tx_cut            Overflows of an 8-row and a 2-row region with the port held,  Cut frames sent to their cut
+                  a frame beyond the allowance whose first row finds the        and ended with /E/ /T/, the
+                  region full, and a fabric reset in mid-frame                  port going on
+tx_read_rate      Four ports at 100, 50, 25 and 25GbE, even and uneven          Reads by need, no frame cut
+                  calendars, a port moved to 15 slots and back in traffic       with its rows in the FIFO
+tx_read_calendars Four 32-row regions under six calendars (runs of slots,       The room allowance, no frame
+                  uneven, random), frames of 69 to 76 and of 64 to 140 bytes    cut with its rows in the FIFO
+tx_sizes          Back-to-back frames of each size from 60 to 141 bytes and     Throughput of each size,
+                  1,514 bytes at 200GbE, 2 x 100, 4 x 50, mixed and uneven      printed as
+                  calendars, ``pcs_tx_ready`` held at 1                         ``FIGURE tx_size_*``
+tx_start_room     Regions of 20 and 16 rows under the room rule after frames    The start rule's region
+                  of 4 to 14 rows and after a partial first transfer, a 4-row   conditions, no port stopped
+                  region paced by the fabric
+tx_room_16        Empty regions of 15, 16 and 17 rows, 16 of 32 rows stored     ``fab_tx_room`` at 16 free
+                                                                                rows
+tx_ready_reset    Whole frames on every fabric edge through fabric and core     ``fab_tx_ready`` in reset,
+                  resets at both phases and four offsets                        no accepted frame lost
+tx_gap_ready      Held bursts of 13 to 32 segments, two 100GbE ports            Exact gap with the next
+                                                                                frame ready
+tx_one_end        Short frames behind /T/ in column 0 and behind frames of 1    One start and one end a
+                  to 7 bytes                                                    word, moved frames
+tx_no_start       140 segments without a start before a 640-byte frame, and an  Missing starts dropped as
+                  enable in mid-frame                                           they arrive
+================= ============================================================= ============================
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
 of gap, between the first start and the last terminate. Each must reach 31.9.
