@@ -817,21 +817,13 @@ module mac_tx_gearbox
   // left out of the room, so a fabric that waits for room after a partial
   // row gets room again until that row fills and reaches the FIFO, where it
   // counts against the start rule's free rows. Otherwise a region of 16 to
-  // 21 rows could hold the frame's start in the open row for good. The
-  // transfer taken at this edge counts at once, so that the room seen at the
-  // next edge holds it, and the fabric's allowance starts from there.
+  // 21 rows could hold the frame's start in the open row for good.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      logic       taken;
-      logic [3:0] rows_now;
-      logic       open_now;
-      taken    = fab_tx_valid && fab_tx_ready;
-      rows_now = taken ? transfer_rows[port] : 4'd0;
-      open_now = taken ? counted_after[port] : row_counted[port];
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
       room_next[port]         = cfg_port_enable[port] &&
-                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, open_now} >=
-                                 9'(ROOM_ROWS) + {3'd0, pending_rows[port]} + {5'd0, rows_now});
+                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, row_counted[port]} >=
+                                 9'(ROOM_ROWS) + {3'd0, pending_rows[port]});
     end
   end
 
