@@ -248,6 +248,7 @@ package mac_model_pkg;
     // bytes that must leave ahead of /E/ after such a cut (-1 where any
     // prefix may)
     longint      segment_cycles [$];
+    longint      segment_row_cycles [$];
     longint      cut_cycle;
     mac_frame    cut_by;
     int          stored_bytes;
@@ -274,14 +275,12 @@ package mac_model_pkg;
     endfunction
 
     // Transmit: accept cycle from which a segment counts as written to the
-    // FIFO, or -1 while its row is still open. The gearbox writes a row once
-    // its fourth segment or the frame's end segment is taken, or the frame
-    // is cut, so a segment waits in a part-filled row until then.
+    // FIFO, or -1 while its row is still open. The transmit model closes
+    // each row by the row rule of interface section 4.4, so a segment waits
+    // in a part-filled row until its row closes, its frame ends or is cut.
     function longint row_cycle(int segment);
-      int last;
       if (segment < 0 || segment >= segment_cycles.size()) return -1;
-      last = (segment / ROW_SEGMENTS + 1) * ROW_SEGMENTS - 1;
-      if (last < segment_cycles.size()) return segment_cycles[last];
+      if (segment < segment_row_cycles.size() && segment_row_cycles[segment] >= 0) return segment_row_cycles[segment];
       if (end_cycle >= 0) return end_cycle;
       return cut_cycle;
     endfunction

@@ -19,6 +19,16 @@ package mac_traffic_model_pkg;
     bit       overflow_window [PORTS];
     int       next_id;
 
+    // Open row of each port by the row rule of interface section 4.4: the
+    // frame and index of each segment (no frame for a segment outside one),
+    // whether it holds an end, and whether frames may share rows
+    bit       shared_rows [PORTS];
+    mac_frame row_frames [PORTS][$];
+    int       row_indexes [PORTS][$];
+    bit       row_holds_end [PORTS];
+    bit       row_last_end [PORTS];
+    longint   row_last_cycle [PORTS];
+
     // Events for the counters
     int       invalid_tag_transfers;
     int       discarded_segments [PORTS];
@@ -36,6 +46,8 @@ package mac_traffic_model_pkg;
       foreach (enabled[port]) begin
         enabled[port]          = (port == 0);
         overflow_window[port]  = 0;
+        shared_rows[port]      = (port == 0);
+        drop_row(port);
       end
       invalid_tag_transfers = 0;
       foreach (discarded_segments[port]) begin
@@ -45,12 +57,48 @@ package mac_traffic_model_pkg;
       end
     endfunction
 
+    // Rows of each port
+    function void drop_row(int port);
+      row_frames[port]     = {};
+      row_indexes[port]    = {};
+      row_holds_end[port]  = 0;
+      row_last_end[port]   = 0;
+      row_last_cycle[port] = -1;
+    endfunction
+
+    function void close_row(int port, longint cycle);
+      for (int index = 0; index < row_frames[port].size(); index++) begin
+        mac_frame frame;
+        frame = row_frames[port][index];
+        if (frame == null) continue;
+        while (frame.segment_row_cycles.size() <= row_indexes[port][index]) frame.segment_row_cycles.push_back(-1);
+        frame.segment_row_cycles[row_indexes[port][index]] = cycle;
+      end
+      drop_row(port);
+    endfunction
+
+    function void place_segment(int port, mac_frame frame, int index, bit start, bit last, longint cycle);
+      bit same_transfer;
+      same_transfer = (cycle == row_last_cycle[port]);
+      if (row_frames[port].size() > 0 &&
+          (same_transfer ? (start ? !(row_last_end[port] && shared_rows[port]) : row_last_end[port]) : start)) begin
+        close_row(port, cycle);
+      end
+      row_frames[port].push_back(frame);
+      row_indexes[port].push_back(index);
+      row_holds_end[port]  = row_holds_end[port] || last;
+      row_last_end[port]   = last;
+      row_last_cycle[port] = cycle;
+      if (row_frames[port].size() == ROW_SEGMENTS) close_row(port, cycle);
+    endfunction
+
     // One segment of an Ethernet port (tags 0 to 3)
     function void push_segment(int port, logic [63:0] data, bit start, bit last, logic [2:0] empty,
                                bit error, longint cycle);
       mac_frame frame;
       int       count;
       if (!enabled[port]) begin
+        drop_row(port);
         discarded_segments[port]++;
         discard_in_transfer[port] = 1;
         return;
@@ -69,6 +117,7 @@ package mac_traffic_model_pkg;
         expected[port].push_back(frame);
       end
       frame = open_frame[port];
+      place_segment(port, frame, (frame == null) ? 0 : frame.segment_cycles.size(), start, last, cycle);
       if (frame == null) return;
       count = last ? 8 - int'(empty) : 8;
       for (int index = 0; index < count; index++) begin
@@ -88,6 +137,7 @@ package mac_traffic_model_pkg;
     // region leaves any prefix.
     function void cut_open(int port, longint cycle);
       mac_frame frame;
+      if (row_frames[port].size() > 0) close_row(port, cycle);
       frame = open_frame[port];
       if (frame == null) return;
       frame.kind      = FRAME_CUT;
@@ -98,7 +148,10 @@ package mac_traffic_model_pkg;
     endfunction
 
     // The discard counter counts transfers
-    function void end_transfer();
+    function void end_transfer(longint cycle);
+      foreach (row_holds_end[port]) begin
+        if (row_holds_end[port]) close_row(port, cycle);
+      end
       foreach (discard_in_transfer[port]) begin
         if (discard_in_transfer[port]) discard_transfers[port]++;
         discard_in_transfer[port] = 0;

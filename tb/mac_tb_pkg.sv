@@ -1411,8 +1411,9 @@ package mac_tb_pkg;
 
     function void refresh_views();
       for (int port = 0; port < PORTS; port++) begin
-        tx_model.enabled[port] = cfg.port_enable[port];
-        rx_model.enabled[port] = cfg.port_enable[port];
+        tx_model.enabled[port]     = cfg.port_enable[port];
+        tx_model.shared_rows[port] = (cfg.region_size(port) > 16);
+        rx_model.enabled[port]     = cfg.port_enable[port];
       end
       if (rx_model.pending_max.size() == 0) rx_model.max_frame = int'(cfg.max_frame);
       for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_view[slot] = cfg.calendar[slot][2:0];
@@ -1563,7 +1564,7 @@ package mac_tb_pkg;
         foreach (count[port]) if (count[port] > 0) ports++;
         if (ports == 2 && transfer.tag[2:0] < PORTS) splits_seen[count[transfer.tag[2:0]]] = 1;
       end
-      tx_model.end_transfer();
+      tx_model.end_transfer(accept_cycle);
       cfg.end_transfer();
       take_requests(accept_cycle);
     endfunction
@@ -1609,6 +1610,7 @@ package mac_tb_pkg;
       cfg.apply_write(address, value);
       for (int port = 0; port < PORTS; port++) begin
         if (!was_enabled[port] && cfg.port_enable[port]) tx_check[port].reset();
+        tx_model.shared_rows[port] = (cfg.region_size(port) > 16);
       end
     endfunction
 
