@@ -22,7 +22,7 @@ module mac_config (
   input  logic [3:0]   rx_port_empty,
   input  logic [3:0]   tx_count_frame,
   input  logic [3:0]   tx_count_error,
-  input  logic [3:0]   tx_count_discard,
+  input  logic [11:0]  tx_count_discard,
   input  logic         tx_count_invalid_tag,
   input  logic [3:0]   rx_count_frame,
   input  logic [3:0]   rx_count_fcs,
@@ -123,6 +123,7 @@ module mac_config (
   logic        execute_valid;
   logic [1:0]  dropped_pending;
   logic [31:0] port_event;
+  logic [2:0]  discard_event [4];
   logic        invalid_tag_event;
 
   // --------------------------------------------------------------------------
@@ -721,7 +722,7 @@ module mac_config (
     for (int port = 0; port < 4; port++) begin
       port_event_next[8*port + 0] = tx_count_frame[port];
       port_event_next[8*port + 1] = tx_count_error[port];
-      port_event_next[8*port + 2] = tx_count_discard[port];
+      port_event_next[8*port + 2] = |tx_count_discard[3*port +: 3];
       port_event_next[8*port + 3] = rx_count_frame[port];
       port_event_next[8*port + 4] = rx_count_fcs[port];
       port_event_next[8*port + 5] = rx_count_length[port];
@@ -734,9 +735,13 @@ module mac_config (
   logic [31:0]       invalid_tag_count_next;
   logic [31:0]       dropped_count_next;
 
+  // tx_discards can count several frames of one dropped row in a cycle
   always_comb begin
     for (int index = 0; index < 32; index++) begin
       port_counter_next[index] = port_counter[index] + {31'd0, port_event[index]};
+    end
+    for (int port = 0; port < 4; port++) begin
+      port_counter_next[8*port + 2] = port_counter[8*port + 2] + {29'd0, discard_event[port]};
     end
     invalid_tag_count_next = invalid_tag_count + {31'd0, invalid_tag_event};
     dropped_count_next     = dropped_count + {30'd0, dropped_pending};
@@ -762,6 +767,7 @@ module mac_config (
       dropped_pending   <= 2'd0;
       cfg_rsp_valid     <= 1'b0;
       port_event        <= 32'd0;
+      discard_event     <= '{default: 3'd0};
       invalid_tag_event <= 1'b0;
     end else begin
       segment_valid     <= cfg_seg_valid;
@@ -773,6 +779,7 @@ module mac_config (
       dropped_pending   <= dropped_increment;
       cfg_rsp_valid     <= execute_valid || (cfg_rsp_valid && !cfg_rsp_ready);
       port_event        <= port_event_next;
+      for (int port = 0; port < 4; port++) discard_event[port] <= tx_count_discard[3*port +: 3];
       invalid_tag_event <= tx_count_invalid_tag;
     end
   end

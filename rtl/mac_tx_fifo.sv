@@ -38,7 +38,7 @@ module mac_tx_fifo
   input  logic [2:0]    release_rows,
 
   output logic [3:0]    tx_port_empty,
-  output logic [3:0]    tx_count_discard
+  output logic [11:0]   tx_count_discard
 );
 
   // ==========================================================================
@@ -117,8 +117,8 @@ module mac_tx_fifo
     for (int slot_index = 0; slot_index < 4; slot_index++) begin
       before_start = before_start && !slot_start[slot_index];
       row_marker[6*slot_index + 1] = slot_end[slot_index] && !before_start;
-      row_marker[6*slot_index + 5] = slot_end[slot_index] ? gearbox_row_marker[6*slot_index + 5] :
-                                     before_start && (3'(slot_index) < gearbox_row_marker[26:24]);
+      row_marker[6*slot_index + 5] = before_start ? (3'(slot_index) < gearbox_row_marker[26:24]) :
+                                     slot_end[slot_index] && gearbox_row_marker[6*slot_index + 5];
     end
   end
 
@@ -363,30 +363,24 @@ module mac_tx_fifo
   // ==========================================================================
 
   // A frame that loses rows to a full region is counted once, at its first
-  // dropped row. A row can lose the end of one frame and whole frames after
-  // it, so the events wait in a count and leave one a cycle.
-  logic [3:0] discards_waiting [PORTS];
-
+  // dropped row. A row can cut the end of one frame and hold whole frames
+  // after it, so each port gives a count of frames a cycle.
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < PORTS; port++) begin
-      logic [3:0] events;
-      logic [4:0] total;
-      events = {3'd0, gearbox_discard[port]};
+      logic [2:0] events;
+      events = {2'd0, gearbox_discard[port]};
       if (gearbox_row_valid && gearbox_row_port == 2'(port) && cfg_port_enable[port] && row_full && row_live) begin
-        events = events + {3'd0, frame_open[port] && !slot_start[0]};
+        events = events + {2'd0, frame_open[port] && !slot_start[0]};
         for (int slot_index = 0; slot_index < 4; slot_index++) begin
           if (3'(slot_index) < gearbox_row_marker[26:24]) begin
-            events = events + {3'd0, slot_start[slot_index]};
+            events = events + {2'd0, slot_start[slot_index]};
           end
         end
       end
-      total = {1'b0, discards_waiting[port]} + {1'b0, events};
       if (core_reset_tx_east) begin
-        discards_waiting[port] <= '0;
-        tx_count_discard[port] <= 1'b0;
+        tx_count_discard[3*port +: 3] <= '0;
       end else begin
-        discards_waiting[port] <= (total > 5'd15) ? 4'd15 : 4'(total - {4'd0, total != 5'd0});
-        tx_count_discard[port] <= (total != 5'd0);
+        tx_count_discard[3*port +: 3] <= events;
       end
     end
   end

@@ -179,7 +179,7 @@ module nisyros_mac #(
   logic [3:0]   rx_port_empty;
   logic [3:0]   tx_count_frame;
   logic [3:0]   tx_count_error;
-  logic [3:0]   tx_count_discard;
+  logic [11:0]  tx_count_discard;
   logic         tx_count_invalid_tag;
   logic [3:0]   rx_count_frame;
   logic [3:0]   rx_count_fcs;
