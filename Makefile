@@ -812,8 +812,10 @@ sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
 	grep -q '^unlisted failure: FAIL  tx_cut ' $(SIM_TX_DIR)/misses_fails.txt
 
 # Every transmit run must fail on the RTL of the release before the one that
-# mended what it tests: release 2.1's RTL for most, release 3.0's for the
-# run of six calendars. The RTL is taken from the commit that holds it.
+# mended what it tests: release 2.1's RTL for most, and release 3.0's, whose
+# frames each begin a row, for the run of six calendars at seed 2, where a
+# frame is cut with its next row in the FIFO. The RTL is taken from the
+# commit that holds it.
 TX_FAULTS_COMMIT    := 4ac40e9
 TX_FAULTS_30_COMMIT := 178ce63
 TX_TESTS_30         := tx_read_calendars
@@ -822,13 +824,13 @@ SIM_TX_FAILS_DIR    := $(BENCH_DIR)/sim_tx_fails
 sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR)/$(1)/rtl && \
   for file in $(RTL_FILES); do git show $(1):$$file > $(SIM_TX_FAILS_DIR)/$(1)/$$file || exit 1; done && \
   { $(RUN_BENCH) --command "$(SIMULATE) $(addprefix $(SIM_TX_FAILS_DIR)/$(1)/,$(RTL_FILES)) $(CELL_MODELS) \
-  $(MACRO_MODELS) $(GATE_BENCH_FILES)" --tests "$(2)" --plusargs $(GATE_PLUSARGS) --logs $(SIM_TX_FAILS_DIR)/$(1)/logs \
-  --summary $(SIM_TX_FAILS_DIR)/$(1)/summary.txt || true; } && \
+  $(MACRO_MODELS) $(GATE_BENCH_FILES)" --tests "$(2)" --seeds $(3) --plusargs $(GATE_PLUSARGS) \
+  --logs $(SIM_TX_FAILS_DIR)/$(1)/logs --summary $(SIM_TX_FAILS_DIR)/$(1)/summary.txt || true; } && \
   test $$(grep -c '^FAIL ' $(SIM_TX_FAILS_DIR)/$(1)/summary.txt) -eq $(words $(2))
 
 sim-tx-fails:
-	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30),$(TX_TESTS)))
-	$(call sim_tx_fails_on,$(TX_FAULTS_30_COMMIT),$(TX_TESTS_30))
+	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30),$(TX_TESTS)),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_30_COMMIT),$(TX_TESTS_30),2)
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see
