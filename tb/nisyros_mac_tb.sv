@@ -4049,6 +4049,50 @@ module nisyros_mac_tb;
   // Run
   // --------------------------------------------------------------------------
 
+  // A frame cut by a full region of 20 rows, whose next frame's start row
+  // is dropped as well. The rest of that frame is one segment, its end, and
+  // shares a row with the following start once the region has room. The
+  // cut frame must leave with its stored bytes only.
+  task automatic test_tx_shared_rest();
+    base_plan = '{0, 20, 40, 60};
+    size_plan = '{20, 20, 20, 20};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = 3'b100;
+    configure_ports(4'b0001);
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    tx_model.open_overflow_window(0);
+    ignore_room[0] = 1;
+    env.tx_discard_expected[0] = 1;
+
+    // 100 segments, then a frame of five, then one of eight
+    env.queue_tx_frame(0, 800);
+    env.queue_tx_frame(0, 40);
+    env.queue_tx_frame(0, 64);
+    for (int step = 0; step < 12; step++) source.pattern.push_back(32'h0000_0000);
+    source.pattern.push_back(32'h8888_0000);
+    source.pattern.push_back(32'h8888_0000);
+    for (int step = 0; step < 1000; step++) source.pattern.push_back(32'h8888_8888);
+
+    // Some rows leave while the cut frame is sent, then the port holds it
+    // open until the rest and the next start are stored
+    while (source.queued(0) > 9) wait_cycles(2);
+    wait_cycles(TX_FIFO_CYCLES);
+    set_tx_ready(0, READY_HIGH);
+    wait_cycles(6);
+    set_tx_ready(0, READY_LOW);
+    source.pattern.delete();
+    source.pattern.push_back(32'h0000_0000);
+    source.pattern.push_back(32'h8888_8880);
+    while (source.queued(0) > 0) wait_cycles(2);
+    wait_cycles(TX_FIFO_CYCLES);
+    set_tx_ready(0, READY_HIGH);
+    ignore_room[0]              = 0;
+    tx_model.overflow_window[0] = 0;
+    drain(8000, "after the shared rest");
+    report_note($sformatf("shared rest: %0d good and %0d errored frames on port 0",
+                          tx_check[0].good_frames, tx_check[0].error_frames));
+  endtask
+
   task automatic finish_run();
     env.forget_optional();
     for (int offset = 0; offset < CALENDAR_SLOTS; offset++) begin
@@ -4179,6 +4223,7 @@ module nisyros_mac_tb;
       "tx_gap_ready":    test_tx_gap_ready();
       "tx_one_end":      test_tx_one_end();
       "tx_no_start":     test_tx_no_start();
+      "tx_shared_rest":  test_tx_shared_rest();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
