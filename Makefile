@@ -786,7 +786,7 @@ sim-all:
 # throughput of each frame size in the figures file. A run that fails must
 # be listed in signoff/pending under sim-tx/NAME, and a listed run must fail,
 # so a known miss stays in and is printed without stopping CI.
-TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
+TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
 SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
 
 check_listed_misses = awk 'NR == FNR { if ($$1 ~ /^sim-tx\//) listed[substr($$1, 8)] = 1; next } \
@@ -811,15 +811,17 @@ sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
 	! ( $(call check_listed_misses,$(SIM_TX_DIR)/summary_bad.txt) ) > $(SIM_TX_DIR)/misses_fails.txt
 	grep -q '^unlisted failure: FAIL  tx_cut ' $(SIM_TX_DIR)/misses_fails.txt
 
-# Every transmit run must fail on the RTL of the release before the one that
-# mended what it tests: release 2.1's RTL for most, and release 3.0's, whose
-# frames each begin a row, for the run of six calendars at seed 2, where a
-# frame is cut with its next row in the FIFO. The RTL is taken from the
-# commit that holds it.
-TX_FAULTS_COMMIT    := 4ac40e9
-TX_FAULTS_30_COMMIT := 178ce63
-TX_TESTS_30         := tx_read_calendars
-SIM_TX_FAILS_DIR    := $(BENCH_DIR)/sim_tx_fails
+# Every transmit run must fail on the RTL that had the fault it tests:
+# release 2.1's RTL for most, release 3.0's, whose frames each begin a row,
+# for the run of six calendars at seed 2, where a frame is cut with its next
+# row in the FIFO, and the first RTL of shared rows for the rest of a
+# dropped frame. The RTL is taken from the commit that holds it.
+TX_FAULTS_COMMIT        := 4ac40e9
+TX_FAULTS_30_COMMIT     := 178ce63
+TX_TESTS_30             := tx_read_calendars
+TX_FAULTS_SHARED_COMMIT := 4effeac
+TX_TESTS_SHARED         := tx_shared_rest
+SIM_TX_FAILS_DIR        := $(BENCH_DIR)/sim_tx_fails
 
 sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR)/$(1)/rtl && \
   for file in $(RTL_FILES); do git show $(1):$$file > $(SIM_TX_FAILS_DIR)/$(1)/$$file || exit 1; done && \
@@ -829,8 +831,9 @@ sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR
   test $$(grep -c '^FAIL ' $(SIM_TX_FAILS_DIR)/$(1)/summary.txt) -eq $(words $(2))
 
 sim-tx-fails:
-	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30),$(TX_TESTS)),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30) $(TX_TESTS_SHARED),$(TX_TESTS)),1)
 	$(call sim_tx_fails_on,$(TX_FAULTS_30_COMMIT),$(TX_TESTS_30),2)
+	$(call sim_tx_fails_on,$(TX_FAULTS_SHARED_COMMIT),$(TX_TESTS_SHARED),1)
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see

@@ -413,13 +413,13 @@ fewer, every start segment begins a row, so a frame of *n* segments takes
 sent.
 
 ``fab_tx_room[p]`` is a registered output that is 1 when region *p* has room
-for at least 16 more rows, counting rows already accepted for port *p*, the
-transfer taken at the same edge included. The row that port *p*'s last
-accepted segment left open counts once it is closed. The rows of a frame's
-rest after an overflow count until they reach the FIFO and are dropped there,
-at most 41 core cycles. After ``fab_tx_room[p]`` has been 1 and is then
-sampled 0, the fabric may still send up to 32 segments for port *p* without
-loss. This allowance holds for frames of at least 60 bytes at the fabric (64
+for at least 16 more rows, counting rows already accepted for port *p* at the
+edges before. The row that port *p*'s last accepted segment left open counts
+once it is closed. The rows of a frame's rest after an overflow count until
+they reach the FIFO and are dropped there, at most 41 core cycles. After
+``fab_tx_room[p]`` has been 1 and is then sampled 0, the fabric may still send
+up to 32 segments for port *p* without loss, counting those it sent at the
+edge before, which the room could not yet hold. This allowance holds for frames of at least 60 bytes at the fabric (64
 bytes on the line). A region of fewer than 16 rows does not raise
 ``fab_tx_room[p]``, and the fabric must then pace that port itself, by the row
 rule above. In a region of fewer than 22 rows a frame can begin (section 3.3)
@@ -433,9 +433,9 @@ has no stored part: it is discarded whole, counted in ``tx_discards`` only, and
 does not appear on the PCS. The port's segments are taken again from its
 next start segment. A start segment that does not follow an end begins a new
 row, so a frame cut without its end leaves its last row partly filled. Where
-the next start shares a row with the rest of a frame whose first row found
-the region full, that rest is dropped in the pipeline, and a frame that it
-would continue is cut there.
+the next start shares a row with the rest of a frame that lost rows to a full
+region, that rest is dropped in the pipeline, and a frame that it would
+continue is cut there.
 
 4.5 Receive
 -----------
@@ -836,12 +836,12 @@ The port counters are given in the table below, for port *p* at index *k*.
 === ====================== ==================================================================
 
 Counters are 32 bits wide and wrap. They are cleared only by a core reset. A
-counter counts at most one event per core cycle, so ``TX_INVALID_TAG`` counts
-transfers, ``tx_discards`` counts transfers at a disabled port and frames cut
-by an overflow, and a receive counter counts at most one frame end of its port
-per word. A transmit row that finds its region full can cut the end of one
-frame and hold whole frames after it. Each of those frames counts in
-``tx_discards``, one a cycle from the cycle after the row. A read returns the value of a cycle between the
+counter other than ``tx_discards`` counts at most one event per core cycle, so
+``TX_INVALID_TAG`` counts transfers and a receive counter counts at most one
+frame end of its port per word. ``tx_discards`` counts transfers at a disabled
+port and frames cut by an overflow. A transmit row that finds its region full
+can cut the end of one frame and hold whole frames after it, and each of those
+frames counts. A read returns the value of a cycle between the
 transfer that carries the request's end segment and its answer.
 
 ==========

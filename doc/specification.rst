@@ -123,9 +123,9 @@ not start a frame, when the port's next segment starts a frame that does not
 follow an end, and at the port's last segment in the transfer once the row
 holds an end. A start that follows an end of its port in the same transfer
 thus joins that end's row, so that short frames fill rows. This holds in
-regions of more than 16 rows. A region of 16 rows or fewer, which the fabric
-paces itself (interface section 4.4), begins a row at every start, so that
-the fabric can count its rows. An open row never holds an end, and an end
+regions of more than 16 rows. A region of 16 rows or fewer begins a row at
+every start, so that a fabric that paces it (interface section 4.4) can
+count its rows. An open row never holds an end, and an end
 never waits for a later transfer. The queue holds 4 transfers. One transfer
 can finish up to 8 rows, for example with the last two segments of four
 interleaved frames, and up to 12 where its starts close rows of frames
@@ -139,15 +139,16 @@ its frame there. The queue writes one row per core cycle into the port's
 region. When the region is full, the rest of that frame is discarded, so the
 queue always drains and a stalled port cannot block the others or the
 configuration channel. A row that carries no start while no frame of its port
-is open is dropped at the FIFO and takes no room. Where a row that was dropped
-held a start, the rest of that frame can reach the FIFO in the row of the next
-start. Those segments are stored marked as error without end, which never
+is open is dropped at the FIFO and takes no room. Where a frame lost rows to
+a full region, the rest of that frame can reach the FIFO ahead of the next
+start in one row. Those segments are stored marked as error without end, which never
 occurs otherwise because error counts on end segments only, and the pipeline
 drops them and cuts a frame that they would continue. ``fab_tx_room`` counts
 the rows that each accepted transfer adds to each port as the row builder
-will form them, at the fabric input, including the transfer taken at the same
-edge, and leaves out the row still open at the fabric side until it is
-closed. A fabric that waits for room after a partial row thus gets room until
+will form them, at the fabric input, and leaves out the row still open at the
+fabric side until it is closed. It is registered from the transfers already
+taken, so it falls one edge after the transfer that takes it, and the
+allowance of interface section 4.4 counts that transfer. A fabric that waits for room after a partial row thus gets room until
 that row fills and reaches the FIFO, where it counts in the start rule's free
 rows. Tag 7 segments go to the configuration unit and never enter the FIFO.
 
@@ -1375,10 +1376,10 @@ outstanding and how many of those took the old value, and the run fails when
 there were none.
 
 The transmit runs of ``make sim-tx`` stand outside the sign-off bench and are
-listed in the table below. Each fails on the RTL of the release before the
-one that mended what it tests (``make sim-tx-fails``): ``tx_read_calendars``
-on release 3.0's, the others on release 2.1's. Every run of the bench, these
-and the 12 above, also checks
+listed in the table below. Each fails on RTL that had the fault it tests
+(``make sim-tx-fails``): ``tx_read_calendars`` on release 3.0's at seed 2,
+``tx_shared_rest`` on the first RTL of shared rows (4effeac), the others on
+release 2.1's. Every run of the bench, these and the 12 above, also checks
 that a word carries at most one start and one end, and that no good frame is
 cut while the row of its next segment had been in the FIFO for 40 core cycles
 (the bound of interface section 3.3) plus 16 cycles for the word's plan.
@@ -1393,6 +1394,8 @@ tx_read_rate      Four ports at 100, 50, 25 and 25GbE, even and uneven          
                   calendars, a port moved to 15 slots and back in traffic       with its rows in the FIFO
 tx_read_calendars Four 32-row regions under six calendars (runs of slots,       The room allowance, no frame
                   uneven, random), frames of 69 to 76 and of 64 to 140 bytes    cut with its rows in the FIFO
+tx_shared_rest    A 20-row region overflowed, the one-segment rest of the       The rest dropped, the cut
+                  frame whose start row was dropped in the next start's row     frame leaves only its bytes
 tx_sizes          Back-to-back frames of each size from 60 to 141 bytes and     Throughput of each size,
                   1,514 bytes at 200GbE, 2 x 100, 4 x 50, mixed and uneven      printed as
                   calendars, ``pcs_tx_ready`` held at 1                         ``FIGURE tx_size_*``
