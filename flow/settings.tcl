@@ -239,7 +239,7 @@ set clock_balance_limit     12
 set forwarded_clock_lag     65
 set forwarded_delay_buffer  BUFx2_ASAP7_75t_SL
 set forwarded_delay_limit   40
-set setup_margin       10
+set setup_margin       0
 
 # ----------------------------------------------------------------------------
 # Hold
