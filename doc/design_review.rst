@@ -547,3 +547,69 @@ V7   low      The specification gave the deficit increment as the bytes of the l
               of /E/.
 ==== ======== ===================================================================== ==============================
 
+
+==============================================
+9 Shared Transmit Rows (Release 3.1)
+==============================================
+
+Release 3.0 began a FIFO row at every frame start, so one 200GbE port read
+more rows than it sent words where a frame's last row held one segment (V2
+above). Release 3.1 lets a start that follows an end of its port in the same
+fabric transfer join that end's row, in regions of more than 16 rows, which
+changes the row rule of interface section 4.4. The faults below were found
+while the change was built, by the project's testbench and a stress run of
+four ports under six calendars, and each has a run that covers it.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+S1   serious  One 200GbE port with ``pcs_tx_ready`` at 1 sent 29.74 to 31.78 bytes  ``tx_sizes``: 31.969 bytes a
+              a cycle at 65 to 70, 97 to 102 and 129 to 134 bytes. Frames now share cycle at worst for one 200GbE
+              rows, and a row that holds an end leaves at the port's last segment   port, seed 1.
+              in the transfer, so that no end waits for a later transfer.
+S2   serious  A fabric that kept the room rule overflowed a 32-row region with      ``tx_read_calendars``: four
+              frames of 67 to 76 bytes. ``fab_tx_room`` falls one edge after the    32-row regions under six
+              transfer that takes it, so the fabric sent that edge's transfer on    calendars, frames of 69 to 76
+              the stale room and then 32 segments, 48 in all, up to 17 rows.        and 64 to 140 bytes.
+              Counting the transfer of the same edge in the room missed setup by
+              17.9 ps at SS, so the interface's allowance now counts the transfer
+              sent at the edge before: 40 segments, at most 14 rows.
+S3   medium   A frame whose start stood in slot 3 of a shared row, and whose next   ``stall``: 60 frames of five
+              row found the region full, waited for its first word for good. The    or six segments overflow a
+              pipeline now starts such a frame once the FIFO has no more rows of    64-row region.
+              its port and the port's last frame is closed, and ends it at once.
+S4   medium   Where the start row of a frame was dropped, the rest of that frame    ``stall``; ``tx_shared_rest``.
+              reached the FIFO in the row of the next start and was sent as data of
+              the frame still open. Those segments are now stored marked as error
+              without end, which the pipeline drops, cutting the open frame.
+==== ======== ===================================================================== ==============================
+
+The change was then reviewed apart from its writing, from the RTL and the
+two specifications, by working cases through the room count, the row
+builder, the FIFO's frame reports and the pipeline's start rule by hand,
+and by one run written for the review. The findings are listed in the table
+below.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+R1   medium   After an overflow, a rest of just one end segment kept its end's      ``tx_shared_rest``: fails on
+              error bit as sent, so it was not marked, and the cut frame left with  4effeac, passes since ca93f3a.
+              8 bytes of the other frame before /E/. Every segment ahead of the
+              start is now marked.
+R2   low      The discards of a dropped row waited in a count of 15 and left one a  Not simulated. Found by
+              cycle, so a sustained overflow of frames under 32 bytes lost counts.  tracing the RTL.
+              Each port now passes the count of its cycle, and ``tx_discards`` adds
+              it.
+R3   low      The specification called a 16-row region paced by the fabric, while   Documents only.
+              its room rises when it is empty. It now says that such a region
+              begins a row at every start so that a fabric that paces it can count
+              its rows.
+R4   low      The interface gave the dropped rest only for a frame whose first row  Documents only.
+              found the region full. It can follow any frame that lost rows to a
+              full region, and the interface now says so.
+R5   low      A transfer taken at the ``fab_clk_out`` edge at which a port's enable Open. Not demonstrated, and no
+              rises is kept by the row builder but not counted at the fabric side,  run covers it.
+              which could take the port's count of accepted rows below zero. The
+              window predates the shared rows.
+==== ======== ===================================================================== ==============================
