@@ -1631,6 +1631,22 @@ module nisyros_mac_tb;
       env.queue_rx_frame(1, 85 + 32 * random.range(0, 3) + random.range(0, 2));
     end
     drain(3000, "fifth segments in a two-row region");
+
+    // Segments without a start take no row, so an empty region of 16 rows
+    // raises fab_tx_room again once they and a frame have passed
+    set_tx_ready(0, READY_HIGH);
+    set_region(0, 0, 16);
+    env.queue_tx_stray(0, 12);
+    env.queue_tx_frame(0, 100);
+    drain(3000, "tx segments without a start in a 16-row region");
+    wait_cycles(40);
+    if (fab_tx_room[0] !== 1'b1) begin
+      report_error("fab_tx_room[0] is 0 in an empty region of 16 rows after segments without a start");
+    end
+
+    // The row left open by a first transfer of one start segment is left
+    // out of the room, so a fabric that waits for room goes on
+    strict_room_frame(16, 1);
     check_counters("errors end");
   endtask
 
