@@ -1633,20 +1633,27 @@ module nisyros_mac_tb;
     drain(3000, "fifth segments in a two-row region");
 
     // Segments without a start take no row, so an empty region of 16 rows
-    // raises fab_tx_room again once they and a frame have passed
-    set_tx_ready(0, READY_HIGH);
-    set_region(0, 0, 16);
-    env.queue_tx_stray(0, 12);
-    env.queue_tx_frame(0, 100);
-    drain(3000, "tx segments without a start in a 16-row region");
-    wait_cycles(40);
-    if (fab_tx_room[0] !== 1'b1) begin
-      report_error("fab_tx_room[0] is 0 in an empty region of 16 rows after segments without a start");
+    // raises fab_tx_room again once they and a frame have passed, on every
+    // port
+    base_plan = '{0, 16, 32, 48};
+    size_plan = '{16, 16, 16, 16};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 4)};
+    configure_ports(4'b1111);
+    for (int port = 0; port < PORTS; port++) begin
+      set_tx_ready(port, READY_HIGH);
+      env.queue_tx_stray(port, 12);
+      env.queue_tx_frame(port, 100);
+      drain(3000, $sformatf("tx segments without a start in a 16-row region of port %0d", port));
+      wait_cycles(40);
+      if (fab_tx_room[port] !== 1'b1) begin
+        report_error($sformatf("fab_tx_room[%0d] is 0 in an empty region of 16 rows after segments without a start",
+                               port));
+      end
     end
 
     // The row left open by a first transfer of one start segment is left
     // out of the room, so a fabric that waits for room goes on
-    strict_room_frame(16, 1);
+    for (int port = 0; port < PORTS; port++) strict_room_frame(16, 1, port, 16 * port);
     check_counters("errors end");
   endtask
 
@@ -3730,47 +3737,47 @@ module nisyros_mac_tb;
   // an empty region at 200GbE, the first transfer holding only its first
   // segments, then a 60-byte frame in one transfer so that it is whole when
   // it starts
-  task automatic strict_room_frame(int rows, int first_segments);
+  task automatic strict_room_frame(int rows, int first_segments, int port = 0, int base = 0);
     logic [31:0] codes;
     int          ended;
     string       where;
-    where = $sformatf("region of %0d rows, first transfer with %0d of its segments", rows, first_segments);
-    set_region(0, 0, rows);
-    for (int waited = 0; waited < 200 && fab_tx_room[0] !== 1'b1; waited++) @(posedge core_clk);
-    if (fab_tx_room[0] !== 1'b1) begin
-      report_error($sformatf("fab_tx_room[0] is %b with an empty region of %0d rows", fab_tx_room[0], rows));
+    where = $sformatf("port %0d, region of %0d rows, first transfer with %0d of its segments", port, rows, first_segments);
+    set_region(port, base, rows);
+    for (int waited = 0; waited < 200 && fab_tx_room[port] !== 1'b1; waited++) @(posedge core_clk);
+    if (fab_tx_room[port] !== 1'b1) begin
+      report_error($sformatf("fab_tx_room[%0d] is %b with an empty region of %0d rows", port, fab_tx_room[port], rows));
       return;
     end
 
     // Long frame
-    ended = frames_ended(0);
-    room_strict[0] = 1;
-    tx_check[0].underrun_allowed = 1;
+    ended = frames_ended(port);
+    room_strict[port] = 1;
+    tx_check[port].underrun_allowed = 1;
     codes = {SEGMENTS{4'(SLOT_HOLE)}};
-    for (int slot = 0; slot < first_segments; slot++) codes[4*slot +: 4] = 4'd0;
-    env.queue_tx_frame(0, 1504);
+    for (int slot = 0; slot < first_segments; slot++) codes[4*slot +: 4] = 4'(port);
+    env.queue_tx_frame(port, 1504);
     source.pattern.push_back(codes);
-    await_progress(0, ended + 1, 2000, {"a 1,500-byte frame did not leave, ", where});
-    if (frames_ended(0) < ended + 1) begin
-      flush_port(0);
-      room_strict[0] = 0;
-      tx_check[0].underrun_allowed = 0;
+    await_progress(port, ended + 1, 2000, {"a 1,500-byte frame did not leave, ", where});
+    if (frames_ended(port) < ended + 1) begin
+      flush_port(port);
+      room_strict[port] = 0;
+      tx_check[port].underrun_allowed = 0;
       return;
     end
     report_note($sformatf("strict room, %s: the 1,500-byte frame left %s after %0d bytes", where,
-                          tx_check[0].last_error ? "with /E/ /T/" : "good with /T/", tx_check[0].last_bytes));
+                          tx_check[port].last_error ? "with /E/ /T/" : "good with /T/", tx_check[port].last_bytes));
 
     // Following frame
-    for (int waited = 0; waited < 2000 && (source.queued(0) > 0 || holding); waited++) @(posedge core_clk);
-    tx_check[0].underrun_allowed = 0;
-    env.queue_tx_frame(0, 64);
-    await_progress(0, ended + 2, 2000, {"the 60-byte frame after a 1,500-byte one did not leave, ", where});
-    if (frames_ended(0) < ended + 2) begin
-      flush_port(0);
-    end else if (tx_check[0].last_error) begin
-      report_error($sformatf("pcs tx port 0: the 60-byte frame after a 1,500-byte one ended with /E/ /T/, %s", where));
+    for (int waited = 0; waited < 2000 && (source.queued(port) > 0 || holding); waited++) @(posedge core_clk);
+    tx_check[port].underrun_allowed = 0;
+    env.queue_tx_frame(port, 64);
+    await_progress(port, ended + 2, 2000, {"the 60-byte frame after a 1,500-byte one did not leave, ", where});
+    if (frames_ended(port) < ended + 2) begin
+      flush_port(port);
+    end else if (tx_check[port].last_error) begin
+      report_error($sformatf("pcs tx port %0d: the 60-byte frame after a 1,500-byte one ended with /E/ /T/, %s", port, where));
     end
-    room_strict[0] = 0;
+    room_strict[port] = 0;
   endtask
 
   // A region too small for the start rule to be met before fab_tx_room
