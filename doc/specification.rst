@@ -834,7 +834,7 @@ The chains are stitched after the first global placement, by location. The
 ``core_clk`` flops are ordered in serpentine lanes 2.16 um high (eight rows),
 from the bottom of the core upwards, and the fab_clk flops follow in lanes of
 their own on the east side, from the top downwards. The order is then cut
-into 16 chains of 1,024 or 1,025 flops, so the lengths differ by one flop at
+into 16 chains of 1,028 or 1,029 flops, so the lengths differ by one flop at
 most. Each chain is a band across the core, and the last chain ends near the
 scan pins.
 
@@ -849,32 +849,32 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block of run r35 are listed in the table below.
+block of run r36 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,025   0        core_clk      inverted    1,608
-1       1,025   0        core_clk      inverted    1,665
-2       1,025   0        core_clk      inverted    1,794
-3       1,025   0        core_clk      inverted    2,169
-4       1,025   0        core_clk      inverted    2,044
-5       1,025   0        core_clk      inverted    1,851
-6       1,025   0        core_clk      inverted    1,904
-7       1,025   0        core_clk      inverted    1,932
-8       1,025   0        core_clk      inverted    1,911
-9       1,024   0        core_clk      true        2,061
-10      1,024   0        core_clk      true        2,052
-11      1,024   0        core_clk      true        2,025
-12      1,024   0        core_clk      true        1,916
-13      1,024   0        core_clk      true        2,152
-14      1,024   1        core, fab     true        2,879
-15      1,024   0        fab_clk       true        3,021
+0       1,029   0        core_clk      inverted    1,677
+1       1,028   0        core_clk      true        1,573
+2       1,028   0        core_clk      true        1,830
+3       1,028   0        core_clk      true        2,151
+4       1,028   0        core_clk      true        2,101
+5       1,028   0        core_clk      true        1,896
+6       1,028   0        core_clk      true        1,849
+7       1,028   0        core_clk      true        1,928
+8       1,028   0        core_clk      true        1,901
+9       1,028   0        core_clk      true        2,121
+10      1,028   0        core_clk      true        2,257
+11      1,028   0        core_clk      true        2,054
+12      1,028   0        core_clk      true        2,027
+13      1,028   0        core_clk      true        2,050
+14      1,028   1        core, fab     true        2,936
+15      1,028   0        fab_clk       true        3,191
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
 chain at global placement, from its ``scan_in`` buffer to its ``scan_out``
-buffer, about 33 mm for all chains. The placer's repair then buffers the long
+buffer, about 34 mm for all chains. The placer's repair then buffers the long
 links to the pins.
 
 Release 1.2 adds 30 flops by its ECO, each on the shortest chain at the
