@@ -197,15 +197,15 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 3.0 (run r35) are given in the table
-below in ps, late and early with the 5% derates. Release 2.1's differed by
-1.2 ps at most.
+driving cell. The values of release 3.1 (run r36) are given in the table
+below in ps, late and early with the 5% derates. Release 3.0's core_clk
+reference was 13.1 ps earlier at SS, and its ``fab_clk_out`` 2.2 ps later.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               300.0 / 257.4  235.0 / 202.7  200.7 / 173.7
---        ``fab_clk_out`` pin,      388.6 / 341.8  286.6 / 253.1  230.1 / 203.9
+core_clk  PCS budgets               313.1 / 268.5  240.6 / 207.6  202.1 / 175.3
+--        ``fab_clk_out`` pin,      386.4 / 339.8  285.1 / 251.7  229.0 / 202.9
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -235,17 +235,17 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the record run of release 3.0
-(r35), are given in the table below in ps. The input setup is lower than
-release 2.1's (306.3 ps at SS), because the fabric inputs now also feed the
+The block's own slacks at the pin, from the record run of release 3.1
+(r36), are given in the table below in ps. The input setup is lower than
+release 2.1's (306.3 ps at SS), because the fabric inputs also feed the
 count of the rows that each transfer adds for ``fab_tx_room``.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     15.3         128.5       538.9        49.4
-TT     13.0         70.7        647.6        311.5
-FF     12.9         36.2        707.0        452.5
+SS     19.1         123.5       464.3        48.7
+TT     16.8         70.6        598.7        304.1
+FF     16.4         36.6        671.7        443.8
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -291,7 +291,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r35 gave 2.75% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r36 gave 2.75% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -332,7 +332,7 @@ inside the outline, and renames each spare that it uses. The pins, the
 obstructions and the outline of the abstract stay as they are, and the
 chip gets new GDS, netlist, timing models and parasitics of the block.
 
-Release 3.0 uses none of them. Release 2.1 made its gap rule as such a
+Releases 3.0 and 3.1 use none of them. Release 2.1 made its gap rule as such a
 change on 56 spares of release 2.0's block, and release 3.0 builds that rule
 from RTL.
 
@@ -350,56 +350,57 @@ maximum budget after its clock and needs its budget as setup time, through
 SDF, and each input is driven through a BUFx2 of zero delay. The wrapper is
 timed at SS, TT and FF on the models alone, and the routed block is timed
 flat in a fresh session with its SPEF and the handed-off constraints.
-The check compares every bus's worst setup and hold slack. It allows for
+The check compares the setup and hold slack of every port. It allows for
 three parts that the flat figure holds and a chip's reading does not: the
 pessimism that the flat session removes between the launch clock and the
 reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
-of release 3.0 (r35) is summarized in the table below, with the smallest
+of release 3.1 (r36) is summarized in the table below, with the smallest
 slack of each group and its largest residual.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  151.0     160.0        1.2
-SS     PCS inputs        hold   66.4      42.4         1.3
-SS     PCS outputs       setup  312.7     277.7        0.5
-SS     PCS outputs       hold   108.8     75.5         2.6
-SS     Fabric inputs     setup  49.4      54.5         40.8
-SS     Fabric inputs     hold   128.5     96.7         7.2
-SS     Fabric outputs    setup  538.9     530.0        0.6
-SS     Fabric outputs    hold   15.3      6.1          2.7
-TT     PCS inputs        setup  277.6     283.5        1.3
-TT     PCS inputs        hold   34.3      21.5         1.4
-TT     PCS outputs       setup  388.1     361.7        0.4
-TT     PCS outputs       hold   69.5      44.2         1.8
-TT     Fabric inputs     setup  311.5     312.0        23.3
-TT     Fabric inputs     hold   70.7      49.2         5.5
-TT     Fabric outputs    setup  647.6     641.2        0.5
-TT     Fabric outputs    hold   13.0      6.5          2.0
-FF     PCS inputs        setup  346.0     349.9        1.4
-FF     PCS inputs        hold   13.0      8.7          0.8
-FF     PCS outputs       setup  430.8     408.7        0.5
-FF     PCS outputs       hold   47.1      25.8         1.3
-FF     Fabric inputs     setup  452.5     452.8        7.7
-FF     Fabric inputs     hold   36.2      20.1         7.1
-FF     Fabric outputs    setup  707.0     702.0        0.5
-FF     Fabric outputs    hold   12.9      7.8          1.4
+SS     PCS inputs        setup  209.8     219.7        1.2
+SS     PCS inputs        hold   61.1      38.2         1.4
+SS     PCS outputs       setup  300.3     284.3        0.5
+SS     PCS outputs       hold   81.7      68.7         2.7
+SS     Fabric inputs     setup  48.7      48.6         5.6
+SS     Fabric inputs     hold   123.5     82.5         8.3
+SS     Fabric outputs    setup  464.3     455.6        0.7
+SS     Fabric outputs    hold   19.1      10.3         3.0
+TT     PCS inputs        setup  316.3     322.8        0.9
+TT     PCS inputs        hold   30.7      14.2         1.0
+TT     PCS outputs       setup  375.4     363.1        0.5
+TT     PCS outputs       hold   53.4      43.3         1.9
+TT     Fabric inputs     setup  304.1     303.6        6.2
+TT     Fabric inputs     hold   70.6      40.5         6.8
+TT     Fabric outputs    setup  598.7     592.5        0.9
+TT     Fabric outputs    hold   16.8      10.5         2.4
+FF     PCS inputs        setup  374.9     379.4        1.0
+FF     PCS inputs        hold   11.0      -0.7         1.1
+FF     PCS outputs       setup  417.0     406.7        0.5
+FF     PCS outputs       hold   36.4      27.8         1.5
+FF     Fabric inputs     setup  443.8     443.2        6.1
+FF     Fabric inputs     hold   36.6      14.2         6.6
+FF     Fabric outputs    setup  671.7     666.8        1.4
+FF     Fabric outputs    hold   16.4      11.5         2.2
 ====== ================= ====== ========= ============ ==========
 
-Every wrapper figure is met, with the chip's fabric registers clocked
-straight from ``fab_clk_out``. Two of the 162 figures miss their limit of
-18.8 ps: the setup of ``fab_tx_data`` at SS (40.8 ps) and TT (23.3 ps), where
-the model is the more pessimistic. The flat and wrapper slacks of that bus
-agree within 0.5 ps, while the flat session puts 52.5 ps behind the input's
-driving cell on its worst bit at SS, which the check expects the wrapper to
-gain. Which bit the model's worst arc takes has not been traced, so the
-miss stands open. In release 1.2's run a smaller residual of the same kind
-(16.1 ps at FF) was traced to the flat block's worst bit and the wrapper's
-worst bit differing.
+Every residual lies within its limit, the largest 8.3 ps (``fab_tx_start``
+hold at SS). Every wrapper figure is met, with the chip's fabric registers
+clocked straight from ``fab_clk_out``, but for the hold of
+``pcs_tx_ready[0]`` at FF, -0.7 ps. The wrapper drives each input with zero
+delay, while the block meets that hold (+11.4 ps flat) with the 11.0 ps that
+the constraints' driving cell takes on this input's load, so the chip's
+driver of ``pcs_tx_ready[0]`` must be no faster than a BUFx2. Each port is compared on its
+own: the flat block's worst bit of a bus and the wrapper's need not be the
+same bit, since the driving cell's delay differs by bit, and release 3.0's
+bus-level comparison missed by 40.8 ps on ``fab_tx_data`` for that reason
+alone.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -407,8 +408,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. Release
-3.0's record run routed all 1,820 nets with 0 violations. The abstract of
-release 3.0 is byte for byte that of releases 1.2 to 2.1. The check fails on an abstract with one pin moved
+3.1's record run routed all 1,820 nets with 0 violations. The abstract of
+release 3.1 is byte for byte that of releases 1.2 to 3.0. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -493,12 +494,10 @@ same footprint as release 3.0, and the abstract (LEF) is again unchanged.
 8 Status
 ==========
 
-The views of release 3.0 come from the stage 6_4_eco_scan_fast of the flow
-from RTL, in the record and release runs of r35, and both read-back checks
+The views of release 3.1 come from the stage 6_4_eco_scan_fast of the flow
+from RTL, in the record and release runs of r36, and both read-back checks
 are own checks of those runs. The figures of sections 4 to 6 are from the
 record run. The sign-off command passes at the release bars. The chip
-should note the open items of the project: the timing model is up to
-40.8 ps pessimistic on the setup of ``fab_tx_data`` (section 6), one
-200GbE port falls below 31.9 bytes a cycle for back-to-back frames of some
-sizes with ``pcs_tx_ready`` held at 1 (interface specification section
-3.4), and the routed block uses 53.36% of its core against 52% +- 1%.
+should note the driver of ``pcs_tx_ready`` (section 6), the changed room
+allowance (section 7), and the open item of the project that touches it:
+the routed block uses 53.34% of its core against 52% +- 1%.
