@@ -646,7 +646,11 @@ of hold at every corner, about five buffers. Rows are written whole, so the
 write masks are tied high, which leaves 80 inputs per macro (two 7-bit
 addresses, two enables and 64 data bits) and 800 in all, or about 4,000
 buffers (BUFx2, 0.073 um2). They are added at hold repair after the clock
-tree and raise the utilization by about 0.9%.
+tree and raise the utilization by about 0.9%. The floorplan sizes the
+channels for those BUFx2. Hold repair before routing also takes the delay
+cells HB1xp67 to HB4xp67, which give about twice a buffer's delay for the
+same area, and the routed repair, which would also turn port and repair
+buffers into them, keeps to buffers.
 
 6.2 Regions
 -----------
