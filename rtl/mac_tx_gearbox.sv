@@ -124,57 +124,51 @@ module mac_tx_gearbox
   // as the row builder will form them. A row ends when it is full, at an
   // end not followed by a start of its port in the transfer, before a start
   // that does not follow an end or whose region does not share rows, and at
-  // the port's last segment in the transfer once it holds an end. A row counts once it holds a segment of
-  // a frame. Segments without a start while no frame is open take no row,
-  // because the FIFO drops them, unless a start joins their row. The count
-  // is made from the ports, whose budget leaves room for it, so that the
-  // copy into the queue gains no logic.
+  // the port's last segment in the transfer once it holds an end. Segments
+  // without a start while no frame is open are marked here and never reach
+  // a row. The count is made from the ports, whose budget leaves room for
+  // it, so that the copy into the queue gains no logic.
   logic [1:0] row_tail      [PORTS];
   logic       row_open      [PORTS];
-  logic       row_counted   [PORTS];
   logic [1:0] tail_after    [PORTS];
   logic       open_after    [PORTS];
-  logic       counted_after [PORTS];
   logic [3:0] transfer_rows [PORTS];
   logic [3:0] input_rows    [PORTS];
+  logic [7:0] transfer_framed;
+  logic [7:0] input_framed;
 
   always_comb begin
+    transfer_framed = '0;
     for (int port = 0; port < PORTS; port++) begin
       logic [1:0] tail;
       logic       open;
-      logic       counted;
       logic       has_end;
       logic       seen;
       logic       last_end;
       logic [3:0] rows;
       tail     = row_tail[port];
       open     = row_open[port];
-      counted  = row_counted[port];
       has_end  = 1'b0;
       seen     = 1'b0;
       last_end = 1'b0;
       rows     = '0;
       for (int index = 0; index < 8; index++) begin
-        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)}) begin
+        if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)} &&
+            (open || fab_tx_start[index])) begin
           if (seen ? (fab_tx_start[index] ? !(last_end && pack_rows[port]) : last_end) :
                      (fab_tx_start[index] && tail != 2'd0)) begin
             tail = 2'd0;
           end
           if (tail == 2'd0) begin
-            counted = 1'b0;
+            rows    = rows + 4'd1;
             has_end = 1'b0;
           end
-          if ((open || fab_tx_start[index]) && !counted) begin
-            rows    = rows + 4'd1;
-            counted = 1'b1;
-          end
-          if (open || fab_tx_start[index]) begin
-            open = !fab_tx_end[index];
-          end
-          has_end  = has_end || fab_tx_end[index];
-          tail     = tail + 2'd1;
-          seen     = 1'b1;
-          last_end = fab_tx_end[index];
+          open                   = !fab_tx_end[index];
+          has_end                = has_end || fab_tx_end[index];
+          tail                   = tail + 2'd1;
+          seen                   = 1'b1;
+          last_end               = fab_tx_end[index];
+          transfer_framed[index] = 1'b1;
         end
       end
       if (has_end) begin
@@ -182,7 +176,6 @@ module mac_tx_gearbox
       end
       tail_after[port]    = tail;
       open_after[port]    = open;
-      counted_after[port] = counted && (tail != 2'd0);
       transfer_rows[port] = rows;
     end
   end
@@ -190,20 +183,19 @@ module mac_tx_gearbox
   always_ff @(posedge fab_clk_tx_free) begin
     for (int port = 0; port < PORTS; port++) begin
       if (fab_reset_tx || !cfg_port_enable[port]) begin
-        row_tail[port]    <= '0;
-        row_open[port]    <= 1'b0;
-        row_counted[port] <= 1'b0;
+        row_tail[port] <= '0;
+        row_open[port] <= 1'b0;
       end else if (fab_tx_valid && fab_tx_ready) begin
-        row_tail[port]    <= tail_after[port];
-        row_open[port]    <= open_after[port];
-        row_counted[port] <= counted_after[port];
+        row_tail[port] <= tail_after[port];
+        row_open[port] <= open_after[port];
       end
     end
   end
 
   always_ff @(posedge fab_clk_tx) begin
     if (fab_tx_valid) begin
-      input_rows <= transfer_rows;
+      input_rows   <= transfer_rows;
+      input_framed <= transfer_framed;
     end
   end
 
@@ -230,7 +222,8 @@ module mac_tx_gearbox
       logic [2:0] tag;
       tag = input_tag[3*index +: 3];
       segment_port[index]    = tag[1:0];
-      keep[index]            = input_segment_valid[index] && !tag[2] && cfg_port_enable[tag[1:0]];
+      keep[index]            = input_segment_valid[index] && !tag[2] && cfg_port_enable[tag[1:0]] &&
+                               input_framed[index];
       config_segment[index]  = input_segment_valid[index] && (tag == 3'(CONFIG_TAG));
       invalid_segment[index] = input_segment_valid[index] && tag[2] && (tag != 3'(CONFIG_TAG));
       if (input_segment_valid[index] && !tag[2] && !cfg_port_enable[tag[1:0]]) begin
@@ -700,7 +693,6 @@ module mac_tx_gearbox
   logic [8:0]  open_select [PORTS][OPEN_SLOTS];
   logic [5:0]  pending_segments [PORTS];
   logic [5:0]  pending_rows     [PORTS];
-  logic        output_open      [PORTS];
 
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_east) begin
@@ -773,42 +765,16 @@ module mac_tx_gearbox
     end
   end
 
-  // Rows accepted for each port until they reach the FIFO. As at the fabric
-  // side, a row counts when it holds a start or its port's frame is open.
-  logic row_has_start;
-  logic row_open_after;
-
-  always_comb begin
-    row_has_start  = 1'b0;
-    row_open_after = output_open[gearbox_row_port];
-    for (int slot_index = 0; slot_index < 4; slot_index++) begin
-      if (gearbox_row_marker[6*slot_index]) begin
-        row_has_start  = 1'b1;
-        row_open_after = 1'b1;
-      end
-      if (gearbox_row_marker[6*slot_index + 1]) begin
-        row_open_after = 1'b0;
-      end
-    end
-  end
-
+  // Rows accepted for each port until they reach the FIFO
   always_ff @(posedge clk_core) begin
     for (int port = 0; port < PORTS; port++) begin
       logic row_here;
-      logic row_counted_here;
-      row_here         = gearbox_row_valid && (gearbox_row_port == 2'(port));
-      row_counted_here = row_here && (row_has_start || output_open[port]);
+      row_here = gearbox_row_valid && (gearbox_row_port == 2'(port));
       if (core_reset_tx_east || !cfg_port_enable[port]) begin
         pending_rows[port] <= '0;
-        output_open[port]  <= 1'b0;
       end else begin
         pending_rows[port] <= pending_rows[port] + (copy_now ? {2'd0, input_rows[port]} : 6'd0) -
-                              {5'd0, row_counted_here};
-        if (gearbox_cut[port]) begin
-          output_open[port] <= 1'b0;
-        end else if (row_here) begin
-          output_open[port] <= row_open_after;
-        end
+                              {5'd0, row_here};
       end
     end
   end
@@ -822,7 +788,7 @@ module mac_tx_gearbox
     for (int port = 0; port < PORTS; port++) begin
       gearbox_port_idle[port] = (pending_segments[port] == 6'd0);
       room_next[port]         = cfg_port_enable[port] &&
-                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, row_counted[port]} >=
+                                ({1'b0, fifo_free_rows[8*port +: 8]} + {8'd0, row_tail[port] != 2'd0} >=
                                  9'(ROOM_ROWS) + {3'd0, pending_rows[port]});
     end
   end
