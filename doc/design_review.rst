@@ -567,13 +567,14 @@ S1   serious  One 200GbE port with ``pcs_tx_ready`` at 1 sent 29.74 to 31.78 byt
               a cycle at 65 to 70, 97 to 102 and 129 to 134 bytes. Frames now share cycle at worst for one 200GbE
               rows, and a row that holds an end leaves at the port's last segment   port, seed 1.
               in the transfer, so that no end waits for a later transfer.
-S2   serious  A fabric that kept the room rule overflowed a 32-row region with      ``tx_read_calendars``: four
-              frames of 67 to 76 bytes. ``fab_tx_room`` falls one edge after the    32-row regions under six
-              transfer that takes it, so the fabric sent that edge's transfer on    calendars, frames of 69 to 76
-              the stale room and then 32 segments, 48 in all, up to 17 rows.        and 64 to 140 bytes.
-              Counting the transfer of the same edge in the room missed setup by
-              17.9 ps at SS, so the interface's allowance now counts the transfer
-              sent at the edge before: 40 segments, at most 14 rows.
+S2   serious  A fabric that kept the room rule overflowed release 3.0's 32-row      ``tx_read_calendars``: four
+              region with frames of 67 to 76 bytes. ``fab_tx_room`` falls one edge  32-row regions under six
+              after the transfer that takes it, so the fabric sent that edge's      calendars, frames of 69 to 76
+              transfer on the stale room and then 32 segments, 48 in all, up to 17  and 64 to 140 bytes.
+              rows when each start begins a row. With the shared rows of S1 the
+              48 segments take at most 15 rows, within the 16 free rows that the
+              room holds (15 beside a row it leaves open), so the allowance of 32
+              segments after the room is sampled 0 stands.
 S3   medium   A frame whose start stood in slot 3 of a shared row, and whose next   ``stall``: 60 frames of five
               row found the region full, waited for its first word for good. The    or six segments overflow a
               pipeline now starts such a frame once the FIFO has no more rows of    64-row region.

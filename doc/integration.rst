@@ -466,8 +466,9 @@ behind it is in reset, so no transfer is lost in a fabric reset.
 ``tx_discards`` counts each frame cut by an overflow. A frame that would
 start in a word that already holds a start or an end moves to the next
 word. Fabric logic that relied on a cut frame waiting, or that paces a
-region of 16 to 21 rows by ``fab_tx_room``, should be checked against these
-rules.
+small region by ``fab_tx_room``, should be checked against these rules
+(interface specification section 4.4 gives the smallest region that keeps
+a port at full rate).
 
 Release 3.0 is laid out anew from RTL on release 2.0's footprint: the
 ports, pins, pin order and outline are kept, so the abstract (LEF) and the
@@ -475,18 +476,13 @@ chip's 24 placements do not change, while every cell and wire inside the
 outline is new. The chip takes new GDS, netlist, timing models, parasitics
 and reference arrivals.
 
-Release 3.1 changes the transmit rows and the room allowance (interface
-specification sections 3.3, 4.4, 5.1 and 9). In a region of more than 16
+Release 3.1 changes the transmit rows (interface specification sections
+3.3, 4.4, 5.1 and 9). In a region of more than 16
 rows, a frame whose start follows the end of the port's previous frame in
 the same transfer shares that frame's last row, so one 200GbE port keeps 32
 bytes a cycle at every frame size. A region of 16 rows or fewer still
 begins a row at each start, so a fabric that paces such a region counts
-⌈\ *n*/4⌉ rows for a frame of *n* segments, as before. ``fab_tx_room`` falls
-one ``fab_clk_out`` edge after the transfer that takes the region below 16
-free rows, as in release 3.0, and the 32-segment allowance after it is
-sampled 0 now counts the transfer that the fabric sent at the edge before.
-Fabric logic that sent a full allowance after such a transfer should send
-that transfer's segments less. ``tx_discards`` can count several frames of
+⌈\ *n*/4⌉ rows for a frame of *n* segments, as before. ``tx_discards`` can count several frames of
 one dropped row in one cycle. Release 3.1 is laid out anew from RTL on the
 same footprint as release 3.0, and the abstract (LEF) is again unchanged.
 

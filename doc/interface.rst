@@ -205,11 +205,12 @@ last row of a frame cut by a fabric reset it is the edge at which
 ``fab_tx_ready`` falls. Where transfers ahead of it in the
 queue carry frames without an end the bound is 57 edges, and for the first
 transfers after a fabric reset 45. The word that the rule decides is
-launched 7 edges later. A word carries at most
-one start and one end. A frame of one or two segments that would start and
-end in a word that already holds an end starts instead in column 0 of the
-port's next word that holds none, and a frame that would start in a word
-that already holds a start starts in column 0 of the port's next word. The link status
+launched 7 edges later. A word carries at most one start and one end,
+where a frame ends at the column of its end segment, or of its /E/ where it
+is cut. A frame of one or two segments whose end would fall in the word that
+holds the previous frame's /T/ starts instead in column 0 of the port's next
+word that holds none. A frame that would start in a word that already holds
+a start starts in column 0 of the port's next word. The link status
 inputs do not affect transmit, which the PCS throttles through
 ``pcs_tx_ready``.
 
@@ -418,13 +419,31 @@ edges before. The row that port *p*'s last accepted segment left open counts
 once it is closed. The rows of a frame's rest after an overflow count until
 they reach the FIFO and are dropped there, at most 41 core cycles. After
 ``fab_tx_room[p]`` has been 1 and is then sampled 0, the fabric may still send
-up to 32 segments for port *p* without loss, counting those it sent at the
-edge before, which the room could not yet hold. This allowance holds for frames of at least 60 bytes at the fabric (64
-bytes on the line). A region of fewer than 16 rows does not raise
-``fab_tx_room[p]``, and the fabric must then pace that port itself, by the row
-rule above. In a region of fewer than 22 rows a frame can begin (section 3.3)
-while the room rule still holds the fabric back, and a port at full rate then
-ends it as an underrun.
+up to 32 segments for port *p* without loss. This allowance holds for frames
+of at least 60 bytes at the fabric (64 bytes on the line). A region of fewer
+than 16 rows does not raise ``fab_tx_room[p]``, and the fabric must then pace
+that port itself, by the row rule above.
+
+A port at full rate sends a frame longer than its region while the fabric
+refills it, so the rows above the room threshold must cover the loop from a
+word that frees a row to the word of the row that the fabric sends in its
+place. For a fabric that sends at the first edge that samples
+``fab_tx_room[p]`` at 1, the loop is 14 core cycles. The room rises at the
+``fab_clk_out`` edge after the freed row, the transfer follows at the next
+edge and is written into the FIFO 4 core cycles later, and the FIFO's marker
+and data reads bring it to the port's word. A port of *n* calendar slots
+sends 7\ *n*/8 words in that time, one row each, so its region needs at least
+16 + ⌈7\ *n*/8⌉ rows. Each ``fab_clk_out`` cycle that the fabric takes longer
+to answer the room adds *n*/8 rows. The smallest regions are given in the
+table below. In a smaller region, a frame that has begun by the start rule
+of section 3.3 ends as an underrun.
+
+================================== ===== ===== ===== ===== =====
+Calendar slots of the port         1     2     4     8     16
+================================== ===== ===== ===== ===== =====
+Rows, fabric at the first edge     17    18    20    23    30
+Rows, fabric one cycle later       17    18    20    24    32
+================================== ===== ===== ===== ===== =====
 
 If a region overflows anyway, the rest of the frame being written is discarded
 and counted in ``tx_discards``, and the frame is ended with /E/ on the PCS once
@@ -624,7 +643,9 @@ The regions of enabled ports must not overlap and must not be empty, which is
 checked when a port is enabled. A region is written only while its port is
 disabled and both of its FIFOs are empty, else the write is refused with status
 BUSY. For four 50GbE ports, for example, the regions are 32 rows each at bases
-0, 32, 64 and 96.
+0, 32, 64 and 96. A transmit region that the fabric fills by the room rule
+needs at least 16 + ⌈7\ *n*/8⌉ rows for a port of *n* calendar slots to keep
+pace with frames longer than the region (section 4.4).
 
 A port is disabled by clearing its bit in ``PORT_ENABLE``. From then on its
 fabric segments are discarded, and its transmit FIFO region, alignment window

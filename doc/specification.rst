@@ -138,19 +138,25 @@ each port's partly filled row behind the transfers already queued, and cuts
 its frame there. The queue writes one row per core cycle into the port's
 region. When the region is full, the rest of that frame is discarded, so the
 queue always drains and a stalled port cannot block the others or the
-configuration channel. A row that carries no start while no frame of its port
-is open is dropped at the FIFO and takes no room. Where a frame lost rows to
+configuration channel. Segments without a start while no frame of their
+port is open are marked at the fabric input and dropped there, so they take
+no part of a row and no room. Where a frame lost rows to
 a full region, the rest of that frame can reach the FIFO ahead of the next
 start in one row. Those segments are stored marked as error without end, which never
 occurs otherwise because error counts on end segments only, and the pipeline
 drops them and cuts a frame that they would continue. ``fab_tx_room`` counts
 the rows that each accepted transfer adds to each port as the row builder
 will form them, at the fabric input, and leaves out the row still open at the
-fabric side until it is closed. It is registered from the transfers already
-taken, so it falls one edge after the transfer that takes it, and the
-allowance of interface section 4.4 counts that transfer. A fabric that waits for room after a partial row thus gets room until
-that row fills and reaches the FIFO, where it counts in the start rule's free
-rows. Tag 7 segments go to the configuration unit and never enter the FIFO.
+fabric side until it is closed. A fabric that waits for room after a
+partial row thus gets room until that row fills and reaches the FIFO, where
+it counts in the start rule's free rows. The room is registered from the
+transfers already taken, so it falls one edge after the transfer that takes
+it. Behind the last edge that samples it at 1, the fabric may thus have sent
+two transfers that it does not count, and the allowance of interface section
+4.4 adds 32 segments, 48 in all. Under the row rule, frames of at least 8
+segments take at most 15 rows for them, when each frame of 9 segments ends
+at the port's last segment in its transfer, against the 16 free rows that
+the room holds, or 15 beside a row that it leaves open. Tag 7 segments go to the configuration unit and never enter the FIFO.
 
 The FIFO reports each stored frame to the transmit pipeline once it may
 start by the start rule of interface section 3.3: its end is written, the
