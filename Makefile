@@ -786,7 +786,8 @@ sim-all:
 # throughput of each frame size in the figures file. A run that fails must
 # be listed in signoff/pending under sim-tx/NAME, and a listed run must fail,
 # so a known miss stays in and is printed without stopping CI.
-TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start
+TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start \
+               tx_no_start_gap
 SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
 
 check_listed_misses = awk 'NR == FNR { if ($$1 ~ /^sim-tx\//) listed[substr($$1, 8)] = 1; next } \
@@ -814,13 +815,17 @@ sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
 # Every transmit run must fail on the RTL that had the fault it tests:
 # release 2.1's RTL for most, release 3.0's, whose frames each begin a row,
 # for the run of six calendars at seed 2, where a frame is cut with its next
-# row in the FIFO, and the first RTL of shared rows for the rest of a
-# dropped frame. The RTL is taken from the commit that holds it.
+# row in the FIFO, the first RTL of shared rows for the rest of a dropped
+# frame, and release 3.1's, where segments without a start share a row with
+# the next start, for the gap and room behind such segments. The RTL is
+# taken from the commit that holds it.
 TX_FAULTS_COMMIT        := 4ac40e9
 TX_FAULTS_30_COMMIT     := 178ce63
 TX_TESTS_30             := tx_read_calendars
 TX_FAULTS_SHARED_COMMIT := 4effeac
 TX_TESTS_SHARED         := tx_shared_rest
+TX_FAULTS_31_COMMIT     := 150ce68
+TX_TESTS_31             := tx_no_start_gap
 SIM_TX_FAILS_DIR        := $(BENCH_DIR)/sim_tx_fails
 
 sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR)/$(1)/rtl && \
@@ -831,9 +836,10 @@ sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR
   test $$(grep -c '^FAIL ' $(SIM_TX_FAILS_DIR)/$(1)/summary.txt) -eq $(words $(2))
 
 sim-tx-fails:
-	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30) $(TX_TESTS_SHARED),$(TX_TESTS)),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30) $(TX_TESTS_SHARED) $(TX_TESTS_31),$(TX_TESTS)),1)
 	$(call sim_tx_fails_on,$(TX_FAULTS_30_COMMIT),$(TX_TESTS_30),2)
 	$(call sim_tx_fails_on,$(TX_FAULTS_SHARED_COMMIT),$(TX_TESTS_SHARED),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_31_COMMIT),$(TX_TESTS_31),1)
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see

@@ -20,8 +20,8 @@ package mac_traffic_model_pkg;
     int       next_id;
 
     // Open row of each port by the row rule of interface section 4.4: the
-    // frame and index of each segment (no frame for a segment outside one),
-    // whether it holds an end, and whether frames may share rows
+    // frame and index of each segment, whether it holds an end, and whether
+    // frames may share rows
     bit       shared_rows [PORTS];
     mac_frame row_frames [PORTS][$];
     int       row_indexes [PORTS][$];
@@ -70,7 +70,6 @@ package mac_traffic_model_pkg;
       for (int index = 0; index < row_frames[port].size(); index++) begin
         mac_frame frame;
         frame = row_frames[port][index];
-        if (frame == null) continue;
         while (frame.segment_row_cycles.size() <= row_indexes[port][index]) frame.segment_row_cycles.push_back(-1);
         frame.segment_row_cycles[row_indexes[port][index]] = cycle;
       end
@@ -116,9 +115,11 @@ package mac_traffic_model_pkg;
         open_frame[port] = frame;
         expected[port].push_back(frame);
       end
+      // A segment without a start outside a frame is dropped at the input
+      // and takes no place in a row
       frame = open_frame[port];
-      place_segment(port, frame, (frame == null) ? 0 : frame.segment_cycles.size(), start, last, cycle);
       if (frame == null) return;
+      place_segment(port, frame, frame.segment_cycles.size(), start, last, cycle);
       count = last ? 8 - int'(empty) : 8;
       for (int index = 0; index < count; index++) begin
         frame.data.push_back(data[8*index +: 8]);

@@ -4021,11 +4021,12 @@ module nisyros_mac_tb;
   endtask
 
   // fab_tx_room of port 0 must stay 1 while room_hold is set
-  bit room_hold = 0;
+  bit    room_hold       = 0;
+  string room_hold_where = "while only segments without a start were sent";
 
   always @(negedge core_clk) begin
     if (room_hold && fab_tx_room[0] !== 1'b1) begin
-      report_error($sformatf("fab_tx_room[0] is %b while only segments without a start were sent", fab_tx_room[0]));
+      report_error($sformatf("fab_tx_room[0] is %b %s", fab_tx_room[0], room_hold_where));
       room_hold = 0;
     end
   end
@@ -4066,6 +4067,105 @@ module nisyros_mac_tb;
     env.queue_tx_frame(0, 200);
     await_frames(0, ended + 1, 600, "a frame after an enable inside a frame did not leave");
     check_counters("tx no start end");
+  endtask
+
+  // Transfers that carry the port's next segments from index 0, eight a
+  // transfer
+  function automatic void port_transfers(int port, int segments);
+    for (int first = 0; first < segments; first += SEGMENTS) begin
+      logic [31:0] codes;
+      codes = {SEGMENTS{4'(SLOT_HOLE)}};
+      for (int slot = 0; slot < SEGMENTS && first + slot < segments; slot++) codes[4*slot +: 4] = 4'(port);
+      source.pattern.push_back(codes);
+    end
+  endfunction
+
+  // Frame A whole, then one transfer that carries segments without a start,
+  // the last of them an end, and the first segments of frame B. The port is
+  // held until B is whole in the FIFO, so B follows A at the exact gap.
+  // With rows set, the region holds A, B and 16 rows more, so fab_tx_room
+  // stays 1, and falls once a frame C takes one more row.
+  //
+  // A two-segment B takes 9 to 11 bytes and C three segments. The design
+  // moves a frame of one or two segments whose last data byte, but not its
+  // /T/, falls in the word of the end before it, and this run leaves that
+  // placement alone.
+  task automatic stray_case(int a_bytes, int strays, int b_segments, int rows = 0);
+    int    a_segments;
+    int    b_bytes;
+    int    b_first;
+    int    ended;
+    int    exact;
+    string where;
+    a_segments = (a_bytes + 7) / 8;
+    b_first    = (b_segments < SEGMENTS - strays) ? b_segments : SEGMENTS - strays;
+    where      = $sformatf("frame A of %0d bytes, %0d segments without a start, frame B of %0d segments",
+                           a_bytes, strays, b_segments);
+    if (rows > 0) begin
+      set_region(0, 0, rows + 16);
+      for (int waited = 0; waited < 200 && fab_tx_room[0] !== 1'b1; waited++) @(posedge core_clk);
+      room_hold_where = $sformatf("with %0d rows of %0d stored, %s", rows, rows + 16, where);
+      room_hold       = 1;
+    end
+    set_tx_ready(0, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    ended = frames_ended(0);
+    exact = tx_check[0].exact_gaps;
+    tx_check[0].expect_back_to_back((rows > 0) ? 3 : 2);
+
+    // A, the shared transfer and the rest of B
+    env.queue_tx_frame(0, a_bytes + 4);
+    env.queue_tx_stray(0, strays);
+    b_bytes = 8 * (b_segments - 1) + random.range(1, (b_segments == 2) ? 3 : 8);
+    env.queue_tx_frame(0, b_bytes + 4);
+    port_transfers(0, a_segments);
+    port_transfers(0, strays + b_first);
+    port_transfers(0, b_segments - b_first);
+    while (source.pattern.size() > (b_segments - b_first + SEGMENTS - 1) / SEGMENTS || holding) @(posedge core_clk);
+    wait_cycles(100);
+    if (source.queued(0) > 0) report_error($sformatf("the fabric could not send %s", where));
+
+    // One row more than the room allows
+    if (rows > 0) begin
+      room_hold = 0;
+      env.queue_tx_frame(0, 16 + random.range(1, 8) + 4);
+      port_transfers(0, 3);
+      while (source.pattern.size() > 0 || holding) @(posedge core_clk);
+      wait_cycles(4);
+      expect_room(0, 32, $sformatf("with %0d rows of %0d stored, %s and a frame C", rows + 1, rows + 16, where));
+      wait_cycles(TX_FIFO_CYCLES);
+    end
+
+    set_tx_ready(0, READY_HIGH);
+    await_frames(0, ended + ((rows > 0) ? 3 : 2), 800, {"frames behind segments without a start did not leave, ", where});
+    if (tx_check[0].exact_gaps != exact + ((rows > 0) ? 2 : 1)) begin
+      report_error($sformatf("pcs tx port 0: %0d gaps checked exactly for %s", tx_check[0].exact_gaps - exact, where));
+    end
+    wait_idle(0);
+  endtask
+
+  // Segments without a start ahead of a start in one transfer take no row:
+  // the next frame leaves at the exact gap, and the room counts its rows
+  // from its start segment
+  task automatic test_tx_no_start_gap();
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int strays = 1; strays <= 3; strays++) begin
+        stray_case(60 + 8 * random.range(0, 29) + lane, strays, random.range(2, 40));
+      end
+    end
+    check_counters("segments without a start ahead of a start");
+
+    // Regions of A, B and 16 rows more
+    for (int strays = 1; strays <= 3; strays++) begin
+      int lengths [4];
+      lengths = '{2, 7 - strays, 12, random.range(2, 40)};
+      foreach (lengths[index]) begin
+        int a_bytes;
+        a_bytes = 60 + random.range(0, 240);
+        stray_case(a_bytes, strays, lengths[index], (a_bytes + 31) / 32 + (lengths[index] + 3) / 4);
+      end
+    end
+    check_counters("tx no start gap end");
   endtask
 
   // --------------------------------------------------------------------------
@@ -4247,6 +4347,7 @@ module nisyros_mac_tb;
       "tx_one_end":      test_tx_one_end();
       "tx_no_start":     test_tx_no_start();
       "tx_shared_rest":  test_tx_shared_rest();
+      "tx_no_start_gap": test_tx_no_start_gap();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
