@@ -1479,13 +1479,17 @@ package mac_tb_pkg;
       append_fcs(data);
     endfunction
 
-    // Segments of a frame whose start never comes
-    function void queue_tx_stray(int port, int segments);
+    // Segments of a frame whose start never comes, the last of them its
+    // end, behind the port's queue or ahead of it
+    function void queue_tx_stray(int port, int segments, bit ahead = 0);
       bytes_t   data;
       segment_t all [$];
       tx_random.fill(data, 8 * segments + 8);
       frame_to_segments(data, port, 0, all);
-      for (int index = 1; index <= segments; index++) source.port_queue[port].push_back(all[index]);
+      for (int index = 1; index <= segments; index++) begin
+        if (ahead) source.port_queue[port].push_front(all[segments + 1 - index]);
+        else source.port_queue[port].push_back(all[index]);
+      end
     endfunction
 
     // A fabric transmit frame of which only the first segments are sent

@@ -1410,6 +1410,12 @@ module nisyros_mac_tb;
     traffic_on    = 1;
     wait_cycles(2000);
 
+    // Two segments without a start, the last of them an end, share a
+    // transfer with port 1's next start
+    while (source.port_queue[1].size() == 0 || !source.port_queue[1][0].start) @(posedge core_clk);
+    env.queue_tx_stray(1, 2, 1);
+    source.pattern.push_back(32'h2020_1111);
+
     // Ports 1 and 2 trade slots while they run, and answers meet traffic
     for (int slot = 1; slot < CALENDAR_SLOTS; slot += 2) begin
       cfg_write(ADDR_CALENDAR + 16'(4 * slot), {29'd0, (slot % 4 == 1) ? 3'b110 : 3'b101});
