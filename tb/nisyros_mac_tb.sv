@@ -177,7 +177,6 @@ module nisyros_mac_tb;
   bit                tx_drive_on        = 0;
   logic [3:0]        room_previous      = '0;
   int                room_used [PORTS];
-  int                room_last [PORTS];
   bit                ignore_room [PORTS];
   bit                room_strict [PORTS];
   longint            ready_rise_cycle   = -1;
@@ -346,11 +345,10 @@ module nisyros_mac_tb;
     if (ready_now && !ready_previous) ready_rise_cycle = edge_cycle;
     ready_previous = ready_now;
 
-    // The allowance after fab_tx_room falls counts the transfer sent at the
-    // edge before, which the room could not yet hold
+    // An edge that samples fab_tx_room at 1 takes a whole transfer, and
+    // each fall of the room opens a new allowance from that edge on
     for (int port = 0; port < PORTS; port++) begin
-      if (room_now[port] && room_previous[port]) room_used[port] = 0;
-      else if (room_previous[port] && !room_now[port]) room_used[port] = room_last[port];
+      if (room_previous[port] && !room_now[port]) room_used[port] = 0;
     end
     if (core_ready_check && !core_rst_n && core_assert_cycle >= 0 && ready_now &&
         edge_cycle - (core_assert_cycle + 1) >= CORE_RESET_READY_CYCLES) begin
@@ -361,7 +359,7 @@ module nisyros_mac_tb;
       held = '0;
       if (tx_drive_on) begin
         for (int port = 0; port < PORTS; port++) begin
-          if (ignore_room[port] || (room_now[port] && room_previous[port])) begin
+          if (ignore_room[port] || room_now[port]) begin
             source.budget[port] = -1;
           end else begin
             source.budget[port] = (room_used[port] >= ROOM_ALLOWANCE) ? 0 : ROOM_ALLOWANCE - room_used[port];
@@ -397,14 +395,12 @@ module nisyros_mac_tb;
       count_rows(held);
       env.accept_transfer(held, edge_cycle, count);
       for (int port = 0; port < PORTS; port++) begin
-        if (!(room_now[port] && room_previous[port])) room_used[port] += count[port];
-        room_last[port] = (room_now[port] && room_previous[port]) ? count[port] : 0;
+        if (!room_now[port]) room_used[port] += count[port];
       end
       if (first_accept_cycle < 0) first_accept_cycle = edge_cycle;
       holding = 0;
     end else begin
-      holding   = held.valid;
-      room_last = '{default: 0};
+      holding = held.valid;
     end
     room_previous = room_now;
   endfunction
