@@ -787,7 +787,7 @@ sim-all:
 # be listed in signoff/pending under sim-tx/NAME, and a listed run must fail,
 # so a known miss stays in and is printed without stopping CI.
 TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start \
-               tx_no_start_gap
+               tx_no_start_gap tx_room_allowance
 SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
 
 check_listed_misses = awk 'NR == FNR { if ($$1 ~ /^sim-tx\//) listed[substr($$1, 8)] = 1; next } \

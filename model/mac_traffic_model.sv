@@ -28,6 +28,7 @@ package mac_traffic_model_pkg;
     bit       row_holds_end [PORTS];
     bit       row_last_end [PORTS];
     longint   row_last_cycle [PORTS];
+    longint   rows_closed [PORTS];
 
     // Events for the counters
     int       invalid_tag_transfers;
@@ -47,6 +48,7 @@ package mac_traffic_model_pkg;
         enabled[port]          = (port == 0);
         overflow_window[port]  = 0;
         shared_rows[port]      = (port == 0);
+        rows_closed[port]      = 0;
         drop_row(port);
       end
       invalid_tag_transfers = 0;
@@ -67,6 +69,7 @@ package mac_traffic_model_pkg;
     endfunction
 
     function void close_row(int port, longint cycle);
+      rows_closed[port]++;
       for (int index = 0; index < row_frames[port].size(); index++) begin
         mac_frame frame;
         frame = row_frames[port][index];

@@ -176,6 +176,8 @@ package mac_tb_pkg;
     int        invalid_percent;
     int        config_split_percent;
     int        budget [PORTS];
+    int        start_cost;
+    bit        paced_pattern;
     int        rotate;
     mac_random random;
     mac_random fill_random;
@@ -188,6 +190,8 @@ package mac_tb_pkg;
       invalid_percent      = 0;
       config_split_percent = 0;
       rotate               = 0;
+      start_cost           = 4;
+      paced_pattern        = 0;
       foreach (budget[port]) budget[port] = -1;
     endfunction
 
@@ -220,15 +224,17 @@ package mac_tb_pkg;
 
     function bit eligible(int port);
       if (port_queue[port].size() == 0 || budget[port] == 0) return 0;
-      return budget[port] < 0 || !port_queue[port][0].start || budget[port] >= 4;
+      return budget[port] < 0 || !port_queue[port][0].start || budget[port] >= start_cost;
     endfunction
 
     // Allowance in segments, where a start segment counts as a whole row
+    // unless start_cost is lowered to 1, as a fabric of frames of at least
+    // 60 bytes may do
     function segment_t take(int port);
       segment_t segment;
       segment = port_queue[port].pop_front();
       if (budget[port] > 0) begin
-        budget[port] -= segment.start ? 4 : 1;
+        budget[port] -= segment.start ? start_cost : 1;
         if (budget[port] < 0) budget[port] = 0;
       end
       if (segment.last) begin
@@ -308,6 +314,24 @@ package mac_tb_pkg;
       transfer.tag[3*slot +: 3]      = segment.tag;
     endfunction
 
+    function bit pattern_fits(logic [31:0] codes);
+      int cost [PORTS];
+      int taken [PORTS];
+      foreach (cost[port]) begin
+        cost[port]  = 0;
+        taken[port] = 0;
+      end
+      for (int slot = 0; slot < SEGMENTS; slot++) begin
+        int code;
+        code = int'(codes[4*slot +: 4]);
+        if (code >= PORTS || taken[code] >= port_queue[code].size()) continue;
+        cost[code] += port_queue[code][taken[code]].start ? start_cost : 1;
+        taken[code]++;
+      end
+      foreach (cost[port]) if (budget[port] >= 0 && cost[port] > budget[port]) return 0;
+      return 1;
+    endfunction
+
     // Next transfer; valid is 0 when nothing is placed
     function transfer_t build();
       transfer_t transfer;
@@ -323,9 +347,11 @@ package mac_tb_pkg;
       transfer.last          = 8'(fill_random.next());
       transfer.error         = 8'(fill_random.next());
 
-      // Fixed pattern first
+      // Fixed pattern first. A paced pattern waits until the budget of
+      // every port takes all of its segments.
       if (pattern.size() > 0) begin
         logic [31:0] codes;
+        if (paced_pattern && !pattern_fits(pattern[0])) return transfer;
         codes = pattern.pop_front();
         for (int slot = 0; slot < SEGMENTS; slot++) begin
           int code;

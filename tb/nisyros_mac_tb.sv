@@ -177,6 +177,7 @@ module nisyros_mac_tb;
   bit                tx_drive_on        = 0;
   logic [3:0]        room_previous      = '0;
   int                room_used [PORTS];
+  int                allowance_spent [PORTS];
   bit                ignore_room [PORTS];
   bit                room_strict [PORTS];
   longint            ready_rise_cycle   = -1;
@@ -396,6 +397,7 @@ module nisyros_mac_tb;
       env.accept_transfer(held, edge_cycle, count);
       for (int port = 0; port < PORTS; port++) begin
         if (!room_now[port]) room_used[port] += count[port];
+        if (!room_now[port] && room_used[port] >= ROOM_ALLOWANCE && count[port] > 0) allowance_spent[port]++;
       end
       if (first_accept_cycle < 0) first_accept_cycle = edge_cycle;
       holding = 0;
@@ -4171,6 +4173,234 @@ module nisyros_mac_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Room allowance
+  // --------------------------------------------------------------------------
+
+  // Least free rows of a region once the fabric has spent its allowance
+  int least_free_rows = FIFO_ROWS;
+
+  // Rows of the region that a held port's frames take, its open row
+  // included, counted from the region's own base of closed rows
+  task automatic note_free_rows(int port, int size, longint base, string where);
+    int free;
+    free = size - int'(tx_model.rows_closed[port] - base) - ((tx_model.row_frames[port].size() > 0) ? 1 : 0);
+    if (free < least_free_rows) least_free_rows = free;
+    if (source.queued(port) == 0) begin
+      report_error($sformatf("%s: the fabric sent every frame of port %0d into its region of %0d rows unheld", where, port, size));
+    end
+    if (env.verbose) report_note($sformatf("%s: %0d rows of port %0d's %0d left free", where, free, port, size));
+  endtask
+
+  // Frames of 9 segments, each ending as the port's last segment in its
+  // transfer so that no start shares its row, after an 8-segment frame
+  // whose open row holds 3 segments when the region has exactly 16 rows
+  // left, less the offset. With no offset the transfer at that edge, the
+  // last that finds room, ends the 8-segment frame and starts the first
+  // 9-segment one, and the next 32 segments follow the fall of the room.
+  // The offsets move that edge to where a room threshold of fewer rows
+  // would put it. The 8-segment frame takes 12 segments where the rows
+  // stored ahead of it are of the other parity.
+  task automatic worst_allowance(int port, int size, int offset);
+    longint base;
+    int     stored;
+    int     transfers [$];
+    int     sent;
+    string  where;
+    where  = $sformatf("worst case, port %0d, region of %0d rows, offset %0d", port, size, offset);
+    stored = size - 16 + offset;
+    set_tx_ready(port, READY_LOW);
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    for (int waited = 0; waited < 200 && fab_tx_room[port] !== 1'b1; waited++) @(posedge core_clk);
+    base = tx_model.rows_closed[port];
+
+    // Two rows a frame, then the open row of 3 segments
+    repeat ((stored - 1) / 2) begin
+      env.queue_tx_frame(port, random.range(60, 64) + 4);
+      transfers.push_back(8);
+    end
+    if (stored % 2 == 1) begin
+      env.queue_tx_frame(port, random.range(60, 64) + 4);
+      transfers.push_back(7);
+    end else begin
+      env.queue_tx_frame(port, random.range(89, 96) + 4);
+      transfers.push_back(8);
+      transfers.push_back(3);
+    end
+
+    // The last transfer with room, then the 32 segments of the allowance
+    // and more to come once the port sends
+    repeat (7) env.queue_tx_frame(port, random.range(65, 72) + 4);
+    transfers = {transfers, 8, 2, 8, 1, 8, 1, 8, 1, 3, 6, 8, 1, 8, 1};
+    foreach (transfers[index]) begin
+      logic [31:0] codes;
+      codes = {SEGMENTS{4'(SLOT_HOLE)}};
+      for (int slot = 0; slot < transfers[index]; slot++) codes[4*slot +: 4] = 4'(port);
+      source.pattern.push_back(codes);
+    end
+
+    // The fabric stops with the allowance spent
+    sent = source.pattern.size();
+    for (int quiet = 0; quiet < 64; quiet++) begin
+      if (source.pattern.size() != sent) begin
+        sent  = source.pattern.size();
+        quiet = 0;
+      end
+      @(posedge core_clk);
+    end
+    wait_cycles(TX_FIFO_CYCLES);
+    note_free_rows(port, size, base, where);
+    set_tx_ready(port, READY_HIGH);
+    drain(4000, where);
+  endtask
+
+  // Frames of 64 to 140 bytes, or of 65 to 72, queued for held ports until
+  // the room and the allowance stop the fabric, then sent. The frame that
+  // the fabric stopped in may begin once the port is released, while the
+  // room still holds its rest back, and then ends as an underrun. That is
+  // no loss, and each such underrun must still find its next segment
+  // missing from the FIFO.
+  int underrun_region = 0;
+  int underruns       = 0;
+
+  task automatic held_fill(logic [3:0] ports, int sizes [PORTS], int low, int high, string where);
+    longint base [PORTS];
+    int     errors [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) continue;
+      set_tx_ready(port, READY_LOW);
+      tx_check[port].underrun_allowed = 1;
+      errors[port] = tx_check[port].error_frames;
+    end
+    wait_cycles(IN_FLIGHT_WORDS + 2);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) continue;
+      base[port] = tx_model.rows_closed[port];
+      repeat (8 * sizes[port] / 9 + 8) env.queue_tx_frame(port, random.range(low, high) + 4);
+    end
+    fill_regions(ports);
+    wait_cycles(TX_FIFO_CYCLES);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) note_free_rows(port, sizes[port], base[port], where);
+    end
+    for (int port = 0; port < PORTS; port++) if (ports[port]) set_tx_ready(port, READY_HIGH);
+    drain(8000, where);
+    for (int port = 0; port < PORTS; port++) begin
+      tx_check[port].underrun_allowed = 0;
+      if (!ports[port] || tx_check[port].error_frames == errors[port]) continue;
+      if (sizes[port] > underrun_region) underrun_region = sizes[port];
+      underruns += tx_check[port].error_frames - errors[port];
+      report_note($sformatf("%s: %0d frames of port %0d ended as underruns", where,
+                            tx_check[port].error_frames - errors[port], port));
+    end
+  endtask
+
+  // Each port pauses at random while pausing is set
+  bit pausing = 0;
+
+  task automatic pause_ports();
+    for (int port = 0; port < PORTS; port++) begin
+      fork
+        automatic int paused = port;
+        while (pausing) begin
+          set_tx_ready(paused, READY_LOW);
+          wait_cycles(random.range(1, 300));
+          set_tx_ready(paused, READY_HIGH);
+          wait_cycles(random.range(1, 200));
+        end
+      join_none
+    end
+  endtask
+
+  // Calendars of four ports: runs of four slots, 8/4/2/2 slots,
+  // interleaved pairs, one port with 12 slots, and two at random
+  function automatic void allowance_calendar(int index);
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int port;
+      case (index)
+        0:       port = slot / 4;
+        1:       port = (slot % 2 == 0) ? 0 : (slot % 4 == 1) ? 1 : (slot % 8 == 3) ? 2 : 3;
+        2:       port = ((slot / 2) % 2 == 0) ? slot % 2 : 2 + slot % 2;
+        3:       port = (slot % 4 != 3) ? 0 : (slot == 3 || slot == 11) ? 1 : (slot == 7) ? 2 : 3;
+        default: port = (slot < PORTS) ? slot : random.range(0, PORTS - 1);
+      endcase
+      calendar_plan[slot] = {1'b1, 2'(port)};
+    end
+  endfunction
+
+  // After fab_tx_room is sampled 0 the fabric sends a whole transfer and 32
+  // segments more, start segments counted as one, and no frame is lost
+  task automatic test_tx_room_allowance();
+    int sizes [$];
+    int four [PORTS] = '{32, 32, 32, 32};
+    source.start_cost    = 1;
+    source.paced_pattern = 1;
+
+    // One port at 200GbE
+    for (int size = 17; size <= 32; size++) sizes.push_back(size);
+    sizes.push_back(40);
+    sizes.push_back(64);
+    foreach (sizes[index]) begin
+      int one [PORTS] = '{sizes[index], 0, 0, 0};
+      set_region(0, 0, sizes[index]);
+      for (int offset = 0; offset < 4; offset++) worst_allowance(0, sizes[index], offset);
+      held_fill(4'b0001, one, 65, 72, $sformatf("port 0 held, region of %0d rows, frames of 65 to 72 bytes", sizes[index]));
+      held_fill(4'b0001, one, 64, 140, $sformatf("port 0 held, region of %0d rows, frames of 64 to 140 bytes", sizes[index]));
+    end
+    report_note($sformatf("one port: at least %0d rows of a region left free once the allowance is spent", least_free_rows));
+
+    // Four ports of four slots in regions of 32 rows
+    base_plan = '{0, 32, 64, 96};
+    size_plan = four;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % PORTS)};
+    configure_ports(4'b1111);
+    for (int port = 0; port < PORTS; port++) worst_allowance(port, 32, 0);
+    held_fill(4'b1111, four, 65, 72, "four ports held, frames of 65 to 72 bytes");
+    held_fill(4'b1111, four, 64, 140, "four ports held, frames of 64 to 140 bytes");
+
+    // Traffic under each calendar, with the PCS pausing at random. A pause
+    // can stop the fabric inside a frame as a hold does.
+    for (int index = 0; index < 6; index++) begin
+      int errors [PORTS];
+      allowance_calendar(index);
+      configure_ports(4'b1111);
+      for (int port = 0; port < PORTS; port++) begin
+        tx_check[port].underrun_allowed = 1;
+        errors[port] = tx_check[port].error_frames;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        env.tx_keep[port] = 0;
+        for (int slot = 0; slot < CALENDAR_SLOTS; slot++) if (calendar_plan[slot][1:0] == port) env.tx_keep[port] += 12;
+      end
+      env.tx_length_low  = (index % 2 == 0) ? '{69, 69, 69, 69} : '{68, 68, 68, 68};
+      env.tx_length_high = (index % 2 == 0) ? '{76, 76, 76, 76} : '{144, 144, 144, 144};
+      pausing    = 1;
+      pause_ports();
+      traffic_on = 1;
+      wait_keep();
+      pausing = 0;
+      for (int port = 0; port < PORTS; port++) set_tx_ready(port, READY_HIGH);
+      drain(12000, $sformatf("allowance under calendar %0d", index));
+      for (int port = 0; port < PORTS; port++) begin
+        tx_check[port].underrun_allowed = 0;
+        if (tx_check[port].error_frames == errors[port]) continue;
+        underrun_region = 32;
+        underruns      += tx_check[port].error_frames - errors[port];
+        report_note($sformatf("calendar %0d: %0d frames of port %0d ended as underruns", index,
+                              tx_check[port].error_frames - errors[port], port));
+      end
+    end
+
+    $display("FIGURE tx_room_least_free_rows %0d", least_free_rows);
+    $display("FIGURE tx_room_underruns %0d", underruns);
+    $display("FIGURE tx_room_underrun_largest_region %0d", underrun_region);
+    $display("FIGURE tx_room_allowance_spent %0d", allowance_spent[0] + allowance_spent[1] + allowance_spent[2] + allowance_spent[3]);
+    for (int port = 0; port < PORTS; port++) begin
+      if (allowance_spent[port] == 0) report_error($sformatf("the fabric never spent the allowance of port %0d", port));
+    end
+    check_counters("tx room allowance end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -4262,6 +4492,7 @@ module nisyros_mac_tb;
       tx_check[port]       = env.tx_check[port];
       rx_check[port]       = env.rx_check[port];
       room_used[port]      = 0;
+      allowance_spent[port] = 0;
       ignore_room[port]    = 0;
       room_strict[port]    = 0;
       ready_mode[port]     = READY_HIGH;
@@ -4305,9 +4536,11 @@ module nisyros_mac_tb;
       end
     join_none
 
-    // The size sweep and the read rate test run longer than the others
+    // The size sweep, the read rate runs and the room allowance run longer
+    // than the others
     watchdog = (test_name == "tx_sizes") ? 8 * WATCHDOG_CYCLES :
-               (test_name == "tx_read_rate" || test_name == "tx_read_calendars") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+               (test_name == "tx_read_rate" || test_name == "tx_read_calendars" ||
+                test_name == "tx_room_allowance") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     fork
       begin
         wait_cycles(watchdog);
@@ -4350,6 +4583,7 @@ module nisyros_mac_tb;
       "tx_no_start":     test_tx_no_start();
       "tx_shared_rest":  test_tx_shared_rest();
       "tx_no_start_gap": test_tx_no_start_gap();
+      "tx_room_allowance": test_tx_room_allowance();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
