@@ -128,6 +128,10 @@ module mac_tx_gearbox
   // without a start while no frame is open are marked here and never reach
   // a row. The count is made from the ports, whose budget leaves room for
   // it, so that the copy into the queue gains no logic.
+  //
+  // A transfer taken at the edge where a port's enable rises is judged by
+  // the enable of that edge, here and in the copy. Its segments are then
+  // discarded as the disabled port's, and the port starts at its next start.
   logic [1:0] row_tail      [PORTS];
   logic       row_open      [PORTS];
   logic [1:0] tail_after    [PORTS];
@@ -136,6 +140,7 @@ module mac_tx_gearbox
   logic [3:0] input_rows    [PORTS];
   logic [7:0] transfer_framed;
   logic [7:0] input_framed;
+  logic [3:0] input_enabled;
 
   always_comb begin
     transfer_framed = '0;
@@ -154,7 +159,7 @@ module mac_tx_gearbox
       rows     = '0;
       for (int index = 0; index < 8; index++) begin
         if (fab_tx_segment_valid[index] && fab_tx_tag[3*index +: 3] == {1'b0, 2'(port)} &&
-            (open || fab_tx_start[index])) begin
+            cfg_port_enable[port] && (open || fab_tx_start[index])) begin
           if (seen ? (fab_tx_start[index] ? !(last_end && pack_rows[port]) : last_end) :
                      (fab_tx_start[index] && tail != 2'd0)) begin
             tail = 2'd0;
@@ -194,8 +199,9 @@ module mac_tx_gearbox
 
   always_ff @(posedge fab_clk_tx) begin
     if (fab_tx_valid) begin
-      input_rows   <= transfer_rows;
-      input_framed <= transfer_framed;
+      input_rows    <= transfer_rows;
+      input_framed  <= transfer_framed;
+      input_enabled <= cfg_port_enable;
     end
   end
 
@@ -226,7 +232,7 @@ module mac_tx_gearbox
                                input_framed[index];
       config_segment[index]  = input_segment_valid[index] && (tag == 3'(CONFIG_TAG));
       invalid_segment[index] = input_segment_valid[index] && tag[2] && (tag != 3'(CONFIG_TAG));
-      if (input_segment_valid[index] && !tag[2] && !cfg_port_enable[tag[1:0]]) begin
+      if (input_segment_valid[index] && !tag[2] && !(cfg_port_enable[tag[1:0]] && input_enabled[tag[1:0]])) begin
         disabled_discard[tag[1:0]] = 1'b1;
       end
     end
