@@ -609,8 +609,50 @@ R3   low      The specification called a 16-row region paced by the fabric, whil
 R4   low      The interface gave the dropped rest only for a frame whose first row  Documents only.
               found the region full. It can follow any frame that lost rows to a
               full region, and the interface now says so.
-R5   low      A transfer taken at the ``fab_clk_out`` edge at which a port's enable Open. Not demonstrated, and no
-              rises is kept by the row builder but not counted at the fabric side,  run covers it.
-              which could take the port's count of accepted rows below zero. The
-              window predates the shared rows.
+R5   low      A transfer taken at the ``fab_clk_out`` edge at which a port's enable ``tx_enable_edge``: fails on
+              rises is kept by the row builder but not counted at the fabric side,  150ce68 and 9ebc2c9, passes
+              which could take the port's count of accepted rows below zero. Such   since 37587e6 (section 10,
+              a transfer is now judged by the enable of its own edge (N1).          N1).
 ==== ======== ===================================================================== ==============================
+
+
+==============================================
+10 Segments Without a Start (Release 3.2)
+==============================================
+
+Release 3.1 kept segments without a start, while no frame of their port was
+open, in the row builder and dropped them in the pipeline, so that where
+they shared a transfer with the port's next start they also shared its row.
+Release 3.2 marks such segments at the fabric input and keeps them out of
+every row and out of the room count. The faults below were found at the
+block's ports and by a review of the change apart from its writing, which
+worked cases through the fabric-side row count, the row builder and the
+flush after a fabric reset by hand and in a harness of the gearbox alone.
+
+==== ======== ===================================================================== ==============================
+ID   Severity Failing case and fix                                                  Test or run that covers it
+==== ======== ===================================================================== ==============================
+N1   medium   With the change, a port enable that rose at a ``fab_clk_out`` edge    ``tx_enable_edge``: fails on
+              let the transfer of that edge keep its start in the row builder,      150ce68 and 9ebc2c9, passes
+              while the fabric side, still reading the port as disabled, dropped    since 37587e6.
+              the rest of that frame as segments without a start. The frame left
+              as a fragment ended with /E/ /T/. The fabric side now frames a port's
+              segments only while it is enabled, and the enable is registered with
+              the transfer, so that such a transfer is discarded and counted as the
+              disabled port's and the port starts at its next start.
+N2   medium   One to three segments without a start, the last of them an end, that  ``tx_no_start_gap``: fails on
+              shared a transfer with the port's next start shared its first row,    150ce68, passes since 9ebc2c9.
+              and the pipeline spent a word dropping them, so that frame followed
+              the one before it a word late, with a gap of 30 bytes where the rule
+              gives 6. They are now dropped at the fabric input.
+N3   low      The interface gave a region of 22 rows as enough to keep a port at    Documents only. A copy of the
+              full rate under the room rule. It needs 16 + ⌈7\ *n*/8⌉ rows for *n*  testbench measured 17 to 30
+              calendar slots with a fabric that sends at the first edge that        rows at 1 to 16 slots (r37).
+              samples room, and *n*/8 more for each cycle that the fabric waits.
+==== ======== ===================================================================== ==============================
+
+The review also found the flush after a fabric reset, a start without an
+end, a disabled port, invalid tags and configuration segments between a
+port's segments, and the room count after an overflow sound under the
+change. It left the timing of the new logic on the fabric input path to
+the layout, whose figures are given in runs/r37_release_3_2.rst.

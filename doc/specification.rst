@@ -1388,8 +1388,9 @@ there were none.
 The transmit runs of ``make sim-tx`` stand outside the sign-off bench and are
 listed in the table below. Each fails on RTL that had the fault it tests
 (``make sim-tx-fails``): ``tx_read_calendars`` on release 3.0's at seed 2,
-``tx_shared_rest`` on the first RTL of shared rows (4effeac), the others on
-release 2.1's. Every run of the bench, these and the 12 above, also checks
+``tx_shared_rest`` on the first RTL of shared rows (4effeac),
+``tx_no_start_gap`` on release 3.1's, ``tx_enable_edge`` on release 3.1's and
+on 9ebc2c9's, the others on release 2.1's. Every run of the bench, these and the 12 above, also checks
 that a word carries at most one start and one end, and that no good frame is
 cut while the row of its next segment had been in the FIFO for 40 core cycles
 (the bound of interface section 3.3) plus 16 cycles for the word's plan.
@@ -1422,6 +1423,14 @@ tx_one_end        Short frames behind /T/ in column 0 and behind frames of 1    
                   to 7 bytes                                                    word, moved frames
 tx_no_start       140 segments without a start before a 640-byte frame, and an  Missing starts dropped as
                   enable in mid-frame                                           they arrive
+tx_no_start_gap   One to three segments without a start in the transfer of the  Exact gap, no row and no
+                  next start, behind frames whose /T/ falls in every lane,      room for segments without
+                  regions of 16 rows more than the frames need                  a start
+tx_room_allowance Every fall of the room answered with a whole transfer and 32  The room allowance, no
+                  segments more, regions of 17 to 64 rows, four ports under six frame discarded
+                  calendars, 9-segment frames ending their transfers
+tx_enable_edge    A port enabled while the fabric sends, the enable at every    Frames whole or discarded
+                  core cycle of a transfer and both ``fab_clk_out`` phases      whole, exact room
 ================= ============================================================= ============================
 
 A byte count per cycle counts every frame byte plus 8 bytes of preamble and 12
