@@ -19,6 +19,13 @@ package mac_traffic_model_pkg;
     bit       overflow_window [PORTS];
     int       next_id;
 
+    // Between an enable request and its answer each transfer of the port
+    // may be judged as the disabled or the enabled port's. A frame that
+    // starts there leaves whole and good or not at all.
+    bit       enable_window [PORTS];
+    int       window_transfers [PORTS];
+    bit       window_in_transfer [PORTS];
+
     // Open row of each port by the row rule of interface section 4.4: the
     // frame and index of each segment, whether it holds an end, and whether
     // frames may share rows
@@ -47,6 +54,7 @@ package mac_traffic_model_pkg;
       foreach (enabled[port]) begin
         enabled[port]          = (port == 0);
         overflow_window[port]  = 0;
+        enable_window[port]    = 0;
         shared_rows[port]      = (port == 0);
         rows_closed[port]      = 0;
         drop_row(port);
@@ -56,6 +64,8 @@ package mac_traffic_model_pkg;
         discarded_segments[port]  = 0;
         discard_transfers[port]   = 0;
         discard_in_transfer[port] = 0;
+        window_transfers[port]    = 0;
+        window_in_transfer[port]  = 0;
       end
     endfunction
 
@@ -99,7 +109,9 @@ package mac_traffic_model_pkg;
                                bit error, longint cycle);
       mac_frame frame;
       int       count;
-      if (!enabled[port]) begin
+      if (!enabled[port] && enable_window[port]) begin
+        window_in_transfer[port] = 1;
+      end else if (!enabled[port]) begin
         drop_row(port);
         discarded_segments[port]++;
         discard_in_transfer[port] = 1;
@@ -109,7 +121,8 @@ package mac_traffic_model_pkg;
         frame             = new(next_id, port);
         frame.first_cycle = cycle;
         frame.allow_error = overflow_window[port];
-        frame.optional    = overflow_window[port];
+        frame.optional    = overflow_window[port] || enable_window[port];
+        frame.whole       = enable_window[port] && !overflow_window[port];
         next_id++;
         if (open_frame[port] != null) begin
           open_frame[port].cut_by = frame;
@@ -158,8 +171,23 @@ package mac_traffic_model_pkg;
       end
       foreach (discard_in_transfer[port]) begin
         if (discard_in_transfer[port]) discard_transfers[port]++;
+        if (window_in_transfer[port]) window_transfers[port]++;
         discard_in_transfer[port] = 0;
+        window_in_transfer[port]  = 0;
       end
+    endfunction
+
+    // The enable is in force from the transfer after its answer
+    function void open_enable_window(int port);
+      abandon_open(port);
+      drop_row(port);
+      enable_window[port]    = 1;
+      window_transfers[port] = 0;
+    endfunction
+
+    function void close_enable_window(int port);
+      enable_window[port] = 0;
+      enabled[port]       = 1;
     endfunction
 
     // Frames that may meet a full region: cut with an error or lost

@@ -660,6 +660,7 @@ package mac_tb_pkg;
     // Bytes ahead of /T/, or of /E/, in the latest frame
     int          last_bytes;
     bit          last_error;
+    mac_frame    last_good;
 
     function new(int port, mac_tx_model model);
       this.port  = port;
@@ -798,6 +799,7 @@ package mac_tb_pkg;
             expected.wire_bytes(wanted);
             if (bytes_equal(frame_bytes, wanted)) begin
               void'(model.expected[port].pop_front());
+              last_good = expected;
               count_good();
               counted_bytes += frame_bytes.size() + 20;
               return;
@@ -816,7 +818,17 @@ package mac_tb_pkg;
           return;
         end
         wanted = expected.data;
-        allowed   = expected.kind != FRAME_GOOD || expected.optional || expected.allow_error || underrun_allowed;
+
+        // A frame of an enable window leaves whole or not at all
+        if (expected.whole && frame_bytes.size() > 0 && bytes_prefix(frame_bytes, frame_bytes.size(), wanted)) begin
+          fail($sformatf("frame %0d (%0d bytes), which the fabric began in the window of an enable, left with /E/ /T/ after %0d bytes",
+                         expected.id, wanted.size(), frame_bytes.size()));
+          void'(model.expected[port].pop_front());
+          count_error();
+          return;
+        end
+        allowed   = expected.kind != FRAME_GOOD || (expected.optional && !expected.whole) || expected.allow_error ||
+                    underrun_allowed;
         if (expected.kind == FRAME_TX_ERROR && expected.complete && !expected.optional) begin
           if (bytes_equal(frame_bytes, wanted)) begin
             void'(model.expected[port].pop_front());
@@ -1338,6 +1350,11 @@ package mac_tb_pkg;
     int              tx_error_percent;
     int              rx_bad_percent;
 
+    // An enable write opens a window of transfers that may be judged either
+    // way, instead of taking effect at its request
+    bit              enable_windows;
+    longint          write_accept_cycle;
+
     bit              verbose;
 
     // Power runs: idle columns where no valid PCS word is
@@ -1419,6 +1436,8 @@ package mac_tb_pkg;
         answer_status[index] = 0;
       end
       splits_seen        = 0;
+      enable_windows     = 0;
+      write_accept_cycle = -1;
       verbose            = 0;
       tx_error_percent   = 0;
       rx_bad_percent     = 0;
@@ -1437,9 +1456,10 @@ package mac_tb_pkg;
 
     function void refresh_views();
       for (int port = 0; port < PORTS; port++) begin
-        tx_model.enabled[port]     = cfg.port_enable[port];
-        tx_model.shared_rows[port] = (cfg.region_size(port) > 16);
-        rx_model.enabled[port]     = cfg.port_enable[port];
+        tx_model.enabled[port]       = cfg.port_enable[port];
+        tx_model.enable_window[port] = 0;
+        tx_model.shared_rows[port]   = (cfg.region_size(port) > 16);
+        rx_model.enabled[port]       = cfg.port_enable[port];
       end
       if (rx_model.pending_max.size() == 0) rx_model.max_frame = int'(cfg.max_frame);
       for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_view[slot] = cfg.calendar[slot][2:0];
@@ -1639,7 +1659,10 @@ package mac_tb_pkg;
       was_enabled = cfg.port_enable[3:0];
       cfg.apply_write(address, value);
       for (int port = 0; port < PORTS; port++) begin
-        if (!was_enabled[port] && cfg.port_enable[port]) tx_check[port].reset();
+        if (!was_enabled[port] && cfg.port_enable[port]) begin
+          tx_check[port].reset();
+          if (enable_windows) tx_model.open_enable_window(port);
+        end
         tx_model.shared_rows[port] = (cfg.region_size(port) > 16);
       end
     endfunction
@@ -1663,6 +1686,7 @@ package mac_tb_pkg;
         answer.maybe_dropped = answers.size() + answers_at_edge >= OUTSTANDING_LIMIT;
         answer.accept_cycle  = accept_cycle;
         if (!answer.maybe_dropped && answer.is_write && answer.status == STATUS_OK) begin
+          write_accept_cycle = accept_cycle;
           apply_write(answer.address, answer.value);
         end
         if (limit_write(answer)) rx_model.take_max_frame(int'(answer.value), accept_cycle);
