@@ -404,6 +404,7 @@ module nisyros_mac_tb;
     end else begin
       holding = held.valid;
     end
+    record_room_edge(edge_cycle, room_now, held.valid && ready_now);
     room_previous = room_now;
   endfunction
 
@@ -4401,6 +4402,232 @@ module nisyros_mac_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transfer at a port enable
+  // --------------------------------------------------------------------------
+
+  // Segments of frames of 9 to 20 segments, in lengths that add up to total
+  function automatic void queue_segment_frames(int port, int total);
+    while (total > 0) begin
+      int segments;
+      segments = (total <= 20) ? total : random.range(9, (total - 9 < 20) ? total - 9 : 20);
+      env.queue_tx_frame(port, 8 * (segments - 1) + random.range(1, 8) + 4);
+      total -= segments;
+    end
+  endfunction
+
+  // tx_discards may count each transfer between an enable request and its
+  // answer, and no other after the request
+  task automatic check_enable_discards(int port, int window, string where);
+    byte unsigned request;
+    longint       value;
+    longint       low;
+    cfg.counter_rule[port][COUNT_TX_DISCARDS] = DATA_ANY;
+    request = env.send_request(OP_READ, counter_address(port, COUNT_TX_DISCARDS), 0);
+    wait_answer(request);
+    cfg.counter_rule[port][COUNT_TX_DISCARDS] = DATA_EXACT;
+    value = env.answer_value[request];
+    low   = tx_model.discard_transfers[port];
+    if (value < low || value > low + window) begin
+      report_error($sformatf("tx_discards of port %0d is %0d, where %0d transfers before the enable request and up to %0d in its window give %0d to %0d, %s",
+                             port, value, low, window, low, low + window, where));
+    end
+    tx_model.discard_transfers[port] = int'(value);
+  endtask
+
+  // Fabric edges of one port, for the room check
+  int         room_port = -1;
+  longint     room_edges [$];
+  bit         room_levels [$];
+  bit         room_taken [$];
+  transfer_t  room_transfers [$];
+
+  function automatic void record_room_edge(longint edge_cycle, logic [3:0] room_now, bit taken);
+    if (room_port < 0) return;
+    room_edges.push_back(edge_cycle);
+    room_levels.push_back(room_now[room_port]);
+    room_taken.push_back(taken);
+    room_transfers.push_back(held);
+  endfunction
+
+  // fab_tx_room at each edge from first_edge to last_edge against the rows
+  // closed from the start of the first frame that left. The level sampled at
+  // an edge was launched at the edge before, so it counts the rows closed by
+  // the transfers ahead of that one.
+  function automatic void check_enable_room(int port, int size, mac_frame first, longint first_edge,
+                                            longint last_edge, string where);
+    mac_tx_model rows;
+    int          wrong;
+    longint      closed;
+    rows = new();
+    rows.enabled[port]     = 1;
+    rows.shared_rows[port] = (size > 16);
+    wrong  = 0;
+    closed = 0;
+    foreach (room_edges[index]) begin
+      bit expected;
+      expected = (size - closed >= 16);
+      if (room_edges[index] >= first_edge && room_edges[index] <= last_edge && room_levels[index] != expected) begin
+        wrong++;
+        if (wrong <= 2) begin
+          report_error($sformatf("fab_tx_room[%0d] is %b at the edge of cycle %0d, where %0d closed rows of a region of %0d give %b, %s",
+                                 port, room_levels[index], room_edges[index], closed, size, expected, where));
+        end
+      end
+      closed = rows.rows_closed[port];
+      if (room_taken[index] && room_edges[index] >= first.first_cycle) begin
+        for (int slot = 0; slot < SEGMENTS; slot++) begin
+          transfer_t transfer;
+          transfer = room_transfers[index];
+          if (!transfer.segment_valid[slot] || transfer.tag[3*slot +: 3] != 3'(port)) continue;
+          rows.push_segment(port, transfer.data[64*slot +: 64], transfer.start[slot], transfer.last[slot],
+                            transfer.empty[3*slot +: 3], transfer.error[slot], room_edges[index]);
+        end
+        rows.end_transfer(room_edges[index]);
+      end
+    end
+    if (rows.rows_closed[port] <= size - 16) begin
+      report_error($sformatf("the port %0d transfers closed only %0d rows of a region of %0d, so the room never fell, %s",
+                             port, rows.rows_closed[port], size, where));
+    end
+  endfunction
+
+  // The disabled port's frames of 9 to 20 segments, eight segments a
+  // transfer, with the enable request in the last two slots of transfer
+  // lead and a frame starting at segment position of transfer lead +
+  // offset. A read ahead of the request delays its enable, which moves it
+  // to the other phase of fab_clk_out. Frames that start between the
+  // request and its answer leave whole and good or not at all, and none
+  // leaves with /E/ /T/. With size set the port's PCS is held and its
+  // fab_tx_room is checked at every edge after the answer.
+  task automatic enable_edge_round(int port, int lead, bit behind_read, int offset, int position, int after,
+                                   int size, string where);
+    int           ahead;
+    int           segments;
+    int           errors;
+    int           window;
+    int           ended;
+    longint       answer_edge;
+    longint       release_edge;
+    byte unsigned request;
+
+    wait_idle(port);
+    cfg_write(ADDR_PORT_ENABLE, cfg.port_enable & ~(32'h1 << port));
+    errors = tx_check[port].error_frames;
+    if (size > 0) begin
+      set_tx_ready(port, READY_LOW);
+      ignore_room[port] = 1;
+      room_port         = port;
+      room_edges        = {};
+      room_levels       = {};
+      room_taken        = {};
+      room_transfers    = {};
+    end
+
+    // Frames up to the position, then frames that carry on past it
+    ahead = SEGMENTS * (lead + offset) - 2 - (behind_read ? 2 : 0) + position;
+    queue_segment_frames(port, ahead);
+    segments = ahead;
+    repeat (after) begin
+      int count;
+      count = random.range(SEGMENTS + 1 - position, 20);
+      if (count < 9) count = 9;
+      env.queue_tx_frame(port, 8 * (count - 1) + random.range(1, 8) + 4);
+      segments += count;
+    end
+
+    // The request and the transfers around it
+    for (int transfer = 0; SEGMENTS * transfer < segments + 4; transfer++) begin
+      logic [31:0] codes;
+      codes = {SEGMENTS{4'(port)}};
+      if (transfer == lead || (behind_read && transfer == lead - 1)) codes[31:24] = {4'(SLOT_CONFIG), 4'(SLOT_CONFIG)};
+      source.pattern.push_back(codes);
+    end
+    source.paced_pattern = (size > 0);
+    if (behind_read) void'(env.send_request(OP_READ, ADDR_ID, 0, STATUS_OK));
+    request = env.send_request(OP_WRITE, ADDR_PORT_ENABLE, cfg.port_enable | (32'h1 << port), STATUS_OK);
+    wait_answer(request);
+    tx_model.close_enable_window(port);
+    window      = tx_model.window_transfers[port];
+    answer_edge = core_cycle;
+    ignore_room[port] = 0;
+    wait_cycles(CALENDAR_SETTLE + 4);
+    env.refresh_views();
+
+    // Held port: the fabric stops on the room and its allowance
+    if (size > 0) begin
+      mac_frame first;
+      fill_regions(4'(1) << port);
+      wait_cycles(TX_FIFO_CYCLES);
+      release_edge = core_cycle;
+      room_port    = -1;
+      ended        = frames_ended(port);
+      set_tx_ready(port, READY_HIGH);
+      await_frames(port, ended + 1, 2000, {"no frame left after the enable, ", where});
+      first = tx_check[port].last_good;
+      if (frames_ended(port) > ended && first != null) begin
+        check_enable_room(port, size, first, answer_edge + 4, release_edge, where);
+      end
+    end
+
+    source.paced_pattern = 0;
+    drain(4000, where);
+    if (source.pattern.size() > 0) report_error($sformatf("%0d transfers of the pattern were left, %s", source.pattern.size(), where));
+    source.pattern = {};
+    if (tx_check[port].error_frames != errors) begin
+      report_error($sformatf("pcs tx port %0d: %0d frames ended with /E/ /T/ around an enable, %s", port,
+                             tx_check[port].error_frames - errors, where));
+    end
+    check_enable_discards(port, window, where);
+    if (env.verbose) begin
+      report_note($sformatf("%s: request taken at cycle %0d, %0d transfers in the window", where,
+                            env.write_accept_cycle, window));
+    end
+  endtask
+
+  // The enable over consecutive core cycles of the stream and every segment
+  // position, for port 0 alone and for port 1 of two 100GbE ports, held
+  task automatic test_tx_enable_edge();
+    int lost;
+    lost = tx_check[0].lost_optional;
+    env.enable_windows = 1;
+    source.start_cost  = 1;
+    tx_check[0].ready_rule = 1;
+    tx_check[1].ready_rule = 1;
+    set_tx_ready(0, READY_PACED, RATE_100G);
+    for (int offset = 3; offset <= 6; offset++) begin
+      for (int position = 0; position < SEGMENTS; position++) begin
+        for (int behind_read = 0; behind_read < 2; behind_read++) begin
+          enable_edge_round(0, 2 + random.range(0, 2), behind_read, offset, position, 8, 0,
+                            $sformatf("port 0, offset %0d, position %0d%s", offset, position, behind_read ? ", behind a read" : ""));
+        end
+      end
+    end
+    report_note($sformatf("enable of port 0: %0d frames of the window did not leave, %0d gaps checked exactly",
+                          tx_check[0].lost_optional - lost, tx_check[0].exact_gaps));
+    if (tx_check[0].exact_gaps == 0) report_error("pcs tx port 0: no gap checked exactly after an enable");
+    check_counters("enable of port 0");
+    set_tx_ready(0, READY_HIGH);
+
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 32, 0, 0};
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = {1'b1, 2'(slot % 2)};
+    configure_ports(4'b0011);
+    for (int offset = 3; offset <= 6; offset++) begin
+      for (int position = 0; position < SEGMENTS; position++) begin
+        for (int behind_read = 0; behind_read < 2; behind_read++) begin
+          enable_edge_round(1, 2 + random.range(0, 2), behind_read, offset, position, 10, 32,
+                            $sformatf("port 1 held, region of 32 rows, offset %0d, position %0d%s", offset, position,
+                                      behind_read ? ", behind a read" : ""));
+        end
+      end
+    end
+    report_note($sformatf("enable of port 1: %0d frames of the window did not leave, %0d gaps checked exactly",
+                          tx_check[1].lost_optional, tx_check[1].exact_gaps));
+    if (tx_check[1].exact_gaps == 0) report_error("pcs tx port 1: no gap checked exactly after an enable");
+    check_counters("tx enable edge end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -4584,6 +4811,7 @@ module nisyros_mac_tb;
       "tx_shared_rest":  test_tx_shared_rest();
       "tx_no_start_gap": test_tx_no_start_gap();
       "tx_room_allowance": test_tx_room_allowance();
+      "tx_enable_edge":  test_tx_enable_edge();
       default:           report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
