@@ -4493,13 +4493,13 @@ module nisyros_mac_tb;
 
   // The disabled port's frames of 9 to 20 segments, eight segments a
   // transfer, with the enable request in the last two slots of transfer
-  // lead and a frame starting at segment position of transfer lead +
-  // offset. A read ahead of the request delays its enable, which moves it
-  // to the other phase of fab_clk_out. Frames that start between the
+  // request_transfer and a frame starting at segment position of the
+  // transfer offset after it. A read ahead of the request delays its
+  // enable, which moves it to the other phase of fab_clk_out. Frames that start between the
   // request and its answer leave whole and good or not at all, and none
   // leaves with /E/ /T/. With size set the port's PCS is held and its
   // fab_tx_room is checked at every edge after the answer.
-  task automatic enable_edge_round(int port, int lead, bit behind_read, int offset, int position, int after,
+  task automatic enable_edge_round(int port, int request_transfer, bit behind_read, int offset, int position, int after,
                                    int size, string where);
     int           ahead;
     int           segments;
@@ -4524,7 +4524,7 @@ module nisyros_mac_tb;
     end
 
     // Frames up to the position, then frames that carry on past it
-    ahead = SEGMENTS * (lead + offset) - 2 - (behind_read ? 2 : 0) + position;
+    ahead = SEGMENTS * (request_transfer + offset) - 2 - (behind_read ? 2 : 0) + position;
     queue_segment_frames(port, ahead);
     segments = ahead;
     repeat (after) begin
@@ -4539,7 +4539,7 @@ module nisyros_mac_tb;
     for (int transfer = 0; SEGMENTS * transfer < segments + 4; transfer++) begin
       logic [31:0] codes;
       codes = {SEGMENTS{4'(port)}};
-      if (transfer == lead || (behind_read && transfer == lead - 1)) codes[31:24] = {4'(SLOT_CONFIG), 4'(SLOT_CONFIG)};
+      if (transfer == request_transfer || (behind_read && transfer == request_transfer - 1)) codes[31:24] = {4'(SLOT_CONFIG), 4'(SLOT_CONFIG)};
       source.pattern.push_back(codes);
     end
     source.paced_pattern = (size > 0);
