@@ -414,8 +414,9 @@ fewer, every start segment begins a row, so a frame of *n* segments takes
 sent.
 
 ``fab_tx_room[p]`` is a registered output that is 1 when region *p* has room
-for at least 16 more rows, counting rows already accepted for port *p* at the
-edges before. The row that port *p*'s last accepted segment left open counts
+for at least 16 more rows, counting rows already accepted for port *p*. The
+level that the fabric samples at an edge counts the transfers taken up to
+two edges before it, and not the transfer of the edge before. The row that port *p*'s last accepted segment left open counts
 once it is closed. The rows of a frame's rest after an overflow count until
 they reach the FIFO and are dropped there, at most 41 core cycles. After
 ``fab_tx_room[p]`` has been 1 and is then sampled 0, the fabric may still send
@@ -652,7 +653,10 @@ fabric segments are discarded, and its transmit FIFO region, alignment window
 and open row are flushed (section 5.1). On receive, the port's words are
 discarded at once, an open frame is cut, and the rows already in its region
 are delivered. A port that is enabled takes segments from its next start
-segment.
+segment. A transfer that the fabric sends between the ``PORT_ENABLE`` write
+and its answer (section 8.5) may be taken or discarded as the disabled
+port's and counted in ``tx_discards``, so a frame that begins in that window
+leaves whole or not at all.
 
 On receive, one row of a region is kept for the end segment that cuts a
 frame. A row that leaves its frame open is therefore written only while at
