@@ -58,7 +58,10 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize -effort high -stages $build/stages
+# The block must fit its frozen outline at 52% +- 1%, so the build weighs
+# area first. On release 3.2's RTL that took 145 um2 off the routed cells
+# against the balanced build, with setup after routing as before (run r37).
+synthesize -effort high -goal area -stages $build/stages
 report_results
 report_estimate -path_count 4 > $build/estimate.txt
 report_cell_usage -flat > $build/cell_usage.txt
