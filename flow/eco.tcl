@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage $::env(ECO_FROM)
 read_constraints_with_tree $::env(ECO_SDC)
+scan_repair_constraints $::env(ECO_SDC) 1
 set_dont_use $dont_use_cells
 set_extraction_rules_file $platform/rcx_patterns.rules
 

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage $::env(HOLD_FROM)
 read_constraints_with_tree $::env(HOLD_SDC)
+scan_repair_constraints $::env(HOLD_SDC) 0
 set_dont_use $dont_use_cells
 unset_dont_use $hold_delay_cells
 estimate_parasitics -placement

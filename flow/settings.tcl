@@ -239,7 +239,14 @@ set clock_balance_limit     12
 set forwarded_clock_lag     65
 set forwarded_delay_buffer  BUFx2_ASAP7_75t_SL
 set forwarded_delay_limit   40
-set setup_margin       0
+
+# Setup repair before routing stops 25 ps short of the clock. The routed
+# block reads about 15 ps better in the layout tool than its placement
+# estimates, and sign-off about 13 ps better again, so the repairs would
+# otherwise buy slack that the block already has with cells that count in
+# the utilization (trial builds of run r37: +4.1 ps after routing, +17.1 ps
+# at sign-off, 53.09% against 53.45% at 0 ps).
+set setup_margin       -25
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -247,6 +254,13 @@ set setup_margin       0
 
 set hold_margin        10
 set scan_sdc           constraints/nisyros_mac_scan_shift.sdc
+
+# The layout tool reads the scan shift hold of the data inputs about 12 ps
+# above the sign-off command (run r37: +4.5 against -7.9 ps on
+# fab_tx_data[284] at FF), because it takes another register as the mean
+# arrival and extracts the wires apart. Its scan shift repairs take these
+# inputs this much earlier than the constraints, which sign-off keeps.
+set scan_input_hold_pad 15
 
 # ----------------------------------------------------------------------------
 # Routing
