@@ -656,7 +656,10 @@ tree and raise the utilization by about 0.9%. The floorplan sizes the
 channels for those BUFx2. Hold repair before routing also takes the delay
 cells HB1xp67 to HB4xp67, which give about twice a buffer's delay for the
 same area, and the routed repair, which would also turn port and repair
-buffers into them, keeps to buffers.
+buffers into them, keeps to buffers. Setup repair before routing stops
+25 ps short of the clock, because the routed block reads better in the
+layout tool and again at sign-off, so that repair buys no slack that the
+block already has with cells that count in the utilization.
 
 6.2 Regions
 -----------
@@ -1221,6 +1224,18 @@ only the command's reading is judged. One setting of the flow was wrong:
 the routed repair rounds loaded the extraction without
 ``-for_timing``, so they timed the block with no wires, and the last round
 worked from that reading. The rounds now load it for timing.
+
+Two settings of the flow follow from these readings. The routed repair
+leaves the shift hold of ``fab_clk_out`` to sign-off, since with the layout
+tool's reading in place no round of the scan shift repair at FF could gain
+and each was undone, which left the inputs below their margin. The trial
+builds of release 3.2 then read the shift hold of the ``fab_tx_*`` inputs at
+FF about 12 ps lower in the command than in the layout tool (-7.9 ps against
++4.5 ps on ``fab_tx_data[284]``): the command takes a register 6.4 ps
+earlier as the mean arrival, and its extraction gives the input buffer and
+the capture clock the rest. The scan shift repairs therefore take the data
+inputs 15 ps earlier than the constraints give (``scan_input_hold_pad``),
+while sign-off keeps the constraints' 0 ps.
 
 ====================
 10 Receive Latency
