@@ -1233,9 +1233,15 @@ builds of release 3.2 then read the shift hold of the ``fab_tx_*`` inputs at
 FF about 12 ps lower in the command than in the layout tool (-7.9 ps against
 +4.5 ps on ``fab_tx_data[284]``): the command takes a register 6.4 ps
 earlier as the mean arrival, and its extraction gives the input buffer and
-the capture clock the rest. The scan shift repairs therefore take the data
-inputs 15 ps earlier than the constraints give (``scan_input_hold_pad``),
-while sign-off keeps the constraints' 0 ps.
+the capture clock the rest. The scan shift repairs before routing
+therefore take the data inputs 20 ps earlier than the constraints give
+(``scan_input_hold_pad``), while sign-off keeps the constraints' 0 ps. With 15 ps, routing left one
+input 1.2 ps short at sign-off. The
+routed repair keeps the constraints' inputs: a trial that padded them there
+too put hold buffers on the fabric inputs that took 33 ps of their setup in
+func (to -22.6 ps at SS in the layout tool, -11.9 ps at sign-off on
+``fab_tx_tag[1]`` into the row count), which a scan shift session does not
+see.
 
 ====================
 10 Receive Latency

@@ -78,18 +78,21 @@ proc read_constraints_with_tree {{sdc ""}} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan shift constraints as the repairs take them. The data inputs arrive
-# scan_input_hold_pad earlier, and the ECO leaves the hold of fab_clk_out
-# to sign-off: the layout tool reads it 22 ps below the sign-off command
-# (specification 9.4), no repair mends that reading, and with it in place
-# the routed repair undoes each of its rounds.
+# Scan shift constraints as the repairs take them. Before routing the data
+# inputs arrive scan_input_hold_pad earlier. The routed repair keeps the
+# constraints' inputs, because its buffers there cost the fabric inputs'
+# setup in func, which a scan shift session does not see. It leaves the
+# hold of fab_clk_out to sign-off: the layout tool reads it 22 ps below the
+# sign-off command (specification 9.4), no repair mends that reading, and
+# with it in place the routed repair undoes each of its rounds.
 proc scan_repair_constraints {sdc routed} {
   if {$sdc ne $::scan_sdc} {
     return
   }
-  set_input_delay {*}$::scan_outside -min [expr {-$::scan_input_hold_pad}] $::data_inputs
   if {$routed} {
     set_false_path -hold -to [get_ports fab_clk_out]
+  } else {
+    set_input_delay {*}$::scan_outside -min [expr {-$::scan_input_hold_pad}] $::data_inputs
   }
 }
 

@@ -258,9 +258,11 @@ set scan_sdc           constraints/nisyros_mac_scan_shift.sdc
 # The layout tool reads the scan shift hold of the data inputs about 12 ps
 # above the sign-off command (run r37: +4.5 against -7.9 ps on
 # fab_tx_data[284] at FF), because it takes another register as the mean
-# arrival and extracts the wires apart. Its scan shift repairs take these
-# inputs this much earlier than the constraints, which sign-off keeps.
-set scan_input_hold_pad 15
+# arrival and extracts the wires apart. The scan shift repairs before
+# routing take these inputs this much earlier than the constraints, which
+# sign-off keeps. Routing then takes a few ps more: at 15 ps one input
+# missed by 1.2 ps at sign-off (fab_tx_data[408]).
+set scan_input_hold_pad 20
 
 # ----------------------------------------------------------------------------
 # Routing
