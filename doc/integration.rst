@@ -197,15 +197,16 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 3.1 (run r36) are given in the table
-below in ps, late and early with the 5% derates. Release 3.0's core_clk
-reference was 13.1 ps earlier at SS, and its ``fab_clk_out`` 2.2 ps later.
+driving cell. The values of release 3.2 (run r37) are given in the table
+below in ps, late and early with the 5% derates. Release 3.1's core_clk
+reference was 15.7 ps later at SS, and its ``fab_clk_out`` 10.5 ps
+earlier.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               313.1 / 268.5  240.6 / 207.6  202.1 / 175.3
---        ``fab_clk_out`` pin,      386.4 / 339.8  285.1 / 251.7  229.0 / 202.9
+core_clk  PCS budgets               297.4 / 255.4  233.5 / 201.1  200.0 / 172.6
+--        ``fab_clk_out`` pin,      396.9 / 348.5  294.2 / 259.4  237.2 / 210.0
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -235,17 +236,19 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the record run of release 3.1
-(r36), are given in the table below in ps. The input setup is lower than
+The block's own slacks at the pin, from the record run of release 3.2
+(r37), are given in the table below in ps. The input setup is lower than
 release 2.1's (306.3 ps at SS), because the fabric inputs also feed the
-count of the rows that each transfer adds for ``fab_tx_room``.
+count of the rows that each transfer adds for ``fab_tx_room``, and lower
+than release 3.1's (48.7 ps), because that count now also follows which
+segments belong to a frame.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     19.1         123.5       464.3        48.7
-TT     16.8         70.6        598.7        304.1
-FF     16.4         36.6        671.7        443.8
+SS     20.4         135.7       545.1        24.2
+TT     15.1         80.5        653.5        281.9
+FF     13.1         44.7        711.3        425.7
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -291,7 +294,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r36 gave 2.75% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r37 gave 2.76% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -357,50 +360,49 @@ reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
-of release 3.1 (r36) is summarized in the table below, with the smallest
+of release 3.2 (r37) is summarized in the table below, with the smallest
 slack of each group and its largest residual.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  209.8     219.7        1.2
-SS     PCS inputs        hold   61.1      38.2         1.4
-SS     PCS outputs       setup  300.3     284.3        0.5
-SS     PCS outputs       hold   81.7      68.7         2.7
-SS     Fabric inputs     setup  48.7      48.6         5.6
-SS     Fabric inputs     hold   123.5     82.5         8.3
-SS     Fabric outputs    setup  464.3     455.6        0.7
-SS     Fabric outputs    hold   19.1      10.3         3.0
-TT     PCS inputs        setup  316.3     322.8        0.9
-TT     PCS inputs        hold   30.7      14.2         1.0
-TT     PCS outputs       setup  375.4     363.1        0.5
-TT     PCS outputs       hold   53.4      43.3         1.9
-TT     Fabric inputs     setup  304.1     303.6        6.2
-TT     Fabric inputs     hold   70.6      40.5         6.8
-TT     Fabric outputs    setup  598.7     592.5        0.9
-TT     Fabric outputs    hold   16.8      10.5         2.4
-FF     PCS inputs        setup  374.9     379.4        1.0
-FF     PCS inputs        hold   11.0      -0.7         1.1
-FF     PCS outputs       setup  417.0     406.7        0.5
-FF     PCS outputs       hold   36.4      27.8         1.5
-FF     Fabric inputs     setup  443.8     443.2        6.1
-FF     Fabric inputs     hold   36.6      14.2         6.6
-FF     Fabric outputs    setup  671.7     666.8        1.4
-FF     Fabric outputs    hold   16.4      11.5         2.2
+SS     PCS inputs        setup  228.8     242.6        2.0
+SS     PCS inputs        hold   58.6      36.6         1.4
+SS     PCS outputs       setup  289.4     269.9        0.6
+SS     PCS outputs       hold   99.2      82.6         2.7
+SS     Fabric inputs     setup  24.2      27.8         5.0
+SS     Fabric inputs     hold   135.7     119.6        6.0
+SS     Fabric outputs    setup  545.1     536.5        0.6
+SS     Fabric outputs    hold   20.4      11.7         2.9
+TT     PCS inputs        setup  327.2     336.1        1.6
+TT     PCS inputs        hold   30.9      16.2         1.0
+TT     PCS outputs       setup  371.7     356.5        0.5
+TT     PCS outputs       hold   62.1      49.1         1.9
+TT     Fabric inputs     setup  281.9     282.6        5.6
+TT     Fabric inputs     hold   80.5      69.5         5.9
+TT     Fabric outputs    setup  653.5     647.2        0.5
+TT     Fabric outputs    hold   15.1      8.5          2.0
+FF     PCS inputs        setup  380.2     386.2        1.5
+FF     PCS inputs        hold   13.9      3.1          1.2
+FF     PCS outputs       setup  417.6     404.9        0.5
+FF     PCS outputs       hold   40.4      29.4         1.3
+FF     Fabric inputs     setup  425.7     426.0        5.5
+FF     Fabric inputs     hold   44.7      36.2         5.7
+FF     Fabric outputs    setup  711.3     706.5        0.6
+FF     Fabric outputs    hold   13.1      8.1          1.6
 ====== ================= ====== ========= ============ ==========
 
-Every residual lies within its limit, the largest 8.3 ps (``fab_tx_start``
+Every residual lies within its limit, the largest 6.0 ps (``fab_tx_data``
 hold at SS). Every wrapper figure is met, with the chip's fabric registers
-clocked straight from ``fab_clk_out``, but for the hold of
-``pcs_tx_ready[0]`` at FF, -0.7 ps. The wrapper drives each input with zero
-delay, while the block meets that hold (+11.4 ps flat) with the 11.0 ps that
-the constraints' driving cell takes on this input's load, so the chip's
-driver of ``pcs_tx_ready[0]`` must be no faster than a BUFx2. Each port is compared on its
-own: the flat block's worst bit of a bus and the wrapper's need not be the
-same bit, since the driving cell's delay differs by bit, and release 3.0's
-bus-level comparison missed by 40.8 ps on ``fab_tx_data`` for that reason
-alone.
+clocked straight from ``fab_clk_out`` and each input driven with zero
+delay. The least is the hold of ``pcs_tx_ready`` at FF, +3.1 ps in the
+wrapper against +13.9 ps flat, where the constraints' driving cell adds its
+delay on that input's load, so the chip's driver of ``pcs_tx_ready`` should
+be no faster than a BUFx2. Each port is compared on its own: the flat
+block's worst bit of a bus and the wrapper's need not be the same bit,
+since the driving cell's delay differs by bit, and release 3.0's bus-level
+comparison missed by 40.8 ps on ``fab_tx_data`` for that reason alone.
 
 ``make views-route`` reads the LEF alone with the platform's technology and
 cell LEFs into a wrapper 17.28 um larger than the block on every side (a
@@ -408,8 +410,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. Release
-3.1's record run routed all 1,820 nets with 0 violations. The abstract of
-release 3.1 is byte for byte that of releases 1.2 to 3.0. The check fails on an abstract with one pin moved
+3.2's record run routed all 1,820 nets with 0 violations. The abstract of
+release 3.2 is byte for byte that of releases 1.2 to 3.1. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -486,14 +488,31 @@ begins a row at each start, so a fabric that paces such a region counts
 one dropped row in one cycle. Release 3.1 is laid out anew from RTL on the
 same footprint as release 3.0, and the abstract (LEF) is again unchanged.
 
+Release 3.2 drops transmit segments without a start at the fabric input
+(interface specification sections 4.4, 5.1 and 7). Where the last of them
+shares a transfer with the port's next start, that frame now begins its
+own row and follows the frame before it at the exact gap. A transfer taken
+at the ``fab_clk_out`` edge at which a port's enable rises is discarded as
+the disabled port's and counted in ``tx_discards``, and the port starts at
+its next start, so a frame that the fabric begins between a
+``PORT_ENABLE`` write and its answer leaves whole or not at all. After
+``fab_tx_room`` has been 1 and is then sampled 0, the fabric may send 32
+segments, beyond the transfer of the last edge that sampled it at 1.
+Interface section 4.4 gives the smallest region that keeps a port at full
+rate under the room rule, 16 + ⌈7\ *n*/8⌉ rows for *n* calendar slots,
+which fabric logic that sizes regions should follow. Release 3.2 is laid
+out anew from RTL on the same footprint, and the abstract (LEF) is again
+unchanged.
+
 ==========
 8 Status
 ==========
 
-The views of release 3.1 come from the stage 6_4_eco_scan_fast of the flow
-from RTL, in the record and release runs of r36, and both read-back checks
+The views of release 3.2 come from the stage 6_4_eco_scan_fast of the flow
+from RTL, in the record and release runs of r37, and both read-back checks
 are own checks of those runs. The figures of sections 4 to 6 are from the
 record run. The sign-off command passes at the release bars. The chip
-should note the driver of ``pcs_tx_ready`` (section 6), the changed room
-allowance (section 7), and the open item of the project that touches it:
-the routed block uses 53.34% of its core against 52% +- 1%.
+should note the driver of ``pcs_tx_ready`` (section 6), the rules of
+release 3.2 at a port enable and for the room allowance (section 7), and
+the open item of the project that touches it: the routed block uses 53.42%
+of its core against 52% +- 1%.
