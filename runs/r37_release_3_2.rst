@@ -202,8 +202,9 @@ loop alone. The count of 15 rows for the room allowance comes from a short
 script over transfer shapes, and the stress run drives the worst case that
 it names but found one or two rows in hand. The review's harness of the
 gearbox was run on its own copy of the enable fix, equal in logic to
-37587e6. CI ran on 60b3d7f beside the record and release runs, so its time
-is not that of a run alone.
+37587e6. CI ran on 60b3d7f beside the record and release runs and passed
+in 81 min 10 s, so its time is not that of a run alone; a second CI run on
+826a7d4 was stopped after 20 minutes to give the release run the cores.
 
 5 Release run
 =============
