@@ -48,5 +48,5 @@ r33 34a38c6 GDS, release    -42.0    -158.7   +3.0 FF  n/a      0   17,740     R
 r34 1efd855 Routed, trials  -39.6    -230.2   n/a      n/a      n/a n/a        Offset forms by layout tool, not built; CI 17 min
 r35 178ce63 GDS, release    +32.3    0.0      +0.7 FF  0        0   17,924     Release 3.0 PASS: transmit rules, one layout
 r36 150ce68 GDS, release    +31.6    0.0      +8.4 FF  0        0   17,918     Release 3.1 PASS: shared transmit rows
-r37 5f64b66 GDS, release    +11.1    0.0      +2.6 FF  0        0   17,944     Release 3.2 PASS (record): no-start segments
+r37 5f64b66 GDS, release    +11.1    0.0      +2.6 FF  0        0   17,944     Release 3.2 PASS: no-start segments, one layout
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================

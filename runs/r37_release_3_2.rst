@@ -209,5 +209,12 @@ in 81 min 10 s, so its time is not that of a run alone; a second CI run on
 5 Release run
 =============
 
-The release run on 5f64b66, which holds the record, had not ended when
-this record was written.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+5f64b66, which holds the record, with an empty home folder, took 114
+min beside CI and gave::
+
+    SIGNOFF PASS nisyros_mac: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its views have the record run's digests (runs/r37_manifest.txt) but for
+the GDS, whose digest differs between the two runs; the GDS was not
+compared beyond its digest.
