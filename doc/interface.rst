@@ -250,9 +250,11 @@ max(0, *d* + 4 − g\ :sub:`down`). The next frame is ready when it may
 begin at the frame end by the start rule of section 3.3. When no frame is ready the gap is
 longer and *d* becomes max(0, *d* + 12 − *g*), and *d* becomes 0 where a
 frame is moved to the port's next word (section 3.3). The gap is also longer
-where the port's rows are read more slowly than its words leave, which one
-port in every slot meets in a region of 16 rows or fewer with frames whose
-last row holds one segment (specification section 3.2). A frame ended by /E/ /T/
+where the port's rows are read more slowly than its words leave
+(specification section 3.2). One port in every slot meets this in a region
+of 16 rows or fewer with frames whose last row holds one segment. At an
+``ALIGN_SEGMENTS`` of 6, the depth of the block as built, a port with two or
+more calendar slots in a row also meets it while other ports send. A frame ended by /E/ /T/
 (section 5.1) has /T/ in lane 1, and no /S/ is placed in the word of that
 column. Its gap is the rule's, and *d* follows the rule, where that gap
 reaches at least to the end of the word of /E/. Where the rule's gap would
