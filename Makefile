@@ -123,7 +123,7 @@ floorplan: $(OUT)/2_6_pdn.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/3_1_global_place.sum: $(OUT)/2_6_pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_COMMON)
+$(STAMPS)/3_1_global_place.sum: $(OUT)/2_6_pdn.odb $(FUNC_SDC) flow/global_place.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/3_2_scan_stitch.sum:  $(OUT)/3_1_global_place.odb $(FUNC_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
 $(STAMPS)/3_3_spares.sum:       $(OUT)/3_2_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON)
 $(STAMPS)/3_4_detail_place.sum: $(OUT)/3_3_spares.odb flow/detail_place.tcl $(FLOW_COMMON)
@@ -169,7 +169,7 @@ timing-place: $(REPORTS)/3_5_timing_place.txt
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/4_1_clock_trunk.sum: $(OUT)/3_4_detail_place.odb flow/clock_trunk.tcl flow/trunk.tcl $(FLOW_COMMON)
-$(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON)
+$(STAMPS)/4_2_clock_tree.sum:  $(OUT)/4_1_clock_trunk.odb $(FUNC_SDC) flow/clock_tree.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/4_3_hold.sum:        $(OUT)/4_2_clock_tree.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 $(STAMPS)/4_4_hold_scan.sum:   $(OUT)/4_3_hold.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)
 $(STAMPS)/4_5_hold_scan_fast.sum: $(OUT)/4_4_hold_scan.odb $(MODE_SDCS) flow/hold.tcl $(FLOW_COMMON)

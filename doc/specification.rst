@@ -659,7 +659,10 @@ same area, and the routed repair, which would also turn port and repair
 buffers into them, keeps to buffers. Setup repair before routing stops
 25 ps short of the clock, because the routed block reads better in the
 layout tool and again at sign-off, so that repair buys no slack that the
-block already has with cells that count in the utilization.
+block already has with cells that count in the utilization. Timing-driven
+placement and every setup repair also give the slack beyond their target to
+area, which took the routed block from 53.42% to 52.65% in the trials of run
+r38.
 
 6.2 Regions
 -----------

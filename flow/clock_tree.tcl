@@ -211,6 +211,7 @@ report_clock_skew
 
 # SLVT is kept for the clock network, which is built above.
 set_dont_use $dont_use_cells
+run_hook area_aims
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

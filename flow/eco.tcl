@@ -24,6 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
+run_hook area_aims
 run_hook routed_repair $eco_setup_margin $eco_hold_margin
 filler_placement $filler_cells
 global_connect

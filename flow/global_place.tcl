@@ -90,6 +90,7 @@ puts [format "config region: %d registers and %d other cells, %.1f um2, square o
 # Placement
 # ----------------------------------------------------------------------------
 
+run_hook area_aims
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------

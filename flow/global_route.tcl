@@ -45,6 +45,7 @@ puts "global route: $overflows overflowing edges"
 estimate_parasitics -global_routing
 report_worst_slack -max
 
+run_hook area_aims
 repair_timing -setup -setup_margin $setup_margin
 repair_design
 detailed_placement
