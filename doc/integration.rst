@@ -197,16 +197,16 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 3.2 (run r37) are given in the table
-below in ps, late and early with the 5% derates. Release 3.1's core_clk
-reference was 15.7 ps later at SS, and its ``fab_clk_out`` 10.5 ps
-earlier.
+driving cell. The values of release 3.3 (run r38) are given in the table
+below in ps, late and early with the 5% derates. Release 3.2's core_clk
+reference was 15.9 ps earlier at SS, and its ``fab_clk_out`` 0.5 ps
+later.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               297.4 / 255.4  233.5 / 201.1  200.0 / 172.6
---        ``fab_clk_out`` pin,      396.9 / 348.5  294.2 / 259.4  237.2 / 210.0
+core_clk  PCS budgets               313.3 / 268.2  246.0 / 211.5  211.4 / 182.3
+--        ``fab_clk_out`` pin,      396.4 / 348.1  293.9 / 259.2  237.1 / 209.9
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -236,19 +236,20 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the record run of release 3.2
-(r37), are given in the table below in ps. The input setup is lower than
+The block's own slacks at the pin, from the record run of release 3.3
+(r38), are given in the table below in ps. The input setup is lower than
 release 2.1's (306.3 ps at SS), because the fabric inputs also feed the
-count of the rows that each transfer adds for ``fab_tx_room``, and lower
-than release 3.1's (48.7 ps), because that count now also follows which
-segments belong to a frame.
+count of the rows that each transfer adds for ``fab_tx_room``, which since
+release 3.2 also follows which segments belong to a frame, and lower than
+release 3.2's (24.2 ps), because release 3.3's sizing gives setup slack
+beyond the repair target to area.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     20.4         135.7       545.1        24.2
-TT     15.1         80.5        653.5        281.9
-FF     13.1         44.7        711.3        425.7
+SS     19.7         128.0       521.0        5.6
+TT     15.0         74.6        635.0        272.5
+FF     13.2         39.6        694.7        420.9
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -294,7 +295,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r37 gave 2.76% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r38 gave 2.80% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -360,46 +361,47 @@ reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
-of release 3.2 (r37) is summarized in the table below, with the smallest
+of release 3.3 (r38) is summarized in the table below, with the smallest
 slack of each group and its largest residual.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  228.8     242.6        2.0
-SS     PCS inputs        hold   58.6      36.6         1.4
-SS     PCS outputs       setup  289.4     269.9        0.6
-SS     PCS outputs       hold   99.2      82.6         2.7
-SS     Fabric inputs     setup  24.2      27.8         5.0
-SS     Fabric inputs     hold   135.7     119.6        6.0
-SS     Fabric outputs    setup  545.1     536.5        0.6
-SS     Fabric outputs    hold   20.4      11.7         2.9
-TT     PCS inputs        setup  327.2     336.1        1.6
-TT     PCS inputs        hold   30.9      16.2         1.0
-TT     PCS outputs       setup  371.7     356.5        0.5
-TT     PCS outputs       hold   62.1      49.1         1.9
-TT     Fabric inputs     setup  281.9     282.6        5.6
-TT     Fabric inputs     hold   80.5      69.5         5.9
-TT     Fabric outputs    setup  653.5     647.2        0.5
-TT     Fabric outputs    hold   15.1      8.5          2.0
-FF     PCS inputs        setup  380.2     386.2        1.5
-FF     PCS inputs        hold   13.9      3.1          1.2
-FF     PCS outputs       setup  417.6     404.9        0.5
-FF     PCS outputs       hold   40.4      29.4         1.3
-FF     Fabric inputs     setup  425.7     426.0        5.5
-FF     Fabric inputs     hold   44.7      36.2         5.7
-FF     Fabric outputs    setup  711.3     706.5        0.6
-FF     Fabric outputs    hold   13.1      8.1          1.6
+SS     PCS inputs        setup  188.7     201.3        1.5
+SS     PCS inputs        hold   62.9      39.5         1.4
+SS     PCS outputs       setup  303.4     283.6        0.5
+SS     PCS outputs       hold   84.2      67.5         2.7
+SS     Fabric inputs     setup  5.6       2.9          5.5
+SS     Fabric inputs     hold   128.0     110.2        5.8
+SS     Fabric outputs    setup  521.0     512.2        0.6
+SS     Fabric outputs    hold   19.7      11.0         2.9
+TT     PCS inputs        setup  302.9     311.1        1.8
+TT     PCS inputs        hold   35.4      19.8         1.3
+TT     PCS outputs       setup  382.0     366.8        0.5
+TT     PCS outputs       hold   50.5      37.4         2.0
+TT     Fabric inputs     setup  272.5     270.1        5.0
+TT     Fabric inputs     hold   74.6      63.3         5.6
+TT     Fabric outputs    setup  635.0     628.7        0.6
+TT     Fabric outputs    hold   15.0      8.7          2.0
+FF     PCS inputs        setup  362.0     367.5        1.6
+FF     PCS inputs        hold   20.1      8.7          1.5
+FF     PCS outputs       setup  427.2     414.3        0.6
+FF     PCS outputs       hold   29.6      18.6         1.4
+FF     Fabric inputs     setup  420.9     418.7        5.0
+FF     Fabric inputs     hold   39.6      30.9         5.5
+FF     Fabric outputs    setup  694.7     689.9        0.7
+FF     Fabric outputs    hold   13.2      8.3          1.5
 ====== ================= ====== ========= ============ ==========
 
-Every residual lies within its limit, the largest 6.0 ps (``fab_tx_data``
+Every residual lies within its limit, the largest 5.8 ps (``fab_tx_data``
 hold at SS). Every wrapper figure is met, with the chip's fabric registers
 clocked straight from ``fab_clk_out`` and each input driven with zero
-delay. The least is the hold of ``pcs_tx_ready`` at FF, +3.1 ps in the
-wrapper against +13.9 ps flat, where the constraints' driving cell adds its
-delay on that input's load, so the chip's driver of ``pcs_tx_ready`` should
-be no faster than a BUFx2. Each port is compared on its own: the flat
+delay. The least is the setup of ``fab_tx_tag[5]`` at SS, +2.9 ps in the
+wrapper against +5.6 ps flat. The hold of ``pcs_tx_ready`` at FF is +8.7 ps
+in the wrapper against +20.1 ps flat, where the constraints' driving cell
+adds its delay on that input's load, so the chip's driver of
+``pcs_tx_ready`` should be no faster than a BUFx2. Each port is compared on its own: the flat
 block's worst bit of a bus and the wrapper's need not be the same bit,
 since the driving cell's delay differs by bit, and release 3.0's bus-level
 comparison missed by 40.8 ps on ``fab_tx_data`` for that reason alone.
@@ -410,8 +412,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. Release
-3.2's record run routed all 1,820 nets with 0 violations. The abstract of
-release 3.2 is byte for byte that of releases 1.2 to 3.1. The check fails on an abstract with one pin moved
+3.3's record run routed all 1,820 nets with 0 violations. The abstract of
+release 3.3 is byte for byte that of releases 1.2 to 3.2. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -504,15 +506,22 @@ which fabric logic that sizes regions should follow. Release 3.2 is laid
 out anew from RTL on the same footprint, and the abstract (LEF) is again
 unchanged.
 
+Release 3.3 keeps release 3.2's function and is laid out anew from the
+same RTL on the same footprint, with the same abstract. Its sizing gives
+setup slack beyond the repair target to area, so its routed block uses
+52.65% of the core, and its fabric input setup at the pin is 5.6 ps at SS
+(section 4.1). Interface section 3.4 also names runs of calendar slots at
+the window depth of 6 among the cases where a port's transmit gap is longer
+than the rule's exact gap.
+
 ==========
 8 Status
 ==========
 
-The views of release 3.2 come from the stage 6_4_eco_scan_fast of the flow
-from RTL, in the record and release runs of r37, and both read-back checks
+The views of release 3.3 come from the stage 6_4_eco_scan_fast of the flow
+from RTL, in the record and release runs of r38, and both read-back checks
 are own checks of those runs. The figures of sections 4 to 6 are from the
-record run. The sign-off command passes at the release bars. The chip
-should note the driver of ``pcs_tx_ready`` (section 6), the rules of
-release 3.2 at a port enable and for the room allowance (section 7), and
-the open item of the project that touches it: the routed block uses 53.42%
-of its core against 52% +- 1%.
+record run. The sign-off command passes on the record run. The chip should note the
+driver of ``pcs_tx_ready`` (section 6), the setup of the fabric inputs at
+the pin (section 4.1) and the rules of release 3.2 at a port enable and for
+the room allowance (section 7).

@@ -865,32 +865,32 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block of run r37 are listed in the table below.
+block of run r38 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,029   0        core_clk      inverted    1,669
-1       1,029   0        core_clk      inverted    1,613
-2       1,029   0        core_clk      inverted    1,817
-3       1,029   0        core_clk      inverted    2,233
-4       1,029   0        core_clk      inverted    2,054
-5       1,028   0        core_clk      true        1,785
+0       1,029   0        core_clk      inverted    1,779
+1       1,029   0        core_clk      inverted    1,655
+2       1,029   0        core_clk      inverted    1,803
+3       1,029   0        core_clk      inverted    2,219
+4       1,029   0        core_clk      inverted    2,084
+5       1,028   0        core_clk      true        1,805
 6       1,028   0        core_clk      true        1,930
-7       1,028   0        core_clk      true        1,916
-8       1,028   0        core_clk      true        1,918
-9       1,028   0        core_clk      true        2,146
-10      1,028   0        core_clk      true        2,225
-11      1,028   0        core_clk      true        2,033
-12      1,028   0        core_clk      true        2,037
-13      1,028   0        core_clk      true        2,039
-14      1,028   1        core, fab     true        2,495
-15      1,028   0        fab_clk       true        2,750
+7       1,028   0        core_clk      true        1,899
+8       1,028   0        core_clk      true        1,928
+9       1,028   0        core_clk      true        2,177
+10      1,028   0        core_clk      true        2,267
+11      1,028   0        core_clk      true        1,985
+12      1,028   0        core_clk      true        2,030
+13      1,028   0        core_clk      true        2,062
+14      1,028   1        core, fab     true        2,500
+15      1,028   0        fab_clk       true        2,671
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
 chain at global placement, from its ``scan_in`` buffer to its ``scan_out``
-buffer, about 32 mm for all chains. The placer's repair then buffers the long
+buffer, about 33 mm for all chains. The placer's repair then buffers the long
 links to the pins.
 
 Release 1.2 adds 30 flops by its ECO, each on the shortest chain at the
