@@ -113,3 +113,17 @@ Only one draw of each trial setting was built, because the layout repeats
 exactly at a fixed thread count and the synthesized netlist was release
 3.2's. The setting was not tried on other RTL. CI (``.ci/run``) ran on 2477120 beside the record and release runs and
 passed in 88 min 45 s, so its time is not that of a run alone.
+
+4 Release run
+=============
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+1766ca0, which holds the record, with an empty home folder, took 144
+min to its verdict, the first minutes beside the end of CI, and gave::
+
+    SIGNOFF PASS nisyros_mac: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its views' manifest is kept as runs/r38_manifest.txt. Its routed DEF has
+the record run's checksum, and its views have the record run's digests but
+for the GDS, whose digest differs between the two runs; the GDS was not
+compared beyond its digest.
