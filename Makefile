@@ -786,7 +786,7 @@ sim-all:
 # throughput of each frame size in the figures file. A run that fails must
 # be listed in signoff/pending under sim-tx/NAME, and a listed run must fail,
 # so a known miss stays in and is printed without stopping CI.
-TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start \
+TX_TESTS    := tx_cut tx_read_rate tx_read_calendars tx_slot_runs tx_shared_rest tx_sizes tx_start_room tx_room_16 tx_ready_reset tx_gap_ready tx_one_end tx_no_start \
                tx_no_start_gap tx_room_allowance tx_enable_edge
 SIM_TX_DIR  := $(BENCH_DIR)/sim_tx
 
@@ -820,8 +820,10 @@ sim-tx-misses-fails: $(SIM_TX_DIR)/summary.txt
 # the next start, for the gap and room behind such segments, and where a
 # transfer at the edge of a port enable is kept but not counted in the room.
 # The first RTL that dropped segments without a start at the fabric input
-# cuts a frame begun in that transfer, for the enable run. The RTL is taken
-# from the commit that holds it.
+# cuts a frame begun in that transfer, for the enable run. The slot runs
+# fail on release 3.3's RTL, where a port with a run of slots loses marker
+# reads while its head row is partly taken. The RTL is taken from the commit
+# that holds it.
 TX_FAULTS_COMMIT        := 4ac40e9
 TX_FAULTS_30_COMMIT     := 178ce63
 TX_TESTS_30             := tx_read_calendars
@@ -831,6 +833,8 @@ TX_FAULTS_31_COMMIT     := 150ce68
 TX_TESTS_31             := tx_no_start_gap tx_enable_edge
 TX_FAULTS_ENABLE_COMMIT := 9ebc2c9
 TX_TESTS_ENABLE         := tx_enable_edge
+TX_FAULTS_33_COMMIT     := ba9354e
+TX_TESTS_33             := tx_slot_runs
 SIM_TX_FAILS_DIR        := $(BENCH_DIR)/sim_tx_fails
 
 sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR)/$(1)/rtl && \
@@ -841,11 +845,12 @@ sim_tx_fails_on = rm -rf $(SIM_TX_FAILS_DIR)/$(1) && mkdir -p $(SIM_TX_FAILS_DIR
   test $$(grep -c '^FAIL ' $(SIM_TX_FAILS_DIR)/$(1)/summary.txt) -eq $(words $(2))
 
 sim-tx-fails:
-	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30) $(TX_TESTS_SHARED) $(TX_TESTS_31) $(TX_TESTS_ENABLE),$(TX_TESTS)),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_COMMIT),$(filter-out $(TX_TESTS_30) $(TX_TESTS_SHARED) $(TX_TESTS_31) $(TX_TESTS_ENABLE) $(TX_TESTS_33),$(TX_TESTS)),1)
 	$(call sim_tx_fails_on,$(TX_FAULTS_30_COMMIT),$(TX_TESTS_30),2)
 	$(call sim_tx_fails_on,$(TX_FAULTS_SHARED_COMMIT),$(TX_TESTS_SHARED),1)
 	$(call sim_tx_fails_on,$(TX_FAULTS_31_COMMIT),$(TX_TESTS_31),1)
 	$(call sim_tx_fails_on,$(TX_FAULTS_ENABLE_COMMIT),$(TX_TESTS_ENABLE),1)
+	$(call sim_tx_fails_on,$(TX_FAULTS_33_COMMIT),$(TX_TESTS_33),1)
 
 # The workload run must fail on a copy of the RTL whose marker gate enable is
 # held at 1, which only the gate enable check can see

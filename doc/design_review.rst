@@ -465,7 +465,9 @@ Release 2.1's transmit side was driven at its ports against the interface
 specification, and the faults below were found. Each was mended at its
 cause, the interface specification states the rule that the design now
 follows, and each has a run of the project's testbench that fails on
-release 2.1's RTL and passes on release 3.0's (``make sim-tx``).
+release 2.1's RTL and passes on release 3.0's (``make sim-tx``). Row X2's
+run ``tx_slot_runs`` fails on release 3.3's RTL, whose marker reads counted
+rows, and passes on release 3.4's.
 
 ==== ======== ===================================================================== ==============================
 ID   Severity Failing case and fix                                                  Test or run that covers it
@@ -477,11 +479,14 @@ X1   serious  A frame cut by a region overflow or a fabric reset never got an en
               new row, so a fabric reset writes out the open rows.
 X2   serious  FIFO reads went in turn among the ports, so a port with a run of      ``tx_read_rate``: four rates,
               slots ran dry with rows of its frame waiting in the FIFO and its      even and uneven calendars, a
-              frame was cut. Marker reads now go to the port with the least slack   calendar rewritten in traffic.
-              against its slots over an 8-cycle lookahead, and data prefetches to a ``tx_sizes``: sizes 60 to 141
-              port with a slot within two cycles first. One port in every slot      and 1,514 bytes at five
-              stays below 31.9 bytes a cycle where a frame's last row holds one     calendars, below 31.9 where
-              segment (open, section 3.2 of the specification).                     stated (open).
+              frame was cut. Marker reads now go to the port whose queued and       calendar rewritten in traffic.
+              requested segments, at four a slot, run short soonest over an         ``tx_slot_runs``: runs of 8 to
+              8-cycle lookahead, and data prefetches to a port with a slot within   12 slots, two ports, frames
+              two cycles first. One port in every slot stays below 31.9 bytes a     that begin inside a row.
+              cycle where a frame's last row holds one segment (open, section 3.2   ``tx_sizes``: sizes 60 to 141
+              of the specification).                                                and 1,514 bytes at five
+                                                                                    calendars, below 31.9 where
+                                                                                    stated (open).
 X3   serious  With the room rule, a region of fewer than 22 rows could hold a frame ``tx_start_room``: 20-row
               short of every start condition while ``fab_tx_room`` was 0, and a     region after frames of 4 to 14
               region of fewer than 6 rows never met the 6-row condition. A frame    rows, 4-row region paced by

@@ -186,10 +186,14 @@ row and one data row. A word that needs more segments than its port's window
 holds reads the port's next data row in its own cycle. Otherwise the data row
 is prefetched, first for a port with less than a word in its window and a slot
 in one of the next two cycles, then for any port whose window has room. The
-marker row goes to the port with the least slack, which is the number of rows
-in its marker queue or in flight less its slots in the current cycle and the
-next seven. That lookahead covers the four cycles from request to queue entry,
-so a port with a run of slots is served ahead of ports that only refill.
+marker row goes to the port that runs short soonest. A port runs short at the
+first of its slots, in the current cycle and the next seven, that its
+segments cannot fill at four a slot, counting the segments in its marker queue
+and four for each row in flight. Segments are counted rather than rows,
+because a word takes segments across rows and a row can hold fewer than four.
+Ports that run short at the same slot, or not within the lookahead, take
+turns. The lookahead covers the four cycles from request to queue entry, so a
+port with a run of slots is served ahead of ports that only refill.
 
 One data row is read a cycle. In a region of 16 rows or fewer, where each
 frame starts a new row, one port in every slot sends at most (*L* + 24) /

@@ -789,59 +789,72 @@ module mac_tx_pipeline
 
   // Calendar lookahead, registered for the next slot. It keeps a slot
   // count of its own, one ahead of slot, to leave the word plan's slot
-  // register without further load.
+  // register without further load. Bit n of a port's mask is set where the
+  // port has the slot n cycles on.
   localparam int LOOKAHEAD = 8;
 
-  logic [3:0] slot_next;
-  logic [3:0] slots_soon [PORTS];
-  logic       slot_near  [PORTS];
+  logic [3:0]           slot_next;
+  logic [LOOKAHEAD-1:0] slot_ahead [PORTS];
 
   always_ff @(posedge clk_core) begin
     if (core_reset_tx_west) begin
       slot_next <= 4'd1;
       for (int port = 0; port < PORTS; port++) begin
-        slots_soon[port] <= '0;
-        slot_near[port]  <= 1'b0;
+        slot_ahead[port] <= '0;
       end
     end else begin
       slot_next <= slot_next + 4'd1;
       for (int port = 0; port < PORTS; port++) begin
-        logic [3:0] count;
-        logic       near;
-        count = '0;
-        near  = 1'b0;
-        for (int offset = 1; offset <= LOOKAHEAD; offset++) begin
+        for (int offset = 0; offset < LOOKAHEAD; offset++) begin
           logic [3:0] position;
           logic [2:0] entry;
-          position = slot_next + 4'(offset - 1);
+          position = slot_next + 4'(offset);
           entry    = cfg_calendar[3*position +: 3];
-          if (entry[2] && entry[1:0] == 2'(port)) begin
-            count = count + 4'd1;
-            if (offset == 2 || offset == 3) begin
-              near = 1'b1;
-            end
-          end
+          slot_ahead[port][offset] <= entry[2] && entry[1:0] == 2'(port);
         end
-        slots_soon[port] <= count;
-        slot_near[port]  <= near;
       end
     end
   end
 
-  // Marker rows go to the port with the least slack, its rows held against
-  // its slots in this cycle and the next seven. The lookahead covers the
-  // four cycles from request to queue entry with margin.
-  logic signed [4:0] marker_slack [PORTS];
-  logic [PORTS-1:0]  marker_least;
+  // Marker rows in flight
+  logic [2:0] rows_in_flight [PORTS];
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (core_reset_tx_west || !cfg_port_enable[port]) begin
+        rows_in_flight[port] <= '0;
+      end else begin
+        rows_in_flight[port] <= rows_in_flight[port] +
+                                {2'b00, marker_read_valid && (marker_read_port == 2'(port))} -
+                                {2'b00, marker_row_valid && (marker_row_port == 2'(port))};
+      end
+    end
+  end
+
+  // Marker rows go first to the port that runs short of segments soonest in
+  // this cycle and the next seven, which covers the four cycles from request
+  // to queue entry. Segments are counted, not rows, because a word takes
+  // segments across rows and a row can hold fewer than four. Each slot is
+  // taken to need four segments, and a row in flight counts as four until
+  // its markers arrive.
+  logic [LOOKAHEAD-1:0] slot_short [PORTS];
+  logic [PORTS-1:0]     marker_least;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      marker_slack[port] = $signed({1'b0, row_credit[port]}) - $signed({1'b0, slots_soon[port]});
+      logic [3:0] covered;
+      logic [3:0] passed;
+      covered = marker_count[port][5:2] + {1'b0, rows_in_flight[port]};
+      passed  = '0;
+      for (int offset = 0; offset < LOOKAHEAD; offset++) begin
+        passed                   = passed + {3'b000, slot_ahead[port][offset]};
+        slot_short[port][offset] = (passed > covered);
+      end
     end
     for (int port = 0; port < PORTS; port++) begin
       marker_least[port] = marker_request[port];
       for (int other = 0; other < PORTS; other++) begin
-        if (other != port && marker_request[other] && marker_slack[other] < marker_slack[port]) begin
+        if (other != port && marker_request[other] && ((slot_short[other] & ~slot_short[port]) != '0)) begin
           marker_least[port] = 1'b0;
         end
       end
@@ -865,8 +878,8 @@ module mac_tx_pipeline
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      prefetch_urgent[port] = cfg_port_enable[port] && slot_near[port] && (unread_rows[port] != 4'd0) &&
-                              (window_count[port] < 4'(URGENT_WINDOW));
+      prefetch_urgent[port] = cfg_port_enable[port] && (slot_ahead[port][1] || slot_ahead[port][2]) &&
+                              (unread_rows[port] != 4'd0) && (window_count[port] < 4'(URGENT_WINDOW));
     end
   end
 

@@ -3596,6 +3596,53 @@ module nisyros_mac_tb;
     check_counters("tx read calendars end");
   endtask
 
+  // Two ports of 64 rows whose slots come in runs, port 0 taking the first
+  // 8 to 12 slots and port 1 the rest, with frames of 1 to 1,500 data bytes
+  // that share rows. No frame may be cut while the row of its next segment
+  // is in the FIFO by the bound.
+  task automatic test_tx_slot_runs();
+    base_plan = '{0, 64, 0, 0};
+    size_plan = '{64, 64, 0, 0};
+    for (int run = 8; run <= 12; run++) begin
+      string where;
+      int    errors [2];
+      where = $sformatf("runs of %0d and %0d slots", run, CALENDAR_SLOTS - run);
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) calendar_plan[slot] = (slot < run) ? 3'b100 : 3'b101;
+      configure_ports(4'b0011);
+      for (int port = 0; port < 2; port++) begin
+        set_tx_ready(port, READY_HIGH);
+        tx_check[port].underrun_allowed = 1;
+        errors[port] = tx_check[port].error_frames;
+      end
+      traffic_on = 1;
+
+      // Short frames on port 1 at random times while port 0 sends
+      env.tx_length_low[0]  = 5;
+      env.tx_length_high[0] = 1504;
+      env.tx_keep[0]        = -1;
+      for (int frame = 0; frame < 200; frame++) begin
+        wait_cycles(random.range(0, 4 * CALENDAR_SLOTS));
+        env.queue_tx_frame(1, random.range(5, 200));
+      end
+      env.tx_keep[0] = 0;
+
+      // Four frames a port from idle. The fabric sends port 0's first, so
+      // port 1's first row reaches the FIFO while port 0 sends.
+      for (int round = 0; round < 60; round++) begin
+        for (int port = 0; port < 2; port++) repeat (4) env.queue_tx_frame(port, random.range(5, 1504));
+        wait_idle(0);
+        wait_idle(1);
+      end
+
+      drain(20000, where);
+      traffic_on = 0;
+      for (int port = 0; port < 2; port++) tx_check[port].underrun_allowed = 0;
+      report_note($sformatf("%s: %0d underruns on port 0 and %0d on port 1", where,
+                            tx_check[0].error_frames - errors[0], tx_check[1].error_frames - errors[1]));
+      check_counters(where);
+    end
+  endtask
+
   // Throughput at each fabric frame size, with pcs_tx_ready high, for each
   // calendar below. Each port's figure is taken between the /T/ of its
   // later frames, counted in bytes of its words, and given in bytes per
@@ -4763,9 +4810,10 @@ module nisyros_mac_tb;
       end
     join_none
 
-    // The size sweep, the read rate runs and the room allowance run longer
-    // than the others
+    // The size sweep, the slot runs, the read rate runs and the room
+    // allowance run longer than the others
     watchdog = (test_name == "tx_sizes") ? 8 * WATCHDOG_CYCLES :
+               (test_name == "tx_slot_runs") ? 4 * WATCHDOG_CYCLES :
                (test_name == "tx_read_rate" || test_name == "tx_read_calendars" ||
                 test_name == "tx_room_allowance") ? 2 * WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     fork
@@ -4801,6 +4849,7 @@ module nisyros_mac_tb;
       "tx_cut":          test_tx_cut();
       "tx_read_rate":    test_tx_read_rate();
       "tx_read_calendars": test_tx_read_calendars();
+      "tx_slot_runs":    test_tx_slot_runs();
       "tx_sizes":        test_tx_sizes();
       "tx_start_room":   test_tx_start_room();
       "tx_room_16":      test_tx_room_16();
