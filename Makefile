@@ -26,7 +26,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(MACRO_LEF)
 
 # The final layout, which the hand-off views and the own checks read. Power
 # takes placement parasitics while no SPEF is given.
-FINAL_STAGE   ?= 6_4_eco_scan_fast
+FINAL_STAGE   ?= 6_5_eco_setup
 FINAL_DEF     ?= $(OUT)/$(FINAL_STAGE).def
 FINAL_NETLIST ?= $(OUT)/$(FINAL_STAGE).v
 FINAL_SPEF    ?=
@@ -207,6 +207,7 @@ $(STAMPS)/6_1_eco.sum:          $(OUT)/5_3_fill.odb $(MODE_SDCS) flow/eco.tcl $(
 $(STAMPS)/6_2_eco_hold.sum:     $(OUT)/6_1_eco.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/6_3_eco_scan.sum:     $(OUT)/6_2_eco_hold.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 $(STAMPS)/6_4_eco_scan_fast.sum: $(OUT)/6_3_eco_scan.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+$(STAMPS)/6_5_eco_setup.sum:    $(OUT)/6_4_eco_scan_fast.odb $(MODE_SDCS) flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
 
 $(OUT)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(PLACE_AND_ROUTE) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
@@ -232,6 +233,9 @@ $(OUT)/6_3_eco_scan.odb: $(STAMPS)/6_3_eco_scan.sum
 
 $(OUT)/6_4_eco_scan_fast.odb: $(STAMPS)/6_4_eco_scan_fast.sum
 	$(call eco_stage,6_3_eco_scan,6_4_eco_scan_fast,$(SCAN_SDC),FF)
+
+$(OUT)/6_5_eco_setup.odb: $(STAMPS)/6_5_eco_setup.sum
+	$(call eco_stage,6_4_eco_scan_fast,6_5_eco_setup,$(FUNC_SDC),SS)
 
 # ----------------------------------------------------------------------------
 # Release 2.0

@@ -17,7 +17,9 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Each round holds one corner and one mode, as the hold stages do: setup
 # and hold in func at SS, hold in func at FF, then hold in scan shift at SS
-# and at FF. The extraction is loaded for timing at once: without
+# and at FF. A last round takes func setup at SS again, because a round at
+# FF does not see the slow corner and can put a hold buffer on a path that
+# is then late there. The extraction is loaded for timing at once: without
 # -for_timing the rounds timed the routed block with no wires at all.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max

@@ -7,7 +7,7 @@ design = "design.json"
 
 [files]
 synth = "build/nisyros_mac/synth/nisyros_mac.synth.v"
-def   = "build/nisyros_mac/6_4_eco_scan_fast.def"
+def   = "build/nisyros_mac/6_5_eco_setup.def"
 gds   = "build/nisyros_mac/views/nisyros_mac.gds"
 
 # The block is built from RTL in one flow on release 2.0's footprint, so the
