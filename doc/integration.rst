@@ -197,16 +197,16 @@ clock arrival, which the handed-off constraints name with
 arrival. The fabric budgets count from ``fab_clk_out`` at the block's pin,
 from which the chip clocks its fabric registers. The ``.references`` views
 give both arrivals for each corner from the ``core_clk`` pin without a
-driving cell. The values of release 3.3 (run r38) are given in the table
-below in ps, late and early with the 5% derates. Release 3.2's core_clk
-reference was 15.9 ps earlier at SS, and its ``fab_clk_out`` 0.5 ps
+driving cell. The values of release 3.4 (run r39) are given in the table
+below in ps, late and early with the 5% derates. Release 3.3's core_clk
+reference was 12.2 ps later at SS, and its ``fab_clk_out`` 10.6 ps
 later.
 
 ========= ========================= ============== ============== ==============
 Clock     Reference                 SS             TT             FF
 ========= ========================= ============== ============== ==============
-core_clk  PCS budgets               313.3 / 268.2  246.0 / 211.5  211.4 / 182.3
---        ``fab_clk_out`` pin,      396.4 / 348.1  293.9 / 259.2  237.1 / 209.9
+core_clk  PCS budgets               301.1 / 258.5  234.0 / 201.9  198.7 / 172.2
+--        ``fab_clk_out`` pin,      385.8 / 339.2  284.8 / 251.4  228.8 / 202.7
           fabric budgets
 ========= ========================= ============== ============== ==============
 
@@ -236,20 +236,20 @@ SLVT delay buffers, and the block meets every fabric budget against it at
 its pin, at every corner, with the port loaded by 3 fF. The chip clocks its
 fabric registers from ``fab_clk_out`` and times its side of the fabric
 ports from that pin. It needs no delay or skew of its own at that boundary.
-The block's own slacks at the pin, from the record run of release 3.3
-(r38), are given in the table below in ps. The input setup is lower than
+The block's own slacks at the pin, from the record run of release 3.4
+(r39), are given in the table below in ps. The input setup is lower than
 release 2.1's (306.3 ps at SS), because the fabric inputs also feed the
 count of the rows that each transfer adds for ``fab_tx_room``, which since
 release 3.2 also follows which segments belong to a frame, and lower than
-release 3.2's (24.2 ps), because release 3.3's sizing gives setup slack
-beyond the repair target to area.
+release 3.2's (24.2 ps), because the sizing since release 3.3 gives setup
+slack beyond the repair target to area.
 
 ====== ============ =========== ============ ===========
 Corner Output hold  Input hold  Output setup Input setup
 ====== ============ =========== ============ ===========
-SS     19.7         128.0       521.0        5.6
-TT     15.0         74.6        635.0        272.5
-FF     13.2         39.6        694.7        420.9
+SS     17.1         152.0       522.1        4.7
+TT     14.7         91.5        640.3        269.6
+FF     14.4         55.5        704.5        416.3
 ====== ============ =========== ============ ===========
 
 A chip whose fabric registers see the clock later than the pin by some
@@ -295,7 +295,7 @@ listing fails when a net has no M7 straps or when the M8 pitch is no whole
 multiple of the M7 pitch.
 
 The block takes the whole 3% of the specification's static drop from its
-own feed points. Run r38 gave 2.80% on VDD and 2.49% on VSS with 3 mW for
+own feed points. Run r39 gave 2.76% on VDD and 2.49% on VSS with 3 mW for
 each macro, so the chip's grid above M7 must keep its own drop at the
 feed points within what the chip's budget leaves beside the block's.
 
@@ -361,45 +361,45 @@ reference register (up to 19.2 ps at SS), the delay of the driving cell at
 an input, and the difference between the model's clock arrivals and the
 block's. What remains must
 lie within 3 ps or 2% of the budget, whichever is larger. The record run
-of release 3.3 (r38) is summarized in the table below, with the smallest
+of release 3.4 (r39) is summarized in the table below, with the smallest
 slack of each group and its largest residual.
 
 ====== ================= ====== ========= ============ ==========
 Corner Ports             Check  Flat (ps) Wrapper (ps) Residual
                                                        (ps)
 ====== ================= ====== ========= ============ ==========
-SS     PCS inputs        setup  188.7     201.3        1.5
-SS     PCS inputs        hold   62.9      39.5         1.4
-SS     PCS outputs       setup  303.4     283.6        0.5
-SS     PCS outputs       hold   84.2      67.5         2.7
-SS     Fabric inputs     setup  5.6       2.9          5.5
-SS     Fabric inputs     hold   128.0     110.2        5.8
-SS     Fabric outputs    setup  521.0     512.2        0.6
-SS     Fabric outputs    hold   19.7      11.0         2.9
-TT     PCS inputs        setup  302.9     311.1        1.8
-TT     PCS inputs        hold   35.4      19.8         1.3
-TT     PCS outputs       setup  382.0     366.8        0.5
-TT     PCS outputs       hold   50.5      37.4         2.0
-TT     Fabric inputs     setup  272.5     270.1        5.0
-TT     Fabric inputs     hold   74.6      63.3         5.6
-TT     Fabric outputs    setup  635.0     628.7        0.6
-TT     Fabric outputs    hold   15.0      8.7          2.0
-FF     PCS inputs        setup  362.0     367.5        1.6
-FF     PCS inputs        hold   20.1      8.7          1.5
-FF     PCS outputs       setup  427.2     414.3        0.6
-FF     PCS outputs       hold   29.6      18.6         1.4
-FF     Fabric inputs     setup  420.9     418.7        5.0
-FF     Fabric inputs     hold   39.6      30.9         5.5
-FF     Fabric outputs    setup  694.7     689.9        0.7
-FF     Fabric outputs    hold   13.2      8.3          1.5
+SS     PCS inputs        setup  125.5     134.0        1.3
+SS     PCS inputs        hold   93.6      63.8         2.0
+SS     PCS outputs       setup  297.5     281.6        0.5
+SS     PCS outputs       hold   90.6      77.6         2.8
+SS     Fabric inputs     setup  4.7       4.0          6.5
+SS     Fabric inputs     hold   152.0     135.0        7.9
+SS     Fabric outputs    setup  522.1     513.2        0.7
+SS     Fabric outputs    hold   17.1      8.3          2.6
+TT     PCS inputs        setup  261.3     266.9        1.7
+TT     PCS inputs        hold   51.9      32.0         2.1
+TT     PCS outputs       setup  375.8     363.5        0.5
+TT     PCS outputs       hold   57.2      47.1         1.9
+TT     Fabric inputs     setup  269.6     269.7        7.1
+TT     Fabric inputs     hold   91.5      79.7         7.7
+TT     Fabric outputs    setup  640.3     633.9        0.6
+TT     Fabric outputs    hold   14.7      8.5          2.0
+FF     PCS inputs        setup  333.0     337.1        1.7
+FF     PCS inputs        hold   28.4      13.9         2.0
+FF     PCS outputs       setup  419.8     409.6        0.5
+FF     PCS outputs       hold   37.4      28.8         1.4
+FF     Fabric inputs     setup  416.3     416.1        7.0
+FF     Fabric inputs     hold   55.5      43.9         7.3
+FF     Fabric outputs    setup  704.5     699.5        0.7
+FF     Fabric outputs    hold   14.4      9.5          1.8
 ====== ================= ====== ========= ============ ==========
 
-Every residual lies within its limit, the largest 5.8 ps (``fab_tx_data``
+Every residual lies within its limit, the largest 7.9 ps (``fab_tx_data``
 hold at SS). Every wrapper figure is met, with the chip's fabric registers
 clocked straight from ``fab_clk_out`` and each input driven with zero
-delay. The least is the setup of ``fab_tx_tag[5]`` at SS, +2.9 ps in the
-wrapper against +5.6 ps flat. The hold of ``pcs_tx_ready`` at FF is +8.7 ps
-in the wrapper against +20.1 ps flat, where the constraints' driving cell
+delay. The least is the setup of ``fab_tx_tag[22]`` at SS, +4.0 ps in the
+wrapper against +7.1 ps flat. The hold of ``pcs_tx_ready`` at FF is +13.9 ps
+in the wrapper against +28.4 ps flat, where the constraints' driving cell
 adds its delay on that input's load, so the chip's driver of
 ``pcs_tx_ready`` should be no faster than a BUFx2. Each port is compared on its own: the flat
 block's worst bit of a bus and the wrapper's need not be the same bit,
@@ -412,8 +412,8 @@ whole multiple of every track pitch, so that the pins stay on the
 wrapper's tracks). A wrapper port faces each of the 1,820 signal pins on the
 pin's own layer at the wrapper's edge, and the router routes on M2 to M7.
 Every net must be routed with no violation of the router's own check. Release
-3.3's record run routed all 1,820 nets with 0 violations. The abstract of
-release 3.3 is byte for byte that of releases 1.2 to 3.2. The check fails on an abstract with one pin moved
+3.4's record run routed all 1,820 nets with 0 violations. The abstract of
+release 3.4 is byte for byte that of releases 1.2 to 3.3. The check fails on an abstract with one pin moved
 33 um into the block, under the obstruction.
 
 ==============================
@@ -514,14 +514,20 @@ setup slack beyond the repair target to area, so its routed block uses
 the window depth of 6 among the cases where a port's transmit gap is longer
 than the rule's exact gap.
 
+Release 3.4 mends the transmit marker reads for a port with a run of
+calendar slots, so that its frame is no longer cut while its next data is
+in the FIFO (specification section 3.2, design review row X2). It is laid
+out anew from RTL on the same footprint, with the same abstract, and the
+routed block uses 52.93% of the core.
+
 ==========
 8 Status
 ==========
 
-The views of release 3.3 come from the stage 6_4_eco_scan_fast of the flow
-from RTL, in the record and release runs of r38, and both read-back checks
+The views of release 3.4 come from the stage 6_5_eco_setup of the flow
+from RTL, in the record and release runs of r39, and both read-back checks
 are own checks of those runs. The figures of sections 4 to 6 are from the
-record run. The sign-off command passes at the release bars. The chip should note the
+record run. The sign-off command passes on the record run. The chip should note the
 driver of ``pcs_tx_ready`` (section 6), the setup of the fabric inputs at
 the pin (section 4.1) and the rules of release 3.2 at a port enable and for
 the room allowance (section 7).

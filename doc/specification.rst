@@ -666,7 +666,10 @@ layout tool and again at sign-off, so that repair buys no slack that the
 block already has with cells that count in the utilization. Timing-driven
 placement and every setup repair also give the slack beyond their target to
 area, which took the routed block from 53.42% to 52.65% in the trials of run
-r38.
+r38. The routed repair holds one corner and one mode a round: func at SS,
+func hold at FF, scan shift hold at SS and at FF, and func at SS once more,
+because a hold buffer that the FF round puts on a register's data pin can
+make a path late at SS, which that round does not see (run r39).
 
 6.2 Regions
 -----------
@@ -869,27 +872,27 @@ may see its edge up to half a ``scan_clk`` period late.
 SDFH flops have only a QN output, so each flop inverts the shifted bit. A
 chain of odd length gives the complement of the bit shifted in at
 ``scan_out``. The chains as stitched by ``make scan-stitch`` on the placed
-block of run r38 are listed in the table below.
+block of run r39 are listed in the table below.
 
 ======= ======= ======== ============= =========== ===========
 Chain   Flops   Lockups  Clock order   scan_out    Wire (um)
 ======= ======= ======== ============= =========== ===========
-0       1,029   0        core_clk      inverted    1,779
-1       1,029   0        core_clk      inverted    1,655
-2       1,029   0        core_clk      inverted    1,803
-3       1,029   0        core_clk      inverted    2,219
-4       1,029   0        core_clk      inverted    2,084
-5       1,028   0        core_clk      true        1,805
-6       1,028   0        core_clk      true        1,930
-7       1,028   0        core_clk      true        1,899
-8       1,028   0        core_clk      true        1,928
-9       1,028   0        core_clk      true        2,177
-10      1,028   0        core_clk      true        2,267
-11      1,028   0        core_clk      true        1,985
-12      1,028   0        core_clk      true        2,030
-13      1,028   0        core_clk      true        2,062
-14      1,028   1        core, fab     true        2,500
-15      1,028   0        fab_clk       true        2,671
+0       1,030   0        core_clk      true        1,625
+1       1,030   0        core_clk      true        1,559
+2       1,030   0        core_clk      true        1,814
+3       1,030   0        core_clk      true        2,361
+4       1,030   0        core_clk      true        2,095
+5       1,030   0        core_clk      true        1,888
+6       1,030   0        core_clk      true        1,949
+7       1,030   0        core_clk      true        1,973
+8       1,030   0        core_clk      true        1,893
+9       1,030   0        core_clk      true        2,150
+10      1,030   0        core_clk      true        2,235
+11      1,030   0        core_clk      true        2,033
+12      1,030   0        core_clk      true        2,028
+13      1,029   0        core_clk      inverted    2,028
+14      1,029   1        core, fab     inverted    2,800
+15      1,029   0        fab_clk       inverted    2,965
 ======= ======= ======== ============= =========== ===========
 
 The wire is the sum of the Manhattan distances between the cell centres of a
