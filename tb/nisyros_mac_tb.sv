@@ -2196,6 +2196,7 @@ module nisyros_mac_tb;
   // Four ports at 100, 50, 25 and 25GbE with holes, invalid tags, bad
   // frames and configuration reads among the traffic. Frames are sent whole
   // as a fabric would, and interleave where fab_tx_room holds a port back.
+  // Port 3 then runs alone at 200GbE.
   task automatic test_random();
     base_plan = '{0, 48, 80, 104};
     size_plan = '{48, 32, 24, 24};
@@ -2224,6 +2225,26 @@ module nisyros_mac_tb;
     end
     drain(12000, "random traffic");
     check_counters("random end");
+
+    // Port 3 alone at 200GbE, with short frames through a sparse fabric.
+    // Its marker queue then stays a few entries deep, so marker rows arrive
+    // in words that take only one or two of its segments.
+    base_plan     = '{0, 0, 0, 0};
+    size_plan     = '{0, 0, 0, 128};
+    gap_plan      = '{0, 0, 0, 0};
+    calendar_plan = '{default: 3'b111};
+    configure_ports(4'b1000);
+    set_tx_ready(3, READY_PACED, RATE_200G);
+    env.tx_length_low[3]        = 64;
+    env.tx_length_high[3]       = 90;
+    env.tx_error_percent        = 0;
+    env.tx_keep                 = '{0, 0, 0, 400};
+    source.hole_percent         = 60;
+    source.invalid_percent      = 0;
+    source.config_split_percent = 0;
+    wait_keep();
+    drain(12000, "port 3 alone");
+    check_counters("port 3 alone end");
   endtask
 
   // --------------------------------------------------------------------------
