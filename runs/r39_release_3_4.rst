@@ -132,8 +132,14 @@ none, and the arbitration adds 24
 flops. Release 3.3's stage logs were not kept on this machine, so the
 growth was not split further. The command's mutant draw changed with the RTL. The two
 marker mutants that release 3.3 left (1 and 27, ties between ports) are
-gone, and the new survivors are 29 (the marker queue's arrival index) and
-control 106 (a receive counter carry), both listed in the README.
+gone. The new survivor 29 sticks bit 1 of the sum 7 + taken in the arrival
+write of port 3's marker queue (entry 7, slot 2), which only a queue of 6
+to 9 entries with a row arriving in a word of one or two segments shows,
+and no sign-off run made that case. Commit 7086302 ends the random run
+with port 3 alone at 200GbE on short frames through a sparse fabric. The
+run fails on a copy of the RTL with that change at seeds 1 to 12, and CI
+on 7086302 gave 29 of 30. The new control survivor 106 cannot differ at
+any port or register (README, open items).
 
 4 Not checked
 =============
@@ -142,7 +148,10 @@ One layout of the final RTL was built, since the layout repeats exactly at
 a fixed thread count. The first layout's RTL differed from the final one
 by the unreachable guard alone, and its sign-off slack was read, not its
 whole sign-off. CI (``.ci/run``) ran on 1353240 beside the record run and
-passed in 79 min 46 s, so its time is not that of a run alone.
+passed in 79 min 46 s, and on 7086302 beside the release run and passed in
+95 min 1 s, so neither time is that of a run alone. The record and release
+runs did not run the longer random run of 7086302, which CI ran in its
+bench, mutant and coverage checks.
 
 5 Release run
 =============
