@@ -527,7 +527,7 @@ routed block uses 52.93% of the core.
 The views of release 3.4 come from the stage 6_5_eco_setup of the flow
 from RTL, in the record and release runs of r39, and both read-back checks
 are own checks of those runs. The figures of sections 4 to 6 are from the
-record run. The sign-off command passes on the record run. The chip should note the
+record run. The sign-off command passes at the release bars. The chip should note the
 driver of ``pcs_tx_ready`` (section 6), the setup of the fabric inputs at
 the pin (section 4.1) and the rules of release 3.2 at a port enable and for
 the room allowance (section 7).

@@ -50,5 +50,5 @@ r35 178ce63 GDS, release    +32.3    0.0      +0.7 FF  0        0   17,924     R
 r36 150ce68 GDS, release    +31.6    0.0      +8.4 FF  0        0   17,918     Release 3.1 PASS: shared transmit rows
 r37 5f64b66 GDS, release    +11.1    0.0      +2.6 FF  0        0   17,944     Release 3.2 PASS: no-start segments, one layout
 r38 1766ca0 GDS, release    +13.1    0.0      +8.7 FF  0        0   17,688     Release 3.3 PASS: slack given to area, 52.65%
-r39 1353240 GDS, sign-off   +12.3    0.0      +7.3 FF  0        0   17,779     Release 3.4 PASS: marker reads by slot
+r39 9046859 GDS, release    +12.3    0.0      +7.3 FF  0        0   17,779     Release 3.4 PASS: marker reads by slot
 === ======= =============== ======== ======== ======== ======== === ========== ==================================================

@@ -156,5 +156,15 @@ bench, mutant and coverage checks.
 5 Release run
 =============
 
-The run at the release bars on 9046859, which holds the record, had not
-finished when this record was written.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of
+9046859, which holds the record, with an empty home folder, took 145 min
+to its verdict, mostly beside CI on 7086302, and gave::
+
+    SIGNOFF PASS nisyros_mac: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its views' manifest is kept as runs/r39_manifest.txt. Its routed DEF has
+the record run's checksum, and its views have the record run's digests but
+for the GDS, whose digest differs between the two runs; the GDS was not
+compared beyond its digest. Its own checks were still running when this
+record was written, and the first ten had given the record run's verdicts,
+``power-groups`` failing as listed.
